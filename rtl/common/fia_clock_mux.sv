@@ -1,0 +1,27 @@
+// ============================================================================
+// fia_clock_mux.sv : divided clock or test bypass
+// ============================================================================
+module fia_clock_mux (
+    input  logic clk_func,
+    input  logic clk_test,
+    input  logic test_mode,
+    output logic clk_out
+);
+
+    logic test_mode_n;
+
+    // Kit cells keep the generated clock's pin name stable through synthesis
+    INVx2_ASAP7_75t_R u_select_inv (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x2_ASAP7_75t_R u_mux (
+        .A1 (clk_func),
+        .A2 (test_mode_n),
+        .B1 (clk_test),
+        .B2 (test_mode),
+        .Y  (clk_out)
+    );
+
+endmodule
