@@ -375,8 +375,9 @@ Reset                   Seen at the ports
 ``rst_n``               ``host_in_ready``, ``host_out_valid`` and ``host_credit_valid``
                         low until two ``host_clk`` cycles after the first ``sync_in``
                         pulse that follows the release; ``serdesN_tx_data`` zero until
-                        the link logic leaves reset, then frames of idle cells; then
-                        restart requests to every peer (section 8.4)
+                        the link logic leaves reset, then whole frames of idle cells,
+                        the first non-zero word a frame marker; restart requests to
+                        every peer 2,048 cycles after the release (section 8.4)
 ``serdesN_rx_rst_n``    plane N loses lock, drops a partial cell, relocks at the
                         third marker after the release
 ``PLANE_RESET`` bit N   plane N sends zero words and receives nothing; its queue empties
@@ -387,6 +388,17 @@ Reset                   Seen at the ports
 A write to ``PLANE_RESET`` takes effect on the cycle after the control
 cell's write. The first ingress cell accepted after the bit is cleared may go
 to that plane.
+
+7.1 Divider alignment
+---------------------
+
+The host divider takes its aligned phase on the third ``core_clk`` edge
+after the edge that samples ``sync_in`` high at the port, and ``host_clk``
+rises two edges later and every second edge after that. A link divider that
+is out of phase holds its count at the next frame boundary, within 256
+cycles of the pulse, so that no frame is cut. All four partitions see the
+pulse on the same edge and run their frames in step, so they realign on the
+same edge. A divided cycle is only ever stretched, never shortened.
 
 8 Requests that meet
 ====================
@@ -417,18 +429,38 @@ credit.
 8.4 Restart exchange
 --------------------
 
-After ``rst_n`` the FIA takes a 17-bit restart number from ``time_in[20:4]``
-and sends every peer a request with it, repeated each ``PS_ROTATE_TIME``
-until that peer acknowledges the same number. A peer acts on a request once
-for each number from a source: it clears its window for that source, sets
-the head to 0, sets its own sequence number toward the source to 0, returns
-to the TM every credit outstanding toward it, and answers with an
-acknowledge of that number. It answers every request, repeated ones too, but
-never answers an acknowledge. Until a peer acknowledges, the FIA sends it no
-data cell: ingress cells for it are discarded, counted, and their credit is
-returned to the TM at once. A received cell from a source for which no
-request or acknowledge has been seen since reset is dropped and counted in
-``CELLS_UNKNOWN``.
+The exchange rests on a bound on plane transit: no copy of a cell, count or
+message lives in the fabric longer than 1,024 ns. Times below are in
+``core_clk`` cycles, counted in phases of 512 cycles, so each is a range of
+one phase.
+
+1. After ``rst_n`` the FIA takes a 17-bit restart number from
+   ``time_in[20:4]`` on the first cycle out of reset. For 2,048 cycles it
+   ignores every received cell and message, so that nothing sent before the
+   reset reaches the new session.
+2. It then sends every peer a request with that number, repeated each
+   ``PS_ROTATE_TIME`` until that peer acknowledges the same number.
+3. A peer acts on a request once for each number from a source. It clears
+   its window for that source, sets the head to 0, sets its own sequence
+   number toward the source to 0, and returns to the TM every credit
+   outstanding toward it. It then drains for 1,024 to 1,536 cycles, sending
+   that source nothing but restart messages, and only then answers with an
+   acknowledge of that number. After the acknowledge has left, it holds data
+   toward the source for a further 513 to 1,024 cycles, so that the
+   acknowledge arrives ahead of the first data cell on any plane.
+4. A repeated request is answered with an acknowledge, at once or at the end
+   of the drain. An acknowledge is never answered. An acknowledge of another
+   number, or a second one of the same number, is ignored.
+5. The FIA takes cells and next sequence numbers from a source only once that
+   source has acknowledged the FIA's own current request. A received cell
+   from any other source is dropped and counted in ``CELLS_UNKNOWN``.
+6. The FIA sends a peer no data cell until that peer has acknowledged, nor
+   while it drains or holds toward it. Ingress cells for such a peer are
+   discarded, counted in ``CELLS_DISCARDED``, and their credit is returned to
+   the TM at once.
+
+Two resets of one FIA whose ``time_in[20:4]`` happen to match are not told
+apart by its peers, so the time bus must not be reset with the FIA.
 
 8.5 Control write against a counter update
 ------------------------------------------

@@ -45,6 +45,7 @@ module fia_framer
     localparam logic [1:0] START_PHASE      = 2'd2;
 
     logic        running;
+    logic        framed;
     logic [7:0]  position;
     logic [1:0]  source;
     logic        read_pointer;
@@ -60,7 +61,7 @@ module fia_framer
     assign slot_word         = position[2:0];
     assign slot_end          = running && advance && (slot_word == 3'd7);
     assign next_is_heartbeat = (position[7:3] == 5'd31);
-    assign pick              = slot_end && !next_is_heartbeat && cell_available[read_pointer];
+    assign pick              = slot_end && framed && !next_is_heartbeat && cell_available[read_pointer];
     assign take[0]           = pick && !read_pointer;
     assign take[1]           = pick && read_pointer;
     assign read_index        = slot_word;
@@ -79,6 +80,17 @@ module fia_framer
             end else if (phase == START_PHASE) begin
                 running <= 1'b1;
             end
+        end
+    end
+
+    // The slots ahead of the first frame only run the heartbeat pipeline.
+    // They carry no cell and leave the link at zero, so the first non-zero
+    // word on the link is a frame marker.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            framed <= 1'b0;
+        end else if (slot_end && next_is_heartbeat) begin
+            framed <= 1'b1;
         end
     end
 
@@ -141,8 +153,8 @@ module fia_framer
             word        <= 64'd0;
             word_marker <= 1'b0;
         end else begin
-            word_valid  <= running;
-            word        <= running ? selected_word : 64'd0;
+            word_valid  <= framed;
+            word        <= framed ? selected_word : 64'd0;
             word_marker <= running && (source == SOURCE_HEARTBEAT) && (slot_word == 3'd0);
         end
     end

@@ -47,6 +47,15 @@ module fia_plane_queue
     logic                 head_ready;
     logic                 after_write_q;
 
+    logic                 priority_write;
+    logic                 priority_q;
+    logic [5:0]           priority_row_q;
+    logic                 gap_q;
+    logic [5:0]           gap_row_q;
+    logic [5:0]           head_row;
+    logic [5:0]           next_row;
+    logic                 start_early;
+
     logic [255:0]         low_data;
     logic [255:0]         high_data;
     logic [2:0]           load_word;
@@ -54,6 +63,7 @@ module fia_plane_queue
     logic [2:0]           bypass_word;
     logic [WORD_BITS-1:0] bypass_q;
     logic                 bypass_head_q;
+    logic [5:0]           bypass_row_q;
 
     logic [WORD_BITS-1:0] tx_data_q;
     logic                 tx_valid_q;
@@ -88,11 +98,53 @@ module fia_plane_queue
     );
 
     // ------------------------------------------------------------------------
+    // Pair-state cell ahead of waiting data
+    // ------------------------------------------------------------------------
+    // A pair-state cell is written at the tail like any cell but is sent
+    // next, because the release counts it carries close the credit loop and
+    // would otherwise wait behind a queue kept at its fill limit. Its row is
+    // then left as a gap, which the head steps over. One gap at a time is
+    // kept, and a pair-state cell written while one is open goes in order.
+    assign priority_write = write_enable && (write_cell[TYPE_MSB:TYPE_LSB] == TYPE_PAIR_STATE) &&
+                            !priority_q && !gap_q;
+
+    assign head_row    = (gap_q && gap_row_q == head_row_q) ? head_row_q + 6'd1 : head_row_q;
+    assign next_row    = priority_q ? priority_row_q : head_row;
+    assign start_early = start && priority_q && (priority_row_q != head_row);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || plane_reset) begin
+            priority_q <= 1'b0;
+            gap_q      <= 1'b0;
+        end else begin
+            if (priority_write) begin
+                priority_q <= 1'b1;
+            end else if (start) begin
+                priority_q <= 1'b0;
+            end
+            if (start_early) begin
+                gap_q <= 1'b1;
+            end else if (gap_q && gap_row_q == head_row_q) begin
+                gap_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (priority_write) begin
+            priority_row_q <= write_row_q;
+        end
+        if (start_early) begin
+            gap_row_q <= priority_row_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Read requests
     // ------------------------------------------------------------------------
     // The read at the next edge serves the word loaded one cycle later and
     // the word after it.
-    assign low_row   = (busy_q && word_q <= 3'd2) ? row_q : head_row_q;
+    assign low_row   = (busy_q && word_q <= 3'd2) ? row_q : next_row;
 
     assign low_read  = !write_enable && !plane_reset &&
                        ((busy_q && word_q <= 3'd2) ||
@@ -119,7 +171,8 @@ module fia_plane_queue
     // ------------------------------------------------------------------------
     // Stream control
     // ------------------------------------------------------------------------
-    assign head_ready = bypass_head_q || (low_valid_q && low_row_q == head_row_q);
+    assign head_ready = (bypass_head_q && bypass_row_q == next_row) ||
+                        (low_valid_q && low_row_q == next_row);
 
     assign start  = !busy_q && !plane_reset && count_q != 7'd0 &&
                     credit_q != 2'd0 && head_ready;
@@ -141,7 +194,7 @@ module fia_plane_queue
             busy_q      <= busy_next;
             word_q      <= word_next;
             write_row_q <= write_row_q + {5'd0, write_enable};
-            head_row_q  <= head_row_q + {5'd0, start};
+            head_row_q  <= head_row + {5'd0, start && !start_early};
             count_q     <= count_q + {6'd0, write_enable} - {6'd0, start};
             fill_q      <= fill_q + {6'd0, write_enable} - {6'd0, finish};
             credit_q    <= credit_q + {1'b0, tx_pull} - {1'b0, start};
@@ -150,11 +203,12 @@ module fia_plane_queue
 
     always_ff @(posedge clk) begin
         if (start) begin
-            row_q <= head_row_q;
+            row_q <= next_row;
         end
     end
 
-    assign fill_level = fill_q;
+    // An open gap holds a row, so the spray sees it as a cell
+    assign fill_level = fill_q + {6'd0, gap_q};
 
     // ------------------------------------------------------------------------
     // Word select
@@ -196,9 +250,12 @@ module fia_plane_queue
         if (!rst_n) begin
             bypass_head_q <= 1'b0;
         end else begin
-            bypass_head_q <= write_enable && !busy_next && low_valid_q &&
-                             low_row_q == head_row_q;
+            bypass_head_q <= write_enable && !busy_next && low_valid_q;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        bypass_row_q <= low_row_q;
     end
 
     // ------------------------------------------------------------------------
