@@ -1,0 +1,65 @@
+# ============================================================================
+# settings.tcl : physical settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries and constraints
+# ----------------------------------------------------------------------------
+set settings(vt_list)       {LVT RVT SLVT}
+set settings(sram_masters)  {fakeram7_64x256 fakeram_256x128}
+set settings(block_masters) {fia_plane}
+set settings(dont_use)      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set settings(flow_sdc)      constraints/fia.func.sdc
+set settings(mode_sdc)      {func constraints/fia.func.sdc shift constraints/fia.shift.sdc}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The partitions' row sets the width and the plane queue stacks the band
+# above it. The specification derives both.
+set settings(die_area)        {0 0 426.600 213.300}
+set settings(core_area)       {4.320 4.320 422.280 208.980}
+set settings(site)            asap7sc7p5t
+set settings(tap_cell)        TAPCELL_ASAP7_75t_L
+set settings(tap_distance)    25
+# A partition pitch of 106.272 um (246 times 0.432) keeps every copy on
+# the site grid and on the M5 tracks of its pins.
+set settings(partition_gap)   7.992
+set settings(band_gap)        8.0
+set settings(macro_halo)      2.0
+set settings(queue_channel)   14.0
+set settings(bank_channel)    12.0
+set settings(bank_pair_gap)   6.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set settings(pin_layer) M5
+set settings(pin_sides) {
+    north {host_in_valid host_in_data host_in_ready host_out_ready host_credit_valid
+           host_credit_dest host_credit_count core_clk rst_n sync_in time_in test_mode scan_en
+           scan_in scan_out host_phase host_out_valid host_out_data}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set settings(supply_pin_layer) M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set settings(scan_chains)      8
+set settings(scan_in_port)     scan_in
+set settings(scan_out_port)    scan_out
+set settings(scan_port_first)  16
+set settings(scan_max_length)  1500
+set settings(sync_first_stage) {*_sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set settings(place_density)     0.60
+set settings(case_inputs)       {test_mode}
+set settings(min_routing_layer) M2
+set settings(max_routing_layer) M7

@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl : physical settings of the plane partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries and constraints
+# ----------------------------------------------------------------------------
+set settings(vt_list)       {LVT RVT SLVT}
+set settings(sram_masters)  {}
+set settings(block_masters) {}
+set settings(dont_use)      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set settings(flow_sdc)      constraints/fia_plane.func.sdc
+set settings(mode_sdc)      {func constraints/fia_plane.func.sdc shift constraints/fia_plane.shift.sdc}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 1,820 sites by 270 rows, with a margin of 20 sites and 4 rows all round.
+# The specification derives the size from the first synthesis.
+set settings(die_area)          {0 0 98.280 72.900}
+set settings(core_area)         {1.080 1.080 97.200 71.820}
+set settings(site)              asap7sc7p5t
+set settings(tap_cell)          TAPCELL_ASAP7_75t_L
+set settings(tap_distance)      25
+set settings(target_utilization) 0.62
+set settings(utilization_band)  {0.56 0.62}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Edge, layer and the ports on it, west to east
+set settings(pin_layer)  M5
+set settings(pin_sides) {
+    south {serdes_tx_data serdes_tx_clk serdes_rx_clk serdes_rx_rst_n serdes_rx_data}
+    north {tx_data tx_valid tx_start tx_pull cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid
+           cfg_rdata time_in sync_in core_clk rst_n plane_rst test_mode scan_en scan_in scan_out
+           hb_valid hb_latency rx_valid rx_start rx_end rx_data}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set settings(supply_pin_layer) M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set settings(scan_chains)      4
+set settings(scan_in_port)     scan_in
+set settings(scan_out_port)    scan_out
+set settings(scan_port_first)  0
+set settings(scan_max_length)  1500
+set settings(sync_first_stage) {*_sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set settings(place_density)     0.66
+set settings(case_inputs)       {test_mode}
+set settings(min_routing_layer) M2
+set settings(max_routing_layer) M5

@@ -1,0 +1,142 @@
+# ============================================================================
+# flow.mk : synthesis through placement of fia_plane and fia
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage depends on a stamp holding the hashes of its inputs. The stamp
+# is rewritten only when a hash changes, so a stage reruns on content and
+# never on a date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage template
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) script, $(4) inputs beside the script
+define openroad_stage
+build/$(1)/$(2).sha256: $(3) $(4) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+	$$(content_stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha256
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $$(OPENROAD) -log build/$(1)/logs/$(2).log $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) RTL
+define orfs_synthesis
+build/$(1)/1_synth.sha256: $(2) flow/$(1)/config.mk FORCE
+	$$(content_stamp)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.sha256
+	rm -rf build/$(1)/orfs
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+	    DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$$(CURDIR)/build/$(1)/orfs \
+	    NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS="$$(DONT_USE)" \
+	    $$(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/1_synth.stat
+endef
+
+PLANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/plane/*.sv))
+TOP_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/*.sv)) \
+             $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/plane/*.sv))
+
+$(eval $(call orfs_synthesis,fia_plane,$(PLANE_RTL)))
+$(eval $(call orfs_synthesis,fia,$(TOP_RTL)))
+
+# ----------------------------------------------------------------------------
+# Plane partition
+# ----------------------------------------------------------------------------
+# The stages read the functional SDC alone. The shift SDC serves the
+# reports and sign-off.
+PLANE_SDC := constraints/fia_plane.func.sdc
+
+$(eval $(call openroad_stage,fia_plane,2_floorplan,flow/scripts/floorplan_plane.tcl,build/fia_plane/1_synth.v $(PLANE_SDC)))
+$(eval $(call openroad_stage,fia_plane,3_pdn,flow/scripts/pdn_plane.tcl,build/fia_plane/2_floorplan.odb))
+$(eval $(call openroad_stage,fia_plane,4_scan,flow/scripts/scan.tcl,build/fia_plane/3_pdn.odb))
+$(eval $(call openroad_stage,fia_plane,5_place,flow/scripts/place.tcl,build/fia_plane/4_scan.odb $(PLANE_SDC)))
+
+# Abstract for the top: LEF and one Liberty view a corner, each written in a
+# session of its own
+build/fia_plane/abstract.sha256: flow/scripts/abstract.tcl build/fia_plane/5_place.odb $(PLANE_SDC) FORCE
+	$(content_stamp)
+
+build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.tt.lib build/fia_plane/fia_plane.ff.lib: build/fia_plane/fia_plane.lef ;
+
+build/fia_plane/fia_plane.lef: build/fia_plane/abstract.sha256
+	for corner in SS TT FF; do \
+	    LEVEL=fia_plane CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(OPENROAD) \
+	        -log build/fia_plane/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	done
+
+.PHONY: synth-plane floorplan-plane pdn-plane scan-plane place-plane abstract-plane
+synth-plane:     build/fia_plane/1_synth.v
+floorplan-plane: build/fia_plane/2_floorplan.odb
+pdn-plane:       build/fia_plane/3_pdn.odb
+scan-plane:      build/fia_plane/4_scan.odb
+place-plane:     build/fia_plane/5_place.odb
+abstract-plane:  build/fia_plane/fia_plane.lef
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_SDC := constraints/fia.func.sdc
+
+$(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane.lef $(TOP_SDC)))
+$(eval $(call openroad_stage,fia,3_pdn,flow/scripts/pdn_top.tcl,build/fia/2_floorplan.odb))
+$(eval $(call openroad_stage,fia,4_scan,flow/scripts/scan.tcl,build/fia/3_pdn.odb))
+$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane.ss.lib $(TOP_SDC)))
+
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top
+synth-top:     build/fia/1_synth.v
+floorplan-top: build/fia/2_floorplan.odb
+pdn-top:       build/fia/3_pdn.odb
+scan-top:      build/fia/4_scan.odb
+place-top:     build/fia/5_place.odb
+
+# ----------------------------------------------------------------------------
+# Timing after placement
+# ----------------------------------------------------------------------------
+# Both modes at the slow corner, with the mode SDCs as sign-off reads them
+# $(1) level, $(2) target suffix
+define placed_timing
+.PHONY: report-$(2)
+report-$(2): build/$(1)/5_place.odb
+	for mode in func shift; do \
+	    LEVEL=$(1) STAGE=5_place MODE=$$$$mode CORNER=SS FLOW_HOME=$$(FLOW_HOME) \
+	        $$(OPENROAD) -log build/$(1)/logs/report_$$$$mode.log flow/scripts/report_timing.tcl || exit 1; \
+	done
+endef
+
+$(eval $(call placed_timing,fia_plane,plane))
+$(eval $(call placed_timing,fia,top))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan
+check-floorplan: build/fia_plane/5_place.odb build/fia/5_place.odb
+	LEVEL=fia_plane FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=fia FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl

@@ -1,0 +1,142 @@
+# ============================================================================
+# common.tcl : libraries, design loading and reports
+# ============================================================================
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build_dir $flow_root/build/$level
+
+source $flow_root/flow/$level/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Liberty of one corner (SS, TT or FF) for every Vt in use, the SRAMs'
+# typical views and, at the top, the partition's view of that corner.
+proc read_corner_libs {corner} {
+    global platform_dir settings build_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach vt $settings(vt_list) {
+        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+            read_liberty $lib
+        }
+    }
+    foreach macro $settings(sram_masters) {
+        read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+    foreach block $settings(block_masters) {
+        read_liberty $::flow_root/build/$block/$block.[string tolower $corner].lib
+    }
+}
+
+proc read_physical_libs {} {
+    global platform_dir settings
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $settings(vt_list) {
+        set tag [string map {LVT L RVT R SLVT SL} $vt]
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $settings(sram_masters) {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+    foreach block $settings(block_masters) {
+        read_lef $::flow_root/build/$block/$block.lef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage loading
+# ----------------------------------------------------------------------------
+# The flow SDC is the functional one with scan_en and test_mode left free,
+# so that repair also sees the shift paths.
+proc load_stage {odb} {
+    global build_dir platform_dir settings
+    read_db $build_dir/$odb
+    read_corner_libs SS
+    set ::flow_scan_free 1
+    read_sdc $::flow_root/$settings(flow_sdc)
+    source $platform_dir/setRC.tcl
+    set_dont_use $settings(dont_use)
+}
+
+proc write_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc report_stage {name} {
+    global build_dir
+    set path $build_dir/reports/$name.rpt
+    file mkdir [file dirname $path]
+    file delete -force $path
+    foreach command {
+        report_design_area
+        report_tns
+        report_wns
+        {report_worst_slack -max}
+        {report_worst_slack -min}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+        {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded}
+        {report_checks -path_delay min -group_path_count 3}
+    } {
+        tee -file $path -append -quiet $command
+    }
+}
+
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad]} { continue }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Block terminals of the named ports in order, each bus from bit 0 up
+proc ordered_bterms {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [$block getBTerms] {
+            regsub {\[[0-9]+\]$} [$bterm getName] "" base
+            if {$base eq $name} { lappend bits [$bterm getName] }
+        }
+        if {![llength $bits]} { error "no port named $name" }
+        lappend found {*}[lsort -dictionary $bits]
+    }
+    return $found
+}
+
+# Spreads ports evenly along the north or south edge, over the core's width,
+# on the tracks of a vertical layer
+proc place_edge_pins {edge names layer {from ""} {to ""}} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    if {$from eq ""} { set from [ord::dbu_to_microns [$core xMin]] }
+    if {$to eq ""}   { set to   [ord::dbu_to_microns [$core xMax]] }
+    set y [expr {$edge eq "south" ? [ord::dbu_to_microns [$die yMin]] : [ord::dbu_to_microns [$die yMax]]}]
+    set grid [[ord::get_db_tech] findLayer $layer]
+    set pitch [ord::dbu_to_microns [$grid getPitch]]
+    set offset [ord::dbu_to_microns [$grid getOffset]]
+    set pins [ordered_bterms $names]
+    set step [expr {($to - $from) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+        set x [expr {$from + ($index + 0.5) * $step}]
+        set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] \
+            -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
+        incr index
+    }
+    return [llength $pins]
+}
