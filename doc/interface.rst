@@ -20,6 +20,12 @@ resource, section 8 gives the outcome.
 Bit 0 is the least significant bit. A 64-bit *word* is one ``core_clk`` beat.
 Times are in ``core_clk`` cycles (1 ns) unless a unit is given.
 
+The FIA sends to any of 32 destinations, but it tracks only sources 0 to 15
+on its receive side (``NUM_SOURCES`` = 16, the default of the top's
+parameter). A request, a cell or a release count from a source numbered 16
+or more is dropped, and such a cell is counted in ``CELLS_UNKNOWN``. An
+acknowledge from such a source is taken, so the FIA can still send to it.
+
 2 Top-level ports (``fia``)
 ===========================
 

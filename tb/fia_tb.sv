@@ -1,0 +1,1419 @@
+// ============================================================================
+// fia_tb.sv : self-checking top-level testbench of fia
+// ============================================================================
+`timescale 1ns/1ps
+
+module fia_tb;
+
+    import fia_ref_pkg::*;
+    import fia_tb_fabric_pkg::*;
+
+    localparam logic [4:0] LOCAL_ID = 5'd5;
+
+    // Register addresses
+    localparam logic [15:0] REG_ID              = 16'h0000;
+    localparam logic [15:0] REG_SOURCE_ID       = 16'h0004;
+    localparam logic [15:0] REG_PLANE_ENABLE    = 16'h0008;
+    localparam logic [15:0] REG_PLANE_RESET     = 16'h000C;
+    localparam logic [15:0] REG_FILL_LIMIT      = 16'h0010;
+    localparam logic [15:0] REG_FILTER_SHIFT    = 16'h0014;
+    localparam logic [15:0] REG_DEADLINE_MARGIN = 16'h0018;
+    localparam logic [15:0] REG_PS_IDLE_TIME    = 16'h001C;
+    localparam logic [15:0] REG_PS_ROTATE_TIME  = 16'h0020;
+    localparam logic [15:0] REG_ACKED_PEERS     = 16'h0024;
+    localparam logic [15:0] REG_CELLS_IN        = 16'h0040;
+    localparam logic [15:0] REG_CELLS_OUT       = 16'h0044;
+    localparam logic [15:0] REG_CELLS_LOST      = 16'h0048;
+    localparam logic [15:0] REG_CELLS_LATE      = 16'h004C;
+    localparam logic [15:0] REG_CELLS_UNKNOWN   = 16'h0050;
+    localparam logic [15:0] REG_CELLS_DISCARDED = 16'h0054;
+    localparam logic [15:0] REG_CELLS_FLUSHED   = 16'h0058;
+    localparam logic [15:0] REG_COUNTS_REJECTED = 16'h005C;
+    localparam logic [15:0] REG_BAD_TYPE        = 16'h0060;
+    localparam logic [15:0] REG_PLANE_STATUS    = 16'h1000;
+    localparam logic [15:0] REG_TX_CELLS        = 16'h1004;
+    localparam logic [15:0] REG_RX_CELLS        = 16'h1008;
+    localparam logic [15:0] REG_RX_CRC_ERRORS   = 16'h100C;
+    localparam logic [15:0] REG_LOCK_LOSSES     = 16'h1010;
+    localparam logic [15:0] REG_HB_LATENCY      = 16'h1014;
+
+    localparam logic [1:0] OP_NONE  = 2'd0;
+    localparam logic [1:0] OP_WRITE = 2'd1;
+    localparam logic [1:0] OP_READ  = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Ports
+    // ------------------------------------------------------------------------
+    logic         core_clk = 1'b0;
+    logic         rst_n    = 1'b0;
+    logic         sync_in  = 1'b0;
+    logic [47:0]  time_in  = '0;
+    logic         host_clk;
+    logic         host_in_valid;
+    logic [511:0] host_in_data;
+    logic         host_in_ready;
+    logic         host_out_valid;
+    logic [511:0] host_out_data;
+    logic         host_out_ready;
+    logic         host_credit_valid;
+    logic [4:0]   host_credit_dest;
+    logic [4:0]   host_credit_count;
+    logic         host_phase;
+    logic [255:0] serdes0_tx_data, serdes1_tx_data, serdes2_tx_data, serdes3_tx_data;
+    logic         serdes0_tx_clk,  serdes1_tx_clk,  serdes2_tx_clk,  serdes3_tx_clk;
+    logic [255:0] serdes0_rx_data, serdes1_rx_data, serdes2_rx_data, serdes3_rx_data;
+    logic         serdes0_rx_clk,  serdes1_rx_clk,  serdes2_rx_clk,  serdes3_rx_clk;
+    logic         serdes0_rx_rst_n, serdes1_rx_rst_n, serdes2_rx_rst_n, serdes3_rx_rst_n;
+    logic [23:0]  scan_out;
+
+    // ------------------------------------------------------------------------
+    // Design and bench parts
+    // ------------------------------------------------------------------------
+    fia dut (
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .sync_in           (sync_in),
+        .time_in           (time_in),
+        .host_in_valid     (host_in_valid),
+        .host_in_data      (host_in_data),
+        .host_in_ready     (host_in_ready),
+        .host_out_valid    (host_out_valid),
+        .host_out_data     (host_out_data),
+        .host_out_ready    (host_out_ready),
+        .host_credit_valid (host_credit_valid),
+        .host_credit_dest  (host_credit_dest),
+        .host_credit_count (host_credit_count),
+        .host_phase        (host_phase),
+        .serdes0_tx_data   (serdes0_tx_data),
+        .serdes0_tx_clk    (serdes0_tx_clk),
+        .serdes0_rx_data   (serdes0_rx_data),
+        .serdes0_rx_clk    (serdes0_rx_clk),
+        .serdes0_rx_rst_n  (serdes0_rx_rst_n),
+        .serdes1_tx_data   (serdes1_tx_data),
+        .serdes1_tx_clk    (serdes1_tx_clk),
+        .serdes1_rx_data   (serdes1_rx_data),
+        .serdes1_rx_clk    (serdes1_rx_clk),
+        .serdes1_rx_rst_n  (serdes1_rx_rst_n),
+        .serdes2_tx_data   (serdes2_tx_data),
+        .serdes2_tx_clk    (serdes2_tx_clk),
+        .serdes2_rx_data   (serdes2_rx_data),
+        .serdes2_rx_clk    (serdes2_rx_clk),
+        .serdes2_rx_rst_n  (serdes2_rx_rst_n),
+        .serdes3_tx_data   (serdes3_tx_data),
+        .serdes3_tx_clk    (serdes3_tx_clk),
+        .serdes3_rx_data   (serdes3_rx_data),
+        .serdes3_rx_clk    (serdes3_rx_clk),
+        .serdes3_rx_rst_n  (serdes3_rx_rst_n),
+        .test_mode         (1'b0),
+        .scan_en           (1'b0),
+        .scan_in           (24'd0),
+        .scan_out          (scan_out)
+    );
+
+    fia_tb_host u_host (
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .sync_in           (sync_in),
+        .host_clk          (host_clk),
+        .host_in_valid     (host_in_valid),
+        .host_in_data      (host_in_data),
+        .host_in_ready     (host_in_ready),
+        .host_out_valid    (host_out_valid),
+        .host_out_data     (host_out_data),
+        .host_out_ready    (host_out_ready),
+        .host_credit_valid (host_credit_valid),
+        .host_credit_dest  (host_credit_dest),
+        .host_credit_count (host_credit_count),
+        .host_phase        (host_phase)
+    );
+
+    fia_tb_link_out #(.PLANE(0)) u_rx0 (.rx_clk(serdes0_rx_clk), .rx_data(serdes0_rx_data), .rx_rst_n(serdes0_rx_rst_n));
+    fia_tb_link_out #(.PLANE(1)) u_rx1 (.rx_clk(serdes1_rx_clk), .rx_data(serdes1_rx_data), .rx_rst_n(serdes1_rx_rst_n));
+    fia_tb_link_out #(.PLANE(2)) u_rx2 (.rx_clk(serdes2_rx_clk), .rx_data(serdes2_rx_data), .rx_rst_n(serdes2_rx_rst_n));
+    fia_tb_link_out #(.PLANE(3)) u_rx3 (.rx_clk(serdes3_rx_clk), .rx_data(serdes3_rx_data), .rx_rst_n(serdes3_rx_rst_n));
+
+    fia_tb_link_in #(.PLANE(0)) u_tx0 (.core_clk(core_clk), .tx_clk(serdes0_tx_clk), .tx_data(serdes0_tx_data));
+    fia_tb_link_in #(.PLANE(1)) u_tx1 (.core_clk(core_clk), .tx_clk(serdes1_tx_clk), .tx_data(serdes1_tx_data));
+    fia_tb_link_in #(.PLANE(2)) u_tx2 (.core_clk(core_clk), .tx_clk(serdes2_tx_clk), .tx_data(serdes2_tx_data));
+    fia_tb_link_in #(.PLANE(3)) u_tx3 (.core_clk(core_clk), .tx_clk(serdes3_tx_clk), .tx_data(serdes3_tx_data));
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+    string  test_name    = "workload";
+    real    period_ns    = 1.0;
+    longint watchdog_ns  = 60000;
+    int     first_peer   = 8;
+    int     last_peer    = 31;
+    longint skip_adjust  = 0;
+    longint sync_edge    = -1;
+
+    // Expected counter values since the last rst_n
+    longint base_in       = 0;
+    longint base_out      = 0;
+    longint base_lost     = 0;
+    longint base_skipped  = 0;
+    longint expect_late   = 0;
+    longint expect_unknown = 0;
+    longint expect_discarded = 0;
+    longint base_discarded = 0;
+    longint release_edge = -1;
+    longint expect_bad_type = 0;
+    longint expect_rejected_min = 0;
+    longint expect_rejected_max = 0;
+    bit     check_rejected = 1'b0;
+    int     expect_lock_losses_min [PLANES];
+    int     expect_lock_losses_max [PLANES];
+    bit     check_crc_errors = 1'b1;
+    longint crc_base [PLANES];
+
+    // ------------------------------------------------------------------------
+    // Clock, time bus and far ends
+    // ------------------------------------------------------------------------
+    initial begin : core_clock
+        real half;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 1.0;
+        end
+        half = period_ns / 2.0;
+        forever begin
+            #(half);
+            core_clk = ~core_clk;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        fabric.now++;
+    end
+
+    always @(negedge core_clk) begin
+        time_in <= 48'(fabric.now);
+        fabric.step();
+    end
+
+    // Credits toward a peer in its drain or hold come back at once
+    always @(negedge core_clk) begin
+        if (fabric != null && !fabric.failed) begin
+            for (int peer = 0; peer < PEERS; peer++) begin
+                int held;
+                if (fabric.restarts[peer].size() == 0
+                    || fabric.window_state(peer, fabric.now - CREDIT_RETURN) != WINDOW_CLOSED
+                    || fabric.window_state(peer, fabric.now) != WINDOW_CLOSED) begin
+                    continue;
+                end
+                held = WINDOW - u_host.credit[peer] - fabric.accepted_since(peer, fabric.now - CREDIT_RETURN);
+                if (u_host.offer_valid && u_host.offer[63:61] == TYPE_DATA && u_host.offer[60:56] == 5'(peer)) begin
+                    held--;
+                end
+                if (held > 0) begin
+                    fabric.fail($sformatf("%0d credits toward FIA %0d not returned %0d ns into its restart drain or hold (%s)",
+                                          held, peer, CREDIT_RETURN, fabric.window_text(peer)));
+                end
+            end
+        end
+    end
+
+    initial begin : watchdog
+        #1;
+        #(watchdog_ns * 1.0);
+        fabric.fail($sformatf("watchdog after %0d ns", watchdog_ns));
+    end
+
+    // ------------------------------------------------------------------------
+    // Common tasks
+    // ------------------------------------------------------------------------
+    task automatic cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_ns(longint span);
+        longint end_time;
+        end_time = fabric.now + span;
+        while (fabric.now < end_time) begin
+            @(negedge core_clk);
+        end
+    endtask
+
+    task automatic write(logic [15:0] address, logic [31:0] value);
+        logic [1:0]  status;
+        logic [31:0] data;
+        u_host.access(OP_WRITE, address, value, status, data);
+        if (status != 2'd0 || data != value) begin
+            fabric.fail($sformatf("write 0x%08h to 0x%04h answered status %0d data 0x%08h",
+                                  value, address, status, data));
+        end
+    endtask
+
+    task automatic read(logic [15:0] address, output logic [31:0] value);
+        logic [1:0] status;
+        u_host.access(OP_READ, address, 32'd0, status, value);
+        if (status != 2'd0) begin
+            fabric.fail($sformatf("read of 0x%04h answered status %0d", address, status));
+        end
+    endtask
+
+    task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+        logic [31:0] value;
+        read(address, value);
+        if (value != expected) begin
+            fabric.fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+        end
+    endtask
+
+    task automatic expect_range(logic [15:0] address, longint low, longint high, string name);
+        logic [31:0] value;
+        read(address, value);
+        if (longint'(value) < low || longint'(value) > high) begin
+            fabric.fail($sformatf("%s (0x%04h) reads %0d, expected %0d to %0d", name, address, value, low, high));
+        end
+    endtask
+
+    // The pulse is sampled phase cycles, modulo 4, after the previous one
+    task automatic pulse_sync(int phase);
+        @(negedge core_clk);
+        if (phase >= 0 && sync_edge >= 0) begin
+            while ((fabric.now + 1 - sync_edge) % 4 != phase) begin
+                @(negedge core_clk);
+            end
+        end
+        sync_in   = 1'b1;
+        sync_edge = fabric.now + 1;
+        realign_window(sync_edge);
+        if (fabric.trace) begin
+            $display("%0d: sync_in sampled at edge %0d", fabric.now, sync_edge);
+        end
+        @(negedge core_clk);
+        sync_in = 1'b0;
+    endtask
+
+    // A link divider holds at the first frame boundary within 256 cycles of the pulse, so the link cycle
+    // that carries the marker lasts up to 7 cycles. One more edge allows for the output register.
+    localparam int REALIGN_CYCLES = 256;
+    localparam int REALIGN_WINDOW = REALIGN_CYCLES + 4 + 3 + 1;
+
+    function automatic void realign_window(longint edge_index);
+        u_tx0.realign_checks(edge_index + REALIGN_WINDOW);
+        u_tx1.realign_checks(edge_index + REALIGN_WINDOW);
+        u_tx2.realign_checks(edge_index + REALIGN_WINDOW);
+        u_tx3.realign_checks(edge_index + REALIGN_WINDOW);
+        fabric.tx_latency_restart();
+    endfunction
+
+    function automatic void tx_grace(longint end_time);
+        u_tx0.restart_checks(end_time);
+        u_tx1.restart_checks(end_time);
+        u_tx2.restart_checks(end_time);
+        u_tx3.restart_checks(end_time);
+        fabric.tx_latency_restart();
+    endfunction
+
+    function automatic void zero_allowed(bit allowed);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            fabric.tx_zero_allowed[plane] = allowed;
+        end
+    endfunction
+
+    function automatic longint plane_rises(int plane);
+        case (plane)
+            0: return u_tx0.last_rise;
+            1: return u_tx1.last_rise;
+            2: return u_tx2.last_rise;
+            default: return u_tx3.last_rise;
+        endcase
+    endfunction
+
+    function automatic int plane_stretches(int plane, output longint stretch_time);
+        case (plane)
+            0: begin stretch_time = u_tx0.stretch_time; return u_tx0.stretches; end
+            1: begin stretch_time = u_tx1.stretch_time; return u_tx1.stretches; end
+            2: begin stretch_time = u_tx2.stretch_time; return u_tx2.stretches; end
+            default: begin stretch_time = u_tx3.stretch_time; return u_tx3.stretches; end
+        endcase
+    endfunction
+
+    function automatic logic [31:0] peer_mask();
+        logic [31:0] mask;
+        mask = '0;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            mask[peer] = fabric.peers[peer] != null;
+        end
+        return mask;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Receive clocks: +100 ppm on even planes, -100 ppm on odd planes
+    // ------------------------------------------------------------------------
+    task automatic start_links(int latency0, int latency1, int latency2, int latency3, bit same_clock);
+        real fast;
+        real slow;
+        fast = 4.0 * period_ns * (1.0 - 100e-6);
+        slow = 4.0 * period_ns * (1.0 + 100e-6);
+        fabric.latency[0] = latency0;
+        fabric.latency[1] = latency1;
+        fabric.latency[2] = latency2;
+        fabric.latency[3] = latency3;
+        if (same_clock) begin
+            u_rx0.configure(fast, 0.25, latency0);
+            u_rx1.configure(fast, 0.25, latency1);
+            u_rx2.configure(fast, 0.25, latency2);
+            u_rx3.configure(fast, 0.25, latency3);
+        end
+        else begin
+            u_rx0.configure(fast, 0.25, latency0);
+            u_rx1.configure(slow, 1.30, latency1);
+            u_rx2.configure(fast, 2.15, latency2);
+            u_rx3.configure(slow, 3.05, latency3);
+        end
+        fork
+            u_rx0.release_now();
+            u_rx1.release_now();
+            u_rx2.release_now();
+            u_rx3.release_now();
+        join
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset, sync and restart exchange
+    // ------------------------------------------------------------------------
+    task automatic core_reset(int length, int sync_delay, int phase);
+        logic [7:0] tag;
+        zero_allowed(1'b1);
+        @(negedge core_clk);
+        rst_n = 1'b0;
+        u_host.reset_state(fabric.now);
+        tx_grace(fabric.now + length + sync_delay + 64);
+        fabric.traffic = 1'b0;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                fabric.peers[peer].may_send = 1'b0;
+                fabric.local_loss_ok[peer]  = 1'b1;
+            end
+        end
+        fabric.local_reset();
+        cycles(length);
+        rst_n = 1'b1;
+        release_edge = fabric.now + 1;
+        cycles(sync_delay);
+
+        // The first access is offered before the pulse and must enter in the first host_clk cycle
+        tag = u_host.post(OP_WRITE, REG_SOURCE_ID, 32'(LOCAL_ID));
+        pulse_sync(phase);
+        fork
+            begin
+                logic [1:0]  status;
+                logic [31:0] data;
+                u_host.collect(tag, status, data);
+                if (status != 0 || data != 32'(LOCAL_ID)) begin
+                    fabric.fail("SOURCE_ID write after reset answered wrongly");
+                end
+            end
+        join
+        if (u_host.first_ready < 0 || u_host.first_ready > sync_edge + 24) begin
+            fabric.fail($sformatf("host_in_ready first high %0d cycles after sync_in",
+                                  u_host.first_ready - sync_edge));
+        end
+        if (u_host.first_accept != u_host.first_ready + 2) begin
+            fabric.fail($sformatf("first access accepted at %0d, host_in_ready first high at %0d, sync at %0d",
+                                  u_host.first_accept, u_host.first_ready, sync_edge));
+        end
+    endtask
+
+    task automatic dump_planes();
+        logic [31:0] values [6];
+        for (int plane = 0; plane < PLANES; plane++) begin
+            for (int index = 0; index < 6; index++) begin
+                read(REG_PLANE_STATUS | (16'(plane) << 8) | 16'(4 * index), values[index]);
+            end
+            $display("plane %0d: PLANE_STATUS 0x%0h TX_CELLS %0d RX_CELLS %0d RX_CRC_ERRORS %0d LOCK_LOSSES %0d HB_LATENCY %0d",
+                     plane, values[0], values[1], values[2], values[3], values[4], values[5]);
+        end
+    endtask
+
+    // Wait for every far end to acknowledge, then allow traffic with it
+    task automatic await_peers(longint limit);
+        logic [31:0] value;
+        longint      start;
+        start = fabric.now;
+        forever begin
+            read(REG_ACKED_PEERS, value);
+            if (value == peer_mask()) begin
+                break;
+            end
+            if ((value & ~peer_mask()) != 0) begin
+                fabric.fail($sformatf("ACKED_PEERS 0x%08h names FIAs that never answered", value));
+            end
+            if (fabric.now - start > limit) begin
+                dump_planes();
+                fabric.fail($sformatf("ACKED_PEERS 0x%08h, expected 0x%08h", value, peer_mask()));
+            end
+            wait_ns(200);
+        end
+        zero_allowed(1'b0);
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b0;
+            if (fabric.peers[peer] != null && release_edge >= 0
+                && (fabric.first_request_time[peer] < release_edge + RESTART_QUIET
+                    || fabric.first_request_time[peer] > release_edge + RESTART_QUIET + 512 + 4 * WINDOW_EDGE)) begin
+                fabric.fail($sformatf("first restart request toward FIA %0d left %0d ns after rst_n rose, expected %0d to %0d",
+                                      peer, fabric.first_request_time[peer] - release_edge, RESTART_QUIET,
+                                      RESTART_QUIET + 512 + 4 * WINDOW_EDGE));
+            end
+        end
+        base_in      = u_host.data_in;
+        base_out     = u_host.data_out;
+        base_lost    = fabric.lost_toward_local;
+        base_skipped = fabric.skipped_from_local;
+        base_discarded = fabric.discarded_by_local;
+        for (int plane = 0; plane < PLANES; plane++) begin
+            crc_base[plane] = fabric.crc_errors_sent[plane];
+        end
+    endtask
+
+    task automatic power_on();
+        core_reset(40, 12, -1);
+        await_peers(12000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Traffic
+    // ------------------------------------------------------------------------
+    task automatic traffic(int first_dest, int last_dest, int first_source, int last_source);
+        for (int peer = 0; peer < PEERS; peer++) begin
+            u_host.dest_on[peer]   = fabric.peers[peer] != null && peer >= first_dest && peer <= last_dest;
+            fabric.source_on[peer] = fabric.peers[peer] != null && peer >= first_source && peer <= last_source;
+        end
+        u_host.traffic = 1'b1;
+        fabric.traffic = 1'b1;
+    endtask
+
+    task automatic measure(longint warm_up, longint window, bit enforce);
+        real ingress;
+        real egress;
+        void'($value$plusargs("warm_up_ns=%d", warm_up));
+        void'($value$plusargs("window_ns=%d", window));
+        wait_ns(warm_up);
+        u_host.measured_cycles = 0;
+        u_host.measured_in     = 0;
+        u_host.measured_out    = 0;
+        u_host.measured_empty  = 0;
+        u_host.measured_held   = 0;
+        u_host.measuring       = 1'b1;
+        fabric.starved_slots   = 0;
+        fabric.offered_slots   = 0;
+        wait_ns(window);
+        u_host.measuring = 1'b0;
+        $display("far ends: %0d cells offered, %0d slots with every source waiting for credit",
+                 fabric.offered_slots, fabric.starved_slots);
+        ingress = 100.0 * real'(u_host.measured_in) / real'(u_host.measured_cycles);
+        egress  = 100.0 * real'(u_host.measured_out) / real'(u_host.measured_cycles);
+        $display("measured over %0d host_clk cycles: %0d with nothing offered, %0d offered and not ready",
+                 u_host.measured_cycles, u_host.measured_empty, u_host.measured_held);
+        $display("FIGURE ingress_pct %0.2f", ingress);
+        $display("FIGURE egress_pct %0.2f", egress);
+        if (enforce && (ingress < 93.75 || egress < 93.75)) begin
+            fabric.fail($sformatf("throughput under 93.75%%: ingress %0.2f egress %0.2f", ingress, egress));
+        end
+    endtask
+
+    function automatic bit drained();
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.outstanding_of(peer) != 0) begin
+                return 1'b0;
+            end
+        end
+        return u_host.credits_home() && fabric.waiting_toward_local() == 0 && fabric.waiting_from_local() == 0;
+    endfunction
+
+    task automatic drain(longint limit);
+        longint start;
+        u_host.traffic = 1'b0;
+        fabric.traffic = 1'b0;
+        write(REG_PS_ROTATE_TIME, 32'd64);
+        fabric.rotate_time = 256;
+        start = fabric.now;
+        while (!drained()) begin
+            wait_ns(50);
+            if (fabric.now - start > limit) begin
+                string stuck;
+                stuck = "";
+                for (int peer = 0; peer < PEERS; peer++) begin
+                    if (u_host.credit[peer] != WINDOW) begin
+                        stuck = {stuck, $sformatf(" credits[%0d]=%0d", peer, u_host.credit[peer])};
+                    end
+                    if (fabric.outstanding_of(peer) != 0) begin
+                        stuck = {stuck, $sformatf(" far_end[%0d].outstanding=%0d", peer,
+                                                  fabric.peers[peer].outstanding)};
+                    end
+                end
+                fabric.fail($sformatf("traffic did not drain: toward_local %0d from_local %0d%s",
+                                      fabric.waiting_toward_local(), fabric.waiting_from_local(), stuck));
+            end
+        end
+        wait_ns(600);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Counters against the scoreboards
+    // ------------------------------------------------------------------------
+    task automatic check_counters();
+        logic [31:0] value;
+        fabric.close_toward_local();
+        expect_register(REG_CELLS_IN,  32'(u_host.data_in - base_in), "CELLS_IN");
+        expect_register(REG_CELLS_OUT, 32'(u_host.data_out - base_out), "CELLS_OUT");
+        expect_register(REG_CELLS_LOST, 32'(fabric.lost_toward_local - base_lost), "CELLS_LOST");
+        expect_register(REG_CELLS_LATE, 32'(expect_late), "CELLS_LATE");
+        expect_register(REG_CELLS_UNKNOWN, 32'(expect_unknown), "CELLS_UNKNOWN");
+        if (fabric.discarded_by_local != base_discarded) begin
+            $display("%0d TM cells discarded in restart drain or hold", fabric.discarded_by_local - base_discarded);
+        end
+        expect_register(REG_CELLS_DISCARDED, 32'(expect_discarded + fabric.discarded_by_local - base_discarded),
+                        "CELLS_DISCARDED");
+        expect_register(REG_CELLS_FLUSHED, 32'(fabric.skipped_from_local - base_skipped - skip_adjust),
+                        "CELLS_FLUSHED");
+        expect_register(REG_BAD_TYPE, 32'(expect_bad_type), "BAD_TYPE");
+        if (check_rejected) begin
+            expect_range(REG_COUNTS_REJECTED, expect_rejected_min, expect_rejected_max, "COUNTS_REJECTED");
+        end
+        for (int plane = 0; plane < PLANES; plane++) begin
+            logic [15:0] offset;
+            offset = 16'(plane) << 8;
+            expect_register(REG_PLANE_STATUS | offset, 32'd1, $sformatf("PLANE_STATUS of plane %0d", plane));
+            if (check_crc_errors) begin
+                expect_register(REG_RX_CRC_ERRORS | offset, 32'(fabric.crc_errors_sent[plane] - crc_base[plane]),
+                                $sformatf("RX_CRC_ERRORS of plane %0d", plane));
+            end
+            expect_range(REG_LOCK_LOSSES | offset, expect_lock_losses_min[plane], expect_lock_losses_max[plane],
+                         $sformatf("LOCK_LOSSES of plane %0d", plane));
+            expect_range(REG_HB_LATENCY | offset, fabric.latency[plane] - 4, fabric.latency[plane] + 64,
+                         $sformatf("HB_LATENCY of plane %0d", plane));
+        end
+    endtask
+
+    task automatic finish();
+        if (fabric.deferred != "") begin
+            fabric.fail(fabric.deferred);
+        end
+        if (fabric.failed) begin
+            return;
+        end
+        if (!fabric.tx_latency_equal) begin
+            fabric.fail($sformatf("transmit latency differs between planes: %0d %0d %0d %0d",
+                                  fabric.tx_latency[0], fabric.tx_latency[1],
+                                  fabric.tx_latency[2], fabric.tx_latency[3]));
+        end
+        if (fabric.failed) begin
+            return;
+        end
+        $display("FIGURE cycles %0d", fabric.now);
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reference model against independent vectors
+    // ------------------------------------------------------------------------
+    task automatic check_vectors();
+        int          file;
+        int          kind;
+        cell_t       value;
+        logic [31:0] crc;
+        int          index;
+        logic [63:0] mask;
+        string       line;
+        int          checked;
+
+        file = $fopen("tests/cases/crc_vectors.txt", "r");
+        if (file == 0) begin
+            fabric.fail("tests/cases/crc_vectors.txt not found");
+        end
+        void'($fgets(line, file));
+        checked = 0;
+        while ($fscanf(file, "%d %h %h\n", kind, value, crc) == 3) begin
+            if (kind == 0 && cell_crc(value) != crc) begin
+                fabric.fail($sformatf("CRC model gives 0x%08h, vector 0x%08h", cell_crc(value), crc));
+            end
+            if (kind == 1 && heartbeat_cell(value[47:0])[479:448] != crc) begin
+                fabric.fail($sformatf("heartbeat CRC model gives 0x%08h, vector 0x%08h",
+                                      heartbeat_cell(value[47:0])[479:448], crc));
+            end
+            checked++;
+        end
+        $fclose(file);
+
+        file = $fopen("tests/cases/scrambler_vectors.txt", "r");
+        if (file == 0) begin
+            fabric.fail("tests/cases/scrambler_vectors.txt not found");
+        end
+        void'($fgets(line, file));
+        while ($fscanf(file, "%d %h\n", index, mask) == 2) begin
+            if (scramble(64'd0, index + 1) != mask) begin
+                fabric.fail($sformatf("scrambler word %0d gives 0x%016h, vector 0x%016h",
+                                      index, scramble(64'd0, index + 1), mask));
+            end
+            checked++;
+        end
+        $fclose(file);
+        if (checked != 40 + 255) begin
+            fabric.fail($sformatf("%0d check vectors read, expected %0d", checked, 40 + 255));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Closing of a run
+    // ------------------------------------------------------------------------
+    task automatic close_run(bit rejected_exact);
+        longint low;
+        longint high;
+        drain(20000);
+        fabric.close_from_local();
+        if (rejected_exact) begin
+            fabric.rejected_bounds(16, low, high);
+            expect_rejected_min = low;
+            expect_rejected_max = high;
+            check_rejected      = 1'b1;
+        end
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // workload: sustained two-way traffic
+    // ------------------------------------------------------------------------
+    task automatic run_workload();
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        u_host.check_release = 1'b1;
+        measure(1536, 3072, 1'b1);
+        u_host.check_release = 1'b0;
+        close_run(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // one_way: credits ride only in pair-state messages
+    // ------------------------------------------------------------------------
+    task automatic run_one_way();
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(20, last_peer, first_peer, 19);
+        measure(1536, 3072, 1'b1);
+        close_run(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_core: rst_n in mid-traffic, out-of-phase sync, far-end restart
+    // ------------------------------------------------------------------------
+    task automatic run_reset_core();
+        int          peer;
+        int          owed;
+        logic [16:0] number;
+        longint      start;
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(1200);
+
+        // rst_n alone, with the sync pulse an odd number of cycles from the last one
+        number = fabric.request_number[first_peer];
+        begin
+            longint previous_sync;
+            previous_sync = sync_edge;
+            core_reset(300, 13, 3);
+            if ((sync_edge - previous_sync) % 2 == 0) begin
+                fabric.fail("reset_core: sync pulse was not out of phase");
+            end
+        end
+        for (int index = 0; index < PEERS; index++) begin
+            fabric.toward_local[index].delete();
+            fabric.count_notes[index].delete();
+        end
+
+        // No data cell has crossed the host links since rst_n
+        expect_register(REG_CELLS_IN,  32'd0, "CELLS_IN after rst_n");
+        expect_register(REG_CELLS_OUT, 32'd0, "CELLS_OUT after rst_n");
+        await_peers(12000);
+        if (fabric.request_number[first_peer] == number) begin
+            fabric.fail($sformatf("restart number 0x%05h used again after rst_n", number));
+        end
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(800);
+
+        // A destination that never acknowledged: cells discarded, credits back at once
+        begin
+            int dest;
+            dest = 2;
+            u_host.dest_on[dest] = 1'b1;
+            u_host.budget[dest]  = 3;
+            wait_ns(200);
+            if (u_host.credit[dest] != WINDOW || u_host.budget[dest] != 0) begin
+                fabric.fail($sformatf("cells toward unacknowledged FIA %0d: credits %0d, %0d still to send",
+                                      dest, u_host.credit[dest], u_host.budget[dest]));
+            end
+            u_host.dest_on[dest] = 1'b0;
+            fabric.from_local[dest].delete();
+            expect_discarded += 3;
+        end
+
+        // Far-end restart of one peer while the others carry on
+        peer = 9;
+        fabric.source_on[peer] = 1'b0;
+        fabric.frozen[peer]    = 1'b1;
+        wait_ns(400);
+        u_host.dest_on[peer] = 1'b0;
+        wait_ns(300);
+        owed = WINDOW - u_host.credit[peer];
+        if (owed == 0) begin
+            fabric.fail("reset_core: no credit outstanding toward the restarting peer");
+        end
+        if (fabric.toward_local[peer].size() != 0) begin
+            fabric.fail("reset_core: restarting peer still has cells in flight");
+        end
+        fabric.local_loss_ok[peer] = 1'b1;
+        number = 17'h1A5C3;
+        fabric.restart_peer(peer, number);
+        fabric.frozen[peer] = 1'b0;
+        start = fabric.now;
+        while (!(fabric.answers_seen[peer] > 0 && fabric.answer_number[peer] == number)) begin
+            wait_ns(20);
+            if (fabric.now - start > 4000) begin
+                fabric.fail("reset_core: the far-end restart request was never acknowledged");
+            end
+        end
+        wait_ns(100);
+        if (u_host.credit[peer] != WINDOW) begin
+            fabric.fail($sformatf("reset_core: %0d of %0d outstanding credits returned after the restart",
+                                  u_host.credit[peer] - (WINDOW - owed), owed));
+        end
+        while (!fabric.peers[peer].started) begin
+            wait_ns(20);
+        end
+        fabric.local_loss_ok[peer] = 1'b0;
+        u_host.dest_on[peer]   = 1'b1;
+        fabric.source_on[peer] = 1'b1;
+        wait_ns(HOLD_MAX + 600);
+        if (fabric.peers[peer].released == 0) begin
+            fabric.fail("reset_core: nothing delivered to the restarted peer");
+        end
+        $display("restart of FIA %0d: %s", peer, fabric.window_text(peer));
+        close_run(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_rx: each receive reset alone in mid-traffic
+    // ------------------------------------------------------------------------
+    task automatic wait_locked(int plane, longint limit);
+        logic [31:0] value;
+        longint      start;
+        start = fabric.now;
+        forever begin
+            read(REG_PLANE_STATUS | (16'(plane) << 8), value);
+            if (value[0]) begin
+                break;
+            end
+            if (fabric.now - start > limit) begin
+                fabric.fail($sformatf("plane %0d did not lock again (PLANE_STATUS 0x%08h)", plane, value));
+            end
+            wait_ns(100);
+        end
+    endtask
+
+    task automatic run_reset_rx();
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(1000);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            longint start;
+            start = fabric.now;
+            fabric.add_loss_window(plane, start - 64, start + 2500);
+            case (plane)
+                0: begin u_rx0.reset_pulse(); wait_ns(40); u_rx0.release_at_cell(); end
+                1: begin u_rx1.reset_pulse(); wait_ns(40); u_rx1.release_at_cell(); end
+                2: begin u_rx2.reset_pulse(); wait_ns(40); u_rx2.release_at_cell(); end
+                default: begin u_rx3.reset_pulse(); wait_ns(40); u_rx3.release_at_cell(); end
+            endcase
+            wait_locked(plane, 2400);
+            if (fabric.now > start + 2500) begin
+                fabric.fail($sformatf("plane %0d relock took %0d ns", plane, fabric.now - start));
+            end
+            expect_lock_losses_max[plane] = 1;
+            wait_ns(500);
+        end
+        close_run(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // plane_reset: one plane, then all four, in mid-traffic
+    // ------------------------------------------------------------------------
+    task automatic run_plane_reset();
+        logic [31:0] value;
+        int          seen;
+        longint      flushed;
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        check_crc_errors = 1'b0;
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(1000);
+
+        // Plane 2 alone
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b1;
+        end
+        fabric.tx_zero_allowed[2] = 1'b1;
+        u_tx2.restart_checks(fabric.now + 4000);
+        fabric.add_loss_window(2, fabric.now - 64, fabric.now + 4000);
+        write(REG_PLANE_RESET, 32'h4);
+        expect_register(REG_PLANE_RESET, 32'h4, "PLANE_RESET");
+        read(REG_PLANE_STATUS | 16'h0200, value);
+        if (value[1] != 1'b1 || value[0] != 1'b0) begin
+            fabric.fail($sformatf("PLANE_STATUS of plane 2 in soft reset reads 0x%08h", value));
+        end
+        seen = fabric.cells_seen[2];
+        wait_ns(800);
+        if (fabric.cells_seen[2] != seen || u_tx2.locked) begin
+            fabric.fail("plane 2 kept sending in soft reset");
+        end
+        write(REG_PLANE_RESET, 32'h0);
+        wait_locked(2, 3000);
+        expect_lock_losses_max[2] = 2;
+        wait_ns(1000);
+        if (!u_tx2.locked) begin
+            fabric.fail("plane 2 transmit link did not come back after its soft reset");
+        end
+        fabric.tx_zero_allowed[2] = 1'b0;
+
+        // All four: ingress keeps going, cells are discarded and counted
+        zero_allowed(1'b1);
+        tx_grace(fabric.now + 5000);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            fabric.add_loss_window(plane, fabric.now - 64, fabric.now + 5000);
+            expect_lock_losses_max[plane] += 2;
+        end
+        write(REG_PLANE_RESET, 32'hF);
+        u_host.measured_cycles = 0;
+        u_host.measured_empty  = 0;
+        u_host.measured_held   = 0;
+        u_host.measuring       = 1'b1;
+        wait_ns(400);
+        u_host.measuring = 1'b0;
+        if (u_host.measured_cycles - u_host.measured_empty < 100
+            || u_host.measured_held > (u_host.measured_cycles - u_host.measured_empty) / 16 + 2) begin
+            fabric.fail($sformatf("ingress stalled with every plane in reset: %0d cells offered, %0d held back",
+                                  u_host.measured_cycles - u_host.measured_empty, u_host.measured_held));
+        end
+        expect_register(REG_PLANE_RESET, 32'hF, "PLANE_RESET");
+        write(REG_PLANE_RESET, 32'h0);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            wait_locked(plane, 3000);
+        end
+        wait_ns(1000);
+        zero_allowed(1'b0);
+        drain(20000);
+        fabric.close_from_local();
+
+        // Discarded cells may or may not hold a sequence number, so the far ends skip them or never miss them
+        read(REG_CELLS_FLUSHED, value);
+        flushed = value;
+        read(REG_CELLS_DISCARDED, value);
+        // Cells in a partition's two transmit buffers or on its link are lost with it, uncounted
+        if (flushed + longint'(value) > fabric.missing_from_local
+            || flushed + longint'(value) + 4 * 5 < fabric.missing_from_local) begin
+            fabric.fail($sformatf("CELLS_FLUSHED %0d and CELLS_DISCARDED %0d, %0d TM cells never arrived",
+                                  flushed, value, fabric.missing_from_local));
+        end
+        if (fabric.skipped_from_local - base_skipped < flushed
+            || fabric.skipped_from_local - base_skipped > fabric.missing_from_local) begin
+            fabric.fail($sformatf("far ends skipped %0d cells, CELLS_FLUSHED %0d, %0d never arrived",
+                                  fabric.skipped_from_local - base_skipped, flushed, fabric.missing_from_local));
+        end
+        expect_discarded = value;
+        skip_adjust      = fabric.skipped_from_local - base_skipped - flushed;
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // link_errors: CRC errors, lock loss and tail loss
+    // ------------------------------------------------------------------------
+    task automatic run_link_errors();
+        logic [31:0] value;
+        int          source;
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(800);
+
+        // Data, pair-state and heartbeat cells with bad CRCs
+        for (int plane = 0; plane < PLANES; plane++) begin
+            fabric.corrupt_data[plane] = 4;
+        end
+        fabric.corrupt_pair[1]      = 2;
+        fabric.corrupt_pair[3]      = 1;
+        fabric.corrupt_heartbeat[0] = 1;
+        fabric.corrupt_heartbeat[2] = 2;
+        wait_ns(1500);
+
+        // Tail loss: the last two cells of a burst never arrive
+        source = 12;
+        fabric.source_on[source] = 1'b0;
+        wait_ns(400);
+        fabric.burst_left[source]   = 6;
+        fabric.tail_corrupt[source] = 2;
+        fabric.source_on[source]    = 1'b1;
+        wait_ns(2000);
+        if (fabric.burst_left[source] != 0) begin
+            fabric.fail("link_errors: the tail burst was not sent");
+        end
+        if (fabric.peers[source].outstanding != 0) begin
+            fabric.fail($sformatf("link_errors: %0d credits still held after the tail loss",
+                                  fabric.peers[source].outstanding));
+        end
+        fabric.burst_left[source]   = -1;
+        fabric.tail_corrupt[source] = 0;
+
+        // Lock loss on plane 2: four markers missing
+        for (int plane = 0; plane < PLANES; plane++) begin
+            read(REG_RX_CRC_ERRORS | (16'(plane) << 8), value);
+            if (value != 32'(fabric.crc_errors_sent[plane] - crc_base[plane])) begin
+                fabric.fail($sformatf("RX_CRC_ERRORS of plane %0d reads %0d, expected %0d", plane, value,
+                                      fabric.crc_errors_sent[plane] - crc_base[plane]));
+            end
+        end
+        fabric.add_loss_window(2, fabric.now - 64, fabric.now + 3500);
+        fabric.corrupt_markers[2] = 4;
+        wait_ns(1200);
+        wait_locked(2, 3000);
+        expect_lock_losses_min[2] = 1;
+        expect_lock_losses_max[2] = 1;
+        wait_ns(1000);
+        write(REG_RX_CRC_ERRORS | 16'h0200, 32'd0);
+        crc_base[2] = fabric.crc_errors_sent[2];
+        close_run(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // latency: unequal planes, nothing lost or late
+    // ------------------------------------------------------------------------
+    task automatic run_latency();
+        start_links(100, 140, 180, 220, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        measure(2000, 2000, 1'b0);
+        close_run(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // aligned: four planes in step on one bank
+    // ------------------------------------------------------------------------
+    task automatic run_aligned();
+        start_links(80, 80, 80, 80, 1'b1);
+        fabric.add_peers(first_peer, last_peer);
+        fabric.aligned = 1'b1;
+        power_on();
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        u_host.check_release = 1'b1;
+        measure(1500, 2500, 1'b1);
+        u_host.check_release = 1'b0;
+        close_run(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // control: every register, unknown addresses, reserved ops, order
+    // ------------------------------------------------------------------------
+    task automatic expect_status(logic [1:0] op, logic [15:0] address, logic [31:0] write_data,
+                                 logic [1:0] status_expected, bit data_checked);
+        logic [1:0]  status;
+        logic [31:0] data;
+        u_host.access(op, address, write_data, status, data);
+        if (status != status_expected || (data_checked && data != 0)) begin
+            fabric.fail($sformatf("op %0d at 0x%04h answered status %0d data 0x%08h, expected status %0d",
+                                  op, address, status, data, status_expected));
+        end
+    endtask
+
+    task automatic write_read(logic [15:0] address, logic [31:0] value, logic [31:0] expected, string name);
+        logic [1:0]  status;
+        logic [31:0] data;
+        u_host.access(OP_WRITE, address, value, status, data);
+        if (status != 0 || (data != value && data != expected)) begin
+            fabric.fail($sformatf("write of 0x%08h to %s answered status %0d data 0x%08h",
+                                  value, name, status, data));
+        end
+        expect_register(address, expected, name);
+    endtask
+
+    task automatic run_control();
+        logic [7:0]  tags [$];
+        logic [31:0] value;
+        longint      tx_low [PLANES];
+        longint      rx_low [PLANES];
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, 19);
+        core_reset(40, 12, -1);
+
+        // Reset values
+        expect_register(REG_ID,              32'h0F1A_0001, "ID");
+        expect_register(REG_PLANE_ENABLE,    32'hF,   "PLANE_ENABLE");
+        expect_register(REG_PLANE_RESET,     32'h0,   "PLANE_RESET");
+        expect_register(REG_FILL_LIMIT,      32'd8,   "FILL_LIMIT");
+        expect_register(REG_FILTER_SHIFT,    32'd3,   "FILTER_SHIFT");
+        expect_register(REG_DEADLINE_MARGIN, 32'd64,  "DEADLINE_MARGIN");
+        expect_register(REG_PS_IDLE_TIME,    32'd256, "PS_IDLE_TIME");
+        expect_register(REG_PS_ROTATE_TIME,  32'd1024, "PS_ROTATE_TIME");
+        for (logic [15:0] address = REG_CELLS_IN; address <= REG_BAD_TYPE; address += 4) begin
+            expect_register(address, 32'd0, "counter after reset");
+        end
+        for (int plane = 0; plane < PLANES; plane++) begin
+            expect_register(REG_RX_CRC_ERRORS | (16'(plane) << 8), 32'd0, "RX_CRC_ERRORS after reset");
+            expect_register(REG_LOCK_LOSSES | (16'(plane) << 8), 32'd0, "LOCK_LOSSES after reset");
+        end
+        await_peers(12000);
+        traffic(first_peer, 19, first_peer, 19);
+        wait_ns(500);
+
+        // Read-write registers during traffic, unused bits read zero
+        write_read(REG_SOURCE_ID,       32'hFFFF_FFE5, 32'h5,  "SOURCE_ID");
+        write_read(REG_PLANE_ENABLE,    32'hFFFF_FFF7, 32'h7,  "PLANE_ENABLE");
+        write_read(REG_PLANE_ENABLE,    32'h0000_000F, 32'hF,  "PLANE_ENABLE");
+        write_read(REG_FILL_LIMIT,      32'd12,        32'd12, "FILL_LIMIT");
+        write_read(REG_FILL_LIMIT,      32'd64,        32'd64, "FILL_LIMIT");
+        write_read(REG_FILL_LIMIT,      32'd8,         32'd8,  "FILL_LIMIT");
+        write_read(REG_FILTER_SHIFT,    32'hFFFF_FFF5, 32'd5,  "FILTER_SHIFT");
+        write_read(REG_FILTER_SHIFT,    32'd3,         32'd3,  "FILTER_SHIFT");
+        write_read(REG_DEADLINE_MARGIN, 32'd100,       32'd100, "DEADLINE_MARGIN");
+        write_read(REG_DEADLINE_MARGIN, 32'd64,        32'd64, "DEADLINE_MARGIN");
+        write_read(REG_PS_IDLE_TIME,    32'd200,       32'd200, "PS_IDLE_TIME");
+        write_read(REG_PS_IDLE_TIME,    32'd256,       32'd256, "PS_IDLE_TIME");
+        write_read(REG_PS_ROTATE_TIME,  32'd128,       32'd128, "PS_ROTATE_TIME");
+        write_read(REG_PS_ROTATE_TIME,  32'd64,        32'd64, "PS_ROTATE_TIME");
+        write_read(REG_PLANE_RESET,     32'h0,         32'h0,  "PLANE_RESET");
+        expect_register(REG_ID, 32'h0F1A_0001, "ID");
+        expect_register(REG_ACKED_PEERS, peer_mask(), "ACKED_PEERS");
+        for (int plane = 0; plane < PLANES; plane++) begin
+            expect_register(REG_PLANE_STATUS | (16'(plane) << 8), 32'd1, "PLANE_STATUS");
+        end
+
+        // Unknown addresses and reserved operations
+        expect_status(OP_READ,  16'h0028, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_READ,  16'h00FC, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_READ,  16'h0100, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_READ,  16'h1400, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_READ,  16'h2000, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_READ,  16'hFFFC, 32'd0, 2'd1, 1'b1);
+        expect_status(OP_WRITE, 16'h0200, 32'h1234, 2'd1, 1'b0);
+        expect_status(2'd3,     REG_SOURCE_ID, 32'h1F, 2'd2, 1'b1);
+        expect_status(OP_NONE,  REG_SOURCE_ID, 32'h1F, 2'd0, 1'b1);
+        expect_register(REG_SOURCE_ID, 32'(LOCAL_ID), "SOURCE_ID");
+
+        // Answers come in request order, posted back to back
+        for (int index = 0; index < 24; index++) begin
+            case (index % 4)
+                0: tags.push_back(u_host.post(OP_READ, REG_ID, 32'd0));
+                1: tags.push_back(u_host.post(OP_READ, 16'(16'h1014 | (index % 16) << 8), 32'd0));
+                2: tags.push_back(u_host.post(OP_WRITE, REG_FILTER_SHIFT, 32'd3));
+                default: tags.push_back(u_host.post(OP_READ, 16'h0030, 32'd0));
+            endcase
+        end
+        foreach (tags[index]) begin
+            logic [1:0]  status;
+            logic [31:0] data;
+            u_host.collect(tags[index], status, data);
+            case (index % 4)
+                0: if (status != 0 || data != 32'h0F1A_0001) fabric.fail("pipelined ID read");
+                1: if (status != ((index % 16) < 4 ? 2'd0 : 2'd1)) fabric.fail("pipelined plane read status");
+                2: if (status != 0 || data != 3) fabric.fail("pipelined write");
+                default: if (status != 1 || data != 0) fabric.fail("pipelined unknown read");
+            endcase
+        end
+
+        // Reserved cell types are counted and never answered
+        for (logic [2:0] kind = 3'd5; kind != 3'd0; kind++) begin
+            cell_t cell_data;
+            cell_data = {16{$urandom()}};
+            cell_data[63:61] = kind;
+            u_host.raw_cells.push_back(cell_data);
+        end
+        expect_bad_type = 3;
+        wait_ns(300);
+        expect_register(REG_BAD_TYPE, 32'd3, "BAD_TYPE");
+
+        // Counters against the bench, then cleared by a write
+        drain(20000);
+        fabric.close_from_local();
+        check_counters();
+        for (logic [15:0] address = REG_CELLS_IN; address <= REG_BAD_TYPE; address += 4) begin
+            write(address, 32'hFFFF_FFFF);
+            expect_register(address, 32'd0, "counter after a write");
+        end
+        for (int plane = 0; plane < PLANES; plane++) begin
+            logic [15:0] offset;
+            offset = 16'(plane) << 8;
+            write(REG_TX_CELLS | offset, 32'd0);
+            tx_low[plane] = fabric.cells_seen[plane];
+            write(REG_RX_CELLS | offset, 32'd0);
+            rx_low[plane] = fabric.good_cells_arrived[plane];
+            write(REG_RX_CRC_ERRORS | offset, 32'd7);
+            write(REG_LOCK_LOSSES | offset, 32'd7);
+            expect_register(REG_RX_CRC_ERRORS | offset, 32'd0, "RX_CRC_ERRORS after a write");
+            expect_register(REG_LOCK_LOSSES | offset, 32'd0, "LOCK_LOSSES after a write");
+        end
+        base_in      = u_host.data_in;
+        base_out     = u_host.data_out;
+        base_lost    = fabric.lost_toward_local;
+        base_skipped = fabric.skipped_from_local;
+        base_discarded = fabric.discarded_by_local;
+        expect_bad_type = 0;
+        for (int plane = 0; plane < PLANES; plane++) begin
+            crc_base[plane] = fabric.crc_errors_sent[plane];
+        end
+
+        // Transmit and receive counts over a stretch of traffic
+        traffic(first_peer, 19, first_peer, 19);
+        wait_ns(1500);
+        drain(20000);
+        fabric.close_from_local();
+        for (int plane = 0; plane < PLANES; plane++) begin
+            logic [15:0] offset;
+            longint      sent;
+            longint      arrived;
+            offset  = 16'(plane) << 8;
+            sent    = fabric.cells_seen[plane] - tx_low[plane];
+            read(REG_TX_CELLS | offset, value);
+            if (longint'(value) < sent - 2 || longint'(value) > fabric.cells_seen[plane] - tx_low[plane] + 4) begin
+                fabric.fail($sformatf("TX_CELLS of plane %0d reads %0d, %0d seen since the clear", plane, value, sent));
+            end
+            arrived = fabric.good_cells_arrived[plane] - rx_low[plane];
+            read(REG_RX_CELLS | offset, value);
+            if (longint'(value) < arrived - 4 || longint'(value) > arrived + 2) begin
+                fabric.fail($sformatf("RX_CELLS of plane %0d reads %0d, %0d good cells arrived since the clear",
+                                      plane, value, arrived));
+            end
+        end
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // protocol: deadline race, bad-CRC copies, stale counts, lost restarts
+    // ------------------------------------------------------------------------
+    task automatic run_protocol();
+        int          source;
+        int          dest;
+        int          peer;
+        logic [7:0]  base_count;
+        int          requests_before;
+        int          lost_before;
+        message_t    messages [$];
+        start_links(100, 102, 104, 106, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+
+        // The first restart request toward peer 9 is lost and must be repeated
+        fabric.drop_request[9] = 1;
+        power_on();
+        if (fabric.drop_request[9] != 0 || fabric.requests_seen[9] == 0
+            || fabric.request_number[9] != fabric.dropped_number[9]) begin
+            fabric.fail("protocol: the lost restart request was not repeated with its number");
+        end
+        if (fabric.request_time[9] - fabric.dropped_time[9] > 1024 + 200) begin
+            fabric.fail($sformatf("protocol: restart request repeated after %0d ns",
+                                  fabric.request_time[9] - fabric.dropped_time[9]));
+        end
+
+        // A cell held back to about its head's deadline
+        source = 20;
+        traffic(0, -1, source, source);
+        wait_ns(600);
+        for (int trial = 0; trial < 36; trial++) begin
+            fabric.hold_plane[source] = trial % PLANES;
+            fabric.hold_next[source]  = 96 + 8 * (trial / PLANES);
+            wait_ns(300);
+        end
+        fabric.source_on[source] = 1'b0;
+        wait_ns(800);
+        expect_late = fabric.late_toward_local;
+        $display("deadline race: %0d of 36 held cells skipped and dropped as late", expect_late);
+
+        // A bad-CRC cell carrying a good cell's sequence number, before and after it
+        source = 21;
+        for (int order = 0; order < 2; order++) begin
+            cell_t good;
+            cell_t bad;
+            while (!fabric.peers[source].can_send(fabric.now)) begin
+                wait_ns(10);
+            end
+            good = fabric.peers[source].next_data(fabric.now, 2'd1, {14{$urandom()}});
+            bad  = good;
+            bad[200 +: 32] = ~bad[200 +: 32];
+            fabric.inject(1, bad, fabric.now + (order == 0 ? 0 : 40), 1'b1);
+            fabric.inject_data(0, source, good, fabric.now + (order == 0 ? 40 : 0), 1'b0);
+            wait_ns(400);
+        end
+
+        // A stale count on a slow plane is rejected and gives no credit
+        dest = 22;
+        traffic(0, -1, 0, -1);
+        wait_ns(800);
+        write(REG_COUNTS_REJECTED, 32'd0);
+        fabric.peers[dest].quiet = 1'b1;
+        wait_ns(400);
+        for (int variant = 0; variant < 2; variant++) begin
+            int credits_before;
+            credits_before = u_host.credit[dest];
+            base_count = fabric.peers[dest].release_count;
+            u_host.dest_on[dest] = 1'b1;
+            u_host.budget[dest]  = 8;
+            u_host.traffic       = 1'b1;
+            wait_ns(600);
+            u_host.traffic = 1'b0;
+            if (fabric.peers[dest].release_count != base_count + 8) begin
+                fabric.fail("protocol: the far end did not release the eight cells");
+            end
+            if (u_host.credit[dest] != credits_before - 8) begin
+                fabric.fail("protocol: credits came back without a count");
+            end
+            messages.delete();
+            messages.push_back(count_message(5'(dest), base_count + 8'd8, fabric.peers[dest].next_seq));
+            fabric.inject(0, pair_state_cell(5'(dest), messages), fabric.now, 1'b0);
+            if (variant == 0) begin
+                messages.delete();
+                messages.push_back(count_message(5'(dest), base_count + 8'd4, fabric.peers[dest].next_seq));
+                fabric.inject(3, pair_state_cell(5'(dest), messages), fabric.now + 40, 1'b0);
+            end
+            else begin
+                cell_t stale;
+                stale = data_cell(LOCAL_ID, 5'(dest), fabric.peers[dest].next_seq, base_count + 4, 2'd2,
+                                  {14{$urandom()}});
+                fabric.peers[dest].next_seq++;
+                fabric.peers[dest].outstanding++;
+                fabric.inject_data(3, dest, stale, fabric.now + 40, 1'b0);
+            end
+            wait_ns(500);
+            if (u_host.credit[dest] != credits_before) begin
+                fabric.fail($sformatf("protocol: stale count left credits at %0d, expected %0d",
+                                      u_host.credit[dest], credits_before));
+            end
+            expect_register(REG_COUNTS_REJECTED, 32'(variant + 1), "COUNTS_REJECTED");
+        end
+        fabric.peers[dest].quiet = 1'b0;
+        u_host.budget[dest] = -1;
+
+        // A lost acknowledge: the far end repeats its request, the FIA acts once
+        peer = 10;
+        traffic(0, -1, 0, -1);
+        wait_ns(600);
+        fabric.drop_answer[peer]   = 1;
+        fabric.local_loss_ok[peer] = 1'b1;
+        requests_before      = fabric.peers[peer].own_requests_sent;
+        lost_before = fabric.peers[peer].lost;
+        fabric.restart_peer(peer, 17'h0B00D);
+        while (fabric.drop_answer[peer] != 0) begin
+            wait_ns(10);
+        end
+        u_host.dest_on[peer] = 1'b1;
+        u_host.budget[peer]  = 3;
+        u_host.traffic       = 1'b1;
+        while (!fabric.peers[peer].started) begin
+            wait_ns(10);
+        end
+        if (fabric.peers[peer].own_requests_sent - requests_before < 2) begin
+            fabric.fail("protocol: far-end request was not repeated after the lost acknowledge");
+        end
+        wait_ns(1500);
+        u_host.budget[peer] = -1;
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(1500);
+        drain(20000);
+        skip_adjust = fabric.peers[peer].lost - lost_before;
+        close_run(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // tx_latency: equal transmit latency, divider realignment
+    // ------------------------------------------------------------------------
+    task automatic run_tx_latency();
+        longint phase [PLANES];
+        longint stretch [PLANES];
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, 15);
+        power_on();
+        traffic(first_peer, 15, first_peer, 15);
+        wait_ns(1500);
+        for (int shift = 1; shift < 4; shift++) begin
+            longint reference;
+            longint previous_sync;
+            if (!fabric.tx_latency_equal || !fabric.tx_latency_valid[0]) begin
+                fabric.fail("tx_latency: transmit latency unequal or unmeasured");
+            end
+            $display("FIGURE tx_latency_ns %0d", fabric.tx_latency[0]);
+            reference = fabric.tx_latency[0];
+
+            // Quiet the host links, then pulse sync out of phase
+            drain(20000);
+            previous_sync = sync_edge;
+            pulse_sync(shift);
+            wait_ns(2000);
+            for (int plane = 0; plane < PLANES; plane++) begin
+                longint stretch_time;
+                int     stretches;
+                phase[plane] = (plane_rises(plane) - sync_edge) % 4;
+                if (phase[plane] != phase[0]) begin
+                    fabric.fail($sformatf("serdes%0d_tx_clk phase %0d after sync, plane 0 phase %0d",
+                                          plane, phase[plane], phase[0]));
+                end
+
+                // One stretched link cycle per plane, all on one edge, within the window
+                stretches = plane_stretches(plane, stretch_time);
+                if (stretches != 1) begin
+                    fabric.fail($sformatf("serdes%0d_tx_clk stretched %0d times after a sync pulse %0d cycles out of phase",
+                                          plane, stretches, shift));
+                end
+                stretch[plane] = stretch_time;
+                if (stretch[plane] != stretch[0]) begin
+                    fabric.fail($sformatf("serdes%0d_tx_clk realigned at %0d ns, serdes0_tx_clk at %0d ns",
+                                          plane, stretch[plane], stretch[0]));
+                end
+            end
+            $display("FIGURE realign_cycles %0d", stretch[0] - sync_edge);
+            if (!fabric.tx_latency_equal || fabric.tx_latency[0] != reference) begin
+                fabric.fail($sformatf("tx_latency: %0d ns after sync, %0d before", fabric.tx_latency[0], reference));
+            end
+            traffic(first_peer, 15, first_peer, 15);
+            wait_ns(800);
+        end
+        close_run(1'b1);
+    endtask
+
+    initial begin : main
+        void'($value$plusargs("test=%s", test_name));
+        fabric = new(LOCAL_ID);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            expect_lock_losses_min[plane] = 0;
+            expect_lock_losses_max[plane] = 0;
+            crc_base[plane] = 0;
+        end
+        check_vectors();
+        case (test_name)
+            "workload":   run_workload();
+            "one_way":    run_one_way();
+            "reset_core": run_reset_core();
+            "reset_rx":   run_reset_rx();
+            "plane_reset": run_plane_reset();
+            "link_errors": run_link_errors();
+            "latency":    run_latency();
+            "aligned":    run_aligned();
+            "control":    run_control();
+            "protocol":   run_protocol();
+            "tx_latency": run_tx_latency();
+            default: fabric.fail({"unknown test ", test_name});
+        endcase
+        finish();
+    end
+
+endmodule

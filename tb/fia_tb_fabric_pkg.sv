@@ -1,0 +1,1013 @@
+// ============================================================================
+// fia_tb_fabric_pkg.sv : switch planes, far-end FIAs and scoreboards
+// ============================================================================
+package fia_tb_fabric_pkg;
+
+    import fia_ref_pkg::*;
+    import fia_ref_remote_pkg::*;
+
+    localparam int PLANES = 4;
+    localparam int PEERS  = 32;
+
+    // Restart windows toward one peer
+    localparam int WINDOW_OPEN   = 0;
+    localparam int WINDOW_MAYBE  = 1;
+    localparam int WINDOW_CLOSED = 2;
+    localparam int DRAIN_MIN     = 1024;
+    localparam int DRAIN_MAX     = 1536;
+    localparam int HOLD_MIN      = 513;
+    localparam int HOLD_MAX      = 1024;
+    localparam int RESTART_QUIET = 2048;
+
+    // A cell within this many cycles of a window edge may fall on either side. It covers the
+    // host crossing ahead of the sequencer and the receive path from the port to the restart state.
+    localparam int WINDOW_EDGE   = 64;
+
+    // Discarded cells must have their credit back within this many cycles
+    localparam int CREDIT_RETURN = 128;
+
+    typedef struct {
+        cell_t  cell_data;
+        int     plane;
+        longint arrival;
+        bit     doomed;
+        bit     maybe_lost;
+    } expected_t;
+
+    typedef struct {
+        longint   due;
+        bit       is_message;
+        cell_t    cell_data;
+        message_t message;
+        int       peer;
+    } delivery_t;
+
+    typedef struct {
+        cell_t  cell_data;
+        longint due;
+        bit     corrupt;
+        bit     is_data;
+        bit     maybe_lost;
+        int     source;
+    } injection_t;
+
+    typedef struct {
+        int     plane;
+        longint from;
+        longint to;
+    } loss_window_t;
+
+    typedef struct {
+        longint     arrival;
+        logic [7:0] count;
+    } count_note_t;
+
+    typedef struct {
+        cell_t  cell_data;
+        longint accepted;
+        bit     sent;
+    } ingress_t;
+
+    typedef struct {
+        logic [16:0] number;
+        longint      request;
+        longint      answer;
+    } restart_window_t;
+
+    class fia_tb_fabric;
+
+        longint      now;
+        logic [4:0]  local_id;
+        fia_ref_peer peers [PEERS];
+        bit          source_on [PEERS];
+        int          latency [PLANES];
+        longint      idle_time;
+        longint      rotate_time;
+        longint      hold_time;
+        bit          aligned;
+        longint      aligned_time;
+        logic        aligned_bank;
+        bit          traffic;
+
+        // --------------------------------------------------------------------
+        // Scoreboards
+        // --------------------------------------------------------------------
+        expected_t    toward_local [PEERS][$];
+        ingress_t     from_local [PEERS][$];
+        restart_window_t restarts [PEERS][$];
+        loss_window_t loss_windows [$];
+        bit           local_loss_ok [PEERS];
+        int           lost_toward_local;
+        int           late_toward_local;
+        int           released_toward_local;
+        int           missing_from_local;
+        int           discarded_by_local;
+        int           skipped_from_local;
+        int           delivered_from_local;
+        int           restart_dropped;
+        int           unknown_from_local;
+        int           burst_left [PEERS];
+        int           tail_corrupt [PEERS];
+        bit           frozen [PEERS];
+        count_note_t  count_notes [PEERS][$];
+        bit           note_counts;
+        bit           trace;
+        longint       starved_slots;
+        longint       offered_slots;
+        string        deferred;
+        bit           failed;
+        int           notes;
+        cell_t        last_released [PEERS];
+        longint       hold_next [PEERS];
+        int           hold_plane [PEERS];
+
+        // --------------------------------------------------------------------
+        // Planes
+        // --------------------------------------------------------------------
+        delivery_t    pending [PLANES][$];
+        injection_t   injections [PLANES][$];
+        message_t     outbox [$];
+        longint       outbox_since;
+        int           corrupt_data [PLANES];
+        int           corrupt_pair [PLANES];
+        int           corrupt_heartbeat [PLANES];
+        int           corrupt_markers [PLANES];
+        int           crc_errors_sent [PLANES];
+        int           good_cells_sent [PLANES];
+        int           good_cells_arrived [PLANES];
+        int           cells_seen [PLANES];
+        int           source_pointer;
+        bit           tx_zero_allowed [PLANES];
+
+        // --------------------------------------------------------------------
+        // Messages from the local FIA
+        // --------------------------------------------------------------------
+        int           requests_seen [PEERS];
+        logic [16:0]  request_number [PEERS];
+        longint       request_time [PEERS];
+        longint       first_request_time [PEERS];
+        int           answers_seen [PEERS];
+        logic [16:0]  answer_number [PEERS];
+        int           drop_request [PEERS];
+        int           drop_answer [PEERS];
+        logic [16:0]  dropped_number [PEERS];
+        longint       dropped_time [PEERS];
+        int           messages_dropped;
+
+        // --------------------------------------------------------------------
+        // Transmit latency of the local FIA
+        // --------------------------------------------------------------------
+        longint       tx_latency [PLANES];
+        bit           tx_latency_valid [PLANES];
+        longint       tx_latency_reference;
+        bit           tx_latency_reference_valid;
+        bit           tx_latency_equal;
+
+        function new(logic [4:0] local_number);
+            local_id    = local_number;
+            idle_time   = 256;
+            rotate_time = 1024;
+            hold_time   = 400;
+            for (int plane = 0; plane < PLANES; plane++) begin
+                latency[plane]           = 64 + 16 * plane;
+                tx_zero_allowed[plane]   = 1'b1;
+                corrupt_data[plane]      = 0;
+                corrupt_pair[plane]      = 0;
+                corrupt_heartbeat[plane] = 0;
+                corrupt_markers[plane]   = 0;
+                crc_errors_sent[plane]   = 0;
+                good_cells_sent[plane]   = 0;
+                good_cells_arrived[plane] = 0;
+                cells_seen[plane]        = 0;
+                tx_latency[plane]        = 0;
+                tx_latency_valid[plane]  = 1'b0;
+            end
+            for (int peer = 0; peer < PEERS; peer++) begin
+                burst_left[peer]   = -1;
+                hold_next[peer]    = -1;
+                hold_plane[peer]   = 0;
+                tail_corrupt[peer] = 0;
+                frozen[peer]       = 1'b0;
+                source_on[peer]    = 1'b0;
+                local_loss_ok[peer] = 1'b0;
+                requests_seen[peer] = 0;
+                answers_seen[peer]  = 0;
+                drop_request[peer]  = 0;
+                drop_answer[peer]   = 0;
+                request_number[peer] = '0;
+                answer_number[peer]  = '0;
+                dropped_number[peer] = '0;
+                dropped_time[peer]   = 0;
+                request_time[peer]   = 0;
+                first_request_time[peer] = -1;
+            end
+            tx_latency_equal = 1'b1;
+            tx_latency_reference_valid = 1'b0;
+            tx_latency_reference = 0;
+            now = 0;
+            aligned = 1'b0;
+            aligned_time = -1;
+            aligned_bank = 1'b0;
+            traffic = 1'b0;
+            note_counts = 1'b1;
+            trace = $test$plusargs("trace_messages");
+            starved_slots = 0;
+            offered_slots = 0;
+            deferred = "";
+            failed   = 1'b0;
+            notes    = 0;
+            source_pointer = 0;
+            outbox_since = 0;
+            lost_toward_local = 0;
+            late_toward_local = 0;
+            released_toward_local = 0;
+            missing_from_local = 0;
+            discarded_by_local = 0;
+            skipped_from_local = 0;
+            delivered_from_local = 0;
+            restart_dropped = 0;
+            unknown_from_local = 0;
+            messages_dropped = 0;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Failure
+        // --------------------------------------------------------------------
+        function automatic int outstanding_of(int peer);
+            if (peers[peer] == null) begin
+                return 0;
+            end
+            return peers[peer].outstanding;
+        endfunction
+
+        function automatic void restart_peer(int peer, logic [16:0] number);
+            void'(peers[peer].restart(number, now));
+            restart_dropped += from_local[peer].size();
+            from_local[peer].delete();
+            count_notes[peer].delete();
+        endfunction
+
+        // A fault that must fail the run but should not hide later ones
+        function automatic void defer_fail(string reason);
+            if (notes < 8) begin
+                $display("BENCH NOTE t=%0d ns: %s", now, reason);
+            end
+            notes++;
+            if (deferred == "") begin
+                deferred = reason;
+            end
+        endfunction
+
+        // The first failure ends the run; later ones in the same step are not printed
+        function automatic void fail(string reason);
+            if (failed) begin
+                return;
+            end
+            failed = 1'b1;
+            $display("BENCH FAIL t=%0d ns: %s", now, reason);
+            $finish;
+        endfunction
+
+        function automatic void add_peers(int first, int last);
+            for (int peer = first; peer <= last; peer++) begin
+                peers[peer] = new(peer, local_id);
+            end
+        endfunction
+
+        function automatic int max_latency();
+            int result;
+            result = 0;
+            foreach (latency[plane]) begin
+                result = latency[plane] > result ? latency[plane] : result;
+            end
+            return result;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Far ends toward the local FIA: pick a cell for a slot
+        // --------------------------------------------------------------------
+        function automatic cell_t next_cell(int plane, int slot, output bit corrupt);
+            cell_t    cell_data;
+            message_t batch [$];
+
+            corrupt = 1'b0;
+
+            // Injected and held cells
+            if (injections[plane].size() > 0 && injections[plane][0].due <= now) begin
+                injection_t injection;
+                injection = injections[plane].pop_front();
+                corrupt   = injection.corrupt;
+                if (trace) begin
+                    $display("%0d: plane %0d injected cell %016h corrupt %0b, message 0 0x%07h",
+                             now, plane, injection.cell_data[63:0], corrupt, message_of(injection.cell_data, 0));
+                end
+                if (injection.is_data) begin
+                    expected_t entry;
+                    entry.cell_data       = injection.cell_data;
+                    entry.plane      = plane;
+                    entry.arrival    = now + latency[plane];
+                    entry.doomed     = injection.corrupt;
+                    entry.maybe_lost = injection.maybe_lost;
+                    record_arrival(injection.source, entry);
+                end
+                count_sent(plane, injection.cell_data, corrupt);
+                return injection.cell_data;
+            end
+
+            // Pair-state messages
+            if (outbox.size() >= MESSAGES || (outbox.size() > 0 && now - outbox_since >= 32)) begin
+                while (outbox.size() > 0 && batch.size() < MESSAGES) begin
+                    batch.push_back(outbox.pop_front());
+                end
+                outbox_since = now;
+                cell_data = pair_state_cell(batch[0][7:3], batch);
+                if (trace) begin
+                    foreach (batch[index]) begin
+                        $display("%0d: plane %0d message toward the local FIA 0x%07h", now, plane, batch[index]);
+                    end
+                end
+                if (corrupt_pair[plane] > 0) begin
+                    corrupt_pair[plane]--;
+                    corrupt = 1'b1;
+                end
+                if (!corrupt) begin
+                    foreach (batch[index]) begin
+                        if (batch[index][1]) begin
+                            note_request(batch[index][7:3], batch[index][24:8], now + latency[plane]);
+                        end
+                        else if (!batch[index][2]) begin
+                            note_count(batch[index][7:3], now + latency[plane], batch[index][15:8]);
+                        end
+                    end
+                end
+                count_sent(plane, cell_data, corrupt);
+                return cell_data;
+            end
+
+            // Data cells, sources in rotation
+            if (traffic) begin
+                for (int step = 0; step < PEERS; step++) begin
+                    int source;
+                    source = (source_pointer + step) % PEERS;
+                    if (peers[source] == null) begin
+                        continue;
+                    end
+                    if (!source_on[source] || burst_left[source] == 0 || !peers[source].can_send(now)) begin
+                        continue;
+                    end
+                    if (aligned && aligned_time == now && peers[source].next_seq[0] != aligned_bank) begin
+                        continue;
+                    end
+                    if (aligned && aligned_time != now) begin
+                        aligned_time = now;
+                        aligned_bank = peers[source].next_seq[0];
+                    end
+                    source_pointer = (source + 1) % PEERS;
+                    offered_slots++;
+                    return source_cell(source, plane, corrupt);
+                end
+                starved_slots++;
+            end
+
+            count_sent(plane, '0, 1'b0);
+            return idle_cell();
+        endfunction
+
+        function automatic cell_t source_cell(int source, int plane, output bit corrupt);
+            cell_t     cell_data;
+            expected_t entry;
+            logic [447:0] payload;
+            for (int part = 0; part < 14; part++) begin
+                payload[32*part +: 32] = $urandom();
+            end
+            cell_data = peers[source].next_data(now, 2'($urandom()), payload);
+            if (burst_left[source] > 0) begin
+                burst_left[source]--;
+            end
+
+            // A held cell goes out later on a chosen plane
+            if (hold_next[source] >= 0) begin
+                injection_t injection;
+                injection.cell_data    = cell_data;
+                injection.due     = now + hold_next[source];
+                injection.corrupt = 1'b0;
+                injection.is_data = 1'b1;
+                injection.maybe_lost = 1'b1;
+                injection.source  = source;
+                injections[hold_plane[source]].push_back(injection);
+                hold_next[source] = -1;
+                corrupt = 1'b0;
+                return next_cell(plane, 1, corrupt);
+            end
+
+            corrupt = 1'b0;
+            if (corrupt_data[plane] > 0) begin
+                corrupt_data[plane]--;
+                corrupt = 1'b1;
+            end
+            if (burst_left[source] >= 0 && burst_left[source] < tail_corrupt[source]) begin
+                corrupt = 1'b1;
+            end
+            if (!corrupt) begin
+                note_count(source, now + latency[plane], fields_of(cell_data).credit);
+            end
+            entry.cell_data       = cell_data;
+            entry.plane      = plane;
+            entry.arrival    = now + latency[plane];
+            entry.doomed     = corrupt;
+            entry.maybe_lost = 1'b0;
+            record_arrival(source, entry);
+            count_sent(plane, cell_data, corrupt);
+            return cell_data;
+        endfunction
+
+        // Cells toward the local FIA are kept in the order the source numbered them
+        function automatic void record_arrival(int source, expected_t entry);
+            int position;
+            position = toward_local[source].size();
+            while (position > 0
+                   && seq_distance(fields_of(toward_local[source][position-1].cell_data).seq,
+                                   fields_of(entry.cell_data).seq) > 256) begin
+                position--;
+            end
+            toward_local[source].insert(position, entry);
+        endfunction
+
+        function automatic void count_sent(int plane, cell_t cell_data, bit corrupt);
+            if (corrupt) begin
+                crc_errors_sent[plane]++;
+            end
+            else if (cell_data[63:61] == TYPE_DATA || cell_data[63:61] == TYPE_PAIR_STATE) begin
+                good_cells_sent[plane]++;
+            end
+        endfunction
+
+        function automatic cell_t next_heartbeat(int plane, output bit corrupt);
+            cell_t cell_data;
+            cell_data    = heartbeat_cell(48'(now));
+            corrupt = 1'b0;
+            if (corrupt_heartbeat[plane] > 0) begin
+                corrupt_heartbeat[plane]--;
+                corrupt = 1'b1;
+                crc_errors_sent[plane]++;
+            end
+            return cell_data;
+        endfunction
+
+        function automatic void inject(int plane, cell_t cell_data, longint due, bit corrupt);
+            injection_t injection;
+            injection.cell_data    = cell_data;
+            injection.due     = due;
+            injection.corrupt = corrupt;
+            injection.is_data = 1'b0;
+            injection.maybe_lost = 1'b0;
+            injection.source  = 0;
+            injections[plane].push_back(injection);
+        endfunction
+
+        function automatic void inject_data(int plane, int source, cell_t cell_data, longint due, bit corrupt);
+            injection_t injection;
+            injection.cell_data    = cell_data;
+            injection.due     = due;
+            injection.corrupt = corrupt;
+            injection.is_data = !corrupt;
+            injection.maybe_lost = 1'b0;
+            injection.source  = source;
+            injections[plane].push_back(injection);
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Egress scoreboard: cells released on host_out
+        // --------------------------------------------------------------------
+        function automatic bit loss_allowed(expected_t entry, int source);
+            if (entry.doomed || entry.maybe_lost || local_loss_ok[source]) begin
+                return 1'b1;
+            end
+            foreach (loss_windows[index]) begin
+                if (loss_windows[index].plane == entry.plane
+                    && entry.arrival >= loss_windows[index].from
+                    && entry.arrival <= loss_windows[index].to) begin
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        function automatic void released(cell_t cell_data);
+            header_t fields;
+            int      source;
+            int      match;
+            fields = fields_of(cell_data);
+            source = fields.src;
+            if (fields.kind != TYPE_DATA) begin
+                fail($sformatf("host_out released a cell of type %0d", fields.kind));
+            end
+            if (fields.dest != local_id) begin
+                fail($sformatf("host_out released a cell for FIA %0d", fields.dest));
+            end
+            match = -1;
+            foreach (toward_local[source][index]) begin
+                if (toward_local[source][index].cell_data == cell_data && !toward_local[source][index].doomed) begin
+                    match = index;
+                    break;
+                end
+            end
+            if (match < 0) begin
+                string detail;
+                detail = cell_data == last_released[source] ? ", a repeat of the last one released" : "";
+                foreach (toward_local[source][index]) begin
+                    if (fields_of(toward_local[source][index].cell_data).seq == fields.seq) begin
+                        detail = $sformatf("%s, differs from the cell sent in bits %0128h", detail,
+                                           toward_local[source][index].cell_data ^ cell_data);
+                    end
+                end
+                fail($sformatf("host_out released a cell from source %0d seq %0d that was not sent or is corrupted%s",
+                               source, fields.seq, detail));
+            end
+            for (int index = 0; index < match; index++) begin
+                expected_t entry;
+                entry = toward_local[source].pop_front();
+                if (!loss_allowed(entry, source)) begin
+                    fail($sformatf("source %0d seq %0d was passed over by seq %0d (plane %0d, arrival %0d)",
+                                   source, fields_of(entry.cell_data).seq, fields.seq, entry.plane, entry.arrival));
+                end
+                lost_toward_local++;
+                late_toward_local += entry.maybe_lost;
+            end
+            void'(toward_local[source].pop_front());
+            released_toward_local++;
+            last_released[source] = cell_data;
+        endfunction
+
+        // Cells still waiting once traffic has drained
+        function automatic void close_toward_local();
+            for (int source = 0; source < PEERS; source++) begin
+                while (toward_local[source].size() > 0) begin
+                    expected_t entry;
+                    entry = toward_local[source].pop_front();
+                    if (!loss_allowed(entry, source)) begin
+                        fail($sformatf("source %0d seq %0d was never released (plane %0d, arrival %0d)",
+                                       source, fields_of(entry.cell_data).seq, entry.plane, entry.arrival));
+                    end
+                    lost_toward_local++;
+                    late_toward_local += entry.maybe_lost;
+                end
+            end
+        endfunction
+
+        function automatic int waiting_toward_local();
+            int total;
+            total = 0;
+            foreach (toward_local[source]) begin
+                foreach (toward_local[source][index]) begin
+                    if (!toward_local[source][index].doomed && !toward_local[source][index].maybe_lost) begin
+                        total++;
+                    end
+                end
+            end
+            return total;
+        endfunction
+
+        // Oldest arrival of a present head, for the release-rate check
+        function automatic longint oldest_head();
+            longint oldest;
+            oldest = -1;
+            foreach (toward_local[source]) begin
+                if (toward_local[source].size() > 0 && !toward_local[source][0].doomed
+                    && !toward_local[source][0].maybe_lost) begin
+                    if (oldest < 0 || toward_local[source][0].arrival < oldest) begin
+                        oldest = toward_local[source][0].arrival;
+                    end
+                end
+            end
+            return oldest;
+        endfunction
+
+        function automatic void add_loss_window(int plane, longint from, longint to);
+            loss_window_t window;
+            window.plane = plane;
+            window.from  = from;
+            window.to    = to;
+            loss_windows.push_back(window);
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Ingress scoreboard: cells of the TM toward the far ends
+        // --------------------------------------------------------------------
+        function automatic void accepted(cell_t cell_data);
+            header_t  fields;
+            ingress_t entry;
+            fields = fields_of(cell_data);
+            entry.cell_data = cell_data;
+            entry.accepted  = now;
+            entry.sent      = 1'b0;
+            from_local[fields.dest].push_back(entry);
+        endfunction
+
+        function automatic bit same_cell(cell_t expected, cell_t cell_data);
+            return expected[511:64] == cell_data[511:64] && expected[63:56] == cell_data[63:56]
+                   && expected[33:32] == cell_data[33:32];
+        endfunction
+
+        // A data cell on a transmit link, toward peer
+        function automatic void local_sent(int peer, cell_t cell_data);
+            if (window_state(peer, now) == WINDOW_CLOSED) begin
+                fail($sformatf("data cell seq %0d sent toward FIA %0d during its restart drain or hold (%s)",
+                               fields_of(cell_data).seq, peer, window_text(peer)));
+            end
+            foreach (from_local[peer][index]) begin
+                if (!from_local[peer][index].sent && same_cell(from_local[peer][index].cell_data, cell_data)) begin
+                    from_local[peer][index].sent = 1'b1;
+                    if (window_state(peer, from_local[peer][index].accepted) == WINDOW_CLOSED) begin
+                        fail($sformatf("TM cell toward FIA %0d accepted at %0d ns, inside its restart drain or hold, was sent as seq %0d (%s)",
+                                       peer, from_local[peer][index].accepted, fields_of(cell_data).seq,
+                                       window_text(peer)));
+                    end
+                    return;
+                end
+            end
+        endfunction
+
+        // A TM cell that the far end will never get
+        function automatic void not_delivered(int peer, ingress_t entry, string context_text);
+            if (!entry.sent && window_state(peer, entry.accepted) != WINDOW_OPEN) begin
+                discarded_by_local++;
+                return;
+            end
+            if (!local_loss_ok[peer]) begin
+                if (!entry.sent) begin
+                    fail($sformatf("TM cell toward FIA %0d accepted at %0d ns was never sent, outside any restart window%s",
+                                   peer, entry.accepted, context_text));
+                end
+                else begin
+                    fail($sformatf("TM cell toward FIA %0d accepted at %0d ns was sent and never released%s",
+                                   peer, entry.accepted, context_text));
+                end
+            end
+            missing_from_local++;
+        endfunction
+
+        function automatic void far_end_released(int peer, cell_t cell_data);
+            int match;
+            match = -1;
+            foreach (from_local[peer][index]) begin
+                if (same_cell(from_local[peer][index].cell_data, cell_data)) begin
+                    match = index;
+                    break;
+                end
+            end
+            if (match < 0) begin
+                fail($sformatf("FIA %0d received seq %0d that the TM never sent to it, or corrupted",
+                               peer, fields_of(cell_data).seq));
+            end
+            for (int index = 0; index < match; index++) begin
+                not_delivered(peer, from_local[peer].pop_front(),
+                              $sformatf(" (FIA %0d received seq %0d after it)", peer, fields_of(cell_data).seq));
+            end
+            void'(from_local[peer].pop_front());
+            delivered_from_local++;
+        endfunction
+
+        // Cells discarded in a restart window hold no credit and are not waited for
+        function automatic int waiting_from_local();
+            int total;
+            total = 0;
+            foreach (from_local[peer]) begin
+                foreach (from_local[peer][index]) begin
+                    if (from_local[peer][index].sent
+                        || window_state(peer, from_local[peer][index].accepted) == WINDOW_OPEN) begin
+                        total++;
+                    end
+                end
+            end
+            return total;
+        endfunction
+
+        function automatic void close_from_local();
+            for (int peer = 0; peer < PEERS; peer++) begin
+                while (from_local[peer].size() > 0) begin
+                    not_delivered(peer, from_local[peer].pop_front(), " (at the end of the run)");
+                end
+            end
+        endfunction
+
+        function automatic int accepted_since(int peer, longint from);
+            int total;
+            total = 0;
+            foreach (from_local[peer][index]) begin
+                total += from_local[peer][index].accepted >= from;
+            end
+            return total;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Restart drain and hold of the local FIA toward a far end
+        // --------------------------------------------------------------------
+        function automatic void note_request(int peer, logic [16:0] number, longint arrival);
+            restart_window_t window;
+            foreach (restarts[peer][index]) begin
+                if (restarts[peer][index].number == number) begin
+                    return;
+                end
+            end
+            window.number  = number;
+            window.request = arrival;
+            window.answer  = -1;
+            restarts[peer].push_back(window);
+        endfunction
+
+        function automatic void note_answer(int peer, logic [16:0] number);
+            foreach (restarts[peer][index]) begin
+                if (restarts[peer][index].number != number) begin
+                    continue;
+                end
+                if (restarts[peer][index].answer >= 0) begin
+                    return;
+                end
+                restarts[peer][index].answer = now;
+                if (now - restarts[peer][index].request < DRAIN_MIN
+                    || now - restarts[peer][index].request > DRAIN_MAX + 4 * WINDOW_EDGE) begin
+                    fail($sformatf("FIA %0d restart 0x%05h acknowledged %0d ns after the request arrived, expected %0d to %0d",
+                                   peer, number, now - restarts[peer][index].request, DRAIN_MIN,
+                                   DRAIN_MAX + 4 * WINDOW_EDGE));
+                end
+                return;
+            end
+            fail($sformatf("acknowledge of 0x%05h toward FIA %0d, which never requested it", number, peer));
+        endfunction
+
+        // A TM cell is surely discarded inside the drain and the shortest hold, and may be near their edges
+        // or in the rest of the longest hold
+        function automatic int window_state(int peer, longint time_value);
+            int result;
+            result = WINDOW_OPEN;
+            foreach (restarts[peer][index]) begin
+                restart_window_t window;
+                window = restarts[peer][index];
+                if (time_value < window.request - WINDOW_EDGE) begin
+                    continue;
+                end
+                if (window.answer >= 0 && time_value > window.answer + HOLD_MAX + WINDOW_EDGE) begin
+                    continue;
+                end
+                if (time_value >= window.request + WINDOW_EDGE
+                    && (window.answer < 0 || time_value <= window.answer + HOLD_MIN - WINDOW_EDGE)) begin
+                    return WINDOW_CLOSED;
+                end
+                result = WINDOW_MAYBE;
+            end
+            return result;
+        endfunction
+
+        function automatic string window_text(int peer);
+            string text;
+            text = "";
+            foreach (restarts[peer][index]) begin
+                if (text != "") begin
+                    text = {text, "; "};
+                end
+                text = {text, $sformatf("request 0x%05h in at %0d ns, acknowledge out at %0d ns",
+                                        restarts[peer][index].number, restarts[peer][index].request,
+                                        restarts[peer][index].answer)};
+            end
+            return text;
+        endfunction
+
+        // The local FIA forgets every restart at rst_n
+        function automatic void local_reset();
+            for (int peer = 0; peer < PEERS; peer++) begin
+                restarts[peer].delete();
+                first_request_time[peer] = -1;
+            end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Release counts toward the local FIA, for COUNTS_REJECTED
+        // --------------------------------------------------------------------
+        function automatic void note_count(int peer, longint arrival, logic [7:0] count);
+            count_note_t note;
+            if (!note_counts) begin
+                return;
+            end
+            note.arrival = arrival;
+            note.count   = count;
+            count_notes[peer].push_back(note);
+        endfunction
+
+        // Counts behind one already arrived are rejected; near ties may go either way
+        function automatic void rejected_bounds(longint window, output longint low, output longint high);
+            low  = 0;
+            high = 0;
+            for (int peer = 0; peer < PEERS; peer++) begin
+                logic [7:0] latest;
+                count_notes[peer].sort(note) with (note.arrival);
+                latest = '0;
+                foreach (count_notes[peer][index]) begin
+                    bit ambiguous;
+                    int forward;
+                    ambiguous = 1'b0;
+                    for (int other = index - 1; other >= 0; other--) begin
+                        if (count_notes[peer][index].arrival - count_notes[peer][other].arrival > window) begin
+                            break;
+                        end
+                        ambiguous |= count_notes[peer][other].count != count_notes[peer][index].count;
+                    end
+                    for (int other = index + 1; other < count_notes[peer].size(); other++) begin
+                        if (count_notes[peer][other].arrival - count_notes[peer][index].arrival > window) begin
+                            break;
+                        end
+                        ambiguous |= count_notes[peer][other].count != count_notes[peer][index].count;
+                    end
+                    forward = count_distance(latest, count_notes[peer][index].count);
+                    if (forward > 0 && forward < 128) begin
+                        latest = count_notes[peer][index].count;
+                    end
+                    if (ambiguous) begin
+                        high++;
+                    end
+                    else if (forward >= 128) begin
+                        low++;
+                        high++;
+                    end
+                end
+            end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Cells from the local FIA's transmit links
+        // --------------------------------------------------------------------
+        function automatic void from_link(int plane, cell_t cell_data);
+            header_t   fields;
+            delivery_t delivery;
+            fields = fields_of(cell_data);
+            cells_seen[plane]++;
+            if (fields.kind == TYPE_DATA) begin
+                if (fields.src != local_id) begin
+                    fail($sformatf("plane %0d data cell with src %0d", plane, fields.src));
+                end
+                if (peers[fields.dest] == null) begin
+                    fail($sformatf("plane %0d data cell toward FIA %0d, which has no far end", plane, fields.dest));
+                end
+                local_sent(fields.dest, cell_data);
+                delivery.due        = now + latency[plane];
+                delivery.is_message = 1'b0;
+                delivery.cell_data       = cell_data;
+                delivery.peer       = fields.dest;
+                pending[plane].push_back(delivery);
+                return;
+            end
+            if (fields.dest != 0 || fields.seq != 0 || fields.credit != 0 || fields.tm != 0) begin
+                fail($sformatf("plane %0d pair-state header 0x%016h", plane, cell_data[63:0]));
+            end
+            for (int index = 0; index < MESSAGES; index++) begin
+                message_t message;
+                int       peer;
+                message = message_of(cell_data, index);
+                if (!message[0]) begin
+                    continue;
+                end
+                if (message[27:25] != 0 || (message[1] && message[2])) begin
+                    fail($sformatf("plane %0d malformed pair-state message 0x%07h", plane, message));
+                end
+                peer = message[7:3];
+                if (trace) begin
+                    $display("%0d: plane %0d message from the local FIA 0x%07h (peer %0d req %0b ack %0b)",
+                             now, plane, message, peer, message[1], message[2]);
+                end
+                if (peer == local_id || peers[peer] == null) begin
+                    messages_dropped++;
+                    continue;
+                end
+                if (message[1]) begin
+                    if (first_request_time[peer] < 0) begin
+                        first_request_time[peer] = now;
+                    end
+                    if (drop_request[peer] > 0) begin
+                        drop_request[peer]--;
+                        dropped_number[peer] = message[24:8];
+                        dropped_time[peer]   = now;
+                        continue;
+                    end
+                    requests_seen[peer]++;
+                    request_number[peer] = message[24:8];
+                    request_time[peer]   = now;
+                end
+                if (message[2]) begin
+                    note_answer(peer, message[24:8]);
+                    if (drop_answer[peer] > 0) begin
+                        drop_answer[peer]--;
+                        dropped_number[peer] = message[24:8];
+                        dropped_time[peer]   = now;
+                        continue;
+                    end
+                    answers_seen[peer]++;
+                    answer_number[peer] = message[24:8];
+                end
+                message[7:3]        = local_id;
+                delivery.due        = now + latency[plane];
+                delivery.is_message = 1'b1;
+                delivery.message    = message;
+                delivery.peer       = peer;
+                pending[plane].push_back(delivery);
+            end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Far ends, once a cycle
+        // --------------------------------------------------------------------
+        function automatic void step();
+            for (int plane = 0; plane < PLANES; plane++) begin
+                while (pending[plane].size() > 0 && pending[plane][0].due <= now) begin
+                    deliver(pending[plane].pop_front());
+                end
+            end
+            for (int peer = 0; peer < PEERS; peer++) begin
+                cell_t    cell_data;
+                message_t message;
+                if (peers[peer] == null || frozen[peer]) begin
+                    continue;
+                end
+                while (peers[peer].release_head(cell_data)) begin
+                    far_end_released(peer, cell_data);
+                end
+                if (peers[peer].skip(now)) begin
+                    skipped_from_local++;
+                    if (!local_loss_ok[peer]) begin
+                        fail($sformatf("FIA %0d skipped seq %0d from the local FIA at its deadline",
+                                       peer, peers[peer].head - 9'd1));
+                    end
+                end
+                if (peers[peer].next_message(now, idle_time, rotate_time, message)) begin
+                    if (outbox.size() == 0) begin
+                        outbox_since = now;
+                    end
+                    outbox.push_back(message);
+                end
+            end
+        endfunction
+
+        function automatic void deliver(delivery_t delivery);
+            fia_ref_peer peer;
+            int          result;
+            peer = peers[delivery.peer];
+            if (delivery.is_message) begin
+                int acted;
+                acted  = peer.restarts_acted;
+                result = peer.on_message(delivery.message, now, hold_time + 2 * max_latency());
+                if (peer.restarts_acted != acted) begin
+                    restart_dropped += from_local[delivery.peer].size();
+                    from_local[delivery.peer].delete();
+                    count_notes[delivery.peer].delete();
+                end
+            end
+            else begin
+                result = peer.started ? peer.apply_count(fields_of(delivery.cell_data).credit) : COUNT_APPLIED;
+                case (peer.receive(delivery.cell_data))
+                    CELL_LATE: begin
+                        if (!local_loss_ok[delivery.peer]) begin
+                            fail($sformatf("FIA %0d got seq %0d outside its window (head %0d)",
+                                           delivery.peer, fields_of(delivery.cell_data).seq, peer.head));
+                        end
+                    end
+                    CELL_UNKNOWN: unknown_from_local++;
+                    default: ;
+                endcase
+            end
+            if (result == COUNT_AHEAD) begin
+                fail($sformatf("FIA %0d got a release count beyond the cells it sent", delivery.peer));
+            end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Transmit latency, heartbeat stamp to SerDes port
+        // --------------------------------------------------------------------
+        function automatic void tx_stamp(int plane, longint marker_time, logic [47:0] stamp);
+            longint value;
+            value = marker_time - longint'(stamp);
+            if (tx_latency_valid[plane] && tx_latency[plane] != value) begin
+                fail($sformatf("plane %0d transmit latency moved from %0d to %0d ns",
+                               plane, tx_latency[plane], value));
+            end
+            tx_latency[plane]       = value;
+            tx_latency_valid[plane] = 1'b1;
+            if (!tx_latency_reference_valid) begin
+                tx_latency_reference       = value;
+                tx_latency_reference_valid = 1'b1;
+            end
+            else if (value != tx_latency_reference) begin
+                tx_latency_equal = 1'b0;
+            end
+        endfunction
+
+        function automatic void tx_latency_restart();
+            for (int plane = 0; plane < PLANES; plane++) begin
+                tx_latency_valid[plane] = 1'b0;
+            end
+            tx_latency_reference_valid = 1'b0;
+        endfunction
+
+    endclass
+
+    fia_tb_fabric fabric;
+
+endpackage
