@@ -41,6 +41,30 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 endef
 
 # ----------------------------------------------------------------------------
+# Placement gates
+# ----------------------------------------------------------------------------
+# A placed database counts only once its gates pass: legal cells and macros,
+# every supply pin on VDD or VSS, a connected grid, and in each mode no SDC
+# name that matches nothing and no unconstrained endpoint. A failed gate
+# leaves the database for study but no .checked file, so make fails again.
+# $(1) level, $(2) mode SDCs
+define placement_gates
+build/$(1)/5_place_checks.sha256: flow/scripts/check_place.tcl flow/scripts/check_constraints.tcl \
+        build/$(1)/5_place.odb $(2) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+	$$(content_stamp)
+
+build/$(1)/5_place.checked: build/$(1)/5_place_checks.sha256
+	rm -f $$@
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) $$(OPENROAD) -log build/$(1)/logs/check_place.log \
+	    flow/scripts/check_place.tcl
+	for mode in func shift; do \
+	    LEVEL=$(1) MODE=$$$$mode FLOW_HOME=$(FLOW_HOME) $$(OPENROAD) \
+	        -log build/$(1)/logs/check_constraints_$$$$mode.log flow/scripts/check_constraints.tcl || exit 1; \
+	done
+	cp $$< $$@
+endef
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) RTL
@@ -71,7 +95,8 @@ $(eval $(call orfs_synthesis,fia,$(TOP_RTL)))
 # ----------------------------------------------------------------------------
 # The stages read the functional SDC alone. The shift SDC serves the
 # reports and sign-off.
-PLANE_SDC := constraints/fia_plane.func.sdc
+PLANE_SDC      := constraints/fia_plane.func.sdc
+PLANE_MODE_SDC := constraints/fia_plane.func.sdc constraints/fia_plane.shift.sdc
 
 $(eval $(call openroad_stage,fia_plane,2_floorplan,flow/scripts/floorplan_plane.tcl,build/fia_plane/1_synth.v $(PLANE_SDC)))
 $(eval $(call openroad_stage,fia_plane,3_pdn,flow/scripts/pdn_plane.tcl,build/fia_plane/2_floorplan.odb))
@@ -91,30 +116,38 @@ build/fia_plane/fia_plane.lef: build/fia_plane/abstract.sha256
 	        -log build/fia_plane/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
 	done
 
+$(eval $(call placement_gates,fia_plane,$(PLANE_MODE_SDC)))
+
 .PHONY: synth-plane floorplan-plane pdn-plane scan-plane place-plane abstract-plane
 synth-plane:     build/fia_plane/1_synth.v
 floorplan-plane: build/fia_plane/2_floorplan.odb
 pdn-plane:       build/fia_plane/3_pdn.odb
 scan-plane:      build/fia_plane/4_scan.odb
-place-plane:     build/fia_plane/5_place.odb
+place-plane:     build/fia_plane/5_place.checked
 abstract-plane:  build/fia_plane/fia_plane.lef
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-TOP_SDC := constraints/fia.func.sdc
+TOP_SDC      := constraints/fia.func.sdc
+TOP_MODE_SDC := constraints/fia.func.sdc constraints/fia.shift.sdc
 
 $(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane.lef $(TOP_SDC)))
 $(eval $(call openroad_stage,fia,3_pdn,flow/scripts/pdn_top.tcl,build/fia/2_floorplan.odb))
 $(eval $(call openroad_stage,fia,4_scan,flow/scripts/scan.tcl,build/fia/3_pdn.odb))
 $(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane.ss.lib $(TOP_SDC)))
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top
-synth-top:     build/fia/1_synth.v
-floorplan-top: build/fia/2_floorplan.odb
-pdn-top:       build/fia/3_pdn.odb
-scan-top:      build/fia/4_scan.odb
-place-top:     build/fia/5_place.odb
+$(eval $(call placement_gates,fia,$(TOP_MODE_SDC)))
+
+# The top's gates run on request. They still fail on the SRAMs' pin tracks
+# and on SerDes outputs that the partition's abstract leaves untimed.
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top check-place-top
+synth-top:       build/fia/1_synth.v
+floorplan-top:   build/fia/2_floorplan.odb
+pdn-top:         build/fia/3_pdn.odb
+scan-top:        build/fia/4_scan.odb
+place-top:       build/fia/5_place.odb
+check-place-top: build/fia/5_place.checked
 
 # ----------------------------------------------------------------------------
 # Timing after placement

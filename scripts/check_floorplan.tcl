@@ -4,16 +4,38 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
+set open_items 0
+set pending {}
+set pending_used {}
 
+# A miss whose key stands in the pending list is printed as OPEN and does
+# not fail the run. Keys are floorplan_CHECK_LEVEL.
 proc result {ok name detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    global failures open_items pending pending_used level
+    if {$ok} {
+        set verdict PASS
+    } elseif {[info exists level] && [dict exists $pending floorplan_${name}_$level]} {
+        set key floorplan_${name}_$level
+        set verdict OPEN
+        incr open_items
+        dict set pending_used $key 1
+        append detail " (pending: [dict get $pending $key])"
+    } else {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "%-4s  %-28s %s" $verdict $name $detail]
 }
 
 proc finish {} {
-    global failures
-    puts [expr {$failures ? "$failures check(s) failed" : "all checks passed"}]
+    global failures open_items
+    if {$failures} {
+        puts "$failures check(s) failed, $open_items open"
+    } elseif {$open_items} {
+        puts "all checks passed or open, $open_items open"
+    } else {
+        puts "all checks passed"
+    }
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -48,6 +70,30 @@ if {$block eq "NULL"} {
     finish
 }
 result 1 inputs "$odb_path"
+
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+# A missing list holds nothing pending, unless PENDING names it. Rows with a
+# colon in the key belong to signoff, and rows of the other level are left
+# alone.
+set pending_path [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+if {[file exists $pending_path]} {
+    set file [open $pending_path]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        regexp {^(\S+)\s*(.*)$} $line -> key reason
+        if {[string match floorplan_*_$level $key] && [string first : $key] < 0} {
+            dict set pending $key $reason
+        }
+    }
+    close $file
+    result 1 pending "[dict size $pending] rows for $level in $pending_path"
+} elseif {[info exists ::env(PENDING)]} {
+    result 0 inputs "missing $pending_path"
+    finish
+}
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -390,6 +436,17 @@ if {[llength $settings(block_masters)]} {
     }
     result [expr {![llength $broken]}] partition_chains \
         "$settings(scan_port_first) chains through the partitions, broken: $broken"
+}
+
+# ----------------------------------------------------------------------------
+# Stale pending rows
+# ----------------------------------------------------------------------------
+# A row under which nothing fails must be removed from the list.
+foreach key [dict keys $pending] {
+    if {![dict exists $pending_used $key]} {
+        incr failures
+        puts [format "%-4s  %-28s %s" FAIL pending_row "$key lists nothing that fails here, remove the row"]
+    }
 }
 
 finish

@@ -46,6 +46,21 @@ proc read_physical_libs {} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# OpenSTA only warns when a name in the SDC matches nothing, and then drops
+# the constraint. Such warnings are raised as an error here, so no stage
+# runs on a constraint that silently vanished.
+proc read_sdc_strict {path} {
+    tee -variable messages [list read_sdc $path]
+    set unmatched [regexp -all -line -inline \
+        {^\[WARNING STA-[0-9]+\] .*(?:not found|no valid objects).*$} $messages]
+    if {[llength $unmatched]} {
+        error "[llength $unmatched] SDC object(s) in $path matched nothing:\n[join $unmatched \n]"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Stage loading
 # ----------------------------------------------------------------------------
 # The flow SDC is the functional one with scan_en and test_mode left free,
@@ -55,7 +70,7 @@ proc load_stage {odb} {
     read_db $build_dir/$odb
     read_corner_libs SS
     set ::flow_scan_free 1
-    read_sdc $::flow_root/$settings(flow_sdc)
+    read_sdc_strict $::flow_root/$settings(flow_sdc)
     source $platform_dir/setRC.tcl
     set_dont_use $settings(dont_use)
 }

@@ -13,7 +13,7 @@ read_verilog $build_dir/1_synth.v
 link_design fia
 
 set ::flow_scan_free 1
-read_sdc $flow_root/$settings(flow_sdc)
+read_sdc_strict $flow_root/$settings(flow_sdc)
 source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------

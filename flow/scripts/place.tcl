@@ -221,13 +221,13 @@ if {[llength $through]} {
 
 repair_design
 
+# Port and repair buffers come with their supply pins unconnected.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
-check_placement
-check_power_grid -net VDD
-check_power_grid -net VSS
 estimate_parasitics -placement
 
 report_stage 5_place

@@ -1,0 +1,46 @@
+.. ============================================================================
+.. protocol_models.rst : Murphi runs of the message and pipeline models
+.. ============================================================================
+
+Protocol models, first runs
+===========================
+
+The restart, window, skip and credit rules were model-checked before the
+resequencing and pair-state RTL was written, with ``make model`` (rumur,
+C compiled with ``-O2 -mcx16``, 15 threads).
+
+================  ===================================================  ============  ========  =========
+Model             Size                                                 States        Time      Result
+================  ===================================================  ============  ========  =========
+message           window 2, seq mod 8, counts mod 8, 2 planes,         4,464,141     94 s      no error
+                  one reset of each end
+pipeline          2 planes, 2 banks of 4 SRAMs, 3 staging slots,       15,071,616    94 s      no error
+                  window 2, seq mod 4, 2 release buffers
+================  ===================================================  ============  ========  =========
+
+Each rule below was found by a counterexample of a first version, and
+switching it off in ``build/murphi/variants`` reproduces that counterexample.
+
+======  =======================================================================
+Rule    Statement
+======  =======================================================================
+R1      after ``rst_n``, ignore everything received for a round trip before
+        the first request (else a stale cell enters the new window)
+R2      a restart number differs from the one used before the reset
+R3      acknowledge only after a drain of one plane transit (else a stale
+        count returns a credit for a cell the peer still holds)
+R4      take cells from a source only once it has acknowledged the own
+        request (else a crossed restart mixes two sessions in one window)
+R5      the stored next sequence number moves with the head
+R6      a count that would return more than is outstanding is discarded
+P1      staging slots rotate across cells, not by quarter index within a cell
+D2      the last-quarter recheck must see the skip of the same cycle
+======  =======================================================================
+
+The message model runs one direction of data, one pair and one reset of each
+end, with timers replaced by the conditions they stand for. The pipeline
+model has two planes of four and no host back-pressure. Rules P3 (recheck
+every quarter against the window) and P4 (a slot stays out of the window
+until its release reads finish) rest on argument only: the reduced model
+does not reach the three-cycle waits of four planes, so it passes with them
+switched off.
