@@ -13,6 +13,15 @@ package fia_ref_remote_pkg;
     localparam int CELL_LATE     = 1;
     localparam int CELL_UNKNOWN  = 2;
 
+    // Restart and gathering times
+    localparam int DRAIN_LOW     = 1024;
+    localparam int DRAIN_HIGH    = 1536;
+    localparam int HOLD_LOW      = 513;
+    localparam int HOLD_HIGH     = 1024;
+    localparam int QUIET_TIME    = 2048;
+    localparam int GATHER_TIME   = 160;
+    localparam int ROTATE_PEERS  = 32;
+
     class fia_ref_peer;
 
         int          id;
@@ -45,6 +54,11 @@ package fia_ref_remote_pkg;
         int          stale_counts;
         bit          may_send;
         longint      send_allowed_at;
+        longint      clock;
+        longint      sent_at [$];
+        longint      round_trip_sum;
+        longint      round_trip_max;
+        int          round_trips;
 
         // --------------------------------------------------------------------
         // Restart exchange
@@ -53,10 +67,19 @@ package fia_ref_remote_pkg;
         bit          own_pending;
         longint      own_last_sent;
         int          own_requests_sent;
+        int          request_interval;
+        longint      first_request_at;
         logic [16:0] acted_number;
         bit          acted_valid;
         int          restarts_acted;
         message_t    answers [$];
+        bit          draining;
+        longint      drain_until;
+        int          drain_length;
+        int          hold_length;
+        int          repeats_in_drain;
+        longint      quiet_until;
+        bit          ignoring;
 
         // --------------------------------------------------------------------
         // Message policy
@@ -65,7 +88,16 @@ package fia_ref_remote_pkg;
         logic [8:0]  reported_seq;
         longint      last_report;
         longint      last_data_out;
+        longint      last_turn;
         bit          quiet;
+
+        // --------------------------------------------------------------------
+        // Pair-state cell being gathered
+        // --------------------------------------------------------------------
+        message_t    gather [$];
+        longint      gather_since;
+        bit          gather_urgent;
+        int          cells_out;
 
         function new(int peer_id, logic [4:0] local_number);
             id       = peer_id;
@@ -78,13 +110,32 @@ package fia_ref_remote_pkg;
             own_last_sent   = 0;
             restarts_acted  = 0;
             own_requests_sent = 0;
+            request_interval  = 0;
+            first_request_at  = -1;
             may_send        = 1'b0;
             quiet           = 1'b0;
+            draining        = 1'b0;
+            drain_until     = 0;
+            repeats_in_drain = 0;
+            quiet_until     = 0;
+            ignoring        = 1'b0;
+            last_turn       = -1;
+            gather_since    = 0;
+            gather_urgent   = 1'b0;
+            cells_out       = 0;
+
+            // Spread drain and hold lengths over their ranges, peer by peer
+            drain_length    = DRAIN_LOW + (peer_id * 97) % (DRAIN_HIGH - DRAIN_LOW + 1);
+            hold_length     = HOLD_LOW + (peer_id * 61) % (HOLD_HIGH - HOLD_LOW + 1);
             lost            = 0;
             late            = 0;
             unknown         = 0;
             released        = 0;
             stale_counts    = 0;
+            clock           = 0;
+            round_trip_sum  = 0;
+            round_trip_max  = 0;
+            round_trips     = 0;
         endfunction
 
         // Both directions of the pair restart from sequence 0 and count 0
@@ -105,6 +156,7 @@ package fia_ref_remote_pkg;
             next_seq        = '0;
             seen_count      = '0;
             outstanding     = 0;
+            sent_at.delete();
             reported_count  = '0;
             reported_seq    = '0;
             last_report     = now;
@@ -119,7 +171,7 @@ package fia_ref_remote_pkg;
             header_t fields;
             int      offset;
             fields = fields_of(cell_data);
-            if (!started) begin
+            if (!started || ignoring) begin
                 unknown++;
                 return CELL_UNKNOWN;
             end
@@ -192,6 +244,13 @@ package fia_ref_remote_pkg;
             end
             if (forward <= outstanding) begin
                 outstanding -= forward;
+                repeat (forward) begin
+                    longint span;
+                    span = clock - sent_at.pop_front();
+                    round_trip_sum += span;
+                    round_trips++;
+                    round_trip_max = span > round_trip_max ? span : round_trip_max;
+                end
                 seen_count   = count;
                 return COUNT_APPLIED;
             end
@@ -210,22 +269,35 @@ package fia_ref_remote_pkg;
             logic [16:0]     number;
             fields = message_fields_t'(message);
             number = message[24:8];
+            if (ignoring) begin
+                return COUNT_APPLIED;
+            end
             if (fields.req) begin
+
+                // New number, clear and drain
                 if (!acted_valid || acted_number != number) begin
                     void'(clear_pair(now));
+                    gather = gather.find(waiting) with (waiting[1] || waiting[2]);
                     acted_valid     = 1'b1;
                     acted_number    = number;
                     started         = 1'b1;
                     own_pending     = 1'b0;
-                    may_send        = 1'b1;
-                    send_allowed_at = now + hold;
+                    may_send        = 1'b0;
+                    draining        = 1'b1;
+                    drain_until     = now + drain_length;
                     restarts_acted++;
                 end
-                answers.push_back(restart_message(5'(id), 1'b1, number));
+                else if (draining) begin
+                    repeats_in_drain++;
+                end
+                else begin
+                    answers.push_back(restart_message(5'(id), 1'b1, number));
+                end
                 return COUNT_APPLIED;
             end
             if (fields.ack) begin
                 if (own_pending && number == own_number) begin
+                    void'(clear_pair(now));
                     own_pending     = 1'b0;
                     started         = 1'b1;
                     may_send        = 1'b1;
@@ -233,12 +305,24 @@ package fia_ref_remote_pkg;
                 end
                 return COUNT_APPLIED;
             end
-            if (!started) begin
+            if (!started || draining) begin
                 return COUNT_APPLIED;
             end
             announced       = fields.next_seq;
             announced_valid = 1'b1;
             return apply_count(fields.count);
+        endfunction
+
+        // Drain end and quiet time
+        function automatic void tick(longint now);
+            clock    = now;
+            ignoring = now < quiet_until;
+            if (draining && now >= drain_until) begin
+                draining        = 1'b0;
+                may_send        = 1'b1;
+                send_allowed_at = now + hold_length;
+                answers.push_back(restart_message(5'(id), 1'b1, acted_number));
+            end
         endfunction
 
         // The far end loses its state and asks the local FIA to restart the pair
@@ -250,6 +334,13 @@ package fia_ref_remote_pkg;
             own_last_sent = now - 1_000_000;
             started       = 1'b0;
             may_send      = 1'b0;
+            draining      = 1'b0;
+            acted_valid   = 1'b0;
+            answers.delete();
+            gather.delete();
+            quiet_until   = now + QUIET_TIME;
+            first_request_at = -1;
+            ignoring      = 1'b1;
             return dropped;
         endfunction
 
@@ -258,13 +349,18 @@ package fia_ref_remote_pkg;
         // --------------------------------------------------------------------
         function automatic bit next_message(longint now, longint idle_time, longint rotate_time,
                                             output message_t message);
-            int owed;
+            int     owed;
+            longint turn;
             if (answers.size() > 0) begin
                 message = answers.pop_front();
                 return 1'b1;
             end
             if (own_pending) begin
-                if (now - own_last_sent >= rotate_time) begin
+                if (now >= quiet_until
+                    && now - own_last_sent >= (request_interval > 0 ? request_interval : rotate_time)) begin
+                    if (first_request_at < 0) begin
+                        first_request_at = now;
+                    end
                     own_last_sent = now;
                     own_requests_sent++;
                     message = restart_message(5'(id), 1'b0, own_number);
@@ -272,21 +368,60 @@ package fia_ref_remote_pkg;
                 end
                 return 1'b0;
             end
-            if (!started || quiet) begin
+            if (!started || quiet || draining) begin
                 return 1'b0;
             end
+
+            // Rotation over 32 peers
+            turn = now / rotate_time;
             owed = count_distance(reported_count, release_count);
             if (owed >= 4
-                || ((owed > 0 || next_seq != reported_seq) && now - last_report >= idle_time
-                    && now - last_data_out >= idle_time)
-                || now - last_report >= rotate_time) begin
+                || (next_seq != reported_seq && now - last_data_out >= idle_time)
+                || (turn != last_turn && turn % ROTATE_PEERS == (id * 7) % ROTATE_PEERS)) begin
                 message        = count_message(5'(id), release_count, next_seq);
                 reported_count = release_count;
                 reported_seq   = next_seq;
                 last_report    = now;
+                last_turn      = turn;
                 return 1'b1;
             end
             return 1'b0;
+        endfunction
+
+        // Messages wait in one cell until it is full or its first message is GATHER_TIME old.
+        // A later count replaces the one waiting, and a restart message sends the cell at once.
+        function automatic bit next_pair_cell(longint now, message_t message, bit has_message,
+                                              output message_t batch [$]);
+            if (has_message) begin
+                bit placed;
+                placed = 1'b0;
+                if (!message[1] && !message[2]) begin
+                    foreach (gather[index]) begin
+                        if (!gather[index][1] && !gather[index][2]) begin
+                            gather[index] = message;
+                            placed = 1'b1;
+                        end
+                    end
+                end
+                else begin
+                    gather_urgent = 1'b1;
+                end
+                if (!placed) begin
+                    if (gather.size() == 0) begin
+                        gather_since = now;
+                    end
+                    gather.push_back(message);
+                end
+            end
+            if (gather.size() == 0
+                || !(gather.size() >= MESSAGES || gather_urgent || now - gather_since >= GATHER_TIME)) begin
+                return 1'b0;
+            end
+            batch = gather;
+            gather.delete();
+            gather_urgent = 1'b0;
+            cells_out++;
+            return 1'b1;
         endfunction
 
         function automatic bit can_send(longint now);
@@ -298,6 +433,7 @@ package fia_ref_remote_pkg;
             cell_data = data_cell(local_id, 5'(id), next_seq, release_count, tm, payload);
             next_seq       = next_seq + 9'd1;
             outstanding++;
+            sent_at.push_back(now);
             reported_count = release_count;
             last_data_out  = now;
             return cell_data;

@@ -143,7 +143,7 @@ module fia_tb;
     string  test_name    = "workload";
     real    period_ns    = 1.0;
     longint watchdog_ns  = 60000;
-    int     first_peer   = 8;
+    int     first_peer   = 0;
     int     last_peer    = 31;
     longint skip_adjust  = 0;
     longint sync_edge    = -1;
@@ -449,6 +449,16 @@ module fia_tb;
             wait_ns(200);
         end
         zero_allowed(1'b0);
+        begin
+            int repeats;
+            repeats = 0;
+            for (int peer = 0; peer < PEERS; peer++) begin
+                if (fabric.peers[peer] != null) begin
+                    repeats += fabric.peers[peer].repeats_in_drain;
+                end
+            end
+            $display("restart: %0d repeated requests reached far ends in their drain", repeats);
+        end
         for (int peer = 0; peer < PEERS; peer++) begin
             fabric.local_loss_ok[peer] = 1'b0;
             if (fabric.peers[peer] != null && release_edge >= 0
@@ -480,13 +490,15 @@ module fia_tb;
     task automatic traffic(int first_dest, int last_dest, int first_source, int last_source);
         for (int peer = 0; peer < PEERS; peer++) begin
             u_host.dest_on[peer]   = fabric.peers[peer] != null && peer >= first_dest && peer <= last_dest;
-            fabric.source_on[peer] = fabric.peers[peer] != null && peer >= first_source && peer <= last_source;
+            fabric.source_on[peer] = fabric.peers[peer] != null && peer >= first_source && peer <= last_source
+                                     && peer < TRACKED_SOURCES;
         end
         u_host.traffic = 1'b1;
         fabric.traffic = 1'b1;
     endtask
 
-    task automatic measure(longint warm_up, longint window, bit enforce);
+    task automatic measure(longint warm_up, longint window, bit enforce, bit ingress_on = 1'b1,
+                           bit egress_on = 1'b1);
         real ingress;
         real egress;
         void'($value$plusargs("warm_up_ns=%d", warm_up));
@@ -500,24 +512,73 @@ module fia_tb;
         u_host.measuring       = 1'b1;
         fabric.starved_slots   = 0;
         fabric.offered_slots   = 0;
+        fabric.far_end_cells     = 0;
+        fabric.fabric_pair_cells = 0;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                fabric.peers[peer].round_trip_sum = 0;
+                fabric.peers[peer].round_trip_max = 0;
+                fabric.peers[peer].round_trips    = 0;
+            end
+        end
         wait_ns(window);
         u_host.measuring = 1'b0;
         $display("far ends: %0d cells offered, %0d slots with every source waiting for credit",
                  fabric.offered_slots, fabric.starved_slots);
+        $display("pair-state cells: %0d from the far ends, %0d toward the local FIA (%0.2f Mcell/s)",
+                 fabric.far_end_cells, fabric.fabric_pair_cells,
+                 1000.0 * real'(fabric.fabric_pair_cells) / real'(window));
+        begin
+            longint sum;
+            longint most;
+            int     count;
+            sum   = 0;
+            most  = 0;
+            count = 0;
+            for (int peer = 0; peer < PEERS; peer++) begin
+                if (fabric.peers[peer] != null) begin
+                    sum   += fabric.peers[peer].round_trip_sum;
+                    count += fabric.peers[peer].round_trips;
+                    most   = fabric.peers[peer].round_trip_max > most ? fabric.peers[peer].round_trip_max : most;
+                    fabric.peers[peer].round_trip_sum = 0;
+                    fabric.peers[peer].round_trip_max = 0;
+                    fabric.peers[peer].round_trips    = 0;
+                end
+            end
+            $display("far-end credit round trip: mean %0d ns, longest %0d ns over %0d cells",
+                     count > 0 ? sum / count : 0, most, count);
+        end
         ingress = 100.0 * real'(u_host.measured_in) / real'(u_host.measured_cycles);
         egress  = 100.0 * real'(u_host.measured_out) / real'(u_host.measured_cycles);
         $display("measured over %0d host_clk cycles: %0d with nothing offered, %0d offered and not ready",
                  u_host.measured_cycles, u_host.measured_empty, u_host.measured_held);
-        $display("FIGURE ingress_pct %0.2f", ingress);
-        $display("FIGURE egress_pct %0.2f", egress);
-        if (enforce && (ingress < 93.75 || egress < 93.75)) begin
+        if (ingress_on) begin
+            $display("FIGURE ingress_pct %0.2f", ingress);
+        end
+        if (egress_on) begin
+            $display("FIGURE egress_pct %0.2f", egress);
+        end
+        if (enforce && ((ingress_on && ingress < 93.75) || (egress_on && egress < 93.75))) begin
             fabric.fail($sformatf("throughput under 93.75%%: ingress %0.2f egress %0.2f", ingress, egress));
         end
     endtask
 
+    // Counts from an untracked destination are dropped, so its credits stay with the cells it took
+    function automatic int untracked_held(int peer);
+        if (peer < TRACKED_SOURCES || fabric.peers[peer] == null) begin
+            return 0;
+        end
+        return int'(fabric.peers[peer].release_count);
+    endfunction
+
     function automatic bit drained();
         for (int peer = 0; peer < PEERS; peer++) begin
             if (fabric.outstanding_of(peer) != 0) begin
+                return 1'b0;
+            end
+        end
+        for (int peer = TRACKED_SOURCES; peer < PEERS; peer++) begin
+            if (u_host.credit[peer] < WINDOW - untracked_held(peer)) begin
                 return 1'b0;
             end
         end
@@ -529,7 +590,7 @@ module fia_tb;
         u_host.traffic = 1'b0;
         fabric.traffic = 1'b0;
         write(REG_PS_ROTATE_TIME, 32'd64);
-        fabric.rotate_time = 256;
+        fabric.rotate_time = 64;
         start = fabric.now;
         while (!drained()) begin
             wait_ns(50);
@@ -537,7 +598,10 @@ module fia_tb;
                 string stuck;
                 stuck = "";
                 for (int peer = 0; peer < PEERS; peer++) begin
-                    if (u_host.credit[peer] != WINDOW) begin
+                    if (fabric.from_local[peer].size() != 0) begin
+                        stuck = {stuck, $sformatf(" from_local[%0d]=%0d", peer, fabric.from_local[peer].size())};
+                    end
+                    if (u_host.credit[peer] != WINDOW - untracked_held(peer)) begin
                         stuck = {stuck, $sformatf(" credits[%0d]=%0d", peer, u_host.credit[peer])};
                     end
                     if (fabric.outstanding_of(peer) != 0) begin
@@ -563,6 +627,13 @@ module fia_tb;
         expect_register(REG_CELLS_LOST, 32'(fabric.lost_toward_local - base_lost), "CELLS_LOST");
         expect_register(REG_CELLS_LATE, 32'(expect_late), "CELLS_LATE");
         expect_register(REG_CELLS_UNKNOWN, 32'(expect_unknown), "CELLS_UNKNOWN");
+        for (int peer = TRACKED_SOURCES; peer < PEERS; peer++) begin
+            if (u_host.credit[peer] != WINDOW - untracked_held(peer)) begin
+                fabric.fail($sformatf("%0d credits toward untracked FIA %0d, expected %0d after it took %0d cells",
+                                      u_host.credit[peer], peer, WINDOW - untracked_held(peer),
+                                      untracked_held(peer)));
+            end
+        end
         if (fabric.discarded_by_local != base_discarded) begin
             $display("%0d TM cells discarded in restart drain or hold", fabric.discarded_by_local - base_discarded);
         end
@@ -699,8 +770,14 @@ module fia_tb;
         start_links(48, 56, 64, 72, 1'b0);
         fabric.add_peers(first_peer, last_peer);
         power_on();
-        traffic(20, last_peer, first_peer, 19);
-        measure(1536, 3072, 1'b1);
+
+        // Egress from every tracked far end
+        traffic(TRACKED_SOURCES, last_peer, first_peer, TRACKED_SOURCES - 1);
+        measure(1536, 3072, 1'b1, 1'b0, 1'b1);
+
+        // Ingress toward every tracked far end
+        traffic(first_peer, TRACKED_SOURCES - 1, 0, -1);
+        measure(1536, 3072, 1'b1, 1'b1, 1'b0);
         close_run(1'b1);
     endtask
 
@@ -713,7 +790,7 @@ module fia_tb;
         logic [16:0] number;
         longint      start;
         start_links(48, 56, 64, 72, 1'b0);
-        fabric.add_peers(first_peer, last_peer);
+        fabric.add_peers(first_peer, last_peer - 1);
         power_on();
         traffic(first_peer, last_peer, first_peer, last_peer);
         wait_ns(1200);
@@ -746,7 +823,7 @@ module fia_tb;
         // A destination that never acknowledged: cells discarded, credits back at once
         begin
             int dest;
-            dest = 2;
+            dest = last_peer;
             u_host.dest_on[dest] = 1'b1;
             u_host.budget[dest]  = 3;
             wait_ns(200);
@@ -777,13 +854,24 @@ module fia_tb;
         number = 17'h1A5C3;
         fabric.restart_peer(peer, number);
         fabric.frozen[peer] = 1'b0;
+
+        // Requests every 400 ns, so repeats reach the local FIA inside its drain
+        fabric.peers[peer].request_interval = 400;
         start = fabric.now;
         while (!(fabric.answers_seen[peer] > 0 && fabric.answer_number[peer] == number)) begin
             wait_ns(20);
-            if (fabric.now - start > 4000) begin
+            if (fabric.now - start > RESTART_QUIET + DRAIN_MAX + 2000) begin
                 fabric.fail("reset_core: the far-end restart request was never acknowledged");
             end
         end
+        if (fabric.peers[peer].first_request_at - start < RESTART_QUIET) begin
+            fabric.fail($sformatf("reset_core: far end requested %0d ns after its reset",
+                                  fabric.peers[peer].first_request_at - start));
+        end
+        if (fabric.peers[peer].own_requests_sent < 3) begin
+            fabric.fail("reset_core: no repeated request reached the drain");
+        end
+        fabric.peers[peer].request_interval = 0;
         wait_ns(100);
         if (u_host.credit[peer] != WINDOW) begin
             fabric.fail($sformatf("reset_core: %0d of %0d outstanding credits returned after the restart",
@@ -1221,13 +1309,13 @@ module fia_tb;
             || fabric.request_number[9] != fabric.dropped_number[9]) begin
             fabric.fail("protocol: the lost restart request was not repeated with its number");
         end
-        if (fabric.request_time[9] - fabric.dropped_time[9] > 1024 + 200) begin
+        if (fabric.repeat_time[9] - fabric.dropped_time[9] > 1024 + 200) begin
             fabric.fail($sformatf("protocol: restart request repeated after %0d ns",
-                                  fabric.request_time[9] - fabric.dropped_time[9]));
+                                  fabric.repeat_time[9] - fabric.dropped_time[9]));
         end
 
         // A cell held back to about its head's deadline
-        source = 20;
+        source = 12;
         traffic(0, -1, source, source);
         wait_ns(600);
         for (int trial = 0; trial < 36; trial++) begin
@@ -1241,7 +1329,7 @@ module fia_tb;
         $display("deadline race: %0d of 36 held cells skipped and dropped as late", expect_late);
 
         // A bad-CRC cell carrying a good cell's sequence number, before and after it
-        source = 21;
+        source = 13;
         for (int order = 0; order < 2; order++) begin
             cell_t good;
             cell_t bad;
@@ -1257,7 +1345,7 @@ module fia_tb;
         end
 
         // A stale count on a slow plane is rejected and gives no credit
-        dest = 22;
+        dest = 14;
         traffic(0, -1, 0, -1);
         wait_ns(800);
         write(REG_COUNTS_REJECTED, 32'd0);
@@ -1303,6 +1391,39 @@ module fia_tb;
         end
         fabric.peers[dest].quiet = 1'b0;
         u_host.budget[dest] = -1;
+
+        // Untracked source
+        source = 20;
+        u_host.dest_on[source] = 1'b1;
+        u_host.budget[source]  = 4;
+        u_host.traffic         = 1'b1;
+        wait_ns(600);
+        u_host.traffic = 1'b0;
+        if (fabric.peers[source].release_count != 8'd4) begin
+            fabric.fail("protocol: untracked FIA 20 did not release the four cells");
+        end
+        for (int index = 0; index < 3; index++) begin
+            fabric.inject(index, data_cell(LOCAL_ID, 5'(source), 9'(index), 8'd0, 2'd0, {14{$urandom()}}),
+                          fabric.now + 8 * index, 1'b0);
+        end
+        messages.delete();
+        messages.push_back(count_message(5'(source), fabric.peers[source].release_count, 9'd3));
+        messages.push_back(count_message(5'(source), fabric.peers[source].release_count + 8'd3, 9'd3));
+        messages.push_back(restart_message(5'(source), 1'b0, 17'h0D1E5));
+        fabric.inject(3, pair_state_cell(5'(source), messages), fabric.now, 1'b0);
+        expect_unknown += 3;
+        wait_ns(2000);
+        if (fabric.answers_seen[source] != 0) begin
+            fabric.fail("protocol: the request of an untracked source was acknowledged");
+        end
+        if (u_host.credit[source] != WINDOW - 4) begin
+            fabric.fail($sformatf("protocol: %0d credits toward untracked FIA 20, expected %0d",
+                                  u_host.credit[source], WINDOW - 4));
+        end
+        expect_register(REG_COUNTS_REJECTED, 32'd2, "COUNTS_REJECTED after counts from an untracked source");
+        u_host.budget[source] = -1;
+        u_host.dest_on[source] = 1'b0;
+        expect_register(REG_CELLS_UNKNOWN, 32'(expect_unknown), "CELLS_UNKNOWN after cells from an untracked source");
 
         // A lost acknowledge: the far end repeats its request, the FIA acts once
         peer = 10;

@@ -9,6 +9,13 @@ package fia_tb_fabric_pkg;
     localparam int PLANES = 4;
     localparam int PEERS  = 32;
 
+    // The local FIA tracks sources below this number
+    localparam int TRACKED_SOURCES = 16;
+
+    // A pair-state cell toward the local FIA leaves the switch plane when full or when its oldest
+    // message has waited this long. One cell per 64 ns is the planes' spare capacity.
+    localparam int FABRIC_GATHER = 64;
+
     // Restart windows toward one peer
     localparam int WINDOW_OPEN   = 0;
     localparam int WINDOW_MAYBE  = 1;
@@ -127,7 +134,9 @@ package fia_tb_fabric_pkg;
         delivery_t    pending [PLANES][$];
         injection_t   injections [PLANES][$];
         message_t     outbox [$];
-        longint       outbox_since;
+        longint       outbox_arrival [$];
+        int           far_end_cells;
+        int           fabric_pair_cells;
         int           corrupt_data [PLANES];
         int           corrupt_pair [PLANES];
         int           corrupt_heartbeat [PLANES];
@@ -145,6 +154,7 @@ package fia_tb_fabric_pkg;
         int           requests_seen [PEERS];
         logic [16:0]  request_number [PEERS];
         longint       request_time [PEERS];
+        longint       repeat_time [PEERS];
         longint       first_request_time [PEERS];
         int           answers_seen [PEERS];
         logic [16:0]  answer_number [PEERS];
@@ -199,6 +209,7 @@ package fia_tb_fabric_pkg;
                 dropped_number[peer] = '0;
                 dropped_time[peer]   = 0;
                 request_time[peer]   = 0;
+                repeat_time[peer]    = -1;
                 first_request_time[peer] = -1;
             end
             tx_latency_equal = 1'b1;
@@ -217,7 +228,8 @@ package fia_tb_fabric_pkg;
             failed   = 1'b0;
             notes    = 0;
             source_pointer = 0;
-            outbox_since = 0;
+            far_end_cells = 0;
+            fabric_pair_cells = 0;
             lost_toward_local = 0;
             late_toward_local = 0;
             released_toward_local = 0;
@@ -270,6 +282,9 @@ package fia_tb_fabric_pkg;
 
         function automatic void add_peers(int first, int last);
             for (int peer = first; peer <= last; peer++) begin
+                if (peer == int'(local_id)) begin
+                    continue;
+                end
                 peers[peer] = new(peer, local_id);
             end
         endfunction
@@ -315,11 +330,12 @@ package fia_tb_fabric_pkg;
             end
 
             // Pair-state messages
-            if (outbox.size() >= MESSAGES || (outbox.size() > 0 && now - outbox_since >= 32)) begin
+            if (outbox.size() >= MESSAGES || (outbox.size() > 0 && now - outbox_arrival[0] >= FABRIC_GATHER)) begin
                 while (outbox.size() > 0 && batch.size() < MESSAGES) begin
                     batch.push_back(outbox.pop_front());
+                    void'(outbox_arrival.pop_front());
                 end
-                outbox_since = now;
+                fabric_pair_cells++;
                 cell_data = pair_state_cell(batch[0][7:3], batch);
                 if (trace) begin
                     foreach (batch[index]) begin
@@ -344,23 +360,29 @@ package fia_tb_fabric_pkg;
                 return cell_data;
             end
 
-            // Data cells, sources in rotation
+            // Data cells, sources in rotation. With aligned planes the first plane of a slot picks the
+            // bank that more sources can send on, so that the others find a cell for it.
             if (traffic) begin
+                if (aligned && aligned_time != now) begin
+                    int ready [2];
+                    ready[0] = 0;
+                    ready[1] = 0;
+                    for (int source = 0; source < PEERS; source++) begin
+                        if (source_ready(source)) begin
+                            ready[peers[source].next_seq[0]]++;
+                        end
+                    end
+                    aligned_time = now;
+                    aligned_bank = ready[1] > ready[0];
+                end
                 for (int step = 0; step < PEERS; step++) begin
                     int source;
                     source = (source_pointer + step) % PEERS;
-                    if (peers[source] == null) begin
+                    if (!source_ready(source)) begin
                         continue;
                     end
-                    if (!source_on[source] || burst_left[source] == 0 || !peers[source].can_send(now)) begin
+                    if (aligned && peers[source].next_seq[0] != aligned_bank) begin
                         continue;
-                    end
-                    if (aligned && aligned_time == now && peers[source].next_seq[0] != aligned_bank) begin
-                        continue;
-                    end
-                    if (aligned && aligned_time != now) begin
-                        aligned_time = now;
-                        aligned_bank = peers[source].next_seq[0];
                     end
                     source_pointer = (source + 1) % PEERS;
                     offered_slots++;
@@ -371,6 +393,11 @@ package fia_tb_fabric_pkg;
 
             count_sent(plane, '0, 1'b0);
             return idle_cell();
+        endfunction
+
+        function automatic bit source_ready(int source);
+            return peers[source] != null && source_on[source] && burst_left[source] != 0
+                   && peers[source].can_send(now);
         endfunction
 
         function automatic cell_t source_cell(int source, int plane, output bit corrupt);
@@ -669,13 +696,15 @@ package fia_tb_fabric_pkg;
         endfunction
 
         // Cells discarded in a restart window hold no credit and are not waited for
+        // An untracked far end gets no later cell to show that an unsent one was discarded
         function automatic int waiting_from_local();
             int total;
             total = 0;
             foreach (from_local[peer]) begin
                 foreach (from_local[peer][index]) begin
                     if (from_local[peer][index].sent
-                        || window_state(peer, from_local[peer][index].accepted) == WINDOW_OPEN) begin
+                        || (window_state(peer, from_local[peer][index].accepted) == WINDOW_OPEN
+                            && peer < TRACKED_SOURCES)) begin
                         total++;
                     end
                 end
@@ -759,6 +788,17 @@ package fia_tb_fabric_pkg;
             return result;
         endfunction
 
+        // A count already gathered when the request arrived may still leave with its cell
+        function automatic bit draining_toward(int peer, longint time_value);
+            foreach (restarts[peer][index]) begin
+                if (restarts[peer][index].answer < 0
+                    && time_value >= restarts[peer][index].request + WINDOW_EDGE + GATHER_TIME) begin
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
         function automatic string window_text(int peer);
             string text;
             text = "";
@@ -786,7 +826,7 @@ package fia_tb_fabric_pkg;
         // --------------------------------------------------------------------
         function automatic void note_count(int peer, longint arrival, logic [7:0] count);
             count_note_t note;
-            if (!note_counts) begin
+            if (!note_counts || peer >= TRACKED_SOURCES) begin
                 return;
             end
             note.arrival = arrival;
@@ -888,9 +928,16 @@ package fia_tb_fabric_pkg;
                         dropped_time[peer]   = now;
                         continue;
                     end
+                    if (dropped_time[peer] > 0 && repeat_time[peer] < 0) begin
+                        repeat_time[peer] = now;
+                    end
                     requests_seen[peer]++;
                     request_number[peer] = message[24:8];
                     request_time[peer]   = now;
+                end
+                if (!message[1] && !message[2] && draining_toward(peer, now)) begin
+                    fail($sformatf("count message 0x%07h toward FIA %0d during the restart drain (%s)",
+                                   message, peer, window_text(peer)));
                 end
                 if (message[2]) begin
                     note_answer(peer, message[24:8]);
@@ -924,9 +971,12 @@ package fia_tb_fabric_pkg;
             for (int peer = 0; peer < PEERS; peer++) begin
                 cell_t    cell_data;
                 message_t message;
+                message_t batch [$];
+                bit       has_message;
                 if (peers[peer] == null || frozen[peer]) begin
                     continue;
                 end
+                peers[peer].tick(now);
                 while (peers[peer].release_head(cell_data)) begin
                     far_end_released(peer, cell_data);
                 end
@@ -937,11 +987,13 @@ package fia_tb_fabric_pkg;
                                        peer, peers[peer].head - 9'd1));
                     end
                 end
-                if (peers[peer].next_message(now, idle_time, rotate_time, message)) begin
-                    if (outbox.size() == 0) begin
-                        outbox_since = now;
+                has_message = peers[peer].next_message(now, idle_time, rotate_time, message);
+                if (peers[peer].next_pair_cell(now, message, has_message, batch)) begin
+                    far_end_cells++;
+                    foreach (batch[index]) begin
+                        outbox.push_back(batch[index]);
+                        outbox_arrival.push_back(now);
                     end
-                    outbox.push_back(message);
                 end
             end
         endfunction

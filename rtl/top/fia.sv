@@ -4,7 +4,7 @@
 module fia
     import fia_pkg::*;
 #(
-    parameter int NUM_SOURCES = 32
+    parameter int NUM_SOURCES = 16
 ) (
     input  logic         core_clk,
     input  logic         rst_n,
@@ -57,12 +57,29 @@ module fia
 
 
     // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+    localparam int RESET_TOP        = 0;
+    localparam int RESET_SEQUENCER  = 1;
+    localparam int RESET_SPRAY      = 2;
+    localparam int RESET_QUEUE      = 3;
+    localparam int RESET_TRACKER    = 7;
+    localparam int RESET_RESEQ      = 8;
+    localparam int RESET_PAIR_STATE = 9;
+    localparam int RESET_CONTROL    = 10;
+    localparam int CORE_RESETS      = 11;
+
+    localparam int RESET_INGRESS    = 0;
+    localparam int RESET_EGRESS     = 1;
+    localparam int HOST_RESETS      = 2;
+
+    // ------------------------------------------------------------------------
     // Signals
     // ------------------------------------------------------------------------
     logic                       host_clk;
-    logic                       core_rst_n;
-    logic                       crossing_rst_n;
-    logic                       host_rst_n;
+    logic [CORE_RESETS-1:0]     core_rst_n;
+    logic [HOST_RESETS-1:0]     crossing_rst_n;
+    logic [HOST_RESETS-1:0]     host_rst_n;
     logic                       host_edge_next;
     logic [3:0]                 plane_sync;
     logic [47:0]                plane_time;
@@ -150,6 +167,9 @@ module fia
     logic [3:0]                 rx_end_q;
     logic [3:0]                 hb_valid_q;
     logic [63:0]                hb_latency_q;
+    logic [3:0]                 ps_rx_valid_q;
+    logic [3:0]                 ps_rx_start_q;
+    logic [3:0]                 ps_rx_end_q;
 
     logic [3:0]                 plane_rst_q;
     logic [3:0]                 plane_cfg_valid;
@@ -162,7 +182,10 @@ module fia
     // ------------------------------------------------------------------------
     // Clocks and resets
     // ------------------------------------------------------------------------
-    fia_clocking u_clocking (
+    fia_clocking #(
+        .CORE_RESETS (CORE_RESETS),
+        .HOST_RESETS (HOST_RESETS)
+    ) u_clocking (
         .core_clk       (core_clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
@@ -183,9 +206,9 @@ module fia
     // ------------------------------------------------------------------------
     fia_ingress u_ingress (
         .host_clk       (host_clk),
-        .host_rst_n     (host_rst_n),
+        .host_rst_n     (host_rst_n[RESET_INGRESS]),
         .core_clk       (core_clk),
-        .crossing_rst_n (crossing_rst_n),
+        .crossing_rst_n (crossing_rst_n[RESET_INGRESS]),
         .scan_en        (scan_en),
         .host_in_valid  (host_in_valid),
         .host_in_data   (host_in_data),
@@ -204,7 +227,7 @@ module fia
         .NUM_SOURCES (NUM_SOURCES)
     ) u_sequencer (
         .clk                (core_clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n[RESET_SEQUENCER]),
         .scan_en            (scan_en),
         .cfg_source_id      (cfg_source_id),
         .ing_valid          (ing_valid),
@@ -234,7 +257,7 @@ module fia
 
     fia_spray u_spray (
         .clk                (core_clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n[RESET_SPRAY]),
         .seq_valid          (seq_valid),
         .seq_cell           (seq_cell),
         .seq_ready          (seq_ready),
@@ -254,7 +277,7 @@ module fia
 
     fia_plane_queue u_queue0 (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[RESET_QUEUE + 0]),
         .scan_en          (scan_en),
         .plane_reset      (cfg_plane_reset[0]),
         .write_valid      (queue_write[0]),
@@ -269,7 +292,7 @@ module fia
 
     fia_plane_queue u_queue1 (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[RESET_QUEUE + 1]),
         .scan_en          (scan_en),
         .plane_reset      (cfg_plane_reset[1]),
         .write_valid      (queue_write[1]),
@@ -284,7 +307,7 @@ module fia
 
     fia_plane_queue u_queue2 (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[RESET_QUEUE + 2]),
         .scan_en          (scan_en),
         .plane_reset      (cfg_plane_reset[2]),
         .write_valid      (queue_write[2]),
@@ -299,7 +322,7 @@ module fia
 
     fia_plane_queue u_queue3 (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[RESET_QUEUE + 3]),
         .scan_en          (scan_en),
         .plane_reset      (cfg_plane_reset[3]),
         .write_valid      (queue_write[3]),
@@ -318,7 +341,7 @@ module fia
     // The queues and the control unit drive the other partition inputs from
     // their own registers.
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n[RESET_TOP]) begin
             plane_rst_q <= 4'd0;
         end else begin
             plane_rst_q <= cfg_plane_reset;
@@ -467,20 +490,49 @@ module fia
     // Partition outputs
     // ------------------------------------------------------------------------
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            rx_valid_q <= 4'd0;
+        if (!core_rst_n[RESET_TOP]) begin
             hb_valid_q <= 4'd0;
         end else begin
-            rx_valid_q <= rx_valid;
             hb_valid_q <= hb_valid;
         end
     end
 
     always_ff @(posedge core_clk) begin
         rx_data_q    <= rx_data;
-        rx_start_q   <= rx_start;
-        rx_end_q     <= rx_end;
         hb_latency_q <= hb_latency;
+    end
+
+    // The pair-state unit takes its own copy of the word strobes, so the
+    // resequencing side drives fewer loads. Keep stops synthesis merging
+    // the two copies.
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n[RESET_TOP]) begin
+            rx_valid_q <= 4'd0;
+        end else begin
+            rx_valid_q <= rx_valid;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        rx_start_q <= rx_start;
+        rx_end_q   <= rx_end;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n[RESET_TOP]) begin
+            ps_rx_valid_q <= 4'd0;
+        end else begin
+            ps_rx_valid_q <= rx_valid;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        ps_rx_start_q <= rx_start;
+        ps_rx_end_q   <= rx_end;
     end
 
     // ------------------------------------------------------------------------
@@ -488,7 +540,7 @@ module fia
     // ------------------------------------------------------------------------
     fia_tracker u_tracker (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (core_rst_n[RESET_TRACKER]),
         .hb_valid            (hb_valid_q),
         .hb_latency          (hb_latency_q),
         .cfg_filter_shift    (cfg_filter_shift),
@@ -502,7 +554,7 @@ module fia
         .NUM_SOURCES (NUM_SOURCES)
     ) u_reseq (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[RESET_RESEQ]),
         .scan_en          (scan_en),
         .rx_valid         (rx_valid_q),
         .rx_start         (rx_start_q),
@@ -527,15 +579,15 @@ module fia
         .NUM_SOURCES (NUM_SOURCES)
     ) u_pair_state (
         .clk                (core_clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n[RESET_PAIR_STATE]),
         .scan_en            (scan_en),
         .time_in            (plane_time),
         .cfg_source_id      (cfg_source_id),
         .cfg_ps_idle_time   (cfg_ps_idle_time),
         .cfg_ps_rotate_time (cfg_ps_rotate_time),
-        .rx_valid           (rx_valid_q),
-        .rx_start           (rx_start_q),
-        .rx_end             (rx_end_q),
+        .rx_valid           (ps_rx_valid_q),
+        .rx_start           (ps_rx_start_q),
+        .rx_end             (ps_rx_end_q),
         .rx_data            (rx_data_q),
         .release_counts     (release_counts),
         .next_seqs          (next_seqs),
@@ -561,10 +613,10 @@ module fia
 
     fia_egress u_egress (
         .core_clk          (core_clk),
-        .crossing_rst_n    (crossing_rst_n),
+        .crossing_rst_n    (crossing_rst_n[RESET_EGRESS]),
         .host_edge_next    (host_edge_next),
         .host_clk          (host_clk),
-        .host_rst_n        (host_rst_n),
+        .host_rst_n        (host_rst_n[RESET_EGRESS]),
         .scan_en           (scan_en),
         .rel_valid         (rel_valid),
         .rel_cell          (rel_cell),
@@ -590,7 +642,7 @@ module fia
     // ------------------------------------------------------------------------
     fia_control u_control (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (core_rst_n[RESET_CONTROL]),
         .scan_en             (scan_en),
         .ctl_valid           (ctl_valid),
         .ctl_word            (ctl_word),

@@ -127,7 +127,9 @@ module fia_egress
         end
     end
 
-    assign ev_cells_out = delivered_toggle_q != delivered_seen_q;
+    // The host flag keeps its value while host_clk is stopped in reset, so
+    // the compare counts nothing until the crossing leaves reset.
+    assign ev_cells_out = crossing_rst_n && (delivered_toggle_q != delivered_seen_q);
 
     // ------------------------------------------------------------------------
     // Host side: cell output register

@@ -111,9 +111,25 @@ module fia_ingress
     // The head entry is offered straight from its host_clk register, which
     // holds it until the read pointer moves. Both clocks share one root, so
     // these are ordinary paths at the core_clk period.
+    // Each word of the head takes its entry select from its own copy of the
+    // read pointer's low bit, so no single flop drives the 512-bit select.
+    logic [7:0] word_select_q;
+
+    for (genvar w = 0; w < 8; w++) begin : g_select
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            if (!crossing_rst_n) begin
+                word_select_q[w] <= 1'b0;
+            end else begin
+                word_select_q[w] <= word_select_q[w] ^ pop;
+            end
+        end
+
+        assign head_cell[64*w +: 64] = entry_q[word_select_q[w]][64*w +: 64];
+    end
+
     assign head_present = write_pointer_q != read_pointer_q;
-    assign head_kind    = kind_q[read_pointer_q[0]];
-    assign head_cell    = entry_q[read_pointer_q[0]];
+    assign head_kind    = kind_q[word_select_q[0]];
 
     assign ing_valid = head_present && head_kind == KIND_DATA;
     assign ing_cell  = head_cell;

@@ -590,6 +590,7 @@ module fia_pair_state
     // The next cycle decides its message, so no 32-way pick is needed and a
     // due message waits at most one turn of 32 cycles.
     logic [4:0]             sweep_peer;
+    logic [4:0]             sweep_seq_peer;
     logic                   visit_valid;
     logic                   visit_credit;
     logic [SEQ_BITS-1:0]    visit_next_seq;
@@ -606,6 +607,7 @@ module fia_pair_state
     logic                   visit_acked;
     logic                   visit_stale;
     logic [COUNT_BITS-1:0]  sweep_release;
+    logic [NUMBER_BITS-1:0] ahead_number;
     logic [NUMBER_BITS-1:0] sweep_number;
     logic                   sweep_ack;
     logic                   sweep_known;
@@ -627,8 +629,18 @@ module fia_pair_state
         end
     end
 
+    // Peers above NUM_SOURCES read zero rather than an aliased entry
+    always_comb begin
+        ahead_number = '0;
+        for (int s = 0; s < NUM_SOURCES; s++) begin
+            if (ahead_peer == s[4:0]) begin
+                ahead_number = acted_number[s];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
-        sweep_number <= acted_number[ahead_peer];
+        sweep_number <= ahead_number;
         ahead_stale  <= decide_valid && (decide_peer == ahead_peer);
     end
 
@@ -653,6 +665,7 @@ module fia_pair_state
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sweep_peer  <= '0;
@@ -663,13 +676,25 @@ module fia_pair_state
         end
     end
 
+    // A copy of the sweep counter reads the 32 next sequence numbers, which
+    // keeps that select off the main counter's fan-out. Keep stops synthesis
+    // merging the two counters.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_seq_peer <= '0;
+        end else begin
+            sweep_seq_peer <= sweep_seq_peer + 1'b1;
+        end
+    end
+
     // A peer in the apply or decide stage may change under the visit, so the
     // visit then changes nothing.
     always_ff @(posedge clk) begin
         visit_peer     <= sweep_peer;
         visit_release  <= sweep_release;
         visit_credit   <= (sweep_release - count_sent[sweep_peer] >= 8'd4);
-        visit_next_seq <= next_seqs[SEQ_BITS*sweep_peer +: SEQ_BITS];
+        visit_next_seq <= next_seqs[SEQ_BITS*sweep_seq_peer +: SEQ_BITS];
         visit_number   <= sweep_number;
         visit_ack      <= sweep_ack;
         visit_req      <= req_due[sweep_peer] && !acked[sweep_peer];

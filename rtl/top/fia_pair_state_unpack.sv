@@ -133,10 +133,19 @@ module fia_pair_state_unpack
         end
     end
 
+    // Each message's usable flag is formed from the payload registers, so
+    // the index selects one bit instead of deciding after the wide select.
+    logic [15:0] usable_of;
+
+    for (genvar m = 0; m < 16; m++) begin : g_usable
+        assign usable_of[m] = payload_bits[MSG_BITS*m + MSG_VALID]
+                              && !(payload_bits[MSG_BITS*m + MSG_REQ] && payload_bits[MSG_BITS*m + MSG_ACK]);
+    end
+
     assign message   = payload_bits[MSG_BITS*msg_index +: MSG_BITS];
     assign last_word = 3'((MSG_BITS*32'(msg_index) + MSG_BITS - 1) / WORD_BITS);
     assign available = busy && (words_in > last_word);
-    assign usable    = message[MSG_VALID] && !(message[MSG_REQ] && message[MSG_ACK]);
+    assign usable    = usable_of[msg_index];
     assign advance   = available && (!usable || msg_ready);
 
     assign msg_valid = available && usable;

@@ -130,8 +130,10 @@ module fia_plane_queue
         end
     end
 
+    // The row is read only while priority_q is set, so it follows the tail
+    // until then. This keeps the spray's write strobe off its enable.
     always_ff @(posedge clk) begin
-        if (priority_write) begin
+        if (!priority_q) begin
             priority_row_q <= write_row_q;
         end
         if (start_early) begin
@@ -226,8 +228,25 @@ module fia_plane_queue
     end
 
     // The bypass takes the word of the next cycle, or word 0 of the head
-    // cell when the stream ends or is idle.
-    assign bypass_word = busy_next ? word_next : 3'd0;
+    // cell when the stream ends or is idle. The words for a running stream
+    // and for an idle one are selected first, so the start decision only
+    // picks between them.
+    logic [WORD_BITS-1:0] bypass_running;
+    logic [WORD_BITS-1:0] bypass_idle;
+    logic [WORD_BITS-1:0] bypass_data;
+
+    assign bypass_word = ((word_q != 3'd7) && !plane_reset) ? word_q + 3'd1 : 3'd0;
+
+    always_comb begin
+        if (bypass_word[2]) begin
+            bypass_running = high_data[64*bypass_word[1:0] +: 64];
+        end else begin
+            bypass_running = low_data[64*bypass_word[1:0] +: 64];
+        end
+    end
+
+    assign bypass_idle = start ? low_data[127:64] : low_data[63:0];
+    assign bypass_data = busy_q ? bypass_running : bypass_idle;
 
     logic bypass_clk;
 
@@ -239,11 +258,7 @@ module fia_plane_queue
     );
 
     always_ff @(posedge bypass_clk) begin
-        if (bypass_word[2]) begin
-            bypass_q <= high_data[64*bypass_word[1:0] +: 64];
-        end else begin
-            bypass_q <= low_data[64*bypass_word[1:0] +: 64];
-        end
+        bypass_q <= bypass_data;
     end
 
     always_ff @(posedge clk) begin

@@ -75,10 +75,12 @@ module fia_reseq
     logic [NUM_SOURCES-1:0]    skip_pick;
 
     logic [3:0]  close_fire;
-    logic [3:0]  close_set;
     logic [3:0]  close_late;
     logic [19:0] close_src;
     logic [15:0] close_slot;
+    logic [7:0]  context_set;
+    logic [39:0] context_source;
+    logic [31:0] context_slot;
     logic [3:0]  header_unknown;
     logic [3:0]  header_late;
 
@@ -87,9 +89,9 @@ module fia_reseq
     ) u_window (
         .clk            (clk),
         .rst_n          (rst_n),
-        .close_set      (close_set),
-        .close_src      (close_src),
-        .close_slot     (close_slot),
+        .close_set      (context_set),
+        .close_src      (context_source),
+        .close_slot     (context_slot),
         .release_pick   (release_pick),
         .skip_pick      (skip_pick),
         .restart_apply  (restart_apply),
@@ -159,10 +161,12 @@ module fia_reseq
             .grant          (grant[4*p +: 4]),
             .stage_data     (stage_data[384*p +: 384]),
             .close_fire     (close_fire[p]),
-            .close_set      (close_set[p]),
             .close_late     (close_late[p]),
             .close_src      (close_src[5*p +: 5]),
             .close_slot     (close_slot[4*p +: 4]),
+            .context_set    (context_set[2*p +: 2]),
+            .context_source (context_source[10*p +: 10]),
+            .context_slot   (context_slot[8*p +: 8]),
             .header_unknown (header_unknown[p]),
             .header_late    (header_late[p])
         );

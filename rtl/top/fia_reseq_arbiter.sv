@@ -64,25 +64,26 @@ module fia_reseq_arbiter #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            granted       <= 1'b0;
-            granted_plane <= '0;
-            select        <= '0;
+            granted <= 1'b0;
         end else begin
-            granted       <= any_request;
-            granted_plane <= grant;
-            for (int p = 0; p < 4; p++) begin
-                for (int j = 0; j < 3; j++) begin
-                    select[3*p+j] <= grant[p] && (quarter_slot[2*p +: 2] == 2'(j));
-                end
+            granted <= any_request;
+        end
+    end
+
+    // The plane and the data select are read only with granted
+    always_ff @(posedge clk) begin
+        granted_plane <= grant;
+        for (int p = 0; p < 4; p++) begin
+            for (int j = 0; j < 3; j++) begin
+                select[3*p+j] <= grant[p] && (quarter_slot[2*p +: 2] == 2'(j));
             end
         end
     end
 
+    // Loaded in every cycle, since only a granted write reads them
     always_ff @(posedge clk) begin
-        if (any_request) begin
-            write_row  <= quarter_row[8*winner +: 8];
-            write_bank <= quarter_bank[winner];
-        end
+        write_row  <= quarter_row[8*winner +: 8];
+        write_bank <= quarter_bank[winner];
     end
 
     // Quarter 0 is granted before its window check ends.

@@ -40,10 +40,14 @@ module fia_reseq_plane
 
     // Cell close
     output logic                        close_fire,
-    output logic                        close_set,
     output logic                        close_late,
     output logic [4:0]                  close_src,
     output logic [3:0]                  close_slot,
+
+    // Cell close of each context, for the window's set
+    output logic [1:0]                  context_set,
+    output logic [9:0]                  context_source,
+    output logic [7:0]                  context_slot,
 
     // Header events
     output logic                        header_unknown,
@@ -174,25 +178,30 @@ module fia_reseq_plane
     // Header check, stage 2: window, with the head moves since the lookup
     // ------------------------------------------------------------------------
     logic       moved_now;
-    logic [1:0] moves;
     logic       slot_reading;
+    logic       window_zero;
+    logic       window_one;
+    logic       window_two;
+    logic       window_still;
+    logic       window_moved;
     logic       in_window;
     logic       early_ok;
     logic       check_accept;
+    logic [3:0] offset_still;
+    logic [3:0] offset_moved;
     logic [3:0] check_offset;
 
     assign moved_now = advance_of[check_src];
-    assign moves     = {1'b0, check_advanced} + {1'b0, moved_now};
 
     // The distance must lie in [moves, moves + 15] for the cell to stay in
-    // the window after the head has moved by 0, 1 or 2.
-    always_comb begin
-        case (moves)
-            2'd0:    in_window = (check_distance < 9'd16);
-            2'd1:    in_window = (check_distance != 9'd0) && (check_distance < 9'd17);
-            default: in_window = (check_distance > 9'd1) && (check_distance < 9'd18);
-        endcase
-    end
+    // the window after the head has moved by 0, 1 or 2. Both outcomes of the
+    // move in this cycle are worked out first, so the move only selects.
+    assign window_zero  = (check_distance < 9'd16);
+    assign window_one   = (check_distance != 9'd0) && (check_distance < 9'd17);
+    assign window_two   = (check_distance > 9'd1) && (check_distance < 9'd18);
+    assign window_still = check_advanced ? window_one : window_zero;
+    assign window_moved = check_advanced ? window_two : window_one;
+    assign in_window    = moved_now ? window_moved : window_still;
 
     // A slot whose cell has been picked but not yet read out lies outside the
     // window, even though the head has moved past that cell.
@@ -208,7 +217,9 @@ module fia_reseq_plane
     assign early_ok     = check_valid && check_known && !check_duplicate && !check_restarted;
     assign check_accept = early_ok && in_window && !slot_reading
                           && !(restart_apply && (restart_src == check_src));
-    assign check_offset = check_distance[3:0] - {2'b00, moves};
+    assign offset_still = check_distance[3:0] - {3'd0, check_advanced};
+    assign offset_moved = offset_still - 4'd1;
+    assign check_offset = moved_now ? offset_moved : offset_still;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -378,7 +389,14 @@ module fia_reseq_plane
     assign close_fire = context_fire[0] || context_fire[1];
     assign close_src  = context_src[closing];
     assign close_slot = context_seq[closing][3:0];
-    assign close_set  = close_fire && !context_dead[closing];
+
+    // The window compares each context's registered source with its own,
+    // so the fire only gates the result.
+    for (genvar t = 0; t < 2; t++) begin : g_context_close
+        assign context_set[t]            = context_fire[t] && !context_dead[t];
+        assign context_source[5*t +: 5]  = context_src[t];
+        assign context_slot[4*t +: 4]    = context_seq[t][3:0];
+    end
 
     // A skip or restart on the edge of the close leaves the slot clear, since
     // the window takes them after the set.

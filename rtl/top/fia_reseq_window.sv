@@ -7,10 +7,10 @@ module fia_reseq_window #(
     input  logic                        clk,
     input  logic                        rst_n,
 
-    // Slots set by closing cells
-    input  logic [3:0]                  close_set,
-    input  logic [19:0]                 close_src,
-    input  logic [15:0]                 close_slot,
+    // Slots set by closing cells, two contexts a plane
+    input  logic [7:0]                  close_set,
+    input  logic [39:0]                 close_src,
+    input  logic [31:0]                 close_slot,
 
     // Head moves
     input  logic [NUM_SOURCES-1:0]      release_pick,
@@ -108,15 +108,21 @@ module fia_reseq_window #(
     // ------------------------------------------------------------------------
     // Slots set by the four planes
     // ------------------------------------------------------------------------
-    logic [15:0] close_bits [4];
+    localparam int CLOSERS = 8;
 
-    for (genvar p = 0; p < 4; p++) begin : g_close
+    logic [15:0] close_bits [CLOSERS];
+
+    for (genvar p = 0; p < CLOSERS; p++) begin : g_close
         assign close_bits[p] = close_set[p] ? (16'd1 << close_slot[4*p +: 4]) : 16'd0;
     end
 
     // ------------------------------------------------------------------------
     // Per-source state
     // ------------------------------------------------------------------------
+    logic deadline_zero;
+
+    assign deadline_zero = (deadline == 16'd0);
+
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source
         logic [8:0]  head;
         logic [15:0] valid;
@@ -125,6 +131,9 @@ module fia_reseq_window #(
         logic [4:0]  ahead;
         logic [15:0] timer;
         logic        expired_late;
+        logic        valid_any;
+        logic        ahead_any;
+        logic        timer_zero;
 
         logic        restart_hit;
         logic [15:0] set_bits;
@@ -132,34 +141,65 @@ module fia_reseq_window #(
         logic        moving;
         logic        running;
         logic        expiring;
+        logic [15:0] valid_set;
         logic [15:0] valid_next;
-        logic [3:0]  head_index_next;
+        logic [3:0]  head_index;
+        logic [3:0]  head_index_after;
+        logic        present_stay;
+        logic        present_move;
+        logic        valid_any_stay;
+        logic        valid_any_move;
         logic [4:0]  ahead_base;
+        logic [4:0]  ahead_next;
         logic        announce_hit;
+        logic        reload;
 
         assign restart_hit = restart_apply && (restart_src == 5'(s));
 
+        logic [CLOSERS-1:0] close_hit;
+        logic [CLOSERS-1:0] close_at_head;
+        logic [CLOSERS-1:0] close_after_head;
+
+        for (genvar p = 0; p < CLOSERS; p++) begin : g_hit
+            assign close_hit[p]        = close_set[p] && (close_src[5*p +: 5] == 5'(s));
+            assign close_at_head[p]    = close_slot[4*p +: 4] == head_index;
+            assign close_after_head[p] = close_slot[4*p +: 4] == head_index_after;
+        end
+
         always_comb begin
             set_bits = '0;
-            for (int p = 0; p < 4; p++) begin
-                if (close_src[5*p +: 5] == 5'(s)) begin
+            for (int p = 0; p < CLOSERS; p++) begin
+                if (close_hit[p]) begin
                     set_bits = set_bits | close_bits[p];
                 end
             end
         end
 
         // Head moves
-        assign running  = known && !head_present && ((|valid) || (ahead != 5'd0));
-        assign expiring = running && (timer == 16'd0);
+        // The running test reads flags registered from the next state, to
+        // keep the wide ORs and the timer compare out of the move path.
+        assign running  = known && !head_present && (valid_any || ahead_any);
+        assign expiring = running && timer_zero;
 
         assign skip_applied[s] = skip_pick[s] && expiring;
         assign moving          = (release_pick[s] && head_present) || skip_applied[s];
         assign advance[s]      = moving;
 
+        // Next state for both outcomes of the move, then a select by it
+        assign head_index       = head[3:0];
+        assign head_index_after = head[3:0] + 4'd1;
+        assign head_bit         = 16'd1 << head_index;
+
+        // The closing slots are compared with the head directly, so the
+        // present flags need not wait for the set bits.
+        assign valid_set        = valid | set_bits;
+        assign present_stay     = valid[head_index] || |(close_hit & close_at_head);
+        assign present_move     = valid[head_index_after] || |(close_hit & close_after_head);
+        assign valid_any_stay   = (|valid) || (|close_hit);
+        assign valid_any_move   = (|(valid & ~head_bit)) || (|(close_hit & ~close_at_head));
+
         // A slot set on the edge that moves the head over it stays clear.
-        assign head_bit        = 16'd1 << head[3:0];
-        assign valid_next      = (valid | set_bits) & ~(moving ? head_bit : 16'd0);
-        assign head_index_next = head[3:0] + {3'd0, moving};
+        assign valid_next = valid_set & ~(moving ? head_bit : 16'd0);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -167,15 +207,18 @@ module fia_reseq_window #(
                 valid        <= '0;
                 known        <= 1'b0;
                 head_present <= 1'b0;
+                valid_any    <= 1'b0;
             end else if (restart_hit) begin
                 head         <= '0;
                 valid        <= '0;
                 known        <= 1'b1;
                 head_present <= 1'b0;
+                valid_any    <= 1'b0;
             end else begin
                 head         <= head + {8'd0, moving};
                 valid        <= valid_next;
-                head_present <= valid_next[head_index_next];
+                head_present <= moving ? present_move : present_stay;
+                valid_any    <= moving ? valid_any_move : valid_any_stay;
             end
         end
 
@@ -183,24 +226,31 @@ module fia_reseq_window #(
         assign announce_hit = distance_usable && known && (distance_src == 5'(s));
         assign ahead_base   = announce_hit ? distance_now[4:0] : ahead;
 
+        assign ahead_next = (moving && (ahead_base != 5'd0)) ? ahead_base - 5'd1 : ahead_base;
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                ahead <= '0;
+                ahead     <= '0;
+                ahead_any <= 1'b0;
             end else if (restart_hit) begin
-                ahead <= '0;
-            end else if (moving && (ahead_base != 5'd0)) begin
-                ahead <= ahead_base - 5'd1;
+                ahead     <= '0;
+                ahead_any <= 1'b0;
             end else begin
-                ahead <= ahead_base;
+                ahead     <= ahead_next;
+                ahead_any <= moving ? (ahead_base > 5'd1) : (ahead_base != 5'd0);
             end
         end
 
         // Deadline timer
+        assign reload = restart_hit || moving || !running;
+
         always_ff @(posedge clk) begin
-            if (restart_hit || moving || !running) begin
-                timer <= deadline;
-            end else if (timer != 16'd0) begin
-                timer <= timer - 16'd1;
+            if (reload) begin
+                timer      <= deadline;
+                timer_zero <= deadline_zero;
+            end else if (!timer_zero) begin
+                timer      <= timer - 16'd1;
+                timer_zero <= (timer == 16'd1);
             end
         end
 
@@ -211,6 +261,9 @@ module fia_reseq_window #(
                 expired_late <= expiring && !moving && !restart_hit;
             end
         end
+
+        assert property (@(posedge clk) disable iff (!rst_n)
+            (valid_any == (|valid)) && (ahead_any == (ahead != 5'd0)) && (timer_zero == (timer == 16'd0)));
 
         assign head_table[9*s +: 9]      = head;
         assign valid_table[16*s +: 16]   = valid;

@@ -61,6 +61,7 @@ module fia_sequencer
     logic [4:0]            owed       [DESTS];
     logic [DESTS-1:0]      acked;
 
+    logic [DESTS-1:0]      open_hit;
     logic [DESTS-1:0]      send_hit;
     logic [DESTS-1:0]      discard_hit;
     logic [DESTS-1:0]      update_hit;
@@ -111,10 +112,14 @@ module fia_sequencer
         ing_header[CRC_MSB:CRC_LSB]       = '0;
     end
 
+    // A discard returns its credit from the registered event, one cycle
+    // after the transfer, to keep the ready path out of the owed adders.
+    // The entry hit is formed from the cell alone, so the ready only gates it
     always_comb begin
         for (int d = 0; d < DESTS; d++) begin
-            send_hit[d]    = ing_send && (ing_dest == d[4:0]);
-            discard_hit[d] = ing_discard && (ing_dest == d[4:0]);
+            open_hit[d]    = ing_valid && acked[d] && (ing_dest == d[4:0]);
+            send_hit[d]    = open_hit[d] && ing_ready;
+            discard_hit[d] = ev_cells_discarded && (sent_dest == d[4:0]);
         end
     end
 

@@ -131,10 +131,10 @@ module fia_tracker (
         end
     end
 
+    // The spread and the drain time are rebuilt in every cycle from state
+    // that is reset, so they take no reset of their own.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            spread <= '0;
-        end else if (any_fresh) begin
+        if (any_fresh) begin
             spread <= highest - lowest;
         end else begin
             spread <= '0;
@@ -174,11 +174,7 @@ module fia_tracker (
     assign drain_next = 11'((18'(cfg_fill_limit) * 18'(DRAIN_MUL)) >> 7);
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            drain <= '0;
-        end else begin
-            drain <= drain_next;
-        end
+        drain <= drain_next;
     end
 
     assign deadline_sum = 18'(spread) + 18'(drain) + 18'(cfg_deadline_margin);

@@ -26,6 +26,7 @@ module fia_tracker_filter (
     logic [FILTER_BITS-1:0] sum;
     logic [FILTER_BITS-1:0] filtered;
     logic [AGE_BITS-1:0]    age;
+    logic [2:0]             shift;
 
     // ------------------------------------------------------------------------
     // Stage 1: distance from the average
@@ -48,7 +49,15 @@ module fia_tracker_filter (
     // ------------------------------------------------------------------------
     // Stage 2: move the average by a 2^-shift part of the distance
     // ------------------------------------------------------------------------
-    assign step = $signed(difference) >>> filter_shift;
+    // Each filter keeps its own copy of the shift, which keeps the control
+    // register's fan-out short. A new value applies one cycle later. Keep
+    // stops synthesis merging the four copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        shift <= filter_shift;
+    end
+
+    assign step = $signed(difference) >>> shift;
     assign sum  = FILTER_BITS'({1'b0, filtered} + step);
 
     // A plane that was stale restarts its average from the new sample.
