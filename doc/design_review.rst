@@ -10,111 +10,130 @@ The plan was reviewed before design work by readers who were given only the
 requirements and the plan, and who worked concrete cases through it step by
 step. Their faults are rows R1 to R12. A second reading of the plan found the
 faults in rows S1 to S6. Each row gives the failing case, its severity, the
-fix now in the specification (or the reason for none) and the run that
-covers it. Section numbers refer to the specification. Bench runs are named
-by their ``test`` argument, and a run marked planned does not exist yet.
+fix now in the specification (or the reason for none) and the runs that
+cover it with what they showed. Section numbers refer to the specification.
+
+Bench runs are named by their ``test`` argument. All 11 pass against the
+current RTL when run by the testbench's own script, and the sign-off bench
+run, its coverage and its mutants have not been run yet. The message and
+pipeline models are the Murphi models of the specification, section 10.2.
+Synthesis and placement figures come from the first synthesis of both
+levels and the placement of the partition. A row marked planned names a
+check whose run has not been done, with the reason.
 
 1 Review table
 ==============
 
 The faults are given in the following table.
 
-=====  ========  ==============================================  ==============================================  ================================
-Row    Severity  Failing case                                    Fix                                             Covered by
-=====  ========  ==============================================  ==============================================  ================================
-R1     high      An FIA reset alone restarts its sequence        Restart exchange (section 2.9), later split     ``make model`` (message model,
-                 toward D at 0 while D's head for it stands at   into request and acknowledge (row S3).          reset of either end),
-                 300. Every new cell falls outside the window,                                                   ``test=reset_core``
-                 no credit returns and the pair stops. A reset
-                 of D stops it the same way.
-R2     high      A cell carrying 8 credits is lost to a CRC      Credits travel as the absolute release count,   ``make model`` (loss and
-                 error, a relock or a flush, and the credits     repeated in every header and message. The       duplication),
-                 never return. When a flush takes a whole        announced next sequence number starts the       ``test=link_errors``
-                 burst, no later cell arrives and no skip        deadline for tail loss (sections 2.2, 2.6.5).
-                 returns them either.
-R3     high      With one-way traffic, credit-only cells need    Pair-state cells of 16 messages, one message    ``test=one_way``,
-                 58.6 Mcell/s against 15.6 spare, and ingress    per 4 owed credits, at most 7.32 Mcell/s        ``test=workload``
-                 falls to 86%.                                   (section 3.2).
-R4     high      With all four soft-reset bits set, the spray    With no usable plane, data cells are            ``test=plane_reset``
-                 waits, ``host_in_ready`` stays low and the      discarded and counted (section 4.4).
+=====  ========  ============================================  ============================================  ============================================
+Row    Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================================
+R1     high      An FIA reset alone restarts its sequence      Restart exchange (section 2.9), later split   Message model with a reset of either end:
+                 toward D at 0 while D's head for it stands    into request and acknowledge (row S3).        4,464,141 states, no error, and rules R1 to
+                 at 300. Every new cell falls outside the                                                    R4 came from its counterexamples.
+                 window, no credit returns and the pair                                                      ``reset_core`` passes (``rst_n`` in
+                 stops. A reset of D stops it the same way.                                                  mid-traffic, far-end restart). ``protocol``
+                                                                                                             passes (lost acknowledge).
+R2     high      A cell carrying 8 credits is lost to a CRC    Credits travel as the absolute release        Message model with loss and duplication: no
+                 error, a relock or a flush, and the credits   count, repeated in every header and message.  error. ``link_errors`` passes (CRC errors on
+                 never return. When a flush takes a whole      The announced next sequence number starts     credit-bearing cells, lock loss, tail loss).
+                 burst, no later cell arrives and no skip      the deadline for tail loss (sections 2.2,
+                 returns them either.                          2.6.5).
+R3     high      With one-way traffic, credit-only cells need  Pair-state cells of 16 messages, one message  ``one_way`` passes: egress 96.74% with 15
+                 58.6 Mcell/s against 15.6 spare, and ingress  per 4 owed credits, at most 7.32 Mcell/s      far ends at full rate (round trip 301 ns
+                 falls to 86%.                                 (section 3.2). Pair-state cells are sent      mean, 501 ns longest), then ingress 97.20%.
+                                                               ahead of waiting data cells in their plane    The first testbench runs gave egress 85.42%
+                                                               queue (section 2.3).                          before pair-state cells led their queue.
+R4     high      With all four soft-reset bits set, the spray  With no usable plane, data cells are          ``plane_reset`` passes (one plane, then all
+                 waits, ``host_in_ready`` stays low and the    discarded and counted (section 4.4).          four, set and cleared by control cells).
                  control cell that would clear the bits never
                  enters.
-R5     high      Weights of 9:8:8:8 fill plane 0's queue to 64   A fill limit (default 8 cells) that the spray   ``test=latency``
-                 cells, 528 ns of wait that no heartbeat sees.   treats as full, and its drain time added to
-                 Plane 0's cells are skipped at the deadline     the deadline (sections 2.3, 3.5).
-                 and then dropped as late.
-R6     medium    After ``rst_n`` alone the host divider          Divided logic stays in reset until the first    ``test=reset_core``
-                 restarts 1 ns out of phase with the TM's,       ``sync_in`` after ``rst_n``, which the TM
-                 leaving 0.2 ns of the 1.2 ns host budget.       sends after every ``rst_n`` (sections 4.2,
-                                                                 7.2).
-R7     high      Top registers at 300 ps and partition           ``core_clk`` reaches the partition pin 150 ps   planned: flat timing across the
-                 registers 150 ps below a pin at 300 ps give     before the top's registers, both levels land    hierarchy, skew and insertion
-                 150 ps of skew against 100. A host divider      near 320 ps, and dividers are clocked from      scripts, at every corner
-                 clocked like any flop reaches 420 ps before     early taps (section 7.4).
-                 its own tree.
-R8     high      21,000 cells with 4,500 scan flops need about   Partitions of 88 x 64 um in a die of 380 x      planned: synthesis cell counts,
-                 3,500 um2, which is 89 to 96% of a 78 x 48 um   190 um, derived again after the first           placement utilization check
-                 partition, not 62%.                             synthesis (section 8).                          (``scripts/check_floorplan.tcl``)
-R9     medium    The top's named registers came to 7,554 flops   Quarter writes with three quarters of staging   planned: synthesis cell counts,
-                 against 4,500 planned, 1,889 flops a chain      a plane (1,536 flops in place of 4,096), 8 top  scan chain check
-                 against 1,500.                                  chains, and the planned size corrected after
-                                                                 the first synthesis, never padded or cut. The
-                                                                 tally of section 3.11 still puts the top near
-                                                                 12,400 flops, 1,550 a chain.
-R10    medium    Four planes that end cells together on one      Each quarter is read on any cycle its SRAM is   ``test=aligned``,
-                 bank block both edges of one ``host_clk``       free, into four release buffers (row S6).       ``test=workload``
-                 cycle in four, and release falls to 375
-                 Mcell/s.
-R11    medium    At a 600 ns credit round trip, 16               Destination tables fixed at 32, NUM_SOURCES     ``test=workload`` at the chosen
-                 destinations carry at most 427 Mcell/s while    sizes only receive-side tables, and the round   NUM_SOURCES
-                 32 carry the full rate, so throughput would     trip and the NUM_SOURCES range it allows are
-                 depend on NUM_SOURCES.                          derived (section 3.3).
-R12    medium    The 3,216 inputs of the 16 SRAMs need 50 ps     SRAM clock pins clocked about 60 ps ahead of    planned: hold-buffer count and
-                 of hold at every corner, which at up to five    the registers that drive them (section 7.4).    FF hold slack at the top after
-                 buffers an input adds thousands of hold                                                         clock tree synthesis
+R5     high      Weights of 9:8:8:8 fill plane 0's queue to    A fill limit (default 8 cells) that the       ``latency`` passes with no lost or late cell
+                 64 cells, 528 ns of wait that no heartbeat    spray treats as full, and its drain time      (ingress 93.50%, egress 91.50%, throughput
+                 sees. Plane 0's cells are skipped at the      added to the deadline (sections 2.3, 3.5).    not enforced in this run).
+                 deadline and then dropped as late.
+R6     medium    After ``rst_n`` alone the host divider        Divided logic stays in reset until the first  ``reset_core`` passes (out-of-phase
+                 restarts 1 ns out of phase with the TM's,     ``sync_in`` after ``rst_n``, which the TM     ``sync_in``, no host port ready before the
+                 leaving 0.2 ns of the 1.2 ns host budget.     sends after every ``rst_n`` (sections 4.2,    pulse, access in the first cycle after).
+                                                               7.2).                                         ``tx_latency`` passes (realignment).
+R7     high      Top registers at 300 ps and partition         ``core_clk`` reaches the partition pin 150    Planned: flat timing across the hierarchy
+                 registers 150 ps below a pin at 300 ps give   ps before the top's registers, both levels    and the skew and insertion scripts at every
+                 150 ps of skew against 100. A host divider    land near 320 ps, and dividers are clocked    corner. They need clock trees, which belong
+                 clocked like any flop reaches 420 ps before   from early taps (section 7.4).                to the first full pass, not yet run. The
+                 its own tree.                                                                               placed partition meets SS timing with ideal
+                                                                                                             clocks (setup +137.9 ps, hold +11.8 ps),
+                                                                                                             which does not test skew.
+R8     high      21,000 cells with 4,500 scan flops need       Partition outline and die derived again from  First synthesis: 21,874 cells, 3,432 um2.
+                 about 3,500 um2, which is 89 to 96% of a 78   the first synthesis and placement: 98.28 x    Placement of the partition: 4,032 um2 at
+                 x 48 um partition, not 62%.                   72.9 um partitions in a 426.6 x 213.3 um die  59.3% in a core of 96.12 x 70.74 um, within
+                                                               (section 8).                                  the floorplan check's band. Planned:
+                                                                                                             utilization after clock tree and repair, in
+                                                                                                             the first full pass, not yet run.
+R9     medium    The top's named registers came to 7,554       Quarter writes with three quarters of         First synthesis: top 71,444 cells at
+                 flops against 4,500 planned, 1,889 flops a    staging a plane (1,536 flops in place of      NUM_SOURCES = 16, about four times the plan,
+                 chain against 1,500.                          4,096), 8 top chains, and the planned size    and the planned size corrected. Scan
+                                                               corrected after the first synthesis, never    insertion: 1,619 flops a chain at the top
+                                                               padded or cut (sections 1.1, 3.11).           and 1,626 in the partition against about
+                                                                                                             1,500. Open, in the open items.
+R10    medium    Four planes that end cells together on one    Each quarter is read on any cycle its SRAM    ``aligned`` passes (ingress 96.96%, egress
+                 bank block both edges of one ``host_clk``     is free, into four release buffers (row S6).  96.72%). Unit test of ``fia_reseq`` with
+                 cycle in four, and release falls to 375                                                     four planes in step on one bank: 587
+                 Mcell/s.                                                                                    releases, every gap exactly 2 cycles.
+                                                                                                             ``workload`` passes (egress 96.74%).
+R11    medium    At a 600 ns credit round trip, 16             Destination tables fixed at 32, NUM_SOURCES   First synthesis chose NUM_SOURCES = 16.
+                 destinations carry at most 427 Mcell/s while  sizes only receive-side tables, and the       ``workload`` at 16 passes: ingress and
+                 32 carry the full rate, so throughput would   round trip and the plane latency it allows    egress 96.74%, round trip 247 ns mean and
+                 depend on NUM_SOURCES.                        are derived (section 3.3).                    284 ns longest against the 512 ns limit of
+                                                                                                             15 sources.
+R12    medium    The 3,216 inputs of the 16 SRAMs need 50 ps   SRAM clock pins clocked about 60 ps ahead of  Planned: hold-buffer count and FF hold slack
+                 of hold at every corner, which at up to five  the registers that drive them (section 7.4).  at the top after clock tree synthesis. They
+                 buffers an input adds thousands of hold                                                     belong to the first full pass, not yet run.
                  buffers to the top.
-S1     high      With two quarter slots a plane, four planes     Three quarter slots a plane, quarter q in       ``test=aligned``, planned:
-                 receive cells in step for one bank. Quarter 0   slot q mod 3 (1,536 flops). Quarter q+3's       pipeline model (``make model``)
-                 of each is complete at edge 2, and SRAM 0       first word arrives at edge 2q+7, after quarter
-                 takes the four on edges 3 to 6. The last        q's latest move at edge 2q+6 (section 3.7).
-                 plane's words 2 and 3 fill its other slot, and
-                 word 4 arrives at edge 5 with no place. The
-                 CRC was checked in the partition, so the
+S1     high      With two quarter slots a plane, four planes   Three quarter slots a plane (1,536 flops),    ``aligned`` passes. Pipeline model with
+                 receive cells in step for one bank. Quarter   rotating across cells, so quarter q of the    three slots: 15,071,616 states, no error,
+                 0 of each is complete at edge 2, and SRAM 0   plane's stream takes slot q mod 3. Quarter    and rule P1 (rotation across cells) came
+                 takes the four on edges 3 to 6. The last      q+3's first word arrives at edge 2q+7, after  from its counterexample.
+                 plane's words 2 and 3 fill its other slot,    quarter q's latest move at edge 2q+6
+                 and word 4 arrives at edge 5 with no place.   (section 3.7).
+                 The CRC was checked in the partition, so the
                  damaged cell is released as good.
-S2     high      Head s is missing and word 0 of s arrives one   When the last quarter is written, the full      ``test=protocol``, planned:
-                 cycle before the deadline and passes. The       sequence number is compared again with the      pipeline model (``make model``)
-                 deadline skips s, then the last quarter sets    head, including a skip on that edge, and the
-                 the slot valid. The window is now s+1 to        cell is dropped as late if it has left the
-                 s+16, so the real s+16 is dropped as a          window (section 2.6.3).
+S2     high      Head s is missing and word 0 of s arrives     When the last quarter is written, the full    Pipeline model: no error, and rule D2 (the
+                 one cycle before the deadline and passes.     sequence number is compared again with the    recheck sees a skip of the same cycle) came
+                 The deadline skips s, then the last quarter   head, including a skip on that edge, and the  from its counterexample. ``protocol`` passes
+                 sets the slot valid. The window is now s+1    cell is dropped as late if it has left the    (7 of 36 held cells skipped and dropped as
+                 to s+16, so the real s+16 is dropped as a     window (section 2.6.3).                       late).
                  duplicate and the old s is released in its
                  place.
-S3     high      Answering every restart with a restart never    Separate request and acknowledge carrying a     ``make model`` (message model),
-                 ends, each round discarding buffered cells. If  17-bit restart number from ``time_in[20:4]``,   ``test=protocol`` (lost
-                 the second answer is suppressed instead, one    acted on once per number (section 2.9). Two     restart), ``test=reset_core``
-                 lost restart leaves the peer's head at 500      resets of one FIA with matching numbers (1 in   (far-end restart)
-                 while the FIA sends from 0, every cell is       131,072) are still not told apart, which is
-                 dropped and the pair stops.                     stated as a known weakness.
-S4     high      Plane 0 delivers good cell s. Plane 1, 3        The partition holds each cell until its CRC     ``test=protocol``,
-                 cycles later, delivers s+2 with its sequence    passes and sends only good cells, so there is   ``test=link_errors``
-                 field changed to s by a link error. Both pass   no CRC-error port (section 2.5).
-                 at word 0, plane 1's quarters overwrite plane
-                 0's after the slot was set valid, plane 1's
-                 CRC then fails, and the slot is released as
-                 good. A damaged ``src`` field harms another
-                 source's cell the same way.
-S5     high      D sends count 0 on a slow plane, releases 16    Sequence numbers of 9 bits and release counts   ``test=protocol``,
-                 cells in about 32 ns and sends count 16 on a    modulo 256, in headers and messages. A stale    ``make model`` (message model)
-                 fast one. The source takes 16 credits and the   count now differs by at least 256 less the
-                 TM sends 16 more. Count 0 arrives about 100 ns  progress in flight (under 64), far above the
-                 later, 66 ns of it in a queue at its fill       16 outstanding, and is discarded (section
-                 limit. Modulo 32 it reads as 16 credits within  3.10).
-                 the 16 outstanding, and the TM overruns D's
-                 window.
-S6     high      Four planes in step write bank 0, keeping       Four release buffers with read-ahead in each    ``test=aligned``,
-                 SRAMs 0 to 3 busy in cycles 0-3, 2-5, 4-7 and   SRAM, which read four cells at once in the      ``test=workload``
-                 6-9 of every 8. With writes first, one cell's   free cycles, 500 Mcell/s in the aligned case
-                 reads take at least 4 cycles, so a single       (section 3.8).
-                 release buffer gives 250 Mcell/s against
-                 468.75. Ordinary traffic also makes about one
-                 cell in five miss its ``host_clk`` period.
-=====  ========  ==============================================  ==============================================  ================================
+S3     high      Answering every restart with a restart never  Separate request and acknowledge carrying a   Message model: no error. ``protocol`` passes
+                 ends, each round discarding buffered cells.   17-bit restart number from                    (lost restart). ``reset_core`` passes
+                 If the second answer is suppressed instead,   ``time_in[20:4]``, acted on once per number   (far-end restart).
+                 one lost restart leaves the peer's head at    (section 2.9). Two resets of one FIA with
+                 500 while the FIA sends from 0, every cell    matching numbers (1 in 131,072) are still
+                 is dropped and the pair stops.                not told apart, which is stated as a known
+                                                               weakness.
+S4     high      Plane 0 delivers good cell s. Plane 1, 3      The partition holds each cell until its CRC   ``protocol`` and ``link_errors`` pass.
+                 cycles later, delivers s+2 with its sequence  passes and sends only good cells, so there
+                 field changed to s by a link error. Both      is no CRC-error port (section 2.5).
+                 pass at word 0, plane 1's quarters overwrite
+                 plane 0's after the slot was set valid,
+                 plane 1's CRC then fails, and the slot is
+                 released as good. A damaged ``src`` field
+                 harms another source's cell the same way.
+S5     high      D sends count 0 on a slow plane, releases 16  Sequence numbers of 9 bits and release        ``protocol`` passes. Message model: no
+                 cells in about 32 ns and sends count 16 on a  counts modulo 256, in headers and messages.   error, and rule R6 came from its
+                 fast one. The source takes 16 credits and     A stale count now differs by at least 256     counterexample.
+                 the TM sends 16 more. Count 0 arrives about   less the progress in flight (under 64), far
+                 100 ns later, 66 ns of it in a queue at its   above the 16 outstanding, and is discarded
+                 fill limit. Modulo 32 it reads as 16 credits  (section 3.10).
+                 within the 16 outstanding, and the TM
+                 overruns D's window.
+S6     high      Four planes in step write bank 0, keeping     Four release buffers with read-ahead in each  ``aligned`` and ``workload`` pass. Unit test
+                 SRAMs 0 to 3 busy in cycles 0-3, 2-5, 4-7     SRAM, which read four cells at once in the    of ``fia_reseq``: 587 gaps of exactly 2
+                 and 6-9 of every 8. With writes first, one    free cycles, 500 Mcell/s in the aligned case  cycles with four planes in step.
+                 cell's reads take at least 4 cycles, so a     (section 3.8).
+                 single release buffer gives 250 Mcell/s
+                 against 468.75. Ordinary traffic also makes
+                 about one cell in five miss its ``host_clk``
+                 period.
+=====  ========  ============================================  ============================================  ============================================

@@ -20,11 +20,15 @@ resource, section 8 gives the outcome.
 Bit 0 is the least significant bit. A 64-bit *word* is one ``core_clk`` beat.
 Times are in ``core_clk`` cycles (1 ns) unless a unit is given.
 
-The FIA sends to any of 32 destinations, but it tracks only sources 0 to 15
-on its receive side (``NUM_SOURCES`` = 16, the default of the top's
-parameter). A request, a cell or a release count from a source numbered 16
-or more is dropped, and such a cell is counted in ``CELLS_UNKNOWN``. An
-acknowledge from such a source is taken, so the FIA can still send to it.
+The FIA sends to any of 32 destinations and keeps the destination side of
+the pair state for all 32 peers: sequence numbers, outstanding counts, the
+last release count received, and its part of the restart exchange. It tracks
+only sources 0 to 15 on its receive side (``NUM_SOURCES`` = 16, the default
+of the top's parameter). A data cell or a next sequence number from a source
+numbered 16 or more is dropped, and such a cell is counted in
+``CELLS_UNKNOWN``. Release counts, restart requests and acknowledges are
+taken from every peer, so sending to an untracked destination runs at the
+same rate as to a tracked one.
 
 2 Top-level ports (``fia``)
 ===========================
@@ -124,8 +128,23 @@ It sends a cell only while the count is above zero, and decrements it on the
 cell's first word. A cell is eight words on eight consecutive cycles with
 ``tx_valid`` high, ``tx_start`` high on word 0 alone. The partition pulses
 ``tx_pull`` once for each buffer it frees, and the queue then increments its
-count. Word 0 carries the header with the ``crc`` field zero, and the
-partition fills the field.
+count. Word 0 carries the header. Its ``crc`` field is ignored, and the
+partition fills it.
+
+The partition picks a cell for a link slot once word 1 is stored, before the
+last word has arrived, so a gap inside a cell sends wrong words. It frees a
+buffer, and pulses ``tx_pull``, in the cycle after the buffer's cell is
+picked, while the cell is still being read. A new cell may be written into
+the freed buffer at once. The top must put word 0 of the next cell on
+``tx_data`` no later than 12 cycles after the cycle in which ``tx_pull`` is
+high. A later cell misses the slot that follows, which then carries an idle
+cell.
+
+The plane queue sends its cells in the order written, with one exception. A
+pair-state cell is written at the tail but sent next, after the cell already
+leaving. Only one such cell is out of order at a time, so a pair-state cell
+written while the row of an earlier one is still ahead of the queue's head
+is sent in order.
 
 3.2 Receive transfer
 --------------------
@@ -218,7 +237,31 @@ number instead of ``count`` and ``next_seq``. A message never has both set.
 The switch plane delivers each message to its ``peer`` and writes the
 sender's number into ``peer``, packing up to 16 messages into a pair-state
 cell toward each FIA. A received message is applied alone, whatever cell it
-came in.
+came in, in order from message 0. A message without ``valid``, or with both
+``req`` and ``ack`` set, is skipped.
+
+The FIA gathers one pair-state cell at a time. Messages enter at message 15
+and move down, so a cell holds its oldest message in the lowest valid slot,
+and a cell sent with fewer than 16 messages has its messages in the upper
+slots and zeros below. One peer can appear in several messages of one cell,
+each with the count of its time, and the last one carries the newest. Seen
+at the SerDes ports, a pair-state cell is started when its first message is
+placed and leaves its plane queue as the next cell, as given in the
+following table.
+
+======================================  ==========================================================
+Cell holds                              Pair-state cell offered to the spray
+======================================  ==========================================================
+16 messages                             on the cycle after the sixteenth
+fewer, no restart message               256 cycles after the first message was placed
+fewer, with a restart message           32 cycles after the first message was placed, or at once
+                                        if a restart message enters later than that
+======================================  ==========================================================
+
+No message is gathered while a cell waits for the spray. A peer is visited
+once every 32 cycles, so a message that falls due waits up to 32 cycles for
+its place. Restart requests are repeated every ``PS_ROTATE_TIME`` and the
+other rules of message timing are given in the specification, section 2.8.
 
 4.3 Control cell
 ----------------
@@ -326,32 +369,37 @@ other              no such register (status 1)
 
 The top's registers are given in the following table.
 
-=======  ====================  ====  ========  ====================================================
-Addr     Name                  Acc   Reset     Function
-=======  ====================  ====  ========  ====================================================
-0x00     ``ID``                RO    0x0F1A0001 design identifier and version
-0x04     ``SOURCE_ID``         RW    0         the FIA's own source number, bits 4:0
-0x08     ``PLANE_ENABLE``      RW    0xF       bit N: the spray may use plane N
-0x0C     ``PLANE_RESET``       RW    0         bit N: plane N in soft reset
-0x10     ``FILL_LIMIT``        RW    8         plane queue fill limit in cells, 1 to 64
-0x14     ``FILTER_SHIFT``      RW    3         heartbeat filter weight 2^-shift, 0 to 7
-0x18     ``DEADLINE_MARGIN``   RW    64        margin added to the deadline, in ns
-0x1C     ``PS_IDLE_TIME``      RW    256       pair-state message after this long with no data cell, ns
-0x20     ``PS_ROTATE_TIME``    RW    1024      pair-state rotation: one peer each this many ns
-0x24     ``ACKED_PEERS``       RO    0         bit P: peer P has acknowledged the restart
-0x40     ``CELLS_IN``          RC    0         data cells accepted on ``host_in``
-0x44     ``CELLS_OUT``         RC    0         data cells released on ``host_out``
-0x48     ``CELLS_LOST``        RC    0         heads skipped at the deadline
-0x4C     ``CELLS_LATE``        RC    0         received cells outside the window (late or duplicate)
-0x50     ``CELLS_UNKNOWN``     RC    0         received cells from a source not yet restarted
-0x54     ``CELLS_DISCARDED``   RC    0         ingress cells discarded: no plane, or peer not acknowledged
-0x58     ``CELLS_FLUSHED``     RC    0         cells lost from a plane queue by its soft reset
-0x5C     ``COUNTS_REJECTED``   RC    0         release counts that would take more than is outstanding
-0x60     ``BAD_TYPE``          RC    0         ingress cells of a reserved type
-=======  ====================  ====  ========  ====================================================
+=======  ====================  ====  ==========  ====================================================
+Addr     Name                  Acc   Reset       Function
+=======  ====================  ====  ==========  ====================================================
+0x00     ``ID``                RO    0x0F1A0001  design identifier and version
+0x04     ``SOURCE_ID``         RW    0           the FIA's own source number, bits 4:0
+0x08     ``PLANE_ENABLE``      RW    0xF         bit N: the spray may use plane N
+0x0C     ``PLANE_RESET``       RW    0           bit N: plane N in soft reset
+0x10     ``FILL_LIMIT``        RW    8           plane queue fill limit in cells, 1 to 64 (note 1)
+0x14     ``FILTER_SHIFT``      RW    3           heartbeat filter weight 2^-shift, 0 to 7
+0x18     ``DEADLINE_MARGIN``   RW    64          margin added to the deadline, in ns
+0x1C     ``PS_IDLE_TIME``      RW    256         pair-state message after this long with no data cell, ns
+0x20     ``PS_ROTATE_TIME``    RW    1024        pair-state rotation: one peer each this many ns
+0x24     ``ACKED_PEERS``       RO    0           bit P: peer P has acknowledged the restart
+0x40     ``CELLS_IN``          RC    0           data cells accepted on ``host_in``
+0x44     ``CELLS_OUT``         RC    0           data cells released on ``host_out``
+0x48     ``CELLS_LOST``        RC    0           heads skipped at the deadline
+0x4C     ``CELLS_LATE``        RC    0           received cells outside the window (late or duplicate)
+0x50     ``CELLS_UNKNOWN``     RC    0           received data cells from an untracked source or one that
+                                                 has not acknowledged the FIA's current request
+0x54     ``CELLS_DISCARDED``   RC    0           ingress data cells discarded with their credit returned:
+                                                 no usable plane, peer not acknowledged, or the
+                                                 FIA's drain or hold toward the peer (section 8.4)
+0x58     ``CELLS_FLUSHED``     RC    0           cells lost from a plane queue by its soft reset
+0x5C     ``COUNTS_REJECTED``   RC    0           release counts that would take more than is outstanding
+0x60     ``BAD_TYPE``          RC    0           ingress cells of a reserved type
+=======  ====================  ====  ==========  ====================================================
 
 RC counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write
 of any value. A read returns the count and does not clear it.
+
+Note 1: a write of 0 to ``FILL_LIMIT`` sets 1, and a write above 64 sets 64.
 
 6.2 Plane registers
 -------------------
@@ -445,13 +493,16 @@ one phase.
    ignores every received cell and message, so that nothing sent before the
    reset reaches the new session.
 2. It then sends every peer a request with that number, repeated each
-   ``PS_ROTATE_TIME`` until that peer acknowledges the same number.
+   ``PS_ROTATE_TIME`` until that peer acknowledges the same number. The FIA
+   does not wait for a write of ``SOURCE_ID``, and the requests carry it in
+   ``src``, so ``SOURCE_ID`` must be written within the first 2,048 cycles.
 3. A peer acts on a request once for each number from a source. It clears
    its window for that source, sets the head to 0, sets its own sequence
    number toward the source to 0, and returns to the TM every credit
    outstanding toward it. It then drains for 1,024 to 1,536 cycles, sending
    that source nothing but restart messages, and only then answers with an
-   acknowledge of that number. After the acknowledge has left, it holds data
+   acknowledge of that number. After the pair-state cell carrying the
+   acknowledge has left for its plane queue, it holds data cells and counts
    toward the source for a further 513 to 1,024 cycles, so that the
    acknowledge arrives ahead of the first data cell on any plane.
 4. A repeated request is answered with an acknowledge, at once or at the end
@@ -483,3 +534,14 @@ Release counts from a peer can arrive on several planes in one cycle. They
 are applied one at a time in plane order. A count that would return more
 credits than are outstanding is discarded and counted in
 ``COUNTS_REJECTED``. Since counts are absolute, the order is free.
+
+8.7 Pair-state cells from several planes
+----------------------------------------
+
+The top unpacks one received pair-state cell at a time, one message a cycle.
+A pair-state cell whose word 0 arrives while another is still being
+unpacked, until its sixteenth message has been taken, is dropped and not
+counted. When pair-state cells start on several planes in one cycle, the
+lowest plane's is taken. The order is free, since counts are absolute and
+restart requests repeat until acknowledged. A lost acknowledge is made good
+by the next repeated request.

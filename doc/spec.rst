@@ -29,12 +29,22 @@ interface specification and are not repeated here.
 
 The design has two levels, given in the following table.
 
-=========  ==============  =========  ======================================  =======================================
-Level      Module          Instances  Planned size (plan estimate)            Macros
-=========  ==============  =========  ======================================  =======================================
-top        ``fia``         1          18,000 cells at NUM_SOURCES = 32        8 ``fakeram7_64x256``, 8 ``fakeram_256x128``
-partition  ``fia_plane``   4          21,000 cells, 4,500 flops               none
-=========  ==============  =========  ======================================  =======================================
+=========  ==============  =========  ==========================  ==========================  =======================================
+Level      Module          Instances  Plan                        Synthesized size            Macros
+=========  ==============  =========  ==========================  ==========================  =======================================
+top        ``fia``         1          18,000 cells, 6,000 flops   71,444 cells, 12,966        8 ``fakeram7_64x256``, 8 ``fakeram_256x128``
+                                                                  flops and gates, at
+                                                                  NUM_SOURCES = 16
+partition  ``fia_plane``   4          21,000 cells, 4,500 flops   21,874 cells, 6,509 flops   none
+=========  ==============  =========  ==========================  ==========================  =======================================
+
+The synthesized sizes come from the first synthesis of both levels (run
+record *First synthesis and the choice of NUM_SOURCES*) and are now the
+planned sizes. The top is about four
+times its plan, mostly in 512-bit cell registers (host buffers, staging,
+release buffers, pair-state cells) and in the per-source and
+per-destination tables. No logic was added or removed to approach the plan.
+The miss against the sign-off size bar stands in the open items.
 
 The partition is hardened once and placed four times (``u_plane0`` to
 ``u_plane3``) without mirroring, so the path from time stamp to SerDes port
@@ -48,11 +58,11 @@ larger.
 NUM_SOURCES is the number of tracked sources. It sizes only the receive-side
 tables (window, deadline timers, release counts and restart state a source).
 The destination tables always have 32 entries, since ``dest`` is 5 bits, so
-ingress throughput does not depend on NUM_SOURCES. NUM_SOURCES is 32 until
-the first synthesis of the top, which sets it between 16 and 32 to bring the
-top nearest 18,000 cells, within the range that section 3.3 allows. If the
-top is still off its plan, the planned size in this document is corrected.
-Logic is neither added nor removed to reach it.
+ingress throughput does not depend on NUM_SOURCES. NUM_SOURCES is 16, the
+default of the top's parameter. Trial synthesis gave 86,189 cells at 32 and
+71,444 at 16 in the first synthesis, and 16 is nearest the plan of 18,000.
+Section 3.3 shows what 16 tracked sources allow. Sources 16 to 31 are
+untracked, as given in the interface specification, section 1.
 
 1.2 Units
 ---------
@@ -81,7 +91,8 @@ The partition's units are given in the following table.
 =====================  ===========================================================================
 Unit                   Function
 =====================  ===========================================================================
-``fia_tx_cell``        two transmit cell buffers, CRC-32 insertion
+``fia_tx_cell``        two transmit cell buffers
+``fia_tx_crc``         CRC-32 of each buffered cell, added to the scrambled header
 ``fia_framer``         32-slot frames, heartbeat in slot 0, idle cells in empty slots
 ``fia_heartbeat``      heartbeat stamp from the time bus
 ``fia_scrambler``      additive scrambler, restarted at each marker
@@ -173,23 +184,49 @@ while its transmit credit is above zero (interface specification, section
 3.1). The fill limit bounds the wait in a queue, which the deadline covers
 (section 3.5).
 
+A pair-state cell is written at the tail of its plane queue like any cell,
+but it is sent next, after the cell already leaving. Its row is left as a
+gap, which the head steps over later. Only one gap is open at a time, and a
+pair-state cell written while one is open is sent in order. The counts in a
+pair-state cell close the credit loop, and in a queue held at its fill limit
+by the FIA's own traffic they would otherwise wait behind about seven data
+cells. In the first testbench runs this cut the mean wait from queue write
+to the start of sending from 47.6 ns to 7.3 ns (run record *Testbench, first
+runs against the RTL*).
+
 2.4 Partition transmit
 ----------------------
 
-The partition takes a cell into one of its two transmit cell buffers,
-computes its CRC-32 and writes it into the ``crc`` field. The framer builds
-frames of 32 cell slots. Slot 0 carries the heartbeat, stamped with the
-time bus, and the other slots carry waiting cells or idle cells. All words
-but the frame marker are scrambled. The gearbox packs four words into
-one 256-bit link word, which leaves the partition's output register on
-``link_clk`` together with the forwarded ``serdes_tx_clk``. The formats are
-given in the interface specification, sections 4 and 5. A buffer is freed,
-and ``tx_pull`` pulsed, once its cell has left it.
+The partition takes a cell into one of its two transmit cell buffers and
+computes its CRC-32 as the words arrive, with the ``crc`` field taken as
+zero. The framer builds frames of 32 cell slots. Slot 0 carries the
+heartbeat, stamped with the time bus, and the other slots carry waiting cells
+or idle cells. All words but the frame marker are scrambled. The scrambler is
+additive, so the CRC is XORed into the scrambled header word at the gearbox,
+which gives the same link word as scrambling the finished header. The
+gearbox packs four words into one 256-bit link word, which leaves the
+partition's output register on ``link_clk`` together with the forwarded
+``serdes_tx_clk``. The formats are given in the interface specification,
+sections 4 and 5.
+
+A buffer can be picked for a slot once word 1 of its cell is stored, before
+the last word has arrived. This relies on the rule that a cell is eight words
+on consecutive cycles, and the CRC is final by the time the gearbox needs it.
+The buffer is freed, and ``tx_pull`` pulsed, in the cycle after its cell is
+picked, while its words are still being read. A new cell written into it
+cannot overtake the read, because its word k is written at least one cycle
+after word k was read and both advance one word a cycle. The link divider
+therefore never holds in the middle of a slot (section 7.2). The other
+buffer is read next, and the freed one is needed again 16 cycles after its
+pick. Word 0 of the next cell must therefore be on ``tx_data`` no later than
+12 cycles after the cycle in which ``tx_pull`` is high, otherwise that slot
+carries an idle cell (interface specification, section 3.1).
 
 After ``rst_n`` the transmit logic waits for the first ``sync_in`` pulse, so
 the first frame starts in phase with the other dividers. The framer starts
 four slots before the first frame, so that frame already carries a stamped
-heartbeat.
+heartbeat. The partition sends zero words until the first frame marker, so
+the first non-zero word on the link is a marker.
 
 2.5 Partition receive
 ---------------------
@@ -226,7 +263,8 @@ The buffer holds a 16-cell window for each tracked source. A cell with
 sequence number ``seq`` from source ``src`` has slot ``{src, seq[3:0]}``, in
 bank ``seq[0]`` at row ``{src, seq[3:1]}``. A bank is four 256x128 SRAMs, and
 SRAM q of a bank holds quarter q (words 2q and 2q+1) of each cell in that
-bank. At NUM_SOURCES = 32 all 256 rows are used.
+bank. At NUM_SOURCES = 16 only rows 0 to 127 are used, and the SRAMs keep
+their 256 rows so that NUM_SOURCES can be raised to 32 without a new macro.
 
 Each source has a head, the oldest sequence number not yet released or
 skipped, and a valid bit for each of its 16 slots. A received data cell is
@@ -239,25 +277,33 @@ of a source is the low 8 bits of its head.
 The header is decoded when word 0 arrives at the top, so the slot address is
 ready for the first quarter write. A pair-state cell goes to the pair-state
 unit and is not written into the buffer. A data cell is dropped and counted
-in ``CELLS_UNKNOWN`` when its source has sent no restart request or
-acknowledge since reset (section 2.9), or when ``src`` is NUM_SOURCES or
+in ``CELLS_UNKNOWN`` when its source has not yet acknowledged this FIA's
+current restart request (section 2.9), or when ``src`` is NUM_SOURCES or
 above. The top does not check ``dest``, since the fabric delivers by it and
-the CRC covers it. A data cell outside the window, or
-whose slot is already valid, is dropped and counted in ``CELLS_LATE``. The
+the CRC covers it. A data cell outside the window, or whose slot is already
+valid, is dropped and counted in ``CELLS_LATE``. A slot whose cell has been
+picked for release but not yet read out counts as outside the window. The
 window check takes into account the head moves made while it was in
-progress.
+progress, and a restart of the source takes effect one cycle after the
+pair-state unit signals it.
 
 2.6.3 Staging and quarter writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each plane has three quarter slots of staging, two words each. Quarter q of
-the plane's stream of cells, counted across cells, is held in slot q mod 3.
-A quarter asks for its SRAM in the cycle after its second word arrives.
+Each plane has three quarter slots of staging, two words each. The slots
+rotate across cells, not by quarter index within a cell. Quarter q of the
+plane's stream of cells, counted across cells, is held in slot q mod 3. A
+quarter asks for its SRAM in the cycle after its second word arrives.
 Quarter 0 asks before the window check has ended, and its grant is used only
-if the cell was kept. Up to four planes can ask for one SRAM in one cycle,
-and one is written per cycle, in rotation from the plane after the last one
-served (interface specification, section 8.1). A quarter therefore waits at
-most 3 cycles, and section 3.7 shows that the three slots never overrun.
+if the cell was kept. There is one arbiter and one write bus for each
+quarter index, shared by SRAM q of both banks, so one quarter q is written
+per cycle in either bank. Up to four planes can ask in one cycle, and they
+are served in rotation from the plane after the last one served (interface
+specification, section 8.1). A quarter therefore waits at most 3 cycles, and
+section 3.7 shows that the three slots never overrun. A cell that the head
+passes, or whose source restarts, while its quarters are being written
+writes no further quarter, so it never overwrites a newer cell in the same
+slot.
 
 When the last quarter of a cell is written, its full sequence number is
 compared again with the head, as moved by any skip or restart on the same
@@ -300,8 +346,9 @@ pair-state messages, and it is taken only when it is at most 16 ahead of the
 head. It lets the timer start when the cells lost are the last of a burst
 and no later cell arrives. When the timer reaches the deadline (section
 3.5), the head is skipped, the release count advances, and ``CELLS_LOST``
-counts one. The timer is loaded again on each move of the head, so each
-missing cell waits a full deadline.
+counts one. At most one head is skipped in a cycle, over all sources. The
+timer is loaded again on each move of the head, so each missing cell waits a
+full deadline, and a burst of n lost cells takes n deadlines.
 
 2.7 Tracker
 -----------
@@ -326,25 +373,37 @@ heartbeat's arrival at the top's boundary (section 3.9).
 A pair-state message carries, for one peer, this FIA's release count for
 cells from that peer and its own next sequence number toward it, or a
 restart request or acknowledge (interface specification, section 4.2). A
-count message for peer P is queued in any of three cases:
+sweep visits one peer a cycle, so each peer is visited every 32 cycles. On a
+visit, a count message for peer P is sent in any of three cases:
 
 * 4 or more credits are owed to P, that is, the release count for P has moved
   by 4 or more since the last count sent to P in a header or a message.
 * The next sequence number toward P has changed, and no data cell has left
-  for P for ``PS_IDLE_TIME``.
+  for P for about ``PS_IDLE_TIME``.
 * P's turn has come in the rotation, which takes one peer every
   ``PS_ROTATE_TIME`` over all 32 peers.
 
-Messages are gathered into one pair-state cell. The cell is sent when it
-holds 16 messages, or 160 ns after its first message was placed in it. A
-peer has at most one message in the cell being gathered, and a later count
-for the same peer updates it in place. Section 3.2 shows that this keeps the
-overhead within the planes' spare capacity.
+Count messages go only to a peer that has sent a request or acknowledge, and
+never to a peer in its restart drain or hold (section 2.9). Messages are
+gathered into one pair-state cell. The cell leaves when it holds 16
+messages, or when its first message has waited 256 cycles, or 32 cycles if
+it holds a restart message. No message is gathered while a finished cell
+waits for the spray. A peer can appear more than once in one cell, because
+it is visited every 32 cycles while a cell gathers for up to 256. The later
+message then carries the newer count, and since messages are applied in
+slot order and counts are absolute, the earlier one changes nothing. Section
+3.2 shows that the overhead stays within the planes' spare capacity.
 
-A received message is applied alone, whatever cell it came in. A count is
-applied as in section 2.2 when the peer has acknowledged this FIA's restart.
-A next sequence number is applied as in section 2.6.5 when the peer is known.
-Restart messages follow section 2.9.
+A received message is applied alone, whatever cell it came in, in slot order
+from message 0. The top unpacks one pair-state cell at a time, one message a
+cycle. A pair-state cell that starts on any plane while another is still
+being unpacked is dropped without a count, because its counts are repeated
+and its restart messages are sent again. A count, in a message or a data
+header, is applied as in section 2.2 when it comes from a tracked source
+that has sent a request or acknowledge. A next sequence number is applied as
+in section 2.6.5 when the source has acknowledged this FIA's request and is
+not in its drain or hold. Restart messages follow section 2.9. Nothing is
+applied in the first 2,048 cycles after ``rst_n``.
 
 2.9 Restart exchange
 --------------------
@@ -352,37 +411,46 @@ Restart messages follow section 2.9.
 After ``rst_n`` an FIA has no state for its peers, while each peer still
 holds a window, a head and counts for it from before. The restart exchange
 brings both directions of each pair back to sequence number 0 and release
-count 0. It runs as follows (interface specification, section 8.4):
+count 0. It runs in phases of 512 cycles, so each wait is a range of one
+phase, as follows (interface specification, section 8.4):
 
-1. When its ``core_clk`` logic leaves reset, the FIA takes its 17-bit restart
-   number from ``time_in[20:4]``.
-2. It waits for ``RESTART_WAIT`` (4,096 ns) and until ``SOURCE_ID`` has been
-   written since reset. It then sends each peer (0 to 31, itself
-   included) a request with the number, repeated every ``PS_ROTATE_TIME``
-   until that peer acknowledges the same number. ``ACKED_PEERS`` shows the
-   peers that have.
-3. A peer acts on a request once for each number from a source F. It clears
-   its window for F (slots, head, release count, announced number), sets its
-   own sequence number toward F and its last accepted count from F to 0,
-   returns to the TM all credits outstanding toward F, and marks F known.
-   For ``RESTART_WAIT`` it then sends F no data cell and no count, and only
-   then sends the acknowledge. For a further ``RESTART_WAIT`` after the
-   acknowledge it still sends F no data cell. During both waits its ingress
-   cells for F are discarded as in section 2.1. A repeated request with the
-   same number is answered with another acknowledge, except during the first
-   wait. An acknowledge is never answered.
-4. An FIA that receives an acknowledge of its own current number clears its
-   state for that peer in the same way, marks the peer acknowledged and
-   known, and from then on sends it data cells.
+1. On its first ``core_clk`` cycle out of reset, the FIA takes its 17-bit
+   restart number from ``time_in[20:4]``.
+2. For 2,048 cycles it ignores every received cell and message, so nothing
+   sent before the reset reaches the new session. It does not wait for a
+   write of ``SOURCE_ID``. The requests carry the ``src`` of their cell, so
+   ``SOURCE_ID`` must be written within these 2,048 cycles.
+3. It then sends each peer (0 to 31, itself included) a request with the
+   number, repeated every ``PS_ROTATE_TIME`` until that peer acknowledges
+   the same number. ``ACKED_PEERS`` shows the peers that have.
+4. A peer acts on a request once for each number from a tracked source F. It
+   clears its window for F (slots, head, release count, announced number),
+   sets its own sequence number toward F and its last accepted count from F
+   to 0, and returns to the TM all credits outstanding toward F. It then
+   drains for 1,024 to 1,536 cycles, sending F nothing but restart messages,
+   and only then sends the acknowledge. After the pair-state cell that
+   carries the acknowledge has left for the spray, it holds data and counts
+   toward F for a further 513 to 1,024 cycles. During the drain and the hold
+   its ingress cells for F are discarded as in section 2.1. A repeated
+   request is answered with another acknowledge, at once or at the end of
+   the drain. An acknowledge is never answered, and an acknowledge of
+   another number, or a second one of the same number, is ignored.
+5. An FIA that receives an acknowledge of its own current number clears its
+   state for that peer in the same way, marks the peer acknowledged, and from
+   then on sends it data cells and takes cells from it. Cells from a source
+   that has not acknowledged this FIA's current request are dropped and
+   counted in ``CELLS_UNKNOWN``.
 
-The waits rest on the plane transit bound of section 3.10. The wait before
-the first request lets the cells sent before the reset leave the planes, so
-none is taken into the new window. The wait before the acknowledge does the
-same for cells and counts that the peer sent before it acted. The wait after
-the acknowledge lets everything the requesting FIA sent before it cleared its
-own state arrive before the peer sends new data. The message model found the
-three waits, the clearing of state on the acknowledge, and the need for a new
-number at each reset (section 10.2).
+The waits rest on the plane transit bound of section 3.10. The listen period
+is two transits, so that the cells sent before the reset leave the planes
+before any request can be answered. The drain is at least one transit, so
+that cells and counts the peer sent before it acted have arrived before the
+acknowledge. The hold keeps a data cell on a fast plane from reaching the
+requesting FIA ahead of the acknowledge on a slow one, which would drop it
+as from an unknown source. The message model found the listen period, the
+new number at each reset, the drain, the clearing of state on the
+acknowledge and the rule that cells are taken only from a source that has
+acknowledged (section 10.2).
 
 Requests and acknowledges are separate messages. If each restart message
 were answered by another, the exchange would never end, and each round would
@@ -392,11 +460,12 @@ the FIA sends from 0, so all cells would be dropped and the pair would stop
 (design review, row S3).
 
 Two resets of one FIA whose ``time_in[20:4]`` happen to match are not told
-apart by its peers. For unrelated reset times this happens once in 131,072.
-The peer then answers the second request without clearing its window, the
-cells of the pair are dropped as late, and the pair stays stopped until
-another ``rst_n`` of either end. ``CELLS_LATE`` rising at both ends with
-``ACKED_PEERS`` set shows the case.
+apart by its peers. The restart number therefore rests on the time bus not
+being reset with the FIA. For unrelated reset times a match happens once in
+131,072. The peer then answers the second request without clearing its
+window, the cells of the pair are dropped as late, and the pair stays
+stopped until another ``rst_n`` of either end. ``CELLS_LATE`` rising at both
+ends with ``ACKED_PEERS`` set shows the case.
 
 2.10 Control cells
 ------------------
@@ -438,15 +507,23 @@ receives 468.75 Mcell/s from sources it never sends to, so no data header
 carries the counts. A message is sent for each 4 credits owed::
 
     468.75 Mcell/s / 4           = 117.19 Mmessage/s
-    16 messages / 117.19 Mmsg/s  = 136.5 ns to fill a cell, below 160 ns
+    16 messages / 117.19 Mmsg/s  = 136.5 ns to fill a cell, below 256 ns
     468.75 / 4 / 16              = 7.32 Mcell/s
 
 Each cell is full at this rate, and 8.30 Mcell/s of the spare remains.
-Below 100 Mmessage/s a cell leaves at most every 160 ns, which is 6.25
-Mcell/s, so the overhead never exceeds 7.32 Mcell/s. Rotation messages (one
-every 1,024 ns) and restart messages add less than 0.1 Mcell/s. With data at
-the full ingress rate and this overhead, the planes carry 476.07 of 484.375
+Below 62.5 Mmessage/s a cell leaves at most every 256 ns, which is 3.9
+Mcell/s, so the overhead never exceeds 7.32 Mcell/s. A peer that appears
+twice in one cell only moves messages from later cells into this one, since
+each message still carries 4 or more credits. Rotation messages (one every
+1,024 ns) and restart messages add less than 0.1 Mcell/s. With data at the
+full ingress rate and this overhead, the planes carry 476.07 of 484.375
 Mcell/s.
+
+The ``one_way`` testbench run measures the case with 15 tracked far ends
+sending to the FIA at full rate, and gave an egress of 96.74% while the
+FIA sent 12.37 Mcell/s of pair-state cells. That figure includes the
+fabric's own gathering toward the testbench's far ends and is not the FIA's
+overhead alone.
 
 3.3 Credit round trip and NUM_SOURCES
 -------------------------------------
@@ -455,17 +532,25 @@ With 16 credits for each destination, the rate toward one destination is at
 most 16 cells per credit round trip (RTT). Full ingress rate therefore needs
 the traffic spread over at least ``468.75 Mcell/s x RTT / 16`` destinations,
 one for each 34.13 ns of round trip. The 32 destination tables allow 512
-cells in flight, enough for a round trip up to 1,092 ns, whatever
-NUM_SOURCES is. On the receive side, at most NUM_SOURCES sources send to this
-FIA, each with 16 credits toward it, so the full egress rate needs::
+cells in flight, enough for a round trip up to 1,092 ns. On the receive
+side, at most NUM_SOURCES sources send to this FIA, each with 16 credits
+toward it, so the full egress rate needs::
 
     NUM_SOURCES x 16 / RTT >= 468.75 Mcell/s
-    RTT <= 34.13 ns x NUM_SOURCES      (546 ns at 16, 1,092 ns at 32)
+    RTT <= 34.13 ns x NUM_SOURCES
 
-The round trip is built up in the following table, as the mean at full load
-(plan estimate). L is the plane latency from one partition's SerDes port
-through the switch plane to the other's, which is the fabric's and not this
-design's.
+Counts are taken only from tracked sources, so at NUM_SOURCES = 16 credits
+return only from FIAs 0 to 15, and a fabric of such FIAs must number them 0
+to 15. The FIA's own number is one of the 16. With the other 15 sending at
+the full rate, each sends 31.25 Mcell/s and the round trip must stay within::
+
+    16 cells / 31.25 Mcell/s = 512 ns      (15 sources)
+    16 x 16 / 468.75 Mcell/s = 546 ns      (16 sources)
+
+The round trip is built up in the following table, as the mean at full load.
+L is the plane latency from one partition's SerDes port through the switch
+plane to the other's, which is the fabric's and not this design's. The
+design's steps are plan estimates, and the measured totals follow.
 
 =============================================================  ==============  ==============
 Step                                                           Two-way, ns     One-way, ns
@@ -476,35 +561,49 @@ partition transmit (buffers, CRC, framer, gearbox)             20              2
 plane                                                          L               L
 destination partition receive (FIFO, alignment, CRC hold)      22              22
 staging, quarter writes, release pick                          12              12
-count waits for a carrier (note 1)                             34              170
+count waits for a carrier (note 1)                             16              137
 destination spray, queue and partition transmit                39              39
 plane                                                          L               L
 source partition receive                                       22              22
 count applied, credit on ``host_credit_*``                     7               7
-total at NUM_SOURCES = 32                                      181 + 2L        317 + 2L
+total at NUM_SOURCES = 16, 15 sources                          163 + 2L        284 + 2L
 =============================================================  ==============  ==============
 
 Note 1: with two-way traffic the count rides in the next data cell toward
-the source, a mean of 34 ns at 14.6 Mcell/s a pair (32 sources). With one-way
-traffic it waits for 4 credits owed (a mean of 1.5 cells at 14.6 Mcell/s, 102
-ns) and for the pair-state cell to fill (a mean of 68 ns). At NUM_SOURCES =
-16 the pair rate doubles and these waits become 17 ns and 119 ns, giving
-164 + 2L and 266 + 2L.
+the source, a mean of 16 ns at 31.25 Mcell/s a pair. With one-way traffic
+it waits for 4 credits owed (a mean of 1.5 cells, 48 ns), for the sweep (a
+mean of 16 ns) and for the pair-state cell to fill (a mean of 73 ns in the
+``one_way`` run), and then goes ahead of the data in its plane queue.
 
-The largest plane latency at which the full rate holds follows from the two
-results above, as given in the following table (plan estimate).
+The testbench's far ends are models without partitions or queues, and its
+planes take L = 64, 80, 96 and 112 ns (88 ns mean). The round trip that they
+see is therefore L twice plus the FIA's own steps from destination partition
+receive to destination partition transmit. The following table gives the
+measured figures. All are within the 512 ns limit of 15 sources.
+
+=============  ==============  =================  ==================  ==========================
+Run            Mean RTT, ns    Longest RTT, ns    FIA's share, mean   FIA's share, plan
+=============  ==============  =================  ==================  ==========================
+``workload``   247             284                71 ns               89 ns
+``one_way``    301             501                125 ns              210 ns
+=============  ==============  =================  ==================  ==========================
+
+The plane latency that the fabric may have follows from the plan's totals,
+which keep the design's steps at both ends, as given in the following table.
+At NUM_SOURCES = 16, with 15 sources at full rate, a fabric with L up to
+174 ns two-way and up to 114 ns one-way keeps the full rate. The
+testbench's longest one-way round trip (501 ns with L at most 112 ns) shows
+that the limit is near in one-way traffic.
 
 =============  ====================  ==================  ==================
-NUM_SOURCES    RTT limit, ns         L, two-way, ns      L, one-way, ns
+Sources        RTT limit, ns         L, two-way, ns      L, one-way, ns
 =============  ====================  ==================  ==================
-16             546                   191                 140
-24             819                   323                 263
-32             1,092                 455                 387
+15             512                   174                 114
+16             546                   191                 131
 =============  ====================  ==================  ==================
 
-The first synthesis chooses NUM_SOURCES within the range that the fabric's
-plane latency allows. The testbench fabric (64 to 112 ns a plane) allows the
-whole range from 16 to 32.
+A fabric with a longer plane latency needs NUM_SOURCES raised toward 32,
+which doubles the limit.
 
 3.4 Receive FIFO
 ----------------
@@ -638,9 +737,16 @@ cycle of an SRAM goes unused while a quarter waits for it::
     4 buffers / 8 cycles = 500 Mcell/s  against 484.375 arriving at most
     4 x 512 bits         = 2,048 flops
 
-Three buffers would give 375 Mcell/s in the aligned case. Each SRAM takes at
-most four writes in 8 cycles, and reads of one quarter go in buffer order, so
-a buffer finishes its four reads within 16 cycles.
+Three buffers would give 375 Mcell/s in the aligned case. The same count
+follows from occupancy: in the aligned case a buffer is held about 8 cycles
+from its pick to its hand-over to egress, and a pick is due every 2 cycles,
+so 4 buffers are busy at once. Each SRAM takes at most four writes in 8
+cycles, and reads of one quarter go in buffer order, so a buffer finishes
+its four reads within 16 cycles.
+
+A unit test of ``fia_reseq`` with four planes in step on one bank released
+587 cells with every gap between releases exactly 2 cycles. The ``aligned``
+testbench run passes with ingress 96.96% and egress 96.72%.
 
 3.9 Heartbeat to weights
 ------------------------
@@ -693,19 +799,32 @@ within the 16 outstanding and been taken as 16 false credits (design review,
 row S5).
 
 The restart waits of section 2.9 rest on the plane transit bound, the
-longest time a cell can spend between leaving an FIA's plane queue and
-arriving at the peer's top. The specification takes it as 2,048 ns: up to
-529 ns in a queue at the highest fill limit (64 cells), 17 ns in the
-partition and up to 1,500 ns in the fabric (plan estimate). ``RESTART_WAIT``
-is twice that, because the wait after the acknowledge must cover the
-acknowledge's own crossing and the crossing of what the requesting FIA sent
-before it.
+longest time a copy of a cell, count or message can spend between leaving an
+FIA's plane queue and arriving at the peer's top. The specification takes it
+as 1,024 ns: up to 66 ns in a queue at the default fill limit, 17 ns in the
+partition and up to about 940 ns in the fabric (plan estimate). The waits
+are counted in phases of 512 cycles from a free-running timer, so each is a
+range of one phase, as given in the following table.
+
+=================================  ==============  ====================================
+Wait                               Cycles          Covers
+=================================  ==============  ====================================
+listen after ``rst_n``             2,048           two transits
+drain before the acknowledge       1,024 to 1,536  one transit
+hold after the acknowledge left    513 to 1,024    the spread between planes, at most
+                                                   about 490 ns as derived above
+=================================  ==============  ====================================
+
+A ``FILL_LIMIT`` above about 56 cells breaks the count rule above before it
+breaks the transit bound. The restart number does not rest on these waits
+but on the time bus running on through the FIA's reset.
 
 3.11 Registers and scan
 -----------------------
 
 The register count sets the scan chains. The following table tallies the
-registers named in sections 2.1 to 2.10 (plan estimate).
+registers named in sections 2.1 to 2.10 at NUM_SOURCES = 32 (plan
+estimate).
 
 ============================================================  =======  =========
 Registers                                                     Level    Flops
@@ -728,11 +847,17 @@ egress, control, counters                                     top      1,250
 total, top at NUM_SOURCES = 32                                top      about 12,400
 ============================================================  =======  =========
 
-The partition's tally is near its plan of 4,500 and gives chains of about
-1,230 flops. The top's tally is about twice the 6,000 flops of the plan, and
-its 8 chains would hold about 1,550 flops each at NUM_SOURCES = 32 and about
-1,370 at 16, since about 2,900 of the top's flops scale with NUM_SOURCES. The
-first synthesis of the top replaces these figures.
+The first synthesis and scan insertion replace these figures, as given in
+the following table. The partition has about 1,600 flops more than its
+tally. Both levels miss the target of about 1,500 flops a chain, because the
+ports allow only 4 and 8 chains. The misses stand in the open items.
+
+=========  ======================  ===========  ======  ===============
+Level      Synthesis               Scan flops   Chains  Flops a chain
+=========  ======================  ===========  ======  ===============
+partition  6,509 flops, 57 gates   6,501        4       1,626
+top        12,966 flops and gates  12,945       8       1,619
+=========  ======================  ===========  ======  ===============
 
 4 Resets
 ========
@@ -772,11 +897,13 @@ starts once ``rst_n`` has been released, and takes the restart number at
 once. The divided logic waits for ``sync_in``. The TM must pulse ``sync_in``
 after every ``rst_n``, otherwise the host ports stay closed. Once they open,
 a cell offered in the first ``host_clk`` cycle is accepted, and a control
-cell can write ``SOURCE_ID`` at once. Data cells are discarded with their
-credit returned until each destination has acknowledged, which takes at least
-two ``RESTART_WAIT`` periods and a round trip (about 8.5 us). Received cells
-are dropped as unknown until each source has been heard from, and peers that
-were not reset see a restart (section 2.9).
+cell can write ``SOURCE_ID`` at once. ``SOURCE_ID`` must be written within
+2,048 cycles of the release, before the first requests leave. Data cells are
+discarded with their credit returned until each destination has
+acknowledged, which takes the listen period, the peer's drain and two plane
+crossings (about 3.1 to 3.6 us plus the crossings). Received cells are
+dropped as unknown until each source has acknowledged, and peers that were
+not reset see a restart (section 2.9).
 
 4.3 Receive reset
 -----------------
@@ -835,10 +962,13 @@ lock loss                          nothing forwarded until relock, the plane goe
                                    stale after 768 ns
 late or duplicate cell             dropped at word 0 or at its last quarter              ``CELLS_LATE``
 missing head                       skipped at the deadline                               ``CELLS_LOST``
-unknown source                     dropped at word 0                                     ``CELLS_UNKNOWN``
+unknown source                     dropped at word 0, from an untracked source or one    ``CELLS_UNKNOWN``
+                                   that has not acknowledged this FIA's request
 count above the outstanding        discarded, the last count is kept                     ``COUNTS_REJECTED``
 reserved type at ingress           dropped, no credit returned                           ``BAD_TYPE``
-peer not acknowledged, no plane    discarded, credit returned at once                    ``CELLS_DISCARDED``
+ingress cell with no carrier       discarded, credit returned at once, when the peer     ``CELLS_DISCARDED``
+                                   has not acknowledged, during the drain or hold
+                                   toward it, or with no usable plane
 =================================  ====================================================  ======================
 
 Tail loss, where the last cells of a burst are lost and no later cell
@@ -892,22 +1022,38 @@ Each divider runs from ``core_clk`` and feeds a clock mux, which selects
 ``core_clk`` in ``shift``. ``sync_in`` is registered at the top and reaches
 the host divider and the four link dividers through pipelines of equal depth.
 Let edge 0 be the ``core_clk`` edge on which the top's input register first
-holds the pulse. All dividers are aligned on edge 3. From then on
-``host_clk`` and the link clocks rise together on edge 5 and each fourth
-edge after, and ``host_clk`` also rises midway. A divider that is out of
-phase holds its count until it is aligned, which stretches one divided cycle
-by up to 3 ``core_clk`` cycles and never shortens one. The TM's divider must
-be aligned by the same rule. A pulse in mid-traffic realigns the dividers
-without loss, since a stretched cycle only delays transfers.
+holds the pulse. The host divider takes its aligned phase on edge 3, and
+``host_clk`` rises on edge 5 and every second edge after. A host divider
+that is out of phase holds its high phase for one more cycle. The TM's
+divider must be aligned by the same rule.
+
+Each partition registers the pulse once more, so its reference phase is
+also set on edge 3, and an aligned link clock rises on edge 5 and every
+fourth edge after. A link divider that is out of phase holds its count only
+at the next frame boundary (frame position 7, after the heartbeat's marker
+word has left), within 256 cycles of the pulse. At that point no cell buffer
+is being read. A hold in the middle of a slot would stop the reads of a
+buffer that the partition has already freed (section 2.4), while the top
+goes on writing the next cell into it one word a cycle, so a write could
+overtake the read. Holding at the boundary also keeps frames whole and every
+heartbeat stamp at its fixed offset. All four partitions see the pulse on the
+same edge and run their frames in step, so they realign on the same edge.
+The ``tx_latency`` run measured realignments after 93 and 117 cycles.
+
+A divider is only ever stretched, by up to 3 ``core_clk`` cycles, never
+shortened. A pulse in mid-traffic realigns the dividers without loss, since
+a stretched cycle only delays transfers.
 
 7.3 Crossings
 -------------
 
 Clock domains meet as given in the following table. Each path between
 ``core_clk`` and a divided clock is timed at 1.000 ns, the faster clock's
-period. No multicycle exception is used. If one is ever needed, it is
-allowed only where a documented enable holds the data, and it is added here
-with the enable and a bench assertion.
+period. No multicycle exception is used anywhere. If one is ever needed, it
+is allowed only where a documented enable holds the data, and it is added
+here with the enable and a bench assertion. The ``core_clk`` side never
+writes an egress entry on a ``core_clk`` edge that is also a ``host_clk``
+edge, so the host side never samples an entry in the cycle it is written.
 
 =================================  ==================================  =============================================
 Crossing                           Scheme                              Timing
@@ -1027,7 +1173,10 @@ all partitions through pipelines of equal depth, and all link dividers
 align on the same edge. The top's wire from each partition's SerDes pins to
 the die's pins is the same straight vertical run. The latency is therefore
 the same number of ``core_clk`` cycles in all four planes, and differs only by
-the ``core_clk`` skew between partition pins.
+the ``core_clk`` skew between partition pins. The ``tx_latency`` run
+measured 3 ns from stamp to SerDes port on every plane in RTL simulation.
+The skew between partition pins is measured in the first full pass, which
+has not been run.
 
 7.7 Timing targets
 ------------------
@@ -1050,89 +1199,91 @@ SLVT cells                         at most 32% of cells
 8.1 Partition
 -------------
 
-The partition outline is derived from its plan of 21,000 cells with about
-4,500 scan flops, at 62% utilization. Utilization is standard-cell area over
-the core area outside macros and halos. The area is estimated as follows
-(plan estimate)::
+The plan sized the partition at 88 x 64 um for 21,000 cells with about 4,500
+scan flops at 62% utilization. The first synthesis and placement supersede
+it, and the outline is derived from their figures. Utilization is
+standard-cell area over the core area outside macros and halos::
 
-    scan flops     4,500 x 0.365 um2                = 1,640 um2
-    other cells   16,500 x 0.090 um2 (mean)         = 1,485 um2
-    repair, clock tree and hold buffers, 12%        =   365 um2
-    cells                                           = 3,490 um2
-    core at 62%    3,490 / 0.62                     = 5,630 um2
-    outline        88 x 64 um                       = 5,632 um2
+    cells at synthesis    21,874 cells, 6,509 flops        = 3,432 um2
+    placed, with scan and repair                           = 4,032 um2
+    core                  96.12 x 70.74 um (1,780 sites    = 6,799.5 um2
+                          by 262 rows)
+    utilization placed    4,032 / 6,799.5                  = 59.3%
+    clock tree and hold repair, about 4.6%                 =   184 um2
+    utilization after     4,216 / 6,799.5                  = 62%
+    die                   core + 1.08 um a side            = 98.28 x 72.9 um
 
-The scan flop is ``SDFHx1_ASAP7_75t_R`` (1.35 x 0.27 um). A partition of
-about 4,900 flops, as tallied in section 3.11, needs about 3,600 um2 of cells
-and would stand at 64% in this outline, or widen to about 91 um at 62%. The
-outline is derived again after the first synthesis.
+The core is aimed 2.7 points below the 62% target, so that the clock tree
+and hold repair of the first full pass land near it. That margin is a plan
+estimate until the clock tree has been built.
 
 8.2 Die
 -------
 
-The die is planned at 380 x 190 um, derived from the row of partitions and
-the macros above them (plan estimate)::
+The die is 426.6 x 213.3 um (2.0:1), derived from the row of partitions
+and the macros above them. The core is inset 4.32 um on every side::
 
-    width   2 + 4 x 88 + 3 x 8 + 2                  = 380 um
-    height  2 + 64 + 8 + 93.6 + 22.4                = 190 um
+    width   4.32 + 4 x 98.28 + 3 x 7.992 + 0.864 + 4.32    = 426.6 um
+    height  4.32 + 72.9 + 8 + 97.6 + 26.16 + 4.32          = 213.3 um
 
-The four partitions sit in a row on the south edge with 8 um channels, their
-SerDes pins on their south edges directly above the die's SerDes pins. The
-top's band above them holds the resequencing banks in the centre, where the
-four receive ports converge, and the plane queues on the flanks, planes 0 and
-1 on the west and 2 and 3 on the east. Each queue is two 64x256 SRAMs stacked
-(93.6 um), which sets the band's height. The host links and the ingress and
-egress pipelines run along the north edge in a strip of about 20 um.
+The partitions stand 7.992 um apart, a pitch of 106.272 um (246 times
+0.432 um), which keeps every copy on the site grid and on the M5 tracks of
+its pins. The 0.864 um left over is the rounding of the core to the grid.
+In height, 8 um separates the partitions from the band above, 97.6 um is a
+queue stack of two SRAMs with its halos, and 26.16 um remains on the north
+edge for the host links and the ingress and egress pipelines.
 
-The placement is given in the following table (plan estimate, lower-left
-corners in um). Each SRAM has its pins on one long edge, and the
-orientations turn these edges toward the logic that they serve.
+The four partitions sit in a row on the south edge, their SerDes pins on
+their south edges directly above the die's SerDes pins. The top's band above
+them holds the resequencing banks in the centre, where the four receive
+ports converge, and the plane queues on the flanks, planes 0 and 1 on the
+west and 2 and 3 on the east. The placement is given in the following table
+(lower-left corners in um, SRAM y rounded up to the M4 pitch). Each SRAM has
+its pins on one long edge, west in R0.
 
-==================================  ===============  ===============  ============  ===========
-Object                              Size, um         Lower left, um   Orientation   Pins face
-==================================  ===============  ===============  ============  ===========
-``u_plane0`` to ``u_plane3``        88 x 64          (2 + 96N, 2)     R0            north, south
-plane 0 queue                       33.25 x 46.8     (2, 74)          MY            east
-plane 1 queue                       33.25 x 46.8     (45.25, 74)      MY            east
-plane 2 queue                       33.25 x 46.8     (301.5, 74)      R0            west
-plane 3 queue                       33.25 x 46.8     (344.75, 74)     R0            west
-bank SRAM pair k, k = 0 to 3        16.72 x 84 each  (96.1 + 47.4k,   MY then R0    the channel
-                                                     74)                            between them
-==================================  ===============  ===============  ============  ===========
+=====================================  ===============  =====================  ============  ===========
+Object                                 Size, um         Lower left, um         Orientation   Pins face
+=====================================  ===============  =====================  ============  ===========
+``u_plane0`` to ``u_plane3``           98.28 x 72.9     (4.32 + 106.272N,      R0            north, south
+                                                        4.32)
+plane 0 queue, low then high           33.25 x 46.8     (6.32, 87.26)          MY            east
+plane 1 queue                          33.25 x 46.8     (53.57, 87.26)         R0            west
+plane 2 queue                          33.25 x 46.8     (339.78, 87.26)        MY            east
+plane 3 queue                          33.25 x 46.8     (387.03, 87.26)        R0            west
+bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (113.42 + 51.44k,      MY then R0    the channel
+                                                        87.26)                               between them
+=====================================  ===============  =====================  ============  ===========
 
-The high SRAM of each queue stands on the low one, 46.8 um higher. Each bank
-pair k holds SRAM k of bank 0 (MY) and SRAM k of bank 1 (R0) with a
-12 um channel between their pin edges, so a pair serves one quarter of all
-cells. The quarter-write arbiter and the staging data select of quarter k sit
-in that channel, and the release buffers sit above the banks, on the way to
-the egress pipeline in the north strip. The pairs stand 2 um apart, back to
-back. Each queue's control sits in the channel beside its pins. SRAMs have a
-2 um halo. The top's
-standard cells take between about 16% (at the planned 18,000 cells) and 30%
-(at the tally of section 3.11) of the 20,000 um2 of core left outside
-partitions, macros and halos, so the die is set by the partitions and the
-macros, not by the top's logic (plan estimate).
+The high SRAM of each queue stands on the low one. The two queues of a flank
+face each other across a 14 um channel, which holds their control. The bank
+SRAMs are paired in instance-name order, so pair 0 holds SRAMs 0 and 1 of
+bank 0, pair 1 SRAMs 2 and 3 of bank 0, and pairs 2 and 3 the same of bank
+1. The two SRAMs of a pair face each other across a 12 um channel, and pairs
+stand 6 um apart, centred on the die. SRAMs have a 2 um halo.
+
+About 27,800 um2 of the top's core lies outside partitions, macros and
+halos. The top's 9,375 um2 of standard cells at synthesis fill about 34% of
+it before scan and repair (estimate from the synthesis area), so the die is
+set by the partitions and the macros, not by the top's logic.
 
 8.3 Pins
 --------
 
-The pin sides are given in the following table.
+The pin sides are given in the following table. All pins are on M5.
 
-=====================================================================  ==========  ========
-Ports                                                                  Die edge    Layer
-=====================================================================  ==========  ========
-``serdesN_*``, under partition N                                       south       M5
-``host_*``, ``core_clk``, ``rst_n``, ``time_in``, ``sync_in``          north       M5
-``test_mode``, ``scan_en``, ``scan_in[23:0]``                          west        M4
-``scan_out[23:0]``                                                     east        M4
-partition SerDes pins                                                  south       M5
-partition core-side pins                                               north       M5
-=====================================================================  ==========  ========
+===================  ======================================================================
+Edge                 Ports
+===================  ======================================================================
+die south            ``serdesN_*``, straight below partition N's pins
+die north            ``host_*``, ``core_clk``, ``rst_n``, ``time_in``, ``sync_in``,
+                     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+partition south      SerDes pins
+partition north      core-side, configuration, test and clock pins
+===================  ======================================================================
 
-``core_clk`` enters at the centre of the north edge, next to the host
-divider's tap. Each partition has 515 SerDes pins on its 88 um south edge and
-about 290 core-side pins on its north edge, which fit on M5 at a pitch of
-0.048 um with room to spread.
+Each partition has 515 SerDes pins on its 98.28 um south edge and about 290
+other pins on its north edge, which fit on M5 at a pitch of 0.048 um with
+room to spread.
 
 8.4 Routing layers
 ------------------
@@ -1140,7 +1291,7 @@ about 290 core-side pins on its north edge, which fit on M5 at a pitch of
 Partitions route signals on M1 to M5 and bring ``VDD`` and ``VSS`` out on M6
 straps. The top routes signals up to M7, also over the SRAMs above their M4
 pins, and carries power on an M8 and M9 mesh. The channels between
-partitions are 8 um, within the 10 um allowed.
+partitions are 7.992 um, within the 10 um allowed.
 
 8.5 Power grid and IR drop
 --------------------------
@@ -1163,21 +1314,24 @@ stitched in placement order. The chains are given in the following table.
 =============  ==================================  ===========================  ================
 Level          Chains                              Ports                        Flops a chain
 =============  ==================================  ===========================  ================
-partition N    4                                   ``scan_in[4N+3:4N]``,        about 1,230,
-                                                   ``scan_out[4N+3:4N]``        plan estimate
-top            8                                   ``scan_in[23:16]``,          about 1,550,
-                                                   ``scan_out[23:16]``          plan estimate
+partition N    4                                   ``scan_in[4N+3:4N]``,        1,626
+                                                   ``scan_out[4N+3:4N]``
+top            8                                   ``scan_in[23:16]``,          1,619
+                                                   ``scan_out[23:16]``
 =============  ==================================  ===========================  ================
 
-The target is about 1,500 flops a chain or fewer. Section 3.11 shows the
-top's chains just above it at NUM_SOURCES = 32. The following rules apply:
+The chain lengths come from scan insertion on the synthesized netlists
+(section 3.11). The target is about 1,500 flops a chain or fewer, and both
+levels miss it, since the ports allow no more chains. The misses stand in
+the open items. The following rules apply:
 
 * Datapath flops take a synchronous reset or none, because ASAP7 has no scan
   flop with an asynchronous reset. Reset synchronizer flops are the only ones
   with an asynchronous reset and are left off the chains.
 * Reset synchronizers are bypassed by ``test_mode``.
-* Clock gates are ICG cells behind a wrapper, with their test enable on
-  ``scan_en``.
+* Clock gates are ICG cells behind the ``fia_clock_gate`` wrapper, with
+  their test enable on ``scan_en``. The partition has 57 of them at
+  synthesis.
 * No chain ends on the first stage of a synchronizer.
 * The FIFO pointer synchronizers have no reset. Each side of the FIFO stays in
   reset for two cycles of its own clock after release, which flushes them, so
@@ -1190,49 +1344,88 @@ top's chains just above it at NUM_SOURCES = 32. The following rules apply:
 -------------------
 
 The self-checking testbench is written from this specification and the
-interface specification. Each run is selected by the ``test`` argument, as
-given in the following table.
+interface specification. Its fabric has 4 planes of 64, 80, 96 and 112 ns
+and 15 tracked far ends besides the FIA's own number. Each run is selected
+by the ``test`` argument, as given in the following table with the result
+against the current RTL. All 11 runs pass, in about 15 s together. These
+results come from the testbench's own run script. The sign-off bench run,
+its coverage and its mutants have not been run yet.
 
-===================  =====================================================================
-Run                  Checks
-===================  =====================================================================
-``workload``         sustained two-way traffic, prints ``ingress_pct`` and ``egress_pct``
-                     (goal 93.75 each), activity for power
-``one_way``          one-way traffic, pair-state overhead (section 3.2)
-``reset_core``       ``rst_n`` alone in mid-traffic, out-of-phase ``sync_in``, no host
-                     port ready before the pulse, access in the first cycle after,
-                     far-end restart
-``reset_rx``         ``serdesN_rx_rst_n`` alone in mid-traffic, access after
-``plane_reset``      one plane, then all four, set and cleared by control cells
-``link_errors``      CRC errors on credit-bearing cells, lock loss, tail loss
-``latency``          unequal plane latencies, no lost or late cell
-``aligned``          four planes in step on one bank, one release per ``host_clk`` cycle
-``control``          all registers and counters, answer order
-``protocol``         the cases of design review rows S2, S4 and S5, a lost restart
-``tx_latency``       equal transmit latency in all four partitions, ``sync_in``
-                     realignment
-===================  =====================================================================
+===================  ==============================================================  ===============================
+Run                  Checks                                                          Result
+===================  ==============================================================  ===============================
+``workload``         sustained two-way traffic, prints ``ingress_pct`` and           pass, ingress 96.74%, egress
+                     ``egress_pct`` (at least 93.75 each), activity for power        96.74%, RTT mean 247 ns,
+                                                                                     longest 284 ns
+``one_way``          two halves: the 15 far ends send to the FIA while it sends      pass, egress 96.74% (RTT mean
+                     only to untracked destinations, then the reverse                301 ns, longest 501 ns), then
+                                                                                     ingress 97.20%
+``reset_core``       ``rst_n`` alone in mid-traffic, out-of-phase ``sync_in``, no    pass
+                     host port ready before the pulse, access in the first cycle
+                     after, far-end restart
+``reset_rx``         ``serdesN_rx_rst_n`` alone in mid-traffic, access after         pass
+``plane_reset``      one plane, then all four, set and cleared by control cells      pass
+``link_errors``      CRC errors on credit-bearing cells, lock loss, tail loss        pass
+``latency``          unequal plane latencies, no lost or late cell                   pass, ingress 93.50%, egress
+                                                                                     91.50% (not enforced)
+``aligned``          four planes in step on one bank, one release per ``host_clk``   pass, ingress 96.96%, egress
+                     cycle                                                           96.72%
+``control``          all registers and counters, answer order                        pass
+``protocol``         the cases of design review rows S2, S4 and S5, a lost           pass
+                     restart, an untracked source
+``tx_latency``       equal transmit latency in all four partitions, ``sync_in``      pass, 3 ns on every plane,
+                     realignment                                                     realigned after 93 and 117
+                                                                                     cycles
+===================  ==============================================================  ===============================
 
 10.2 Protocol models
 --------------------
 
-The ordering, window, skip, restart and credit rules are model-checked in
-Murphi before the resequencing RTL is written, and ``make model`` runs the
-models. The message model covers one source and one destination over two
-planes. Each plane is a queue in each direction that can lose or duplicate
-its oldest message, and the planes reorder against each other. It checks
+The ordering, window, skip, restart and credit rules were model-checked in
+Murphi before the resequencing and pair-state RTL was written, and
+``make model`` runs the models (run record *Protocol models, first runs*).
+
+The message model covers one source and one destination over two planes.
+Each plane is a queue in each direction that can lose or duplicate its
+oldest message, and the planes reorder against each other. It checks
 ownership of the window and credits, release order, and that the pair always
 returns to an idle, synchronized state. To stay small it uses a window of 2,
 sequence numbers and counts modulo 8, restart numbers modulo 2, one message
 a plane in each direction and one reset of each end. It leaves out time,
 models a CRC drop as a loss, reduces the destination's data toward the source
 to its credit field, and stands for each wait of section 2.9 by the
-condition that the wait ensures. Five rules of section 2.9 came from it: the
-wait before the first request, a new restart number at each reset, the wait
-before the acknowledge, the clearing of state on the acknowledge, and the
-wait after the acknowledge.
+condition that the wait ensures. It explored 4,464,141 states in 94 s
+without error.
 
-The pipeline model is planned and has not run yet. It covers ``fia_reseq``
-cycle by cycle (staging, the window check at word 0 and at the last quarter,
-quarter writes, release and skip), with all its tables and only the stalls
-and bypasses stated here. What it leaves out is stated here once it runs.
+The pipeline model covers ``fia_reseq`` cycle by cycle for one tracked
+source: two planes of the four, both banks of four SRAMs, three staging slots
+a plane, the window check at word 0 and at the last quarter, quarter writes,
+two release buffers and skips. It uses a window of 2 and sequence numbers
+modulo 4, leaves out host back-pressure and CRC errors, and serves all eight
+SRAMs from one rotation, so a quarter waits at most one cycle here, not
+three. It explored 15,071,616 states in 94 s without error.
+
+Each rule in the following table was found by a counterexample of a first
+version of a model. Switching it off reproduces the counterexample.
+
+======  ====================================================================  ===============
+Rule    Statement                                                             Where
+======  ====================================================================  ===============
+R1      after ``rst_n``, ignore everything received for two transits          section 2.9
+        before the first request
+R2      a restart number differs from the one used before the reset           section 2.9
+R3      acknowledge only after a drain of one plane transit                   section 2.9
+R4      take cells from a source only once it has acknowledged the own        section 2.9
+        request
+R5      the stored next sequence number moves with the head                   section 2.6.5
+R6      a count that would return more than is outstanding is discarded       section 2.2
+P1      staging slots rotate across cells, not by quarter index within a      section 2.6.3
+        cell
+D2      the last-quarter recheck must see the skip of the same cycle          section 2.6.3
+======  ====================================================================  ===============
+
+Two rules rest on argument only. P3 (every quarter, not only the last, is
+rechecked against the window) and P4 (a slot stays out of the window until
+its release reads are done) are in the RTL, but the reduced pipeline model
+does not reach the three-cycle waits of four planes and passes with them
+switched off. R2 rests on the time bus not being reset with the FIA.

@@ -63,3 +63,9 @@ set settings(place_density)     0.60
 set settings(case_inputs)       {test_mode}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M7
+
+# ----------------------------------------------------------------------------
+# Timing repair at placement
+# ----------------------------------------------------------------------------
+set settings(place_repair_timing) 1
+

@@ -59,3 +59,9 @@ set settings(place_density)     0.66
 set settings(case_inputs)       {test_mode}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M5
+
+# ----------------------------------------------------------------------------
+# Timing repair at placement
+# ----------------------------------------------------------------------------
+set settings(place_repair_timing) 0
+

@@ -43,7 +43,10 @@ proc master_size {master} {
     return [list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]]
 }
 
+# SRAM pins sit on M4 tracks only when the macro's origin is on the M4 pitch
 proc place_at {inst x y orient} {
+    set pitch 0.048
+    set y [expr {ceil($y / $pitch - 1e-6) * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 

@@ -224,6 +224,16 @@ repair_design
 # Port and repair buffers come with their supply pins unconnected.
 global_connect
 
+# The top's last misses after the RTL fixes are scattered paths that move
+# with each placement, so they are repaired here. Scan enable is held low
+# for it, because shift paths are false at the functional period.
+if {$settings(place_repair_timing)} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -skip_pin_swap
+    unset_case_analysis [get_ports scan_en]
+    global_connect
+}
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
