@@ -240,6 +240,17 @@ if {$settings(place_repair_timing)} {
 detailed_placement
 estimate_parasitics -placement
 
+# Legalization moves cells off their repaired spots, so the top repairs
+# once more on legal positions and legalizes the few cells it touched.
+if {$settings(place_repair_timing)} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -skip_pin_swap
+    unset_case_analysis [get_ports scan_en]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 report_stage 5_place
 write_stage 5_place
 

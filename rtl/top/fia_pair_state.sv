@@ -214,17 +214,16 @@ module fia_pair_state
         end
     end
 
-    // Source tables
-    logic [NUM_SOURCES-1:0] known;
-    logic [NUM_SOURCES-1:0] acted;
-    logic [NUMBER_BITS-1:0] acted_number [NUM_SOURCES];
-    logic [NUM_SOURCES-1:0] draining;
-    logic [1:0]             drain_age    [NUM_SOURCES];
-    logic [NUM_SOURCES-1:0] ack_due;
-    logic [NUM_SOURCES-1:0] ack_sent;
-    logic [NUM_SOURCES-1:0] ack_left;
-
-    // Destination table
+    // Peer tables, kept for all 32 peers because requests, acknowledges and
+    // counts are taken from untracked peers too
+    logic [PEERS-1:0]       known;
+    logic [PEERS-1:0]       acted;
+    logic [NUMBER_BITS-1:0] acted_number [PEERS];
+    logic [PEERS-1:0]       draining;
+    logic [1:0]             drain_age    [PEERS];
+    logic [PEERS-1:0]       ack_due;
+    logic [PEERS-1:0]       ack_sent;
+    logic [PEERS-1:0]       ack_left;
     logic [PEERS-1:0]       acked;
 
     logic                   lookup_tracked;
@@ -256,18 +255,11 @@ module fia_pair_state
     // Table read, with the writes of the decide stage forwarded
     always_comb begin
         lookup_tracked  = (32'(apply_peer) < NUM_SOURCES);
-        lookup_known    = 1'b0;
-        lookup_same     = 1'b0;
-        lookup_draining = 1'b0;
-        for (int s = 0; s < NUM_SOURCES; s++) begin
-            if (apply_peer == s[4:0]) begin
-                lookup_known    = known[s];
-                lookup_same     = acted[s] && (acted_number[s] == apply_payload);
-                lookup_draining = draining[s];
-            end
-        end
-        lookup_acked = acked[apply_peer];
-        forward      = decide_valid && (decide_peer == apply_peer);
+        lookup_known    = known[apply_peer];
+        lookup_same     = acted[apply_peer] && (acted_number[apply_peer] == apply_payload);
+        lookup_draining = draining[apply_peer];
+        lookup_acked    = acked[apply_peer];
+        forward         = decide_valid && (decide_peer == apply_peer);
         if (forward && (apply_request || apply_acked)) begin
             lookup_known = 1'b1;
         end
@@ -306,35 +298,35 @@ module fia_pair_state
     // clears the pair and starts the drain. The answer to either waits for
     // the end of the drain.
     assign apply_count   = decide_valid && !decide_req && !decide_ack && decide_known;
-    assign apply_request = decide_valid && decide_req && decide_tracked;
+    assign apply_request = decide_valid && decide_req;
     assign apply_act     = apply_request && !decide_same;
     assign apply_answer  = apply_request && decide_same;
     assign apply_acked   = decide_valid && decide_ack && decide_ours && !decide_acked;
 
     always_ff @(posedge clk) begin
-        for (int s = 0; s < NUM_SOURCES; s++) begin
+        for (int d = 0; d < PEERS; d++) begin
             if (!rst_n) begin
-                known[s] <= 1'b0;
-                acted[s] <= 1'b0;
-            end else if (decide_peer == s[4:0]) begin
+                known[d] <= 1'b0;
+                acted[d] <= 1'b0;
+            end else if (decide_peer == d[4:0]) begin
                 if (apply_request || apply_acked) begin
-                    known[s] <= 1'b1;
+                    known[d] <= 1'b1;
                 end
                 if (apply_act) begin
-                    acted[s] <= 1'b1;
+                    acted[d] <= 1'b1;
                 end
             end
         end
     end
 
     // Restart numbers, read only where acted is set
-    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_number
+    for (genvar d = 0; d < PEERS; d++) begin : g_number
         logic                   number_clk;
         logic [NUMBER_BITS-1:0] number_q;
 
         fia_clock_gate u_number_gate (
             .clk       (clk),
-            .enable    (apply_act && (decide_peer == s[4:0])),
+            .enable    (apply_act && (decide_peer == d[4:0])),
             .scan_en   (scan_en),
             .clk_gated (number_clk)
         );
@@ -343,7 +335,7 @@ module fia_pair_state
             number_q <= decide_payload;
         end
 
-        assign acted_number[s] = number_q;
+        assign acted_number[d] = number_q;
     end
 
     always_ff @(posedge clk) begin
@@ -363,12 +355,14 @@ module fia_pair_state
     // ------------------------------------------------------------------------
     // The window of a source is cleared and opened once the own request is
     // acknowledged, and cleared again when an acknowledged source restarts.
-    // Cells toward a peer start once it has acknowledged and is not draining.
+    // Only a tracked source has a window, and the restarts and acknowledges
+    // of an untracked peer go to the sequencer alone. Cells toward a peer
+    // start once it has acknowledged and is not draining.
     logic       drain_release;
     logic       apply_enable;
     logic [4:0] visit_peer;
 
-    assign apply_enable = apply_acked && !(decide_tracked && decide_draining);
+    assign apply_enable = apply_acked && !decide_draining;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -380,9 +374,8 @@ module fia_pair_state
         end else begin
             obs_valid          <= apply_count;
             next_seq_valid     <= apply_count && !decide_header && !decide_draining &&
-                                  decide_acked;
-            restart_valid      <= (apply_act && decide_acked) ||
-                                  (apply_acked && decide_tracked);
+                                  decide_acked && decide_tracked;
+            restart_valid      <= decide_tracked && ((apply_act && decide_acked) || apply_acked);
             peer_restart_valid <= apply_act;
             peer_ack_valid     <= apply_enable || drain_release;
         end
@@ -546,38 +539,38 @@ module fia_pair_state
     // cell on a faster plane cannot reach the peer first. The peer would
     // drop it as from a source that has not acknowledged.
     always_ff @(posedge clk) begin
-        for (int s = 0; s < NUM_SOURCES; s++) begin
+        for (int d = 0; d < PEERS; d++) begin
             if (!rst_n) begin
-                draining[s]  <= 1'b0;
-                drain_age[s] <= '0;
-                ack_due[s]   <= 1'b0;
-                ack_sent[s]  <= 1'b0;
-                ack_left[s]  <= 1'b0;
-            end else if ((decide_peer == s[4:0]) && apply_act) begin
-                draining[s]  <= 1'b1;
-                drain_age[s] <= '0;
-                ack_due[s]   <= 1'b1;
-                ack_sent[s]  <= 1'b0;
-                ack_left[s]  <= 1'b0;
+                draining[d]  <= 1'b0;
+                drain_age[d] <= '0;
+                ack_due[d]   <= 1'b0;
+                ack_sent[d]  <= 1'b0;
+                ack_left[d]  <= 1'b0;
+            end else if ((decide_peer == d[4:0]) && apply_act) begin
+                draining[d]  <= 1'b1;
+                drain_age[d] <= '0;
+                ack_due[d]   <= 1'b1;
+                ack_sent[d]  <= 1'b0;
+                ack_left[d]  <= 1'b0;
             end else begin
-                if (drain_end && (visit_peer == s[4:0])) begin
-                    ack_sent[s]  <= 1'b1;
-                    drain_age[s] <= '0;
-                end else if (hold_end && (visit_peer == s[4:0])) begin
-                    draining[s] <= 1'b0;
-                    ack_sent[s] <= 1'b0;
-                    ack_left[s] <= 1'b0;
-                end else if (phase_tick && (drain_age[s] != 2'(DRAIN_PHASES)) &&
-                             (!ack_sent[s] || ack_left[s])) begin
-                    drain_age[s] <= drain_age[s] + 1'b1;
+                if (drain_end && (visit_peer == d[4:0])) begin
+                    ack_sent[d]  <= 1'b1;
+                    drain_age[d] <= '0;
+                end else if (hold_end && (visit_peer == d[4:0])) begin
+                    draining[d] <= 1'b0;
+                    ack_sent[d] <= 1'b0;
+                    ack_left[d] <= 1'b0;
+                end else if (phase_tick && (drain_age[d] != 2'(DRAIN_PHASES)) &&
+                             (!ack_sent[d] || ack_left[d])) begin
+                    drain_age[d] <= drain_age[d] + 1'b1;
                 end
-                if (ps_fire && ack_sent[s]) begin
-                    ack_left[s] <= 1'b1;
+                if (ps_fire && ack_sent[d]) begin
+                    ack_left[d] <= 1'b1;
                 end
-                if (apply_answer && (decide_peer == s[4:0])) begin
-                    ack_due[s] <= 1'b1;
-                end else if (emit_ack && (visit_peer == s[4:0])) begin
-                    ack_due[s] <= 1'b0;
+                if (apply_answer && (decide_peer == d[4:0])) begin
+                    ack_due[d] <= 1'b1;
+                end else if (emit_ack && (visit_peer == d[4:0])) begin
+                    ack_due[d] <= 1'b0;
                 end
             end
         end
@@ -629,41 +622,29 @@ module fia_pair_state
         end
     end
 
-    // Peers above NUM_SOURCES read zero rather than an aliased entry
-    always_comb begin
-        ahead_number = '0;
-        for (int s = 0; s < NUM_SOURCES; s++) begin
-            if (ahead_peer == s[4:0]) begin
-                ahead_number = acted_number[s];
-            end
-        end
-    end
+    assign ahead_number = acted_number[ahead_peer];
 
     always_ff @(posedge clk) begin
         sweep_number <= ahead_number;
         ahead_stale  <= decide_valid && (decide_peer == ahead_peer);
     end
 
+    // An untracked peer reads a release count of zero
     always_comb begin
-        sweep_release  = '0;
-        sweep_ack      = 1'b0;
-        sweep_known    = 1'b0;
-        sweep_draining = 1'b0;
-        sweep_drained  = 1'b0;
-        sweep_holding  = 1'b0;
-        sweep_held     = 1'b0;
+        sweep_release = '0;
         for (int s = 0; s < NUM_SOURCES; s++) begin
             if (sweep_peer == s[4:0]) begin
-                sweep_release  = release_counts[8*s +: 8];
-                sweep_ack      = ack_due[s];
-                sweep_known    = known[s];
-                sweep_draining = draining[s];
-                sweep_drained  = (drain_age[s] == 2'(DRAIN_PHASES));
-                sweep_holding  = ack_sent[s];
-                sweep_held     = ack_left[s] && (drain_age[s] >= 2'(HOLD_PHASES));
+                sweep_release = release_counts[8*s +: 8];
             end
         end
     end
+
+    assign sweep_ack      = ack_due[sweep_peer];
+    assign sweep_known    = known[sweep_peer];
+    assign sweep_draining = draining[sweep_peer];
+    assign sweep_drained  = (drain_age[sweep_peer] == 2'(DRAIN_PHASES));
+    assign sweep_holding  = ack_sent[sweep_peer];
+    assign sweep_held     = ack_left[sweep_peer] && (drain_age[sweep_peer] >= 2'(HOLD_PHASES));
 
     (* keep *)
     always_ff @(posedge clk) begin
