@@ -399,8 +399,10 @@ from message 0. The top unpacks one pair-state cell at a time, one message a
 cycle. A pair-state cell that starts on any plane while another is still
 being unpacked is dropped without a count, because its counts are repeated
 and its restart messages are sent again. A count, in a message or a data
-header, is applied as in section 2.2 when it comes from a tracked source
-that has sent a request or acknowledge. A next sequence number is applied as
+header, is applied as in section 2.2 when it comes from any peer, tracked
+or not, that has sent a request or acknowledge. The counts of one cell are
+applied one at a time in slot order, so a later count for the same peer is
+never lost. A next sequence number is applied as
 in section 2.6.5 when the source has acknowledged this FIA's request and is
 not in its drain or hold. Restart messages follow section 2.9. Nothing is
 applied in the first 2,048 cycles after ``rst_n``.
@@ -423,8 +425,9 @@ phase, as follows (interface specification, section 8.4):
 3. It then sends each peer (0 to 31, itself included) a request with the
    number, repeated every ``PS_ROTATE_TIME`` until that peer acknowledges
    the same number. ``ACKED_PEERS`` shows the peers that have.
-4. A peer acts on a request once for each number from a tracked source F. It
-   clears its window for F (slots, head, release count, announced number),
+4. A peer acts on a request once for each number from any source F. It
+   clears its window for F if F is tracked (slots, head, release count,
+   announced number),
    sets its own sequence number toward F and its last accepted count from F
    to 0, and returns to the TM all credits outstanding toward F. It then
    drains for 1,024 to 1,536 cycles, sending F nothing but restart messages,
@@ -539,10 +542,12 @@ toward it, so the full egress rate needs::
     NUM_SOURCES x 16 / RTT >= 468.75 Mcell/s
     RTT <= 34.13 ns x NUM_SOURCES
 
-Counts are taken only from tracked sources, so at NUM_SOURCES = 16 credits
-return only from FIAs 0 to 15, and a fabric of such FIAs must number them 0
-to 15. The FIA's own number is one of the 16. With the other 15 sending at
-the full rate, each sends 31.25 Mcell/s and the round trip must stay within::
+Counts, requests and acknowledges are taken from all 32 peers, so sending
+to any destination runs at the full rate whatever NUM_SOURCES is. Only the
+receive side is limited: at NUM_SOURCES = 16 this FIA releases cells from
+FIAs 0 to 15 alone, so the FIAs that send to it must be numbered 0 to 15.
+The FIA's own number is one of the 16. With the other 15 sending at the full
+rate, each sends 31.25 Mcell/s and the round trip must stay within::
 
     16 cells / 31.25 Mcell/s = 512 ns      (15 sources)
     16 x 16 / 468.75 Mcell/s = 546 ns      (16 sources)

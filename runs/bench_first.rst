@@ -9,18 +9,20 @@ The 11 runs of the top-level testbench were first run against the whole RTL
 at commit 3bc3500. Every run failed at its end on one fault, and four runs
 stopped earlier.
 
-======  ============================================================================  ================================
-Fault   Seen                                                                          Fix
-======  ============================================================================  ================================
-A       ``serdes0_tx_data is neither zero nor a frame marker:                         framer sends zero words until
-        0x...80758d6336`` from 72 to 100 ns on every plane                            the first marker (9047312)
-B       ``one_way``: ``ingress 95.64 egress 85.42``, far ends short of credit          pair-state cells leave their
-        in 108 of 1,536 slots                                                         plane queue next (9047312)
-C, D    TM cells toward a restarted peer discarded after the acknowledge               specification: hold after the
-                                                                                      acknowledge, the bench follows
-E       ``tx_latency``: link divider stretched 105 cycles after sync, 64 allowed      specification: realign at the
-                                                                                      next frame boundary
-======  ============================================================================  ================================
+The faults are given in the following table.
+
+=====  ==================================================================  ==========================================
+Fault  Seen                                                                Fix
+=====  ==================================================================  ==========================================
+A      words before the first frame marker, 72 to 100 ns, every plane      zero words until the first marker
+B      ``one_way`` egress 85.42%, far ends short of credit in 108 slots    pair-state cells leave their queue next
+C, D   TM cells toward a restarted peer discarded after the acknowledge    specification: hold after the acknowledge
+E      link divider stretched 105 cycles after sync, 64 allowed            specification: realign at a frame boundary
+=====  ==================================================================  ==========================================
+
+Faults A and B were fixed in the RTL (commit 9047312). For C, D and E the
+RTL's behaviour was sound and the specification was settled to it, and the
+testbench then followed the specification.
 
 Fault B was traced by timing each step of the credit loop. Each pair-state
 cell waited behind about 7 data cells in a plane queue held at its fill

@@ -563,22 +563,9 @@ module fia_tb;
         end
     endtask
 
-    // Counts from an untracked destination are dropped, so its credits stay with the cells it took
-    function automatic int untracked_held(int peer);
-        if (peer < TRACKED_SOURCES || fabric.peers[peer] == null) begin
-            return 0;
-        end
-        return int'(fabric.peers[peer].release_count);
-    endfunction
-
     function automatic bit drained();
         for (int peer = 0; peer < PEERS; peer++) begin
             if (fabric.outstanding_of(peer) != 0) begin
-                return 1'b0;
-            end
-        end
-        for (int peer = TRACKED_SOURCES; peer < PEERS; peer++) begin
-            if (u_host.credit[peer] < WINDOW - untracked_held(peer)) begin
                 return 1'b0;
             end
         end
@@ -601,7 +588,7 @@ module fia_tb;
                     if (fabric.from_local[peer].size() != 0) begin
                         stuck = {stuck, $sformatf(" from_local[%0d]=%0d", peer, fabric.from_local[peer].size())};
                     end
-                    if (u_host.credit[peer] != WINDOW - untracked_held(peer)) begin
+                    if (u_host.credit[peer] != WINDOW) begin
                         stuck = {stuck, $sformatf(" credits[%0d]=%0d", peer, u_host.credit[peer])};
                     end
                     if (fabric.outstanding_of(peer) != 0) begin
@@ -627,11 +614,10 @@ module fia_tb;
         expect_register(REG_CELLS_LOST, 32'(fabric.lost_toward_local - base_lost), "CELLS_LOST");
         expect_register(REG_CELLS_LATE, 32'(expect_late), "CELLS_LATE");
         expect_register(REG_CELLS_UNKNOWN, 32'(expect_unknown), "CELLS_UNKNOWN");
-        for (int peer = TRACKED_SOURCES; peer < PEERS; peer++) begin
-            if (u_host.credit[peer] != WINDOW - untracked_held(peer)) begin
-                fabric.fail($sformatf("%0d credits toward untracked FIA %0d, expected %0d after it took %0d cells",
-                                      u_host.credit[peer], peer, WINDOW - untracked_held(peer),
-                                      untracked_held(peer)));
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (u_host.credit[peer] != WINDOW) begin
+                fabric.fail($sformatf("%0d of %0d credits toward FIA %0d returned at the end of the run",
+                                      u_host.credit[peer], WINDOW, peer));
             end
         end
         if (fabric.discarded_by_local != base_discarded) begin
@@ -771,9 +757,9 @@ module fia_tb;
         fabric.add_peers(first_peer, last_peer);
         power_on();
 
-        // Egress from every tracked far end
+        // Egress from every tracked far end, ingress toward every untracked one
         traffic(TRACKED_SOURCES, last_peer, first_peer, TRACKED_SOURCES - 1);
-        measure(1536, 3072, 1'b1, 1'b0, 1'b1);
+        measure(1536, 3072, 1'b1);
 
         // Ingress toward every tracked far end
         traffic(first_peer, TRACKED_SOURCES - 1, 0, -1);
@@ -782,13 +768,85 @@ module fia_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // reset_core: rst_n in mid-traffic, out-of-phase sync, far-end restart
+    // Far-end restart of one peer while the others carry on
+    // ------------------------------------------------------------------------
+    task automatic far_end_restart(int peer, logic [16:0] number, bit lose_answer);
+        int     owed;
+        int     released;
+        longint start;
+        fabric.source_on[peer] = 1'b0;
+        fabric.frozen[peer]    = 1'b1;
+        wait_ns(400);
+        u_host.dest_on[peer] = 1'b0;
+        wait_ns(300);
+        owed = WINDOW - u_host.credit[peer];
+        if (owed == 0) begin
+            fabric.fail($sformatf("reset_core: no credit outstanding toward the restarting FIA %0d", peer));
+        end
+        if (fabric.toward_local[peer].size() != 0) begin
+            fabric.fail($sformatf("reset_core: restarting FIA %0d still has cells in flight", peer));
+        end
+        fabric.local_loss_ok[peer] = 1'b1;
+        fabric.drop_answer[peer]   = int'(lose_answer);
+        fabric.restart_peer(peer, number);
+        fabric.frozen[peer] = 1'b0;
+
+        // Requests every 400 ns, so repeats reach the local FIA inside its drain
+        fabric.peers[peer].request_interval = 400;
+        start = fabric.now;
+        while (!(fabric.answers_seen[peer] > 0 && fabric.answer_number[peer] == number)) begin
+            wait_ns(20);
+            if (fabric.now - start > RESTART_QUIET + DRAIN_MAX + 2000) begin
+                fabric.fail($sformatf("reset_core: the restart request of FIA %0d was never acknowledged", peer));
+            end
+        end
+        if (fabric.peers[peer].first_request_at - start < RESTART_QUIET) begin
+            fabric.fail($sformatf("reset_core: FIA %0d requested %0d ns after its reset",
+                                  peer, fabric.peers[peer].first_request_at - start));
+        end
+        if (fabric.peers[peer].own_requests_sent < 3) begin
+            fabric.fail($sformatf("reset_core: no repeated request of FIA %0d reached the drain", peer));
+        end
+
+        // A request repeated after the drain is answered at once. Acting on it again would take
+        // another drain of at least 1,024 ns.
+        if (lose_answer && fabric.answer_time[peer] - fabric.peers[peer].own_last_sent > DRAIN_MIN / 2) begin
+            fabric.fail($sformatf("reset_core: FIA %0d repeated its request at %0d ns, answered at %0d ns (%s)",
+                                  peer, fabric.peers[peer].own_last_sent, fabric.answer_time[peer],
+                                  fabric.window_text(peer)));
+        end
+        fabric.peers[peer].request_interval = 0;
+        wait_ns(100);
+        if (u_host.credit[peer] != WINDOW) begin
+            fabric.fail($sformatf("reset_core: %0d of %0d outstanding credits toward FIA %0d returned after its restart",
+                                  u_host.credit[peer] - (WINDOW - owed), owed, peer));
+        end
+
+        // Traffic again from sequence 0. The planes' queues differ, so seq 1 may leave before seq 0.
+        while (!fabric.peers[peer].started) begin
+            wait_ns(20);
+        end
+        fabric.local_loss_ok[peer]   = 1'b0;
+        fabric.lowest_seq_sent[peer] = 512;
+        released                     = fabric.peers[peer].released;
+        u_host.dest_on[peer]         = 1'b1;
+        fabric.source_on[peer]       = peer < TRACKED_SOURCES;
+        wait_ns(HOLD_MAX + 600);
+        if (fabric.peers[peer].released == released) begin
+            fabric.fail($sformatf("reset_core: nothing delivered to FIA %0d after its restart", peer));
+        end
+        if (fabric.lowest_seq_sent[peer] != 0) begin
+            fabric.fail($sformatf("reset_core: lowest seq toward FIA %0d after its restart is %0d",
+                                  peer, fabric.lowest_seq_sent[peer]));
+        end
+        $display("restart of FIA %0d: %s", peer, fabric.window_text(peer));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_core: rst_n in mid-traffic, out-of-phase sync, far-end restarts
     // ------------------------------------------------------------------------
     task automatic run_reset_core();
-        int          peer;
-        int          owed;
         logic [16:0] number;
-        longint      start;
         start_links(48, 56, 64, 72, 1'b0);
         fabric.add_peers(first_peer, last_peer - 1);
         power_on();
@@ -836,58 +894,9 @@ module fia_tb;
             expect_discarded += 3;
         end
 
-        // Far-end restart of one peer while the others carry on
-        peer = 9;
-        fabric.source_on[peer] = 1'b0;
-        fabric.frozen[peer]    = 1'b1;
-        wait_ns(400);
-        u_host.dest_on[peer] = 1'b0;
-        wait_ns(300);
-        owed = WINDOW - u_host.credit[peer];
-        if (owed == 0) begin
-            fabric.fail("reset_core: no credit outstanding toward the restarting peer");
-        end
-        if (fabric.toward_local[peer].size() != 0) begin
-            fabric.fail("reset_core: restarting peer still has cells in flight");
-        end
-        fabric.local_loss_ok[peer] = 1'b1;
-        number = 17'h1A5C3;
-        fabric.restart_peer(peer, number);
-        fabric.frozen[peer] = 1'b0;
-
-        // Requests every 400 ns, so repeats reach the local FIA inside its drain
-        fabric.peers[peer].request_interval = 400;
-        start = fabric.now;
-        while (!(fabric.answers_seen[peer] > 0 && fabric.answer_number[peer] == number)) begin
-            wait_ns(20);
-            if (fabric.now - start > RESTART_QUIET + DRAIN_MAX + 2000) begin
-                fabric.fail("reset_core: the far-end restart request was never acknowledged");
-            end
-        end
-        if (fabric.peers[peer].first_request_at - start < RESTART_QUIET) begin
-            fabric.fail($sformatf("reset_core: far end requested %0d ns after its reset",
-                                  fabric.peers[peer].first_request_at - start));
-        end
-        if (fabric.peers[peer].own_requests_sent < 3) begin
-            fabric.fail("reset_core: no repeated request reached the drain");
-        end
-        fabric.peers[peer].request_interval = 0;
-        wait_ns(100);
-        if (u_host.credit[peer] != WINDOW) begin
-            fabric.fail($sformatf("reset_core: %0d of %0d outstanding credits returned after the restart",
-                                  u_host.credit[peer] - (WINDOW - owed), owed));
-        end
-        while (!fabric.peers[peer].started) begin
-            wait_ns(20);
-        end
-        fabric.local_loss_ok[peer] = 1'b0;
-        u_host.dest_on[peer]   = 1'b1;
-        fabric.source_on[peer] = 1'b1;
-        wait_ns(HOLD_MAX + 600);
-        if (fabric.peers[peer].released == 0) begin
-            fabric.fail("reset_core: nothing delivered to the restarted peer");
-        end
-        $display("restart of FIA %0d: %s", peer, fabric.window_text(peer));
+        // Far-end restarts of a tracked and an untracked peer, the second with its first acknowledge lost
+        far_end_restart(9, 17'h1A5C3, 1'b0);
+        far_end_restart(20, 17'h0D1E5, 1'b1);
         close_run(1'b0);
     endtask
 
@@ -1344,14 +1353,14 @@ module fia_tb;
             wait_ns(400);
         end
 
-        // A stale count on a slow plane is rejected and gives no credit
+        // A stale count on a slow plane, or a count ahead of the cells sent, is rejected and gives no credit
         dest = 14;
         traffic(0, -1, 0, -1);
         wait_ns(800);
         write(REG_COUNTS_REJECTED, 32'd0);
         fabric.peers[dest].quiet = 1'b1;
         wait_ns(400);
-        for (int variant = 0; variant < 2; variant++) begin
+        for (int variant = 0; variant < 3; variant++) begin
             int credits_before;
             credits_before = u_host.credit[dest];
             base_count = fabric.peers[dest].release_count;
@@ -1369,9 +1378,10 @@ module fia_tb;
             messages.delete();
             messages.push_back(count_message(5'(dest), base_count + 8'd8, fabric.peers[dest].next_seq));
             fabric.inject(0, pair_state_cell(5'(dest), messages), fabric.now, 1'b0);
-            if (variant == 0) begin
+            if (variant != 1) begin
                 messages.delete();
-                messages.push_back(count_message(5'(dest), base_count + 8'd4, fabric.peers[dest].next_seq));
+                messages.push_back(count_message(5'(dest), base_count + (variant == 0 ? 8'd4 : 8'd11),
+                                                 fabric.peers[dest].next_seq));
                 fabric.inject(3, pair_state_cell(5'(dest), messages), fabric.now + 40, 1'b0);
             end
             else begin
@@ -1392,8 +1402,9 @@ module fia_tb;
         fabric.peers[dest].quiet = 1'b0;
         u_host.budget[dest] = -1;
 
-        // Untracked source
+        // Untracked source: its counts are taken, its cells and next sequence numbers dropped
         source = 20;
+        fabric.peers[source].quiet = 1'b1;
         u_host.dest_on[source] = 1'b1;
         u_host.budget[source]  = 4;
         u_host.traffic         = 1'b1;
@@ -1402,26 +1413,43 @@ module fia_tb;
         if (fabric.peers[source].release_count != 8'd4) begin
             fabric.fail("protocol: untracked FIA 20 did not release the four cells");
         end
+        if (u_host.credit[source] != WINDOW - 4) begin
+            fabric.fail("protocol: credits toward untracked FIA 20 came back without a count");
+        end
+
+        // Three counts of one peer in one cell are applied in turn, the last one rejected. A next
+        // sequence number two ahead of source 4 would skip its heads if taken for it.
+        messages.delete();
+        messages.push_back(count_message(5'(source), fabric.peers[source].release_count - 8'd2,
+                                         fabric.peers[source - TRACKED_SOURCES].next_seq + 9'd2));
+        messages.push_back(count_message(5'(source), fabric.peers[source].release_count,
+                                         fabric.peers[source - TRACKED_SOURCES].next_seq + 9'd2));
+        messages.push_back(count_message(5'(source), fabric.peers[source].release_count + 8'd3,
+                                         fabric.peers[source - TRACKED_SOURCES].next_seq + 9'd2));
+        fabric.inject(3, pair_state_cell(5'(source), messages), fabric.now, 1'b0);
+        wait_ns(400);
+        if (u_host.credit[source] != WINDOW) begin
+            fabric.fail($sformatf("protocol: %0d credits toward untracked FIA 20 after its count, expected %0d",
+                                  u_host.credit[source], WINDOW));
+        end
+        expect_register(REG_COUNTS_REJECTED, 32'd4, "COUNTS_REJECTED after counts from an untracked source");
+
+        // Data cells from it carry the count already taken, so whether their headers are read or not,
+        // no credit moves
         for (int index = 0; index < 3; index++) begin
-            fabric.inject(index, data_cell(LOCAL_ID, 5'(source), 9'(index), 8'd0, 2'd0, {14{$urandom()}}),
+            fabric.inject(index, data_cell(LOCAL_ID, 5'(source), 9'(index), fabric.peers[source].release_count,
+                                           2'd0, {14{$urandom()}}),
                           fabric.now + 8 * index, 1'b0);
         end
-        messages.delete();
-        messages.push_back(count_message(5'(source), fabric.peers[source].release_count, 9'd3));
-        messages.push_back(count_message(5'(source), fabric.peers[source].release_count + 8'd3, 9'd3));
-        messages.push_back(restart_message(5'(source), 1'b0, 17'h0D1E5));
-        fabric.inject(3, pair_state_cell(5'(source), messages), fabric.now, 1'b0);
         expect_unknown += 3;
-        wait_ns(2000);
-        if (fabric.answers_seen[source] != 0) begin
-            fabric.fail("protocol: the request of an untracked source was acknowledged");
+        wait_ns(600);
+        if (u_host.credit[source] != WINDOW) begin
+            fabric.fail($sformatf("protocol: %0d credits toward untracked FIA 20 after its data cells",
+                                  u_host.credit[source]));
         end
-        if (u_host.credit[source] != WINDOW - 4) begin
-            fabric.fail($sformatf("protocol: %0d credits toward untracked FIA 20, expected %0d",
-                                  u_host.credit[source], WINDOW - 4));
-        end
-        expect_register(REG_COUNTS_REJECTED, 32'd2, "COUNTS_REJECTED after counts from an untracked source");
-        u_host.budget[source] = -1;
+        expect_register(REG_COUNTS_REJECTED, 32'd4, "COUNTS_REJECTED after data cells from an untracked source");
+        fabric.peers[source].quiet = 1'b0;
+        u_host.budget[source]  = -1;
         u_host.dest_on[source] = 1'b0;
         expect_register(REG_CELLS_UNKNOWN, 32'(expect_unknown), "CELLS_UNKNOWN after cells from an untracked source");
 

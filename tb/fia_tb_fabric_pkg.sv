@@ -158,6 +158,8 @@ package fia_tb_fabric_pkg;
         longint       first_request_time [PEERS];
         int           answers_seen [PEERS];
         logic [16:0]  answer_number [PEERS];
+        longint       answer_time [PEERS];
+        int           lowest_seq_sent [PEERS];
         int           drop_request [PEERS];
         int           drop_answer [PEERS];
         logic [16:0]  dropped_number [PEERS];
@@ -202,6 +204,8 @@ package fia_tb_fabric_pkg;
                 local_loss_ok[peer] = 1'b0;
                 requests_seen[peer] = 0;
                 answers_seen[peer]  = 0;
+                answer_time[peer]   = -1;
+                lowest_seq_sent[peer] = 512;
                 drop_request[peer]  = 0;
                 drop_answer[peer]   = 0;
                 request_number[peer] = '0;
@@ -642,6 +646,9 @@ package fia_tb_fabric_pkg;
                 fail($sformatf("data cell seq %0d sent toward FIA %0d during its restart drain or hold (%s)",
                                fields_of(cell_data).seq, peer, window_text(peer)));
             end
+            if (int'(fields_of(cell_data).seq) < lowest_seq_sent[peer]) begin
+                lowest_seq_sent[peer] = int'(fields_of(cell_data).seq);
+            end
             foreach (from_local[peer][index]) begin
                 if (!from_local[peer][index].sent && same_cell(from_local[peer][index].cell_data, cell_data)) begin
                     from_local[peer][index].sent = 1'b1;
@@ -696,15 +703,13 @@ package fia_tb_fabric_pkg;
         endfunction
 
         // Cells discarded in a restart window hold no credit and are not waited for
-        // An untracked far end gets no later cell to show that an unsent one was discarded
         function automatic int waiting_from_local();
             int total;
             total = 0;
             foreach (from_local[peer]) begin
                 foreach (from_local[peer][index]) begin
                     if (from_local[peer][index].sent
-                        || (window_state(peer, from_local[peer][index].accepted) == WINDOW_OPEN
-                            && peer < TRACKED_SOURCES)) begin
+                        || window_state(peer, from_local[peer][index].accepted) == WINDOW_OPEN) begin
                         total++;
                     end
                 end
@@ -826,7 +831,7 @@ package fia_tb_fabric_pkg;
         // --------------------------------------------------------------------
         function automatic void note_count(int peer, longint arrival, logic [7:0] count);
             count_note_t note;
-            if (!note_counts || peer >= TRACKED_SOURCES) begin
+            if (!note_counts) begin
                 return;
             end
             note.arrival = arrival;
@@ -949,6 +954,7 @@ package fia_tb_fabric_pkg;
                     end
                     answers_seen[peer]++;
                     answer_number[peer] = message[24:8];
+                    answer_time[peer]   = now;
                 end
                 message[7:3]        = local_id;
                 delivery.due        = now + latency[plane];

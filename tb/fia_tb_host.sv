@@ -418,7 +418,7 @@ module fia_tb_host (
     endfunction
 
     function automatic bit credits_home();
-        for (int peer = 0; peer < TRACKED_SOURCES; peer++) begin
+        for (int peer = 0; peer < PEERS; peer++) begin
             if (credit[peer] != WINDOW) begin
                 return 1'b0;
             end

@@ -1,0 +1,36 @@
+.. ============================================================================
+.. README.rst : table of runs
+.. ============================================================================
+
+Runs
+====
+
+Each run that decided something is listed in the following table, with the
+record that explains it. Timing is at the slow corner with 5% derates and
+30 ps setup uncertainty, worst over the clocks of the functional mode, with
+ideal clocks since no tree has been built. Overflow and DRC count are empty
+until a level is routed. Area is standard-cell area after placement.
+
+================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
+Run               Commit     Level       Stage        WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC          Area (um2)
+================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
+plane-place-1     ba67417    fia_plane   placement    +137.9      0           +11.8      not run   not run      4,032
+plane-place-2     67787c6    fia_plane   placement    +137.9      0           +11.8      not run   not run      4,032
+top-place-1       ba67417    fia         placement    -529.6      -306.8      -48.2      not run   not run      not recorded
+top-place-5       working    fia         placement    -237.7      -13.5       -48.2      not run   not run      not recorded
+top-place-6       b2d1346    fia         placement    +0.5         0           -48.2      not run   not run      about 12,900
+================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
+
+The records are:
+
+- *Protocol models, first runs*: the Murphi message and pipeline models and
+  the rules their counterexamples forced.
+- *First synthesis and the choice of NUM_SOURCES*: cell counts of both
+  levels and the trial of NUM_SOURCES at 16 and 32.
+- *Testbench, first runs against the RTL*: the five faults the first runs
+  found and the credit-loop measurement.
+- *Placement of the partition and the top*: both levels' placed timing, the
+  reset fan-out at the top and the timing repair at placement.
+
+The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
+top and partition of the last runs in the table.
