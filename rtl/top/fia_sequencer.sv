@@ -176,6 +176,7 @@ module fia_sequencer
     logic                  event_restart;
     logic                  event_enable;
     logic [4:0]            event_peer;
+    logic [4:0]            event_peer_next;
     logic [COUNT_BITS-1:0] event_count;
 
     always_ff @(posedge clk) begin
@@ -189,14 +190,18 @@ module fia_sequencer
         event_enable <= peer_ack_valid;
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (peer_restart_valid) begin
-            event_peer <= peer_restart_dest;
+            event_peer_next = peer_restart_dest;
         end else if (peer_ack_valid) begin
-            event_peer <= peer_ack_dest;
+            event_peer_next = peer_ack_dest;
         end else begin
-            event_peer <= obs_peer;
+            event_peer_next = obs_peer;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        event_peer  <= event_peer_next;
         event_count <= obs_count;
     end
 
@@ -223,30 +228,41 @@ module fia_sequencer
     logic                  event_take;
     logic                  lookup_kill;
     logic                  update_same;
+    logic                  check_accept;
 
-    // Only the update stage writes the tables. An event on the peer already in
-    // the lookup stage would read a stale count, so an observation behind it
-    // is dropped, and a restart behind it cancels it instead.
-    assign lookup_same = lookup_valid && (lookup_peer == event_peer);
-    assign event_take  = event_valid && !(lookup_same && !event_restart);
+    // Only the update stage writes the tables, so an event on the peer in the
+    // lookup stage takes that stage's count as the last one seen. A count
+    // behind a restart of its peer is dropped, and a restart behind an event
+    // of its peer cancels that event.
+    assign event_take  = event_valid && !(lookup_same && lookup_restart && !event_restart);
     assign lookup_kill = event_valid && event_restart && lookup_same;
     assign update_same = update_valid && (update_peer == event_peer);
 
+    // The peer compare is made a cycle early, because the event peer has a
+    // large fanout and the forward select already waits for the count check.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lookup_valid <= 1'b0;
+            lookup_same  <= 1'b0;
         end else begin
             lookup_valid <= event_take;
+            lookup_same  <= event_take && (event_peer_next == event_peer);
         end
     end
 
-    // Table read with the update stage forwarded
+    // Table read with the lookup and update stages forwarded. A count in the
+    // lookup stage changes only the last count seen, and a restart there has
+    // either dropped the event or been cancelled by it.
     always_ff @(posedge clk) begin
         lookup_restart <= event_restart;
         lookup_enable  <= event_enable;
         lookup_peer    <= event_peer;
         lookup_count   <= event_count;
-        if (update_same) begin
+        if (lookup_same && check_accept) begin
+            lookup_last <= lookup_count;
+        end else if (lookup_same) begin
+            lookup_last <= lookup_last;
+        end else if (update_same) begin
             lookup_last <= update_last;
         end else begin
             lookup_last <= last_count[event_peer];
@@ -268,7 +284,6 @@ module fia_sequencer
     logic                  check_valid;
     logic [COUNT_BITS-1:0] check_diff;
     logic [COUNT_BITS-1:0] check_outstanding;
-    logic                  check_accept;
     logic                  check_reject;
     logic                  check_restart;
 
