@@ -331,6 +331,24 @@ module fia_tb;
         endcase
     endfunction
 
+    function automatic int relock_cells(int plane);
+        case (plane)
+            0: return u_rx0.relock_cells;
+            1: return u_rx1.relock_cells;
+            2: return u_rx2.relock_cells;
+            default: return u_rx3.relock_cells;
+        endcase
+    endfunction
+
+    function automatic longint relock_beat_at(int plane);
+        case (plane)
+            0: return u_rx0.relock_beat_at;
+            1: return u_rx1.relock_beat_at;
+            2: return u_rx2.relock_beat_at;
+            default: return u_rx3.relock_beat_at;
+        endcase
+    endfunction
+
     function automatic logic [31:0] peer_mask();
         logic [31:0] mask;
         mask = '0;
@@ -641,7 +659,8 @@ module fia_tb;
             end
             expect_range(REG_LOCK_LOSSES | offset, expect_lock_losses_min[plane], expect_lock_losses_max[plane],
                          $sformatf("LOCK_LOSSES of plane %0d", plane));
-            expect_range(REG_HB_LATENCY | offset, fabric.latency[plane] - 4, fabric.latency[plane] + 64,
+            expect_range(REG_HB_LATENCY | offset, fabric.latency[plane] + fabric.stamp_offset[plane] - 4,
+                         fabric.latency[plane] + fabric.stamp_offset[plane] + 64,
                          $sformatf("HB_LATENCY of plane %0d", plane));
         end
     endtask
@@ -712,6 +731,101 @@ module fia_tb;
         $fclose(file);
         if (checked != 40 + 255) begin
             fabric.fail($sformatf("%0d check vectors read, expected %0d", checked, 40 + 255));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Deadline and spray shares
+    // ------------------------------------------------------------------------
+    // Cells 0 and 2 of a source are lost and cells 1 and 3 arrive. The head waits at cell 2 from the
+    // release of cell 1, when cell 3 is already held, so the gap between the two releases is the
+    // deadline plus a few cycles of skip and egress.
+    localparam int DEADLINE_EARLY = 8;
+    localparam int DEADLINE_LATE  = 24;
+
+    task automatic deadline_probe(int source, string label);
+        logic [31:0] value;
+        longint      lowest;
+        longint      highest;
+        longint      expected;
+        longint      measured;
+        bit          sending [PEERS];
+        lowest  = 65535;
+        highest = 0;
+        for (int plane = 0; plane < PLANES; plane++) begin
+            read(REG_HB_LATENCY | (16'(plane) << 8), value);
+            lowest  = value < lowest ? value : lowest;
+            highest = value > highest ? value : highest;
+        end
+        read(REG_FILL_LIMIT, value);
+        expected = highest - lowest + (longint'(value) * 1057) / 128;
+        read(REG_DEADLINE_MARGIN, value);
+        expected += value;
+
+        // The probed source sends alone, so that no other head or release shares the measurement
+        for (int peer = 0; peer < PEERS; peer++) begin
+            sending[peer] = fabric.source_on[peer];
+            fabric.source_on[peer] = peer == source;
+        end
+        fabric.probe_log.delete();
+        fabric.probe_source         = source;
+        fabric.hole_pattern[source] = 'b0101;
+        wait_ns(3 * expected + 800);
+        fabric.probe_source = -1;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.source_on[peer] = sending[peer];
+        end
+        if (fabric.hole_pattern[source] != 0) begin
+            fabric.fail($sformatf("%s: source %0d sent too few cells for the deadline probe", label, source));
+        end
+        measured = -1;
+        for (int index = 0; index + 1 < fabric.probe_log.size(); index++) begin
+            if (fabric.probe_log[index].passed == 1 && fabric.probe_log[index + 1].passed == 1
+                && fabric.probe_log[index + 1].seq == fabric.probe_log[index].seq + 9'd2) begin
+                measured = fabric.probe_log[index + 1].time_value - fabric.probe_log[index].time_value;
+                break;
+            end
+        end
+        $display("%s: deadline %0d ns from the planes' latencies, lost head skipped %0d ns after the release before it",
+                 label, expected, measured);
+        if (measured < 0) begin
+            fabric.fail($sformatf("%s: the two lost cells of source %0d were not skipped in turn", label, source));
+        end
+        if (measured < expected - DEADLINE_EARLY || measured > expected + DEADLINE_LATE) begin
+            fabric.fail($sformatf("%s: lost head of source %0d skipped after %0d ns, deadline %0d ns",
+                                  label, source, measured, expected));
+        end
+    endtask
+
+    // At 30 percent of the full rate no queue reaches its fill limit, so the weights alone set the shares
+    task automatic spray_shares(bit equal, string label);
+        longint count [PLANES];
+        longint total;
+        u_host.offer_percent = 30;
+        wait_ns(400);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            count[plane] = fabric.cells_seen[plane];
+        end
+        wait_ns(2400);
+        u_host.offer_percent = 100;
+        total = 0;
+        for (int plane = 0; plane < PLANES; plane++) begin
+            count[plane] = fabric.cells_seen[plane] - count[plane];
+            total += count[plane];
+        end
+        $display("%s: cells per plane %0d %0d %0d %0d", label, count[0], count[1], count[2], count[3]);
+        if (total < 200) begin
+            fabric.fail($sformatf("%s: only %0d cells sent", label, total));
+        end
+        for (int plane = 0; plane < PLANES; plane++) begin
+            if (equal && (4 * count[plane] < total - total / 8 - 12 || 4 * count[plane] > total + total / 8 + 12)) begin
+                fabric.fail($sformatf("%s: plane %0d carried %0d of %0d cells with equal weights",
+                                      label, plane, count[plane], total));
+            end
+            if (!equal && plane > 0 && count[plane] > count[plane - 1] + 4) begin
+                fabric.fail($sformatf("%s: plane %0d carried %0d cells, the faster plane %0d only %0d",
+                                      label, plane, count[plane], plane - 1, count[plane - 1]));
+            end
         end
     endtask
 
@@ -935,12 +1049,24 @@ module fia_tb;
                 2: begin u_rx2.reset_pulse(); wait_ns(40); u_rx2.release_at_cell(); end
                 default: begin u_rx3.reset_pulse(); wait_ns(40); u_rx3.release_at_cell(); end
             endcase
+
+            // The third marker's heartbeat is the only good one for three frames
+            while (relock_beat_at(plane) < 0 && fabric.now < start + 2000) begin
+                wait_ns(10);
+            end
+            wait_ns(150);
+            expect_range(REG_HB_LATENCY | (16'(plane) << 8), fabric.latency[plane] + 100 - 4,
+                         fabric.latency[plane] + 100 + 64,
+                         $sformatf("HB_LATENCY of plane %0d after the third marker of its relock", plane));
             wait_locked(plane, 2400);
             if (fabric.now > start + 2500) begin
                 fabric.fail($sformatf("plane %0d relock took %0d ns", plane, fabric.now - start));
             end
             expect_lock_losses_max[plane] = 1;
             wait_ns(500);
+            if (relock_cells(plane) == 0) begin
+                fabric.fail($sformatf("plane %0d carried no data cell in the frame of the third marker", plane));
+            end
         end
         close_run(1'b0);
     endtask
@@ -1056,6 +1182,7 @@ module fia_tb;
         fabric.corrupt_heartbeat[0] = 1;
         fabric.corrupt_heartbeat[2] = 2;
         wait_ns(1500);
+        deadline_probe(7, "link_errors");
 
         // Tail loss: the last two cells of a burst never arrive
         source = 12;
@@ -1104,6 +1231,14 @@ module fia_tb;
         power_on();
         traffic(first_peer, last_peer, first_peer, last_peer);
         measure(2000, 2000, 1'b0);
+        deadline_probe(3, "latency");
+        spray_shares(1'b0, "latency");
+
+        // Plane 2's heartbeats show 160 ns more, a fast filter follows within ten of them
+        write(REG_FILTER_SHIFT, 32'd1);
+        fabric.stamp_offset[2] = 160;
+        wait_ns(2600);
+        deadline_probe(6, "latency after a step");
         close_run(1'b1);
     endtask
 
@@ -1119,6 +1254,7 @@ module fia_tb;
         u_host.check_release = 1'b1;
         measure(1500, 2500, 1'b1);
         u_host.check_release = 1'b0;
+        spray_shares(1'b1, "aligned");
         close_run(1'b1);
     endtask
 
@@ -1242,13 +1378,61 @@ module fia_tb;
         wait_ns(300);
         expect_register(REG_BAD_TYPE, 32'd3, "BAD_TYPE");
 
-        // Counters against the bench, then cleared by a write
+        // A lost cell, a duplicate, a cell from an untracked source, cells toward a destination
+        // without a far end and a count beyond the outstanding
+        if (fabric.last_released[3] == '0) begin
+            fabric.fail("control: nothing released from source 3 to repeat");
+        end
+        fabric.corrupt_data[1] = 1;
+        fabric.inject(0, fabric.last_released[3], fabric.now, 1'b0);
+        fabric.inject(2, data_cell(LOCAL_ID, 5'd17, 9'd0, fabric.peers[17].release_count, 2'd0, {14{$urandom()}}),
+                      fabric.now, 1'b0);
+        expect_late++;
+        expect_unknown++;
+        u_host.dest_on[25] = 1'b1;
+        u_host.budget[25]  = 2;
+        for (int attempt = 0; attempt < 4; attempt++) begin
+            message_t messages [$];
+            messages.push_back(count_message(5'd14, fabric.peers[14].release_count + 8'd40, fabric.peers[14].next_seq));
+            fabric.inject(3, pair_state_cell(5'd14, messages), fabric.now, 1'b0);
+            wait_ns(400);
+            read(REG_COUNTS_REJECTED, value);
+            if (value != 0) begin
+                break;
+            end
+        end
+        u_host.dest_on[25] = 1'b0;
+        fabric.from_local[25].delete();
+        expect_discarded += 2;
+
+        // Counters against the bench
         drain(20000);
         fabric.close_from_local();
         check_counters();
-        for (logic [15:0] address = REG_CELLS_IN; address <= REG_BAD_TYPE; address += 4) begin
-            write(address, 32'hFFFF_FFFF);
-            expect_register(address, 32'd0, "counter after a write");
+
+        // A write clears its own counter and no other, and a write to a free address none
+        begin
+            logic [31:0] earlier [9];
+            for (int index = 0; index < 9; index++) begin
+                read(REG_CELLS_IN + 16'(4 * index), earlier[index]);
+                if (earlier[index] == 0 && REG_CELLS_IN + 16'(4 * index) != REG_CELLS_FLUSHED) begin
+                    fabric.fail($sformatf("control: counter at 0x%04h is zero before the clears",
+                                          REG_CELLS_IN + 16'(4 * index)));
+                end
+            end
+            for (logic [15:0] address = REG_BAD_TYPE + 4; address < 16'h0080; address += 4) begin
+                expect_status(OP_WRITE, address, 32'hFFFF_FFFF, 2'd1, 1'b0);
+            end
+            for (int index = 0; index < 9; index++) begin
+                expect_register(REG_CELLS_IN + 16'(4 * index), earlier[index], "counter after writes to free addresses");
+            end
+            for (int cleared = 0; cleared < 9; cleared++) begin
+                write(REG_CELLS_IN + 16'(4 * cleared), 32'hFFFF_FFFF);
+                for (int index = 0; index < 9; index++) begin
+                    expect_register(REG_CELLS_IN + 16'(4 * index), index <= cleared ? 32'd0 : earlier[index],
+                                    $sformatf("counter after a write to 0x%04h", REG_CELLS_IN + 16'(4 * cleared)));
+                end
+            end
         end
         for (int plane = 0; plane < PLANES; plane++) begin
             logic [15:0] offset;
@@ -1267,7 +1451,10 @@ module fia_tb;
         base_lost    = fabric.lost_toward_local;
         base_skipped = fabric.skipped_from_local;
         base_discarded = fabric.discarded_by_local;
-        expect_bad_type = 0;
+        expect_bad_type  = 0;
+        expect_late      = 0;
+        expect_unknown   = 0;
+        expect_discarded = 0;
         for (int plane = 0; plane < PLANES; plane++) begin
             crc_base[plane] = fabric.crc_errors_sent[plane];
         end

@@ -39,6 +39,7 @@ package fia_tb_fabric_pkg;
         longint arrival;
         bit     doomed;
         bit     maybe_lost;
+        int     lock_rule;
     } expected_t;
 
     typedef struct {
@@ -74,6 +75,17 @@ package fia_tb_fabric_pkg;
         longint accepted;
         bit     sent;
     } ingress_t;
+
+    typedef struct {
+        logic [8:0] seq;
+        longint     time_value;
+        int         passed;
+    } release_note_t;
+
+    // Cells of a receive link around its relock
+    localparam int LOCK_FREE     = 0;
+    localparam int LOCK_DROPPED  = 1;
+    localparam int LOCK_RECEIVED = 2;
 
     typedef struct {
         logic [16:0] number;
@@ -127,6 +139,9 @@ package fia_tb_fabric_pkg;
         cell_t        last_released [PEERS];
         longint       hold_next [PEERS];
         int           hold_plane [PEERS];
+        int           hole_pattern [PEERS];
+        int           probe_source;
+        release_note_t probe_log [$];
 
         // --------------------------------------------------------------------
         // Planes
@@ -145,6 +160,7 @@ package fia_tb_fabric_pkg;
         int           good_cells_sent [PLANES];
         int           good_cells_arrived [PLANES];
         int           cells_seen [PLANES];
+        longint       stamp_offset [PLANES];
         int           source_pointer;
         bit           tx_zero_allowed [PLANES];
 
@@ -191,6 +207,7 @@ package fia_tb_fabric_pkg;
                 good_cells_sent[plane]   = 0;
                 good_cells_arrived[plane] = 0;
                 cells_seen[plane]        = 0;
+                stamp_offset[plane]      = 0;
                 tx_latency[plane]        = 0;
                 tx_latency_valid[plane]  = 1'b0;
             end
@@ -198,6 +215,7 @@ package fia_tb_fabric_pkg;
                 burst_left[peer]   = -1;
                 hold_next[peer]    = -1;
                 hold_plane[peer]   = 0;
+                hole_pattern[peer] = 0;
                 tail_corrupt[peer] = 0;
                 frozen[peer]       = 1'b0;
                 source_on[peer]    = 1'b0;
@@ -232,6 +250,7 @@ package fia_tb_fabric_pkg;
             failed   = 1'b0;
             notes    = 0;
             source_pointer = 0;
+            probe_source = -1;
             far_end_cells = 0;
             fabric_pair_cells = 0;
             lost_toward_local = 0;
@@ -327,6 +346,7 @@ package fia_tb_fabric_pkg;
                     entry.arrival    = now + latency[plane];
                     entry.doomed     = injection.corrupt;
                     entry.maybe_lost = injection.maybe_lost;
+                    entry.lock_rule  = LOCK_FREE;
                     record_arrival(injection.source, entry);
                 end
                 count_sent(plane, injection.cell_data, corrupt);
@@ -439,6 +459,10 @@ package fia_tb_fabric_pkg;
             if (burst_left[source] >= 0 && burst_left[source] < tail_corrupt[source]) begin
                 corrupt = 1'b1;
             end
+            if (hole_pattern[source][0]) begin
+                corrupt = 1'b1;
+            end
+            hole_pattern[source] = hole_pattern[source] >> 1;
             if (!corrupt) begin
                 note_count(source, now + latency[plane], fields_of(cell_data).credit);
             end
@@ -447,6 +471,7 @@ package fia_tb_fabric_pkg;
             entry.arrival    = now + latency[plane];
             entry.doomed     = corrupt;
             entry.maybe_lost = 1'b0;
+            entry.lock_rule  = LOCK_FREE;
             record_arrival(source, entry);
             count_sent(plane, cell_data, corrupt);
             return cell_data;
@@ -475,7 +500,7 @@ package fia_tb_fabric_pkg;
 
         function automatic cell_t next_heartbeat(int plane, output bit corrupt);
             cell_t cell_data;
-            cell_data    = heartbeat_cell(48'(now));
+            cell_data    = heartbeat_cell(48'(now - stamp_offset[plane]));
             corrupt = 1'b0;
             if (corrupt_heartbeat[plane] > 0) begin
                 corrupt_heartbeat[plane]--;
@@ -511,6 +536,9 @@ package fia_tb_fabric_pkg;
         // Egress scoreboard: cells released on host_out
         // --------------------------------------------------------------------
         function automatic bit loss_allowed(expected_t entry, int source);
+            if (entry.lock_rule == LOCK_RECEIVED && !entry.doomed) begin
+                return 1'b0;
+            end
             if (entry.doomed || entry.maybe_lost || local_loss_ok[source]) begin
                 return 1'b1;
             end
@@ -554,6 +582,17 @@ package fia_tb_fabric_pkg;
                 end
                 fail($sformatf("host_out released a cell from source %0d seq %0d that was not sent or is corrupted%s",
                                source, fields.seq, detail));
+            end
+            if (toward_local[source][match].lock_rule == LOCK_DROPPED) begin
+                fail($sformatf("source %0d seq %0d arrived on plane %0d before the third marker after its receive reset and was released",
+                               source, fields.seq, toward_local[source][match].plane));
+            end
+            if (source == probe_source) begin
+                release_note_t note;
+                note.seq        = fields.seq;
+                note.time_value = now;
+                note.passed     = match;
+                probe_log.push_back(note);
             end
             for (int index = 0; index < match; index++) begin
                 expected_t entry;
@@ -612,6 +651,18 @@ package fia_tb_fabric_pkg;
                 end
             end
             return oldest;
+        endfunction
+
+        // A good data cell driven around a relock, found by its content
+        function automatic void mark_lock(cell_t cell_data, int rule);
+            header_t fields;
+            fields = fields_of(cell_data);
+            foreach (toward_local[fields.src][index]) begin
+                if (toward_local[fields.src][index].cell_data == cell_data) begin
+                    toward_local[fields.src][index].lock_rule = rule;
+                    return;
+                end
+            end
         endfunction
 
         function automatic void add_loss_window(int plane, longint from, longint to);

@@ -66,6 +66,7 @@ module fia_tb_host (
     bit          traffic        = 1'b0;
     int          dest_pointer   = 0;
     int          ready_percent  = 100;
+    int          offer_percent  = 100;
     bit          offer_valid    = 1'b0;
     cell_t       offer          = '0;
     request_t    requests [$];
@@ -255,6 +256,9 @@ module fia_tb_host (
             return;
         end
         if (!traffic) begin
+            return;
+        end
+        if (offer_percent < 100 && int'($urandom_range(99)) >= offer_percent) begin
             return;
         end
         for (int step = 0; step < PEERS; step++) begin

@@ -18,7 +18,14 @@ module fia_tb_link_out #(
         logic [255:0] word;
         bit           cell_start;
         bit           good_cell;
+        bit           marker;
+        int           slot;
+        cell_t        cell_data;
+        logic [47:0]  stamp;
     } link_word_t;
+
+    // The heartbeat of the third marker after a receive reset shows this much more latency
+    localparam int RELOCK_STAMP_SHIFT = 100;
 
     real          period      = 4.0;
     real          offset      = 0.0;
@@ -30,6 +37,9 @@ module fia_tb_link_out #(
     bit           reset_pending   = 1'b0;
     longint       released_at     = 0;
     longint       reset_at        = 0;
+    int           markers_seen    = -1;
+    int           relock_cells    = 0;
+    longint       relock_beat_at  = -1;
     link_word_t   line [$];
 
     initial begin
@@ -65,9 +75,14 @@ module fia_tb_link_out #(
         slot = position / 2;
         result.cell_start = 1'b0;
         result.good_cell  = 1'b0;
+        result.marker     = 1'b0;
+        result.slot       = slot;
+        result.cell_data  = '0;
+        result.stamp      = '0;
         if (position % 2 == 0) begin
             if (slot == 0) begin
                 cell_data = fabric.next_heartbeat(PLANE, corrupt);
+                result.stamp = cell_data[111:64];
                 scrambled = scramble_cell(cell_data, 0);
                 if (corrupt) begin
                     scrambled[64] = ~scrambled[64];
@@ -76,6 +91,7 @@ module fia_tb_link_out #(
                     fabric.corrupt_markers[PLANE]--;
                     scrambled[0] = ~scrambled[0];
                 end
+                result.marker = scrambled[63:0] == FRAME_MARKER;
             end
             else begin
                 cell_data = fabric.next_cell(PLANE, slot, corrupt);
@@ -86,6 +102,7 @@ module fia_tb_link_out #(
                 result.cell_start = cell_data[63:61] == TYPE_DATA;
                 result.good_cell  = !corrupt && (cell_data[63:61] == TYPE_DATA
                                                  || cell_data[63:61] == TYPE_PAIR_STATE);
+                result.cell_data  = cell_data;
             end
             result.word = scrambled[255:0];
             second_half = scrambled[511:256];
@@ -108,22 +125,57 @@ module fia_tb_link_out #(
         driven.word       = '0;
         driven.cell_start = 1'b0;
         driven.good_cell  = 1'b0;
+        driven.marker     = 1'b0;
+        driven.slot       = 0;
         while (line.size() > depth) begin
             driven = line.pop_front();
         end
+
+        // Relock: cells before the third marker after the release are dropped, those after it are received
+        if (markers_seen >= 0 && driven.marker) begin
+            markers_seen = markers_seen < 5 ? markers_seen + 1 : -1;
+        end
+        if (markers_seen >= 0 && markers_seen <= 3 && driven.cell_start && driven.good_cell) begin
+            fabric.mark_lock(driven.cell_data, markers_seen < 3 ? LOCK_DROPPED : LOCK_RECEIVED);
+            relock_cells += markers_seen == 3;
+        end
+
+        // The third marker's heartbeat gets an early stamp and the next two a bad CRC, so that
+        // HB_LATENCY shows whether the third one was delivered
+        if (markers_seen >= 3 && driven.marker && line.size() > 0) begin
+            cell_t beat;
+            beat = scramble_cell(heartbeat_cell(driven.stamp - (markers_seen == 3 ? 48'(RELOCK_STAMP_SHIFT) : 48'd0)), 0);
+            if (markers_seen > 3) begin
+                beat[64] = ~beat[64];
+                fabric.crc_errors_sent[PLANE]++;
+            end
+            else begin
+                relock_beat_at = fabric.now;
+            end
+            driven.word  = beat[255:0];
+            line[0].word = beat[511:256];
+        end
+
         rx_data <= driven.word;
         if (driven.good_cell) begin
             fabric.good_cells_arrived[PLANE]++;
         end
+
         if (reset_pending) begin
             reset_pending = 1'b0;
             rx_rst_n <= 1'b0;
             reset_at  = fabric.now;
         end
-        else if (release_pending && driven.cell_start) begin
+        else if (release_pending && driven.cell_start && driven.slot >= 4 && driven.slot < 28) begin
             release_pending = 1'b0;
             rx_rst_n   <= 1'b1;
             released_at = fabric.now;
+            markers_seen   = 0;
+            relock_cells   = 0;
+            relock_beat_at = -1;
+            if (driven.good_cell) begin
+                fabric.mark_lock(driven.cell_data, LOCK_DROPPED);
+            end
         end
     end
 
@@ -143,7 +195,8 @@ module fia_tb_link_out #(
         @(negedge rx_clk);
     endtask
 
-    // The release comes with the first word of a data cell
+    // The release comes with the first word of a data cell in mid-frame, so that the reset
+    // synchronizer has settled well before the next marker
     task automatic release_at_cell();
         release_pending = 1'b1;
         wait (!release_pending);
