@@ -14,8 +14,9 @@ fix now in the specification (or the reason for none) and the runs that
 cover it with what they showed. Section numbers refer to the specification.
 
 Bench runs are named by their ``test`` argument. All 11 pass against the
-current RTL when run by the testbench's own script, and the sign-off bench
-run, its coverage and its mutants have not been run yet. The message and
+RTL of commit 891365c under the sign-off command's bench check, whose
+mutation check caught 27 of 30 and 14 of 20 mutants. Coverage has not been
+measured yet. The message and
 pipeline models are the Murphi models of the specification, section 10.2.
 Synthesis and placement figures come from the first synthesis of both
 levels and the placement of the partition. A row marked planned names a

@@ -1352,9 +1352,10 @@ The self-checking testbench is written from this specification and the
 interface specification. Its fabric has 4 planes of 64, 80, 96 and 112 ns
 and 15 tracked far ends besides the FIA's own number. Each run is selected
 by the ``test`` argument, as given in the following table with the result
-against the current RTL. All 11 runs pass, in about 15 s together. These
-results come from the testbench's own run script. The sign-off bench run,
-its coverage and its mutants have not been run yet.
+at commit 891365c. All 11 runs pass, in about 18 s together, under the
+sign-off command's bench check as well. Its mutation check caught 27 of 30
+mutants over all modules and 14 of 20 in control logic, against bars of 85%
+and 70%. Coverage has not been measured yet.
 
 ===================  ==============================================================  ===============================
 Run                  Checks                                                          Result
@@ -1371,8 +1372,8 @@ Run                  Checks                                                     
 ``reset_rx``         ``serdesN_rx_rst_n`` alone in mid-traffic, access after         pass
 ``plane_reset``      one plane, then all four, set and cleared by control cells      pass
 ``link_errors``      CRC errors on credit-bearing cells, lock loss, tail loss        pass
-``latency``          unequal plane latencies, no lost or late cell                   pass, ingress 93.50%, egress
-                                                                                     91.50% (not enforced)
+``latency``          unequal plane latencies, no lost or late cell                   pass, ingress 96.20%, egress
+                                                                                     92.30% (not enforced)
 ``aligned``          four planes in step on one bank, one release per ``host_clk``   pass, ingress 96.96%, egress
                      cycle                                                           96.72%
 ``control``          all registers and counters, answer order                        pass

@@ -31,6 +31,14 @@ The records are:
   found and the credit-loop measurement.
 - *Placement of the partition and the top*: both levels' placed timing, the
   reset fan-out at the top and the timing repair at placement.
+- *Testbench and mutation check under sign-off*: the throughput figures, the
+  mutants caught and the tests that were added for the first survivors.
+
+``make test`` ran in a clean clone of commit 891365c with an empty build
+folder in 635 s: the function checks (lock, design, the 11 testbench runs
+and mutants), the partition's flow through placement with its gates, the
+top's synthesis, the early sign-off of both levels and the floorplan check,
+6 passed and 0 failed.
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
 top and partition of the last runs in the table.

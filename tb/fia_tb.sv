@@ -1055,8 +1055,8 @@ module fia_tb;
                 wait_ns(10);
             end
             wait_ns(150);
-            expect_range(REG_HB_LATENCY | (16'(plane) << 8), fabric.latency[plane] + 100 - 4,
-                         fabric.latency[plane] + 100 + 64,
+            expect_range(REG_HB_LATENCY | (16'(plane) << 8), fabric.latency[plane] + RELOCK_STAMP_SHIFT - 4,
+                         fabric.latency[plane] + RELOCK_STAMP_SHIFT + 64,
                          $sformatf("HB_LATENCY of plane %0d after the third marker of its relock", plane));
             wait_locked(plane, 2400);
             if (fabric.now > start + 2500) begin

@@ -87,6 +87,9 @@ package fia_tb_fabric_pkg;
     localparam int LOCK_DROPPED  = 1;
     localparam int LOCK_RECEIVED = 2;
 
+    // The heartbeat of the third marker after a receive reset shows this much more latency
+    localparam int RELOCK_STAMP_SHIFT = 100;
+
     typedef struct {
         logic [16:0] number;
         longint      request;

@@ -24,8 +24,6 @@ module fia_tb_link_out #(
         logic [47:0]  stamp;
     } link_word_t;
 
-    // The heartbeat of the third marker after a receive reset shows this much more latency
-    localparam int RELOCK_STAMP_SHIFT = 100;
 
     real          period      = 4.0;
     real          offset      = 0.0;

@@ -28,16 +28,17 @@ made from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, host always offering | 93.75% | 96.74% | bench `workload`, BENCHCOMMIT |
-| Egress throughput, fabric always offering | 93.75% | 96.74% | bench `workload`, BENCHCOMMIT |
-| One-way traffic, both directions | 93.75% | ONEWAY | bench `one_way`, BENCHCOMMIT |
-| Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, BENCHCOMMIT |
+| Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
+| Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
+| One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 90.0% (27 of 30), 70.0% (14 of 20) | `make test` in a clean clone, 891365c |
+| Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition placed timing, core_clk, SS, 5% OCV | about 5% of the period | +137.9 ps, no TNS | `plane-place-1`, ba67417 |
 | Top placed timing, core_clk, SS, 5% OCV | about 5% of the period | +0.5 ps, no TNS | `top-place-6`, b2d1346 |
 | Partition utilization | 62% | 59.3% placed, aimed to land near 62% after the tree | `plane-place-1`, ba67417 |
 | Channels between partitions | at most 10 um | 7.992 um | `top-place-6`, b2d1346 |
 | Partition cells | about 21,000 (ceiling 42,000) | 21,874 synthesized | *First synthesis*, 9047312 |
-| Top cells | about 18,000 (size bar 54,000) | 79,945 synthesized at NUM_SOURCES = 16, **open** | `top-place-6`, b2d1346 |
+| Top cells | about 18,000 (size bar 54,000) | 79,945 synthesized at NUM_SOURCES = 16 (72,285 without buffers), **open** | `top-place-6`, b2d1346 |
 | Scan chain length | about 1,500 flops | 1,626 partition, 1,619 top, **open** | `plane-place-1`, `top-place-6` |
 | SLVT share of cells | at most 32% | 4.3% partition at synthesis | *First synthesis*, 9047312 |
 | Setup and hold uncertainty, port budgets, derates | as specified | in the SDC of both modes, early sign-off passes | CI |
