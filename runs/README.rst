@@ -38,7 +38,7 @@ The records are:
 folder in 635 s: the function checks (lock, design, the 11 testbench runs
 and mutants), the partition's flow through placement with its gates, the
 top's synthesis, the early sign-off of both levels and the floorplan check,
-6 passed and 0 failed.
+6 passed and 0 failed. It ran again on commit 9571388 in 598 s with the same result.
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
 top and partition of the last runs in the table.

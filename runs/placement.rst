@@ -82,3 +82,27 @@ receive flop, timed against ``rx_clk`` in functional mode. Hold at
 ``core_clk`` shows -48.2 ps from ``u_plane1`` to ``scan_out[7]``, before any
 tree or hold repair. The partition views used by the top were written before
 the partition's clock tree, so the top's boundary figures are estimates.
+
+Gates and checks seen to fail
+-----------------------------
+
+Each CI gate of the partition's placement and the floorplan check were run
+once on a planted bad input, in a copy of the build, and failed as they
+should. The planted inputs were removed afterwards.
+
+=========================================  ==============================================================
+Planted input                              What the gate or check printed
+=========================================  ==============================================================
+port name misspelled in a copy of the SDC  ``1 SDC object(s) ... matched nothing``, no floorplan written
+inner pin pattern misspelled               ``4 SDC object(s) ... matched nothing`` at the placed gate
+output delays removed                      ``mode func has unconstrained endpoints`` (123 endpoints)
+one supply pin disconnected                ``FAIL  1 supply pins off VDD and VSS (output455/VDD)``
+partition moved 10 nm, SRAM moved 10 um    ``pins off the tracks of their layer``, ``overlaps``
+floorplan check on the unplaced database   ``FAIL placed ... not placed``, ``FAIL scan_chains``, exit 1
+floorplan check without its pending row    ``FAIL  scan_lengths ... limit 1500``, exit 1
+floorplan check with a row for a passing   ``FAIL  pending_row ... remove the row``, exit 1
+check
+=========================================  ==============================================================
+
+Note that ``check_power_grid`` alone passed the disconnected supply pin; the
+gate counts supply pins off VDD and VSS for that reason.
