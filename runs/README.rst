@@ -16,6 +16,7 @@ Run               Commit     Level       Stage        WNS (ps)    TNS (ns)    Ho
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 plane-place-1     ba67417    fia_plane   placement    +137.9      0           +11.8      not run   not run      4,032
 plane-place-2     67787c6    fia_plane   placement    +137.9      0           +11.8      not run   not run      4,032
+plane-place-3     9571388    fia_plane   placement    +137.9      0           +11.8      not run   not run      4,032
 top-place-1       ba67417    fia         placement    -529.6      -306.8      -48.2      not run   not run      not recorded
 top-place-5       working    fia         placement    -237.7      -13.5       -48.2      not run   not run      not recorded
 top-place-6       b2d1346    fia         placement    +0.5         0           -48.2      not run   not run      about 12,900
@@ -38,7 +39,10 @@ The records are:
 folder in 635 s: the function checks (lock, design, the 11 testbench runs
 and mutants), the partition's flow through placement with its gates, the
 top's synthesis, the early sign-off of both levels and the floorplan check,
-6 passed and 0 failed. It ran again on commit 9571388 in 598 s with the same result.
+6 passed and 0 failed. It ran again on commit 9571388 in 598 s with the same result (run
+``ci-2``); its top synthesis gave 80,035 cells (7,609 buffers, 13,407 flops,
+9.8% SLVT), and ``make report-plane`` on its placed partition gave run
+``plane-place-3`` (21,874 cells, 5.0% SLVT at synthesis).
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
 top and partition of the last runs in the table.
