@@ -97,9 +97,26 @@ set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
+# A partition chain may start on a receive flop, and the partition's view
+# times its scan input against rx_clk whatever scan enable holds. Those
+# paths cross to an asynchronous clock, so they keep a one-period bound and
+# lose hold.
+set_max_delay 1000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set_false_path -hold -from $scan_inputs -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+
 # ----------------------------------------------------------------------------
 # SerDes, serdesN_tx_clk and rx_clkN
 # ----------------------------------------------------------------------------
+# Each partition launches its transmit data on link_clk, whose rising edge
+# falls on every fourth core_clk edge, while the partition's view gives the
+# data and the forwarded clock as arcs from core_clk. Setup therefore spans
+# four core_clk periods and hold keeps the launching edge, as the partition
+# times these ports against link_clk in its own sign-off.
+foreach plane {0 1 2 3} {
+    set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -to [get_clocks serdes${plane}_tx_clk]
+    set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks serdes${plane}_tx_clk]
+}
+
 foreach plane {0 1 2 3} {
     set outside [at_mean_arrival serdes${plane}_tx_clk]
     set_output_delay {*}$outside -max 2000 [get_ports serdes${plane}_tx_data*]

@@ -1355,7 +1355,26 @@ by the ``test`` argument, as given in the following table with the result
 at commit 891365c. All 11 runs pass, in about 18 s together, under the
 sign-off command's bench check as well. Its mutation check caught 27 of 30
 mutants over all modules and 14 of 20 in control logic, against bars of 85%
-and 70%. Coverage has not been measured yet.
+and 70%.
+
+Two further benches count toward coverage and mutants. The partition bench
+drives ``fia_plane`` alone with its SerDes output looped back through a line
+that damages cells, markers and heartbeat stamps. The loop bench loops all
+four planes back, so the FIA is its own peer for all 32 sources. Sign-off's
+coverage check (run *coverage-1*) measured the RTL as follows, with three
+exclusions whose reasons stand in the sign-off configuration.
+
+===========  ===================  ===================
+Level        Lines                Branches
+===========  ===================  ===================
+fia          99.3% (1825/1838)    99.2% (735/741)
+fia_plane    99.5% (437/439)      99.5% (189/190)
+===========  ===================  ===================
+
+What stays uncovered is counter saturation (2^32 events), two planes closing
+the same resequencing slot on one edge, which no tried arrival phase of the
+planes produced, and, at the top alone, aligner and heartbeat saturation
+lines that the partition bench covers.
 
 ===================  ==============================================================  ===============================
 Run                  Checks                                                          Result

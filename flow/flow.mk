@@ -41,6 +41,22 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 endef
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros
+define routed_stages
+$(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
+$(call openroad_stage,$(1),6_hold,flow/scripts/hold_func.tcl,build/$(1)/6_cts.odb flow/$(1)/closure.tcl $(2))
+$(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
+$(call openroad_stage,$(1),7_grt,flow/scripts/global_route.tcl,build/$(1)/6_shift.odb flow/$(1)/closure.tcl $(2))
+$(call openroad_stage,$(1),8_route,flow/scripts/detail_route.tcl,build/$(1)/7_grt.odb flow/$(1)/closure.tcl)
+$(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_route.odb flow/$(1)/closure.tcl)
+
+build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)
+	FLOW_HOME=$$(FLOW_HOME) flow/scripts/gds.sh $(1) $(3)
+endef
+
+# ----------------------------------------------------------------------------
 # Placement gates
 # ----------------------------------------------------------------------------
 # A placed database counts only once its gates pass: legal cells and macros,
@@ -103,28 +119,45 @@ $(eval $(call openroad_stage,fia_plane,3_pdn,flow/scripts/pdn_plane.tcl,build/fi
 $(eval $(call openroad_stage,fia_plane,4_scan,flow/scripts/scan.tcl,build/fia_plane/3_pdn.odb))
 $(eval $(call openroad_stage,fia_plane,5_place,flow/scripts/place.tcl,build/fia_plane/4_scan.odb $(PLANE_SDC)))
 
-# Abstract for the top: LEF and one Liberty view a corner, each written in a
-# session of its own
-build/fia_plane/abstract.sha256: flow/scripts/abstract.tcl build/fia_plane/5_place.odb $(PLANE_SDC) FORCE
-	$(content_stamp)
+$(eval $(call routed_stages,fia_plane,$(PLANE_SDC),))
 
-build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.tt.lib build/fia_plane/fia_plane.ff.lib: build/fia_plane/fia_plane.lef ;
+# Views for the top: LEF and one Liberty view a corner, each written in a
+# session of its own. The top's flow reads the views of the partition after
+# global routing, and sign-off reads those of the routed partition.
+# $(1) view name, $(2) stage, $(3) scripts after the model
+define partition_views
+build/fia_plane/$(1).sha256: flow/scripts/abstract.tcl $(3) build/fia_plane/$(2).odb $(PLANE_SDC) FORCE
+	$$(content_stamp)
 
-build/fia_plane/fia_plane.lef: build/fia_plane/abstract.sha256
+build/fia_plane/$(1).ss.lib build/fia_plane/$(1).tt.lib build/fia_plane/$(1).ff.lib: build/fia_plane/$(1).lef ;
+
+build/fia_plane/$(1).lef: build/fia_plane/$(1).sha256
 	for corner in SS TT FF; do \
-	    LEVEL=fia_plane CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(OPENROAD) \
-	        -log build/fia_plane/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	    for script in flow/scripts/abstract.tcl $(3); do \
+	        LEVEL=fia_plane CORNER=$$$$corner STAGE=$(2) VIEW=$(1) FLOW_HOME=$(FLOW_HOME) $$(OPENROAD) \
+	            -log build/fia_plane/logs/$(1)_$$$${corner}_$$$$(basename $$$$script .tcl).log $$$$script || exit 1; \
+	    done; \
 	done
+endef
+
+$(eval $(call partition_views,fia_plane,9_final,flow/scripts/view_arcs.tcl))
+$(eval $(call partition_views,fia_plane_grt,7_grt,))
 
 $(eval $(call placement_gates,fia_plane,$(PLANE_MODE_SDC)))
 
-.PHONY: synth-plane floorplan-plane pdn-plane scan-plane place-plane abstract-plane
+.PHONY: synth-plane floorplan-plane pdn-plane scan-plane place-plane abstract-plane \
+        cts-plane grt-plane route-plane final-plane gds-plane
 synth-plane:     build/fia_plane/1_synth.v
 floorplan-plane: build/fia_plane/2_floorplan.odb
 pdn-plane:       build/fia_plane/3_pdn.odb
 scan-plane:      build/fia_plane/4_scan.odb
 place-plane:     build/fia_plane/5_place.checked
-abstract-plane:  build/fia_plane/fia_plane.lef
+abstract-plane:  build/fia_plane/fia_plane.lef build/fia_plane/fia_plane_grt.lef
+cts-plane:       build/fia_plane/6_cts.odb
+grt-plane:       build/fia_plane/7_grt.odb
+route-plane:     build/fia_plane/8_route.odb
+final-plane:     build/fia_plane/9_final.odb
+gds-plane:       build/fia_plane/9_final.gds
 
 # ----------------------------------------------------------------------------
 # Top
@@ -132,22 +165,34 @@ abstract-plane:  build/fia_plane/fia_plane.lef
 TOP_SDC      := constraints/fia.func.sdc
 TOP_MODE_SDC := constraints/fia.func.sdc constraints/fia.shift.sdc
 
-$(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane.lef $(TOP_SDC)))
+$(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane_grt.lef $(TOP_SDC)))
 $(eval $(call openroad_stage,fia,3_pdn,flow/scripts/pdn_top.tcl,build/fia/2_floorplan.odb))
 $(eval $(call openroad_stage,fia,4_scan,flow/scripts/scan.tcl,build/fia/3_pdn.odb))
-$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane.ss.lib $(TOP_SDC)))
+$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane_grt.ss.lib $(TOP_SDC)))
 
 $(eval $(call placement_gates,fia,$(TOP_MODE_SDC)))
 
+TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+              build/fia_plane/fia_plane.lef build/fia_plane/9_final.gds
+
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane_grt.ss.lib build/fia_plane/fia_plane_grt.ff.lib,$(TOP_MACROS)))
+
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top check-place-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top check-place-top \
+        cts-top grt-top route-top final-top gds-top
 synth-top:       build/fia/1_synth.v
 floorplan-top:   build/fia/2_floorplan.odb
 pdn-top:         build/fia/3_pdn.odb
 scan-top:        build/fia/4_scan.odb
 place-top:       build/fia/5_place.odb
 check-place-top: build/fia/5_place.checked
+cts-top:         build/fia/6_cts.odb
+grt-top:         build/fia/7_grt.odb
+route-top:       build/fia/8_route.odb
+final-top:       build/fia/9_final.odb
+gds-top:         build/fia/9_final.gds
 
 # ----------------------------------------------------------------------------
 # Timing after placement

@@ -44,7 +44,7 @@ plane_flow=$!
 top_flow=$!
 
 # Function: lock, design, bench and mutants of the top
-check signoff_function signoff_check signoff/fia.toml --only lock,design,bench,mutants
+check signoff_function signoff_check signoff/fia.toml --only lock,design,bench,coverage,mutants
 
 # Placed partition and synthesized top
 wait $plane_flow

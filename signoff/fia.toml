@@ -6,12 +6,13 @@ design = "design.json"
 
 [files]
 synth = "build/fia/1_synth.v"
-odb   = "build/fia/5_place.odb"
+odb   = "build/fia/9_final.odb"
+gds   = "build/fia/9_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/fia.func.sdc"]
+sdc  = ["constraints/fia.func.sdc", "constraints/fia.func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -29,6 +30,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fia_plane"
 lef  = "build/fia_plane/fia_plane.lef"
+gds  = "build/fia_plane/9_final.gds"
 lib  = { slow = "build/fia_plane/fia_plane.ss.lib", typical = "build/fia_plane/fia_plane.tt.lib", fast = "build/fia_plane/fia_plane.ff.lib" }
 
 # ---------------------------------------------------------------- scan
@@ -55,3 +57,29 @@ output_ns = [0.0, 4.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "fia_control"
+text   = ["default: begin"]
+reason = "state_q has three unused codes, which no input can reach"
+
+[[coverage.exclude]]
+module = "fia_plane_regs"
+text   = ["default:       read_value = 32'd0;"]
+reason = "the control unit forwards only the six register offsets 0x00 to 0x14 to a partition"
+
+[[coverage.exclude]]
+module = "fia_pair_state_unpack"
+text   = ["end else if (collecting && owner_valid && owner_start) begin"]
+reason = "a partition sends every cell as eight consecutive words, and only rst_n, which also resets the top, can stop one midway"
+
+# ---------------------------------------------------------------- benches
+# Every plane looped back on itself, so the FIA is its own peer. Cells are
+# placed on the loops to meet a restart, to arrive on all four planes at
+# once and to leave a head missing under a saturated deadline.
+[[extra_bench]]
+top       = "fia_loop_tb"
+files     = ["tb/models/*.sv", "model/fia_ref_pkg.sv", "tb/loop/fia_loop_line.sv", "tb/loop/fia_loop_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=loop", "+test=test_mode"]

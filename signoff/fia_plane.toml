@@ -6,7 +6,8 @@ design = "designs/fia_plane.json"
 
 [files]
 synth = "build/fia_plane/1_synth.v"
-odb   = "build/fia_plane/5_place.odb"
+odb   = "build/fia_plane/9_final.odb"
+gds   = "build/fia_plane/9_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -49,3 +50,12 @@ output_ns = [0.0, 6.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ---------------------------------------------------------------- benches
+# The partition alone, its SerDes ports looped back through a line that can
+# damage cells, markers and heartbeat stamps.
+[[extra_bench]]
+top       = "fia_plane_tb"
+files     = ["model/fia_ref_pkg.sv", "tb/plane/fia_plane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=loopback", "+test=test_mode"]

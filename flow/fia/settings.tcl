@@ -8,6 +8,7 @@
 set settings(vt_list)       {LVT RVT SLVT}
 set settings(sram_masters)  {fakeram7_64x256 fakeram_256x128}
 set settings(block_masters) {fia_plane}
+set settings(block_views)   {fia_plane fia_plane_grt}
 set settings(dont_use)      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set settings(flow_sdc)      constraints/fia.func.sdc
 set settings(mode_sdc)      {func constraints/fia.func.sdc shift constraints/fia.shift.sdc}

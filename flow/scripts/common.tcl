@@ -14,20 +14,33 @@ source $flow_root/flow/$level/settings.tcl
 # ----------------------------------------------------------------------------
 # Liberty of one corner (SS, TT or FF) for every Vt in use, the SRAMs'
 # typical views and, at the top, the partition's view of that corner.
-proc read_corner_libs {corner} {
+proc read_corner_libs {corner {scene ""}} {
     global platform_dir settings build_dir
     source $platform_dir/liberty_suppressions.tcl
+    set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt $settings(vt_list) {
         foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-            read_liberty $lib
+            # A second, later release of the fast RVT logic cells has arcs
+            # that the slow view lacks.
+            if {[string match *_250407.* $lib]} { continue }
+            read_liberty {*}$option $lib
         }
     }
     foreach macro $settings(sram_masters) {
-        read_liberty $platform_dir/lib/NLDM/$macro.lib
+        read_liberty {*}$option $platform_dir/lib/NLDM/$macro.lib
     }
     foreach block $settings(block_masters) {
-        read_liberty $::flow_root/build/$block/$block.[string tolower $corner].lib
+        read_liberty {*}$option $::flow_root/build/$block/[block_view $block].[string tolower $corner].lib
     }
+}
+
+# The view of a hardened block that the flow reads
+proc block_view {block} {
+    global settings
+    if {[info exists settings(block_views)] && [dict exists $settings(block_views) $block]} {
+        return [dict get $settings(block_views) $block]
+    }
+    return $block
 }
 
 proc read_physical_libs {} {
@@ -41,7 +54,7 @@ proc read_physical_libs {} {
         read_lef $platform_dir/lef/$macro.lef
     }
     foreach block $settings(block_masters) {
-        read_lef $::flow_root/build/$block/$block.lef
+        read_lef $::flow_root/build/$block/[block_view $block].lef
     }
 }
 
@@ -73,6 +86,38 @@ proc load_stage {odb} {
     read_sdc_strict $::flow_root/$settings(flow_sdc)
     source $platform_dir/setRC.tcl
     set_dont_use $settings(dont_use)
+}
+
+# One corner and one mode's own SDC, for the stages after the clock tree.
+# With two corners in a session, a divided clock took the slow corner's
+# latency up to its divider at the fast corner too, and hold repair chased
+# misses of up to 240 ps that a single corner does not have. With scan
+# enable free, scan paths into the receive domain were timed against rx_clk
+# at the functional period.
+proc load_stage_mode {odb corner mode} {
+    global build_dir platform_dir settings
+    read_db $build_dir/$odb
+    read_corner_libs $corner
+    read_sdc_strict $::flow_root/[dict get $settings(mode_sdc) $mode]
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $settings(dont_use)
+}
+
+# Hold repair of one mode at the fast corner
+proc repair_hold_stage {input mode name} {
+    global settings
+    set ::clock_tree_built 1
+    load_stage_mode $input FF $mode
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $settings(hold_margin) \
+        -max_buffer_percent $settings(hold_buffer_percent)
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_stage $name
+    write_stage $name
 }
 
 proc write_stage {name} {

@@ -1,0 +1,27 @@
+# ============================================================================
+# closure.tcl : clock tree, repair and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# SRAM clock pins join the tree 60 ps ahead of the registers, and each
+# partition's pin ahead by the partition's own register latency (281 ps
+# at the slow corner, run plane-route-1).
+set settings(clock_layers)         M4-M7
+set settings(cts_root_buffer)      BUFx16f_ASAP7_75t_L
+set settings(cts_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set settings(cts_cluster_size)     20
+set settings(cts_cluster_diameter) 40
+set settings(tap_offsets)          {{fakeram* clk -60} {fia_plane core_clk -280}}
+set settings(early_tap_cells)      {u_clocking.host_divider_q*}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree and at global routing
+# ----------------------------------------------------------------------------
+set settings(setup_margin)        10
+set settings(hold_margin)         3
+set settings(hold_buffer_percent) 40
+set settings(route_adjustment)    0.25
+set settings(skip_pin_access)     1
+

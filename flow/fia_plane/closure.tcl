@@ -1,0 +1,27 @@
+# ============================================================================
+# closure.tcl : clock tree, repair and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set settings(clock_layers)         M4-M5
+set settings(cts_root_buffer)      BUFx12_ASAP7_75t_L
+set settings(cts_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set settings(cts_cluster_size)     20
+set settings(cts_cluster_diameter) 40
+set settings(tap_offsets)          {}
+# Only the count bits move, since the divider's other flops feed core_clk
+# logic and took 80 ps hold misses on the early tap.
+set settings(early_tap_cells)      {u_link_divider.phase*}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree and at global routing
+# ----------------------------------------------------------------------------
+# Hold uncertainty is 8 ps already. A margin of 8 ps put hold buffers on
+# 3,342 scan paths that met hold by 0 to 10 ps, 11% of the partition's area.
+set settings(setup_margin)        10
+set settings(hold_margin)         3
+set settings(hold_buffer_percent) 40
+set settings(route_adjustment)    0.25
+

@@ -1,0 +1,41 @@
+# ============================================================================
+# global_route.tcl : global routing and repair on its parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_root/flow/$level/closure.tcl
+
+set ::clock_tree_built 1
+load_stage_mode 6_shift.odb SS func
+set block [ord::get_db_block]
+
+set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
+    -clock $settings(clock_layers)
+set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_routing_layer) \
+    $settings(route_adjustment)
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Pin access ahead of global routing took 6 minutes on a partition, and the
+# detailed router repeats it, so a level can leave it out.
+if {![info exists settings(skip_pin_access)]} {
+    pin_access
+}
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -repair_tns 100
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+estimate_parasitics -global_routing
+
+report_stage 7_grt
+write_stage 7_grt
