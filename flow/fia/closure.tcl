@@ -22,6 +22,22 @@ set settings(early_tap_cells)      {u_clocking.host_divider_q*}
 set settings(setup_margin)        10
 set settings(hold_margin)         3
 set settings(hold_buffer_percent) 40
+
+# The top took 10,846 hold buffers, and 249 of them found no site within
+# the placer's default reach of 27 um.
+set settings(hold_displacement)   {2000 400}
+
+# Shift hold at the top is left to a later pass. Scan-in paths already get
+# their hold buffers in the functional repair, since their hold check holds
+# whatever scan enable is.
+set settings(skip_shift_hold)     1
 set settings(route_adjustment)    0.25
 set settings(skip_pin_access)     1
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The partition's first passes took 29 minutes to reach 2,010 markers from
+# 10,536. The top stops after a few passes, and what remains is listed.
+set settings(route_iterations)    6
 

@@ -113,7 +113,11 @@ proc repair_hold_stage {input mode name} {
     repair_timing -hold -hold_margin $settings(hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
     global_connect
-    detailed_placement
+    if {[info exists settings(hold_displacement)]} {
+        detailed_placement -max_displacement $settings(hold_displacement)
+    } else {
+        detailed_placement
+    }
     check_placement -verbose
     estimate_parasitics -placement
     report_stage $name
