@@ -24,6 +24,13 @@ order to the TM, at most one per ``host_clk`` cycle.
 Ports, cell, frame and message formats, and registers are given in the
 interface specification and are not repeated here.
 
+The RTL under ``rtl/`` is frozen at commit b1c08e7, the RTL from which both
+levels were synthesized, placed, routed and signed off in the first full
+pass. A later RTL change needs a reason from a report, a review finding or a
+failing test, recorded in ``runs/`` with the change. The four-state reset
+check already gives one (section 9): ``serdesN_tx_data`` is unknown from
+power-on until the first ``link_clk`` edge.
+
 1.1 Levels
 ----------
 
@@ -1321,7 +1328,7 @@ Level          Chains                              Ports                        
 =============  ==================================  ===========================  ================
 partition N    4                                   ``scan_in[4N+3:4N]``,        1,626
                                                    ``scan_out[4N+3:4N]``
-top            8                                   ``scan_in[23:16]``,          1,619
+top            8                                   ``scan_in[23:16]``,          1,676
                                                    ``scan_out[23:16]``
 =============  ==================================  ===========================  ================
 
@@ -1341,6 +1348,24 @@ the open items. The following rules apply:
 * The FIFO pointer synchronizers have no reset. Each side of the FIFO stays in
   reset for two cycles of its own clock after release, which flushes them, so
   they stay plain scan flops.
+
+Two checks of the project's own cover test and reset behaviour. The scan
+flush check (``scripts/scan_flush/run.sh``) traces every chain of a level's
+final netlist from ``scan_in`` to ``scan_out``, counting its flops and
+inverting stages, and simulates a shift of a pseudo-random stream through
+all 24 chains in shift mode on the gate netlist, with each partition's own
+netlist at the top. Each stream must come out unchanged after the chain's
+length. The four-state reset check (``scripts/xcheck/run.sh``) simulates the
+elaborated RTL of the whole design in Icarus from power-on with every
+register unknown, through reset, ``sync_in`` and running, and a second reset
+mid-run. It requires every control output (valids, readies, starts, ends,
+``host_phase``, forwarded clocks and ``scan_out``) to be known in every
+cycle after reset, and the outputs that the interface specification gives a
+value in reset to be known from the cycle ``rst_n`` falls. It fails on
+``serdesN_tx_data``, whose link-side register has a synchronous reset on a
+clock that the divider holds still in reset, so the word is unknown from
+power-on until the first ``link_clk`` edge. The miss stands in the open
+items.
 
 10 Verification
 ===============

@@ -59,3 +59,32 @@ top       = "fia_plane_tb"
 files     = ["model/fia_ref_pkg.sv", "tb/plane/fia_plane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=loopback", "+test=test_mode"]
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata"]
+reason = "every partition register is a counter that a write clears whatever its data, so the write data is not read"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.read_gray", "u_rx_fifo.read_pointer[3]", "u_rx_fifo.write_gray"]
+reason = "receive FIFO pointers in Gray code through two-flop synchronizers; synthesis shares the read pointer's top bit between its Gray and binary forms"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "serdes_rx_rst_n"]
+reason = "asynchronous resets, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_row[*].row"]
+to     = ["u_rx_align.out_data", "u_rx_align.out_marker"]
+reason = "FIFO words, read only once the write pointer that covers them has left its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rx_fifo.g_row[*].row"]
+to     = ["scan_out"]
+reason = "a chain's last flop reaches its scan output, which the tester reads only in shift mode, where every flop runs on core_clk"

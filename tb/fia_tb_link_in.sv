@@ -31,6 +31,8 @@ module fia_tb_link_in #(
     bit           realigning   = 1'b0;
     int           stretches    = 0;
     longint       stretch_time = -1;
+    logic [255:0] data_last    = '0;
+    int           data_changes = 0;
 
     // ------------------------------------------------------------------------
     // Link words are taken half a core cycle after each transmit clock rise
@@ -59,6 +61,17 @@ module fia_tb_link_in #(
             rises++;
             take(tx_data);
         end
+
+        // The top times transmit data over four core_clk periods from the
+        // forwarded clock's rise, so the word may change only with a rise.
+        if (tx_data !== data_last && !(tx_clk && !clock_last)) begin
+            data_changes++;
+            if (data_changes <= 3) begin
+                fabric.defer_fail($sformatf("serdes%0d_tx_data changed in cycle %0d without a serdes%0d_tx_clk rise",
+                                            PLANE, fabric.now, PLANE));
+            end
+        end
+        data_last  = tx_data;
         clock_last = tx_clk;
     end
 

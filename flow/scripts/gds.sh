@@ -27,6 +27,10 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
     --lef-files "$kit/lef/asap7_tech_1x_201209.lef" \
         "$kit"/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef "${lefs[@]}"
 
+# klayout reads every LEF beside the DEF by default, and the partition's
+# folder holds two views of one macro.
+sed -i 's#<lefdef>#<lefdef><read-lef-with-def>false</read-lef-with-def>#' "$build/klayout.lyt"
+
 # The kit ships no layout for its SRAMs, so their cells stay empty.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
     -rd design_name="$level" \
