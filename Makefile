@@ -28,13 +28,29 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: signoff-plane signoff-top
+# Both levels from the RTL to GDS, each signed off, then the project's own
+# reports on the final netlists and databases. A failing step stops make.
+.PHONY: xcheck scan-flush physical flat-timing
+signoff: signoff-plane signoff-top xcheck scan-flush physical flat-timing
 
-signoff-plane:
-	signoff run signoff/fia_plane.toml
+signoff-plane: gds-plane
+	signoff run signoff/fia_plane.toml -j $(NUM_CORES)
 
-signoff-top: signoff-plane
-	signoff run signoff/fia.toml
+signoff-top: gds-top abstract-plane signoff-plane
+	signoff run signoff/fia.toml -j $(NUM_CORES)
+
+xcheck:
+	scripts/xcheck/run.sh
+
+scan-flush: final-plane final-top
+	scripts/scan_flush/run.sh fia_plane build/fia_plane/9_final.v
+	scripts/scan_flush/run.sh fia build/fia/9_final.v build/fia_plane/9_final.v
+
+physical: final-plane final-top
+	scripts/physical/physical.sh
+
+flat-timing: signoff-plane signoff-top
+	scripts/timing/flat_sta.sh
 
 clean:
 	rm -rf build/*

@@ -6,10 +6,10 @@ Runs
 ====
 
 Each run that decided something is listed in the following table, with the
-record that explains it. Timing is at the slow corner with 5% derates and
-30 ps setup uncertainty, worst over the clocks of the functional mode, with
-ideal clocks since no tree has been built. Overflow and DRC count are empty
-until a level is routed. Area is standard-cell area after placement.
+record that explains it. Placement timing is at the slow corner with 5%
+derates and 30 ps setup uncertainty, worst over the clocks of the
+functional mode, with ideal clocks. Overflow and DRC count are empty until
+a level is routed. Area is standard-cell area.
 
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 Run               Commit     Level       Stage        WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC          Area (um2)
@@ -20,6 +20,8 @@ plane-place-3     9571388    fia_plane   placement    +137.9      0           +1
 top-place-1       ba67417    fia         placement    -529.6      -306.8      -48.2      not run   not run      not recorded
 top-place-5       working    fia         placement    -237.7      -13.5       -48.2      not run   not run      not recorded
 top-place-6       b2d1346    fia         placement    +0.5         0           -48.2      not run   not run      about 12,900
+plane-route-1     521a736    fia_plane   routed       +22.0        0           -370.3     0         0            4,562
+top-cts-1         521a736    fia         hold repair  not judged   not judged  -181.6     not done  not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -34,6 +36,16 @@ The records are:
   reset fan-out at the top and the timing repair at placement.
 - *Testbench and mutation check under sign-off*: the throughput figures, the
   mutants caught and the tests that were added for the first survivors.
+- *First full pass: clock trees, routing and sign-off*: the flow's tree,
+  hold and routing stages, the routed partition's sign-off run and the
+  top's tree and hold repair.
+
+The routed partition's row is sign-off's own timing (run
+``plane-signoff-1``), worst over both modes and all three corners, with
+extracted parasitics and propagated clocks. The top's hold figure is the
+flow's, at the fast corner with estimated wires. Coverage was measured by
+``signoff run --only coverage`` (run ``coverage-1``): 99.3% of lines and
+99.2% of branches at the top, 99.5% and 99.5% in the partition.
 
 ``make test`` ran in a clean clone of commit 891365c with an empty build
 folder in 635 s: the function checks (lock, design, the 11 testbench runs
@@ -45,4 +57,5 @@ top's synthesis, the early sign-off of both levels and the floorplan check,
 ``plane-place-3`` (21,874 cells, 5.0% SLVT at synthesis).
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
-top and partition of the last runs in the table.
+top and partition of runs ``top-place-6`` and ``plane-place-3``, and
+``fia_plane_route.png`` is the routed partition of run ``plane-route-1``.

@@ -1726,6 +1726,15 @@ module fia_tb;
         close_run(1'b1);
     endtask
 
+    // RTL assertions are held off until the first reset is released, since
+    // a gate-level run starts every register at a random value and each
+    // unit's reset copy follows the port a few cycles late.
+    initial begin : assertion_start
+        $assertoff;
+        wait (rst_n === 1'b1);
+        $asserton;
+    end
+
     initial begin : main
         void'($value$plusargs("test=%s", test_name));
         fabric = new(LOCAL_ID);

@@ -32,6 +32,7 @@ module fia_tb_link_in #(
     int           stretches    = 0;
     longint       stretch_time = -1;
     logic [255:0] data_last    = '0;
+    bit           data_seen    = 1'b0;
     int           data_changes = 0;
 
     // ------------------------------------------------------------------------
@@ -64,7 +65,7 @@ module fia_tb_link_in #(
 
         // The top times transmit data over four core_clk periods from the
         // forwarded clock's rise, so the word may change only with a rise.
-        if (tx_data !== data_last && !(tx_clk && !clock_last)) begin
+        if (data_seen && tx_data !== data_last && !(tx_clk && !clock_last)) begin
             data_changes++;
             if (data_changes <= 3) begin
                 fabric.defer_fail($sformatf("serdes%0d_tx_data changed in cycle %0d without a serdes%0d_tx_clk rise",
@@ -72,6 +73,7 @@ module fia_tb_link_in #(
             end
         end
         data_last  = tx_data;
+        data_seen  = 1'b1;
         clock_last = tx_clk;
     end
 

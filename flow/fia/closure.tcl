@@ -38,6 +38,6 @@ set settings(skip_pin_access)     1
 # Detailed routing
 # ----------------------------------------------------------------------------
 # The partition's first passes took 29 minutes to reach 2,010 markers from
-# 10,536. The top stops after a few passes, and what remains is listed.
-set settings(route_iterations)    6
+# 10,536. The top stops after three passes, and what remains is listed.
+set settings(route_iterations)    3
 

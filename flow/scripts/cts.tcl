@@ -54,7 +54,7 @@ read_sdc_strict $::flow_root/[dict get $settings(mode_sdc) func]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap \
+repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
     -repair_tns 100
 global_connect
 detailed_placement

@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning -repair_tns 100
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt

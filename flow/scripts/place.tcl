@@ -229,7 +229,7 @@ global_connect
 # for it, because shift paths are false at the functional period.
 if {$settings(place_repair_timing)} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning
     unset_case_analysis [get_ports scan_en]
     global_connect
 }
@@ -244,7 +244,7 @@ estimate_parasitics -placement
 # once more on legal positions and legalizes the few cells it touched.
 if {$settings(place_repair_timing)} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning
     unset_case_analysis [get_ports scan_en]
     global_connect
     detailed_placement

@@ -10,17 +10,21 @@ quarter at a time into the resequencing buffer and released in per-source
 order. The design is ASAP7 at 1.0 GHz: a top `fia` with 16 SRAMs and four
 placements of one hardened partition `fia_plane`.
 
-![Placed top level](runs/fia_place.png)
+![Routed partition](runs/fia_plane_route.png)
 
-The placed top (run `top-place-6`, commit b2d1346): the four partitions on the south edge,
-the plane queues on the flanks and the resequencing banks in the centre.
+The routed partition (run `plane-route-1`, layout made by the flow at commit 521a736): 20,688 logic
+cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The placed top
+is in `runs/fia_place.png` (run `top-place-6`, commit b2d1346).
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, protocol models,
-constraints and the flow through global placement exist at full size for
-both levels. Clock trees, routing, GDS and the full `signoff` run have not
-been done. Every miss that a check measures stands in `signoff/pending`, and is marked **open** below.
+The design is **not signed off**. The partition `fia_plane` is routed, streamed to GDS and
+has a full `signoff` run: SIGNOFF FAIL, with DRC, LVS, routing, IR drop, power, setup,
+equivalence, bench, coverage and mutants passing, and hold and gate simulation open. The
+top `fia` has clock trees and hold repair but is not routed, so it has no GDS and no full
+`signoff` run. The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
+change needs a reason recorded in `runs/`. Every miss that a check measures stands in
+`signoff/pending`, and is marked **open** below.
 
 The targets of the specification against what has been measured are given
 below. Each figure names its run (see `runs/README.rst`) and the commit it was
@@ -31,37 +35,41 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 90.0% (27 of 30), 70.0% (14 of 20) | `ci-2` (`make test`), 9571388 |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 90.0% (27 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `ci-2`, 9571388; `plane-signoff-1`, 521a736 |
+| Code coverage, lines and branches | 90% | top 99.3%, 99.2%; partition 99.5%, 99.5% | `coverage-1`, 6f0216e |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition placed timing, core_clk, SS, 5% OCV | about 5% of the period | +137.9 ps, no TNS | `plane-place-3`, 9571388 |
-| Top placed timing, core_clk, SS, 5% OCV | about 5% of the period | +0.5 ps, no TNS | `top-place-6`, b2d1346 |
-| Partition utilization | 62% | 59.3% placed, aimed to land near 62% after the tree | `plane-place-3`, 9571388 |
-| Channels between partitions | at most 10 um | 7.992 um | `top-place-6`, b2d1346 |
-| Partition cells | about 21,000 (ceiling 42,000) | 21,874 synthesized | `plane-place-3`, 9571388 |
+| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +22.0 ps SS; hold -228.0 ps functional and -370.3 ps shift at SS, **open** | `plane-signoff-1`, 521a736 |
+| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-1`, 521a736 |
+| Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
+| Partition gate simulation | every run passes from random starts | `protocol` counts one late cell more than in RTL, **open** | `plane-gatesim-3`, working tree after 521a736 |
+| Top timing after clock tree and hold repair | met | hold -181.6 ps at FF after 10,846 hold buffers, **open** | `top-cts-1`, 521a736 |
+| Top routing, GDS, full `signoff` | SIGNOFF PASS | not reached: global routing still in overflow passes, **open** | `top-cts-1`, 521a736 |
+| Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
+| Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
-| Scan chain length | about 1,500 flops | 1,626 partition (`plane-place-3`, 9571388), 1,619 top (`top-place-6`, b2d1346), **open** |
-| SLVT share of cells | at most 32% | 5.0% partition, 9.8% top, at synthesis | `plane-place-3` and `ci-2`, 9571388 |
-| Setup and hold uncertainty, port budgets, derates | as specified | in the SDC of both modes, early sign-off passes on both levels | `ci-2` (`make test`), 9571388 |
-| Clock skew and insertion delay | 80 / 100 ps, 350 to 700 ps | not measured: no clock tree yet | |
-| Static IR drop | 2% top, 1% partition | not measured | |
-| Routing, DRC, LVS, full `signoff` | SIGNOFF PASS | not run | |
-| Crossing report by clock pair, mode and corner | all slacks non-negative | not run | |
-| Top placement gates (constrained endpoints, macro legality) | none unconstrained | 1,036 SerDes transmit endpoints unconstrained through the partition view, **open** | `top-place-6`, b2d1346 |
-| Top placed timing, receive clocks | within 5% of 4 ns | -38 to -195 ps on scan_in paths into a partition in functional mode, **open** | `top-place-6`, b2d1346 |
+| Scan chain length | about 1,500 flops | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean | `plane-route-1`, `top-cts-1`, 521a736 |
+| SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
+| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 469 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-cts-1`, `plane-signoff-1`, 521a736 |
+| Clock skew against divided clocks | 80 ps | host_clk 297 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-cts-1`, `plane-signoff-1`, 521a736 |
+| Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
+| Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
-with `read_slang`, Verilator 5, and `make`. `make model` also needs the
-Debian package `rumur` and a C compiler.
+with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), OpenSTA (`sta`) and `make`. `make model` also needs
+the Debian package `rumur` and a C compiler.
 
 ## Use
 
 The test command is `make test`. It runs the function checks of `signoff`
-(lock, design, testbench), the partition's flow through global placement with
-its gates, the top's synthesis, the early sign-off of both levels and the
-floorplan check. `.ci/run` installs what is missing and calls it.
+(lock, design, testbench, coverage, mutants), the partition's flow through
+placement with its gates, the top's synthesis, the early sign-off of both
+levels and the floorplan check. `.ci/run` installs what is missing and calls
+it.
 
 | Target | What it does |
 |---|---|
@@ -69,9 +77,18 @@ floorplan check. `.ci/run` installs what is missing and calls it.
 | `make bench` | the testbench under `signoff` |
 | `make model` | the two Murphi protocol models |
 | `make place-plane`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
-| `make abstract-plane` | LEF and one Liberty view a corner of the placed partition |
+| `make gds-plane`, `make gds-top` | clock trees, hold repair, routing, fill and GDS of a level |
+| `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
 | `make report-plane`, `make report-top` | placed timing by clock, both modes, slow corner |
-| `make signoff` | `signoff run` of both levels |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` of each, then the four-state reset check, the scan flush, the physical report and flat timing with its crossing and clock reports |
+
+The project's own checks are `scripts/xcheck/run.sh` (four-state reset
+check in Icarus), `scripts/scan_flush/run.sh` (chain trace and shift of
+every chain on a final netlist), `scripts/physical/physical.sh` (partition
+utilization, channel widths, SLVT share) and `scripts/timing/flat_sta.sh`
+(flat timing of both levels' final netlists with each partition's SPEF, the
+crossing report by clock pair, and clock skew and insertion), each failing on
+a missing input or report section. `signoff` does not measure these.
 
 Every stage writes a database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `build/` is best made a link to a cache folder.
