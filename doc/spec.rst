@@ -1238,6 +1238,19 @@ and the macros above them. The core is inset 4.32 um on every side::
     width   4.32 + 4 x 98.28 + 3 x 7.992 + 0.864 + 4.32    = 426.6 um
     height  4.32 + 72.9 + 8 + 97.6 + 26.16 + 4.32          = 213.3 um
 
+The routed partition holds 4,562 um2 of cells, 67.5% of its core (run
+*First full pass*), against the 62% that the outline was derived for. At
+62% its core grows to 100.008 x 73.71 um (1,852 sites by 273 rows) and its
+outline to 102.168 x 75.87 um, and with the top's band unchanged the die
+becomes::
+
+    width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32         = 441.3 um
+    height  4.32 + 75.87 + 8 + 97.6 + 26.16 + 4.32         = 216.3 um
+
+That is about 95,400 um2 at 2.04:1. The top's band is derived again once
+the top routes, since its first global routing did not clear overflow. The
+layouts so far use the outline above.
+
 The partitions stand 7.992 um apart, a pitch of 106.272 um (246 times
 0.432 um), which keeps every copy on the site grid and on the M5 tracks of
 its pins. The 0.864 um left over is the rounding of the core to the grid.
