@@ -145,7 +145,11 @@ physical-1         521a736     partition 67.5% (fail), SLVT 4.9% and 7.6%, chann
 plane-gatesim-2    working     the window assertion no longer fires before reset, since the
                                testbench holds assertions off until ``rst_n`` rises; the new
                                transmit check flagged the first sample of a random start
-plane-gatesim-3    working     after the check skips its first sample: see the open items
+plane-gatesim-3    3c8fef5     after the check skips its first sample: 0 of 22 runs pass. From
+                               all ones the host port is ready and valid in the first cycles of
+                               reset; ``protocol`` counts 10 late cells against 9 from one random
+                               start and from all ones; ``plane_reset`` does not drain from
+                               another. All are open.
 =================  ==========  ==================================================================
 
 The testbench now also fails when a ``serdesN_tx_data`` word changes
