@@ -142,6 +142,10 @@ scan-flush-1       521a736     routed partition: 4 chains, all streams come out 
                                seen to fail on a chain with one SI pin moved and with one SE
                                tied low
 physical-1         521a736     partition 67.5% (fail), SLVT 4.9% and 7.6%, channels 7.992 um
+scan-flush-2       3c8fef5     top after hold repair (netlist of ``6_shift.odb``) with the routed
+                               partition: 23 of 24 chains flush clean; chain 23 (1,671 flops)
+                               gives 861 wrong bits from shift 1,673, at the end of the chain
+                               where the egress registers hang on the cloned host clock mux
 plane-gatesim-2    working     the window assertion no longer fires before reset, since the
                                testbench holds assertions off until ``rst_n`` rises; the new
                                transmit check flagged the first sample of a random start
