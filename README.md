@@ -48,7 +48,7 @@ made from.
 | Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
-| Scan chain length | about 1,500 flops | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean | `plane-route-1`, `top-cts-1`, 521a736 |
+| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean, and the top after hold repair fails chain 23 on the cloned host clock mux, **open** | `plane-route-1`, `top-cts-1`, 521a736; `scan-flush-2`, 3c8fef5 |
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
 | Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 469 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-cts-1`, `plane-signoff-1`, 521a736 |
 | Clock skew against divided clocks | 80 ps | host_clk 297 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-cts-1`, `plane-signoff-1`, 521a736 |
