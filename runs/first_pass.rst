@@ -122,9 +122,9 @@ placement, exceptions and sdc, and failed ``constrained``: 513 registers
 behind the host output clock gate have no clock. Timing repair at placement
 had cloned the host clock mux (``clone_1_u_clocking.u_host_mux.u_mux``), and
 ``host_clk`` is defined on the original alone. Every ``repair_timing`` now
-runs with ``-skip_gate_cloning``. Global routing spent over 90 minutes in
-overflow passes, and the top was not detailed-routed in this pass, so it has
-no GDS, no full sign-off run and no flat timing.
+runs with ``-skip_gate_cloning``. Global routing was stopped after two hours
+in overflow passes, and the top was not detailed-routed in this pass, so it
+has no GDS, no full sign-off run and no flat timing.
 
 Own checks and coverage
 -----------------------

@@ -43,7 +43,7 @@ made from.
 | Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
 | Partition gate simulation | every run passes from random starts | 0 of 22: host port active in the first cycles of reset from all ones, `protocol` one late cell more and `plane_reset` not drained from some random starts, **open** | `plane-gatesim-3`, 3c8fef5 |
 | Top timing after clock tree and hold repair | met | hold -181.6 ps at FF after 10,846 hold buffers, **open** | `top-cts-1`, 521a736 |
-| Top routing, GDS, full `signoff` | SIGNOFF PASS | not reached: global routing still in overflow passes, **open** | `top-cts-1`, 521a736 |
+| Top routing, GDS, full `signoff` | SIGNOFF PASS | not reached: global routing stopped after two hours in overflow passes, **open** | `top-cts-1`, 521a736 |
 | Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
 | Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
