@@ -58,4 +58,5 @@ top's synthesis, the early sign-off of both levels and the floorplan check,
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
 top and partition of runs ``top-place-6`` and ``plane-place-3``, and
-``fia_plane_route.png`` is the routed partition of run ``plane-route-1``.
+``fia_plane_route.png`` is the routed partition of run ``plane-route-1``,
+and ``fia_place_pass1.png`` the top placed for run ``top-cts-1``.

@@ -14,7 +14,8 @@ placements of one hardened partition `fia_plane`.
 
 The routed partition (run `plane-route-1`, layout made by the flow at commit 521a736): 20,688 logic
 cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The placed top
-is in `runs/fia_place.png` (run `top-place-6`, commit b2d1346).
+is in `runs/fia_place.png` (run `top-place-6`, commit b2d1346), and the top placed for this
+pass, before its tree, in `runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736).
 
 ## Status
 
@@ -52,6 +53,8 @@ made from.
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
 | Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 469 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-cts-1`, `plane-signoff-1`, 521a736 |
 | Clock skew against divided clocks | 80 ps | host_clk 297 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-cts-1`, `plane-signoff-1`, 521a736 |
+| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate have no clock, since placement repair cloned the host clock mux that `host_clk` is defined on, **open** | `top-early-1`, 521a736 |
+| Top receive-clock paths after the tree | within the one-period bound | scan_in into a partition chain that starts on a receive flop -29.8 ps at SS, **open** | `top-cts-1`, 521a736 |
 | Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
 
