@@ -110,6 +110,16 @@ proc repair_hold_stage {input mode name} {
     set ::clock_tree_built 1
     load_stage_mode $input FF $mode
     estimate_parasitics -placement
+    # Nets that a level leaves to the block behind them keep no hold buffer
+    if {[info exists settings(hold_untouched_ports)]} {
+        set untouched 0
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {![string match $settings(hold_untouched_ports) [$bterm getName]]} { continue }
+            [$bterm getNet] setDoNotTouch 1
+            incr untouched
+        }
+        puts "nets left without hold repair: $untouched"
+    }
     repair_timing -hold -hold_margin $settings(hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
     global_connect

@@ -22,7 +22,13 @@ set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_r
 if {![info exists settings(skip_pin_access)]} {
     pin_access
 }
-global_route -congestion_iterations 50 -verbose \
+# A level may keep its overflow for the detailed router, so that the
+# congestion report and the picture show where it lies.
+set congestion {}
+if {[info exists settings(route_allow_congestion)]} {
+    set congestion -allow_congestion
+}
+global_route -congestion_iterations 50 -verbose {*}$congestion \
     -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 
