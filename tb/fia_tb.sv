@@ -45,7 +45,7 @@ module fia_tb;
     // Ports
     // ------------------------------------------------------------------------
     logic         core_clk = 1'b0;
-    logic         rst_n    = 1'b0;
+    logic         rst_n    = 1'b1;
     logic         sync_in  = 1'b0;
     logic [47:0]  time_in  = '0;
     logic         host_clk;
@@ -1519,6 +1519,10 @@ module fia_tb;
             fabric.hold_next[source]  = 96 + 8 * (trial / PLANES);
             wait_ns(300);
         end
+
+        // A hold that found the source's window spent stays armed and
+        // would catch a later cell after the count is taken.
+        fabric.hold_next[source] = -1;
         fabric.source_on[source] = 1'b0;
         wait_ns(800);
         expect_late = fabric.late_toward_local;
@@ -1726,11 +1730,20 @@ module fia_tb;
         close_run(1'b1);
     endtask
 
+    // Power-on reset falls just after time zero. Held low from time zero,
+    // it would never fall, and the synchronizers' asynchronous clear would
+    // never act on a gate-level run's random start.
+    initial begin : power_on_reset
+        #0.25;
+        rst_n = 1'b0;
+    end
+
     // RTL assertions are held off until the first reset is released, since
     // a gate-level run starts every register at a random value and each
     // unit's reset copy follows the port a few cycles late.
     initial begin : assertion_start
         $assertoff;
+        wait (rst_n === 1'b0);
         wait (rst_n === 1'b1);
         $asserton;
     end
