@@ -388,9 +388,13 @@ Addr     Name                  Acc   Reset       Function
 0x4C     ``CELLS_LATE``        RC    0           received cells outside the window (late or duplicate)
 0x50     ``CELLS_UNKNOWN``     RC    0           received data cells from an untracked source or one that
                                                  has not acknowledged the FIA's current request
-0x54     ``CELLS_DISCARDED``   RC    0           ingress data cells discarded with their credit returned:
-                                                 no usable plane, peer not acknowledged, or the
-                                                 FIA's drain or hold toward the peer (section 8.4)
+0x54     ``CELLS_DISCARDED``   RC    0           ingress data cells discarded. Toward a peer not
+                                                 acknowledged or in the FIA's drain or hold toward it
+                                                 (section 8.4), a cell takes no sequence number and
+                                                 its credit is returned at once. With no usable
+                                                 plane, a cell keeps its sequence number and its
+                                                 credit returns once the peer has skipped that
+                                                 number at its deadline.
 0x58     ``CELLS_FLUSHED``     RC    0           cells lost from a plane queue by its soft reset
 0x5C     ``COUNTS_REJECTED``   RC    0           release counts that would take more than is outstanding
 0x60     ``BAD_TYPE``          RC    0           ingress cells of a reserved type

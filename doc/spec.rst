@@ -137,13 +137,24 @@ resequencing window, and must send a data cell only against a credit. A cell
 sent without a credit is still sent and counted, and an assertion flags it in
 simulation.
 
-A data cell toward a destination that is not open for data is discarded,
-counted in ``CELLS_DISCARDED``, and its credit is returned to the TM at once.
-A destination is not open until it has acknowledged this FIA's restart, nor
-while this FIA is acting on a restart request from it (section 2.9). The same
-is done when no plane is usable because all planes are disabled or in soft
-reset. A discarded cell takes no sequence number. A cell of a reserved type
+A data cell toward a destination that is not open for data is discarded by
+the sequencer, counted in ``CELLS_DISCARDED``, and its credit is returned to
+the TM at once. Such a cell takes no sequence number. A destination is not
+open until it has acknowledged this FIA's restart, nor while this FIA is
+acting on a restart request from it (section 2.9). A cell of a reserved type
 is dropped and counted in ``BAD_TYPE``, and no credit is returned for it.
+
+When no plane is usable because every plane is disabled or in soft reset, a
+data cell toward an open destination is numbered as usual and then
+discarded by the spray (section 2.3). It is counted in ``CELLS_DISCARDED``,
+it keeps its sequence number and it stays in the outstanding count, so no
+credit is returned for it then. The spray takes this decision from the
+``PLANE_ENABLE`` and ``PLANE_RESET`` bits of the previous ``core_clk``
+cycle. The destination skips the missing number at its deadline and counts
+it in its own ``CELLS_LOST`` (section 2.6.5). The credits come back with
+the release counts that cover the skips (section 2.2). A run of n such cells
+is skipped in n deadlines, and a TM that spent every credit toward a
+destination during the reset can send nothing toward it until then.
 
 2.2 Credits
 -----------
@@ -979,8 +990,10 @@ unknown source                     dropped at word 0, from an untracked source o
 count above the outstanding        discarded, the last count is kept                     ``COUNTS_REJECTED``
 reserved type at ingress           dropped, no credit returned                           ``BAD_TYPE``
 ingress cell with no carrier       discarded, credit returned at once, when the peer     ``CELLS_DISCARDED``
-                                   has not acknowledged, during the drain or hold
-                                   toward it, or with no usable plane
+                                   has not acknowledged or during the drain or hold
+                                   toward it
+ingress cell with no usable plane  discarded after numbering, credit returned once       ``CELLS_DISCARDED``
+                                   the peer has skipped the number at its deadline
 =================================  ====================================================  ======================
 
 Tail loss, where the last cells of a burst are lost and no later cell

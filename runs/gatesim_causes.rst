@@ -251,3 +251,66 @@ The following was not done or not checked.
   four-state miss, and it does not appear in the netlist runs.
 - Starts other than all ones, seeds 1 to 8 and the zero starts named above
   were not run.
+
+7 Plane reset drain, fix and results
+------------------------------------
+
+The fix of section 4 was taken in the documents and the testbench, and no
+RTL changed. Section 2.1 of the specification and the ``CELLS_DISCARDED``
+row of the interface specification now say that a data cell toward an open
+destination that finds no usable plane is numbered by the sequencer, then
+discarded by the spray and counted. It keeps its sequence number and its
+outstanding count, and its credit returns once the destination has skipped
+the number at its deadline. The error table of section 5 of the
+specification was split in the same way.
+
+``run_plane_reset`` now calls ``await_recovery`` after plane 2 alone and
+again after all four planes, once their links have locked and with traffic
+still on. The task notes the time and waits, for at most 10 us, until no
+peer holds a cell in either scoreboard that was accepted or due before that
+time. A later delivered cell then retires the lost ones, as it always has.
+Each peer that is past its older cells has ``local_loss_ok`` cleared, so a
+skip or a missing cell after the reset fails the run. Before, the flag stayed
+set from the first reset to the end. The skip check after the drain also
+asks the far ends to skip at least ``CELLS_FLUSHED`` plus
+``CELLS_DISCARDED`` cells, since discarded cells keep their numbers. The
+waits are printed, as in seed 3 on the synthesized netlist::
+
+    plane reset: every peer past its older cells 250 ns after the mark
+    plane reset: every peer past its older cells 2600 ns after the mark
+    FIGURE cycles 16132
+    BENCH PASS
+
+The results before and after are given in the following table. The RTL row
+is a build of the top's testbench with the partition in RTL, run from a zero
+start, all ones and seeds 1 to 8.
+
+============================  =====================================  ================================
+Check                         Before                                 After
+============================  =====================================  ================================
+``bench`` of ``fia``          18 of 18, ``bench-tbfix-1``            18 of 18, ``bench-planereset-1``
+ingress, egress (%)           96.61, 95.38                           96.61, 95.38
+``gatesim`` of ``fia_plane``  20 of 22, ``plane-gatesim-4``          22 of 22, ``plane-gatesim-5``
+``plane_reset``, gate runs    4 of 8 (seed 3, all ones fail)         8 of 8
+``plane_reset``, RTL runs     3 of 10 (seeds 3 to 8, all ones fail)  10 of 10
+============================  =====================================  ================================
+
+The check was shown to fail on a loss outside the reset. A copy of the
+testbench drops one data cell toward a far end on its plane 500 ns after the
+second wait. From a zero start it fails::
+
+    BAD INPUT t=12079: data cell seq 95 toward FIA 7 dropped on its plane
+    BENCH FAIL t=12435 ns: FIA 7 skipped seq 95 from the local FIA at its deadline
+
+From seed 3 it fails in the same way on seq 91 toward FIA 24. The same drop
+in a copy of the previous testbench, 2,000 ns after the locks, passes from a
+zero start (seq 100 toward FIA 15 dropped at 11,883 ns, ``BENCH PASS``),
+because the flag was still set and the counter check allows 20 uncounted
+cells. The copies were built outside the repository and were not kept.
+
+Run ``plane-gatesim-5`` ends in ``SIGNOFF FAIL`` on its own pending item,
+``nothing fails under the pending row fia_plane:gatesim:*: remove the row``.
+That row and the README's list of gate simulation misses are out of date
+and were left as they are. The gate runs cover seeds 1 to 3 and all ones,
+so seeds 4 to 8 were checked in RTL only, and coverage and mutants were not
+run again.

@@ -1074,6 +1074,47 @@ module fia_tb;
     // ------------------------------------------------------------------------
     // plane_reset: one plane, then all four, in mid-traffic
     // ------------------------------------------------------------------------
+    // A cell lost in a plane reset is retired only when a later cell of the same pair passes it,
+    // and its credit or window comes back only at a deadline. Traffic therefore stays on until
+    // each peer has nothing older than the mark left, and losses are checked again from then on.
+    function automatic bit behind(int peer, longint mark);
+        foreach (fabric.from_local[peer][index]) begin
+            if (fabric.from_local[peer][index].accepted < mark) begin
+                return 1'b1;
+            end
+        end
+        foreach (fabric.toward_local[peer][index]) begin
+            if (fabric.toward_local[peer][index].arrival < mark && !fabric.toward_local[peer][index].doomed
+                && !fabric.toward_local[peer][index].maybe_lost) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic await_recovery(longint limit);
+        longint mark;
+        string  stuck;
+        mark = fabric.now;
+        do begin
+            wait_ns(50);
+            stuck = "";
+            for (int peer = 0; peer < PEERS; peer++) begin
+                if (behind(peer, mark)) begin
+                    stuck = {stuck, $sformatf(" %0d", peer)};
+                end
+                else begin
+                    fabric.local_loss_ok[peer] = 1'b0;
+                end
+            end
+            if (stuck != "" && fabric.now - mark > limit) begin
+                fabric.fail($sformatf("cells from before the plane reset still waiting after %0d ns, peers%s",
+                                      limit, stuck));
+            end
+        end while (stuck != "");
+        $display("plane reset: every peer past its older cells %0d ns after the mark", fabric.now - mark);
+    endtask
+
     task automatic run_plane_reset();
         logic [31:0] value;
         int          seen;
@@ -1111,8 +1152,12 @@ module fia_tb;
             fabric.fail("plane 2 transmit link did not come back after its soft reset");
         end
         fabric.tx_zero_allowed[2] = 1'b0;
+        await_recovery(10000);
 
         // All four: ingress keeps going, cells are discarded and counted
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b1;
+        end
         zero_allowed(1'b1);
         tx_grace(fabric.now + 5000);
         for (int plane = 0; plane < PLANES; plane++) begin
@@ -1138,10 +1183,11 @@ module fia_tb;
         end
         wait_ns(1000);
         zero_allowed(1'b0);
+        await_recovery(10000);
         drain(20000);
         fabric.close_from_local();
 
-        // Discarded cells may or may not hold a sequence number, so the far ends skip them or never miss them
+        // Cells discarded with no usable plane keep their numbers, so the far ends skip them
         read(REG_CELLS_FLUSHED, value);
         flushed = value;
         read(REG_CELLS_DISCARDED, value);
@@ -1151,10 +1197,11 @@ module fia_tb;
             fabric.fail($sformatf("CELLS_FLUSHED %0d and CELLS_DISCARDED %0d, %0d TM cells never arrived",
                                   flushed, value, fabric.missing_from_local));
         end
-        if (fabric.skipped_from_local - base_skipped < flushed
+        if (fabric.skipped_from_local - base_skipped < flushed + longint'(value)
             || fabric.skipped_from_local - base_skipped > fabric.missing_from_local) begin
-            fabric.fail($sformatf("far ends skipped %0d cells, CELLS_FLUSHED %0d, %0d never arrived",
-                                  fabric.skipped_from_local - base_skipped, flushed, fabric.missing_from_local));
+            fabric.fail($sformatf("far ends skipped %0d cells, CELLS_FLUSHED %0d and CELLS_DISCARDED %0d, %0d never arrived",
+                                  fabric.skipped_from_local - base_skipped, flushed, value,
+                                  fabric.missing_from_local));
         end
         expect_discarded = value;
         skip_adjust      = fabric.skipped_from_local - base_skipped - flushed;
