@@ -43,12 +43,18 @@ set settings(hold_untouched_ports) {serdes*_rx_data*}
 set settings(skip_shift_hold)     1
 set settings(route_adjustment)    0.25
 set settings(route_allow_congestion) 1
+set settings(route_congestion_passes) 15
+
+# The first pass's global routing dropped the rule of one clock net after
+# another, each time with a full set of overflow passes, for over an hour.
+set settings(clock_rule_off)      1
 set settings(skip_pin_access)     1
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The partition's first passes took 29 minutes to reach 2,010 markers from
-# 10,536. The top stops after three passes, and what remains is listed.
-set settings(route_iterations)    3
+# The partition's first two passes took 50 minutes to reach 2,010 markers
+# from 10,536, and the top has 13 times its wire length at global routing.
+# The top stops after two passes, and what remains is listed.
+set settings(route_iterations)    2
 

@@ -16,10 +16,11 @@ set settings(mode_sdc)      {func constraints/fia.func.sdc shift constraints/fia
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The partitions' row sets the width and the plane queue stacks the band
-# above it. The specification derives both.
-set settings(die_area)        {0 0 426.600 213.300}
-set settings(core_area)       {4.320 4.320 422.280 208.980}
+# The partitions' row sets the width. The band above them holds the SRAMs
+# and a 43.2 um strip over them for the top's logic, which its first
+# global routing showed to be needed. The specification derives both.
+set settings(die_area)        {0 0 426.600 256.500}
+set settings(core_area)       {4.320 4.320 422.280 252.180}
 set settings(site)            asap7sc7p5t
 set settings(tap_cell)        TAPCELL_ASAP7_75t_L
 set settings(tap_distance)    25
@@ -60,7 +61,8 @@ set settings(sync_first_stage) {*_sync.stage1*}
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
-set settings(place_density)     0.60
+set settings(place_density)     0.50
+set settings(legal_reach)       {2000 400}
 set settings(case_inputs)       {test_mode}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M7

@@ -102,11 +102,38 @@ set banks [instances_of fakeram_256x128]
 set pair_w [expr {2 * $bank_w + $settings(bank_channel)}]
 set pairs [expr {[llength $banks] / 2}]
 set span [expr {$pairs * $pair_w + ($pairs - 1) * $settings(bank_pair_gap)}]
-set x [expr {($core_x0 + $core_x1 - $span) / 2.0}]
-set y [expr {$band_y + $halo}]
+set bank_x0 [expr {($core_x0 + $core_x1 - $span) / 2.0}]
+set x $bank_x0
+
+# The banks stand halfway up the band, so that the write side's logic has
+# room below them and the release side's above.
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set y [expr {($band_y + $core_y1 - $bank_h) / 2.0}]
 foreach {west east} $banks {
     place_at $west $x $y MY
     place_at $east [expr {$x + $bank_w + $settings(bank_channel)}] $y R0
+    set x [expr {$x + $pair_w + $settings(bank_pair_gap)}]
+}
+
+# Channels and gaps between the bank SRAMs are kept for their pins' wires.
+# With logic placed in them, global routing overflowed on M2 and M4, which
+# the SRAMs block on both sides. The blockages are soft, so that repair
+# buffers on the pins' nets can still stand there.
+set x $bank_x0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set channel_x0 [expr {$x + $bank_w}]
+    set channel_x1 [expr {$channel_x0 + $settings(bank_channel)}]
+    set block_y1 [expr {$y + $bank_h}]
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_x0] \
+        [ord::microns_to_dbu $y] [ord::microns_to_dbu $channel_x1] [ord::microns_to_dbu $block_y1]]
+    $blockage setSoft
+    if {$pair < $pairs - 1} {
+        set gap_x0 [expr {$x + $pair_w}]
+        set gap_x1 [expr {$gap_x0 + $settings(bank_pair_gap)}]
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $gap_x0] \
+            [ord::microns_to_dbu $y] [ord::microns_to_dbu $gap_x1] [ord::microns_to_dbu $block_y1]]
+        $blockage setSoft
+    }
     set x [expr {$x + $pair_w + $settings(bank_pair_gap)}]
 }
 

@@ -17,6 +17,19 @@ set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_r
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
+# The tree's double-spaced rule costs tracks that a crowded level lacks.
+# The router would drop it net by net, rerouting the whole level each
+# time, so such a level drops it before routing.
+if {[info exists settings(clock_rule_off)]} {
+    set plain 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} { continue }
+        $net setNonDefaultRule NULL
+        incr plain
+    }
+    puts "nets without their non-default rule: $plain"
+}
+
 # Pin access ahead of global routing took 6 minutes on a partition, and the
 # detailed router repeats it, so a level can leave it out.
 if {![info exists settings(skip_pin_access)]} {
@@ -28,7 +41,8 @@ set congestion {}
 if {[info exists settings(route_allow_congestion)]} {
     set congestion -allow_congestion
 }
-global_route -congestion_iterations 50 -verbose {*}$congestion \
+set passes [expr {[info exists settings(route_congestion_passes)] ? $settings(route_congestion_passes) : 50}]
+global_route -congestion_iterations $passes -verbose {*}$congestion \
     -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -237,7 +237,13 @@ if {$settings(place_repair_timing)} {
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-detailed_placement
+# A level whose repair buffers can land between macros gives the legalizer
+# a longer reach.
+set legal_reach {}
+if {[info exists settings(legal_reach)]} {
+    set legal_reach [list -max_displacement $settings(legal_reach)]
+}
+detailed_placement {*}$legal_reach
 estimate_parasitics -placement
 
 # Legalization moves cells off their repaired spots, so the top repairs
@@ -247,7 +253,7 @@ if {$settings(place_repair_timing)} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning
     unset_case_analysis [get_ports scan_en]
     global_connect
-    detailed_placement
+    detailed_placement {*}$legal_reach
     estimate_parasitics -placement
 }
 
