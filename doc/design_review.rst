@@ -69,7 +69,7 @@ R7     high      Top registers at 300 ps and partition         ``core_clk`` reac
                                                                                                              routed.
 R8     high      21,000 cells with 4,500 scan flops need       Partition outline and die derived again from  First synthesis: 21,874 cells, 3,432 um2. Run
                  about 3,500 um2, which is 89 to 96% of a 78   the first synthesis and placement: 98.28 x    first-pass, routed partition: 4,589 um2 in
-                 x 48 um partition, not 62%.                   72.9 um partitions in a 426.6 x 213.3 um die  the 96.12 x 70.74 um core, 67.5% against 62%,
+                 x 48 um partition, not 62%.                   72.9 um partitions in a 426.6 x 256.5 um die  the 96.12 x 70.74 um core, 67.5% against 62%,
                                                                (section 8).                                  after 5,375 hold buffers. Open.
 
 

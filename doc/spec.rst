@@ -1245,31 +1245,41 @@ estimate until the clock tree has been built.
 8.2 Die
 -------
 
-The die is 426.6 x 213.3 um (2.0:1), derived from the row of partitions
-and the macros above them. The core is inset 4.32 um on every side::
+The die is 426.6 x 256.5 um (1.66:1), derived from the row of partitions,
+the macros above them and the top's logic. The core is inset 4.32 um on
+every side::
 
     width   4.32 + 4 x 98.28 + 3 x 7.992 + 0.864 + 4.32    = 426.6 um
-    height  4.32 + 72.9 + 8 + 97.6 + 26.16 + 4.32          = 213.3 um
+    height  4.32 + 72.9 + 8 + 97.6 + 69.36 + 4.32          = 256.5 um
+
+The first outline was 213.3 um high (2.0:1), with 26.16 um of band above
+the SRAMs. At that height the top's cells after hold repair filled about
+69% of the 25,400 um2 that partitions, macros and halos leave, and global
+routing ended with an overflow of 153,940 around the resequencing banks
+(run *Top routing*). The band above the SRAMs was then raised by 43.2 um,
+two pitches of the M8 and M9 straps, which gives the top 43,400 um2 of free
+core and puts its placed cells at about 50% of it. The outline departs from
+the roughly 2:1 of the plan because the top holds four times its planned
+cell count.
 
 The routed partition holds 4,562 um2 of cells, 67.5% of its core (run
 *First full pass*), against the 62% that the outline was derived for. At
 62% its core grows to 100.008 x 73.71 um (1,852 sites by 273 rows) and its
-outline to 102.168 x 75.87 um, and with the top's band unchanged the die
-becomes::
+outline to 102.168 x 75.87 um, and the die then becomes::
 
     width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32         = 441.3 um
-    height  4.32 + 75.87 + 8 + 97.6 + 26.16 + 4.32         = 216.3 um
+    height  4.32 + 75.87 + 8 + 97.6 + 69.36 + 4.32         = 259.5 um
 
-That is about 95,400 um2 at 2.04:1. The top's band is derived again once
-the top routes, since its first global routing did not clear overflow. The
-layouts so far use the outline above.
+That is about 114,500 um2 at 1.70:1. The layouts so far use the outline
+above, with the partition as routed.
 
 The partitions stand 7.992 um apart, a pitch of 106.272 um (246 times
 0.432 um), which keeps every copy on the site grid and on the M5 tracks of
 its pins. The 0.864 um left over is the rounding of the core to the grid.
 In height, 8 um separates the partitions from the band above, 97.6 um is a
-queue stack of two SRAMs with its halos, and 26.16 um remains on the north
-edge for the host links and the ingress and egress pipelines.
+queue stack of two SRAMs with its halos, and 69.36 um remains on the north
+edge for the host links, the ingress and egress pipelines and the logic
+that spreads out of the resequencing channels.
 
 The four partitions sit in a row on the south edge, their SerDes pins on
 their south edges directly above the die's SerDes pins. The top's band above
@@ -1299,10 +1309,11 @@ bank 0, pair 1 SRAMs 2 and 3 of bank 0, and pairs 2 and 3 the same of bank
 1. The two SRAMs of a pair face each other across a 12 um channel, and pairs
 stand 6 um apart, centred on the die. SRAMs have a 2 um halo.
 
-About 27,800 um2 of the top's core lies outside partitions, macros and
-halos. The top's 9,375 um2 of standard cells at synthesis fill about 34% of
-it before scan and repair (estimate from the synthesis area), so the die is
-set by the partitions and the macros, not by the top's logic.
+About 43,400 um2 of the top's core lies outside partitions, macros and
+halos. The plan's 9,375 um2 of top cells would have filled about 34% of the
+first outline's 27,800 um2, so that outline was set by the partitions and
+the macros. The top as synthesized, with 13,407 flops against 6,000
+planned, sets the height instead.
 
 8.3 Pins
 --------

@@ -21,7 +21,10 @@ top-place-1       ba67417    fia         placement    -529.6      -306.8      -4
 top-place-5       working    fia         placement    -237.7      -13.5       -48.2      not run   not run      not recorded
 top-place-6       b2d1346    fia         placement    +0.5         0           -48.2      not run   not run      about 12,900
 plane-route-1     521a736    fia_plane   routed       +22.0        0           -370.3     0         0            4,562
-top-cts-1         521a736    fia         hold repair  not judged   not judged  -181.6     not done  not run      not recorded
+top-cts-1         521a736    fia         hold repair  not judged  not judged  -181.6     not done  not run      not recorded
+top-grt-1         102c581    fia         global rt.   not judged  not judged  -181.6     153,940   not run      not recorded
+top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -131.2     85,748    not run      not recorded
+top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -39,6 +42,12 @@ The records are:
 - *First full pass: clock trees, routing and sign-off*: the flow's tree,
   hold and routing stages, the routed partition's sign-off run and the
   top's tree and hold repair.
+- *Top routing*: the causes of the top's global-routing overflow, the
+  raised outline and centred banks that cleared it, and the cloned host
+  clock mux.
+- *Partition gate simulation, causes of the misses*: the three testbench
+  and specification faults behind the partition's gate simulation misses,
+  and the runs after their fixes.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -56,7 +65,20 @@ top's synthesis, the early sign-off of both levels and the floorplan check,
 9.8% SLVT), and ``make report-plane`` on its placed partition gave run
 ``plane-place-3`` (21,874 cells, 5.0% SLVT at synthesis).
 
+The top's global-routing runs are the flow's own, with hold at the fast
+corner and estimated wires. ``top-grt-1`` and ``top-grt-2`` are single
+global routes of held databases with overflow allowed, to find where it
+lay. The function checks of ``signoff`` (lock, design, bench, coverage,
+mutants) ran on commit cc6cd96 with the testbench fixes (run
+``function-3``): 18 bench items, lines 98.9% and branches 98.5% by the
+design's own bench, mutants 93.3% of all and 70.0% of control. The
+partition's gate simulation passed 20 of 22 items after the first two
+testbench fixes (``plane-gatesim-4``) and 22 of 22 after the third
+(``plane-gatesim-5``).
+
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
 top and partition of runs ``top-place-6`` and ``plane-place-3``, and
 ``fia_plane_route.png`` is the routed partition of run ``plane-route-1``,
-and ``fia_place_pass1.png`` the top placed for run ``top-cts-1``.
+``fia_place_pass1.png`` the top placed for run ``top-cts-1``, and
+``fia_place_pass2.png`` the top placed in the raised outline with its banks
+centred, for run ``top-grt-3``.

@@ -44,6 +44,7 @@ set settings(skip_shift_hold)     1
 set settings(route_adjustment)    0.25
 set settings(route_allow_congestion) 1
 set settings(route_congestion_passes) 15
+set settings(skip_route_repair)   1
 
 # The first pass's global routing dropped the rule of one clock net after
 # another, each time with a full set of overflow passes, for over an hour.

@@ -29,6 +29,29 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $settings(cts_cluster_size) \
     -sink_clustering_max_diameter $settings(cts_cluster_diameter)
 
+# Where a gate drives a clock's macro and register sinks, the tree builder
+# clones the gate for the macro side. A generated clock defined on the gate
+# does not reach the clone, so its sinks move back to the gate's own net.
+foreach clone [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.*)$} [$clone getName] -> name]} { continue }
+    set original [$block findInst $name]
+    if {$original eq "NULL"} { continue }
+    set output ""
+    foreach iterm [$clone getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set clone_net [$output getNet]
+    set net [[$original findITerm [[$output getMTerm] getName]] getNet]
+    foreach sink [$clone_net getITerms] {
+        if {[$sink getInst] eq $clone} { continue }
+        $sink disconnect
+        $sink connect $net
+    }
+    puts "clock driver clone [$clone getName] merged into $name"
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -49,13 +49,19 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning -repair_tns 100
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
-estimate_parasitics -global_routing
+# Each repeater that repair adds reroutes its nets at once. On the top,
+# whose routing keeps some overflow, repair_design spent over 20 minutes in
+# its first iteration, so a level can leave repair to the routed database.
+if {![info exists settings(skip_route_repair)]} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
+        -repair_tns 100
+    global_connect
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+    estimate_parasitics -global_routing
+}
 
 report_stage 7_grt
 write_stage 7_grt

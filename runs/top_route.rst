@@ -1,0 +1,124 @@
+.. ============================================================================
+.. top_route.rst : global routing of the top and the outline it needed
+.. ============================================================================
+
+Top routing
+===========
+
+The first pass's global routing of the top was stopped after two hours in
+overflow passes (run ``top-cts-1``). This record follows the causes that
+the databases, the logs and the congestion reports showed, and the changes
+that each one led to. Every figure is from the flow's own stages at the slow
+corner, with the partition's views after global routing (``fia_plane_grt``).
+
+1 Hold buffers on the SerDes receive nets
+-----------------------------------------
+
+Each SerDes receive bit runs from its die pin straight up into the
+partition pin 4.32 um above it. The partition's SDC counts the receive data
+from the mean arrival of its receive tree, so the partition's view asks the
+top for 43 to 51 ps of hold at the fast corner (``hold_rising`` of
+``serdes_rx_data`` against ``serdes_rx_clk``). The top's hold repair put
+3,072 buffers on the 1,024 bits. No row lies under the partitions, so the
+first buffer of 718 bits stood within 20 um of the south edge, in the
+channels between partitions, and their wires filled the strip below the
+partitions.
+
+The receive registers' hold belongs in the partition, whose SDC should
+count that input from its clock pin, since the top runs ``rx_clk`` straight
+from its port. Until the partition is built again, the top's hold repair
+leaves these nets alone (``hold_untouched_ports``), and the miss stands in
+``signoff/pending``. Hold buffers fell from 10,846 to 8,798, and the
+legalized wire length grew 12% in hold repair against 20% before.
+
+2 The clock rule
+----------------
+
+The log of the first pass shows global routing dropping the tree's
+double-spaced rule from one clock net after another (GRT-0273), each time
+with a new set of overflow passes of about 2.5 minutes. The 216 nets with
+the rule now lose it before global routing (``clock_rule_off``).
+
+3 The band above the SRAMs
+--------------------------
+
+A global route of the held database of section 1, without the clock rule
+and with overflow allowed (run ``top-grt-1``), ended after five passes in 16
+minutes with the following congestion::
+
+    Layer   Usage    Overflow
+    M2      43.57%   31,500
+    M4      53.58%   61,609
+    M6      55.34%   28,935
+    Total   44.63%   153,940
+
+The overflow lay over the resequencing banks and the band above them (x 180
+to 340 um, y 60 to 180 um), on the banks' read data, the release unit's
+quarter inputs and the arbiters' write data. The top's cells after hold
+repair filled about 69% of the 25,400 um2 that the partitions, macros and
+halos left. The die was raised from 213.3 to 256.5 um, which adds a 43.2 um
+strip across the band, and the placement density went from 0.60 to 0.50.
+Placed cells then took 50% of 43,400 um2, hold repair added 7,072 buffers,
+and one pass of global routing left (run ``top-grt-2``)::
+
+    Layer   Usage    Overflow
+    M2      33.27%   20,256
+    M4      33.42%   49,542
+    M6      41.48%   11,417
+    Total   28.21%   85,748
+
+4 The bank channels
+-------------------
+
+The remaining overflow lay within the bank SRAMs' outline (x 180 to 280 um,
+y 80 to 180 um), on the horizontal layers, which the SRAMs block up to M4 on
+both sides of each channel. The placer had filled the 12 um channels and the
+6 um gaps between pairs with the resequencer's logic. The banks now stand
+halfway up the band, so that the write side's logic has room below them and
+the release side's above, and soft placement blockages keep logic out of
+the channels and gaps while repair buffers may still stand there. A first
+trial with hard blockages failed legalization (DPL-0036, 729 wire buffers
+that timing repair had put between the SRAMs).
+
+One pass of global routing on the new placement left an overflow of 28,342
+(M4 17,243, M6 6,793, M2 4,219), still on the banks' read data and in the
+queue channels. The flow's global routing stage (run ``top-grt-3``) then
+took 15 overflow passes in 44 minutes and ended with::
+
+    Layer   Usage    Overflow
+    M2      39.57%   0
+    M4      40.09%   17
+    M6      35.61%   802
+    Total   34.11%   837
+
+with 2,201,622 um of wire on 117,144 nets.
+
+Hold repair of that placement added 8,159 buffers and left -221.5 ps at the
+fast corner (a scan path into ``rx_data_q[190]``). The tree put the top's
+registers at 548.6 ps and ``host_clk``'s at 832.1 ps, against 479.1 and
+631.1 ps in the 213.3 um outline, since the tree now spans the taller band.
+
+5 Repair after global routing
+-----------------------------
+
+The stage's setup repair on global-routing parasitics had not finished the
+first iteration of ``repair_design`` after 20 minutes. Each repeater it adds
+reroutes its nets at once, and with overflow left the router reruns its
+overflow check each time. The run was stopped, and the top now leaves
+repair to the routed database (``skip_route_repair``).
+
+6 The cloned host clock mux
+---------------------------
+
+The early sign-off of the first pass found 513 registers without a clock
+behind ``u_egress.u_out_gate``, and the cause was put down to timing repair
+at placement. The databases of this pass show otherwise. ``5_place.odb``
+has no clone, and ``6_cts.odb`` has ``clone_1_u_clocking.u_host_mux.u_mux``
+driving only that clock gate. The tree builder splits a clock's macro and
+register sinks (``Clock net "host_clk" for macros has 2 sinks``), and where
+a gate drives the clock, it clones the gate for one side. ``host_clk`` is
+defined on the original mux alone. The tree stage now moves the sinks of
+such a clone back to the original's net and removes the clone (``clock
+driver clone clone_1_u_clocking.u_host_mux.u_mux merged into
+u_clocking.u_host_mux.u_mux``). The stages from the tree on were run again
+with it (run ``top-grt-4``).

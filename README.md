@@ -13,17 +13,20 @@ placements of one hardened partition `fia_plane`.
 ![Routed partition](runs/fia_plane_route.png)
 
 The routed partition (run `plane-route-1`, layout made by the flow at commit 521a736): 20,688 logic
-cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The placed top
-is in `runs/fia_place.png` (run `top-place-6`, commit b2d1346), and the top placed for this
-pass, before its tree, in `runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736).
+cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The top placed in
+the raised outline with its banks halfway up the band is in `runs/fia_place_pass2.png` (run
+`top-grt-3`), and the top of the first pass in `runs/fia_place_pass1.png` (run `top-cts-1`,
+commit 521a736).
 
 ## Status
 
 The design is **not signed off**. The partition `fia_plane` is routed, streamed to GDS and
 has a full `signoff` run: SIGNOFF FAIL, with DRC, LVS, routing, IR drop, power, setup,
-equivalence, bench, coverage and mutants passing, and hold and gate simulation open. The
-top `fia` has clock trees and hold repair but is not routed, so it has no GDS and no full
-`signoff` run. The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
+equivalence, bench, coverage and mutants passing and hold open. Its gate simulation has
+passed since the testbench fixes of `runs/gatesim_causes.rst`. The top `fia` is placed in a
+die raised to 426.6 x 256.5 um, has clock trees and hold repair, and routes globally with
+little overflow (`runs/top_route.rst`), but is not detailed-routed, so it has no GDS and no
+full `signoff` run. The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
 change needs a reason recorded in `runs/`. Every miss that a check measures stands in
 `signoff/pending`, and is marked **open** below.
 
@@ -36,24 +39,24 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 90.0% (27 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `ci-2`, 9571388; `plane-signoff-1`, 521a736 |
-| Code coverage, lines and branches | 90% | top 99.3%, 99.2%; partition 99.5%, 99.5% | `coverage-1`, 6f0216e |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `function-3`, cc6cd96; `plane-signoff-1`, 521a736 |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5% by the design's own bench; partition 99.5%, 99.5% | `function-3`, cc6cd96; `plane-signoff-1`, 521a736 |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, signed off, SS/TT/FF | setup and hold met | setup +22.0 ps SS; hold -228.0 ps functional and -370.3 ps shift at SS, **open** | `plane-signoff-1`, 521a736 |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-1`, 521a736 |
 | Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
-| Partition gate simulation | every run passes from random starts | 0 of 22: host port active in the first cycles of reset from all ones, `protocol` one late cell more and `plane_reset` not drained from some random starts, **open** | `plane-gatesim-3`, 3c8fef5 |
-| Top timing after clock tree and hold repair | met | hold -181.6 ps at FF after 10,846 hold buffers, **open** | `top-cts-1`, 521a736 |
-| Top routing, GDS, full `signoff` | SIGNOFF PASS | not reached: global routing stopped after two hours in overflow passes, **open** | `top-cts-1`, 521a736 |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96 |
+| Top timing after clock tree and hold repair | met | hold -221.5 ps at FF after 8,159 hold buffers, with the 1,024 SerDes receive bits left unrepaired, **open** | `top-grt-3` |
+| Top routing, GDS, full `signoff` | SIGNOFF PASS | global routing overflow 837 (802 on M6) after 15 passes; not detailed-routed, no GDS, no full `signoff` run, **open** | `top-grt-3` |
 | Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
 | Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
 | Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean, and the top after hold repair fails chain 23 on the cloned host clock mux, **open** | `plane-route-1`, `top-cts-1`, 521a736; `scan-flush-2`, 3c8fef5 |
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
-| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 469 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-cts-1`, `plane-signoff-1`, 521a736 |
-| Clock skew against divided clocks | 80 ps | host_clk 297 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-cts-1`, `plane-signoff-1`, 521a736 |
-| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate have no clock, since placement repair cloned the host clock mux that `host_clk` is defined on, **open** | `top-early-1`, 521a736 |
+| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 548.6 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-grt-3`; `plane-signoff-1`, 521a736 |
+| Clock skew against divided clocks | 80 ps | host_clk 283.5 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-grt-3`; `plane-signoff-1`, 521a736 |
+| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; the tree stage now merges the clone back, not yet signed off, **open** | `top-early-1`, 521a736; `top-grt-3` |
 | Top receive-clock paths after the tree | within the one-period bound | scan_in into a partition chain that starts on a receive flop -29.8 ps at SS, **open** | `top-cts-1`, 521a736 |
 | Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
