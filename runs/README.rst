@@ -25,6 +25,7 @@ top-cts-1         521a736    fia         hold repair  not judged  not judged  -1
 top-grt-1         102c581    fia         global rt.   not judged  not judged  -181.6     153,940   not run      not recorded
 top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -131.2     85,748    not run      not recorded
 top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
+top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -68,7 +69,8 @@ top's synthesis, the early sign-off of both levels and the floorplan check,
 The top's global-routing runs are the flow's own, with hold at the fast
 corner and estimated wires. ``top-grt-1`` and ``top-grt-2`` are single
 global routes of held databases with overflow allowed, to find where it
-lay. The function checks of ``signoff`` (lock, design, bench, coverage,
+lay. ``top-grt-4`` reran the tree with the host clock mux's clone merged
+back and was stopped in hold repair (see the record). The function checks of ``signoff`` (lock, design, bench, coverage,
 mutants) ran on commit cc6cd96 with the testbench fixes (run
 ``function-3``): 18 bench items, lines 98.9% and branches 98.5% by the
 design's own bench, mutants 93.3% of all and 70.0% of control. The

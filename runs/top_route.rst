@@ -122,3 +122,20 @@ such a clone back to the original's net and removes the clone (``clock
 driver clone clone_1_u_clocking.u_host_mux.u_mux merged into
 u_clocking.u_host_mux.u_mux``). The stages from the tree on were run again
 with it (run ``top-grt-4``).
+
+That run showed that the clone hid a second fault. With ``host_clk`` now
+reaching them, the 513 registers behind ``u_egress.u_out_gate`` arrive at
+2.9 to 3.1 ns at the slow corner, against 632 to 832 ps for the other
+``host_clk`` registers, because they hang directly on the gate's output::
+
+    157.21   478.66 ^ u_clocking.u_host_mux.u_mux/Y (AO22x2_ASAP7_75t_R)
+   2381.52  2860.18 ^ u_egress.u_out_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+     42.30  2902.48 ^ u_egress.host_out_data[101]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree builder lists the nets behind both ingress gates of ``host_clk``
+(``Clock net "u_ingress.g_entry\[0\].entry_clk" has 460 sinks``) but not
+``u_egress.out_clk``, so it built no tree there, in this run or the first.
+Why it leaves that net out was not found. ``top-grt-4`` was stopped in hold
+repair, since its hold figures would rest on that latency, and the top has
+no global-routing database of this pass. The fix belongs in the tree stage
+of the next pass.

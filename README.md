@@ -56,7 +56,7 @@ made from.
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
 | Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 548.6 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-grt-3`; `plane-signoff-1`, 521a736 |
 | Clock skew against divided clocks | 80 ps | host_clk 283.5 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-grt-3`; `plane-signoff-1`, 521a736 |
-| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; the tree stage now merges the clone back, not yet signed off, **open** | `top-early-1`, 521a736; `top-grt-3` |
+| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; with the clone merged back, they arrive 2.9 to 3.1 ns after the clock, since the tree builder builds no tree behind that gate, **open** | `top-early-1`, 521a736; `top-grt-4` |
 | Top receive-clock paths after the tree | within the one-period bound | scan_in into a partition chain that starts on a receive flop -29.8 ps at SS, **open** | `top-cts-1`, 521a736 |
 | Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
