@@ -314,3 +314,19 @@ That row and the README's list of gate simulation misses are out of date
 and were left as they are. The gate runs cover seeds 1 to 3 and all ones,
 so seeds 4 to 8 were checked in RTL only, and coverage and mutants were not
 run again.
+
+8 A survivor after the reset fix
+--------------------------------
+
+The partition's full sign-off run after these fixes (``plane-signoff-3``)
+passed every check but ``mutants`` and ``slack``. The mutant
+``u_link_divider.sync_seen`` stuck at 1 survived (25 of 30, against 85%):
+with it the transmit logic starts at the release of ``rst_n`` instead of
+waiting for the first ``sync_in`` pulse, and no test looked at the link
+before that pulse. ``core_reset`` now fails on any non-zero
+``serdesN_tx_data`` from 24 cycles after the release of ``rst_n`` until the
+sync pulse, and ``reset_core`` waits 113 cycles for its pulse instead of
+13. The bench still passes 18 of 18 with unchanged figures
+(``bench-syncseen-1``), and the partition's mutants check then caught 26 of
+30 (86.7%) and 19 of 20 (95.0%) (``mutants-plane-2``), the mutant above
+among them.

@@ -137,5 +137,13 @@ The tree builder lists the nets behind both ingress gates of ``host_clk``
 ``u_egress.out_clk``, so it built no tree there, in this run or the first.
 Why it leaves that net out was not found. ``top-grt-4`` was stopped in hold
 repair, since its hold figures would rest on that latency, and the top has
-no global-routing database of this pass. The fix belongs in the tree stage
-of the next pass.
+no global-routing database of this pass.
+
+A second ``clock_tree_synthesis -clk_nets u_egress.out_clk`` with
+``-dont_use_dummy_load``, in a session of its own on the tree stage's
+database, built that net's tree and brought the 513 registers to 789 ps and
+the mean of ``host_clk``'s registers to 746 ps. Without
+``-dont_use_dummy_load`` it crashed while placing a dummy load. The same
+call inside the tree stage, right after the first, stopped with CTS-0065
+(normalized values out of the table's range), so the tree stage still lacks
+it. The next pass puts it in a step of its own after the tree stage.

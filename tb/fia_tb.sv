@@ -411,7 +411,15 @@ module fia_tb;
         cycles(length);
         rst_n = 1'b1;
         release_edge = fabric.now + 1;
-        cycles(sync_delay);
+
+        // Transmit waits for the sync pulse. The link-side register needs a
+        // few link_clk edges to clear, so the check starts 24 cycles in.
+        for (int cycle = 0; cycle < sync_delay; cycle++) begin
+            cycles(1);
+            if (cycle >= 24 && (serdes0_tx_data | serdes1_tx_data | serdes2_tx_data | serdes3_tx_data) != '0) begin
+                fabric.fail($sformatf("SerDes transmit data %0d cycles after rst_n, before the sync pulse", cycle + 1));
+            end
+        end
 
         // The first access is offered before the pulse and must enter in the first host_clk cycle
         tag = u_host.post(OP_WRITE, REG_SOURCE_ID, 32'(LOCAL_ID));
@@ -972,7 +980,7 @@ module fia_tb;
         begin
             longint previous_sync;
             previous_sync = sync_edge;
-            core_reset(300, 13, 3);
+            core_reset(300, 113, 3);
             if ((sync_edge - previous_sync) % 2 == 0) begin
                 fabric.fail("reset_core: sync pulse was not out of phase");
             end
