@@ -66,6 +66,16 @@ top's synthesis, the early sign-off of both levels and the floorplan check,
 9.8% SLVT), and ``make report-plane`` on its placed partition gave run
 ``plane-place-3`` (21,874 cells, 5.0% SLVT at synthesis).
 
+The partition's full sign-off ran again on the routed layout of run
+``plane-route-1`` with the testbench of commit 17fa8aa (run
+``plane-signoff-4``): SIGNOFF OPEN, 26 checks passed and ``slack`` open on
+hold, with the same timing, power and IR figures as ``plane-signoff-1``.
+The run before it (``plane-signoff-3``, testbench of commit c60f07f) failed
+``mutants`` on one new survivor, which the check added in
+``bench-syncseen-1`` catches (``mutants-plane-2``). ``make test`` passed 6 of
+6 in a clean clone of commit 17fa8aa with an empty home folder (run
+``ci-3``).
+
 The top's global-routing runs are the flow's own, with hold at the fast
 corner and estimated wires. ``top-grt-1`` and ``top-grt-2`` are single
 global routes of held databases with overflow allowed, to find where it

@@ -21,9 +21,10 @@ commit 521a736).
 ## Status
 
 The design is **not signed off**. The partition `fia_plane` is routed, streamed to GDS and
-has a full `signoff` run: SIGNOFF FAIL, with DRC, LVS, routing, IR drop, power, setup,
-equivalence, bench, coverage and mutants passing and hold open. Its gate simulation has
-passed since the testbench fixes of `runs/gatesim_causes.rst`. The top `fia` is placed in a
+has a full `signoff` run (`plane-signoff-4`, commit 17fa8aa, layout from 521a736): SIGNOFF
+OPEN, with 26 checks passing, among them DRC, LVS, routing, IR drop, power, equivalence,
+gate simulation, bench, coverage and mutants, and only `slack` open, on hold. Gate
+simulation has passed since the testbench fixes of `runs/gatesim_causes.rst`. The top `fia` is placed in a
 die raised to 426.6 x 256.5 um, has clock trees and hold repair, and routes globally with
 little overflow (`runs/top_route.rst`), but is not detailed-routed, so it has no GDS and no
 full `signoff` run. The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
@@ -39,13 +40,13 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `function-3`, cc6cd96; `plane-signoff-1`, 521a736 |
-| Code coverage, lines and branches | 90% | top 98.9%, 98.5% by the design's own bench; partition 99.5%, 99.5% | `function-3`, cc6cd96; `plane-signoff-1`, 521a736 |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-4`, 17fa8aa |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5%; partition 97.9%, 96.8%; both by the design's own bench | `ci-3`, `plane-signoff-4`, 17fa8aa |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +22.0 ps SS; hold -228.0 ps functional and -370.3 ps shift at SS, **open** | `plane-signoff-1`, 521a736 |
+| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +22.0 ps SS; hold -228.0 ps functional and -370.3 ps shift at SS, **open** | `plane-signoff-4`, 17fa8aa |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-1`, 521a736 |
 | Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
-| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96 |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96; `plane-signoff-4`, 17fa8aa |
 | Top timing after clock tree and hold repair | met | hold -221.5 ps at FF after 8,159 hold buffers, with the 1,024 SerDes receive bits left unrepaired, **open** | `top-grt-3` |
 | Top routing, GDS, full `signoff` | SIGNOFF PASS | global routing overflow 837 (802 on M6) after 15 passes; not detailed-routed, no GDS, no full `signoff` run, **open** | `top-grt-3` |
 | Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
