@@ -145,5 +145,8 @@ database, built that net's tree and brought the 513 registers to 789 ps and
 the mean of ``host_clk``'s registers to 746 ps. Without
 ``-dont_use_dummy_load`` it crashed while placing a dummy load. The same
 call inside the tree stage, right after the first, stopped with CTS-0065
-(normalized values out of the table's range), so the tree stage still lacks
-it. The next pass puts it in a step of its own after the tree stage.
+(normalized values out of the table's range), also when the SDC was read
+again and the parasitics estimated ahead of it, so the tree stage still
+lacks it. The next pass splits the tree stage into two sessions, the second
+building the gated nets that the first left bare before the taps and the
+setup repair.
