@@ -15,7 +15,7 @@ placements of one hardened partition `fia_plane`.
 The routed partition (run `plane-route-1`, layout made by the flow at commit 521a736): 20,688 logic
 cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The top placed in
 the raised outline with its banks halfway up the band is in `runs/fia_place_pass2.png` (run
-`top-grt-3`), and the top of the first pass in `runs/fia_place_pass1.png` (run `top-cts-1`,
+`top-grt-3`, commit dc6f1a5), and the top of the first pass in `runs/fia_place_pass1.png` (run `top-cts-1`,
 commit 521a736).
 
 ## Status
@@ -47,17 +47,17 @@ made from.
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-1`, 521a736 |
 | Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96; `plane-signoff-4`, 17fa8aa |
-| Top timing after clock tree and hold repair | met | hold -221.5 ps at FF after 8,159 hold buffers, with the 1,024 SerDes receive bits left unrepaired, **open** | `top-grt-3` |
-| Top routing, GDS, full `signoff` | SIGNOFF PASS | global routing overflow 837 (802 on M6) after 15 passes; not detailed-routed, no GDS, no full `signoff` run, **open** | `top-grt-3` |
+| Top timing after clock tree and hold repair | met | hold -221.5 ps at FF after 8,159 hold buffers, with the 1,024 SerDes receive bits left unrepaired, **open** | `top-grt-3`, dc6f1a5 |
+| Top routing, GDS, full `signoff` | SIGNOFF PASS | global routing overflow 837 (802 on M6) after 15 passes; not detailed-routed, no GDS, no full `signoff` run, **open** | `top-grt-3`, dc6f1a5 |
 | Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
 | Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
 | Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean, and the top after hold repair fails chain 23 on the cloned host clock mux, **open** | `plane-route-1`, `top-cts-1`, 521a736; `scan-flush-2`, 3c8fef5 |
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
-| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 548.6 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-grt-3`; `plane-signoff-1`, 521a736 |
-| Clock skew against divided clocks | 80 ps | host_clk 283.5 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-grt-3`; `plane-signoff-1`, 521a736 |
-| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; with the clone merged back, they arrive 2.9 to 3.1 ns after the clock, since the tree builder builds no tree behind that gate, **open** | `top-early-1`, 521a736; `top-grt-4` |
+| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 548.6 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-grt-3`, dc6f1a5; `plane-signoff-1`, 521a736 |
+| Clock skew against divided clocks | 80 ps | host_clk 283.5 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-grt-3`, dc6f1a5; `plane-signoff-1`, 521a736 |
+| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; with the clone merged back, they arrive 2.9 to 3.1 ns after the clock, since the tree builder builds no tree behind that gate, **open** | `top-early-1`, 521a736; `top-grt-4`, 6b6e9c5 |
 | Top receive-clock paths after the tree | within the one-period bound | scan_in into a partition chain that starts on a receive flop -29.8 ps at SS, **open** | `top-cts-1`, 521a736 |
 | Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
