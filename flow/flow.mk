@@ -45,7 +45,8 @@ endef
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros
 define routed_stages
-$(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
+$(call openroad_stage,$(1),6_tree,flow/scripts/cts_tree.tcl,build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
+$(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_hold,flow/scripts/hold_func.tcl,build/$(1)/6_cts.odb flow/$(1)/closure.tcl $(2))
 $(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
 $(call openroad_stage,$(1),7_grt,flow/scripts/global_route.tcl,build/$(1)/6_shift.odb flow/$(1)/closure.tcl $(2))

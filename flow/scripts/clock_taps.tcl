@@ -22,6 +22,26 @@ proc detach_clock_pins {offsets} {
     return $held
 }
 
+# Clock pins of the masters named in offsets that have no net, as
+# detach_clock_pins left them in an earlier session. Each entry keeps
+# instance, pin, an empty net and offset.
+proc held_clock_pins {offsets} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach entry $offsets {
+        lassign $entry master pin offset
+        foreach inst [$block getInsts] {
+            if {![string match $master [[$inst getMaster] getName]]} { continue }
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} { continue }
+            lappend held [list [$inst getName] $pin {} $offset]
+        }
+    }
+    if {![llength $held]} { error "no clock pin is held off the tree" }
+    puts "clock pins held off the tree: [llength $held]"
+    return $held
+}
+
 # Whether a buffer is reached from a port through buffers alone, and so
 # carries the clock ungated
 proc ungated {inst} {

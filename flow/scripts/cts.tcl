@@ -1,56 +1,52 @@
 # ============================================================================
-# cts.tcl : clock trees and setup repair after them
+# cts.tcl : trees behind clock gates, taps and setup repair
 # ============================================================================
+# Starts from the tree stage's database (cts_tree.tcl).
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/$level/closure.tcl
 source [file join [file dirname [info script]] clock_taps.tcl]
 
-load_stage_mode 5_place.odb SS func
+load_stage_mode 6_tree.odb SS func
 set block [ord::get_db_block]
 
 set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
     -clock $settings(clock_layers)
 
 # ----------------------------------------------------------------------------
-# Sinks hung on the tree later
+# Trees behind clock gates
 # ----------------------------------------------------------------------------
-# The tree builder balances macros on a tree of their own and ignores the
-# partitions' inner latency, so SRAM and partition clock pins are left out
-# and joined at the taps that their offsets ask for.
-set held [detach_clock_pins $settings(tap_offsets)]
-
-# ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
-    -sink_clustering_size $settings(cts_cluster_size) \
-    -sink_clustering_max_diameter $settings(cts_cluster_diameter)
-
-# Where a gate drives a clock's macro and register sinks, the tree builder
-# clones the gate for the macro side. A generated clock defined on the gate
-# does not reach the clone, so its sinks move back to the gate's own net.
-foreach clone [$block getInsts] {
-    if {![regexp {^clone_[0-9]+_(.*)$} [$clone getName] -> name]} { continue }
-    set original [$block findInst $name]
-    if {$original eq "NULL"} { continue }
-    set output ""
-    foreach iterm [$clone getITerms] {
-        if {[$iterm isOutputSignal]} { set output $iterm }
+# The tree builder's first call can leave a gate's output bare: behind
+# u_egress.u_out_gate it built nothing, and 513 registers arrived 2.9 to
+# 3.1 ns late at the slow corner. Every gate output that still drives more
+# registers than one cluster gets its own tree here. Without
+# -dont_use_dummy_load this call crashes while placing dummy loads.
+set bare {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    set sinks 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} { continue }
+        incr sinks
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} { set buffered 1 }
     }
-    set clone_net [$output getNet]
-    set net [[$original findITerm [[$output getMTerm] getName]] getNet]
-    foreach sink [$clone_net getITerms] {
-        if {[$sink getInst] eq $clone} { continue }
-        $sink disconnect
-        $sink connect $net
+    if {!$buffered && $sinks > $settings(cts_cluster_size)} {
+        puts "bare gated clock net [$net getName]: $sinks sinks"
+        lappend bare [$net getName]
     }
-    puts "clock driver clone [$clone getName] merged into $name"
-    odb::dbInst_destroy $clone
-    odb::dbNet_destroy $clone_net
 }
+if {[llength $bare]} {
+    clock_tree_synthesis -clk_nets $bare -sink_clustering_enable -dont_use_dummy_load \
+        -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
+        -sink_clustering_size $settings(cts_cluster_size) \
+        -sink_clustering_max_diameter $settings(cts_cluster_diameter)
+}
+
+# Pins that the tree stage took off the tree
+set held [held_clock_pins $settings(tap_offsets)]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
