@@ -58,28 +58,33 @@ R6     medium    After ``rst_n`` alone the host divider        Divided logic sta
                  restarts 1 ns out of phase with the TM's,     ``sync_in`` after ``rst_n``, which the TM     ``sync_in``, no host port ready before the
                  leaving 0.2 ns of the 1.2 ns host budget.     sends after every ``rst_n`` (sections 4.2,    pulse, access in the first cycle after).
                                                                7.2).                                         ``tx_latency`` passes (realignment).
-R7     high      Top registers at 300 ps and partition         ``core_clk`` reaches the partition pin 150    Run first-pass, SS, estimated wires: top
-                 registers 150 ps below a pin at 300 ps give   ps before the top's registers, both levels    registers at 469 ps mean, partition pins
-                 150 ps of skew against 100. A host divider    land near 320 ps, and dividers are clocked    tapped at 152 to 171 ps with registers 278 ps
-                 clocked like any flop reaches 420 ps before   from early taps (section 7.4).                below, so the levels meet within 23 ps.
-                 its own tree.                                                                               host_clk registers land 297 ps after
-                                                                                                             core_clk's and the partition's link_clk
-                                                                                                             registers 167 ps after, against 80 ps. Open.
-                                                                                                             Flat timing not run, since the top is not
-                                                                                                             routed.
-R8     high      21,000 cells with 4,500 scan flops need       Partition outline and die derived again from  First synthesis: 21,874 cells, 3,432 um2. Run
-                 about 3,500 um2, which is 89 to 96% of a 78   the first synthesis and placement: 98.28 x    first-pass, routed partition: 4,589 um2 in
-                 x 48 um partition, not 62%.                   72.9 um partitions in a 426.6 x 256.5 um die  the 96.12 x 70.74 um core, 67.5% against 62%,
-                                                               (section 8).                                  after 5,375 hold buffers. Open.
+R7     high      Top registers at 300 ps and partition         ``core_clk`` reaches the partition pin 150    Run first-pass, SS, estimated wires:
+                 registers 150 ps below a pin at 300 ps give   ps before the top's registers, both levels    partition pins tapped 278 ps above their
+                 150 ps of skew against 100. A host divider    land near 320 ps, and dividers are clocked    registers. Flat timing of the routed top
+                 clocked like any flop reaches 420 ps before   from early taps (section 7.4).                (runs top-signoff-1, flat-1), SS: core_clk
+                 its own tree.                                                                               reaches the top's registers at 1,110.1 ps
+                                                                                                             and the partitions' at 643.1 to 767.3 ps;
+                                                                                                             skew from the top's registers to each
+                                                                                                             partition's 125.1 to 358.7 ps against 100,
+                                                                                                             host_clk 226.7 ps and link_clk 432 ps from
+                                                                                                             core_clk against 80. Open, in the open
+                                                                                                             items.
+R8     high      21,000 cells with 4,500 scan flops need       Partition outline and die derived again from  First synthesis: 21,874 cells, 3,432 um2.
+                 about 3,500 um2, which is 89 to 96% of a 78   the first synthesis and placement: 98.28 x    Run first-pass, routed partition: 4,589 um2
+                 x 48 um partition, not 62%.                   72.9 um partitions in a 426.6 x 256.5 um die  in the 96.12 x 70.74 um core, 67.5% against
+                                                               (section 8).                                  62%, after 5,375 hold buffers (run
+                                                                                                             physical-2, the same). Open.
 
 
 R9     medium    The top's named registers came to 7,554       Quarter writes with three quarters of         First synthesis: top 71,444 cells at
                  flops against 4,500 planned, 1,889 flops a    staging a plane (1,536 flops in place of      NUM_SOURCES = 16, about four times the plan,
-                 chain against 1,500.                          4,096), 8 top chains, and the planned size    and the planned size corrected. Run first-
-                                                               corrected after the first synthesis, never    pass: 1,676 flops a chain at the top and
-                                                               padded or cut (sections 1.1, 3.11).           1,626 in the partition against about 1,500,
-                                                                                                             and the routed partition flushes clean on all
-                                                                                                             four chains. Open, in the open items.
+                 chain against 1,500.                          4,096), 8 top chains, and the planned size    and the planned size corrected. Chains of
+                                                               corrected after the first synthesis, never    1,676 flops at the top and 1,626 in the
+                                                               padded or cut (sections 1.1, 3.11).           partition against about 1,500; the routed
+                                                                                                             top with the routed partition in each copy
+                                                                                                             flushes clean on all 24 chains (run
+                                                                                                             scan-flush-3). Length open, in the open
+                                                                                                             items.
 R10    medium    Four planes that end cells together on one    Each quarter is read on any cycle its SRAM    ``aligned`` passes (ingress 96.96%, egress
                  bank block both edges of one ``host_clk``     is free, into four release buffers (row S6).  96.72%). Unit test of ``fia_reseq`` with
                  cycle in four, and release falls to 375                                                     four planes in step on one bank: 587
@@ -90,13 +95,15 @@ R11    medium    At a 600 ns credit round trip, 16             Destination table
                  32 carry the full rate, so throughput would   round trip and the plane latency it allows    egress 96.74%, round trip 247 ns mean and
                  depend on NUM_SOURCES.                        are derived (section 3.3).                    284 ns longest against the 512 ns limit of
                                                                                                              15 sources.
-R12    medium    The 3,216 inputs of the 16 SRAMs need 50 ps   SRAM clock pins clocked about 60 ps ahead of  Run first-pass, FF: SRAM clock pins joined 60
-                 of hold at every corner, which at up to five  the registers that drive them (section 7.4).  ps ahead of the registers, yet 2,532 SRAM
-                 buffers an input adds thousands of hold                                                     inputs missed hold before repair, launched
-                 buffers to the top.                                                                         from gated registers that arrive 70 ps before
-                                                                                                             ungated ones. Repair added 10,846 hold
-                                                                                                             buffers over all endpoints and left -181.6
-                                                                                                             ps. Open.
+R12    medium    The 3,216 inputs of the 16 SRAMs need 50 ps   SRAM clock pins clocked about 60 ps ahead of  Run first-pass, FF: 2,532 SRAM inputs missed
+                 of hold at every corner, which at up to five  the registers that drive them (section 7.4).  hold before repair, launched from gated
+                 buffers an input adds thousands of hold                                                     registers that arrive 70 ps before ungated
+                 buffers to the top.                                                                         ones. Run top-route-1: hold repair at FF
+                                                                                                             added 10,684 buffers on 7,725 endpoints; the
+                                                                                                             routed top's sign-off reads hold -389.6 ps
+                                                                                                             at FF and -445.5 ps at SS (top-signoff-1),
+                                                                                                             since the clock gates' tree runs about 240
+                                                                                                             ps ahead of the registers'. Open.
 S1     high      With two quarter slots a plane, four planes   Three quarter slots a plane (1,536 flops),    ``aligned`` passes. Pipeline model with
                  receive cells in step for one bank. Quarter   rotating across cells, so quarter q of the    three slots: 15,071,616 states, no error,
                  0 of each is complete at edge 2, and SRAM 0   plane's stream takes slot q mod 3. Quarter    and rule P1 (rotation across cells) came

@@ -1074,9 +1074,15 @@ a stretched cycle only delays transfers.
 
 Clock domains meet as given in the following table. Each path between
 ``core_clk`` and a divided clock is timed at 1.000 ns, the faster clock's
-period. No multicycle exception is used anywhere. If one is ever needed, it
-is allowed only where a documented enable holds the data, and it is added
-here with the enable and a bench assertion. The ``core_clk`` side never
+period. A multicycle exception is allowed only where a documented enable
+holds the data, and it is given here with the enable and a bench assertion.
+The top uses one: each partition launches ``serdesN_tx_data`` on
+``link_clk``, whose rise comes on every fourth ``core_clk`` edge and leaves
+as ``serdesN_tx_clk``, while the partition's view gives those ports as arcs
+from ``core_clk``. The top's SDC therefore times ``core_clk`` to
+``serdesN_tx_clk`` over four periods for setup and keeps the launching edge
+for hold. The bench asserts that ``serdesN_tx_data`` changes only in a
+cycle where ``serdesN_tx_clk`` rises. The ``core_clk`` side never
 writes an egress entry on a ``core_clk`` edge that is also a ``host_clk``
 edge, so the host side never samples an entry in the cycle it is written.
 

@@ -26,6 +26,7 @@ top-grt-1         102c581    fia         global rt.   not judged  not judged  -1
 top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -131.2     85,748    not run      not recorded
 top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
+top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -49,6 +50,9 @@ The records are:
 - *Partition gate simulation, causes of the misses*: the three testbench
   and specification faults behind the partition's gate simulation misses,
   and the runs after their fixes.
+- *Top sign-off, first pass*: the routed top's sign-off run, the flat
+  timing, crossing and clock reports, the scan flush and the physical
+  report.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -94,3 +98,15 @@ top and partition of runs ``top-place-6`` and ``plane-place-3``, and
 ``fia_place_pass1.png`` the top placed for run ``top-cts-1``, and
 ``fia_place_pass2.png`` the top placed in the raised outline with its banks
 centred, for run ``top-grt-3``.
+
+The routed top's row is sign-off's own timing (run ``top-signoff-1``), worst
+over both modes and all three corners; its overflow is the flow's global
+routing, and its DRC count the detailed router's violations after three
+passes. ``top-route-1`` is the flow from the tree stage on, with the tree in
+two sessions; ``top-signoff-1`` is ``signoff run`` on it, and
+``top-signoff-fix-1`` is ``signoff run --only structure,crossings`` with the
+configuration's new entries. ``flat-1`` is ``scripts/timing/flat_sta.sh``
+on the outputs of ``top-signoff-1`` and ``plane-signoff-4``,
+``scan-flush-3`` the scan flush of the routed top, and ``physical-2`` the
+physical report of both routed levels. The picture ``fia_route.png`` is the
+routed top of ``top-route-1``.

@@ -150,3 +150,39 @@ again and the parasitics estimated ahead of it, so the tree stage still
 lacks it. The next pass splits the tree stage into two sessions, the second
 building the gated nets that the first left bare before the taps and the
 setup repair.
+
+7 The tree in two sessions, and the routed top
+----------------------------------------------
+
+Run ``top-route-1`` (commit ed089a9) builds the tree in two sessions. The
+tree stage (``6_tree``) makes the trees in the tree builder's one call and
+merges the driver clone back. The next stage (``6_cts``) starts from its
+database and gives every clock gate output that still drives more than one
+cluster of registers a tree of its own. It found one such net::
+
+    bare gated clock net u_egress.out_clk: 513 sinks
+
+and built it without CTS-0065. The mean arrival of ``host_clk`` at its
+registers fell from 832.1 ps (``top-grt-3``) to 747.6 ps, and that of
+``core_clk`` stayed at 548.6 ps (slow corner, estimated wires, tap report of
+the stage).
+
+Hold repair at the fast corner added 10,684 buffers on 7,725 endpoints and
+left -221.5 ps on scan paths into ``rx_data_q[190]``. Global routing took
+41.5 minutes and kept an overflow of 1,218 after 15 passes, 1,157 of it on
+M6, with 2,208,780 um of wire. On its estimates setup read -906.3 ps (TNS
+-873.3 ns), with ``u_queue1.word_q[0]`` launched at 729 ps on the register
+tree and ``u_queue1.tx_data[51]`` captured at 487 ps behind a clock gate:
+the tree builder counts the 94 clock gates among ``core_clk``'s macro sinks
+and balances them on a tree of their own, 240 ps ahead of the registers
+there.
+
+Detailed routing ran three passes (0 to 2) on 14 threads, with 64,066,
+16,885 and 14,247 violations after 35, 44 and 22 minutes, and a peak of
+33.3 GB. Of the 14,247, 9,394 lie on M2 and M3, in the band's logic, and 128
+on M6, V6 and M7. The routed top has 1,923,012 um of wire. After
+extraction, the flow's final report at the slow corner reads a worst setup
+slack of -578.8 ps, on the partitions' scan outputs that leave on
+``rx_clk`` (``placed_timing_fia_rx_clk``), and -167.3 ps of hold at that
+corner on ``u_reseq.u_release`` to ``u_pair_state`` paths. The picture is
+``fia_route.png``.

@@ -40,6 +40,35 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain ones after synthesis, and placement stitches the chains"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["host_in_data"]
+reason = "bits 55:34 (src, seq, credit) and 31:0 (crc) of the header are written by the FIA, so the host's values there are not read (interface specification, section 4)"
+
+# ---------------------------------------------------------------- crossings
+# The SerDes receive clocks are recovered from the line and keep no phase
+# with core_clk. Crossings inside the partitions are judged by the
+# partition's own sign-off.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clocking.u_core_reset_sync.stage1", "u_clocking.u_core_reset_sync.stage2",
+          "u_clocking.u_host_reset_sync.stage1", "u_clocking.u_host_reset_sync.stage2"]
+reason = "asynchronous reset, released through a two-flop synchronizer for core_clk and one for host_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "serdes*_rx_rst_n"]
+to     = ["u_plane*.rst_n", "u_plane*.serdes_rx_rst_n"]
+reason = "asynchronous resets into each partition, which releases them through a synchronizer in each of its domains; the partition's sign-off checks those as reset crossings"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_plane*.scan_out"]
+to     = ["u_plane*.scan_in", "scan_out"]
+reason = "scan data into and out of a partition chain whose end flop is a receive register; the tester shifts it only in shift mode, where test_mode runs every partition flop on core_clk (specification, section 9)"
+
 # ---------------------------------------------------------------- port budgets
 [[timing.port]]
 name      = ["scan_*"]

@@ -13,10 +13,15 @@ placements of one hardened partition `fia_plane`.
 ![Routed partition](runs/fia_plane_route.png)
 
 The routed partition (run `plane-route-1`, layout made by the flow at commit 521a736): 20,688 logic
-cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker. The top placed in
-the raised outline with its banks halfway up the band is in `runs/fia_place_pass2.png` (run
-`top-grt-3`, commit dc6f1a5), and the top of the first pass in `runs/fia_place_pass1.png` (run `top-cts-1`,
-commit 521a736).
+cells in a 98.28 x 72.9 um outline, routed on M2 to M5 with no DRC marker.
+
+![Routed top](runs/fia_route.png)
+
+The first routed top (run `top-route-1`, commit ed089a9): the four partitions along the bottom, the
+16 SRAMs and the top's logic in the 426.6 x 256.5 um die, routed on M2 to M7 with 14,247 router
+violations left after three passes. The top placed in the raised outline is in
+`runs/fia_place_pass2.png` (run `top-grt-3`, commit dc6f1a5), and the top of the first pass in
+`runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736).
 
 ## Status
 
@@ -24,10 +29,14 @@ The design is **not signed off**. The partition `fia_plane` is routed, streamed 
 has a full `signoff` run (`plane-signoff-4`, commit 17fa8aa, layout from 521a736): SIGNOFF
 OPEN, with 26 checks passing, among them DRC, LVS, routing, IR drop, power, equivalence,
 gate simulation, bench, coverage and mutants, and only `slack` open, on hold. Gate
-simulation has passed since the testbench fixes of `runs/gatesim_causes.rst`. The top `fia` is placed in a
-die raised to 426.6 x 256.5 um, has clock trees and hold repair, and routes globally with
-little overflow (`runs/top_route.rst`), but is not detailed-routed, so it has no GDS and no
-full `signoff` run. The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
+simulation has passed since the testbench fixes of `runs/gatesim_causes.rst`. The top `fia` is
+routed, streamed to GDS with the four hardened partitions and has a full `signoff` run
+(`top-signoff-1`, layout of `top-route-1`, commit ed089a9): **SIGNOFF FAIL**. It passes lock,
+design, placement, grid, bench, equivalence, coverage, gate simulation (22 of 22), mutants,
+parasitics, corners, power and rtl, and fails structure and crossings (since mended in the
+configuration, `top-signoff-fix-1`), macros, electrical, slack, lvs and ir; the record is
+`runs/top_signoff.rst`. The flat timing, crossing and clock reports exist for every mode and
+corner and fail (`flat-1`). The RTL is frozen at commit b1c08e7 (specification, section 1); a later RTL
 change needs a reason recorded in `runs/`. Every miss that a check measures stands in
 `signoff/pending`, and is marked **open** below.
 
@@ -46,20 +55,21 @@ made from.
 | Partition timing, signed off, SS/TT/FF | setup and hold met | setup +22.0 ps SS; hold -228.0 ps functional and -370.3 ps shift at SS, **open** | `plane-signoff-4`, 17fa8aa |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-1`, 521a736 |
 | Partition power and IR drop | 1% of the supply | 7.20 mW on the workload, 0.26% (1.81 mV) | `plane-signoff-1`, 521a736 |
+| Top power and IR drop | 2% of the supply at the top | 157.6 mW with the four partitions; 4.28% on VDD and 4.41% on VSS, **open** | `top-signoff-1`, ed089a9 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96; `plane-signoff-4`, 17fa8aa |
-| Top timing after clock tree and hold repair | met | hold -221.5 ps at FF after 8,159 hold buffers, with the 1,024 SerDes receive bits left unrepaired, **open** | `top-grt-3`, dc6f1a5 |
-| Top routing, GDS, full `signoff` | SIGNOFF PASS | global routing overflow 837 (802 on M6) after 15 passes; not detailed-routed, no GDS, no full `signoff` run, **open** | `top-grt-3`, dc6f1a5 |
+| Top timing, signed off, SS/TT/FF | setup and hold met | setup -964.4 ps SS, -437.9 TT, -245.4 FF; hold -445.5 ps SS, -389.6 FF; 4,128 pins over the slew limit at SS, **open** | `top-signoff-1`, ed089a9 |
+| Top routing, GDS, full `signoff` | SIGNOFF PASS | routed with 14,247 router violations after three passes (global overflow 1,218), GDS streamed, SIGNOFF FAIL: structure and crossings (mended since), macros, electrical, slack, lvs (942 shorts), ir, **open** | `top-route-1`, `top-signoff-1`, ed089a9 |
 | Partition utilization | 62% | 67.5% after routing, **open** | `plane-route-1`, 521a736 |
-| Channels between partitions | at most 10 um | 7.992 um | `top-cts-1`, 521a736 |
+| Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,688 logic cells routed | `plane-signoff-1`, 521a736 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
-| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition flushes clean, and the top after hold repair fails chain 23 on the cloned host clock mux, **open** | `plane-route-1`, `top-cts-1`, 521a736; `scan-flush-2`, 3c8fef5 |
-| SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top after hold repair | `plane-route-1`, `top-cts-1`, 521a736 |
-| Clock insertion, core_clk | 350 ps top, 600 ps partition registers | top 548.6 ps (estimated wires), **open**; partition 240 ps below its pin, signed off | `top-grt-3`, dc6f1a5; `plane-signoff-1`, 521a736 |
-| Clock skew against divided clocks | 80 ps | host_clk 283.5 ps after core_clk at the top, link_clk 382 ps after it in the partition, **open** | `top-grt-3`, dc6f1a5; `plane-signoff-1`, 521a736 |
-| Top sign-off constraints after hold repair | every register clocked, no unconstrained endpoint | 513 registers behind the host output clock gate had no clock (`top-early-1`), because the tree builder cloned the host clock mux for that gate; with the clone merged back, they arrive 2.9 to 3.1 ns after the clock, since the tree builder builds no tree behind that gate, **open** | `top-early-1`, 521a736; `top-grt-4`, 6b6e9c5 |
-| Top receive-clock paths after the tree | within the one-period bound | scan_in into a partition chain that starts on a receive flop -29.8 ps at SS, **open** | `top-cts-1`, 521a736 |
-| Flat timing and crossing report by clock pair | all slacks non-negative | not run: the top is not routed | |
+| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition and the routed top, with the routed partition in each copy, flush clean on every chain | `plane-route-1`, 521a736; `scan-flush-3`, ed089a9 |
+| SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top routed | `physical-2`, ed089a9 |
+| Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
+| Clock skew, flat | 80 ps in a domain and against divided clocks, 100 ps through the hierarchy | at SS: `core_clk` 563.1 ps at the top, 125.1 to 358.7 ps top to partition, `host_clk` 226.7 ps and `link_clk` 432 ps from `core_clk`, **open** | `flat-1`, ed089a9 |
+| Top sign-off constraints | every register clocked, no unconstrained endpoint | every register clocked and every endpoint constrained in both modes (`constrained`, 19 of 19); the 513 registers behind the host output clock gate get their tree in a second tree session | `top-signoff-1`, ed089a9 |
+| Top receive-clock paths | within the one-period bound | scan paths into partition chains that start on a receive register, `core_clk` to `rx_clkN` setup -581.4 to -749.6 ps at SS (flat), **open** | `flat-1`, ed089a9 |
+| Flat timing and crossing report by clock pair | all slacks non-negative | func setup -982.3 ps SS, hold -463.2 ps SS; shift hold -989.1 ps SS; 42 failing crossing rows, **open** | `flat-1`, ed089a9 |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
 
 ## Tools
