@@ -1131,6 +1131,15 @@ near the ``core_clk`` registers::
     link divider flop and mux     70 ps,  link tree root at 240 ps
     link tree                     100 ps, link registers at 340 ps
 
+In the partition, the count flop of the link divider and the test inputs
+of both clock muxes are joined to the net behind the first buffer of the
+``core_clk`` tree once the tree is built, so that the tree builder does not
+balance them as sinks. The count flop is an SDFHx4 and drives the mux
+through an INVx4 alone, and flop, inverter and mux stand in the middle of
+the ``link_clk`` registers (run *Partition, second pass*). The divided path
+then takes about 170 ps at the slow corner instead of the plan's 70 ps, and
+the partition's registers land near 290 ps below its pin instead of 150 ps.
+
 SRAM clock pins are clocked about 60 ps ahead of the registers that drive
 them, at about 260 ps. The SRAM model needs 50 ps of hold, which the early
 clock covers without a hold buffer on the 3,216 SRAM inputs (design review,
@@ -1231,59 +1240,49 @@ SLVT cells                         at most 32% of cells
 -------------
 
 The plan sized the partition at 88 x 64 um for 21,000 cells with about 4,500
-scan flops at 62% utilization. The first synthesis and placement supersede
-it, and the outline is derived from their figures. Utilization is
-standard-cell area over the core area outside macros and halos::
+scan flops at 62% utilization. The first synthesis and placement superseded
+it, and the first full pass sized it again from its routed figures.
+Utilization is standard-cell area over the core area outside macros and
+halos::
 
     cells at synthesis    21,874 cells, 6,509 flops        = 3,432 um2
-    placed, with scan and repair                           = 4,032 um2
-    core                  96.12 x 70.74 um (1,780 sites    = 6,799.5 um2
-                          by 262 rows)
-    utilization placed    4,032 / 6,799.5                  = 59.3%
-    clock tree and hold repair, about 4.6%                 =   184 um2
-    utilization after     4,216 / 6,799.5                  = 62%
-    die                   core + 1.08 um a side            = 98.28 x 72.9 um
+    routed, first pass    clock trees, 5,375 hold buffers  = 4,562 um2
+    core at 62%           4,562 / 0.62                     = 7,358 um2
+    core                  100.008 x 73.71 um (1,852 sites  = 7,371.6 um2
+                          by 273 rows)
+    die                   core + 1.08 um a side            = 102.168 x 75.87 um
 
-The core is aimed 2.7 points below the 62% target, so that the clock tree
-and hold repair of the first full pass land near it. That margin is a plan
-estimate until the clock tree has been built.
+The first outline, a 96.12 x 70.74 um core, was aimed 2.7 points below 62%
+to leave room for the clock tree and hold repair. The first pass's hold
+repair took 7.7 points of it, and the routed partition stood at 67.5%
+(run *First full pass*). Placed, the partition now fills 54.8% of the core.
 
 8.2 Die
 -------
 
-The die is 426.6 x 256.5 um (1.66:1), derived from the row of partitions,
-the macros above them and the top's logic. The core is inset 4.32 um on
-every side::
+The die is 441.288 x 259.47 um (1.70:1), derived from the row of
+partitions, the macros above them and the top's logic. The core is inset
+4.32 um on every side::
 
-    width   4.32 + 4 x 98.28 + 3 x 7.992 + 0.864 + 4.32    = 426.6 um
-    height  4.32 + 72.9 + 8 + 97.6 + 69.36 + 4.32          = 256.5 um
+    width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32          = 441.288 um
+    height  4.32 + 75.87 + 8 + 97.6 + 69.33 + 4.32         = 259.47 um
 
-The first outline was 213.3 um high (2.0:1), with 26.16 um of band above
+The first outline was 426.6 x 213.3 um (2.0:1), with 26.16 um of band above
 the SRAMs. At that height the top's cells after hold repair filled about
 69% of the 25,400 um2 that partitions, macros and halos leave, and global
 routing ended with an overflow of 153,940 around the resequencing banks
 (run *Top routing*). The band above the SRAMs was then raised by 43.2 um,
-two pitches of the M8 and M9 straps, which gives the top 43,400 um2 of free
-core and puts its placed cells at about 50% of it. The outline departs from
-the roughly 2:1 of the plan because the top holds four times its planned
-cell count.
+two pitches of the M8 and M9 straps, which gives the top about 43,000 um2 of
+free core and puts its placed cells at about 50% of it. The outline departs
+from the roughly 2:1 of the plan because the top holds four times its
+planned cell count. The top of the first full pass (426.6 x 256.5 um) was
+built around the first partition outline.
 
-The routed partition holds 4,562 um2 of cells, 67.5% of its core (run
-*First full pass*), against the 62% that the outline was derived for. At
-62% its core grows to 100.008 x 73.71 um (1,852 sites by 273 rows) and its
-outline to 102.168 x 75.87 um, and the die then becomes::
-
-    width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32         = 441.3 um
-    height  4.32 + 75.87 + 8 + 97.6 + 69.36 + 4.32         = 259.5 um
-
-That is about 114,500 um2 at 1.70:1. The layouts so far use the outline
-above, with the partition as routed.
-
-The partitions stand 7.992 um apart, a pitch of 106.272 um (246 times
+The partitions stand 7.992 um apart, a pitch of 110.16 um (255 times
 0.432 um), which keeps every copy on the site grid and on the M5 tracks of
-its pins. The 0.864 um left over is the rounding of the core to the grid.
+its pins.
 In height, 8 um separates the partitions from the band above, 97.6 um is a
-queue stack of two SRAMs with its halos, and 69.36 um remains on the north
+queue stack of two SRAMs with its halos, and 69.33 um remains on the north
 edge for the host links, the ingress and egress pipelines and the logic
 that spreads out of the resequencing channels.
 
@@ -1298,7 +1297,7 @@ its pins on one long edge, west in R0.
 =====================================  ===============  =====================  ============  ===========
 Object                                 Size, um         Lower left, um         Orientation   Pins face
 =====================================  ===============  =====================  ============  ===========
-``u_plane0`` to ``u_plane3``           98.28 x 72.9     (4.32 + 106.272N,      R0            north, south
+``u_plane0`` to ``u_plane3``           102.168 x 75.87  (4.32 + 110.16N,       R0            north, south
                                                         4.32)
 plane 0 queue, low then high           33.25 x 46.8     (6.32, 87.26)          MY            east
 plane 1 queue                          33.25 x 46.8     (53.57, 87.26)         R0            west

@@ -40,6 +40,9 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	    $$(OPENROAD) -log build/$(1)/logs/$(2).log $(3)
 endef
 
+# Modes and corners of the hold repair on global routes
+ROUTED_HOLD_PASSES := func:FF shift:FF func:SS shift:SS
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
@@ -48,9 +51,28 @@ define routed_stages
 $(call openroad_stage,$(1),6_tree,flow/scripts/cts_tree.tcl,build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_hold,flow/scripts/hold_func.tcl,build/$(1)/6_cts.odb flow/$(1)/closure.tcl $(2))
-$(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
-$(call openroad_stage,$(1),7_grt,flow/scripts/global_route.tcl,build/$(1)/6_shift.odb flow/$(1)/closure.tcl $(2))
-$(call openroad_stage,$(1),8_route,flow/scripts/detail_route.tcl,build/$(1)/7_grt.odb flow/$(1)/closure.tcl)
+$(call openroad_stage,$(1),6_hold_slow,flow/scripts/hold_func_slow.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(2))
+$(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold_slow.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
+$(call openroad_stage,$(1),6_shift_slow,flow/scripts/hold_shift_slow.tcl,build/$(1)/6_shift.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
+$(call openroad_stage,$(1),7_grt,flow/scripts/global_route.tcl,build/$(1)/6_shift_slow.odb flow/$(1)/closure.tcl $(2))
+$(call openroad_stage,$(1),8_route,flow/scripts/detail_route.tcl,build/$(1)/7_hold.odb flow/$(1)/closure.tcl)
+build/$(1)/7_hold.sha256: flow/scripts/hold_routed.tcl build/$(1)/7_grt.odb flow/$(1)/closure.tcl \
+        $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+	$$(content_stamp)
+
+# Hold repair on global-routing parasitics, a session for each mode and
+# corner, each from the last one's database
+build/$(1)/7_hold.odb: build/$(1)/7_hold.sha256
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	cp build/$(1)/7_grt.odb build/$(1)/7_hold_0.odb
+	step=0; for pass in $$(ROUTED_HOLD_PASSES); do \
+	    mode=$$$${pass%:*}; corner=$$$${pass#*:}; next=$$$$((step + 1)); \
+	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen MODE=$$$$mode CORNER=$$$$corner \
+	        INPUT=7_hold_$$$$step OUTPUT=7_hold_$$$$next $$(OPENROAD) \
+	        -log build/$(1)/logs/7_hold_$$$${mode}_$$$$corner.log flow/scripts/hold_routed.tcl || exit 1; \
+	    rm -f build/$(1)/7_hold_$$$$step.odb; step=$$$$next; \
+	done; \
+	mv build/$(1)/7_hold_$$$$step.odb $$@
 $(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_route.odb flow/$(1)/closure.tcl)
 
 build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)
@@ -123,8 +145,9 @@ $(eval $(call openroad_stage,fia_plane,5_place,flow/scripts/place.tcl,build/fia_
 $(eval $(call routed_stages,fia_plane,$(PLANE_SDC),))
 
 # Views for the top: LEF and one Liberty view a corner, each written in a
-# session of its own. The top's flow reads the views of the partition after
-# global routing, and sign-off reads those of the routed partition.
+# session of its own. The top's flow and sign-off read the views of the
+# routed partition. Views after global routing let a top start early; a top
+# built on them failed sign-off's check of the partition's LEF.
 # $(1) view name, $(2) stage, $(3) scripts after the model
 define partition_views
 build/fia_plane/$(1).sha256: flow/scripts/abstract.tcl $(3) build/fia_plane/$(2).odb $(PLANE_SDC) FORCE
@@ -166,10 +189,10 @@ gds-plane:       build/fia_plane/9_final.gds
 TOP_SDC      := constraints/fia.func.sdc
 TOP_MODE_SDC := constraints/fia.func.sdc constraints/fia.shift.sdc
 
-$(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane_grt.lef $(TOP_SDC)))
+$(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane.lef $(TOP_SDC)))
 $(eval $(call openroad_stage,fia,3_pdn,flow/scripts/pdn_top.tcl,build/fia/2_floorplan.odb))
 $(eval $(call openroad_stage,fia,4_scan,flow/scripts/scan.tcl,build/fia/3_pdn.odb))
-$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane_grt.ss.lib $(TOP_SDC)))
+$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane.ss.lib $(TOP_SDC)))
 
 $(eval $(call placement_gates,fia,$(TOP_MODE_SDC)))
 
@@ -177,7 +200,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
               build/fia_plane/fia_plane.lef build/fia_plane/9_final.gds
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane_grt.ss.lib build/fia_plane/fia_plane_grt.ff.lib,$(TOP_MACROS)))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS)))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.

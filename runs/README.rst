@@ -27,6 +27,8 @@ top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -1
 top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
+plane-route-2     COMMIT     fia_plane   routed       +34.2        0           +0.9       0         0            4,475
+top-tree-2        COMMIT     fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -53,6 +55,9 @@ The records are:
 - *Top sign-off, first pass*: the routed top's sign-off run, the flat
   timing, crossing and clock reports, the scan flush and the physical
   report.
+- *Partition, second pass*: the faults behind the partition's hold misses,
+  the divided and bypassed trees, hold repair on global routes, and the
+  runs to its first SIGNOFF PASS.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -93,8 +98,7 @@ testbench fixes (``plane-gatesim-4``) and 22 of 22 after the third
 (``plane-gatesim-5``).
 
 The pictures ``fia_place.png`` and ``fia_plane_place.png`` are the placed
-top and partition of runs ``top-place-6`` and ``plane-place-3``, and
-``fia_plane_route.png`` is the routed partition of run ``plane-route-1``,
+top and partition of runs ``top-place-6`` and ``plane-place-3``,
 ``fia_place_pass1.png`` the top placed for run ``top-cts-1``, and
 ``fia_place_pass2.png`` the top placed in the raised outline with its banks
 centred, for run ``top-grt-3``.
@@ -110,3 +114,20 @@ on the outputs of ``top-signoff-1`` and ``plane-signoff-4``,
 ``scan-flush-3`` the scan flush of the routed top, and ``physical-2`` the
 physical report of both routed levels. The picture ``fia_route.png`` is the
 routed top of ``top-route-1``.
+
+The partition's second pass is ``plane-route-2``, the flow at commit
+COMMIT from synthesis to GDS, and its row is sign-off's own timing (run
+``plane-signoff-7``, SIGNOFF PASS), worst over both modes and all three
+corners. ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
+it: the first stopped on a cell and a net of one name, the second failed
+only on the pending hold row, which nothing missed any more.
+``physical-3`` is ``scripts/physical/physical.sh`` on the partition of
+``plane-route-2``, with the top's tree database of ``top-tree-2`` for the
+channels and the top's SLVT share. ``top-tree-2`` is the top's flow through
+its tree stage around the new partition outline, with the partition's views
+after global routing, to check the tree stage's new steps at the top; its
+mean register arrivals at the slow corner on placement estimates are 507.5
+ps for ``core_clk`` (162.7 to 759.5 ps) and 660.8 ps for ``host_clk``. The
+picture ``fia_plane_route.png`` is the routed partition of
+``plane-route-2``. The routed partition of ``plane-route-1`` is no longer
+pictured.

@@ -8,7 +8,6 @@
 set settings(vt_list)       {LVT RVT SLVT}
 set settings(sram_masters)  {fakeram7_64x256 fakeram_256x128}
 set settings(block_masters) {fia_plane}
-set settings(block_views)   {fia_plane fia_plane_grt}
 set settings(dont_use)      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set settings(flow_sdc)      constraints/fia.func.sdc
 set settings(mode_sdc)      {func constraints/fia.func.sdc shift constraints/fia.shift.sdc}
@@ -19,12 +18,12 @@ set settings(mode_sdc)      {func constraints/fia.func.sdc shift constraints/fia
 # The partitions' row sets the width. The band above them holds the SRAMs
 # and a 43.2 um strip over them for the top's logic, which its first
 # global routing showed to be needed. The specification derives both.
-set settings(die_area)        {0 0 426.600 256.500}
-set settings(core_area)       {4.320 4.320 422.280 252.180}
+set settings(die_area)        {0 0 441.288 259.470}
+set settings(core_area)       {4.320 4.320 436.968 255.150}
 set settings(site)            asap7sc7p5t
 set settings(tap_cell)        TAPCELL_ASAP7_75t_L
 set settings(tap_distance)    25
-# A partition pitch of 106.272 um (246 times 0.432) keeps every copy on
+# A partition pitch of 110.16 um (255 times 0.432) keeps every copy on
 # the site grid and on the M5 tracks of its pins.
 set settings(partition_gap)   7.992
 set settings(band_gap)        8.0

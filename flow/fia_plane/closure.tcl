@@ -13,7 +13,14 @@ set settings(cts_cluster_diameter) 40
 set settings(tap_offsets)          {}
 # Only the count bits move, since the divider's other flops feed core_clk
 # logic and took 80 ps hold misses on the early tap.
-set settings(early_tap_cells)      {u_link_divider.phase*}
+set settings(divider_flops)           u_link_divider.phase*
+set settings(divider_flop_master)     SDFHx4_ASAP7_75t_L
+set settings(divider_inverter_master) INVx4_ASAP7_75t_L
+set settings(divider_buffer_master)   BUFx4_ASAP7_75t_L
+set settings(clock_source_pins)    {{u_link_divider.phase* CLK}
+                                    {u_link_divider.u_clock_mux.u_mux B1}
+                                    {u_rx_clock_mux.u_mux B1}}
+set settings(forwarded_clock_ports) {serdes_tx_clk}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing
@@ -23,5 +30,7 @@ set settings(early_tap_cells)      {u_link_divider.phase*}
 set settings(setup_margin)        10
 set settings(hold_margin)         3
 set settings(hold_buffer_percent) 40
+set settings(routed_hold_margin)  5
+set settings(hold_cells)          {*/HB*xp67_ASAP7_75t_*}
 set settings(route_adjustment)    0.25
 

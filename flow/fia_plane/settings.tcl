@@ -15,10 +15,10 @@ set settings(mode_sdc)      {func constraints/fia_plane.func.sdc shift constrain
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 1,820 sites by 270 rows, with a margin of 20 sites and 4 rows all round.
-# The specification derives the size from the first synthesis.
-set settings(die_area)          {0 0 98.280 72.900}
-set settings(core_area)         {1.080 1.080 97.200 71.820}
+# 1,852 sites by 273 rows inside a 1.08 um margin. The specification
+# derives the size from the routed partition of the first full pass.
+set settings(die_area)          {0 0 102.168 75.870}
+set settings(core_area)         {1.080 1.080 101.088 74.790}
 set settings(site)              asap7sc7p5t
 set settings(tap_cell)          TAPCELL_ASAP7_75t_L
 set settings(tap_distance)      25

@@ -37,7 +37,7 @@ proc held_clock_pins {offsets} {
             lappend held [list [$inst getName] $pin {} $offset]
         }
     }
-    if {![llength $held]} { error "no clock pin is held off the tree" }
+    if {[llength $offsets] && ![llength $held]} { error "no clock pin is held off the tree" }
     puts "clock pins held off the tree: [llength $held]"
     return $held
 }
@@ -91,10 +91,133 @@ proc register_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
-# Registers matching the patterns move to the net behind the first buffer
-# of the clock's tree.
-proc move_to_early_tap {clock patterns} {
-    if {![llength $patterns]} { return }
+# Pins named by {instance_pattern pin} entries, taken off their nets. Each
+# entry keeps instance and pin.
+proc detach_instance_pins {entries} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach entry $entries {
+        lassign $entry pattern pin
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} { continue }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+            $iterm disconnect
+            lappend held [list [$inst getName] $pin]
+            incr found
+        }
+        if {!$found} { error "no connected pin $pin on $pattern" }
+    }
+    puts "clock source pins held off the tree: [llength $held]"
+    return $held
+}
+
+# The same pins without a net, as detach_instance_pins left them in an
+# earlier session
+proc held_instance_pins {entries} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach entry $entries {
+        lassign $entry pattern pin
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} { continue }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} { continue }
+            lappend held [list [$inst getName] $pin]
+            incr found
+        }
+        if {!$found} { error "no held pin $pin on $pattern" }
+    }
+    return $held
+}
+
+# A divider's count flop drives its bypass mux through an inverter, since
+# scan flops have only QN. The flop and the inverter take the drive given
+# in the settings, their other loads move behind a buffer, and both move
+# with the mux to the middle of the registers that the mux clocks. The
+# divided clock's source path is then short and drives nothing else. Hold
+# repair would buffer that path for the count's other loads, so its nets
+# are left untouched.
+proc strengthen_divider {flop_pattern flop_master inverter_master buffer_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set moved 0
+    foreach flop [$block getInsts] {
+        if {![string match $flop_pattern [$flop getName]]} { continue }
+        if {![string match SDF* [[$flop getMaster] getName]]} { continue }
+        set output ""
+        set inverter ""
+        set mux ""
+        foreach iterm [$flop getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            foreach sink [[$iterm getNet] getITerms] {
+                set inst [$sink getInst]
+                if {![string match INV* [[$inst getMaster] getName]]} { continue }
+                foreach next [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[string match AO22* [[[$next getInst] getMaster] getName]]} {
+                        set output $iterm
+                        set inverter $inst
+                        set mux [$next getInst]
+                    }
+                }
+            }
+        }
+        if {$mux eq ""} { continue }
+        $flop swapMaster [$db findMaster $flop_master]
+        $inverter swapMaster [$db findMaster $inverter_master]
+
+        # Other loads behind a buffer each, beside the path, so that the
+        # path's own nets stay short
+        set buffers {}
+        foreach {net keep} [list [$output getNet] $inverter [[$inverter findITerm Y] getNet] $mux] {
+            set others {}
+            foreach sink [$net getITerms] {
+                if {[$sink isOutputSignal] || [$sink getInst] eq $keep} { continue }
+                lappend others $sink
+            }
+            if {[llength $others]} {
+                set index [llength $buffers]
+                set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] \
+                    divider_load_buffer_${moved}_$index]
+                set loads [odb::dbNet_create $block divider_loads_${moved}_$index]
+                foreach sink $others {
+                    $sink disconnect
+                    $sink connect $loads
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $loads
+                lappend buffers $buffer
+            }
+            $net setDoNotTouch 1
+        }
+
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach sink [[[$mux findITerm Y] getNet] getITerms] {
+            if {[$sink isOutputSignal]} { continue }
+            lassign [[$sink getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        foreach inst [list $flop $inverter $mux {*}$buffers] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "%s, its inverter and %s moved to (%.1f, %.1f) um" [$flop getName] \
+            [$mux getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr moved
+    }
+    if {!$moved} { error "no divider flop drives a bypass mux: $flop_pattern" }
+}
+
+# Held pins join the net behind the first buffer of the clock's tree.
+proc attach_to_early_tap {clock held} {
     set block [ord::get_db_block]
     set source [get_full_name [get_property [get_clocks $clock] sources]]
     set root_net [[$block findBTerm $source] getNet]
@@ -106,22 +229,11 @@ proc move_to_early_tap {clock patterns} {
     }
     if {$first eq ""} { error "no tree buffer on [$root_net getName]" }
     set tap [[$first findITerm Y] getNet]
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set match 0
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set match 1 }
-        }
-        if {!$match} { continue }
-        set clk [$inst findITerm CLK]
-        if {$clk eq "NULL"} { continue }
-        $clk disconnect
-        $clk connect $tap
-        incr moved
+    foreach entry $held {
+        lassign $entry name pin
+        [[$block findInst $name] findITerm $pin] connect $tap
     }
-    if {!$moved} { error "no register matches $patterns" }
-    puts "registers on the early tap [$tap getName]: $moved"
+    puts "pins on the early tap [$tap getName]: [llength $held]"
     estimate_parasitics -placement
 }
 

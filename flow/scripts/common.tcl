@@ -104,11 +104,16 @@ proc load_stage_mode {odb corner mode} {
     set_dont_use $settings(dont_use)
 }
 
-# Hold repair of one mode at the fast corner
-proc repair_hold_stage {input mode name} {
+# Hold repair of one mode at one corner
+proc repair_hold_stage {input mode name {corner FF}} {
     global settings
     set ::clock_tree_built 1
-    load_stage_mode $input FF $mode
+    load_stage_mode $input $corner $mode
+    # A level may let hold repair use the kit's delay cells, which the
+    # platform's list of unused cells bars.
+    if {[info exists settings(hold_cells)]} {
+        unset_dont_use [get_lib_cells $settings(hold_cells)]
+    }
     estimate_parasitics -placement
     # Nets that a level leaves to the block behind them keep no hold buffer
     if {[info exists settings(hold_untouched_ports)]} {

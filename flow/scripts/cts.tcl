@@ -47,6 +47,7 @@ if {[llength $bare]} {
 
 # Pins that the tree stage took off the tree
 set held [held_clock_pins $settings(tap_offsets)]
+set sources [held_instance_pins $settings(clock_source_pins)]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -54,9 +55,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Early taps
 # ----------------------------------------------------------------------------
-# Dividers run from the first level of core_clk's tree, so their clock to
-# output and the bypass mux come ahead of the divided tree.
-move_to_early_tap core_clk $settings(early_tap_cells)
+# Dividers and the bypass muxes' test inputs run from the first level of
+# core_clk's tree, so their clock to output and the mux come ahead of the
+# divided tree.
+attach_to_early_tap core_clk $sources
 attach_clock_pins core_clk $held
 global_connect
 detailed_placement

@@ -23,6 +23,32 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
 # and joined in the next stage at the taps that their offsets ask for.
 detach_clock_pins $settings(tap_offsets)
 
+# The dividers' count flops and the bypass muxes' test inputs would be
+# balanced as sinks of core_clk, with up to 13 delay buffers ahead of a mux,
+# and the divided trees then landed 380 ps after core_clk's. They join the
+# first buffer of the tree in the next stage.
+strengthen_divider $settings(divider_flops) $settings(divider_flop_master) \
+    $settings(divider_inverter_master) $settings(divider_buffer_master)
+global_connect
+detailed_placement
+detach_instance_pins $settings(clock_source_pins)
+
+# A forwarded clock's port buffer would form a sink group of its own on the
+# divided clock, and the registers' tree would then start one level lower.
+# The buffer leaves the net for the tree builder and comes back after it.
+set forwarded {}
+foreach port $settings(forwarded_clock_ports) {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set buffer [$iterm getInst]
+        set input [$buffer findITerm A]
+        lappend forwarded [list $input [$input getNet]]
+        $input disconnect
+        puts "port buffer [$buffer getName] of $port off the tree"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -31,6 +57,26 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
     -sink_clustering_size $settings(cts_cluster_size) \
     -sink_clustering_max_diameter $settings(cts_cluster_diameter)
+
+# Each port buffer joins the nearest buffer of its clock's tree.
+foreach entry $forwarded {
+    lassign $entry input net
+    lassign [[$input getInst] getLocation] x y
+    set best $net
+    set best_distance 1e30
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} { continue }
+        if {[[[$inst findITerm A] getNet] getName] ne [$net getName]} { continue }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[$inst findITerm Y] getNet]
+        }
+    }
+    $input connect $best
+    puts "port buffer [[$input getInst] getName] on [$best getName]"
+}
 
 # Where a gate drives a clock's macro and register sinks, the tree builder
 # clones the gate for the macro side. A generated clock defined on the gate

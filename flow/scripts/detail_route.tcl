@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-load_stage_mode 7_grt.odb SS func
+load_stage_mode 7_hold.odb SS func
 
 set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
     -clock $settings(clock_layers)

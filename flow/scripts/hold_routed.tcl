@@ -1,0 +1,74 @@
+# ============================================================================
+# hold_routed.tcl : hold repair on global-routing parasitics, one mode and corner
+# ============================================================================
+# Hold repaired on placement estimates missed by up to 45 ps once the
+# partition was routed, since routing moves clock arrivals. Each session
+# here reads the global routes, buffers what misses hold, places only the
+# new cells and routes their nets again.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_root/flow/$level/closure.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {[info exists settings(skip_routed_hold)]} {
+    read_db $build_dir/$::env(INPUT).odb
+    write_stage $::env(OUTPUT)
+    exit
+}
+
+set ::clock_tree_built 1
+load_stage_mode $::env(INPUT).odb $corner $mode
+set block [ord::get_db_block]
+if {[info exists settings(hold_cells)]} {
+    unset_dont_use [get_lib_cells $settings(hold_cells)]
+}
+
+set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
+    -clock $settings(clock_layers)
+set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_routing_layer) \
+    $settings(route_adjustment)
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $settings(routed_hold_margin) \
+    -max_buffer_percent $settings(hold_buffer_percent)
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} { lappend added $inst }
+}
+puts "hold buffers added on global routes ($mode, $corner): [llength $added]"
+
+# ----------------------------------------------------------------------------
+# Placement and routes of the new cells
+# ----------------------------------------------------------------------------
+# Only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach inst $added {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
+estimate_parasitics -global_routing
+report_stage $::env(OUTPUT)
+write_stage $::env(OUTPUT)
