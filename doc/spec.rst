@@ -1255,7 +1255,8 @@ halos::
 The first outline, a 96.12 x 70.74 um core, was aimed 2.7 points below 62%
 to leave room for the clock tree and hold repair. The first pass's hold
 repair took 7.7 points of it, and the routed partition stood at 67.5%
-(run *First full pass*). Placed, the partition now fills 54.8% of the core.
+(run *First full pass*). Placed, the partition now fills 54.8% of the core,
+and the floorplan check holds the placed partition between 54% and 62%.
 
 8.2 Die
 -------

@@ -27,8 +27,8 @@ top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -1
 top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
-plane-route-2     COMMIT     fia_plane   routed       +34.2        0           +0.9       0         0            4,475
-top-tree-2        COMMIT     fia         tree         not judged  not judged  not run    not run   not run      not recorded
+plane-route-2     d94b207     fia_plane   routed       +34.2        0           +0.9       0         0            4,475
+top-tree-2        d94b207     fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -116,7 +116,7 @@ physical report of both routed levels. The picture ``fia_route.png`` is the
 routed top of ``top-route-1``.
 
 The partition's second pass is ``plane-route-2``, the flow at commit
-COMMIT from synthesis to GDS, and its row is sign-off's own timing (run
+d94b207 from synthesis to GDS, and its row is sign-off's own timing (run
 ``plane-signoff-7``, SIGNOFF PASS), worst over both modes and all three
 corners. ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
 it: the first stopped on a cell and a net of one name, the second failed

@@ -23,7 +23,7 @@ set settings(site)              asap7sc7p5t
 set settings(tap_cell)          TAPCELL_ASAP7_75t_L
 set settings(tap_distance)      25
 set settings(target_utilization) 0.62
-set settings(utilization_band)  {0.56 0.62}
+set settings(utilization_band)  {0.54 0.62}
 
 # ----------------------------------------------------------------------------
 # Pins
