@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)

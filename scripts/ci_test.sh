@@ -33,12 +33,12 @@ signoff_check() {
 
 # Physical flow in the background, so it runs beside the bench
 (
-    make --no-print-directory NUM_CORES=6 place-plane >build/ci/flow_plane.log 2>&1
+    make --no-print-directory NUM_CORES=6 place-plane >build/ci/flow_plane.make.log 2>&1
     echo $? >build/ci/flow_plane.status
 ) &
 plane_flow=$!
 (
-    make --no-print-directory NUM_CORES=4 synth-top >build/ci/flow_top.log 2>&1
+    make --no-print-directory NUM_CORES=4 synth-top >build/ci/flow_top.make.log 2>&1
     echo $? >build/ci/flow_top.status
 ) &
 top_flow=$!
@@ -48,9 +48,9 @@ check signoff_function signoff_check signoff/fia.toml --only lock,design,bench,c
 
 # Placed partition and synthesized top
 wait $plane_flow
-check flow_plane test "$(cat build/ci/flow_plane.status)" = 0
+check flow_plane sh -c 'tail -n 25 build/ci/flow_plane.make.log; test "$(cat build/ci/flow_plane.status)" = 0'
 wait $top_flow
-check flow_top test "$(cat build/ci/flow_top.status)" = 0
+check flow_top sh -c 'tail -n 25 build/ci/flow_top.make.log; test "$(cat build/ci/flow_top.status)" = 0'
 check early_plane signoff_check signoff/fia_plane.toml --early build/fia_plane/5_place.odb
 check early_top signoff_check signoff/fia.toml --early build/fia/1_synth.v
 check floorplan_plane env LEVEL=fia_plane openroad -exit -no_init scripts/check_floorplan.tcl
