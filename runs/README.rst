@@ -27,8 +27,9 @@ top-grt-2         dc6f1a5    fia         global rt.   not judged  not judged  -1
 top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -221.5     837       not run      not recorded
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
-plane-route-2     d94b207     fia_plane   routed       +34.2        0           +0.9       0         0            4,475
-top-tree-2        d94b207     fia         tree         not judged  not judged  not run    not run   not run      not recorded
+plane-route-2     d94b207    fia_plane   routed       +34.2        0           +0.9       0         0            4,475
+top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
+top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:

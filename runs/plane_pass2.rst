@@ -139,3 +139,24 @@ weaknesses until the testbench catches them.
 included) and 4.8% SLVT cells. Flat timing, the crossing report and the
 flat clock report were not run, since the top has not been built around
 this partition.
+
+5 The top's tree stage
+----------------------
+
+The top's flow was run through its tree stage around the new partition
+outline (run ``top-tree-2``, with the partition's views after global
+routing, and again with the routed partition's views in a separate build
+folder, ``top-tree-3``), to check the tree stage's new steps at the top.
+Both ran, with the host divider's flop and inverter sized and moved. Mean
+register arrivals at the slow corner on placement estimates::
+
+    run          core_clk (range)             host_clk   host - core
+    top-tree-2   507.5 ps (162.7 to 759.5)    660.8 ps     153 ps
+    top-tree-3   498.3 ps                     660.8 ps     162 ps
+
+The top's trees were not changed in this pass, and its hold, routing and
+sign-off were not run. The databases show one more fault for the next
+pass: the tree builder moves a clock mux to the middle of the registers it
+drives, after the tree stage has put the divider's flop and inverter beside
+it. At the top the host mux then stood 73 um from its inverter, and in the
+partition the link mux 14 um from it.
