@@ -443,6 +443,10 @@ Reset                   Seen at the ports
                         discarded and counted, and control cells are still answered
 ======================  ===============================================================
 
+A pulse on ``serdesN_rx_rst_n`` must include at least one rising edge of
+``serdesN_rx_clk``, because the write side of the receive FIFO clears its
+pointers on that clock.
+
 A write to ``PLANE_RESET`` takes effect on the cycle after the control
 cell's write. The first ingress cell accepted after the bit is cleared may go
 to that plane.

@@ -119,7 +119,9 @@ routed top of ``top-route-1``.
 The partition's second pass is ``plane-route-2``, the flow at commit
 d94b207 from synthesis to GDS, and its row is sign-off's own timing (run
 ``plane-signoff-7``, SIGNOFF PASS), worst over both modes and all three
-corners. ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
+corners. ``plane-signoff-8`` is the same layout with the partition bench's
+short receive reset check: SIGNOFF PASS, mutants 90.0% of 30 and 95.0% of
+20. ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
 it: the first stopped on a cell and a net of one name, the second failed
 only on the pending hold row, which nothing missed any more.
 ``physical-3`` is ``scripts/physical/physical.sh`` on the partition of

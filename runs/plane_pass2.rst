@@ -131,8 +131,32 @@ missed any more. The row was removed. The figures, from the run's report::
 in the first pass: ``plane_reset`` stuck at 0 in the logic of
 ``current_buffer`` (twice), bit 21 of the lock-loss counter stuck at 0, the
 read pointer synchronizer's first stage never reset, and bit 0 of the
-alignment position's increment inverted. They stand in the list of
-weaknesses until the testbench catches them.
+alignment position's increment inverted.
+
+The partition's loopback run now also fills the receive FIFO with frame
+markers and pulses ``serdes_rx_rst_n`` around a single receive clock edge
+late in a ``core_clk`` cycle. The partition must lock again at the third
+marker after the release (interface specification, section 7), and does so
+36 ns after it. With the synchronizer's first stage never reset, the read
+side releases a cycle early, reads the old markers and locks 276 ns after
+the third marker, which the run fails. The check passed on the unchanged
+RTL and failed on the mutant at ten receive clock phases. The interface
+specification now states that such a pulse must include a receive clock
+edge. Run ``plane-signoff-8`` (the same layout, with this check) ended
+in SIGNOFF PASS with mutants at 90.0% of 30 and 95.0% of 20 (86.7% of 30
+by the design's own bench alone), and bench runs of 18.0 s in all.
+
+The four survivors left stand as weaknesses:
+
+- ``plane_reset`` in the logic of ``current_buffer`` (two mutants): the
+  buffer index is read only by a word without ``tx_start``, and word 0 of
+  every cell loads it first, so its reset value reaches an output only
+  through a cell without word 0, which the transfer rules exclude.
+- Bit 0 of the alignment position's increment while hunting: the position
+  is used only outside the hunt state, and a marker sets it to 1, so the
+  mutant appears to change no output. It was not proved.
+- Bit 21 of the lock-loss counter: it takes 2^21 lock losses of about a
+  microsecond each, and the counter cannot be preset.
 
 ``scripts/physical/physical.sh`` on the routed partition (run
 ``physical-3``) gives 61.1% utilization (4,506.6 of 7,371.6 um2, tap cells
@@ -160,3 +184,20 @@ pass: the tree builder moves a clock mux to the middle of the registers it
 drives, after the tree stage has put the divider's flop and inverter beside
 it. At the top the host mux then stood 73 um from its inverter, and in the
 partition the link mux 14 um from it.
+
+6 Found and not changed
+-----------------------
+
+Two faults came to light while the survivors were studied, and neither
+was changed in this pass:
+
+- A cell whose word 0 is on ``tx_data`` in the first cycle after
+  ``plane_rst`` falls is lost, since ``plane_reset`` is two registers behind
+  the port and ``tx_valid_q`` only one. The same cell a cycle later is kept.
+  The top's queue never sends in that cycle, but the interface
+  specification does not state from which cycle the partition takes words
+  again, and the partition's bench has no plane reset test.
+- From some random start states (``+verilator+rand+reset+2``, seeds 3 and 6)
+  the partition's bench fails at 1 ns, because its line checker reads
+  ``serdes_tx_data`` before reset has acted. Sign-off's gate simulation
+  passed from its own starts.

@@ -125,8 +125,11 @@ module fia_plane_tb;
         end
     end
 
+    realtime core_rise = 0.0;
+
     always @(posedge core_clk) begin
         now++;
+        core_rise = $realtime;
     end
 
     // The chip time is far from zero, so that old stamps need no wrap
@@ -162,6 +165,7 @@ module fia_plane_tb;
     bit           line_running    = 1'b0;
     int           markers_driven  = 0;
     int           spoil_marker    = -1;
+    int           marker_burst    = 0;
     longint       marker_time [$];
 
     // Link words are taken half a core cycle after each transmit clock rise
@@ -235,6 +239,10 @@ module fia_plane_tb;
         end
         if (line_running && line.size() > 0) begin
             word = line.pop_front();
+        end
+        if (marker_burst > 0) begin
+            word[63:0] = FRAME_MARKER;
+            marker_burst--;
         end
         if (word[63:0] == FRAME_MARKER && serdes_rx_rst_n) begin
             markers_driven++;
@@ -546,6 +554,7 @@ module fia_plane_tb;
         end
         spoil_marker = -1;
         expect_register(LOCK_LOSSES, 32'd0, "LOCK_LOSSES after a failed hunt");
+        short_receive_reset();
 
         // Offsets without a register answer and change nothing
         begin
@@ -564,6 +573,63 @@ module fia_plane_tb;
             expect_register(RX_CRC_ERRORS, earlier[2], "RX_CRC_ERRORS after writes to free offsets");
             expect_register(LOCK_LOSSES,   earlier[3], "LOCK_LOSSES after writes to free offsets");
         end
+    endtask
+
+    // The pulse spans a single rising edge of serdes_rx_clk, which falls in
+    // the last core_clk cycle before the release. The read side then has to
+    // wait out its own synchronizer, or it takes the old write pointer and
+    // reads the old FIFO contents, which are filled with frame markers here.
+    task automatic short_receive_reset();
+        logic [31:0] value;
+        real         rx_period;
+        real         offset;
+        realtime     release_time;
+        int          markers;
+
+        // Receive clock edge well inside a core_clk cycle
+        rx_period = 4.0 * period_ns * (1.0 - 100e-6);
+        forever begin
+            @(posedge serdes_rx_clk);
+            offset = $realtime - core_rise;
+            if (offset > 0.2 * period_ns && offset < 0.8 * period_ns) begin
+                break;
+            end
+            repeat (LINK_WORDS * 4) @(posedge serdes_rx_clk);
+        end
+
+        // Eight markers into the FIFO, well ahead of the next real one
+        markers = markers_driven;
+        while (markers_driven == markers) begin
+            @(posedge serdes_rx_clk);
+        end
+        repeat (LINK_WORDS / 2) @(posedge serdes_rx_clk);
+        marker_burst = 8;
+        repeat (10) @(posedge serdes_rx_clk);
+
+        // Pulse around the next receive clock edge
+        offset       = $realtime - core_rise;
+        release_time = $realtime + rx_period + (period_ns - offset) / 2.0;
+        #(rx_period - offset - 0.25 * period_ns);
+        serdes_rx_rst_n = 1'b0;
+        #(release_time - $realtime);
+        markers_driven  = 0;
+        marker_time.delete();
+        serdes_rx_rst_n = 1'b1;
+
+        // Lock again at the third marker after the release
+        while (marker_time.size() < 3) begin
+            read(PLANE_STATUS, value);
+            if (value[0]) begin
+                fail($sformatf("locked %0d markers after a short receive reset", marker_time.size()));
+            end
+            cycles(10);
+        end
+        wait_locked(400);
+        if (now > marker_time[2] + 100) begin
+            fail($sformatf("locked %0d ns after the third marker that followed a short receive reset",
+                           now - marker_time[2]));
+        end
+        expect_register(LOCK_LOSSES, 32'd0, "LOCK_LOSSES after a short receive reset");
     endtask
 
     // The heartbeat of the next full frame shows the new stamp

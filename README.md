@@ -28,7 +28,8 @@ with 14,247 router violations left after three passes. The top placed in the rai
 The design is **not signed off**. The partition `fia_plane` is **signed off**: its second pass
 (record `runs/plane_pass2.rst`) balances the link and bypassed trees against `core_clk`,
 repairs hold at both corners before and after global routing, and grows the core to the 62%
-outline; its full `signoff` run (`plane-signoff-7`, commit d94b207) ends in **SIGNOFF PASS**,
+outline; its full `signoff` run (`plane-signoff-7`, commit d94b207, and `plane-signoff-8` with one
+more bench check) ends in **SIGNOFF PASS**,
 with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS, routing, IR
 drop, power, equivalence, gate simulation, bench, coverage and mutants. The top `fia` has not
 been built around this partition yet. Its figures below are from the first pass, built around
@@ -52,7 +53,7 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 86.7% (26 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-4`, 17fa8aa |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-8` |
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5%; partition 97.9%, 96.8%; both by the design's own bench | `ci-3`, `plane-signoff-4`, 17fa8aa |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, signed off, SS/TT/FF | setup and hold met | setup +34.2 ps, hold +0.9 ps, worst over both modes at SS, TT and FF | `plane-signoff-7`, d94b207 |
