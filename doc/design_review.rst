@@ -68,17 +68,17 @@ R7     high      Top registers at 300 ps and partition         ``core_clk`` reac
                                                                                                              partition's 125.1 to 358.7 ps against 100,
                                                                                                              host_clk 226.7 ps and link_clk 432 ps from
                                                                                                              core_clk against 80. Second pass, routed
-                                                                                                             partition alone (run plane-signoff-7), SS:
+                                                                                                             partition alone (run plane-signoff-9), SS:
                                                                                                              core_clk registers at 246 ps and link_clk
-                                                                                                             registers at 275 ps below the partition pin.
+                                                                                                             registers at 271 ps below the partition pin.
                                                                                                              Open, in the open items.
 R8     high      21,000 cells with 4,500 scan flops need       Partition outline and die derived again from  First synthesis: 21,874 cells, 3,432 um2.
                  about 3,500 um2, which is 89 to 96% of a 78   the first full pass: 102.168 x 75.87 um       Run first-pass, routed partition: 67.5% of
                  x 48 um partition, not 62%.                   partitions in a 441.288 x 259.47 um die       its core after 5,375 hold buffers. Run
-                                                               (section 8).                                  plane-route-2, routed partition in the
-                                                                                                             100.008 x 73.71 um core: 4,475 um2, 61.1%
-                                                                                                             after 2,890 hold buffers (runs
-                                                                                                             plane-signoff-7, physical-3). Met in the
+                                                               (section 8).                                  plane-route-3, routed partition in the
+                                                                                                             100.008 x 73.71 um core: 4,442 um2, 60.7%
+                                                                                                             after 2,740 hold buffers (runs
+                                                                                                             plane-signoff-9, physical-4). Met in the
                                                                                                              partition; the top has not been built around
                                                                                                              it.
 

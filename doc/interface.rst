@@ -131,6 +131,10 @@ cell's first word. A cell is eight words on eight consecutive cycles with
 count. Word 0 carries the header. Its ``crc`` field is ignored, and the
 partition fills it.
 
+The cell buffers leave reset together with the ``plane_rst`` port. The plane
+queue may put word 0 of a cell on ``tx_data`` in the first cycle in which
+``plane_rst`` is low, and the partition stores it.
+
 The partition picks a cell for a link slot once word 1 is stored, before the
 last word has arrived, so a gap inside a cell sends wrong words. It frees a
 buffer, and pulses ``tx_pull``, in the cycle after the buffer's cell is

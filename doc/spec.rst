@@ -29,7 +29,9 @@ levels were synthesized, placed, routed and signed off in the first full
 pass. A later RTL change needs a reason from a report, a review finding or a
 failing test, recorded in ``runs/`` with the change. The four-state reset
 check already gives one (section 9): ``serdesN_tx_data`` is unknown from
-power-on until the first ``link_clk`` edge.
+power-on until the first ``link_clk`` edge. The partition's cell buffers now leave
+plane reset with the ``plane_rst`` port, so that a cell in the first cycle
+after the reset is kept (run *Partition, second pass*, section 6).
 
 1.1 Levels
 ----------

@@ -28,6 +28,7 @@ top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -2
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
 plane-route-2     d94b207    fia_plane   routed       +34.2        0           +0.9       0         0            4,475
+plane-route-3     COMMIT2    fia_plane   routed       +37.5        0           +0.6       0         0            4,442
 top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
@@ -121,7 +122,12 @@ d94b207 from synthesis to GDS, and its row is sign-off's own timing (run
 ``plane-signoff-7``, SIGNOFF PASS), worst over both modes and all three
 corners. ``plane-signoff-8`` is the same layout with the partition bench's
 short receive reset check: SIGNOFF PASS, mutants 90.0% of 30 and 95.0% of
-20. ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
+20. ``plane-route-3`` is the partition built again from synthesis at commit
+COMMIT2, whose RTL keeps a cell sent in the first cycle after a plane reset
+(record *Partition, second pass*, section 6), and ``plane-signoff-9`` its
+sign-off: SIGNOFF PASS, 26 checks. ``physical-4`` and ``scan-flush-4`` are
+the physical report and the scan flush of that partition (60.7%
+utilization, 4.6% SLVT, 4 chains flushed clean). ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
 it: the first stopped on a cell and a net of one name, the second failed
 only on the pending hold row, which nothing missed any more.
 ``physical-3`` is ``scripts/physical/physical.sh`` on the partition of
@@ -132,5 +138,5 @@ after global routing, to check the tree stage's new steps at the top; its
 mean register arrivals at the slow corner on placement estimates are 507.5
 ps for ``core_clk`` (162.7 to 759.5 ps) and 660.8 ps for ``host_clk``. The
 picture ``fia_plane_route.png`` is the routed partition of
-``plane-route-2``. The routed partition of ``plane-route-1`` is no longer
-pictured.
+``plane-route-3``. The routed partitions of ``plane-route-1`` and
+``plane-route-2`` are no longer pictured.

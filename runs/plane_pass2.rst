@@ -91,9 +91,11 @@ was stopped.
 
 The core grew to 100.008 x 73.71 um, the size at which the first pass's
 routed cells would fill 62% (specification, section 8.1). Global routing
-had no overflow. Detailed routing of run ``plane-route-2`` took five passes
-(8,070, 802, 551, 16 and 0 markers) in about 32 minutes on 10 threads,
-against eleven passes and 2 h 27 min in the first pass.
+had no overflow. Detailed routing of run ``plane-route-2`` took seven
+passes (8,096, 875, 549, 16, 6, 6 and 0 markers) in 26 minutes on 12
+threads, against eleven passes and 2 h 27 min in the first pass. The layout
+of ``plane-signoff-5``, routed before the hold repair on global routes,
+took five passes (8,070 to 0) in about 32 minutes on 10 threads.
 
 Run ``plane-signoff-5`` stopped early for a second fault: the flow named
 each new load buffer like its net, and the netlist then held a cell and a
@@ -185,19 +187,52 @@ drives, after the tree stage has put the divider's flop and inverter beside
 it. At the top the host mux then stood 73 um from its inverter, and in the
 partition the link mux 14 um from it.
 
-6 Found and not changed
------------------------
+6 Plane reset
+-------------
 
-Two faults came to light while the survivors were studied, and neither
-was changed in this pass:
+Two faults came to light while the survivors were studied.
 
-- A cell whose word 0 is on ``tx_data`` in the first cycle after
-  ``plane_rst`` falls is lost, since ``plane_reset`` is two registers behind
-  the port and ``tx_valid_q`` only one. The same cell a cycle later is kept.
-  The top's queue never sends in that cycle, but the interface
-  specification does not state from which cycle the partition takes words
-  again, and the partition's bench has no plane reset test.
-- From some random start states (``+verilator+rand+reset+2``, seeds 3 and 6)
-  the partition's bench fails at 1 ns, because its line checker reads
-  ``serdes_tx_data`` before reset has acted. Sign-off's gate simulation
-  passed from its own starts.
+A cell whose word 0 was on ``tx_data`` in the first cycle after
+``plane_rst`` fell was lost, since the cell buffers' reset was registered
+from ``plane_rst_q``, two registers behind the port, while ``tx_valid_q`` is
+one. Words 1 to 7 landed at indices 0 to 6, the next cell overwrote them,
+and one ``tx_pull`` came back for two cells. The requirements ask that an
+access in the first cycle after each reset ends be tested, and the top's
+bench had not sent one then. This is the first RTL change after the
+freeze: the buffers' reset now follows the ``plane_rst`` port itself
+(``fia_plane``), and the interface specification (section 3.1) states that
+the queue may send in that cycle. The partition's loopback run now holds
+``plane_rst`` high for 40 cycles in the middle of a stream of 30 cells,
+puts word 0 of a cell on ``tx_data`` in the first cycle after it falls with
+a second cell behind it, and checks both cells as they leave on the link,
+in order and intact, with one ``tx_pull`` each. On the old RTL the run fails
+(``BENCH FAIL t=12261 ns: cell ... left on the link, expected ...``), and on
+the new one it passes. The receiver relocks after a plane reset, so these
+two cells never come back on the loop. The bench therefore decodes every
+cell that leaves on the link and compares it with what was sent.
+
+From some random start states (``+verilator+rand+reset+2``, seeds 3 and 6)
+the partition's bench fails at 1 ns, because its line checker reads
+``serdes_tx_data`` before reset has acted. Sign-off's gate simulation
+passed from its own starts. This was not changed.
+
+The partition was built again from synthesis with the new RTL (run
+``plane-route-3``) and signed off (run ``plane-signoff-9``): SIGNOFF PASS,
+26 checks. The figures against run ``plane-signoff-7``::
+
+    figure                       plane-signoff-7   plane-signoff-9
+    logic cells                       20,688            20,552
+    hold buffers                       2,890             2,740
+    setup, worst, SS (ps)              +34.2             +37.5
+    hold, worst (ps)                    +0.9              +0.6
+    cell area (um2)                    4,475             4,442
+    utilization                        61.1%             60.7%
+    link_clk - core_clk, SS (ps)          29                25
+    power on the workload (mW)          6.62              6.63
+    IR drop                            0.26%             0.35%
+    detailed routing passes                7                 5
+
+Detailed routing took five passes (7,854, 892, 612, 25 and 0 markers) in
+25 minutes. The scan flush of the new netlist passed on all four chains
+(``scan-flush-4``). Flat timing and the four-state reset check were not run
+again.

@@ -43,8 +43,11 @@ plane_flow=$!
 ) &
 top_flow=$!
 
-# Function: lock, design, bench and mutants of the top
+# Function: lock, design, bench and mutants of the top, then of the
+# partition, whose own bench runs under coverage and mutants alone
 check signoff_function signoff_check signoff/fia.toml --only lock,design,bench,coverage,mutants
+check signoff_function_plane signoff_check signoff/fia_plane.toml --only lock,design,coverage,mutants \
+    --out build/signoff/fia_plane_function
 
 # Placed partition and synthesized top
 wait $plane_flow

@@ -130,10 +130,12 @@ module fia_plane (
 
     assign rx_reset_in_n = rst_n && serdes_rx_rst_n;
 
-    // Transmit logic waits for the first sync pulse, so the link starts in
-    // phase with every other divider.
+    // The cell buffers follow the port itself, so that they leave reset in
+    // the cycle that takes the first word after plane_rst falls. Transmit
+    // logic waits for the first sync pulse, so the link starts in phase with
+    // every other divider.
     always_ff @(posedge core_clk) begin
-        plane_reset <= !core_rst_n || plane_rst_q;
+        plane_reset <= !core_rst_n || plane_rst;
         tx_reset    <= !core_rst_n || plane_rst_q || !sync_seen;
         rx_reset    <= !core_rst_n || plane_rst_q || !rx_read_rst_n;
     end

@@ -125,11 +125,17 @@ module fia_plane_tb;
         end
     end
 
-    realtime core_rise = 0.0;
+    realtime core_rise       = 0.0;
+    bit      plane_rst_last  = 1'b0;
+    bit      word_at_release = 1'b0;
 
     always @(posedge core_clk) begin
         now++;
         core_rise = $realtime;
+        if (plane_rst_last && !plane_rst) begin
+            word_at_release = tx_valid && tx_start;
+        end
+        plane_rst_last = plane_rst;
     end
 
     // The chip time is far from zero, so that old stamps need no wrap
@@ -167,6 +173,10 @@ module fia_plane_tb;
     int           spoil_marker    = -1;
     int           marker_burst    = 0;
     longint       marker_time [$];
+    logic [255:0] slot_low        = '0;
+    cell_t        leaving [$];
+    longint       cells_left      = 0;
+    bit           link_restart    = 1'b0;
 
     // Link words are taken half a core cycle after each transmit clock rise
     always @(negedge core_clk) begin
@@ -178,6 +188,14 @@ module fia_plane_tb;
 
     function automatic void take_word(logic [255:0] word);
         int slot;
+
+        // A plane reset ends the frame, and a new one follows the zero words
+        if (link_restart && word == '0) begin
+            link_restart = 1'b0;
+            tx_started   = 1'b0;
+            tx_position  = 0;
+            leaving.delete();
+        end
 
         // Zero words until the first frame marker
         if (!tx_started) begin
@@ -214,6 +232,29 @@ module fia_plane_tb;
         else if (tx_position == 1 && beat_pending) begin
             word         = beat_high;
             beat_pending = 1'b0;
+        end
+
+        // Cells on the link, in the order sent
+        if (slot != 0 && tx_position % 2 == 0) begin
+            slot_low = word;
+        end
+        else if (slot != 0) begin
+            cell_t   leaving_cell;
+            header_t leaving_fields;
+            leaving_cell   = scramble_cell({word, slot_low}, slot);
+            leaving_fields = header_t'(leaving_cell[63:0]);
+            if (leaving_fields.kind != TYPE_IDLE) begin
+                if (leaving.size() == 0) begin
+                    fail($sformatf("cell 0x%0128h left on the link with none sent", leaving_cell));
+                end
+                else if (leaving_cell != leaving[0]) begin
+                    fail($sformatf("cell 0x%0128h left on the link, expected 0x%0128h", leaving_cell, leaving[0]));
+                end
+                else begin
+                    void'(leaving.pop_front());
+                    cells_left++;
+                end
+            end
         end
 
         // A payload bit of the next data cell flipped on the line
@@ -264,9 +305,15 @@ module fia_plane_tb;
     cell_t  current     = '0;
     longint cells_sent  = 0;
     longint pulls       = 0;
+    int     plane_hold  = 0;
 
+    // plane_rst is driven here, so that word 0 can meet its falling edge
     always @(negedge core_clk) begin
-        if (!rst_n || plane_rst) begin
+        plane_rst <= plane_hold > 0;
+        if (!rst_n || plane_hold > 0) begin
+            if (plane_hold > 0) begin
+                plane_hold--;
+            end
             credits    = TX_CREDITS;
             word_index = -1;
             tx_valid  <= 1'b0;
@@ -285,6 +332,7 @@ module fia_plane_tb;
                 word_index = 0;
                 credits--;
                 expected.push_back(seal(current));
+                leaving.push_back(seal(current));
                 cells_sent++;
             end
             if (word_index >= 0) begin
@@ -330,6 +378,7 @@ module fia_plane_tb;
     longint      cells_dropped  = 0;
     logic [15:0] last_latency   = '0;
     longint      heartbeats     = 0;
+    int          may_lose       = 0;
 
     always @(negedge core_clk) begin
         if (rst_n && rx_valid) begin
@@ -360,11 +409,17 @@ module fia_plane_tb;
         end
     end
 
-    // A cell that the line damaged is dropped by the partition and never arrives
+    // A cell that the line damaged is dropped by the partition and never
+    // arrives. The first may_lose cells expected can be lost to a plane reset.
     function automatic void cell_arrived(cell_t cell_data);
         while (expected.size() > 0 && cell_data != expected[0]) begin
             header_t fields;
             fields = header_t'(expected[0][63:0]);
+            if (may_lose > 0) begin
+                void'(expected.pop_front());
+                may_lose--;
+                continue;
+            end
             if (fields.kind != TYPE_DATA || corrupted_seq.size() == 0 || corrupted_seq[0] != fields.seq) begin
                 fail($sformatf("received cell 0x%0128h, expected 0x%0128h", cell_data, expected[0]));
                 return;
@@ -378,6 +433,9 @@ module fia_plane_tb;
             return;
         end
         void'(expected.pop_front());
+        if (may_lose > 0) begin
+            may_lose--;
+        end
         cells_received++;
     endfunction
 
@@ -572,6 +630,81 @@ module fia_plane_tb;
             expect_register(RX_CELLS,      earlier[1], "RX_CELLS after writes to free offsets");
             expect_register(RX_CRC_ERRORS, earlier[2], "RX_CRC_ERRORS after writes to free offsets");
             expect_register(LOCK_LOSSES,   earlier[3], "LOCK_LOSSES after writes to free offsets");
+        end
+
+        plane_reset_in_traffic();
+    endtask
+
+    // The two cells sent at the release leave in the first frame, which the
+    // receiver, itself restarting, cannot lock to. They are checked on the
+    // link, and the traffic after the relock is checked end to end.
+    task automatic plane_reset_in_traffic();
+        logic [8:0] seq;
+        longint     pulls_before;
+        longint     sent_before;
+        longint     left_before;
+        longint     start;
+
+        // Reset with cells in the buffers and on the link
+        seq = 9'd300;
+        for (int index = 0; index < 30; index++) begin
+            to_send.push_back(data_to_send(seq));
+            seq++;
+        end
+        cycles(120);
+        if (to_send.size() == 0) begin
+            fail("cells ran out before the plane reset");
+        end
+        @(posedge core_clk);
+        plane_hold   = 40;
+        to_send.delete();
+        may_lose     = expected.size();
+        link_restart = 1'b1;
+        cycles(20);
+        expect_register(PLANE_STATUS, 32'h2, "PLANE_STATUS in a plane reset");
+
+        // Two cells from the first cycle after plane_rst falls
+        pulls_before = pulls;
+        sent_before  = cells_sent;
+        left_before  = cells_left;
+        to_send.push_back(data_to_send(seq));
+        to_send.push_back(data_to_send(seq + 9'd1));
+        seq += 9'd2;
+        may_lose += 2;
+        start = now;
+        while (cells_left < left_before + 2) begin
+            if (now - start > 1000) begin
+                fail($sformatf("%0d of the two cells sent at the end of a plane reset left on the link",
+                               cells_left - left_before));
+            end
+            cycles(1);
+        end
+        if (!word_at_release) begin
+            fail("word 0 was not on tx_data in the first cycle after plane_rst fell");
+        end
+        cycles(100);
+        if (pulls - pulls_before != 2) begin
+            fail($sformatf("%0d tx_pull pulses for the two cells sent at the end of a plane reset",
+                           pulls - pulls_before));
+        end
+
+        // Cells end to end once the receiver has locked again
+        wait_locked(2000);
+        for (int index = 0; index < 16; index++) begin
+            to_send.push_back(data_to_send(seq));
+            seq++;
+        end
+        while (to_send.size() > 0) begin
+            cycles(50);
+        end
+        cycles(400);
+        if (expected.size() != 0 || leaving.size() != 0) begin
+            fail($sformatf("%0d cells never arrived and %0d never left after a plane reset",
+                           expected.size(), leaving.size()));
+        end
+        if (pulls - pulls_before != cells_sent - sent_before) begin
+            fail($sformatf("%0d tx_pull pulses for %0d cells after a plane reset",
+                           pulls - pulls_before, cells_sent - sent_before));
         end
     endtask
 
