@@ -28,7 +28,7 @@ top-grt-3         dc6f1a5    fia         global rt.   not judged  not judged  -2
 top-grt-4         6b6e9c5    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-route-1       ed089a9    fia         routed       -964.4      -817.8      -584.9     1,218     14,247       14,934
 plane-route-2     d94b207    fia_plane   routed       +34.2        0           +0.9       0         0            4,475
-plane-route-3     COMMIT2    fia_plane   routed       +37.5        0           +0.6       0         0            4,442
+plane-route-3     a88cdb1    fia_plane   routed       +37.5        0           +0.6       0         0            4,442
 top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
@@ -123,7 +123,7 @@ d94b207 from synthesis to GDS, and its row is sign-off's own timing (run
 corners. ``plane-signoff-8`` is the same layout with the partition bench's
 short receive reset check: SIGNOFF PASS, mutants 90.0% of 30 and 95.0% of
 20. ``plane-route-3`` is the partition built again from synthesis at commit
-COMMIT2, whose RTL keeps a cell sent in the first cycle after a plane reset
+a88cdb1, whose RTL keeps a cell sent in the first cycle after a plane reset
 (record *Partition, second pass*, section 6), and ``plane-signoff-9`` its
 sign-off: SIGNOFF PASS, 26 checks. ``physical-4`` and ``scan-flush-4`` are
 the physical report and the scan flush of that partition (60.7%

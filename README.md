@@ -12,7 +12,7 @@ placements of one hardened partition `fia_plane`.
 
 ![Routed partition](runs/fia_plane_route.png)
 
-The routed partition of the second pass (run `plane-route-3`, commit COMMIT2): 20,552 logic
+The routed partition of the second pass (run `plane-route-3`, commit a88cdb1): 20,552 logic
 cells in a 102.168 x 75.87 um outline at 60.7% utilization, routed on M2 to M5 with no DRC marker.
 
 ![Routed top](runs/fia_route.png)
@@ -28,7 +28,7 @@ with 14,247 router violations left after three passes. The top placed in the rai
 The design is **not signed off**. The partition `fia_plane` is **signed off**: its second pass
 (record `runs/plane_pass2.rst`) balances the link and bypassed trees against `core_clk`,
 repairs hold at both corners before and after global routing, and grows the core to the 62%
-outline; its full `signoff` run (`plane-signoff-9`, commit COMMIT2, after the first RTL change
+outline; its full `signoff` run (`plane-signoff-9`, commit a88cdb1, after the first RTL change
 since the freeze, which keeps a cell sent in the first cycle after a plane reset) ends in
 **SIGNOFF PASS**,
 with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS, routing, IR
@@ -54,21 +54,21 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-9`, COMMIT2 |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-9`, a88cdb1 |
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5%; partition 97.9%, 96.8%; both by the design's own bench | `ci-3`, `plane-signoff-4`, 17fa8aa |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +37.5 ps, hold +0.6 ps, worst over both modes at SS, TT and FF | `plane-signoff-9`, COMMIT2 |
-| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-9`, COMMIT2 |
-| Partition power and IR drop | 1% of the supply | 6.63 mW on the workload, 0.35% (2.48 mV) | `plane-signoff-9`, COMMIT2 |
+| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +37.5 ps, hold +0.6 ps, worst over both modes at SS, TT and FF | `plane-signoff-9`, a88cdb1 |
+| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-9`, a88cdb1 |
+| Partition power and IR drop | 1% of the supply | 6.63 mW on the workload, 0.35% (2.48 mV) | `plane-signoff-9`, a88cdb1 |
 | Top power and IR drop | 2% of the supply at the top | 157.6 mW with the four partitions; 4.28% on VDD and 4.41% on VSS, **open** | `top-signoff-1`, ed089a9 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96; `plane-signoff-4`, 17fa8aa |
 | Top timing, signed off, SS/TT/FF | setup and hold met | setup -964.4 ps SS, -437.9 TT, -245.4 FF; hold -445.5 ps SS, -389.6 FF; 4,128 pins over the slew limit at SS, **open** | `top-signoff-1`, ed089a9 |
 | Top routing, GDS, full `signoff` | SIGNOFF PASS | routed with 14,247 router violations after three passes (global overflow 1,218), GDS streamed, SIGNOFF FAIL: structure and crossings (mended since), macros, electrical, slack, lvs (942 shorts), ir, **open** | `top-route-1`, `top-signoff-1`, ed089a9 |
-| Partition utilization | 62% | 60.7% after routing | `physical-4`, COMMIT2 |
+| Partition utilization | 62% | 60.7% after routing | `physical-4`, a88cdb1 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, COMMIT2 |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, a88cdb1 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
-| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition of the second pass flushes clean on its 4 chains, and the first pass's routed top, with its routed partition in each copy, on all 24 | `scan-flush-4`, COMMIT2; `scan-flush-3`, ed089a9 |
+| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition of the second pass flushes clean on its 4 chains, and the first pass's routed top, with its routed partition in each copy, on all 24 | `scan-flush-4`, a88cdb1; `scan-flush-3`, ed089a9 |
 | SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top routed | `physical-2`, ed089a9 |
 | Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
 | Clock skew, flat | 80 ps in a domain and against divided clocks, 100 ps through the hierarchy | at SS: `core_clk` 563.1 ps at the top, 125.1 to 358.7 ps top to partition, `host_clk` 226.7 ps and `link_clk` 432 ps from `core_clk`, **open** | `flat-1`, ed089a9 |
