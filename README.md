@@ -30,9 +30,8 @@ The design is **not signed off**. The partition `fia_plane` is **signed off**: i
 repairs hold at both corners before and after global routing, and grows the core to the 62%
 outline; its full `signoff` run (`plane-signoff-9`, commit a88cdb1, after the first RTL change
 since the freeze, which keeps a cell sent in the first cycle after a plane reset) ends in
-**SIGNOFF PASS**,
-with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS, routing, IR
-drop, power, equivalence, gate simulation, bench, coverage and mutants. The top `fia` has not
+**SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF,
+DRC, LVS, routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. The top `fia` has not
 been built around this partition yet. Its figures below are from the first pass, built around
 the first partition outline: routed, streamed to GDS with the four hardened partitions and
 signed off in full (`top-signoff-1`, layout of `top-route-1`, commit ed089a9) with **SIGNOFF
