@@ -127,7 +127,10 @@ a88cdb1, whose RTL keeps a cell sent in the first cycle after a plane reset
 (record *Partition, second pass*, section 6), and ``plane-signoff-9`` its
 sign-off: SIGNOFF PASS, 26 checks. ``physical-4`` and ``scan-flush-4`` are
 the physical report and the scan flush of that partition (60.7%
-utilization, 4.6% SLVT, 4 chains flushed clean). ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
+utilization, 4.6% SLVT, 4 chains flushed clean). ``xcheck-2`` is the
+four-state reset check on the RTL of commit a702b01, with the new plane
+reset: it fails as ``xcheck-1`` did, on ``serdesN_tx_data`` alone (108 of
+68,373 samples unknown). ``plane-signoff-5`` and ``plane-signoff-6`` ran on layouts before
 it: the first stopped on a cell and a net of one name, the second failed
 only on the pending hold row, which nothing missed any more.
 ``physical-3`` is ``scripts/physical/physical.sh`` on the partition of

@@ -74,7 +74,7 @@ made from.
 | Top sign-off constraints | every register clocked, no unconstrained endpoint | every register clocked and every endpoint constrained in both modes (`constrained`, 19 of 19); the 513 registers behind the host output clock gate get their tree in a second tree session | `top-signoff-1`, ed089a9 |
 | Top receive-clock paths | within the one-period bound | scan paths into partition chains that start on a receive register, `core_clk` to `rx_clkN` setup -581.4 to -749.6 ps at SS (flat), **open** | `flat-1`, ed089a9 |
 | Flat timing and crossing report by clock pair | all slacks non-negative | func setup -982.3 ps SS, hold -463.2 ps SS; shift hold -989.1 ps SS; 42 failing crossing rows, **open** | `flat-1`, ed089a9 |
-| Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-1`, 6f0216e |
+| Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-2`, a702b01 |
 
 ## Tools
 
