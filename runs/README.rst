@@ -142,4 +142,5 @@ mean register arrivals at the slow corner on placement estimates are 507.5
 ps for ``core_clk`` (162.7 to 759.5 ps) and 660.8 ps for ``host_clk``. The
 picture ``fia_plane_route.png`` is the routed partition of
 ``plane-route-3``. The routed partitions of ``plane-route-1`` and
-``plane-route-2`` are no longer pictured.
+``plane-route-2`` are no longer pictured. ``fia_place_pass3.png`` is the top
+placed in the new die around the routed partition, for run ``top-tree-3``.

@@ -21,7 +21,9 @@ The first routed top (run `top-route-1`, commit ed089a9): the four partitions of
 along the bottom, the 16 SRAMs and the top's logic in the 426.6 x 256.5 um die, routed on M2 to M7
 with 14,247 router violations left after three passes. The top placed in the raised outline is in
 `runs/fia_place_pass2.png` (run `top-grt-3`, commit dc6f1a5), and the top of the first pass in
-`runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736).
+`runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736). The top placed in the new 441.288 x
+259.47 um die around the routed partition of the second pass is in `runs/fia_place_pass3.png`
+(run `top-tree-3`, commit d94b207).
 
 ## Status
 
@@ -44,6 +46,21 @@ every mode and corner of the first pass and fail (`flat-1`). The RTL is frozen a
 (specification, section 1); a later RTL change needs a reason recorded in `runs/`. Every miss
 that a check measures stands in `signoff/pending`, and is marked **open** below.
 
+Known weaknesses, each also in `signoff/pending` or `runs/plane_pass2.rst`:
+
+- Four partition mutants survive (`plane-signoff-9`, a88cdb1): the reset value of
+  `current_buffer` (two), which only a cell without word 0 could show; a bit of the alignment
+  position's increment while hunting, which seems to change no output but was not proved; and
+  bit 21 of the lock-loss counter, which takes 2^21 lock losses.
+- The partition's own bench fails from two random start states, since its line checker reads
+  `serdes_tx_data` before reset acts.
+- The top's bench sends no cell in the first cycle after a plane reset, so only the partition's
+  bench tests that access.
+- After a plane reset the partition's `TX_CELLS` counter read one more than the `tx_pull` pulses
+  its bench counted (272 against 271); the cause was not traced.
+- The tree builder moves a clock mux to the middle of its registers after the tree stage has put
+  the divider beside it (14 um in the partition, 73 um at the top).
+
 The targets of the specification against what has been measured are given
 below. Each figure names its run (see `runs/README.rst`) and the commit it was
 made from.
@@ -54,13 +71,13 @@ made from.
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
 | Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-9`, a88cdb1 |
-| Code coverage, lines and branches | 90% | top 98.9%, 98.5%; partition 97.9%, 96.8%; both by the design's own bench | `ci-3`, `plane-signoff-4`, 17fa8aa |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`ci-3`, 17fa8aa); partition 97.9%, 96.8% (`plane-signoff-9`, a88cdb1); both by the design's own bench | `ci-3`, 17fa8aa; `plane-signoff-9`, a88cdb1 |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, signed off, SS/TT/FF | setup and hold met | setup +37.5 ps, hold +0.6 ps, worst over both modes at SS, TT and FF | `plane-signoff-9`, a88cdb1 |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-9`, a88cdb1 |
 | Partition power and IR drop | 1% of the supply | 6.63 mW on the workload, 0.35% (2.48 mV) | `plane-signoff-9`, a88cdb1 |
 | Top power and IR drop | 2% of the supply at the top | 157.6 mW with the four partitions; 4.28% on VDD and 4.41% on VSS, **open** | `top-signoff-1`, ed089a9 |
-| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-gatesim-5`, cc6cd96; `plane-signoff-4`, 17fa8aa |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones; the partition's own bench fails from two other random starts (seeds 3 and 6 of `+verilator+rand+reset+2`), **open** | `plane-signoff-9`, a88cdb1 |
 | Top timing, signed off, SS/TT/FF | setup and hold met | setup -964.4 ps SS, -437.9 TT, -245.4 FF; hold -445.5 ps SS, -389.6 FF; 4,128 pins over the slew limit at SS, **open** | `top-signoff-1`, ed089a9 |
 | Top routing, GDS, full `signoff` | SIGNOFF PASS | routed with 14,247 router violations after three passes (global overflow 1,218), GDS streamed, SIGNOFF FAIL: structure and crossings (mended since), macros, electrical, slack, lvs (942 shorts), ir, **open** | `top-route-1`, `top-signoff-1`, ed089a9 |
 | Partition utilization | 62% | 60.7% after routing | `physical-4`, a88cdb1 |
@@ -68,7 +85,7 @@ made from.
 | Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, a88cdb1 |
 | Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
 | Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition of the second pass flushes clean on its 4 chains, and the first pass's routed top, with its routed partition in each copy, on all 24 | `scan-flush-4`, a88cdb1; `scan-flush-3`, ed089a9 |
-| SLVT share of cells | at most 32% | 4.9% partition routed, 7.6% top routed | `physical-2`, ed089a9 |
+| SLVT share of cells | at most 32% | 4.6% partition routed (`physical-4`, a88cdb1); 7.6% top routed (`physical-2`, ed089a9) | `physical-4`, a88cdb1; `physical-2`, ed089a9 |
 | Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
 | Clock skew, flat | 80 ps in a domain and against divided clocks, 100 ps through the hierarchy | at SS: `core_clk` 563.1 ps at the top, 125.1 to 358.7 ps top to partition, `host_clk` 226.7 ps and `link_clk` 432 ps from `core_clk`, **open** | `flat-1`, ed089a9 |
 | Top sign-off constraints | every register clocked, no unconstrained endpoint | every register clocked and every endpoint constrained in both modes (`constrained`, 19 of 19); the 513 registers behind the host output clock gate get their tree in a second tree session | `top-signoff-1`, ed089a9 |
