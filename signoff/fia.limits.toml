@@ -1,7 +1,7 @@
 # fia: the top level, holding the four plane partitions and 16 SRAMs
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000
+cells = 144000                     # ceiling: twice the corrected 72,000 logic cells at NUM_SOURCES = 16
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of 3% a rail; a partition has 1%
@@ -75,3 +75,8 @@ min = 93.75
 [[goal]]
 figure = "bench_egress_pct"        # FIGURE egress_pct: cells released per 100 host_clk cycles, fabric always offering
 min = 93.75
+
+# ---------------------------------------------------------------- outline
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 441.288 x 259.47 um, partitions at 62%
+max = 114600

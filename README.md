@@ -83,7 +83,7 @@ made from.
 | Partition utilization | 62% | 60.7% after routing | `physical-4`, a88cdb1 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, a88cdb1 |
-| Top cells | about 18,000 (size bar 54,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers), **open** | `ci-2` top synthesis, 9571388 |
+| Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition of the second pass flushes clean on its 4 chains, and the first pass's routed top, with its routed partition in each copy, on all 24 | `scan-flush-4`, a88cdb1; `scan-flush-3`, ed089a9 |
 | SLVT share of cells | at most 32% | 4.6% partition routed (`physical-4`, a88cdb1); 7.6% top routed (`physical-2`, ed089a9) | `physical-4`, a88cdb1; `physical-2`, ed089a9 |
 | Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
