@@ -22,6 +22,7 @@ module fia_tx_gearbox (
     logic         hold_load;
     logic         link_active_stage1;
     logic         link_active;
+    logic [255:0] link_word;
 
     // ------------------------------------------------------------------------
     // Core side
@@ -81,12 +82,18 @@ module fia_tx_gearbox (
         if (!link_rst_n) begin
             link_active_stage1 <= 1'b0;
             link_active        <= 1'b0;
-            serdes_tx_data     <= 256'd0;
+            link_word          <= 256'd0;
         end else begin
             link_active_stage1 <= link_enable;
             link_active        <= link_active_stage1;
-            serdes_tx_data     <= link_active ? hold : 256'd0;
+            link_word          <= link_active ? hold : 256'd0;
         end
     end
+
+    // The divider holds link_clk still while core_clk logic is in reset, so
+    // the synchronous reset above waits for the first link_clk edge. The
+    // link reset is asserted with rst_n itself, and holds the port at zero
+    // from that moment.
+    assign serdes_tx_data = link_word & {256{link_rst_n}};
 
 endmodule
