@@ -84,9 +84,12 @@ set_output_delay {*}$outside -min 0    [get_ports serdes_tx_data*]
 # ----------------------------------------------------------------------------
 # SerDes receive, rx_clk
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max 2100 [get_ports serdes_rx_data*]
-set_input_delay {*}$outside -min 0    [get_ports serdes_rx_data*]
+# The top brings serdes_rx_clk and the data straight from its die pins, the
+# data as early as the clock's edge there. Both delays therefore count from
+# the clock pin rather than from the registers' mean arrival, and the
+# receive registers' hold is met inside the partition.
+set_input_delay -clock rx_clk -max 2100 [get_ports serdes_rx_data*]
+set_input_delay -clock rx_clk -min 0    [get_ports serdes_rx_data*]
 
 # ----------------------------------------------------------------------------
 # Receive FIFO crossings

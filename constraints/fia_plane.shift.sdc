@@ -72,8 +72,13 @@ set_output_delay {*}$outside -min 0    [get_ports serdes_tx_data*]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# The tester holds rst_n and serdes_rx_rst_n steady through shift, and test
-# mode takes them past the synchronizers to every reset pin. Their paths are
-# bounded to 40% of the shift period, and removal is cut.
-set_max_delay 4000 -from [get_ports {rst_n serdes_rx_rst_n}]
-set_false_path -hold -from [get_ports {rst_n serdes_rx_rst_n}]
+# The tester holds rst_n high through shift. Test mode takes it past the
+# synchronizers to every reset pin and to the gate that holds the transmit
+# data low in reset, so it is held at 1 here.
+set_case_analysis 1 [get_ports rst_n]
+
+# serdes_rx_rst_n is held steady too, and test mode takes it past the
+# receive synchronizer to the receive reset pins. Its paths are bounded to
+# 40% of the shift period, and removal is cut.
+set_max_delay 4000 -from [get_ports serdes_rx_rst_n]
+set_false_path -hold -from [get_ports serdes_rx_rst_n]

@@ -34,6 +34,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 
+# The top brings the receive data and clock straight from its die pins, so
+# the receive data counts from the clock pin.
+[[timing.port]]
+name      = ["serdes_rx_data*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.1]
+against   = "pin"
+
 [[timing.port]]
 name      = ["serdes_*"]
 modes     = ["func"]

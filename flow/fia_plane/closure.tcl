@@ -6,21 +6,39 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 set settings(clock_layers)         M4-M5
-set settings(cts_root_buffer)      BUFx12_ASAP7_75t_L
-set settings(cts_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set settings(cts_cluster_size)     20
-set settings(cts_cluster_diameter) 40
+# The clock path takes SLVT cells, about a fifth faster than LVT a level,
+# to bring core_clk's registers near 230 ps below the partition's pin.
+set settings(clock_vt)             SL
+set settings(cts_root_buffer)      BUFx12_ASAP7_75t_SL
+set settings(cts_buffers)          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set settings(cts_cluster_size)     30
+set settings(cts_cluster_diameter) 50
 set settings(tap_offsets)          {}
 # Only the count bits move, since the divider's other flops feed core_clk
 # logic and took 80 ps hold misses on the early tap.
 set settings(divider_flops)           u_link_divider.phase*
-set settings(divider_flop_master)     SDFHx4_ASAP7_75t_L
-set settings(divider_inverter_master) INVx4_ASAP7_75t_L
+set settings(divider_flop_master)     SDFHx4_ASAP7_75t_SL
+set settings(divider_inverter_master) INVx4_ASAP7_75t_SL
+set settings(divider_mux_master)      AO22x2_ASAP7_75t_SL
 set settings(divider_buffer_master)   BUFx4_ASAP7_75t_L
 set settings(clock_source_pins)    {{u_link_divider.phase* CLK}
                                     {u_link_divider.u_clock_mux.u_mux B1}
                                     {u_rx_clock_mux.u_mux B1}}
 set settings(forwarded_clock_ports) {serdes_tx_clk}
+
+# The link divider is clocked at the partition's clock pin, ahead of the
+# first buffer, so the divided clock's registers land with core_clk's.
+set settings(root_clock_pins)      {{u_link_divider.phase* CLK}}
+set settings(divider_anchor)       core_clk
+
+# Clock gates hang on feed buffers, one for the gates in each 20 um
+# square, and BUFx12 delay buffers hold back the ungated tree until it
+# lands with the gated registers and, for core_clk, with link_clk's.
+set settings(root_buffer_master)   BUFx16f_ASAP7_75t_SL
+set settings(gate_feed_pitch)      20
+set settings(gate_feed_buffer)     BUFx12_ASAP7_75t_SL
+set settings(delay_buffer)         BUFx12_ASAP7_75t_SL
+set settings(gate_balance)         {core_clk link_clk rx_clk {}}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing

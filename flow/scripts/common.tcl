@@ -100,7 +100,7 @@ proc load_stage_mode {odb corner mode} {
     read_corner_libs $corner
     read_sdc_strict $::flow_root/[dict get $settings(mode_sdc) $mode]
     source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer $settings(clock_rc_layer)
     set_dont_use $settings(dont_use)
 }
 
@@ -115,16 +115,6 @@ proc repair_hold_stage {input mode name {corner FF}} {
         unset_dont_use [get_lib_cells $settings(hold_cells)]
     }
     estimate_parasitics -placement
-    # Nets that a level leaves to the block behind them keep no hold buffer
-    if {[info exists settings(hold_untouched_ports)]} {
-        set untouched 0
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {![string match $settings(hold_untouched_ports) [$bterm getName]]} { continue }
-            [$bterm getNet] setDoNotTouch 1
-            incr untouched
-        }
-        puts "nets left without hold repair: $untouched"
-    }
     repair_timing -hold -hold_margin $settings(hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
     global_connect

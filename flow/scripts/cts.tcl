@@ -16,34 +16,40 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
 # ----------------------------------------------------------------------------
 # Trees behind clock gates
 # ----------------------------------------------------------------------------
-# The tree builder's first call can leave a gate's output bare: behind
-# u_egress.u_out_gate it built nothing, and 513 registers arrived 2.9 to
-# 3.1 ns late at the slow corner. Every gate output that still drives more
-# registers than one cluster gets its own tree here. Without
-# -dont_use_dummy_load this call crashes while placing dummy loads.
-set bare {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} { continue }
-    set sinks 0
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} { continue }
-        incr sinks
-        if {[string match clkbuf_* [[$iterm getInst] getName]]} { set buffered 1 }
-    }
-    if {!$buffered && $sinks > $settings(cts_cluster_size)} {
-        puts "bare gated clock net [$net getName]: $sinks sinks"
-        lappend bare [$net getName]
+# Gates join feed buffers behind their clock's root buffer, so that their
+# trees can be built and measured. Gated nets with more registers than one
+# cluster get a tree. Without -dont_use_dummy_load this call crashes while
+# placing dummy loads.
+set gates_by_clock {}
+foreach entry [held_gate_clocks] {
+    lassign $entry inst net_name
+    dict lappend gates_by_clock $net_name $inst
+}
+set gated_nets {}
+dict for {net_name gates} $gates_by_clock {
+    set clock [net_clock $net_name]
+    feed_gates $clock $gates $settings(gate_feed_pitch) $settings(gate_feed_buffer)
+    foreach inst $gates {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {[llength [$gated getITerms]] - 1 > $settings(cts_cluster_size)} {
+            lappend gated_nets [$gated getName]
+        }
     }
 }
-if {[llength $bare]} {
-    clock_tree_synthesis -clk_nets $bare -sink_clustering_enable -dont_use_dummy_load \
+global_connect
+detailed_placement
+puts "gated nets given a tree [llength $gated_nets]"
+if {[llength $gated_nets]} {
+    # The names go as one plain string: a Tcl list would escape their brackets.
+    clock_tree_synthesis -clk_nets [join $gated_nets " "] -sink_clustering_enable -dont_use_dummy_load \
         -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
         -sink_clustering_size $settings(cts_cluster_size) \
         -sink_clustering_max_diameter $settings(cts_cluster_diameter)
 }
+
+anchor_gated_roots $settings(root_buffer_master)
+global_connect
+detailed_placement
 
 # Pins that the tree stage took off the tree
 set held [held_clock_pins $settings(tap_offsets)]
@@ -55,10 +61,29 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Early taps
 # ----------------------------------------------------------------------------
-# Dividers and the bypass muxes' test inputs run from the first level of
-# core_clk's tree, so their clock to output and the mux come ahead of the
-# divided tree.
-attach_to_early_tap core_clk $sources
+# The link divider's count flop runs from the partition's clock pin, and
+# the bypass muxes' test inputs from the first level of core_clk's tree,
+# so the divided clock's source path comes ahead of the divided tree.
+set root_pins {}
+set early_pins {}
+foreach entry $sources {
+    set on_root 0
+    foreach pattern $settings(root_clock_pins) {
+        if {[string match [lindex $pattern 0] [lindex $entry 0]] && [lindex $pattern 1] eq [lindex $entry 1]} {
+            set on_root 1
+        }
+    }
+    if {$on_root} { lappend root_pins $entry } else { lappend early_pins $entry }
+}
+attach_to_root core_clk $root_pins
+attach_to_early_tap core_clk $early_pins
+
+# ----------------------------------------------------------------------------
+# Gated and ungated registers together
+# ----------------------------------------------------------------------------
+foreach {clock align} $settings(gate_balance) {
+    balance_gates $clock $settings(delay_buffer) $align
+}
 attach_clock_pins core_clk $held
 global_connect
 detailed_placement
@@ -83,5 +108,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_stage 6_cts
+set fixed_names {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { lappend fixed_names [$inst getName] }
+}
+report_fixed_cells $build_dir/reports/6_fixed_cells.rpt $fixed_names
 tee -file $build_dir/reports/6_cts.rpt -append -quiet {report_clock_skew}
 write_stage 6_cts

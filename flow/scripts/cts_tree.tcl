@@ -27,11 +27,29 @@ detach_clock_pins $settings(tap_offsets)
 # balanced as sinks of core_clk, with up to 13 delay buffers ahead of a mux,
 # and the divided trees then landed 380 ps after core_clk's. They join the
 # first buffer of the tree in the next stage.
-strengthen_divider $settings(divider_flops) $settings(divider_flop_master) \
-    $settings(divider_inverter_master) $settings(divider_buffer_master)
+set divider_cells [strengthen_divider $settings(divider_flops) $settings(divider_flop_master) \
+    $settings(divider_inverter_master) $settings(divider_buffer_master) $settings(divider_anchor) \
+    $settings(divider_mux_master)]
 global_connect
 detailed_placement
+
+# The divider's cells stay where they were put. The tree builder moved the
+# mux 14 um towards its sinks, away from the flop and inverter.
+set fixed_names {}
+foreach inst $divider_cells {
+    $inst setPlacementStatus FIRM
+    lappend fixed_names [$inst getName]
+}
+set fixed_report $build_dir/reports/6_fixed_cells.rpt
+file delete $fixed_report
+report_fixed_cells $fixed_report $fixed_names
 detach_instance_pins $settings(clock_source_pins)
+
+# Clock gates join the tree in the next stage, once their own trees are
+# built, at the arrival that lands their registers with the ungated ones.
+# Left on the tree, they were balanced on a tree of their own, and four
+# delay buffers then held back every ungated register by 105 ps.
+detach_gate_clocks $settings(clock_vt)
 
 # A forwarded clock's port buffer would form a sink group of its own on the
 # divided clock, and the registers' tree would then start one level lower.
@@ -57,6 +75,14 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
     -sink_clustering_size $settings(cts_cluster_size) \
     -sink_clustering_max_diameter $settings(cts_cluster_diameter)
+
+# Root buffers beside their drivers, fixed with the divider's cells
+set anchored [anchor_root_buffers $settings(root_buffer_master)]
+global_connect
+detailed_placement
+foreach inst $anchored {
+    $inst setPlacementStatus FIRM
+}
 
 # Each port buffer joins the nearest buffer of its clock's tree.
 foreach entry $forwarded {

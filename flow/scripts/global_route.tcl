@@ -20,10 +20,13 @@ set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_r
 # The tree's double-spaced rule costs tracks that a crowded level lacks.
 # The router would drop it net by net, rerouting the whole level each
 # time, so such a level drops it before routing.
+# A scripted trunk keeps its own rule, since its pin arrivals were computed
+# with it.
 if {[info exists settings(clock_rule_off)]} {
     set plain 0
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL"} { continue }
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] eq "clock_trunk"} { continue }
         $net setNonDefaultRule NULL
         incr plain
     }
