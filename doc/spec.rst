@@ -1329,7 +1329,8 @@ planned, sets the height instead.
 8.3 Pins
 --------
 
-The pin sides are given in the following table. All pins are on M5.
+The pin sides are given in the following table. All signal pins are on
+M5, and the supply pins are the M9 bump pins of section 8.5.
 
 ===================  ======================================================================
 Edge                 Ports
@@ -1364,6 +1365,41 @@ partition, which is 14 mV and 7 mV at 0.7 V. The analysis assumes 3 mW for
 each 64x256 SRAM and 4 mW for each 256x128 SRAM, 56 mW for the 16 SRAMs. The
 standard cells' power is taken from the workload run's activity once it
 exists.
+
+The package feeds each rail through a regular array of bumps over the whole
+die, with VDD and VSS alternating along rows and columns. Each bump is an M9
+pin of 1.6 x 10.8 um, the width of an M9 strap by the footprint of a bump's
+landing, centred where an M9 strap crosses an M8 strap of the same net, so
+that current enters both mesh layers at once. The pitch is derived from the
+top's 14 mV at the workload power of the last sign-off run, 157.6 mW. That
+figure already holds the SRAMs' 56 mW, which sign-off adds to each
+instance, and the partitions' 26.5 mW (6.63 mW each from the partition's
+own run), so nothing is added to it. Each bump feeds a disc of the area
+2p\ :sup:`2`, since every second site on a row is the other rail, and the
+drop from a bump of equivalent radius r\ :sub:`0` to the edge of a disc of
+radius R in a mesh of sheet resistance R\ :sub:`s` is
+(J R\ :sub:`s` / 2) (R\ :sup:`2` ln(R / r\ :sub:`0`) - R\ :sup:`2` / 2)::
+
+    current a rail      157.6 mW / 0.7 V                          = 225 mA
+    current density J   225 mA / 114,500 um2                      = 1.97 uA/um2
+    M9, north-south     0.356 ohm/sq x 43.2 / 1.6                 = 9.61 ohm/sq
+    M8, east-west       0.336 ohm/sq x 43.2 / 1.6                 = 9.07 ohm/sq
+    with M5 to M7       north-south 5.24, east-west 5.54 ohm/sq   Rs = 5.39 ohm/sq
+    pad radius r0       (1.6 + 10.8) / 4                          = 3.1 um
+    disc for 14 mV      R                                        <= 36.6 um
+    pitch               p = R (pi / 2)^1/2                       <= 45.9 um
+
+M8 and M9 take the extraction rules' 8.4e-3 and 8.9e-3 kohm/um at their
+0.04 um minimum width. M7, M6 and M5 straps (0.544 um every 21.6 um, 0.288
+and 0.12 um every 10.8 um) carry current in parallel with them. A rail's
+M8 and M9 straps stand 43.2 um apart, so the bump pitch is 43.2 um, the
+largest below 45.9 um that puts every bump on a crossing. At that pitch the
+array has 60 bumps, 30 a rail, in 10 columns and 6 rows from (12.32, 12.32)
+to (403.12, 230.32) um, each carrying 7.5 mA, and the model gives 12.0 mV
+(1.7%) across the mesh. The model leaves out the drop below M5 and the
+current that the SRAMs and the partitions draw at their own pins. The
+estimate on the placed database is given in the run record *Top floorplan,
+bumps and port buffers*.
 
 9 Test
 ======

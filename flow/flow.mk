@@ -237,6 +237,14 @@ $(eval $(call placed_timing,fia_plane,plane))
 $(eval $(call placed_timing,fia,top))
 
 # ----------------------------------------------------------------------------
+# Top IR drop estimate
+# ----------------------------------------------------------------------------
+# The static drop of the placed top, fed at its bump pins
+.PHONY: ir-top
+ir-top: build/fia/5_place.odb
+	LEVEL=fia FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -log build/fia/logs/ir_estimate.log flow/scripts/ir_top.tcl
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan

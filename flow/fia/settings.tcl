@@ -43,9 +43,17 @@ set settings(pin_sides) {
 }
 
 # ----------------------------------------------------------------------------
-# Power grid
+# Power grid and IR drop estimate
 # ----------------------------------------------------------------------------
 set settings(supply_pin_layer) M9
+set settings(bump_pitch)       43.2
+set settings(bump_cross_layer) M8
+set settings(bump_pad)         10.8
+set settings(supply_volts)     0.7
+# Workload power at the top in the last sign-off run, SRAMs and partitions
+# included, and the figures that it holds for each macro
+set settings(workload_power_mw) 157.6
+set settings(macro_power_mw)    {fakeram7_64x256 3.0 fakeram_256x128 4.0 fia_plane 6.63}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2, M5 and M6 straps for the cells, M7 straps to lift the
 # supply, and the M8 and M9 mesh that carries it across the die.
-define_pdn_grid -name core -voltage_domains CORE -pins $settings(supply_pin_layer)
+define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
@@ -51,6 +51,91 @@ define_pdn_grid -name srams -macro -cells $settings(sram_masters) -voltage_domai
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Bump pins
+# ----------------------------------------------------------------------------
+# The package feeds the mesh from a regular array of bumps over the whole
+# die. Each bump is a supply pin on an M9 strap of its own net, so the
+# grid's sources lie where the bumps do.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set pin_layer [$tech findLayer $settings(supply_pin_layer)]
+set cross_layer [$tech findLayer $settings(bump_cross_layer)]
+
+# Strap centres of each supply, upright ones on the pin layer and level
+# ones on the layer below it
+foreach name {VDD VSS} {
+    set columns {}
+    set rows {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} { continue }
+            if {[$box getTechLayer] eq $pin_layer && [$box getDY] > [$box getDX]} {
+                lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+                set strap_width($name) [$box getDX]
+            } elseif {[$box getTechLayer] eq $cross_layer && [$box getDX] > [$box getDY]} {
+                lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    set straps($name,x) [lsort -integer -unique $columns]
+    set straps($name,y) [lsort -integer -unique $rows]
+}
+
+# Every few straps in each direction, the chosen ones centred on the die
+proc centred_picks {centres step low high} {
+    set best ""
+    for {set first 0} {$first < $step} {incr first} {
+        set picks {}
+        for {set index $first} {$index < [llength $centres]} {incr index $step} { lappend picks $index }
+        set middle [expr {([lindex $centres [lindex $picks 0]] + [lindex $centres [lindex $picks end]]) / 2.0}]
+        set offset [expr {abs($middle - ($low + $high) / 2.0)}]
+        if {$best eq "" || $offset < $best} {
+            set best $offset
+            set chosen $picks
+        }
+    }
+    return $chosen
+}
+
+set strap_pitch [expr {[lindex $straps(VDD,x) 1] - [lindex $straps(VDD,x) 0]}]
+set step [expr {max(1, round([ord::microns_to_dbu $settings(bump_pitch)] / double($strap_pitch)))}]
+set bump_columns [centred_picks $straps(VDD,x) $step [$die xMin] [$die xMax]]
+set bump_rows [centred_picks $straps(VDD,y) $step [$die yMin] [$die yMax]]
+
+# A bump stands on the crossing of its own net's straps, and VDD and VSS
+# alternate along rows and columns.
+set pad [ord::microns_to_dbu $settings(bump_pad)]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create [$block findNet $name] $name] }
+    $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set terms($name) $bterm
+    set bumps($name) 0
+}
+set row 0
+foreach row_index $bump_rows {
+    set column 0
+    foreach column_index $bump_columns {
+        set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set x [lindex $straps($name,x) $column_index]
+        set y [lindex $straps($name,y) $row_index]
+        set half [expr {$strap_width($name) / 2}]
+        set bpin [odb::dbBPin_create $terms($name)]
+        odb::dbBox_create $bpin $pin_layer [expr {$x - $half}] [expr {$y - $pad / 2}] \
+            [expr {$x + $half}] [expr {$y + $pad / 2}]
+        $bpin setPlacementStatus FIRM
+        incr bumps($name)
+        incr column
+    }
+    incr row
+}
+puts [format "bump pins: %d VDD and %d VSS, %d columns by %d rows at %.1f um" $bumps(VDD) $bumps(VSS) \
+    [llength $bump_columns] [llength $bump_rows] [ord::dbu_to_microns [expr {$step * $strap_pitch}]]]
 
 # Cells are not on their rows yet, so only the grid itself is checked here.
 # Placement checks the cells' connections.
