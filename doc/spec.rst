@@ -1271,7 +1271,7 @@ partitions, the macros above them and the top's logic. The core is inset
 4.32 um on every side::
 
     width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32          = 441.288 um
-    height  4.32 + 75.87 + 8 + 97.6 + 69.33 + 4.32         = 259.47 um
+    height  4.32 + 4.32 + 75.87 + 8 + 97.6 + 65.04 + 4.32  = 259.47 um
 
 The first outline was 426.6 x 213.3 um (2.0:1), with 26.16 um of band above
 the SRAMs. At that height the top's cells after hold repair filled about
@@ -1287,10 +1287,11 @@ built around the first partition outline.
 The partitions stand 7.992 um apart, a pitch of 110.16 um (255 times
 0.432 um), which keeps every copy on the site grid and on the M5 tracks of
 its pins.
-In height, 8 um separates the partitions from the band above, 97.6 um is a
-queue stack of two SRAMs with its halos, and 69.33 um remains on the north
-edge for the host links, the ingress and egress pipelines and the logic
-that spreads out of the resequencing channels.
+In height, a 4.32 um strip of rows for the SerDes port buffers lies below
+the partitions, 8 um separates the partitions from the band above, 97.6 um
+is a queue stack of two SRAMs with its halos, and 65.04 um remains on the
+north edge for the host links, the ingress and egress pipelines and the
+logic that spreads out of the resequencing channels.
 
 The four partitions sit in a row on the south edge, their SerDes pins on
 their south edges directly above the die's SerDes pins. The top's band above
@@ -1304,13 +1305,13 @@ its pins on one long edge, west in R0.
 Object                                 Size, um         Lower left, um         Orientation   Pins face
 =====================================  ===============  =====================  ============  ===========
 ``u_plane0`` to ``u_plane3``           102.168 x 75.87  (4.32 + 110.16N,       R0            north, south
-                                                        4.32)
-plane 0 queue, low then high           33.25 x 46.8     (6.32, 87.26)          MY            east
-plane 1 queue                          33.25 x 46.8     (53.57, 87.26)         R0            west
-plane 2 queue                          33.25 x 46.8     (339.78, 87.26)        MY            east
-plane 3 queue                          33.25 x 46.8     (387.03, 87.26)        R0            west
-bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (113.42 + 51.44k,      MY then R0    the channel
-                                                        87.26)                               between them
+                                                        8.64)
+plane 0 queue, low then high           33.25 x 46.8     (6.32, 94.512)         MY            east
+plane 1 queue                          33.25 x 46.8     (53.57, 94.512)        R0            west
+plane 2 queue                          33.25 x 46.8     (354.468, 94.512)      MY            east
+plane 3 queue                          33.25 x 46.8     (401.718, 94.512)      R0            west
+bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (120.764 + 51.44k,     MY then R0    the channel
+                                                        131.856)                             between them
 =====================================  ===============  =====================  ============  ===========
 
 The high SRAM of each queue stands on the low one. The two queues of a flank
@@ -1325,6 +1326,31 @@ halos. The plan's 9,375 um2 of top cells would have filled about 34% of the
 first outline's 27,800 um2, so that outline was set by the partitions and
 the macros. The top as synthesized, with 13,407 flops against 6,000
 planned, sets the height instead.
+
+Every switching top port reaches logic through a buffer. The SerDes ports
+run from the die's south edge straight to the partition pins above them, so
+their buffers stand in a strip of rows between the die edge and the
+partitions. The strip is sized from its buffers, one for each of the 2,060
+SerDes ports (per plane 256 transmit and 256 receive bits, the forwarded
+clock, the receive clock and the receive reset), filling a quarter of the
+rows::
+
+    inputs    4 x 258 BUFx2, 0.0729 um2 each              =  75.2 um2
+    outputs   4 x 257 BUFx4, 0.1021 um2 each              = 104.9 um2
+    rows      180.2 um2 / 0.25 / 432.648 um               =  1.67 um, 7 rows
+    strip     7 x 0.27 um + 2 um partition halo           =  3.89 um, 4.32 um
+
+The strip is rounded up to a multiple of 2.16 um (8 rows and 45 M4
+pitches), so the partitions stay on the row grid and the SRAMs above them
+on the M4 grid. Tap insertion cuts the rows within the partitions' halo,
+which leaves 8 rows (934 um2) across the core. The port buffers fill 19% of
+them, and the rest is kept for the hold cells that the receive data need at
+the fast corner. Placement keeps out of the strip, and the buffers go in
+after it, each legalized near its pin and fixed. No buffer stands under a
+partition. The host, time, sync, test and scan ports are buffered just
+inside their pins on the north edge, and their buffers are fixed there too.
+``core_clk`` is left to the clock tree stage, which roots its tree on the
+port's net and puts the tree's root buffer at the port.
 
 8.3 Pins
 --------

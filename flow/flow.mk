@@ -193,7 +193,20 @@ TOP_MODE_SDC := constraints/fia.func.sdc constraints/fia.shift.sdc
 $(eval $(call openroad_stage,fia,2_floorplan,flow/scripts/floorplan_top.tcl,build/fia/1_synth.v build/fia_plane/fia_plane.lef $(TOP_SDC)))
 $(eval $(call openroad_stage,fia,3_pdn,flow/scripts/pdn_top.tcl,build/fia/2_floorplan.odb))
 $(eval $(call openroad_stage,fia,4_scan,flow/scripts/scan.tcl,build/fia/3_pdn.odb))
-$(eval $(call openroad_stage,fia,5_place,flow/scripts/place.tcl,build/fia/4_scan.odb build/fia_plane/fia_plane.ss.lib $(TOP_SDC)))
+
+# Placement removes a buffer between a port and a partition pin, so the
+# port buffers go in after it, in a session of their own on the same
+# database.
+build/fia/5_place.sha256: flow/scripts/place.tcl flow/scripts/ports_top.tcl build/fia/4_scan.odb \
+        build/fia_plane/fia_plane.ss.lib $(TOP_SDC) flow/scripts/common.tcl flow/fia/settings.tcl FORCE
+	$(content_stamp)
+
+build/fia/5_place.odb: build/fia/5_place.sha256
+	@mkdir -p build/fia/logs build/fia/reports
+	LEVEL=fia FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -log build/fia/logs/5_place.log flow/scripts/place.tcl
+	LEVEL=fia FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -log build/fia/logs/5_place_ports.log flow/scripts/ports_top.tcl
 
 $(eval $(call placement_gates,fia,$(TOP_MODE_SDC)))
 

@@ -26,6 +26,9 @@ set settings(tap_distance)    25
 # A partition pitch of 110.16 um (255 times 0.432) keeps every copy on
 # the site grid and on the M5 tracks of its pins.
 set settings(partition_gap)   7.992
+# Rows below the partitions for the SerDes port buffers, the partitions'
+# 2 um halo included
+set settings(port_strip)      4.32
 set settings(band_gap)        8.0
 set settings(macro_halo)      2.0
 set settings(queue_channel)   14.0
@@ -41,6 +44,15 @@ set settings(pin_sides) {
            host_credit_dest host_credit_count core_clk rst_n sync_in time_in test_mode scan_en
            scan_in scan_out host_phase host_out_valid host_out_data}
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+set settings(port_buffer_input)  BUFx2_ASAP7_75t_R
+set settings(port_buffer_output) BUFx4_ASAP7_75t_R
+set settings(port_buffer_reach)  {400 20}
+# The tree stage roots core_clk's tree on the port's own net.
+set settings(port_buffer_skip)   {core_clk}
 
 # ----------------------------------------------------------------------------
 # Power grid and IR drop estimate

@@ -53,14 +53,22 @@ proc place_at {inst x y orient} {
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Four unmirrored copies in a row on the south edge, plane 0 in the west
+# Four unmirrored copies in a row on the south edge, plane 0 in the west,
+# above the strip of rows that holds the SerDes port buffers
 lassign [master_size fia_plane] plane_w plane_h
+set plane_y [expr {$core_y0 + $settings(port_strip)}]
 set x $core_x0
 foreach inst [instances_of fia_plane] {
-    place_at $inst $x $core_y0 R0
+    place_at $inst $x $plane_y R0
     set x [expr {$x + $plane_w + $settings(partition_gap)}]
 }
-set band_y [expr {$core_y0 + $plane_h + $settings(band_gap)}]
+set band_y [expr {$plane_y + $plane_h + $settings(band_gap)}]
+
+# Global placement keeps out of the strip. The port buffers are put there
+# after placement, because placement removes every buffer that stands
+# between a port and a partition pin alone.
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+    [ord::microns_to_dbu $plane_y]
 
 # ----------------------------------------------------------------------------
 # Plane queues
@@ -136,6 +144,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
     set x [expr {$x + $pair_w + $settings(bank_pair_gap)}]
 }
+
+set stack_top [expr {$band_y + 2 * $halo + 2 * $queue_h}]
+if {$stack_top > $core_y1} { error "the SRAM band ends at $stack_top um, above the core" }
+puts [format "SRAM band %.3f to %.3f um, %.3f um free above it" $band_y $stack_top \
+    [expr {$core_y1 - $stack_top}]]
 
 # Macros stay where they are put
 foreach inst [$block getInsts] {
