@@ -1316,10 +1316,17 @@ bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (120.764 + 51.44k,     M
 
 The high SRAM of each queue stands on the low one. The two queues of a flank
 face each other across a 14 um channel, which holds their control. The bank
-SRAMs are paired in instance-name order, so pair 0 holds SRAMs 0 and 1 of
-bank 0, pair 1 SRAMs 2 and 3 of bank 0, and pairs 2 and 3 the same of bank
-1. The two SRAMs of a pair face each other across a 12 um channel, and pairs
-stand 6 um apart, centred on the die. SRAMs have a 2 um halo.
+SRAMs are paired by quarter, so pair k holds quarter k of bank 0 on the
+west and quarter k of bank 1 on the east. A quarter's write data go to the
+same quarter of both banks, and its read data are selected between them,
+so both buses of a quarter end at one channel. Pairs in instance-name order
+(pairs 0 and 1 for bank 0, 2 and 3 for bank 1) put a quarter's two SRAMs
+102.88 um apart. Placed, the pairing by quarter shortened the write
+buses by 25% and the read wires from the SRAMs to their loads by 86% in
+total, and the longest read wire from 128.3 to 10.9 um (run record *Top
+floorplan, bumps and port buffers*). The two SRAMs of a pair face each
+other across a 12 um channel, and pairs stand 6 um apart, centred on the
+die. SRAMs have a 2 um halo.
 
 About 43,400 um2 of the top's core lies outside partitions, macros and
 halos. The plan's 9,375 um2 of top cells would have filled about 34% of the

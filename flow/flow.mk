@@ -250,12 +250,16 @@ $(eval $(call placed_timing,fia_plane,plane))
 $(eval $(call placed_timing,fia,top))
 
 # ----------------------------------------------------------------------------
-# Top IR drop estimate
+# Top IR drop estimate and SRAM wires
 # ----------------------------------------------------------------------------
-# The static drop of the placed top, fed at its bump pins
-.PHONY: ir-top
+# The static drop of the placed top, fed at its bump pins, and the wire
+# lengths of the resequencing SRAMs' nets
+.PHONY: ir-top report-banks-top
 ir-top: build/fia/5_place.odb
 	LEVEL=fia FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -log build/fia/logs/ir_estimate.log flow/scripts/ir_top.tcl
+
+report-banks-top: build/fia/5_place.odb
+	LEVEL=fia FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -log build/fia/logs/report_banks.log flow/scripts/report_banks.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

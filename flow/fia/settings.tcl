@@ -34,6 +34,9 @@ set settings(macro_halo)      2.0
 set settings(queue_channel)   14.0
 set settings(bank_channel)    12.0
 set settings(bank_pair_gap)   6.0
+# The two SRAMs of a pair hold the same quarter of both banks (quarter) or
+# two quarters of one bank (bank).
+set settings(bank_pairing)    quarter
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -117,6 +117,21 @@ set x $bank_x0
 # room below them and the release side's above.
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set y [expr {($band_y + $core_y1 - $bank_h) / 2.0}]
+# Pairs of one quarter put the write bus that a quarter shares between the
+# banks on a single channel.
+if {$settings(bank_pairing) eq "quarter"} {
+    set keyed {}
+    foreach inst $banks {
+        if {![regexp {u_bank([0-9]+)_ram([0-9]+)} [$inst getName] -> bank quarter]} {
+            error "no bank and quarter in [$inst getName]"
+        }
+        lappend keyed [list $quarter $bank $inst]
+    }
+    set banks {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend banks [lindex $entry 2]
+    }
+}
 foreach {west east} $banks {
     place_at $west $x $y MY
     place_at $east [expr {$x + $bank_w + $settings(bank_channel)}] $y R0
