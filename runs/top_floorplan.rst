@@ -1,0 +1,179 @@
+.. ============================================================================
+.. top_floorplan.rst : bump array, port buffer strip and bank pairing
+.. ============================================================================
+
+Top floorplan, bumps and port buffers
+=====================================
+
+Run ``top-place-7`` rebuilt the top from synthesis through placement with
+``make NUM_CORES=4 place-top`` on this branch, against the routed
+partition's views. Three floorplan faults of ``top-signoff-1`` were the
+cause. Sign-off's ``ir`` check failed at 4.28% on VDD and 4.41% on VSS
+against the top's 2%, with the mesh fed over its 10 M9 strap pins a rail.
+``electrical`` failed ``port_buffers`` on 2,085 ports that meet logic
+without a buffer. The resequencing banks were paired in instance-name
+order, so each quarter's write bus ran to two SRAMs 102.88 um apart. The
+clock tree, routing and sign-off were not run.
+
+1 Bump array
+------------
+
+The grid's pins are now 60 M9 bump pins, 30 a rail, at a pitch of 43.2 um
+in 10 columns by 6 rows, each 1.6 x 10.8 um and centred on a crossing of an
+M9 and an M8 strap of its own net (specification, section 8.5, derives the
+pitch). The straps' widths and via cut pitches are unchanged. The pin
+stage reports::
+
+    bump pins: 30 VDD and 30 VSS, 10 columns by 6 rows at 43.2 um
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+The static drop was estimated with ``make ir-top``, which runs
+``analyze_power_grid`` on ``build/fia/5_place.odb`` with the bump pins as
+the only sources. M8 and M9 take 8.4e-3 and 8.9e-3 kohm/um by
+``set_layer_rc``. The timer has no activity before the workload runs on
+this netlist, so the SRAMs and partitions take their stated figures (3, 4
+and 6.63 mW) and the remaining 75.1 mW of the 157.6 mW is spread over the
+standard cells by area. These figures are estimates::
+
+    VDD   30 bump pins  worst  50.2 mV (7.17%)  average  27.8 mV
+    VSS   30 bump pins  worst  52.2 mV (7.46%)  average  27.9 mV
+
+Earlier feeds were
+estimated the same way on the previous placed database for comparison, as
+given in the following table.
+
+==========================================================  =========  =========
+Feed and database                                           VDD        VSS
+==========================================================  =========  =========
+sign-off ``top-signoff-1``, 10 M9 strap pins (routed)       4.28%      4.41%
+10 M9 strap pins, previous placement                        6.27%      6.67%
+M9 strap ends at the die edge only, previous placement      29.52%     29.55%
+43.2 um bumps between crossings, 1.6 x 1.6 um pads          21.56%     21.38%
+43.2 um bumps on crossings, 1.6 x 10.8 um pads              7.56%      8.25%
+the same with M8 and M9 at a tenth of their resistance      5.22%      5.77%
+**43.2 um bumps on crossings, top-place-7** (``ir-top``)    **7.17%**  **7.46%**
+==========================================================  =========  =========
+
+The estimate misses the 2% budget by a wide margin, and the bump array is
+not the cause. The model of section 8.5 gives 12.0 mV (1.7%) across the
+mesh, and with M8 and M9 at a tenth of their resistance the estimate falls
+only from 7.56% to 5.22%. The drop is 30 to 50 mV wherever the band holds
+standard cells, bumps included, and under 16 mV over the partitions, so it
+arises below M8, between the M5 and M6 straps and the cells' M1 rails. The
+worst VDD node is 50.2 mV at (184.1, 250.8) um, among the host logic along
+the north edge, 20 um above the last bump row. On the same previous
+database the estimate was 6.27% where sign-off measured 4.28%, so the
+estimate reads about 1.5 times sign-off's figure. The first trial, with
+rows centred on the die rather than on the M8 straps, left each bump up to
+8.6 um of lone M9 from the mesh and gave 21.6%.
+
+2 Port buffers
+--------------
+
+Placement removes every buffer between a port and a partition pin alone,
+so ``ports_top.tcl`` runs after it, in the top's placement stage. It finds
+the ports by query, opens the 4.32 um strip that the floorplan kept out of
+global placement, inserts a buffer on each port that has none, legalizes
+and fixes every port buffer. Its report::
+
+    strip 4.320 um high opened
+    port buffers inserted: 2092, present: 1054, ports without: 55
+    max displacement            0.7 u
+    port buffers fixed: 3146, farthest 5.77 um from its pin (host_in_data[502])
+
+The buffers are counted in the following table.
+
+==========================================================  ======  ==========
+Ports                                                       Count   Cell
+==========================================================  ======  ==========
+SerDes inputs (receive data, clocks and resets), strip      1,032   BUFx2
+SerDes outputs (transmit data and forwarded clocks), strip  1,028   BUFx4
+partitions' scan inputs and outputs, north edge             32      BUFx2, BUFx4
+host, time, sync, test and other scan ports, north edge     1,054   from placement
+``core_clk``, left to the tree stage                        1       none
+``host_in_data`` bits that nothing reads                    54      none
+==========================================================  ======  ==========
+
+The SerDes buffers fill 19.3% of the strip's 934 um2 of rows. None stands
+under a partition, and ``check_placement`` is clean. The forwarded clocks
+still trace. ``check_setup -generated_clocks`` reports nothing, and with
+propagated clocks each ``serdesN_tx_clk`` runs from ``core_clk`` through
+its partition and its port buffer::
+
+    146.59 10794.80 ^ u_plane1/serdes_tx_clk (fia_plane)
+     49.73 10844.53 ^ port_buffer_serdes1_tx_clk/Y (BUFx4_ASAP7_75t_R)
+      2.57 10847.09 ^ serdes1_tx_clk (out)
+
+Both checks of the project were seen to fail on a bad input, in scratch
+copies outside the repository. ``ports_top.tcl`` with its legalization left
+out, on the previous database whose partitions stand on the strip, stopped
+with ``2060 port buffers stand under a macro``. The floorplan with a strip
+of 70.2 um stopped with ``the SRAM band ends at 255.99 um, above the
+core``.
+
+3 Bank pairing
+--------------
+
+Both pairings were placed from the same netlist and scripts, the pairing by
+instance name in a scratch copy of the checkout, and measured with ``make
+report-banks-top``. A write pin is measured from the cell that drives it
+through buffers, a write bus by the half-perimeter of that cell and the SRAM
+pins that it reaches, and a read pin to the farthest cell that it feeds.
+The results are given in the following table (total, worst, in um).
+
+=================  ====================  ====================  ====================
+Pairing            write pins (1,024)    write buses (512)     read pins (1,024)
+=================  ====================  ====================  ====================
+instance name      137,918, 250.9        95,296, 250.9         39,545, 128.3
+quarter            137,691, 251.8        71,924, 251.8         5,435, 10.9
+=================  ====================  ====================  ====================
+
+The pairing by quarter is kept. Each quarter's read data are selected
+between the banks, and with both SRAMs of a quarter at one channel the read
+wires shrink by 86%. The write buses shrink by 25%. Their worst stays at
+about 251 um, from write-data logic that placement put on the east flank
+(an OR3 at 383, 201 um) to quarter 0 at the west end of the row.
+Global placement's half-perimeter fell from 1,324,141 to 1,264,717 um.
+
+4 Placement
+-----------
+
+The placement gates (``make check-place-top``) passed placement, macros,
+supplies and the power grid::
+
+    placement, macros, supplies and power grid: all gates passed
+
+They failed the constraint gate on 12 unconstrained endpoints in ``func``
+(the partitions' ``rst_n`` and ``serdes_rx_rst_n`` pins and the four
+``serdesN_tx_clk`` ports), the same 12 as on the previous database. Timing
+at the slow corner with ideal clocks is given in the following table.
+
+==============================  =====================  =====================
+Figure                          Previous placement     top-place-7
+==============================  =====================  =====================
+WNS, scan_en held low           -996.2 ps              -1,118.7 ps
+TNS, scan_en held low           -7.12 ns               -8.31 ns
+WNS, scan_en free               -2,363.1 ps            -2,361.7 ps
+worst hold                      +13.3 ps               +13.3 ps
+==============================  =====================  =====================
+
+The worst endpoint with scan enable held low is ``scan_out[15]`` before and
+after. Its path now passes the port buffer at the north edge, 170 um from
+the partition's scan output. With scan enable free the worst is the
+``scan_en`` buffer tree into the partitions. The picture
+(``build/fia/5_place.png``) shows the 20 macros where the floorplan put
+them, the band's cells around the banks, and the port buffers in one or
+two rows along the strip and the north edge.
+
+5 Not run
+---------
+
+- Clock tree, routing and sign-off. The IR figures are estimates before
+  routing, and sign-off's own ``ir`` and ``electrical`` checks were not run
+  on this floorplan.
+- The tree stage with the new port buffers. The partition's tree stage
+  sets the buffers of its forwarded clock aside while the tree is built,
+  and the top's closure settings list no forwarded clock port, so how the
+  top's tree builder treats the ``serdesN_tx_clk`` buffers is unchecked.
+- Hold repair in the strip. The strip's free rows are kept for it.
