@@ -149,6 +149,22 @@ They failed the constraint gate on 12 unconstrained endpoints in ``func``
 ``serdesN_tx_clk`` ports), the same 12 as on the previous database. Timing
 at the slow corner with ideal clocks is given in the following table.
 
+The floorplan check (``scripts/check_floorplan.tcl`` with ``LEVEL=fia``)
+first failed ``serdes_below_partition`` on all 2,060 SerDes pins, because
+it looked for the partition pin on the die pin's own net. It now follows
+the port buffer to the partition pin, and every check passes but
+``scan_lengths``, which stays open at 1,676 flops a chain as before::
+
+    PASS  pin_sides                    3201 pins, SerDes south and the rest north, wrong: 0
+    PASS  serdes_below_partition       2060 SerDes pins, not below their partition pin: 0
+    PASS  supply_pin_layer             supply pins on M9, planned M9
+    PASS  macro_overlaps               overlapping:
+
+On a scratch copy of the placed database with ``serdes2_rx_data[7]``
+moved 0.96 um east, it failed as it should::
+
+    FAIL  serdes_below_partition       2060 SerDes pins, not below their partition pin: 1 {serdes2_rx_data[7]}
+
 ==============================  =====================  =====================
 Figure                          Previous placement     top-place-7
 ==============================  =====================  =====================

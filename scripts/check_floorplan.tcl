@@ -292,7 +292,8 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $misplaced]}] pin_sides \
     "$checked pins, SerDes south and the rest north, wrong: [llength $misplaced] [lrange $misplaced 0 4]"
 
-# At the top each SerDes die pin lies straight below its partition pin.
+# At the top each SerDes die pin lies straight below its partition pin,
+# which the port buffer's other net reaches.
 if {[llength $settings(block_masters)]} {
     set offset {}
     set pairs 0
@@ -301,7 +302,13 @@ if {[llength $settings(block_masters)]} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set found 0
-        foreach iterm [[$bterm getNet] getITerms] {
+        set iterms [[$bterm getNet] getITerms]
+        foreach iterm $iterms {
+            if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { continue }
+            set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+            lappend iterms {*}[[[[$iterm getInst] findITerm $other] getNet] getITerms]
+        }
+        foreach iterm $iterms {
             if {![[[$iterm getInst] getMaster] isBlock]} { continue }
             lassign [$iterm getAvgXY] ok ix iy
             if {abs($ix - $x) <= [ord::microns_to_dbu 0.1]} { set found 1 }
