@@ -146,8 +146,7 @@ supplies and the power grid::
 
 They failed the constraint gate on 12 unconstrained endpoints in ``func``
 (the partitions' ``rst_n`` and ``serdes_rx_rst_n`` pins and the four
-``serdesN_tx_clk`` ports), the same 12 as on the previous database. Timing
-at the slow corner with ideal clocks is given in the following table.
+``serdesN_tx_clk`` ports), the same 12 as on the previous database.
 
 The floorplan check (``scripts/check_floorplan.tcl`` with ``LEVEL=fia``)
 first failed ``serdes_below_partition`` on all 2,060 SerDes pins, because
@@ -164,6 +163,9 @@ On a scratch copy of the placed database with ``serdes2_rx_data[7]``
 moved 0.96 um east, it failed as it should::
 
     FAIL  serdes_below_partition       2060 SerDes pins, not below their partition pin: 1 {serdes2_rx_data[7]}
+
+Timing at the slow corner with ideal clocks is given in the following
+table.
 
 ==============================  =====================  =====================
 Figure                          Previous placement     top-place-7
