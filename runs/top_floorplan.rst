@@ -56,13 +56,27 @@ the same with M8 and M9 at a tenth of their resistance      5.22%      5.77%
 ==========================================================  =========  =========
 
 The estimate misses the 2% budget by a wide margin, and the bump array is
-not the cause. The model of section 8.5 gives 12.0 mV (1.7%) across the
-mesh, and with M8 and M9 at a tenth of their resistance the estimate falls
-only from 7.56% to 5.22%. The drop is 30 to 50 mV wherever the band holds
-standard cells, bumps included, and under 16 mV over the partitions, so it
-arises below M8, between the M5 and M6 straps and the cells' M1 rails. The
-worst VDD node is 50.2 mV at (184.1, 250.8) um, among the host logic along
-the north edge, 20 um above the last bump row. On the same previous
+not the main cause. The model of section 8.5 gives 12.0 mV (1.7%) across
+the mesh, and with M8 and M9 at a tenth of their resistance the estimate
+falls only from 7.56% to 5.22%. The drop is 30 to 50 mV wherever the band
+holds standard cells, bumps included, and under 16 mV over the partitions.
+The worst VDD node is 50.2 mV at (184.1, 250.8) um, among the host logic
+along the north edge, 20 um above the last bump row. Each group of layers
+was set to a tenth of its resistance in turn by ``set_layer_rc`` (VDD on
+top-place-7, 7.17% as built), as given in the following table.
+
+=======================================  ==========  =============
+Layers at a tenth of their resistance    Worst       Average, mV
+=======================================  ==========  =============
+none                                     7.17%       27.8
+M1, M2, V1                               6.04%       27.4
+V2 to V4, M3 to M5                       5.31%       24.9
+V5 to V7, M6, M7                         3.39%       14.2
+=======================================  ==========  =============
+
+The M6 and M7 straps and their vias carry the largest share, so the grid
+between the M5 straps and the mesh, rather than the bump pitch, is what
+must change to approach 2%. On the same previous
 database the estimate was 6.27% where sign-off measured 4.28%, so the
 estimate reads about 1.5 times sign-off's figure. The first trial, with
 rows centred on the die rather than on the M8 straps, left each bump up to
