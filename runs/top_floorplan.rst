@@ -39,9 +39,8 @@ standard cells by area. These figures are estimates::
     VDD   30 bump pins  worst  50.2 mV (7.17%)  average  27.8 mV
     VSS   30 bump pins  worst  52.2 mV (7.46%)  average  27.9 mV
 
-Earlier feeds were
-estimated the same way on the previous placed database for comparison, as
-given in the following table.
+Earlier feeds were estimated the same way on the previous placed database
+for comparison, as given in the following table.
 
 ==========================================================  =========  =========
 Feed and database                                           VDD        VSS
@@ -56,7 +55,7 @@ the same with M8 and M9 at a tenth of their resistance      5.22%      5.77%
 ==========================================================  =========  =========
 
 The estimate misses the 2% budget by a wide margin, and the bump array is
-not the main cause. The model of section 8.5 gives 12.0 mV (1.7%) across
+not the main cause. The specification's model gives 12.0 mV (1.7%) across
 the mesh, and with M8 and M9 at a tenth of their resistance the estimate
 falls only from 7.56% to 5.22%. The drop is 30 to 50 mV wherever the band
 holds standard cells, bumps included, and under 16 mV over the partitions.
@@ -76,11 +75,13 @@ V5 to V7, M6, M7                         3.39%       14.2
 
 The M6 and M7 straps and their vias carry the largest share, so the grid
 between the M5 straps and the mesh, rather than the bump pitch, is what
-must change to approach 2%. On the same previous
-database the estimate was 6.27% where sign-off measured 4.28%, so the
-estimate reads about 1.5 times sign-off's figure. The first trial, with
-rows centred on the die rather than on the M8 straps, left each bump up to
-8.6 um of lone M9 from the mesh and gave 21.6%.
+must change to approach 2%.
+
+On the same previous database the estimate was 6.27% where sign-off
+measured 4.28%, so the estimate reads about 1.5 times sign-off's figure.
+The first trial, with rows centred on the die rather than on the M8
+straps, left each bump up to 8.6 um of lone M9 from the mesh and gave
+21.6%.
 
 2 Port buffers
 --------------
