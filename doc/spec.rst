@@ -1271,7 +1271,7 @@ partitions, the macros above them and the top's logic. The core is inset
 4.32 um on every side::
 
     width   4.32 + 4 x 102.168 + 3 x 7.992 + 4.32          = 441.288 um
-    height  4.32 + 75.87 + 8 + 97.6 + 69.33 + 4.32         = 259.47 um
+    height  4.32 + 4.32 + 75.87 + 8 + 97.6 + 65.04 + 4.32  = 259.47 um
 
 The first outline was 426.6 x 213.3 um (2.0:1), with 26.16 um of band above
 the SRAMs. At that height the top's cells after hold repair filled about
@@ -1287,10 +1287,11 @@ built around the first partition outline.
 The partitions stand 7.992 um apart, a pitch of 110.16 um (255 times
 0.432 um), which keeps every copy on the site grid and on the M5 tracks of
 its pins.
-In height, 8 um separates the partitions from the band above, 97.6 um is a
-queue stack of two SRAMs with its halos, and 69.33 um remains on the north
-edge for the host links, the ingress and egress pipelines and the logic
-that spreads out of the resequencing channels.
+In height, a 4.32 um strip of rows for the SerDes port buffers lies below
+the partitions, 8 um separates the partitions from the band above, 97.6 um
+is a queue stack of two SRAMs with its halos, and 65.04 um remains on the
+north edge for the host links, the ingress and egress pipelines and the
+logic that spreads out of the resequencing channels.
 
 The four partitions sit in a row on the south edge, their SerDes pins on
 their south edges directly above the die's SerDes pins. The top's band above
@@ -1304,21 +1305,28 @@ its pins on one long edge, west in R0.
 Object                                 Size, um         Lower left, um         Orientation   Pins face
 =====================================  ===============  =====================  ============  ===========
 ``u_plane0`` to ``u_plane3``           102.168 x 75.87  (4.32 + 110.16N,       R0            north, south
-                                                        4.32)
-plane 0 queue, low then high           33.25 x 46.8     (6.32, 87.26)          MY            east
-plane 1 queue                          33.25 x 46.8     (53.57, 87.26)         R0            west
-plane 2 queue                          33.25 x 46.8     (339.78, 87.26)        MY            east
-plane 3 queue                          33.25 x 46.8     (387.03, 87.26)        R0            west
-bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (113.42 + 51.44k,      MY then R0    the channel
-                                                        87.26)                               between them
+                                                        8.64)
+plane 0 queue, low then high           33.25 x 46.8     (6.32, 94.512)         MY            east
+plane 1 queue                          33.25 x 46.8     (53.57, 94.512)        R0            west
+plane 2 queue                          33.25 x 46.8     (354.468, 94.512)      MY            east
+plane 3 queue                          33.25 x 46.8     (401.718, 94.512)      R0            west
+bank SRAM pair k, k = 0 to 3           16.72 x 84 each  (120.764 + 51.44k,     MY then R0    the channel
+                                                        131.856)                             between them
 =====================================  ===============  =====================  ============  ===========
 
 The high SRAM of each queue stands on the low one. The two queues of a flank
 face each other across a 14 um channel, which holds their control. The bank
-SRAMs are paired in instance-name order, so pair 0 holds SRAMs 0 and 1 of
-bank 0, pair 1 SRAMs 2 and 3 of bank 0, and pairs 2 and 3 the same of bank
-1. The two SRAMs of a pair face each other across a 12 um channel, and pairs
-stand 6 um apart, centred on the die. SRAMs have a 2 um halo.
+SRAMs are paired by quarter, so pair k holds quarter k of bank 0 on the
+west and quarter k of bank 1 on the east. A quarter's write data go to the
+same quarter of both banks, and its read data are selected between them,
+so both buses of a quarter end at one channel. Pairs in instance-name order
+(pairs 0 and 1 for bank 0, 2 and 3 for bank 1) put a quarter's two SRAMs
+102.88 um apart. Placed, the pairing by quarter shortened the write
+buses by 25% and the read wires from the SRAMs to their loads by 86% in
+total, and the longest read wire from 128.3 to 10.9 um (run record *Top
+floorplan, bumps and port buffers*). The two SRAMs of a pair face each
+other across a 12 um channel, and pairs stand 6 um apart, centred on the
+die. SRAMs have a 2 um halo.
 
 About 43,400 um2 of the top's core lies outside partitions, macros and
 halos. The plan's 9,375 um2 of top cells would have filled about 34% of the
@@ -1326,10 +1334,36 @@ first outline's 27,800 um2, so that outline was set by the partitions and
 the macros. The top as synthesized, with 13,407 flops against 6,000
 planned, sets the height instead.
 
+Every switching top port reaches logic through a buffer. The SerDes ports
+run from the die's south edge straight to the partition pins above them, so
+their buffers stand in a strip of rows between the die edge and the
+partitions. The strip is sized from its buffers, one for each of the 2,060
+SerDes ports (per plane 256 transmit and 256 receive bits, the forwarded
+clock, the receive clock and the receive reset), filling a quarter of the
+rows::
+
+    inputs    4 x 258 BUFx2, 0.0729 um2 each              =  75.2 um2
+    outputs   4 x 257 BUFx4, 0.1021 um2 each              = 104.9 um2
+    rows      180.2 um2 / 0.25 / 432.648 um               =  1.67 um, 7 rows
+    strip     7 x 0.27 um + 2 um partition halo           =  3.89 um, 4.32 um
+
+The strip is rounded up to a multiple of 2.16 um (8 rows and 45 M4
+pitches), so the partitions stay on the row grid and the SRAMs above them
+on the M4 grid. Tap insertion cuts the rows within the partitions' halo,
+which leaves 8 rows (934 um2) across the core. The port buffers fill 19% of
+them, and the rest is kept for the hold cells that the receive data need at
+the fast corner. Placement keeps out of the strip, and the buffers go in
+after it, each legalized near its pin and fixed. No buffer stands under a
+partition. The host, time, sync, test and scan ports are buffered just
+inside their pins on the north edge, and their buffers are fixed there too.
+``core_clk`` is left to the clock tree stage, which roots its tree on the
+port's net and puts the tree's root buffer at the port.
+
 8.3 Pins
 --------
 
-The pin sides are given in the following table. All pins are on M5.
+The pin sides are given in the following table. All signal pins are on
+M5, and the supply pins are the M9 bump pins of section 8.5.
 
 ===================  ======================================================================
 Edge                 Ports
@@ -1364,6 +1398,41 @@ partition, which is 14 mV and 7 mV at 0.7 V. The analysis assumes 3 mW for
 each 64x256 SRAM and 4 mW for each 256x128 SRAM, 56 mW for the 16 SRAMs. The
 standard cells' power is taken from the workload run's activity once it
 exists.
+
+The package feeds each rail through a regular array of bumps over the whole
+die, with VDD and VSS alternating along rows and columns. Each bump is an M9
+pin of 1.6 x 10.8 um, the width of an M9 strap by the footprint of a bump's
+landing, centred where an M9 strap crosses an M8 strap of the same net, so
+that current enters both mesh layers at once. The pitch is derived from the
+top's 14 mV at the workload power of the last sign-off run, 157.6 mW. That
+figure already holds the SRAMs' 56 mW, which sign-off adds to each
+instance, and the partitions' 26.5 mW (6.63 mW each from the partition's
+own run), so nothing is added to it. Each bump feeds a disc of the area
+2p\ :sup:`2`, since every second site on a row is the other rail, and the
+drop from a bump of equivalent radius r\ :sub:`0` to the edge of a disc of
+radius R in a mesh of sheet resistance R\ :sub:`s` is
+(J R\ :sub:`s` / 2) (R\ :sup:`2` ln(R / r\ :sub:`0`) - R\ :sup:`2` / 2)::
+
+    current a rail      157.6 mW / 0.7 V                          = 225 mA
+    current density J   225 mA / 114,500 um2                      = 1.97 uA/um2
+    M9, north-south     0.356 ohm/sq x 43.2 / 1.6                 = 9.61 ohm/sq
+    M8, east-west       0.336 ohm/sq x 43.2 / 1.6                 = 9.07 ohm/sq
+    with M5 to M7       north-south 5.24, east-west 5.54 ohm/sq   Rs = 5.39 ohm/sq
+    pad radius r0       (1.6 + 10.8) / 4                          = 3.1 um
+    disc for 14 mV      R                                        <= 36.6 um
+    pitch               p = R (pi / 2)^1/2                       <= 45.9 um
+
+M8 and M9 take the extraction rules' 8.4e-3 and 8.9e-3 kohm/um at their
+0.04 um minimum width. M7, M6 and M5 straps (0.544 um every 21.6 um, 0.288
+and 0.12 um every 10.8 um) carry current in parallel with them. A rail's
+M8 and M9 straps stand 43.2 um apart, so the bump pitch is 43.2 um, the
+largest below 45.9 um that puts every bump on a crossing. At that pitch the
+array has 60 bumps, 30 a rail, in 10 columns and 6 rows from (12.32, 12.32)
+to (403.12, 230.32) um, each carrying 7.5 mA, and the model gives 12.0 mV
+(1.7%) across the mesh. The model leaves out the drop below M5 and the
+current that the SRAMs and the partitions draw at their own pins. The
+estimate on the placed database is given in the run record *Top floorplan,
+bumps and port buffers*.
 
 9 Test
 ======

@@ -26,11 +26,17 @@ set settings(tap_distance)    25
 # A partition pitch of 110.16 um (255 times 0.432) keeps every copy on
 # the site grid and on the M5 tracks of its pins.
 set settings(partition_gap)   7.992
+# Rows below the partitions for the SerDes port buffers, the partitions'
+# 2 um halo included
+set settings(port_strip)      4.32
 set settings(band_gap)        8.0
 set settings(macro_halo)      2.0
 set settings(queue_channel)   14.0
 set settings(bank_channel)    12.0
 set settings(bank_pair_gap)   6.0
+# The two SRAMs of a pair hold the same quarter of both banks (quarter) or
+# two quarters of one bank (bank).
+set settings(bank_pairing)    quarter
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -43,9 +49,26 @@ set settings(pin_sides) {
 }
 
 # ----------------------------------------------------------------------------
-# Power grid
+# Port buffers
+# ----------------------------------------------------------------------------
+set settings(port_buffer_input)  BUFx2_ASAP7_75t_R
+set settings(port_buffer_output) BUFx4_ASAP7_75t_R
+set settings(port_buffer_reach)  {400 20}
+# The tree stage roots core_clk's tree on the port's own net.
+set settings(port_buffer_skip)   {core_clk}
+
+# ----------------------------------------------------------------------------
+# Power grid and IR drop estimate
 # ----------------------------------------------------------------------------
 set settings(supply_pin_layer) M9
+set settings(bump_pitch)       43.2
+set settings(bump_cross_layer) M8
+set settings(bump_pad)         10.8
+set settings(supply_volts)     0.7
+# Workload power at the top in the last sign-off run, SRAMs and partitions
+# included, and the figures that it holds for each macro
+set settings(workload_power_mw) 157.6
+set settings(macro_power_mw)    {fakeram7_64x256 3.0 fakeram_256x128 4.0 fia_plane 6.63}
 
 # ----------------------------------------------------------------------------
 # Scan

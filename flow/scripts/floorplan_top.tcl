@@ -53,14 +53,22 @@ proc place_at {inst x y orient} {
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Four unmirrored copies in a row on the south edge, plane 0 in the west
+# Four unmirrored copies in a row on the south edge, plane 0 in the west,
+# above the strip of rows that holds the SerDes port buffers
 lassign [master_size fia_plane] plane_w plane_h
+set plane_y [expr {$core_y0 + $settings(port_strip)}]
 set x $core_x0
 foreach inst [instances_of fia_plane] {
-    place_at $inst $x $core_y0 R0
+    place_at $inst $x $plane_y R0
     set x [expr {$x + $plane_w + $settings(partition_gap)}]
 }
-set band_y [expr {$core_y0 + $plane_h + $settings(band_gap)}]
+set band_y [expr {$plane_y + $plane_h + $settings(band_gap)}]
+
+# Global placement keeps out of the strip. The port buffers are put there
+# after placement, because placement removes every buffer that stands
+# between a port and a partition pin alone.
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+    [ord::microns_to_dbu $plane_y]
 
 # ----------------------------------------------------------------------------
 # Plane queues
@@ -109,6 +117,21 @@ set x $bank_x0
 # room below them and the release side's above.
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set y [expr {($band_y + $core_y1 - $bank_h) / 2.0}]
+# Pairs of one quarter put the write bus that a quarter shares between the
+# banks on a single channel.
+if {$settings(bank_pairing) eq "quarter"} {
+    set keyed {}
+    foreach inst $banks {
+        if {![regexp {u_bank([0-9]+)_ram([0-9]+)} [$inst getName] -> bank quarter]} {
+            error "no bank and quarter in [$inst getName]"
+        }
+        lappend keyed [list $quarter $bank $inst]
+    }
+    set banks {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend banks [lindex $entry 2]
+    }
+}
 foreach {west east} $banks {
     place_at $west $x $y MY
     place_at $east [expr {$x + $bank_w + $settings(bank_channel)}] $y R0
@@ -136,6 +159,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
     set x [expr {$x + $pair_w + $settings(bank_pair_gap)}]
 }
+
+set stack_top [expr {$band_y + 2 * $halo + 2 * $queue_h}]
+if {$stack_top > $core_y1} { error "the SRAM band ends at $stack_top um, above the core" }
+puts [format "SRAM band %.3f to %.3f um, %.3f um free above it" $band_y $stack_top \
+    [expr {$core_y1 - $stack_top}]]
 
 # Macros stay where they are put
 foreach inst [$block getInsts] {
