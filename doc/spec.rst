@@ -1114,60 +1114,93 @@ it settled before it is used.
 
 Skew between domains counts where their registers exchange data. The
 requirements allow 80 ps of skew within a domain and 100 ps through the
-hierarchy, including ``core_clk`` against each divided clock where they meet.
-Partition registers sit about 150 ps below the partition's clock pin (plan
-estimate). If the top placed its own registers and the partition pins at the
-same insertion, partition registers would trail the top's by 150 ps, beyond
-the 100 ps budget (design review, row R7). The top therefore delivers
-``core_clk`` to the partition pin 150 ps before its own registers::
+hierarchy, including ``core_clk`` against each divided clock where they
+meet. Insertion is counted from the ``core_clk`` port of the top, and every
+figure in this section is at the slow corner, with late arrivals and
+placement estimates, unless stated otherwise.
 
-    top registers                 320 ps
-    partition pin                 170 ps
-    partition registers           170 + 150 = 320 ps
+The top's ``core_clk`` is distributed by a scripted trunk of BUFx16f cells
+(SLVT) on M6 and M7 with a rule of double width and double spacing:
 
-Each divider is clocked from an early tap, so its clock-to-output and mux
-delay are spent before the divided tree starts and the divided registers land
-near the ``core_clk`` registers::
+- a first buffer beside the ``core_clk`` pin, which also clocks the host
+  divider;
+- a centre buffer in the middle of the band, which splits into the
+  partition branch and the band's H-tree;
+- the partition branch: one buffer above the middle of the four partition
+  clock pins and one above each pair, whose net runs along the gap between
+  the partitions and the band to both pins of its pair;
+- the band's H-tree: halves, quarters and column pairs down to 16 leaves,
+  four columns by four rows, each in the middle of its sixteenth of the band.
 
-    host divider tap              100 ps from the root
-    host divider flop and mux     70 ps,  host tree root at 170 ps
-    host tree                     170 ps, host registers at 340 ps
-    link divider at partition pin 170 ps
-    link divider flop and mux     70 ps,  link tree root at 240 ps
-    link tree                     100 ps, link registers at 340 ps
+Every leaf of the H-tree has the same path, so the leaves land together by
+construction, and so do the four partition pins. Below each band leaf the
+tree builder builds only the local tree of that region, and below the host
+mux the host tree. Clock gates stand beside their registers. Each gate's own
+tree is built first, the gate then joins a feed buffer of its region at the
+point of a delay chain that lands its registers with the ungated ones, and
+the ungated tree of each region is held back by the same chain. SRAM clock
+pins join a local tree 60 ps ahead of the registers. The host divider, its
+inverter and mux stand beside the ``core_clk`` pin and are fixed before any
+tree is built, and the host mux's test input is taken from the nearest band
+leaf, so that in ``shift`` the host registers land near the others.
 
-In the partition, the count flop of the link divider and the test inputs
-of both clock muxes are joined to the net behind the first buffer of the
-``core_clk`` tree once the tree is built, so that the tree builder does not
-balance them as sinks. The count flop is an SDFHx4 and drives the mux
-through an INVx4 alone, and flop, inverter and mux stand in the middle of
-the ``link_clk`` registers (run *Partition, second pass*). The divided path
-then takes about 170 ps at the slow corner instead of the plan's 70 ps, and
-the partition's registers land near 290 ps below its pin instead of 150 ps.
+The partition's own distribution follows the same rules. Its root buffer
+stands beside its clock pin and is fixed there, the link divider's count
+flop is clocked from the pin itself and drives its mux through one inverter,
+and the mux drives one root buffer beside it. Flop, inverter, mux and root
+buffer are fixed before the tree builder runs, so the mux is not moved.
 
-SRAM clock pins are clocked about 60 ps ahead of the registers that drive
-them, at about 260 ps. The SRAM model needs 50 ps of hold, which the early
-clock covers without a hold buffer on the 3,216 SRAM inputs (design review,
-row R12). The write path loses the same 60 ps and keeps about 800 ps. The
-218 ps access time leaves the read path about 750 ps. Both SRAM figures come
-from a typical-only SRAM model and are estimates.
+The segment budgets are given in the following table. The farthest
+partition pin lies 378 um of wire from the port, so no trunk reaches it in
+less than about 130 ps, and the partition's inner insertion then sets how
+late its registers land. The top's registers are held back to meet them.
 
-The budgets and the plan are given in the following table. Insertion is
-counted from the ``core_clk`` port, and all plan figures are plan estimates.
+===================================  ==========  ===============================================
+Segment                              Budget, ps  Basis
+===================================  ==========  ===============================================
+port to trunk's first buffer output  50          host divider clocked here
+port to partition pins               150         four buffers and 378 um of double-width wire
+partition pin to partition           250         root buffer, delay chain, gates and local trees;
+registers (``core_clk``)                         set by the slowest gated tree
+partition pin to ``link_clk``        250         pin, count flop, inverter, mux, root buffer and
+registers                                        two tree levels
+port to top registers                340         leaf at about 170, local tree, held back to 340
+port to host registers               340         first buffer, divided path of about 110 ps,
+                                                 host tree, held back with ``core_clk``
+SRAM clock pins                      280         60 ps ahead of their registers
+===================================  ==========  ===============================================
+
+Partition registers then land near 150 + 250 = 400 ps, 60 ps after the
+top's registers at 340 ps, against 100 ps through the hierarchy and 600 ps
+of partition insertion. The top's registers keep 10 ps below their limit of
+350 ps. At the typical and fast corners every segment shortens by about a
+quarter and a half, so the skews shrink with them.
+
+The measured figures are given in the following table (the partition from
+its tree stage, run *Partition, third pass*; the top from its tree stage,
+run *Top trunk*).
 
 ================  ==============================  ==============================  ====================================
 Clock             Top registers                   Partition registers             Skew
 ================  ==============================  ==============================  ====================================
-``core_clk``      at most 350 ps, plan 320 ps     at most 600 ps, plan 320 ps     80 ps in a level, 100 ps top to
-                                                                                  partition, plan under 40 ps
-``host_clk``      at most 420 ps, plan 340 ps                                     80 ps against ``core_clk``, plan 20
-``link_clk``                                      at most 700 ps, plan 340 ps     80 ps against ``core_clk``, plan 20
-SRAM clock pins   plan 260 ps                                                     60 ps early, on purpose
+``core_clk``      at most 350 ps, plan 340 ps     at most 600 ps, plan 400 ps     80 ps in a level, 100 ps top to
+                                                                                  partition, plan 60 ps
+``host_clk``      at most 420 ps, plan 340 ps                                     80 ps against ``core_clk``, plan 0
+``link_clk``                                      at most 700 ps, plan 390 ps     80 ps against ``core_clk``, plan 10
+SRAM clock pins   plan 280 ps                                                     60 ps early, on purpose
 ================  ==============================  ==============================  ====================================
 
-``rx_clk`` has no insertion target. Its input register is clocked from a tap
-near the partition pin (plan estimate 50 ps), which limits the hold repair
-against the 0 ps minimum input delay of the SerDes ports.
+The SRAM model needs 50 ps of hold, which the early clock covers without a
+hold buffer on the 3,216 SRAM inputs (design review, row R12). The write
+path loses the same 60 ps and keeps about 800 ps. The 218 ps access time
+leaves the read path about 750 ps. Both SRAM figures come from a
+typical-only SRAM model and are estimates.
+
+``rx_clk`` has no insertion target. The top brings ``serdesN_rx_clk`` and
+the receive data straight from its die pins, the data as early as the
+clock's edge there, so the partition times ``serdes_rx_data`` from its clock
+pin and pads the data inside, near its pins, to meet the receive
+registers' hold.
 
 7.5 Port budgets
 ----------------

@@ -47,9 +47,9 @@ ROUTED_HOLD_PASSES := func:FF shift:FF func:SS shift:SS
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros
+# $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros, $(4) tree script
 define routed_stages
-$(call openroad_stage,$(1),6_tree,flow/scripts/cts_tree.tcl,build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
+$(call openroad_stage,$(1),6_tree,$(4),build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_hold,flow/scripts/hold_func.tcl,build/$(1)/6_cts.odb flow/$(1)/closure.tcl $(2))
 $(call openroad_stage,$(1),6_hold_slow,flow/scripts/hold_func_slow.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(2))
@@ -143,7 +143,7 @@ $(eval $(call openroad_stage,fia_plane,3_pdn,flow/scripts/pdn_plane.tcl,build/fi
 $(eval $(call openroad_stage,fia_plane,4_scan,flow/scripts/scan.tcl,build/fia_plane/3_pdn.odb))
 $(eval $(call openroad_stage,fia_plane,5_place,flow/scripts/place.tcl,build/fia_plane/4_scan.odb $(PLANE_SDC)))
 
-$(eval $(call routed_stages,fia_plane,$(PLANE_SDC),))
+$(eval $(call routed_stages,fia_plane,$(PLANE_SDC),,flow/scripts/cts_tree.tcl))
 
 # Views for the top: LEF and one Liberty view a corner, each written in a
 # session of its own. The top's flow and sign-off read the views of the
@@ -214,7 +214,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
               build/fia_plane/fia_plane.lef build/fia_plane/9_final.gds
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS)))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.

@@ -5,22 +5,45 @@
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# SRAM clock pins join the tree 60 ps ahead of the registers, and each
-# partition's pin ahead by the partition's own register latency (265 ps
-# at the slow corner in the routed partition, run plane-signoff-7).
+# A scripted trunk of BUFx16f on M6 and M7 (cts_trunk.tcl) feeds the four
+# partition pins and sixteen leaves over the band, and the tree builder
+# only builds the local trees below the leaves. The clock path takes SLVT
+# cells. SRAM clock pins join the local trees 60 ps ahead of the registers.
 set settings(clock_layers)         M4-M7
-set settings(cts_root_buffer)      BUFx16f_ASAP7_75t_L
-set settings(cts_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set settings(cts_cluster_size)     20
-set settings(cts_cluster_diameter) 40
-set settings(tap_offsets)          {{fakeram* clk -60} {fia_plane core_clk -265}}
-set settings(divider_flops)           u_clocking.host_divider_q*
-set settings(divider_flop_master)     SDFHx4_ASAP7_75t_L
-set settings(divider_inverter_master) INVx4_ASAP7_75t_L
-set settings(divider_buffer_master)   BUFx4_ASAP7_75t_L
-set settings(clock_source_pins)    {{u_clocking.host_divider_q* CLK}
+set settings(clock_vt)             SL
+set settings(trunk_buffer)         BUFx16f_ASAP7_75t_SL
+set settings(trunk_strong_buffer)  BUFx24_ASAP7_75t_SL
+set settings(divider_clock_buffer) BUFx4_ASAP7_75t_SL
+set settings(trunk_rule)           {M6 0.064 M7 0.064}
+set settings(trunk_partition_master) fia_plane
+set settings(trunk_source_pins)    {{u_clocking.host_divider_q* CLK}
                                     {u_clocking.u_host_mux.u_mux B1}}
+set settings(host_mux)             u_clocking.u_host_mux.u_mux
+set settings(cts_root_buffer)      BUFx12_ASAP7_75t_SL
+set settings(cts_buffers)          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set settings(cts_cluster_size)     30
+set settings(cts_cluster_diameter) 50
+set settings(tap_offsets)          {{fakeram* clk -60}}
+set settings(divider_flops)           u_clocking.host_divider_q*
+set settings(divider_flop_master)     SDFHx4_ASAP7_75t_SL
+set settings(divider_inverter_master) INVx4_ASAP7_75t_SL
+set settings(divider_mux_master)      AO22x2_ASAP7_75t_SL
+set settings(divider_buffer_master)   BUFx4_ASAP7_75t_L
+set settings(clock_source_pins)    {}
 set settings(forwarded_clock_ports) {}
+set settings(root_clock_pins)      {}
+set settings(divider_anchor)       core_clk
+set settings(root_buffer_master)   BUFx16f_ASAP7_75t_SL
+
+# Clock gates hang on feed buffers under the nearest local tree, and delay
+# buffers hold back each local tree until its registers land at 340 ps,
+# the budget of the specification's section 7.4, with host_clk's there too.
+set settings(gate_max_sinks)       128
+set settings(gate_tree_min_sinks)  8
+set settings(gate_feed_pitch)      30
+set settings(gate_feed_buffer)     BUFx12_ASAP7_75t_SL
+set settings(delay_buffer)         BUFx12_ASAP7_75t_SL
+set settings(gate_balance)         {host_clk {340} core_clk {340 host_clk}}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing
@@ -38,15 +61,6 @@ set settings(skip_routed_hold)    1
 # the placer's default reach of 27 um.
 set settings(hold_displacement)   {2000 400}
 
-# The SerDes receive data runs from the die pin straight up into the
-# partition pin above it, 4.32 um away, and the partition's clock reaches
-# its receive registers after its own tree. Hold buffers for that tree
-# found no rows under the partitions, landed in the channels and filled
-# the strip below the partitions, which global routing could not clear.
-# The receive registers' hold belongs inside the partition, whose SDC still
-# counts that input from the registers' mean arrival; until it does, the
-# top leaves these nets alone and the miss stands in the pending list.
-set settings(hold_untouched_ports) {serdes*_rx_data*}
 
 # Shift hold at the top is left to a later pass. Scan-in paths already get
 # their hold buffers in the functional repair, since their hold check holds

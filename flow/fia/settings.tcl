@@ -86,6 +86,10 @@ set settings(sync_first_stage) {*_sync.stage1*}
 set settings(place_density)     0.50
 set settings(legal_reach)       {2000 400}
 set settings(case_inputs)       {test_mode}
+# Clock wires are estimated as the trunk's M7 at double width (half the
+# resistance of a plain M7 wire). The local trees on M4 and M5 come out a
+# few ps fast a level in the estimate.
+set settings(clock_rc)          {-resistance 6.27e-03 -capacitance 1.47e-01}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M7
 

@@ -35,6 +35,8 @@ set settings(divider_anchor)       core_clk
 # square, and BUFx12 delay buffers hold back the ungated tree until it
 # lands with the gated registers and, for core_clk, with link_clk's.
 set settings(root_buffer_master)   BUFx16f_ASAP7_75t_SL
+set settings(gate_max_sinks)       128
+set settings(gate_tree_min_sinks)  8
 set settings(gate_feed_pitch)      20
 set settings(gate_feed_buffer)     BUFx12_ASAP7_75t_SL
 set settings(delay_buffer)         BUFx12_ASAP7_75t_SL

@@ -58,7 +58,7 @@ set settings(sync_first_stage) {*_sync.stage1*}
 set settings(place_density)     0.66
 set settings(case_inputs)       {test_mode}
 # Clock wires are estimated as M5, where the partition routes its tree.
-set settings(clock_rc_layer)    M5
+set settings(clock_rc)          {-layer M5}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M5
 

@@ -714,3 +714,71 @@ proc anchor_gated_roots {master} {
     }
     puts "gated root buffers beside their gates: $count"
 }
+
+# Sinks split in two along the wider side of their spread, again and again,
+# until no part holds more than the limit
+proc bisect_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
+    return [concat [bisect_sinks $low $limit] [bisect_sinks $high $limit]]
+}
+
+# A gate with more registers than the limit is cloned, one copy for each
+# part of its registers, each copy on the same enables beside its part.
+# Each copy's tree is then shallower, and the gate's registers land with
+# the others without delaying every ungated register.
+proc split_gates {held limit} {
+    set block [ord::get_db_block]
+    set result {}
+    set clones 0
+    foreach entry $held {
+        lassign $entry inst net_name
+        lappend result $entry
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+        }
+        set parts [bisect_sinks $sinks $limit]
+        if {[llength $parts] < 2} { continue }
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set name [$inst getName]_part$index
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {ENA SE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_clk]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $part {
+                lassign [$iterm getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+            $clone setPlacementStatus PLACED
+            odb::dbStringProperty_create $clone clock_net $net_name
+            lappend result [list $clone $net_name]
+            incr clones
+        }
+    }
+    puts "clock gates cloned: $clones more, for gates of over $limit registers"
+    return $result
+}

@@ -100,7 +100,7 @@ proc load_stage_mode {odb corner mode} {
     read_corner_libs $corner
     read_sdc_strict $::flow_root/[dict get $settings(mode_sdc) $mode]
     source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer $settings(clock_rc_layer)
+    set_wire_rc -clock {*}$settings(clock_rc)
     set_dont_use $settings(dont_use)
 }
 

@@ -16,12 +16,14 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
 # ----------------------------------------------------------------------------
 # Trees behind clock gates
 # ----------------------------------------------------------------------------
-# Gates join feed buffers behind their clock's root buffer, so that their
-# trees can be built and measured. Gated nets with more registers than one
-# cluster get a tree. Without -dont_use_dummy_load this call crashes while
-# placing dummy loads.
+# Gates of many registers are cloned by place, and the gates join feed
+# buffers behind their clock's root buffers, so that their trees can be
+# built and measured. A gated net of more than a few registers gets a tree,
+# since a gate alone drove 17 registers spread over the band in 110 ps.
+# Without -dont_use_dummy_load the tree builder crashes while placing dummy
+# loads.
 set gates_by_clock {}
-foreach entry [held_gate_clocks] {
+foreach entry [split_gates [held_gate_clocks] $settings(gate_max_sinks)] {
     lassign $entry inst net_name
     dict lappend gates_by_clock $net_name $inst
 }
@@ -31,7 +33,7 @@ dict for {net_name gates} $gates_by_clock {
     feed_gates $clock $gates $settings(gate_feed_pitch) $settings(gate_feed_buffer)
     foreach inst $gates {
         set gated [[$inst findITerm GCLK] getNet]
-        if {[llength [$gated getITerms]] - 1 > $settings(cts_cluster_size)} {
+        if {[llength [$gated getITerms]] - 1 > $settings(gate_tree_min_sinks)} {
             lappend gated_nets [$gated getName]
         }
     }
