@@ -419,12 +419,23 @@ Each plane's registers are given in the following table, at offset
 Offset   Name                  Acc   Reset     Function
 =======  ====================  ====  ========  ====================================================
 0x00     ``PLANE_STATUS``      RO    0         bit 0 receive locked, bit 1 soft reset active
-0x04     ``TX_CELLS``          RC    0         data and pair-state cells sent
+0x04     ``TX_CELLS``          RC    0         data and pair-state cells picked for a link slot,
+                                                 one for each ``tx_pull`` pulse (note 2)
 0x08     ``RX_CELLS``          RC    0         data and pair-state cells received with a good CRC
 0x0C     ``RX_CRC_ERRORS``     RC    0         cells and heartbeats received with a bad CRC
 0x10     ``LOCK_LOSSES``       RC    0         receive lock losses
 0x14     ``HB_LATENCY``        RO    0         last heartbeat latency, ns
 =======  ====================  ====  ========  ====================================================
+
+Note 2: ``TX_CELLS`` counts a cell when it is picked, before it has left on
+the link. A cell that a plane reset cuts off is therefore counted. The
+partition registers ``plane_rst``, so the framer can still pick a cell, and
+pulse ``tx_pull``, on the first two ``core_clk`` edges at which ``plane_rst``
+is high, and that cell is counted although it never leaves whole. No later
+``tx_pull`` pulse comes while ``plane_rst`` stays high. The plane queue holds
+its credit count at 2 while ``plane_rst`` is high, so these pulses free no
+credit. After a plane reset, ``TX_CELLS`` has therefore counted every
+``tx_pull`` pulse since the last clear or ``rst_n``.
 
 7 Reset behaviour at the ports
 ==============================

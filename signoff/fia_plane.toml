@@ -53,12 +53,15 @@ load_ff = 4
 
 # ---------------------------------------------------------------- benches
 # The partition alone, its SerDes ports looped back through a line that can
-# damage cells, markers and heartbeat stamps.
+# damage cells, markers and heartbeat stamps. The last two runs start every
+# register and memory from the random states that once failed the bench.
 [[extra_bench]]
 top       = "fia_plane_tb"
 files     = ["model/fia_ref_pkg.sv", "tb/plane/fia_plane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=loopback", "+test=test_mode"]
+plusargs  = ["+test=loopback", "+test=test_mode",
+             "+test=loopback +verilator+rand+reset+2 +verilator+seed+3",
+             "+test=loopback +verilator+rand+reset+2 +verilator+seed+6"]
 
 # ---------------------------------------------------------------- structure
 [[allow]]

@@ -178,9 +178,11 @@ module fia_plane_tb;
     longint       cells_left      = 0;
     bit           link_restart    = 1'b0;
 
-    // Link words are taken half a core cycle after each transmit clock rise
+    // Link words are taken half a core cycle after each transmit clock rise.
+    // The link register is cleared on the first rise after rst_n rises, so
+    // rises in reset, which can show a random start, are not read.
     always @(negedge core_clk) begin
-        if (serdes_tx_clk && !tx_clock_last) begin
+        if (rst_n && serdes_tx_clk && !tx_clock_last) begin
             take_word(serdes_tx_data);
         end
         tx_clock_last = serdes_tx_clk;
@@ -305,7 +307,23 @@ module fia_plane_tb;
     cell_t  current     = '0;
     longint cells_sent  = 0;
     longint pulls       = 0;
+    longint pull_pulses = 0;
     int     plane_hold  = 0;
+    int     reset_age   = 0;
+
+    // TX_CELLS counts every tx_pull pulse. The partition registers plane_rst,
+    // so the framer can still pick a cell on the first two edges after the
+    // port rises. Those pulses free no credit, since the queue holds its count
+    // at 2 in reset, and none may come later in the reset.
+    always @(negedge core_clk) begin
+        reset_age = plane_rst ? reset_age + 1 : 0;
+        if (rst_n && tx_pull) begin
+            pull_pulses++;
+            if (reset_age > 2) begin
+                fail($sformatf("tx_pull high in cycle %0d of a plane reset", reset_age));
+            end
+        end
+    end
 
     // plane_rst is driven here, so that word 0 can meet its falling edge
     always @(negedge core_clk) begin
@@ -569,7 +587,7 @@ module fia_plane_tb;
         if (cells_dropped != 2 || cells_received != 238) begin
             fail($sformatf("%0d cells received and %0d dropped, expected 238 and 2", cells_received, cells_dropped));
         end
-        expect_register(TX_CELLS,      32'(pulls),          "TX_CELLS");
+        expect_register(TX_CELLS,      32'(pull_pulses),    "TX_CELLS");
         expect_register(RX_CELLS,      32'(cells_received), "RX_CELLS");
         expect_register(RX_CRC_ERRORS, 32'd2,               "RX_CRC_ERRORS");
         expect_register(LOCK_LOSSES,   32'd0,               "LOCK_LOSSES");
@@ -706,6 +724,7 @@ module fia_plane_tb;
             fail($sformatf("%0d tx_pull pulses for %0d cells after a plane reset",
                            pulls - pulls_before, cells_sent - sent_before));
         end
+        expect_register(TX_CELLS, 32'(pull_pulses), "TX_CELLS after a plane reset");
     endtask
 
     // The pulse spans a single rising edge of serdes_rx_clk, which falls in
