@@ -1463,6 +1463,10 @@ Run                  Checks                                                     
                      after, far-end restart
 ``reset_rx``         ``serdesN_rx_rst_n`` alone in mid-traffic, access after         pass
 ``plane_reset``      one plane, then all four, set and cleared by control cells      pass
+                     in mid-traffic; zero words sent and no received cell taken in
+                     reset; a cell picked for plane 1 in the first cycle after
+                     ``plane_rst`` falls is delivered, and no cell accepted after
+                     the reset took effect is lost
 ``link_errors``      CRC errors on credit-bearing cells, lock loss, tail loss        pass
 ``latency``          unequal plane latencies, no lost or late cell                   pass, ingress 96.20%, egress
                                                                                      92.30% (not enforced)

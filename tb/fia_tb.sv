@@ -213,6 +213,26 @@ module fia_tb;
         end
     end
 
+    // A plane in soft reset sends zero words
+    longint tx_quiet_from [PLANES] = '{default: -1};
+    longint tx_quiet_to [PLANES]   = '{default: -1};
+
+    always @(negedge core_clk) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+            logic [255:0] word;
+            case (plane)
+                0: word = serdes0_tx_data;
+                1: word = serdes1_tx_data;
+                2: word = serdes2_tx_data;
+                default: word = serdes3_tx_data;
+            endcase
+            if (tx_quiet_from[plane] >= 0 && fabric.now >= tx_quiet_from[plane]
+                && (tx_quiet_to[plane] < 0 || fabric.now <= tx_quiet_to[plane]) && word != '0) begin
+                fabric.fail($sformatf("serdes%0d_tx_data not zero in soft reset: 0x%064h", plane, word));
+            end
+        end
+    end
+
     initial begin : watchdog
         #1;
         #(watchdog_ns * 1.0);
@@ -305,6 +325,15 @@ module fia_tb;
         u_tx2.restart_checks(end_time);
         u_tx3.restart_checks(end_time);
         fabric.tx_latency_restart();
+    endfunction
+
+    function automatic void plane_grace(int plane, longint end_time);
+        case (plane)
+            0: u_tx0.restart_checks(end_time);
+            1: u_tx1.restart_checks(end_time);
+            2: u_tx2.restart_checks(end_time);
+            default: u_tx3.restart_checks(end_time);
+        endcase
     endfunction
 
     function automatic void zero_allowed(bit allowed);
@@ -1123,6 +1152,68 @@ module fia_tb;
         $display("plane reset: every peer past its older cells %0d ns after the mark", fabric.now - mark);
     endtask
 
+    // The plane under test and plane 0 are enabled, and a fill limit of one
+    // cell keeps plane 0 full, so cells wait at the spray while the plane is
+    // in reset and none is discarded. When the bit clears, the waiting cell is
+    // picked for the plane in the first cycle after plane_rst falls at the
+    // partition. That cell must leave on the plane and reach its far end.
+    task automatic first_access(int plane);
+        logic [31:0] discarded;
+        int          seen;
+        longint      start;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b1;
+        end
+        fabric.tx_zero_allowed[plane] = 1'b1;
+        plane_grace(plane, fabric.now + 6000);
+        fabric.add_loss_window(plane, fabric.now - 64, fabric.now + 6000);
+        expect_lock_losses_max[plane] += 2;
+        write(REG_FILL_LIMIT, 32'd1);
+        write(REG_PLANE_ENABLE, 32'(1 << plane) | 32'h1);
+        read(REG_CELLS_DISCARDED, discarded);
+
+        // In reset: zero words out, no cell that arrives is taken, and no
+        // cell accepted from now on is lost
+        write(REG_PLANE_RESET, 32'(1 << plane));
+        fabric.no_loss_after    = fabric.now;
+        tx_quiet_from[plane]    = fabric.now + 16;
+        tx_quiet_to[plane]      = -1;
+        fabric.dead_from[plane] = fabric.now + 16;
+        fabric.dead_to[plane]   = -1;
+        seen = fabric.cells_seen[plane];
+        wait_ns(600);
+        if (fabric.cells_seen[plane] != seen) begin
+            fabric.fail($sformatf("plane %0d sent %0d cells in soft reset", plane, fabric.cells_seen[plane] - seen));
+        end
+        tx_quiet_to[plane]    = fabric.now;
+        fabric.dead_to[plane] = fabric.now;
+
+        // Clear in mid-traffic and follow the first cell on the plane
+        fabric.watch(plane);
+        write(REG_PLANE_RESET, 32'd0);
+        start = fabric.now;
+        while (!fabric.watched_released && fabric.now - start < 4000) begin
+            wait_ns(20);
+        end
+        if (fabric.watched_sent_at < 0) begin
+            fabric.fail($sformatf("no data cell on plane %0d after its reset", plane));
+        end
+        if (!fabric.watched_released) begin
+            fabric.fail($sformatf("first data cell on plane %0d after its reset not delivered", plane));
+        end
+        $display("plane reset: first data cell on serdes%0d %0d ns after the clearing write was answered",
+                 plane, fabric.watched_sent_at - start);
+        fabric.watching = 1'b0;
+        expect_register(REG_CELLS_DISCARDED, discarded, "CELLS_DISCARDED with a usable plane");
+        write(REG_FILL_LIMIT, 32'd8);
+        write(REG_PLANE_ENABLE, 32'hF);
+        wait_locked(plane, 3000);
+        wait_ns(1000);
+        fabric.tx_zero_allowed[plane] = 1'b0;
+        await_recovery(10000);
+        fabric.no_loss_after = -1;
+    endtask
+
     task automatic run_plane_reset();
         logic [31:0] value;
         int          seen;
@@ -1142,6 +1233,8 @@ module fia_tb;
         u_tx2.restart_checks(fabric.now + 4000);
         fabric.add_loss_window(2, fabric.now - 64, fabric.now + 4000);
         write(REG_PLANE_RESET, 32'h4);
+        tx_quiet_from[2]    = fabric.now + 16;
+        fabric.dead_from[2] = fabric.now + 16;
         expect_register(REG_PLANE_RESET, 32'h4, "PLANE_RESET");
         read(REG_PLANE_STATUS | 16'h0200, value);
         if (value[1] != 1'b1 || value[0] != 1'b0) begin
@@ -1152,6 +1245,8 @@ module fia_tb;
         if (fabric.cells_seen[2] != seen || u_tx2.locked) begin
             fabric.fail("plane 2 kept sending in soft reset");
         end
+        tx_quiet_to[2]    = fabric.now;
+        fabric.dead_to[2] = fabric.now;
         write(REG_PLANE_RESET, 32'h0);
         wait_locked(2, 3000);
         expect_lock_losses_max[2] = 2;
@@ -1161,6 +1256,9 @@ module fia_tb;
         end
         fabric.tx_zero_allowed[2] = 1'b0;
         await_recovery(10000);
+
+        // Plane 1 and its first access after the reset
+        first_access(1);
 
         // All four: ingress keeps going, cells are discarded and counted
         for (int peer = 0; peer < PEERS; peer++) begin
@@ -1173,6 +1271,12 @@ module fia_tb;
             expect_lock_losses_max[plane] += 2;
         end
         write(REG_PLANE_RESET, 32'hF);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            tx_quiet_from[plane]    = fabric.now + 16;
+            tx_quiet_to[plane]      = -1;
+            fabric.dead_from[plane] = fabric.now + 16;
+            fabric.dead_to[plane]   = -1;
+        end
         u_host.measured_cycles = 0;
         u_host.measured_empty  = 0;
         u_host.measured_held   = 0;
@@ -1185,6 +1289,10 @@ module fia_tb;
                                   u_host.measured_cycles - u_host.measured_empty, u_host.measured_held));
         end
         expect_register(REG_PLANE_RESET, 32'hF, "PLANE_RESET");
+        for (int plane = 0; plane < PLANES; plane++) begin
+            tx_quiet_to[plane]    = fabric.now;
+            fabric.dead_to[plane] = fabric.now;
+        end
         write(REG_PLANE_RESET, 32'h0);
         for (int plane = 0; plane < PLANES; plane++) begin
             wait_locked(plane, 3000);

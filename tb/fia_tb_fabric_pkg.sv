@@ -167,6 +167,20 @@ package fia_tb_fabric_pkg;
         int           source_pointer;
         bit           tx_zero_allowed [PLANES];
 
+        // Cells arriving on a plane in this span meet its receive logic in reset
+        longint       dead_from [PLANES];
+        longint       dead_to [PLANES];
+
+        // TM cells accepted after this time must all reach their far ends
+        longint       no_loss_after;
+
+        // The next data cell on one plane, followed to its far end
+        cell_t        watched;
+        bit           watching;
+        int           watched_plane;
+        longint       watched_sent_at;
+        bit           watched_released;
+
         // --------------------------------------------------------------------
         // Messages from the local FIA
         // --------------------------------------------------------------------
@@ -213,7 +227,14 @@ package fia_tb_fabric_pkg;
                 stamp_offset[plane]      = 0;
                 tx_latency[plane]        = 0;
                 tx_latency_valid[plane]  = 1'b0;
+                dead_from[plane]         = -1;
+                dead_to[plane]           = -1;
             end
+            no_loss_after    = -1;
+            watching         = 1'b0;
+            watched_plane    = -1;
+            watched_sent_at  = -1;
+            watched_released = 1'b0;
             for (int peer = 0; peer < PEERS; peer++) begin
                 burst_left[peer]   = -1;
                 hold_next[peer]    = -1;
@@ -347,7 +368,7 @@ package fia_tb_fabric_pkg;
                     entry.cell_data       = injection.cell_data;
                     entry.plane      = plane;
                     entry.arrival    = now + latency[plane];
-                    entry.doomed     = injection.corrupt;
+                    entry.doomed     = injection.corrupt || in_dead_span(plane, entry.arrival);
                     entry.maybe_lost = injection.maybe_lost;
                     entry.lock_rule  = LOCK_FREE;
                     record_arrival(injection.source, entry);
@@ -472,12 +493,17 @@ package fia_tb_fabric_pkg;
             entry.cell_data       = cell_data;
             entry.plane      = plane;
             entry.arrival    = now + latency[plane];
-            entry.doomed     = corrupt;
+            entry.doomed     = corrupt || in_dead_span(plane, entry.arrival);
             entry.maybe_lost = 1'b0;
             entry.lock_rule  = LOCK_FREE;
             record_arrival(source, entry);
             count_sent(plane, cell_data, corrupt);
             return cell_data;
+        endfunction
+
+        function automatic bit in_dead_span(int plane, longint arrival);
+            return dead_from[plane] >= 0 && arrival >= dead_from[plane]
+                   && (dead_to[plane] < 0 || arrival <= dead_to[plane]);
         endfunction
 
         // Cells toward the local FIA are kept in the order the source numbered them
@@ -577,6 +603,14 @@ package fia_tb_fabric_pkg;
             if (match < 0) begin
                 string detail;
                 detail = cell_data == last_released[source] ? ", a repeat of the last one released" : "";
+                foreach (toward_local[source][index]) begin
+                    if (toward_local[source][index].cell_data == cell_data
+                        && in_dead_span(toward_local[source][index].plane, toward_local[source][index].arrival)) begin
+                        detail = $sformatf("%s, which arrived on plane %0d at %0d ns with its receive logic in soft reset",
+                                           detail, toward_local[source][index].plane,
+                                           toward_local[source][index].arrival);
+                    end
+                end
                 foreach (toward_local[source][index]) begin
                     if (fields_of(toward_local[source][index].cell_data).seq == fields.seq) begin
                         detail = $sformatf("%s, differs from the cell sent in bits %0128h", detail,
@@ -694,6 +728,14 @@ package fia_tb_fabric_pkg;
                    && expected[33:32] == cell_data[33:32];
         endfunction
 
+        function automatic void watch(int plane);
+            watched          = '0;
+            watching         = 1'b1;
+            watched_plane    = plane;
+            watched_sent_at  = -1;
+            watched_released = 1'b0;
+        endfunction
+
         // A data cell on a transmit link, toward peer
         function automatic void local_sent(int peer, cell_t cell_data);
             if (window_state(peer, now) == WINDOW_CLOSED) begin
@@ -722,6 +764,10 @@ package fia_tb_fabric_pkg;
                 discarded_by_local++;
                 return;
             end
+            if (no_loss_after >= 0 && entry.accepted > no_loss_after) begin
+                fail($sformatf("TM cell toward FIA %0d accepted at %0d ns, after the plane reset had taken effect, was lost (sent %0b)%s",
+                               peer, entry.accepted, entry.sent, context_text));
+            end
             if (!local_loss_ok[peer]) begin
                 if (!entry.sent) begin
                     fail($sformatf("TM cell toward FIA %0d accepted at %0d ns was never sent, outside any restart window%s",
@@ -747,6 +793,9 @@ package fia_tb_fabric_pkg;
             if (match < 0) begin
                 fail($sformatf("FIA %0d received seq %0d that the TM never sent to it, or corrupted",
                                peer, fields_of(cell_data).seq));
+            end
+            if (watching && watched_sent_at >= 0 && same_cell(watched, cell_data)) begin
+                watched_released = 1'b1;
             end
             for (int index = 0; index < match; index++) begin
                 not_delivered(peer, from_local[peer].pop_front(),
@@ -948,6 +997,10 @@ package fia_tb_fabric_pkg;
                     fail($sformatf("plane %0d data cell toward FIA %0d, which has no far end", plane, fields.dest));
                 end
                 local_sent(fields.dest, cell_data);
+                if (watching && watched_sent_at < 0 && plane == watched_plane) begin
+                    watched         = cell_data;
+                    watched_sent_at = now;
+                end
                 delivery.due        = now + latency[plane];
                 delivery.is_message = 1'b0;
                 delivery.cell_data       = cell_data;
