@@ -88,7 +88,8 @@
       "+test=aligned",
       "+test=control",
       "+test=protocol",
-      "+test=tx_latency"
+      "+test=tx_latency",
+      "+test=pair_state"
     ]
   },
   "spec": "doc/spec.rst",

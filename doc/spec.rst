@@ -402,9 +402,12 @@ visit, a count message for peer P is sent in any of three cases:
 * 4 or more credits are owed to P, that is, the release count for P has moved
   by 4 or more since the last count sent to P in a header or a message.
 * The next sequence number toward P has changed, and no data cell has left
-  for P for about ``PS_IDLE_TIME``.
+  for P for ``PS_IDLE_TIME`` to 5/4 of it. The idle timer ticks every
+  quarter of ``PS_IDLE_TIME``, and the message falls due on the fifth tick
+  after the sequencer numbered the last data cell for P.
 * P's turn has come in the rotation, which takes one peer every
-  ``PS_ROTATE_TIME`` over all 32 peers.
+  ``PS_ROTATE_TIME`` in ascending order over all 32 peers. A turn stays
+  with its peer until a count message may go to it.
 
 Count messages go only to a peer that has sent a request or acknowledge, and
 never to a peer in its restart drain or hold (section 2.9). Messages are
@@ -1478,6 +1481,8 @@ Run                  Checks                                                     
 ``tx_latency``       equal transmit latency in all four partitions, ``sync_in``      pass, 3 ns on every plane,
                      realignment                                                     realigned after 93 and 117
                                                                                      cycles
+``pair_state``       idle messages timed against ``PS_IDLE_TIME`` (section 2.8),     pass
+                     rotation messages against ``PS_ROTATE_TIME``, in peer order
 ===================  ==============================================================  ===============================
 
 10.2 Protocol models

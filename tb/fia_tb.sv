@@ -1893,6 +1893,165 @@ module fia_tb;
         close_run(1'b1);
     endtask
 
+    // ------------------------------------------------------------------------
+    // pair_state: idle and rotation messages of the local FIA
+    // ------------------------------------------------------------------------
+    // A pair-state cell with no restart message leaves 256 cycles after its
+    // first message is placed, and a peer waits up to 32 cycles for its visit.
+    // Data and pair-state cells take nearly the same path from the top to the
+    // link, so link times are compared with PATH_SLACK cycles to spare.
+    localparam int LOCAL_GATHER = 256;
+    localparam int VISIT_CYCLES = 32;
+    localparam int PATH_SLACK   = 24;
+
+    // A few data cells toward one peer, then nothing: one count message must
+    // follow, between PS_IDLE_TIME and five quarters of it after the last
+    // data cell left, carrying the new next sequence number.
+    task automatic idle_message(int peer, int idle_time, int cells);
+        longint   start;
+        longint   sent_at;
+        longint   placed;
+        int       found;
+        int       chosen;
+        message_t message;
+        write(REG_PS_IDLE_TIME, 32'(idle_time));
+        fabric.local_messages.delete();
+        start = fabric.now;
+        u_host.dest_on[peer] = 1'b1;
+        u_host.budget[peer]  = cells;
+        u_host.traffic       = 1'b1;
+        wait_ns(200);
+        u_host.traffic       = 1'b0;
+        u_host.dest_on[peer] = 1'b0;
+        u_host.budget[peer]  = -1;
+        sent_at = fabric.last_sent_time[peer];
+        if (sent_at < start) begin
+            fabric.fail($sformatf("pair_state: the %0d data cells toward FIA %0d did not leave (last at %0d ns)",
+                                  cells, peer, sent_at));
+        end
+        wait_ns(sent_at + idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400 - fabric.now);
+        found  = 0;
+        chosen = -1;
+        foreach (fabric.local_messages[index]) begin
+            if (fabric.local_messages[index].peer == peer && !fabric.local_messages[index].message[1]
+                && !fabric.local_messages[index].message[2] && fabric.local_messages[index].time_value > sent_at) begin
+                chosen = index;
+                found++;
+            end
+        end
+        if (found != 1) begin
+            fabric.fail($sformatf("pair_state: %0d count messages toward FIA %0d after its last data cell, expected 1",
+                                  found, peer));
+        end
+        message = fabric.local_messages[chosen].message;
+        if (!fabric.local_messages[chosen].oldest || fabric.local_messages[chosen].restart_cell) begin
+            fabric.fail($sformatf("pair_state: the idle message toward FIA %0d shared its cell, so its time is not known",
+                                  peer));
+        end
+        if (message[24:16] != fabric.last_sent_seq[peer] + 9'd1 || message[15:8] != 8'd0) begin
+            fabric.fail($sformatf("pair_state: idle message 0x%07h toward FIA %0d, next sequence number %0d expected",
+                                  message, peer, fabric.last_sent_seq[peer] + 9'd1));
+        end
+        placed = fabric.local_messages[chosen].time_value - LOCAL_GATHER - sent_at;
+        $display("pair_state: idle message toward FIA %0d placed about %0d ns after its last data cell, PS_IDLE_TIME %0d",
+                 peer, placed, idle_time);
+        if (placed < idle_time - PATH_SLACK || placed > idle_time * 5 / 4 + VISIT_CYCLES + PATH_SLACK) begin
+            fabric.fail($sformatf("pair_state: idle message toward FIA %0d placed %0d ns after its last data cell, expected %0d to %0d",
+                                  peer, placed, idle_time, idle_time * 5 / 4 + VISIT_CYCLES));
+        end
+    endtask
+
+    // With nothing owed and no data, every peer that has answered gets one
+    // count message in each rotation of 32 turns, and the turns follow the
+    // peer numbers. The request to the bench's own number, which no far end
+    // answers, repeats at every turn, so every cell leaves within 32 cycles of
+    // its first message.
+    task automatic rotation(int rotate_time);
+        longint previous [PEERS];
+        int     count [PEERS];
+        int     last_peer_seen;
+        longint start;
+        write(REG_PS_ROTATE_TIME, 32'(rotate_time));
+        start = fabric.now + rotate_time;
+        fabric.local_messages.delete();
+        wait_ns(2 * PEERS * rotate_time + rotate_time + 200);
+        for (int peer = 0; peer < PEERS; peer++) begin
+            previous[peer] = -1;
+            count[peer]    = 0;
+        end
+        last_peer_seen = -1;
+        foreach (fabric.local_messages[index]) begin
+            message_t message;
+            int       peer;
+            longint   time_value;
+            int       expected_peer;
+            message    = fabric.local_messages[index].message;
+            peer       = fabric.local_messages[index].peer;
+            time_value = fabric.local_messages[index].time_value;
+            if (message[1] || message[2] || time_value < start) begin
+                continue;
+            end
+            if (message[15:8] != 8'd0
+                || message[24:16] != (fabric.last_sent_time[peer] < 0 ? 9'd0 : fabric.last_sent_seq[peer] + 9'd1)) begin
+                fabric.fail($sformatf("pair_state: rotation message 0x%07h toward FIA %0d", message, peer));
+            end
+            if (previous[peer] >= 0
+                && (time_value - previous[peer] < PEERS * rotate_time - 2 * VISIT_CYCLES - PATH_SLACK
+                    || time_value - previous[peer] > PEERS * rotate_time + 2 * VISIT_CYCLES + PATH_SLACK)) begin
+                fabric.fail($sformatf("pair_state: rotation messages toward FIA %0d %0d ns apart, PS_ROTATE_TIME %0d",
+                                      peer, time_value - previous[peer], rotate_time));
+            end
+            if (last_peer_seen >= 0) begin
+                expected_peer = (last_peer_seen + 1) % PEERS;
+                while (fabric.peers[expected_peer] == null) begin
+                    expected_peer = (expected_peer + 1) % PEERS;
+                end
+                if (peer != expected_peer) begin
+                    fabric.fail($sformatf("pair_state: rotation message toward FIA %0d after FIA %0d, expected FIA %0d",
+                                          peer, last_peer_seen, expected_peer));
+                end
+            end
+            previous[peer] = time_value;
+            count[peer]++;
+            last_peer_seen = peer;
+        end
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null && (count[peer] < 2 || count[peer] > 3)) begin
+                fabric.fail($sformatf("pair_state: %0d rotation messages toward FIA %0d in two rotations of %0d ns",
+                                      count[peer], peer, PEERS * rotate_time));
+            end
+        end
+        $display("pair_state: rotation of %0d ns a turn, %0d messages to FIA 0", rotate_time, count[0]);
+    endtask
+
+    task automatic run_pair_state();
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        fabric.log_messages = 1'b1;
+
+        // The local FIA's own drains and holds toward the far ends end first
+        for (int peer = 0; peer < PEERS; peer++) begin
+            while (fabric.peers[peer] != null && fabric.window_state(peer, fabric.now) != WINDOW_OPEN) begin
+                wait_ns(50);
+            end
+        end
+
+        // Rotation held off while idle messages are timed
+        write(REG_PS_ROTATE_TIME, 32'd65535);
+        idle_message(3, 1024, 3);
+        idle_message(12, 1024, 2);
+        idle_message(20, 1024, 4);
+        idle_message(27, 700, 1);
+        idle_message(9, 256, 2);
+        write(REG_PS_IDLE_TIME, 32'd256);
+
+        rotation(100);
+        write(REG_PS_ROTATE_TIME, 32'd1024);
+        fabric.log_messages = 1'b0;
+        close_run(1'b0);
+    endtask
+
     // Power-on reset falls just after time zero. Held low from time zero,
     // it would never fall, and the synchronizers' asynchronous clear would
     // never act on a gate-level run's random start.
@@ -1932,6 +2091,7 @@ module fia_tb;
             "control":    run_control();
             "protocol":   run_protocol();
             "tx_latency": run_tx_latency();
+            "pair_state": run_pair_state();
             default: fabric.fail({"unknown test ", test_name});
         endcase
         finish();

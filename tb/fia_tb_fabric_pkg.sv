@@ -96,6 +96,15 @@ package fia_tb_fabric_pkg;
         longint      answer;
     } restart_window_t;
 
+    // A pair-state message of the local FIA, as its cell left on a link
+    typedef struct {
+        longint     time_value;
+        int         peer;
+        message_t   message;
+        bit         oldest;
+        bit         restart_cell;
+    } local_message_t;
+
     class fia_tb_fabric;
 
         longint      now;
@@ -171,6 +180,12 @@ package fia_tb_fabric_pkg;
         longint       dead_from [PLANES];
         longint       dead_to [PLANES];
 
+        // Pair-state messages and data cells of the local FIA, by peer
+        bit             log_messages;
+        local_message_t local_messages [$];
+        longint         last_sent_time [PEERS];
+        logic [8:0]     last_sent_seq [PEERS];
+
         // TM cells accepted after this time must all reach their far ends
         longint       no_loss_after;
 
@@ -230,6 +245,7 @@ package fia_tb_fabric_pkg;
                 dead_from[plane]         = -1;
                 dead_to[plane]           = -1;
             end
+            log_messages     = 1'b0;
             no_loss_after    = -1;
             watching         = 1'b0;
             watched_plane    = -1;
@@ -257,6 +273,8 @@ package fia_tb_fabric_pkg;
                 request_time[peer]   = 0;
                 repeat_time[peer]    = -1;
                 first_request_time[peer] = -1;
+                last_sent_time[peer]     = -1;
+                last_sent_seq[peer]      = '0;
             end
             tx_latency_equal = 1'b1;
             tx_latency_reference_valid = 1'b0;
@@ -997,6 +1015,8 @@ package fia_tb_fabric_pkg;
                     fail($sformatf("plane %0d data cell toward FIA %0d, which has no far end", plane, fields.dest));
                 end
                 local_sent(fields.dest, cell_data);
+                last_sent_time[fields.dest] = now;
+                last_sent_seq[fields.dest]  = fields.seq;
                 if (watching && watched_sent_at < 0 && plane == watched_plane) begin
                     watched         = cell_data;
                     watched_sent_at = now;
@@ -1010,6 +1030,32 @@ package fia_tb_fabric_pkg;
             end
             if (fields.dest != 0 || fields.seq != 0 || fields.credit != 0 || fields.tm != 0) begin
                 fail($sformatf("plane %0d pair-state header 0x%016h", plane, cell_data[63:0]));
+            end
+            if (log_messages) begin
+                bit restart_cell;
+                int oldest;
+                restart_cell = 1'b0;
+                oldest       = -1;
+                for (int index = 0; index < MESSAGES; index++) begin
+                    message_t message;
+                    message = message_of(cell_data, index);
+                    if (message[0]) begin
+                        restart_cell |= message[1] || message[2];
+                        oldest = oldest < 0 ? index : oldest;
+                    end
+                end
+                for (int index = 0; index < MESSAGES; index++) begin
+                    local_message_t entry;
+                    entry.message = message_of(cell_data, index);
+                    if (!entry.message[0]) begin
+                        continue;
+                    end
+                    entry.time_value   = now;
+                    entry.peer         = entry.message[7:3];
+                    entry.oldest       = index == oldest;
+                    entry.restart_cell = restart_cell;
+                    local_messages.push_back(entry);
+                end
             end
             for (int index = 0; index < MESSAGES; index++) begin
                 message_t message;
