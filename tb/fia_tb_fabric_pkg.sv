@@ -1015,8 +1015,11 @@ package fia_tb_fabric_pkg;
                     fail($sformatf("plane %0d data cell toward FIA %0d, which has no far end", plane, fields.dest));
                 end
                 local_sent(fields.dest, cell_data);
+                // Planes can reorder cells, so the highest number is kept
+                if (last_sent_time[fields.dest] < 0 || seq_distance(last_sent_seq[fields.dest], fields.seq) < 256) begin
+                    last_sent_seq[fields.dest] = fields.seq;
+                end
                 last_sent_time[fields.dest] = now;
-                last_sent_seq[fields.dest]  = fields.seq;
                 if (watching && watched_sent_at < 0 && plane == watched_plane) begin
                     watched         = cell_data;
                     watched_sent_at = now;
