@@ -1907,20 +1907,13 @@ module fia_tb;
     // A few data cells toward one peer, then nothing: one count message must
     // follow, between PS_IDLE_TIME and five quarters of it after the last
     // data cell left, carrying the new next sequence number.
-    task automatic idle_message(int peer, int idle_time, int cells);
-        longint   start;
-        longint   sent_at;
-        longint   placed;
-        int       found;
-        int       chosen;
-        message_t message;
-        write(REG_PS_IDLE_TIME, 32'(idle_time));
-        fabric.local_messages.delete();
+    task automatic send_cells(int peer, int cells, longint span, output longint sent_at);
+        longint start;
         start = fabric.now;
         u_host.dest_on[peer] = 1'b1;
         u_host.budget[peer]  = cells;
         u_host.traffic       = 1'b1;
-        wait_ns(200);
+        wait_ns(span);
         u_host.traffic       = 1'b0;
         u_host.dest_on[peer] = 1'b0;
         u_host.budget[peer]  = -1;
@@ -1929,7 +1922,13 @@ module fia_tb;
             fabric.fail($sformatf("pair_state: the %0d data cells toward FIA %0d did not leave (last at %0d ns)",
                                   cells, peer, sent_at));
         end
-        wait_ns(sent_at + idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400 - fabric.now);
+    endtask
+
+    function automatic longint check_idle(int peer, longint sent_at, int idle_time);
+        longint   placed;
+        int       found;
+        int       chosen;
+        message_t message;
         found  = 0;
         chosen = -1;
         foreach (fabric.local_messages[index]) begin
@@ -1942,6 +1941,7 @@ module fia_tb;
         if (found != 1) begin
             fabric.fail($sformatf("pair_state: %0d count messages toward FIA %0d after its last data cell, expected 1",
                                   found, peer));
+            return 0;
         end
         message = fabric.local_messages[chosen].message;
         if (!fabric.local_messages[chosen].oldest || fabric.local_messages[chosen].restart_cell) begin
@@ -1953,12 +1953,49 @@ module fia_tb;
                                   message, peer, fabric.last_sent_seq[peer] + 9'd1));
         end
         placed = fabric.local_messages[chosen].time_value - LOCAL_GATHER - sent_at;
-        $display("pair_state: idle message toward FIA %0d placed about %0d ns after its last data cell, PS_IDLE_TIME %0d",
-                 peer, placed, idle_time);
         if (placed < idle_time - PATH_SLACK || placed > idle_time * 5 / 4 + VISIT_CYCLES + PATH_SLACK) begin
             fabric.fail($sformatf("pair_state: idle message toward FIA %0d placed %0d ns after its last data cell, expected %0d to %0d",
                                   peer, placed, idle_time, idle_time * 5 / 4 + VISIT_CYCLES));
         end
+        return placed;
+    endfunction
+
+    task automatic idle_message(int peer, int idle_time, int cells);
+        longint sent_at;
+        write(REG_PS_IDLE_TIME, 32'(idle_time));
+        fabric.local_messages.delete();
+        send_cells(peer, cells, 200, sent_at);
+        wait_ns(sent_at + idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400 - fabric.now);
+        $display("pair_state: idle message toward FIA %0d placed about %0d ns after its last data cell, PS_IDLE_TIME %0d",
+                 peer, check_idle(peer, sent_at, idle_time), idle_time);
+    endtask
+
+    // Every far end in turn, one data cell each, spaced so that each idle
+    // message leaves in a cell of its own
+    task automatic idle_sweep(int idle_time, int spacing);
+        longint sent_at [PEERS];
+        longint placed;
+        longint lowest;
+        longint highest;
+        write(REG_PS_IDLE_TIME, 32'(idle_time));
+        fabric.local_messages.delete();
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                send_cells(peer, 1, spacing, sent_at[peer]);
+            end
+        end
+        wait_ns(idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400);
+        lowest  = -1;
+        highest = -1;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                placed  = check_idle(peer, sent_at[peer], idle_time);
+                lowest  = (lowest < 0 || placed < lowest) ? placed : lowest;
+                highest = placed > highest ? placed : highest;
+            end
+        end
+        $display("pair_state: idle messages toward every far end placed %0d to %0d ns after the data cell, PS_IDLE_TIME %0d",
+                 lowest, highest, idle_time);
     endtask
 
     // With nothing owed and no data, every peer that has answered gets one
@@ -2043,8 +2080,7 @@ module fia_tb;
         idle_message(12, 1024, 2);
         idle_message(20, 1024, 4);
         idle_message(27, 700, 1);
-        idle_message(9, 256, 2);
-        write(REG_PS_IDLE_TIME, 32'd256);
+        idle_sweep(256, 400);
 
         rotation(100);
         write(REG_PS_ROTATE_TIME, 32'd1024);
