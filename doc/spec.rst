@@ -1428,15 +1428,19 @@ The self-checking testbench is written from this specification and the
 interface specification. Its fabric has 4 planes of 64, 80, 96 and 112 ns
 and 15 tracked far ends besides the FIA's own number. Each run is selected
 by the ``test`` argument, as given in the following table with the result
-at commit 891365c. All 11 runs pass, in about 18 s together, under the
-sign-off command's bench check as well. Its mutation check caught 27 of 30
-mutants over all modules and 14 of 20 in control logic, against bars of 85%
-and 70%.
+at commit 891365c, and at commit 133cf93 for the ``pair_state`` run and the
+later checks of ``plane_reset``. All 12 runs pass, in about 18 s together,
+under the sign-off command's bench check as well. Its mutation check caught
+28 of 30 mutants over all modules and 16 of 20 in control logic, against
+bars of 85% and 70% (run record *Testbench and mutation check under
+sign-off*).
 
 Two further benches count toward coverage and mutants. The partition bench
 drives ``fia_plane`` alone with its SerDes output looped back through a line
-that damages cells, markers and heartbeat stamps. The loop bench loops all
-four planes back, so the FIA is its own peer for all 32 sources. Sign-off's
+that damages cells, markers and heartbeat stamps. Its loopback run is made
+from the variables' initial values and again from two random start states.
+The loop bench loops all four planes back, so the FIA is its own peer for
+all 32 sources. Sign-off's
 coverage check (run *coverage-1*) measured the RTL as follows, with three
 exclusions whose reasons stand in the sign-off configuration.
 
@@ -1481,8 +1485,9 @@ Run                  Checks                                                     
 ``tx_latency``       equal transmit latency in all four partitions, ``sync_in``      pass, 3 ns on every plane,
                      realignment                                                     realigned after 93 and 117
                                                                                      cycles
-``pair_state``       idle messages timed against ``PS_IDLE_TIME`` (section 2.8),     pass
-                     rotation messages against ``PS_ROTATE_TIME``, in peer order
+``pair_state``       idle messages toward every far end timed against                pass
+                     ``PS_IDLE_TIME`` (section 2.8), rotation messages against
+                     ``PS_ROTATE_TIME``, in peer order
 ===================  ==============================================================  ===============================
 
 10.2 Protocol models

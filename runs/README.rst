@@ -144,3 +144,15 @@ picture ``fia_plane_route.png`` is the routed partition of
 ``plane-route-3``. The routed partitions of ``plane-route-1`` and
 ``plane-route-2`` are no longer pictured. ``fia_place_pass3.png`` is the top
 placed in the new die around the routed partition, for run ``top-tree-3``.
+
+The function runs of the record *Testbench and mutation check under
+sign-off*, section *Plane reset, random starts and pair-state timing*, are
+``mutants_1`` and ``plane_bench_1``, the top's mutation check and the
+partition's bench and coverage at commit 0df7528, ``bench_4`` and
+``mutants_4`` at commit 133cf93, and ``bench_3``, ``coverage_1``,
+``mutants_3`` and ``plane_bench_4`` at commit bc1e49a. ``plane_mutants_1``
+ran on the bench of commit 85d118e. The commits after it change only the
+``pair_state`` run, which the partition's configuration does not run.
+``bench_2``, ``plane_bench_2`` and ``plane_bench_3`` were the same checks on
+working copies and passed, and ``mutants_2`` stopped on the bench fault
+that commit bc1e49a mends.

@@ -46,20 +46,18 @@ every mode and corner of the first pass and fail (`flat-1`). The RTL is frozen a
 (specification, section 1); a later RTL change needs a reason recorded in `runs/`. Every miss
 that a check measures stands in `signoff/pending`, and is marked **open** below.
 
-Known weaknesses, each also in `signoff/pending` or `runs/plane_pass2.rst`:
+Known weaknesses, each also in `signoff/pending`, `runs/plane_pass2.rst` or `runs/bench_mutants.rst`:
 
 - Four partition mutants survive (`plane-signoff-9`, a88cdb1): the reset value of
   `current_buffer` (two), which only a cell without word 0 could show; a bit of the alignment
   position's increment while hunting, which seems to change no output but was not proved; and
   bit 21 of the lock-loss counter, which takes 2^21 lock losses.
-- The partition's own bench fails from two random start states, since its line checker reads
-  `serdes_tx_data` before reset acts.
-- The top's bench sends no cell in the first cycle after a plane reset, so only the partition's
-  bench tests that access.
-- After a plane reset the partition's `TX_CELLS` counter read one more than the `tx_pull` pulses
-  its bench counted (272 against 271); the cause was not traced.
 - The tree builder moves a clock mux to the middle of its registers after the tree stage has put
   the divider beside it (14 um in the partition, 73 um at the top).
+- The top's bench reaches the spray's first cycle after a plane reset only through the design's
+  present timing, which a probe in a copy of the bench confirmed; a later change of that timing
+  would move the pick without failing the run. The bench does not run the top from random starts,
+  and it times the pair-state rotation at 100 ns a turn only.
 
 The targets of the specification against what has been measured are given
 below. Each figure names its run (see `runs/README.rst`) and the commit it was
@@ -70,14 +68,14 @@ made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 70.0% (14 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `ci-3`, 17fa8aa; `plane-signoff-9`, a88cdb1 |
-| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`ci-3`, 17fa8aa); partition 97.9%, 96.8% (`plane-signoff-9`, a88cdb1); both by the design's own bench | `ci-3`, 17fa8aa; `plane-signoff-9`, a88cdb1 |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `mutants_4`, 133cf93; `plane-signoff-9`, a88cdb1 |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane_bench_4`, bc1e49a); both by the design's own bench | `coverage_1`, `plane_bench_4`, bc1e49a |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, signed off, SS/TT/FF | setup and hold met | setup +37.5 ps, hold +0.6 ps, worst over both modes at SS, TT and FF | `plane-signoff-9`, a88cdb1 |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-9`, a88cdb1 |
 | Partition power and IR drop | 1% of the supply | 6.63 mW on the workload, 0.35% (2.48 mV) | `plane-signoff-9`, a88cdb1 |
 | Top power and IR drop | 2% of the supply at the top | 157.6 mW with the four partitions; 4.28% on VDD and 4.41% on VSS, **open** | `top-signoff-1`, ed089a9 |
-| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones; the partition's own bench fails from two other random starts (seeds 3 and 6 of `+verilator+rand+reset+2`), **open** | `plane-signoff-9`, a88cdb1 |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones (`plane-signoff-9`, a88cdb1); the partition's own bench passes from seeds 1 to 20 of `+verilator+rand+reset+2` on the RTL, and sign-off runs seeds 3 and 6 (`plane_bench_4`, bc1e49a) | `plane-signoff-9`, a88cdb1; `plane_bench_4`, bc1e49a |
 | Top timing, signed off, SS/TT/FF | setup and hold met | setup -964.4 ps SS, -437.9 TT, -245.4 FF; hold -445.5 ps SS, -389.6 FF; 4,128 pins over the slew limit at SS, **open** | `top-signoff-1`, ed089a9 |
 | Top routing, GDS, full `signoff` | SIGNOFF PASS | routed with 14,247 router violations after three passes (global overflow 1,218), GDS streamed, SIGNOFF FAIL: structure and crossings (mended since), macros, electrical, slack, lvs (942 shorts), ir, **open** | `top-route-1`, `top-signoff-1`, ed089a9 |
 | Partition utilization | 62% | 60.7% after routing | `physical-4`, a88cdb1 |
