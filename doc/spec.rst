@@ -402,9 +402,12 @@ visit, a count message for peer P is sent in any of three cases:
 * 4 or more credits are owed to P, that is, the release count for P has moved
   by 4 or more since the last count sent to P in a header or a message.
 * The next sequence number toward P has changed, and no data cell has left
-  for P for about ``PS_IDLE_TIME``.
+  for P for ``PS_IDLE_TIME`` to 5/4 of it. The idle timer ticks every
+  quarter of ``PS_IDLE_TIME``, and the message falls due on the fifth tick
+  after the sequencer numbered the last data cell for P.
 * P's turn has come in the rotation, which takes one peer every
-  ``PS_ROTATE_TIME`` over all 32 peers.
+  ``PS_ROTATE_TIME`` in ascending order over all 32 peers. A turn stays
+  with its peer until a count message may go to it.
 
 Count messages go only to a peer that has sent a request or acknowledge, and
 never to a peer in its restart drain or hold (section 2.9). Messages are
@@ -1527,15 +1530,19 @@ The self-checking testbench is written from this specification and the
 interface specification. Its fabric has 4 planes of 64, 80, 96 and 112 ns
 and 15 tracked far ends besides the FIA's own number. Each run is selected
 by the ``test`` argument, as given in the following table with the result
-at commit 891365c. All 11 runs pass, in about 18 s together, under the
-sign-off command's bench check as well. Its mutation check caught 27 of 30
-mutants over all modules and 14 of 20 in control logic, against bars of 85%
-and 70%.
+at commit 891365c, and at commit 133cf93 for the ``pair_state`` run and the
+later checks of ``plane_reset``. All 12 runs pass, in about 18 s together,
+under the sign-off command's bench check as well. Its mutation check caught
+28 of 30 mutants over all modules and 16 of 20 in control logic, against
+bars of 85% and 70% (run record *Testbench and mutation check under
+sign-off*).
 
 Two further benches count toward coverage and mutants. The partition bench
 drives ``fia_plane`` alone with its SerDes output looped back through a line
-that damages cells, markers and heartbeat stamps. The loop bench loops all
-four planes back, so the FIA is its own peer for all 32 sources. Sign-off's
+that damages cells, markers and heartbeat stamps. Its loopback run is made
+from the variables' initial values and again from two random start states.
+The loop bench loops all four planes back, so the FIA is its own peer for
+all 32 sources. Sign-off's
 coverage check (run *coverage-1*) measured the RTL as follows, with three
 exclusions whose reasons stand in the sign-off configuration.
 
@@ -1565,6 +1572,10 @@ Run                  Checks                                                     
                      after, far-end restart
 ``reset_rx``         ``serdesN_rx_rst_n`` alone in mid-traffic, access after         pass
 ``plane_reset``      one plane, then all four, set and cleared by control cells      pass
+                     in mid-traffic; zero words sent and no received cell taken in
+                     reset; a cell picked for plane 1 in the first cycle after
+                     ``plane_rst`` falls is delivered, and no cell accepted after
+                     the reset took effect is lost
 ``link_errors``      CRC errors on credit-bearing cells, lock loss, tail loss        pass
 ``latency``          unequal plane latencies, no lost or late cell                   pass, ingress 96.20%, egress
                                                                                      92.30% (not enforced)
@@ -1576,6 +1587,9 @@ Run                  Checks                                                     
 ``tx_latency``       equal transmit latency in all four partitions, ``sync_in``      pass, 3 ns on every plane,
                      realignment                                                     realigned after 93 and 117
                                                                                      cycles
+``pair_state``       idle messages toward every far end timed against                pass
+                     ``PS_IDLE_TIME`` (section 2.8), rotation messages against
+                     ``PS_ROTATE_TIME``, in peer order
 ===================  ==============================================================  ===============================
 
 10.2 Protocol models

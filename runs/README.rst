@@ -151,3 +151,15 @@ placed in the new die around the routed partition, for run ``top-tree-3``.
 ``top-place-7`` is timed with scan enable held low, as placement repairs
 it. Its worst endpoint is ``scan_out[15]``, and the previous placement
 measured the same way gave -996.2 ps.
+
+The function runs of the record *Testbench and mutation check under
+sign-off*, section *Plane reset, random starts and pair-state timing*, are
+``mutants_1`` and ``plane_bench_1``, the top's mutation check and the
+partition's bench and coverage at commit 0df7528, ``bench_4`` and
+``mutants_4`` at commit 133cf93, and ``bench_3``, ``coverage_1``,
+``mutants_3`` and ``plane_bench_4`` at commit bc1e49a. ``plane_mutants_1``
+ran on the bench of commit 85d118e. The commits after it change only the
+``pair_state`` run, which the partition's configuration does not run.
+``bench_2``, ``plane_bench_2`` and ``plane_bench_3`` were the same checks on
+working copies and passed, and ``mutants_2`` stopped on the bench fault
+that commit bc1e49a mends.

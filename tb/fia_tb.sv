@@ -213,6 +213,26 @@ module fia_tb;
         end
     end
 
+    // A plane in soft reset sends zero words
+    longint tx_quiet_from [PLANES] = '{default: -1};
+    longint tx_quiet_to [PLANES]   = '{default: -1};
+
+    always @(negedge core_clk) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+            logic [255:0] word;
+            case (plane)
+                0: word = serdes0_tx_data;
+                1: word = serdes1_tx_data;
+                2: word = serdes2_tx_data;
+                default: word = serdes3_tx_data;
+            endcase
+            if (tx_quiet_from[plane] >= 0 && fabric.now >= tx_quiet_from[plane]
+                && (tx_quiet_to[plane] < 0 || fabric.now <= tx_quiet_to[plane]) && word != '0) begin
+                fabric.fail($sformatf("serdes%0d_tx_data not zero in soft reset: 0x%064h", plane, word));
+            end
+        end
+    end
+
     initial begin : watchdog
         #1;
         #(watchdog_ns * 1.0);
@@ -305,6 +325,15 @@ module fia_tb;
         u_tx2.restart_checks(end_time);
         u_tx3.restart_checks(end_time);
         fabric.tx_latency_restart();
+    endfunction
+
+    function automatic void plane_grace(int plane, longint end_time);
+        case (plane)
+            0: u_tx0.restart_checks(end_time);
+            1: u_tx1.restart_checks(end_time);
+            2: u_tx2.restart_checks(end_time);
+            default: u_tx3.restart_checks(end_time);
+        endcase
     endfunction
 
     function automatic void zero_allowed(bit allowed);
@@ -1123,6 +1152,68 @@ module fia_tb;
         $display("plane reset: every peer past its older cells %0d ns after the mark", fabric.now - mark);
     endtask
 
+    // The plane under test and plane 0 are enabled, and a fill limit of one
+    // cell keeps plane 0 full, so cells wait at the spray while the plane is
+    // in reset and none is discarded. When the bit clears, the waiting cell is
+    // picked for the plane in the first cycle after plane_rst falls at the
+    // partition. That cell must leave on the plane and reach its far end.
+    task automatic first_access(int plane);
+        logic [31:0] discarded;
+        int          seen;
+        longint      start;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b1;
+        end
+        fabric.tx_zero_allowed[plane] = 1'b1;
+        plane_grace(plane, fabric.now + 6000);
+        fabric.add_loss_window(plane, fabric.now - 64, fabric.now + 6000);
+        expect_lock_losses_max[plane] += 2;
+        write(REG_FILL_LIMIT, 32'd1);
+        write(REG_PLANE_ENABLE, 32'(1 << plane) | 32'h1);
+        read(REG_CELLS_DISCARDED, discarded);
+
+        // In reset: zero words out, no cell that arrives is taken, and no
+        // cell accepted from now on is lost
+        write(REG_PLANE_RESET, 32'(1 << plane));
+        fabric.no_loss_after    = fabric.now;
+        tx_quiet_from[plane]    = fabric.now + 16;
+        tx_quiet_to[plane]      = -1;
+        fabric.dead_from[plane] = fabric.now + 16;
+        fabric.dead_to[plane]   = -1;
+        seen = fabric.cells_seen[plane];
+        wait_ns(600);
+        if (fabric.cells_seen[plane] != seen) begin
+            fabric.fail($sformatf("plane %0d sent %0d cells in soft reset", plane, fabric.cells_seen[plane] - seen));
+        end
+        tx_quiet_to[plane]    = fabric.now;
+        fabric.dead_to[plane] = fabric.now;
+
+        // Clear in mid-traffic and follow the first cell on the plane
+        fabric.watch(plane);
+        write(REG_PLANE_RESET, 32'd0);
+        start = fabric.now;
+        while (!fabric.watched_released && fabric.now - start < 4000) begin
+            wait_ns(20);
+        end
+        if (fabric.watched_sent_at < 0) begin
+            fabric.fail($sformatf("no data cell on plane %0d after its reset", plane));
+        end
+        if (!fabric.watched_released) begin
+            fabric.fail($sformatf("first data cell on plane %0d after its reset not delivered", plane));
+        end
+        $display("plane reset: first data cell on serdes%0d %0d ns after the clearing write was answered",
+                 plane, fabric.watched_sent_at - start);
+        fabric.watching = 1'b0;
+        expect_register(REG_CELLS_DISCARDED, discarded, "CELLS_DISCARDED with a usable plane");
+        write(REG_FILL_LIMIT, 32'd8);
+        write(REG_PLANE_ENABLE, 32'hF);
+        wait_locked(plane, 3000);
+        wait_ns(1000);
+        fabric.tx_zero_allowed[plane] = 1'b0;
+        await_recovery(10000);
+        fabric.no_loss_after = -1;
+    endtask
+
     task automatic run_plane_reset();
         logic [31:0] value;
         int          seen;
@@ -1142,6 +1233,8 @@ module fia_tb;
         u_tx2.restart_checks(fabric.now + 4000);
         fabric.add_loss_window(2, fabric.now - 64, fabric.now + 4000);
         write(REG_PLANE_RESET, 32'h4);
+        tx_quiet_from[2]    = fabric.now + 16;
+        fabric.dead_from[2] = fabric.now + 16;
         expect_register(REG_PLANE_RESET, 32'h4, "PLANE_RESET");
         read(REG_PLANE_STATUS | 16'h0200, value);
         if (value[1] != 1'b1 || value[0] != 1'b0) begin
@@ -1152,6 +1245,8 @@ module fia_tb;
         if (fabric.cells_seen[2] != seen || u_tx2.locked) begin
             fabric.fail("plane 2 kept sending in soft reset");
         end
+        tx_quiet_to[2]    = fabric.now;
+        fabric.dead_to[2] = fabric.now;
         write(REG_PLANE_RESET, 32'h0);
         wait_locked(2, 3000);
         expect_lock_losses_max[2] = 2;
@@ -1161,6 +1256,9 @@ module fia_tb;
         end
         fabric.tx_zero_allowed[2] = 1'b0;
         await_recovery(10000);
+
+        // Plane 1 and its first access after the reset
+        first_access(1);
 
         // All four: ingress keeps going, cells are discarded and counted
         for (int peer = 0; peer < PEERS; peer++) begin
@@ -1173,6 +1271,12 @@ module fia_tb;
             expect_lock_losses_max[plane] += 2;
         end
         write(REG_PLANE_RESET, 32'hF);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            tx_quiet_from[plane]    = fabric.now + 16;
+            tx_quiet_to[plane]      = -1;
+            fabric.dead_from[plane] = fabric.now + 16;
+            fabric.dead_to[plane]   = -1;
+        end
         u_host.measured_cycles = 0;
         u_host.measured_empty  = 0;
         u_host.measured_held   = 0;
@@ -1185,6 +1289,10 @@ module fia_tb;
                                   u_host.measured_cycles - u_host.measured_empty, u_host.measured_held));
         end
         expect_register(REG_PLANE_RESET, 32'hF, "PLANE_RESET");
+        for (int plane = 0; plane < PLANES; plane++) begin
+            tx_quiet_to[plane]    = fabric.now;
+            fabric.dead_to[plane] = fabric.now;
+        end
         write(REG_PLANE_RESET, 32'h0);
         for (int plane = 0; plane < PLANES; plane++) begin
             wait_locked(plane, 3000);
@@ -1785,6 +1893,201 @@ module fia_tb;
         close_run(1'b1);
     endtask
 
+    // ------------------------------------------------------------------------
+    // pair_state: idle and rotation messages of the local FIA
+    // ------------------------------------------------------------------------
+    // A pair-state cell with no restart message leaves 256 cycles after its
+    // first message is placed, and a peer waits up to 32 cycles for its visit.
+    // Data and pair-state cells take nearly the same path from the top to the
+    // link, so link times are compared with PATH_SLACK cycles to spare.
+    localparam int LOCAL_GATHER = 256;
+    localparam int VISIT_CYCLES = 32;
+    localparam int PATH_SLACK   = 24;
+
+    // A few data cells toward one peer, then nothing: one count message must
+    // follow, between PS_IDLE_TIME and five quarters of it after the last
+    // data cell left, carrying the new next sequence number.
+    task automatic send_cells(int peer, int cells, longint span, output longint sent_at);
+        longint start;
+        start = fabric.now;
+        u_host.dest_on[peer] = 1'b1;
+        u_host.budget[peer]  = cells;
+        u_host.traffic       = 1'b1;
+        wait_ns(span);
+        u_host.traffic       = 1'b0;
+        u_host.dest_on[peer] = 1'b0;
+        u_host.budget[peer]  = -1;
+        sent_at = fabric.last_sent_time[peer];
+        if (sent_at < start) begin
+            fabric.fail($sformatf("pair_state: the %0d data cells toward FIA %0d did not leave (last at %0d ns)",
+                                  cells, peer, sent_at));
+        end
+    endtask
+
+    function automatic longint check_idle(int peer, longint sent_at, int idle_time);
+        longint   placed;
+        int       found;
+        int       chosen;
+        message_t message;
+        found  = 0;
+        chosen = -1;
+        foreach (fabric.local_messages[index]) begin
+            if (fabric.local_messages[index].peer == peer && !fabric.local_messages[index].message[1]
+                && !fabric.local_messages[index].message[2] && fabric.local_messages[index].time_value > sent_at) begin
+                chosen = index;
+                found++;
+            end
+        end
+        if (found != 1) begin
+            fabric.fail($sformatf("pair_state: %0d count messages toward FIA %0d after its last data cell, expected 1",
+                                  found, peer));
+            return 0;
+        end
+        message = fabric.local_messages[chosen].message;
+        if (!fabric.local_messages[chosen].oldest || fabric.local_messages[chosen].restart_cell) begin
+            fabric.fail($sformatf("pair_state: the idle message toward FIA %0d shared its cell, so its time is not known",
+                                  peer));
+        end
+        if (message[24:16] != fabric.last_sent_seq[peer] + 9'd1 || message[15:8] != 8'd0) begin
+            fabric.fail($sformatf("pair_state: idle message 0x%07h toward FIA %0d, next sequence number %0d expected",
+                                  message, peer, fabric.last_sent_seq[peer] + 9'd1));
+        end
+        placed = fabric.local_messages[chosen].time_value - LOCAL_GATHER - sent_at;
+        if (placed < idle_time - PATH_SLACK || placed > idle_time * 5 / 4 + VISIT_CYCLES + PATH_SLACK) begin
+            fabric.fail($sformatf("pair_state: idle message toward FIA %0d placed %0d ns after its last data cell, expected %0d to %0d",
+                                  peer, placed, idle_time, idle_time * 5 / 4 + VISIT_CYCLES));
+        end
+        return placed;
+    endfunction
+
+    task automatic idle_message(int peer, int idle_time, int cells);
+        longint sent_at;
+        write(REG_PS_IDLE_TIME, 32'(idle_time));
+        fabric.local_messages.delete();
+        send_cells(peer, cells, 200, sent_at);
+        wait_ns(sent_at + idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400 - fabric.now);
+        $display("pair_state: idle message toward FIA %0d placed about %0d ns after its last data cell, PS_IDLE_TIME %0d",
+                 peer, check_idle(peer, sent_at, idle_time), idle_time);
+    endtask
+
+    // Every far end in turn, one data cell each, spaced so that each idle
+    // message leaves in a cell of its own
+    task automatic idle_sweep(int idle_time, int spacing);
+        longint sent_at [PEERS];
+        longint placed;
+        longint lowest;
+        longint highest;
+        write(REG_PS_IDLE_TIME, 32'(idle_time));
+        fabric.local_messages.delete();
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                send_cells(peer, 1, spacing, sent_at[peer]);
+            end
+        end
+        wait_ns(idle_time * 5 / 4 + VISIT_CYCLES + LOCAL_GATHER + 400);
+        lowest  = -1;
+        highest = -1;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                placed  = check_idle(peer, sent_at[peer], idle_time);
+                lowest  = (lowest < 0 || placed < lowest) ? placed : lowest;
+                highest = placed > highest ? placed : highest;
+            end
+        end
+        $display("pair_state: idle messages toward every far end placed %0d to %0d ns after the data cell, PS_IDLE_TIME %0d",
+                 lowest, highest, idle_time);
+    endtask
+
+    // With nothing owed and no data, every peer that has answered gets one
+    // count message in each rotation of 32 turns, and the turns follow the
+    // peer numbers. The request to the bench's own number, which no far end
+    // answers, repeats at every turn, so every cell leaves within 32 cycles of
+    // its first message.
+    task automatic rotation(int rotate_time);
+        longint previous [PEERS];
+        int     count [PEERS];
+        int     last_peer_seen;
+        longint start;
+        write(REG_PS_ROTATE_TIME, 32'(rotate_time));
+        start = fabric.now + rotate_time;
+        fabric.local_messages.delete();
+        wait_ns(2 * PEERS * rotate_time + rotate_time + 200);
+        for (int peer = 0; peer < PEERS; peer++) begin
+            previous[peer] = -1;
+            count[peer]    = 0;
+        end
+        last_peer_seen = -1;
+        foreach (fabric.local_messages[index]) begin
+            message_t message;
+            int       peer;
+            longint   time_value;
+            int       expected_peer;
+            message    = fabric.local_messages[index].message;
+            peer       = fabric.local_messages[index].peer;
+            time_value = fabric.local_messages[index].time_value;
+            if (message[1] || message[2] || time_value < start) begin
+                continue;
+            end
+            if (message[15:8] != 8'd0
+                || message[24:16] != (fabric.last_sent_time[peer] < 0 ? 9'd0 : fabric.last_sent_seq[peer] + 9'd1)) begin
+                fabric.fail($sformatf("pair_state: rotation message 0x%07h toward FIA %0d", message, peer));
+            end
+            if (previous[peer] >= 0
+                && (time_value - previous[peer] < PEERS * rotate_time - 2 * VISIT_CYCLES - PATH_SLACK
+                    || time_value - previous[peer] > PEERS * rotate_time + 2 * VISIT_CYCLES + PATH_SLACK)) begin
+                fabric.fail($sformatf("pair_state: rotation messages toward FIA %0d %0d ns apart, PS_ROTATE_TIME %0d",
+                                      peer, time_value - previous[peer], rotate_time));
+            end
+            if (last_peer_seen >= 0) begin
+                expected_peer = (last_peer_seen + 1) % PEERS;
+                while (fabric.peers[expected_peer] == null) begin
+                    expected_peer = (expected_peer + 1) % PEERS;
+                end
+                if (peer != expected_peer) begin
+                    fabric.fail($sformatf("pair_state: rotation message toward FIA %0d after FIA %0d, expected FIA %0d",
+                                          peer, last_peer_seen, expected_peer));
+                end
+            end
+            previous[peer] = time_value;
+            count[peer]++;
+            last_peer_seen = peer;
+        end
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null && (count[peer] < 2 || count[peer] > 3)) begin
+                fabric.fail($sformatf("pair_state: %0d rotation messages toward FIA %0d in two rotations of %0d ns",
+                                      count[peer], peer, PEERS * rotate_time));
+            end
+        end
+        $display("pair_state: rotation of %0d ns a turn, %0d messages to FIA 0", rotate_time, count[0]);
+    endtask
+
+    task automatic run_pair_state();
+        start_links(48, 56, 64, 72, 1'b0);
+        fabric.add_peers(first_peer, last_peer);
+        power_on();
+        fabric.log_messages = 1'b1;
+
+        // The local FIA's own drains and holds toward the far ends end first
+        for (int peer = 0; peer < PEERS; peer++) begin
+            while (fabric.peers[peer] != null && fabric.window_state(peer, fabric.now) != WINDOW_OPEN) begin
+                wait_ns(50);
+            end
+        end
+
+        // Rotation held off while idle messages are timed
+        write(REG_PS_ROTATE_TIME, 32'd65535);
+        idle_message(3, 1024, 3);
+        idle_message(12, 1024, 2);
+        idle_message(20, 1024, 4);
+        idle_message(27, 700, 1);
+        idle_sweep(256, 400);
+
+        rotation(100);
+        write(REG_PS_ROTATE_TIME, 32'd1024);
+        fabric.log_messages = 1'b0;
+        close_run(1'b0);
+    endtask
+
     // Power-on reset falls just after time zero. Held low from time zero,
     // it would never fall, and the synchronizers' asynchronous clear would
     // never act on a gate-level run's random start.
@@ -1824,6 +2127,7 @@ module fia_tb;
             "control":    run_control();
             "protocol":   run_protocol();
             "tx_latency": run_tx_latency();
+            "pair_state": run_pair_state();
             default: fabric.fail({"unknown test ", test_name});
         endcase
         finish();

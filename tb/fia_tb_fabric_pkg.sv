@@ -96,6 +96,15 @@ package fia_tb_fabric_pkg;
         longint      answer;
     } restart_window_t;
 
+    // A pair-state message of the local FIA, as its cell left on a link
+    typedef struct {
+        longint     time_value;
+        int         peer;
+        message_t   message;
+        bit         oldest;
+        bit         restart_cell;
+    } local_message_t;
+
     class fia_tb_fabric;
 
         longint      now;
@@ -167,6 +176,26 @@ package fia_tb_fabric_pkg;
         int           source_pointer;
         bit           tx_zero_allowed [PLANES];
 
+        // Cells arriving on a plane in this span meet its receive logic in reset
+        longint       dead_from [PLANES];
+        longint       dead_to [PLANES];
+
+        // Pair-state messages and data cells of the local FIA, by peer
+        bit             log_messages;
+        local_message_t local_messages [$];
+        longint         last_sent_time [PEERS];
+        logic [8:0]     last_sent_seq [PEERS];
+
+        // TM cells accepted after this time must all reach their far ends
+        longint       no_loss_after;
+
+        // The next data cell on one plane, followed to its far end
+        cell_t        watched;
+        bit           watching;
+        int           watched_plane;
+        longint       watched_sent_at;
+        bit           watched_released;
+
         // --------------------------------------------------------------------
         // Messages from the local FIA
         // --------------------------------------------------------------------
@@ -213,7 +242,15 @@ package fia_tb_fabric_pkg;
                 stamp_offset[plane]      = 0;
                 tx_latency[plane]        = 0;
                 tx_latency_valid[plane]  = 1'b0;
+                dead_from[plane]         = -1;
+                dead_to[plane]           = -1;
             end
+            log_messages     = 1'b0;
+            no_loss_after    = -1;
+            watching         = 1'b0;
+            watched_plane    = -1;
+            watched_sent_at  = -1;
+            watched_released = 1'b0;
             for (int peer = 0; peer < PEERS; peer++) begin
                 burst_left[peer]   = -1;
                 hold_next[peer]    = -1;
@@ -236,6 +273,8 @@ package fia_tb_fabric_pkg;
                 request_time[peer]   = 0;
                 repeat_time[peer]    = -1;
                 first_request_time[peer] = -1;
+                last_sent_time[peer]     = -1;
+                last_sent_seq[peer]      = '0;
             end
             tx_latency_equal = 1'b1;
             tx_latency_reference_valid = 1'b0;
@@ -347,7 +386,7 @@ package fia_tb_fabric_pkg;
                     entry.cell_data       = injection.cell_data;
                     entry.plane      = plane;
                     entry.arrival    = now + latency[plane];
-                    entry.doomed     = injection.corrupt;
+                    entry.doomed     = injection.corrupt || in_dead_span(plane, entry.arrival);
                     entry.maybe_lost = injection.maybe_lost;
                     entry.lock_rule  = LOCK_FREE;
                     record_arrival(injection.source, entry);
@@ -472,12 +511,17 @@ package fia_tb_fabric_pkg;
             entry.cell_data       = cell_data;
             entry.plane      = plane;
             entry.arrival    = now + latency[plane];
-            entry.doomed     = corrupt;
+            entry.doomed     = corrupt || in_dead_span(plane, entry.arrival);
             entry.maybe_lost = 1'b0;
             entry.lock_rule  = LOCK_FREE;
             record_arrival(source, entry);
             count_sent(plane, cell_data, corrupt);
             return cell_data;
+        endfunction
+
+        function automatic bit in_dead_span(int plane, longint arrival);
+            return dead_from[plane] >= 0 && arrival >= dead_from[plane]
+                   && (dead_to[plane] < 0 || arrival <= dead_to[plane]);
         endfunction
 
         // Cells toward the local FIA are kept in the order the source numbered them
@@ -577,6 +621,14 @@ package fia_tb_fabric_pkg;
             if (match < 0) begin
                 string detail;
                 detail = cell_data == last_released[source] ? ", a repeat of the last one released" : "";
+                foreach (toward_local[source][index]) begin
+                    if (toward_local[source][index].cell_data == cell_data
+                        && in_dead_span(toward_local[source][index].plane, toward_local[source][index].arrival)) begin
+                        detail = $sformatf("%s, which arrived on plane %0d at %0d ns with its receive logic in soft reset",
+                                           detail, toward_local[source][index].plane,
+                                           toward_local[source][index].arrival);
+                    end
+                end
                 foreach (toward_local[source][index]) begin
                     if (fields_of(toward_local[source][index].cell_data).seq == fields.seq) begin
                         detail = $sformatf("%s, differs from the cell sent in bits %0128h", detail,
@@ -694,6 +746,14 @@ package fia_tb_fabric_pkg;
                    && expected[33:32] == cell_data[33:32];
         endfunction
 
+        function automatic void watch(int plane);
+            watched          = '0;
+            watching         = 1'b1;
+            watched_plane    = plane;
+            watched_sent_at  = -1;
+            watched_released = 1'b0;
+        endfunction
+
         // A data cell on a transmit link, toward peer
         function automatic void local_sent(int peer, cell_t cell_data);
             if (window_state(peer, now) == WINDOW_CLOSED) begin
@@ -722,6 +782,10 @@ package fia_tb_fabric_pkg;
                 discarded_by_local++;
                 return;
             end
+            if (no_loss_after >= 0 && entry.accepted > no_loss_after) begin
+                fail($sformatf("TM cell toward FIA %0d accepted at %0d ns, after the plane reset had taken effect, was lost (sent %0b)%s",
+                               peer, entry.accepted, entry.sent, context_text));
+            end
             if (!local_loss_ok[peer]) begin
                 if (!entry.sent) begin
                     fail($sformatf("TM cell toward FIA %0d accepted at %0d ns was never sent, outside any restart window%s",
@@ -747,6 +811,9 @@ package fia_tb_fabric_pkg;
             if (match < 0) begin
                 fail($sformatf("FIA %0d received seq %0d that the TM never sent to it, or corrupted",
                                peer, fields_of(cell_data).seq));
+            end
+            if (watching && watched_sent_at >= 0 && same_cell(watched, cell_data)) begin
+                watched_released = 1'b1;
             end
             for (int index = 0; index < match; index++) begin
                 not_delivered(peer, from_local[peer].pop_front(),
@@ -948,6 +1015,15 @@ package fia_tb_fabric_pkg;
                     fail($sformatf("plane %0d data cell toward FIA %0d, which has no far end", plane, fields.dest));
                 end
                 local_sent(fields.dest, cell_data);
+                // Planes can reorder cells, so the highest number is kept
+                if (last_sent_time[fields.dest] < 0 || seq_distance(last_sent_seq[fields.dest], fields.seq) < 256) begin
+                    last_sent_seq[fields.dest] = fields.seq;
+                end
+                last_sent_time[fields.dest] = now;
+                if (watching && watched_sent_at < 0 && plane == watched_plane) begin
+                    watched         = cell_data;
+                    watched_sent_at = now;
+                end
                 delivery.due        = now + latency[plane];
                 delivery.is_message = 1'b0;
                 delivery.cell_data       = cell_data;
@@ -957,6 +1033,32 @@ package fia_tb_fabric_pkg;
             end
             if (fields.dest != 0 || fields.seq != 0 || fields.credit != 0 || fields.tm != 0) begin
                 fail($sformatf("plane %0d pair-state header 0x%016h", plane, cell_data[63:0]));
+            end
+            if (log_messages) begin
+                bit restart_cell;
+                int oldest;
+                restart_cell = 1'b0;
+                oldest       = -1;
+                for (int index = 0; index < MESSAGES; index++) begin
+                    message_t message;
+                    message = message_of(cell_data, index);
+                    if (message[0]) begin
+                        restart_cell |= message[1] || message[2];
+                        oldest = oldest < 0 ? index : oldest;
+                    end
+                end
+                for (int index = 0; index < MESSAGES; index++) begin
+                    local_message_t entry;
+                    entry.message = message_of(cell_data, index);
+                    if (!entry.message[0]) begin
+                        continue;
+                    end
+                    entry.time_value   = now;
+                    entry.peer         = entry.message[7:3];
+                    entry.oldest       = index == oldest;
+                    entry.restart_cell = restart_cell;
+                    local_messages.push_back(entry);
+                end
             end
             for (int index = 0; index < MESSAGES; index++) begin
                 message_t message;
