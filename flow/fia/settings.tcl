@@ -54,8 +54,14 @@ set settings(scan_chains)      8
 set settings(scan_in_port)     scan_in
 set settings(scan_out_port)    scan_out
 set settings(scan_port_first)  16
-set settings(scan_max_length)  1500
 set settings(sync_first_stage) {*_sync.stage1*}
+
+# Clock trees by their root, core_clk first, each with its SDC clock. A
+# chain runs through them in this order and returns to core_clk.
+set settings(scan_trees) {
+    core_clk                      core_clk
+    u_clocking.u_host_mux.u_mux   host_clk
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing

@@ -49,8 +49,15 @@ set settings(scan_chains)      4
 set settings(scan_in_port)     scan_in
 set settings(scan_out_port)    scan_out
 set settings(scan_port_first)  0
-set settings(scan_max_length)  1500
 set settings(sync_first_stage) {*_sync.stage1*}
+
+# Clock trees by their root, core_clk first, each with its SDC clock. A
+# chain runs through them in this order and returns to core_clk.
+set settings(scan_trees) {
+    core_clk                          core_clk
+    u_link_divider.u_clock_mux.u_mux  link_clk
+    u_rx_clock_mux.u_mux              rx_clk
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing

@@ -115,46 +115,146 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# Flops grouped by clock root, so a chain changes domain once or twice at
-# most
-set domains {}
+# Units split into parts of the given flop counts, in order. A part is
+# closed once it holds its count, so a synchronizer pair may overshoot it
+# by one flop.
+proc split_units {units sizes} {
+    set parts {}
+    set part {}
+    set index 0
+    set bound [lindex $sizes 0]
+    set filled 0
+    foreach unit $units {
+        while {$filled >= $bound && $index < [llength $sizes] - 1} {
+            lappend parts $part
+            set part {}
+            incr index
+            incr bound [lindex $sizes $index]
+        }
+        lappend part $unit
+        incr filled [llength $unit]
+    }
+    lappend parts $part
+    while {[llength $parts] < [llength $sizes]} { lappend parts {} }
+    return $parts
+}
+
+# Counts that differ by one flop at most
+proc shares {count parts} {
+    set result {}
+    for {set part 0} {$part < $parts} {incr part} {
+        lappend result [expr {$count / $parts + ($part < $count % $parts)}]
+    }
+    return $result
+}
+
+proc flop_count {units} {
+    set count 0
+    foreach unit $units { incr count [llength $unit] }
+    return $count
+}
+
+# Flops by clock tree, each tree in serpentine order
+set trees {}
+foreach {root clock} $settings(scan_trees) { dict set trees $root {} }
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-    dict lappend domains [clock_root $inst] $inst
+    set root [clock_root $inst]
+    if {![dict exists $trees $root]} { error "[$inst getName] is clocked from $root, which no scan tree names" }
+    dict lappend trees $root $inst
+    set tree_of([$inst getName]) $root
 }
-set chain_order {}
-foreach domain [lsort [dict keys $domains]] {
-    set flops [dict get $domains $domain]
-    puts "scan domain $domain: [llength $flops] flops"
-    lappend chain_order {*}[serpentine [scan_units $flops] 4.0]
+set tree_units {}
+dict for {root flops} $trees {
+    puts "scan tree $root: [llength $flops] flops"
+    dict set tree_units $root [serpentine [scan_units $flops] 4.0]
 }
 
-set flop_count 0
-foreach unit $chain_order { incr flop_count [llength $unit] }
-set chain_length [expr {int(ceil(double($flop_count) / $settings(scan_chains)))}]
+set chain_count $settings(scan_chains)
+set core_root [lindex $settings(scan_trees) 0]
+set flop_total 0
+dict for {root units} $tree_units { incr flop_total [flop_count $units] }
+set targets [shares $flop_total $chain_count]
 
-# Chains of equal length, never split between a synchronizer's stages
-set chains {}
-set chain {}
-foreach unit $chain_order {
-    if {[llength $chain] >= $chain_length} {
-        lappend chains $chain
-        set chain {}
+# Every other tree is shared out evenly over the chains and placed in the
+# middle of each chain. The core_clk tree fills each chain to its length,
+# half at its start and half at its end, from neighbouring regions.
+set middles {}
+set middle_flops [lrepeat $chain_count 0]
+foreach {root clock} [lrange $settings(scan_trees) 2 end] {
+    set units [dict get $tree_units $root]
+    set parts [split_units $units [shares [flop_count $units] $chain_count]]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set part [lindex $parts $index]
+        dict lappend middles $index {*}$part
+        lset middle_flops $index [expr {[lindex $middle_flops $index] + [flop_count $part]}]
     }
-    lappend chain {*}$unit
 }
-lappend chains $chain
 
+set core_sizes {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set core [expr {[lindex $targets $index] - [lindex $middle_flops $index]}]
+    if {$core < 4} { error "chain $index has room for $core core_clk flops" }
+    lappend core_sizes [expr {$core / 2}] [expr {$core - $core / 2}]
+}
+set core_parts [split_units [dict get $tree_units $core_root] $core_sizes]
+
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain {}
+    set middle [expr {[dict exists $middles $index] ? [dict get $middles $index] : {}}]
+    foreach unit [concat [lindex $core_parts [expr {2 * $index}]] $middle \
+            [lindex $core_parts [expr {2 * $index + 1}]]] {
+        lappend chain {*}$unit
+    }
+    if {$tree_of([[lindex $chain 0] getName]) ne $core_root ||
+        $tree_of([[lindex $chain end] getName]) ne $core_root} {
+        error "chain $index does not start and end on $core_root"
+    }
+    lappend chains $chain
+}
+
+# ----------------------------------------------------------------------------
+# Stitching and lockup latches
+# ----------------------------------------------------------------------------
+# Where a chain passes to another tree, a negative-level latch beside the
+# launching flop, on that flop's clock net, holds its bit through the high
+# phase. The next tree then captures the value of the same edge whatever
+# the skew between the trees, and the latch adds no shift cycle.
+set db [ord::get_db]
 set report [open $build_dir/reports/scan_chains.txt w]
+set lengths {}
+set latch_total 0
 set index 0
 foreach chain $chains {
     set port_index [expr {$settings(scan_port_first) + $index}]
     set previous [port_net $settings(scan_in_port)\[$port_index\]]
+    set previous_inst ""
+    set latches {}
     foreach inst $chain {
+        set root $tree_of([$inst getName])
+        if {$previous_inst ne "" && $tree_of([$previous_inst getName]) ne $root} {
+            set launch_root $tree_of([$previous_inst getName])
+            set launch_clock [dict get $settings(scan_trees) $launch_root]
+            regexp {_ASAP7_75t_(\w+)$} [[$previous_inst getMaster] getName] -> vt
+            set master [$db findMaster DLLx1_ASAP7_75t_$vt]
+            set name scan_lockup_${launch_clock}_$index
+            set latch [odb::dbInst_create $block $master $name]
+            $latch setLocation {*}[$previous_inst getLocation]
+            $latch setPlacementStatus PLACED
+            set clock_net [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm CLK] connect $clock_net
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create $block ${name}_q]
+            [$latch findITerm Q] connect $previous
+            lappend latches [list $name $master $launch_clock [dict get $settings(scan_trees) $root] \
+                [$previous_inst getName] [$clock_net getName]]
+        }
         set pin [$inst findITerm SI]
         $pin disconnect
         $pin connect $previous
         set previous [[$inst findITerm QN] getNet]
+        set previous_inst $inst
     }
 
     # The RTL ties each scan output low until its chain is stitched. A tie
@@ -174,12 +274,29 @@ foreach chain $chains {
         odb::dbNet_destroy $out_net
     }
 
-    puts $report [format "chain %2d  %s\[%d\] to %s\[%d\]  %5d flops  first %s  last %s" \
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    puts $report [format "chain %2d  %s\[%d\] to %s\[%d\]  %5d flops  %d lockup latches" \
         $index $settings(scan_in_port) $port_index $settings(scan_out_port) $port_index \
-        [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        [llength $chain] [llength $latches]]
+    puts $report [format "    first  %-10s %s" [dict get $settings(scan_trees) $tree_of([$first getName])] [$first getName]]
+    puts $report [format "    last   %-10s %s" [dict get $settings(scan_trees) $tree_of([$last getName])] [$last getName]]
+    foreach latch $latches {
+        lassign $latch name master from to after clock_net
+        puts $report [format "    lockup %-26s %s, %s to %s, after %s, clock net %s" \
+            $name [$master getName] $from $to $after $clock_net]
+    }
+    lappend lengths [llength $chain]
+    incr latch_total [llength $latches]
     incr index
 }
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts $report [format "%d flops in %d chains, lengths %d to %d (spread %.2f%%), %d lockup latches" \
+    $flop_total $chain_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] \
+    $latch_total]
 close $report
+puts "scan chains: lengths $lengths, $latch_total lockup latches"
 
 # ----------------------------------------------------------------------------
 # Port buffers and repair
