@@ -1,5 +1,5 @@
 # ============================================================================
-# chains.tcl : scan chain lengths and inversions from a netlist
+# chains.tcl : scan chain lengths, inversions and lockup latches
 # ============================================================================
 # Usage: tclsh chains.tcl LEVEL NETLIST PLANE_NETLIST TABLE
 # PLANE_NETLIST is read at the top only, and may be "-" for fia_plane.
@@ -9,8 +9,9 @@ lassign $argv level netlist plane_netlist table
 # ----------------------------------------------------------------------------
 # Netlist reading
 # ----------------------------------------------------------------------------
-# Only the pins that can carry a chain are kept: SI and QN of scan flops, A
-# and Y of buffers and inverters, and the scan pins of a partition. Bus pins
+# Only the pins that can carry a chain are kept: SI, QN and CLK of scan
+# flops, D, Q and CLK of latches, A and Y of buffers and inverters, and the
+# scan pins of a partition. Bus pins
 # of a partition are written as {msb, ..., lsb} concatenations. Clock tree
 # dummy loads have no output and are skipped.
 proc read_netlist {path prefix} {
@@ -35,6 +36,15 @@ proc read_netlist {path prefix} {
 
     set cells 0
     foreach statement [split $text ";"] {
+        # A port on a net of another name is written as an assignment,
+        # which is followed like a buffer.
+        if {[regexp {^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$} $statement -> target source]} {
+            lappend net(buffer_loads,$source) assign:$target
+            set net(output,assign:$target) $target
+            set net(inverts,assign:$target) 0
+            set net(driver_input,$target) $source
+            continue
+        }
         if {![regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|\S+)\s*\((.*)\)\s*$} $statement -> master name pins]} {
             continue
         }
@@ -48,10 +58,17 @@ proc read_netlist {path prefix} {
         if {[string match SDFH* $master]} {
             lappend net(scan_loads,[dict get $connections SI]) $name
             set net(output,$name) [dict get $connections QN]
+            set net(clock,$name) [dict get $connections CLK]
+        } elseif {[regexp {^D[HL]Lx} $master]} {
+            lappend net(latch_loads,[dict get $connections D]) $name
+            set net(output,$name) [dict get $connections Q]
+            set net(clock,$name) [dict get $connections CLK]
+            set net(master,$name) $master
         } elseif {[regexp {^(BUF|INV|HB)} $master] && [dict exists $connections Y]} {
             lappend net(buffer_loads,[dict get $connections A]) $name
             set net(output,$name) [dict get $connections Y]
             set net(inverts,$name) [string match INV* $master]
+            set net(driver_input,[dict get $connections Y]) [dict get $connections A]
         } elseif {$master eq "fia_plane"} {
             foreach pin {scan_in scan_out} {
                 set bits [split [regsub -all {[\s\{\}]} [dict get $connections $pin] ""] ,]
@@ -84,6 +101,9 @@ proc scan_loads {prefix name inverted} {
     if {[info exists net(scan_loads,$name)]} {
         foreach flop $net(scan_loads,$name) { lappend found [list flop $flop $inverted] }
     }
+    if {[info exists net(latch_loads,$name)]} {
+        foreach latch $net(latch_loads,$name) { lappend found [list latch $latch $inverted] }
+    }
     if {[info exists net(block_loads,$name)]} {
         foreach pin $net(block_loads,$name) { lappend found [list block $pin $inverted] }
     }
@@ -96,13 +116,24 @@ proc scan_loads {prefix name inverted} {
     return $found
 }
 
-# Flops and inverting stages from scan_in[index] to scan_out[index]
+# A clock net traced back through buffers and inverters, so that a tree
+# builder's leaf buffers do not hide a shared clock
+proc clock_source {prefix name} {
+    upvar #0 $prefix net
+    while {[info exists net(driver_input,$name)]} { set name $net(driver_input,$name) }
+    return $name
+}
+
+# Flops, inverting stages and lockup latches from scan_in[index] to
+# scan_out[index]
 proc trace_chain {prefix index} {
     upvar #0 $prefix net
     global plane_chain
     set name scan_in\[$index\]
     set flops 0
     set inverting 0
+    set latches 0
+    set previous ""
     while {1} {
         set loads [scan_loads $prefix $name 0]
         if {[llength $loads] != 1} {
@@ -115,13 +146,29 @@ proc trace_chain {prefix index} {
                 if {$load ne "scan_out\[$index\]"} {
                     error "chain $index: ends on $load after $flops flops"
                 }
-                return [list $flops $inverting]
+                return [list $flops $inverting $latches]
             }
             flop {
                 incr flops
                 incr inverting
                 if {$flops > 100000} { error "chain $index: loops through $load" }
                 set name $net(output,$load)
+                set previous $load
+            }
+            latch {
+                # A lockup latch must be transparent while the launching
+                # flop's clock is low. One open while it is high passes the
+                # flop's new bit on to a later tree in the same cycle.
+                if {![string match DLL* $net(master,$load)]} {
+                    error "chain $index: lockup latch $load after $flops flops is $net(master,$load), not a negative-level latch"
+                }
+                if {$previous eq "" || [clock_source $prefix $net(clock,$load)] ne
+                        [clock_source $prefix $net(clock,$previous)]} {
+                    error "chain $index: lockup latch $load after $flops flops is not clocked with the flop before it"
+                }
+                incr latches
+                set name $net(output,$load)
+                set previous ""
             }
             block {
                 lassign $load instance bit
@@ -129,6 +176,7 @@ proc trace_chain {prefix index} {
                 incr flops $length
                 incr inverting $stages
                 set name $net(block_output,$instance,$bit)
+                set previous ""
             }
         }
     }
@@ -153,9 +201,9 @@ set failure [catch {
     puts "$netlist: $design(cells) cells"
 
     for {set index 0} {$index < $chains} {incr index} {
-        lassign [trace_chain design $index] flops inverting
-        puts [format "chain %2d  scan_in\[%d\] to scan_out\[%d\]  %5d flops  %5d inverting stages" \
-            $index $index $index $flops $inverting]
+        lassign [trace_chain design $index] flops inverting latches
+        puts [format "chain %2d  scan_in\[%d\] to scan_out\[%d\]  %5d flops  %5d inverting stages  %d lockup latches" \
+            $index $index $index $flops $inverting $latches]
         set lengths [linsert $lengths 0 "16'd$flops"]
         set inversions [expr {$inverting % 2}]$inversions
     }

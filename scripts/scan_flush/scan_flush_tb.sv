@@ -97,6 +97,8 @@ module scan_flush_tb;
     // Every chain gets its own pseudo-random stream. Inputs change and
     // outputs are read at the falling edge, so the bit shifted in at one
     // falling edge leaves a chain of n flops at the falling edge n cycles on.
+    // A lockup latch is closed while its clock is high and counts no cycle,
+    // so a latch that added one would fail every bit after it.
     logic [31:0]      lfsr    [CHAINS];
     logic [LONGEST:0] shifted [CHAINS];
     int               checked [CHAINS];
