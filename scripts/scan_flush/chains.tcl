@@ -21,6 +21,9 @@ proc read_netlist {path prefix} {
     close $file
 
     set net(ports) {}
+    set net(scan_flops) 0
+    set net(unstitched) {}
+    set net(blocks) 0
     foreach {- direction range names} [regexp -all -inline -line \
             {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);} $text] {
         foreach name [split [string map {" " ""} $names] ,] {
@@ -56,6 +59,11 @@ proc read_netlist {path prefix} {
             dict set connections $pin [string trim $value]
         }
         if {[string match SDFH* $master]} {
+            incr net(scan_flops)
+            if {![dict exists $connections SI]} {
+                lappend net(unstitched) $name
+                continue
+            }
             lappend net(scan_loads,[dict get $connections SI]) $name
             set net(output,$name) [dict get $connections QN]
             set net(clock,$name) [dict get $connections CLK]
@@ -70,6 +78,7 @@ proc read_netlist {path prefix} {
             set net(inverts,$name) [string match INV* $master]
             set net(driver_input,[dict get $connections Y]) [dict get $connections A]
         } elseif {$master eq "fia_plane"} {
+            incr net(blocks)
             foreach pin {scan_in scan_out} {
                 set bits [split [regsub -all {[\s\{\}]} [dict get $connections $pin] ""] ,]
                 set width [llength $bits]
@@ -192,6 +201,9 @@ set inversions ""
 set failure [catch {
     if {$level eq "fia"} {
         read_netlist $plane_netlist plane
+        if {[llength $plane(unstitched)]} {
+            error "[llength $plane(unstitched)] partition scan flops have no scan input, first [lindex $plane(unstitched) 0]"
+        }
         for {set bit 0} {$bit < 4} {incr bit} {
             set plane_chain($bit) [trace_chain plane $bit]
         }
@@ -200,12 +212,24 @@ set failure [catch {
     read_netlist $netlist design
     puts "$netlist: $design(cells) cells"
 
+    if {[llength $design(unstitched)]} {
+        error "[llength $design(unstitched)] scan flops have no scan input, first [lindex $design(unstitched) 0]"
+    }
+    set expected $design(scan_flops)
+    if {$level eq "fia"} {
+        incr expected [expr {$design(blocks) * $plane(scan_flops)}]
+    }
+    set total 0
     for {set index 0} {$index < $chains} {incr index} {
         lassign [trace_chain design $index] flops inverting latches
+        incr total $flops
         puts [format "chain %2d  scan_in\[%d\] to scan_out\[%d\]  %5d flops  %5d inverting stages  %d lockup latches" \
             $index $index $index $flops $inverting $latches]
         set lengths [linsert $lengths 0 "16'd$flops"]
         set inversions [expr {$inverting % 2}]$inversions
+    }
+    if {$total != $expected} {
+        error "the chains hold $total of $expected scan flops"
     }
 } message]
 if {$failure} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : scan shift simulation of a final netlist
+# run.sh : scan shift simulation of a placed or final netlist
 # ============================================================================
 # Usage: scripts/scan_flush/run.sh fia_plane NETLIST
 #        scripts/scan_flush/run.sh fia NETLIST [PLANE_NETLIST]
