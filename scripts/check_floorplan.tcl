@@ -316,8 +316,8 @@ if {[llength $settings(block_masters)]} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Follows a net through buffers and inverters to the SI pins and ports it
-# reaches
+# Follows a net through buffers and inverters to the SI pins, latches and
+# ports it reaches
 proc chain_successors {net} {
     set found {}
     set nets [list $net]
@@ -336,6 +336,8 @@ proc chain_successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[regexp {^D[HL]Lx} $master] && $pin eq "D"} {
+                lappend found [list latch $inst]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
@@ -347,14 +349,40 @@ proc chain_successors {net} {
     return $found
 }
 
+# The port or clock mux behind a flop's clock gates and buffers
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [$driver getName]
+        }
+    }
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
+set core_root [lindex $settings(scan_trees) 0]
 
+# Each chain runs from its scan input to its scan output, starts and ends
+# on core_clk and has a negative-level latch on the launching flop's clock
+# net wherever it changes tree.
 set in_chains 0
 set problems {}
 set lengths {}
+set latch_count 0
+set crossings 0
 for {set chain 0} {$chain < $settings(scan_chains)} {incr chain} {
     set port_index [expr {$settings(scan_port_first) + $chain}]
     set start [$block findBTerm $settings(scan_in_port)\[$port_index\]]
@@ -364,18 +392,42 @@ for {set chain 0} {$chain < $settings(scan_chains)} {incr chain} {
     }
     set net [$start getNet]
     set length 0
+    set first ""
     set last ""
     set end ""
+    set latch ""
     while {1} {
         set next [chain_successors $net]
         set flops [lsearch -all -inline -index 0 $next flop]
+        set latches [lsearch -all -inline -index 0 $next latch]
         set ports [lsearch -all -inline -index 0 $next port]
-        if {[llength $flops] == 1} {
-            set last [lindex $flops 0 1]
+        if {[llength $flops] + [llength $latches] == 1 && [llength $latches]} {
+            set latch [lindex $latches 0 1]
+            incr latch_count
+            if {![string match DLL* [[$latch getMaster] getName]]} {
+                lappend problems "latch [$latch getName] is [[$latch getMaster] getName], not negative-level"
+            }
+            if {$last eq "" || [[$latch findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+                lappend problems "latch [$latch getName] is not on the clock net of the flop before it"
+            }
+            set net [[$latch findITerm Q] getNet]
+        } elseif {[llength $flops] + [llength $latches] == 1} {
+            set flop [lindex $flops 0 1]
+            if {$last ne "" && [clock_root $flop] ne [clock_root $last]} {
+                incr crossings
+                if {$latch eq ""} {
+                    lappend problems "no lockup latch between [$last getName] and [$flop getName]"
+                }
+            } elseif {$latch ne ""} {
+                lappend problems "latch [$latch getName] stands inside one tree"
+            }
+            if {$first eq ""} { set first $flop }
+            set last $flop
+            set latch ""
             incr length
             set net [[$last findITerm QN] getNet]
             if {$length > $scan_flops} { break }
-        } elseif {[llength $flops] == 0 && [llength $ports]} {
+        } elseif {[llength $flops] + [llength $latches] == 0 && [llength $ports]} {
             # The last flop may also drive a functional output.
             set end [lindex [lsearch -all -inline -glob [lmap port $ports {lindex $port 1}] \
                 $settings(scan_out_port)\\\[*] 0]
@@ -393,13 +445,22 @@ for {set chain 0} {$chain < $settings(scan_chains)} {incr chain} {
     if {$last ne "" && [string match $settings(sync_first_stage) [$last getName]]} {
         lappend problems "chain $chain ends on synchronizer stage [$last getName]"
     }
+    foreach inst [list $first $last] {
+        if {$inst ne "" && [clock_root $inst] ne $core_root} {
+            lappend problems "chain $chain starts or ends on [$inst getName], clocked from [clock_root $inst]"
+        }
+    }
 }
 result [expr {![llength $problems]}] scan_chains \
-    "$settings(scan_chains) chains on $settings(scan_in_port)\[$settings(scan_port_first)+\] [join $problems {; }]"
+    "$settings(scan_chains) chains on $settings(scan_in_port)\[$settings(scan_port_first)+\], $crossings tree changes, $latch_count lockup latches [join [lrange $problems 0 9] {; }]"
 result [expr {$in_chains == $scan_flops}] scan_coverage "$in_chains of $scan_flops scan flops in chains"
+
+# Chains of a level may differ by 1% of the shortest.
 set longest [tcl::mathfunc::max {*}[concat 0 $lengths]]
-result [expr {$longest <= $settings(scan_max_length)}] scan_lengths \
-    "lengths $lengths, longest $longest, limit $settings(scan_max_length)"
+set shortest [tcl::mathfunc::min {*}[concat $longest $lengths]]
+result [expr {$shortest > 0 && $longest - $shortest <= 0.01 * $shortest}] scan_balance \
+    [format "lengths %s, %d to %d, spread %.2f%% of the shortest, limit 1%%" $lengths $shortest $longest \
+        [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]]
 
 # Every scan enable pin hangs on scan_en, through buffers at most
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -437,6 +498,25 @@ if {[llength $settings(block_masters)]} {
     result [expr {![llength $broken]}] partition_chains \
         "$settings(scan_port_first) chains through the partitions, broken: $broken"
 }
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+# The placed netlist is shifted through every chain. At the top the
+# partitions are simulated from the placed partition's netlist, so the
+# partition is checked first.
+set netlist [file rootname $odb_path].v
+write_verilog $netlist
+set flush_args [list $level $netlist]
+if {$level eq "fia"} {
+    set plane_netlist [expr {[info exists ::env(PLANE_NETLIST)] ? $::env(PLANE_NETLIST) : "$root/build/fia_plane/5_place.v"}]
+    lappend flush_args $plane_netlist
+}
+set failed [catch {exec $root/scripts/scan_flush/run.sh {*}$flush_args 2>@1} flush_log]
+set summary [lsearch -all -inline -regexp [split $flush_log \n] {^(SCAN FLUSH|chain |\d+ shifts)}]
+result [expr {!$failed && [lsearch -exact $summary "SCAN FLUSH PASS"] >= 0}] scan_flush \
+    "[join [lrange $summary end-1 end] {, }] ([llength [lsearch -all $summary {chain *}]] chain lines)"
+foreach line $summary { puts "      $line" }
 
 # ----------------------------------------------------------------------------
 # Stale pending rows
