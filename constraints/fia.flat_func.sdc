@@ -35,3 +35,29 @@ foreach plane {0 1 2 3} {
     set_false_path -hold \
         -from [get_cells $fifo.g_row*] -to [get_clocks core_clk]
 }
+
+# ----------------------------------------------------------------------------
+# Scan inputs after the receive trees
+# ----------------------------------------------------------------------------
+# The partition's exception, once for each placement. A receive tree's
+# lockup latch drives the scan input of a core_clk flop, which functional
+# mode never lets capture, because scan_en is held low. Hold is cut and one
+# core_clk period bounds the wire.
+foreach plane {0 1 2 3} {
+    set receive_scan_inputs {}
+    foreach latch [get_cells -quiet u_plane$plane/scan_lockup_rx_clk_*] {
+        set pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $latch]/Q]]]
+        while {[llength $pins]} {
+            set pins [lassign $pins pin]
+            if {[get_property $pin direction] ne "input"} { continue }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+            } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+                lappend receive_scan_inputs $pin
+            }
+        }
+    }
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk$plane] -to $receive_scan_inputs
+    set_false_path -hold -from [get_clocks rx_clk$plane] -to $receive_scan_inputs
+}

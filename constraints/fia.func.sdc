@@ -97,13 +97,6 @@ set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
-# A partition chain may start on a receive flop, and the partition's view
-# times its scan input against rx_clk whatever scan enable holds. Those
-# paths cross to an asynchronous clock, so they keep a one-period bound and
-# lose hold.
-set_max_delay 1000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-set_false_path -hold -from $scan_inputs -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-
 # ----------------------------------------------------------------------------
 # SerDes, serdesN_tx_clk and rx_clkN
 # ----------------------------------------------------------------------------

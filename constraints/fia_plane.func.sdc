@@ -122,3 +122,32 @@ set_false_path -hold \
 # period, leaving the rest to the top, and removal is cut.
 set_max_delay 400 -from [get_ports {rst_n serdes_rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n serdes_rx_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Scan inputs after the receive tree
+# ----------------------------------------------------------------------------
+# A chain leaves the receive tree through a lockup latch on rx_clk that
+# drives the scan input of a core_clk flop. The ASAP7 scan flop checks SI
+# whatever SE holds, but functional mode holds scan_en low, so SI never
+# captures and these paths are not timed against the clocks. Hold is cut,
+# and one core_clk period bounds the wire, since sign-off wants every
+# crossing bounded. The latches exist from placement on, so the stages
+# before it have no such path.
+set receive_scan_inputs {}
+foreach latch [get_cells -quiet scan_lockup_rx_clk_*] {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $latch]/Q]]]
+    while {[llength $pins]} {
+        set pins [lassign $pins pin]
+        if {[get_property $pin direction] ne "input"} { continue }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            lappend pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+        } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend receive_scan_inputs $pin
+        }
+    }
+}
+if {[llength $receive_scan_inputs]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to $receive_scan_inputs
+    set_false_path -hold -from [get_clocks rx_clk] -to $receive_scan_inputs
+}

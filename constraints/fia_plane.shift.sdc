@@ -77,3 +77,26 @@ set_output_delay {*}$outside -min 0    [get_ports serdes_tx_data*]
 # bounded to 40% of the shift period, and removal is cut.
 set_max_delay 4000 -from [get_ports {rst_n serdes_rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n serdes_rx_rst_n}]
+
+# ----------------------------------------------------------------------------
+# SerDes receive
+# ----------------------------------------------------------------------------
+# The tester holds serdes_rx_data still through shift, and scan enable keeps
+# the receive registers' D pins from capturing, so the ports are not timed
+# into those pins. The scan flop's D hold check does not depend on SE, and
+# would ask for a hold buffer on each of the 256 bits.
+set receive_data_pins {}
+foreach port [get_ports serdes_rx_data*] {
+    set pins [get_pins -of_objects [get_nets [get_full_name $port]]]
+    while {[llength $pins]} {
+        set pins [lassign $pins pin]
+        if {[get_property $pin direction] ne "input"} { continue }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            lappend pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+        } elseif {[get_property $pin lib_pin_name] eq "D"} {
+            lappend receive_data_pins $pin
+        }
+    }
+}
+set_false_path -from [get_ports serdes_rx_data*] -to $receive_data_pins

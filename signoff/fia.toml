@@ -12,7 +12,7 @@ gds   = "build/fia/9_final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/fia.func.sdc", "constraints/fia.func_scan.sdc"]
+sdc  = ["constraints/fia.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -42,6 +42,11 @@ reason = "scan flops replace plain ones after synthesis, and placement stitches 
 
 # ---------------------------------------------------------------- structure
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core_clk and host_clk trees, each on the clock net of the flop before it"
+
+[[allow]]
 what   = "unread_input"
 names  = ["host_in_data"]
 reason = "bits 55:34 (src, seq, credit) and 31:0 (crc) of the header are written by the FIA, so the host's values there are not read (interface specification, section 4)"
@@ -62,12 +67,6 @@ scheme = "other"
 from   = ["rst_n", "serdes*_rx_rst_n"]
 to     = ["u_plane*.rst_n", "u_plane*.serdes_rx_rst_n"]
 reason = "asynchronous resets into each partition, which releases them through a synchronizer in each of its domains; the partition's sign-off checks those as reset crossings"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_in", "u_plane*.scan_out"]
-to     = ["u_plane*.scan_in", "scan_out"]
-reason = "scan data into and out of a partition chain whose end flop is a receive register; the tester shifts it only in shift mode, where test_mode runs every partition flop on core_clk (specification, section 9)"
 
 # ---------------------------------------------------------------- port budgets
 [[timing.port]]

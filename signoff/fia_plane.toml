@@ -62,6 +62,11 @@ plusargs  = ["+test=loopback", "+test=test_mode"]
 
 # ---------------------------------------------------------------- structure
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core_clk, link_clk and rx_clk trees, each on the clock net of the flop before it"
+
+[[allow]]
 what   = "unread_input"
 names  = ["cfg_wdata"]
 reason = "every partition register is a counter that a write clears whatever its data, so the write data is not read"
@@ -82,9 +87,3 @@ scheme = "qualified"
 from   = ["u_rx_fifo.g_row[*].row"]
 to     = ["u_rx_align.out_data", "u_rx_align.out_marker"]
 reason = "FIFO words, read only once the write pointer that covers them has left its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_rx_fifo.g_row[*].row"]
-to     = ["scan_out"]
-reason = "a chain's last flop reaches its scan output, which the tester reads only in shift mode, where every flop runs on core_clk"

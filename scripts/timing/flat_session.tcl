@@ -89,14 +89,11 @@ progress linked
 # after the mode's own.
 set ::clock_tree_built 1
 set flat_sdc constraints/fia.flat_$mode.sdc
-set extra_sdc [expr {$mode eq "func" ? "constraints/fia.func_scan.sdc" : ""}]
-foreach path [list $flat_sdc {*}$extra_sdc] {
-    if {![file exists $path]} { error "missing input $path" }
-}
+if {![file exists $flat_sdc]} { error "missing input $flat_sdc" }
 sta::redirect_string_begin
 set failed [catch {
     read_sdc $sdc
-    foreach path [list {*}$extra_sdc $flat_sdc] { read_sdc $path }
+    read_sdc $flat_sdc
 } message]
 set sdc_log [sta::redirect_string_end]
 puts -nonewline $sdc_log
