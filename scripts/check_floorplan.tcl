@@ -349,24 +349,34 @@ proc chain_successors {net} {
     return $found
 }
 
-# The port or clock mux behind a flop's clock gates and buffers
+# The port or clock mux behind a flop's clock gates and buffers,
+# remembered for each clock net
 proc clock_root {inst} {
+    global clock_roots
     set net [[$inst findITerm CLK] getNet]
+    set start [$net getName]
+    if {[info exists clock_roots($start)]} { return $clock_roots($start) }
     while {1} {
         set driver ""
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} { set driver [$pin getInst] }
         }
-        if {$driver eq ""} { return [$net getName] }
+        if {$driver eq ""} {
+            set root [$net getName]
+            break
+        }
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$driver findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV)} $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
-            return [$driver getName]
+            set root [$driver getName]
+            break
         }
     }
+    set clock_roots($start) $root
+    return $root
 }
 
 set scan_flops 0

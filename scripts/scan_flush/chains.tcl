@@ -181,9 +181,10 @@ proc trace_chain {prefix index} {
             }
             block {
                 lassign $load instance bit
-                lassign $plane_chain($bit) length stages
+                lassign $plane_chain($bit) length stages inside
                 incr flops $length
                 incr inverting $stages
+                incr latches $inside
                 set name $net(block_output,$instance,$bit)
                 set previous ""
             }
