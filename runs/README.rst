@@ -31,6 +31,8 @@ plane-route-2     d94b207    fia_plane   routed       +34.2        0           +
 plane-route-3     a88cdb1    fia_plane   routed       +37.5        0           +0.6       0         0            4,442
 top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
+plane-place-4     23b1f4c    fia_plane   placement    +156.5      0           +11.8      not run   not run      4,022
+top-place-7       23b1f4c    fia         placement    -996.2      -7.1        +13.3      not run   not run      about 13,240
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -60,6 +62,9 @@ The records are:
 - *Partition, second pass*: the faults behind the partition's hold misses,
   the divided and bypassed trees, hold repair on global routes, and the
   runs to its first SIGNOFF PASS.
+- *Scan chains ordered by clock tree*: chains that start and end on
+  ``core_clk`` with lockup latches at tree changes, their balance and
+  flush on both placed levels, and the two scan exceptions that remain.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with

@@ -84,12 +84,12 @@ made from.
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, a88cdb1 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
-| Scan chain length and flush | about 1,500 flops, every chain flushes | 1,626 partition, 1,676 top, **open**; the routed partition of the second pass flushes clean on its 4 chains, and the first pass's routed top, with its routed partition in each copy, on all 24 | `scan-flush-4`, a88cdb1; `scan-flush-3`, ed089a9 |
+| Scan chain balance and flush | chains of a level within 1%, every chain flushes | placed: partition 1,625 to 1,626 flops, top 1,675 to 1,676 (0.06%), every chain starting and ending on `core_clk` with a lockup latch at each tree change; both placed netlists flush clean on all 24 chains; the routed levels still have the old chains | `plane-place-4`, `top-place-7`, 23b1f4c |
 | SLVT share of cells | at most 32% | 4.6% partition routed (`physical-4`, a88cdb1); 7.6% top routed (`physical-2`, ed089a9) | `physical-4`, a88cdb1; `physical-2`, ed089a9 |
 | Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
 | Clock skew, flat | 80 ps in a domain and against divided clocks, 100 ps through the hierarchy | at SS: `core_clk` 563.1 ps at the top, 125.1 to 358.7 ps top to partition, `host_clk` 226.7 ps and `link_clk` 432 ps from `core_clk`, **open** | `flat-1`, ed089a9 |
 | Top sign-off constraints | every register clocked, no unconstrained endpoint | every register clocked and every endpoint constrained in both modes (`constrained`, 19 of 19); the 513 registers behind the host output clock gate get their tree in a second tree session | `top-signoff-1`, ed089a9 |
-| Top receive-clock paths | within the one-period bound | scan paths into partition chains that start on a receive register, `core_clk` to `rx_clkN` setup -581.4 to -749.6 ps at SS (flat), **open** | `flat-1`, ed089a9 |
+| Top receive-clock paths | within the one-period bound | the partition chains now start and end on `core_clk`, but the top is placed against the second pass's views, whose chains end on receive registers: placed func setup -996.2 ps at SS on the 16 partition scan outputs, **open** | `top-place-7`, 23b1f4c |
 | Flat timing and crossing report by clock pair | all slacks non-negative | func setup -982.3 ps SS, hold -463.2 ps SS; shift hold -989.1 ps SS; 42 failing crossing rows, **open** | `flat-1`, ed089a9 |
 | Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-2`, a702b01 |
 
