@@ -33,6 +33,7 @@ top-tree-2        d94b207    fia         tree         not judged  not judged  no
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 plane-place-4     23b1f4c    fia_plane   placement    +156.5      0           +11.8      not run   not run      4,022
 top-place-7       23b1f4c    fia         placement    -996.2      -7.1        +13.3      not run   not run      about 13,240
+plane-route-4     5e0bb6a    fia_plane   detail rt.   not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:

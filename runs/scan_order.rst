@@ -174,13 +174,26 @@ pass, whose chains still end on receive registers, and the false path that
 covered these outputs is gone. The miss stands in the open items until the
 partition is routed with its new chains and its views are written again.
 
-6 Not run
+6 After the tree stage
+----------------------
+
+The partition was taken on through its tree and hold stages with the new
+chains (run ``plane-route-4``, commit 5e0bb6a). The tree builder left 11 of
+the 12 latches on the same leaf net as their launching flop, and put
+``scan_lockup_core_clk_2`` on a neighbouring leaf, 1.62 um from its flop.
+The chain trace of the database after shift hold repair passed on all 4
+chains with 3 latches each. Hold repair inserted 1,464 buffers in func at
+FF, none at SS, and 4 in shift at FF, so the SerDes receive data asked for
+no hold buffer in shift.
+
+7 Not run
 ---------
 
-The partition and the top were not taken past placement, so the routed
-views, the full sign-off of either level, flat timing on routed netlists
-and the shift timing of the latches with built clock trees are still to
-come. The structure check's allowance for the latches and the removal of
+The top was not taken past placement. The partition's run was stopped in
+its first detailed-routing pass, at 60% with 2,935 violations after 23
+minutes, when the session's time ran out, so the routed views, the full sign-off of either level,
+flat timing on routed netlists and the shift timing of the latches with
+built clock trees are still to come. The structure check's allowance for the latches and the removal of
 the crossing entries were read by ``signoff validate`` only. The tree
 builder may put a latch on another leaf buffer than its launching flop.
 The flush accepts that when both clock pins trace back through buffers to
