@@ -31,7 +31,10 @@ plane-route-2     d94b207    fia_plane   routed       +34.2        0           +
 plane-route-3     a88cdb1    fia_plane   routed       +37.5        0           +0.6       0         0            4,442
 top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
+plane-place-4     23b1f4c    fia_plane   placement    +156.5      0           +11.8      not run   not run      4,022
 top-place-7       7745c30    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,428
+top-place-8       23b1f4c    fia         placement    -996.2      -7.1        +13.3      not run   not run      about 13,240
+plane-route-4     5e0bb6a    fia_plane   detail rt.   not judged  not judged  not run    not run   not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -64,6 +67,9 @@ The records are:
 - *Top floorplan, bumps and port buffers*: the bump array and its IR drop
   estimate, the strip of SerDes port buffers, and the bank pairing measured
   both ways.
+- *Scan chains ordered by clock tree*: chains that start and end on
+  ``core_clk`` with lockup latches at tree changes, their balance and
+  flush on both placed levels, and the two scan exceptions that remain.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
