@@ -19,7 +19,7 @@ set settings(trunk_partition_master) fia_plane
 set settings(trunk_source_pins)    {{u_clocking.host_divider_q* CLK}
                                     {u_clocking.u_host_mux.u_mux B1}}
 set settings(host_mux)             u_clocking.u_host_mux.u_mux
-set settings(cts_root_buffer)      BUFx12_ASAP7_75t_SL
+set settings(cts_root_buffer)      BUFx16f_ASAP7_75t_SL
 set settings(cts_buffers)          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set settings(cts_cluster_size)     30
 set settings(cts_cluster_diameter) 50
@@ -38,10 +38,10 @@ set settings(root_buffer_master)   BUFx16f_ASAP7_75t_SL
 # Clock gates hang on feed buffers under the nearest local tree, and delay
 # buffers hold back each local tree until its registers land at 340 ps,
 # the budget of the specification's section 7.4, with host_clk's there too.
-set settings(gate_max_sinks)       128
+set settings(gate_max_sinks)       64
 set settings(gate_tree_min_sinks)  8
-set settings(gate_feed_pitch)      30
-set settings(gate_feed_buffer)     BUFx12_ASAP7_75t_SL
+set settings(gate_feed_pitch)      15
+set settings(gate_feed_buffer)     BUFx16f_ASAP7_75t_SL
 set settings(delay_buffer)         BUFx12_ASAP7_75t_SL
 set settings(gate_balance)         {host_clk {340} core_clk {340 host_clk}}
 
