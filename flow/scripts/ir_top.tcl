@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
     }
 }
 set cell_mw [expr {$settings(workload_power_mw) - $macro_mw}]
+
+# analyze_power_grid adds the timer's own power of each instance, at its
+# default activity, to the figure given here. That power is taken off each
+# share, so the grid carries the workload's power once.
+set timer_mw 0.0
+set excess_mw 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[dict exists $settings(macro_power_mw) [$master getName]]} {
@@ -44,10 +50,17 @@ foreach inst [$block getInsts] {
     } else {
         set watts [expr {$cell_mw * 1e-3 * [$master getWidth] * [$master getHeight] / $cell_area}]
     }
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set timer [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    set timer_mw [expr {$timer_mw + 1e3 * $timer}]
+    if {$timer > $watts} {
+        set excess_mw [expr {$excess_mw + 1e3 * ($timer - $watts)}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {max(0.0, $watts - $timer)}]
 }
 puts [format "power %.1f mW: macros %.1f mW, standard cells %.1f mW" \
     $settings(workload_power_mw) $macro_mw $cell_mw]
+puts [format "timer power taken off: %.1f mW, %.1f mW of it above an instance's share and kept" \
+    $timer_mw $excess_mw]
 
 # ----------------------------------------------------------------------------
 # Drop
@@ -58,7 +71,8 @@ foreach net {VDD VSS} {
     set sources 0
     foreach bpin [[$block findBTerm $net] getBPins] { incr sources }
     tee -variable report [list analyze_power_grid -net $net -source_type FULL \
-        -voltage_file $build_dir/reports/ir_$net.csv]
+        -voltage_file $build_dir/reports/ir_$net.csv \
+        -enable_em -em_outfile $build_dir/reports/ir_$net.current.csv]
     regexp {Worstcase IR drop: *([0-9.e+-]+)} $report -> worst
     regexp {Average IR drop *: *([0-9.e+-]+)} $report -> average
     lappend summary [format "%-4s %3d bump pins  worst %5.1f mV (%.2f%%)  average %5.1f mV" $net $sources \
