@@ -23,11 +23,14 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.0
+# At an offset of 2.0 an M5 strap lands on the ends of the short rows
+# between bank pairs, loses its vias there and leaves those rows floating.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 2.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 43.2 -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 43.2 -offset 8.0
+# M8 and M9 straps of 1 um or wider need 1 um to their neighbours.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 7.2  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 7.2  -offset 2.0
 
 # The default via arrays break the cut spacing rules between M6 and M7 and
 # between M8 and M9, so both get a wider cut pitch.
@@ -45,10 +48,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells $settings(block_masters) -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# The SRAMs' M4 pins meet the M5 straps above them.
+# Each SRAM has M5 straps of its own, 1 um inside its outline, so that none
+# lies on the signal pins along its pin edge. The grid's halo is half the
+# placement halo, so the core's M5 straps still reach the rows beside it.
 define_pdn_grid -name srams -macro -cells $settings(sram_masters) -voltage_domains CORE \
-    -halo [lrepeat 4 $settings(macro_halo)]
+    -halo [lrepeat 4 [expr {$settings(macro_halo) / 2}]]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
@@ -136,6 +143,55 @@ foreach row_index $bump_rows {
 }
 puts [format "bump pins: %d VDD and %d VSS, %d columns by %d rows at %.1f um" $bumps(VDD) $bumps(VSS) \
     [llength $bump_columns] [llength $bump_rows] [ord::dbu_to_microns [expr {$step * $strap_pitch}]]]
+
+# ----------------------------------------------------------------------------
+# Macro signal pins
+# ----------------------------------------------------------------------------
+# A supply wire on a macro's signal pin, or on the layer just above it,
+# takes the pin's access from the router.
+set supply_boxes {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] < 3} { continue }
+            lappend supply_boxes [list [[$box getTechLayer] getRoutingLevel] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set pins_checked 0
+set pins_covered {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set outline [$inst getBBox]
+    set nearby {}
+    foreach box $supply_boxes {
+        lassign $box level x0 y0 x1 y1
+        if {$x1 >= [$outline xMin] && $x0 <= [$outline xMax] &&
+            $y1 >= [$outline yMin] && $y0 <= [$outline yMax]} {
+            lappend nearby $box
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} { continue }
+        set pin [$iterm getBBox]
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set pin_level [[$shape getTechLayer] getRoutingLevel]
+        incr pins_checked
+        foreach box $nearby {
+            lassign $box level x0 y0 x1 y1
+            if {$level != $pin_level && $level != $pin_level + 1} { continue }
+            if {$x1 > [$pin xMin] && $x0 < [$pin xMax] && $y1 > [$pin yMin] && $y0 < [$pin yMax]} {
+                lappend pins_covered "[$inst getName]/[[$iterm getMTerm] getName]"
+                break
+            }
+        }
+    }
+}
+if {[llength $pins_covered]} {
+    error "[llength $pins_covered] macro signal pins under supply wires: [lrange [lsort -unique $pins_covered] 0 9]"
+}
+puts "macro signal pins clear of the supply wires: $pins_checked"
 
 # Cells are not on their rows yet, so only the grid itself is checked here.
 # Placement checks the cells' connections.
