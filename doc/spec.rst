@@ -1391,48 +1391,79 @@ partitions are 7.992 um, within the 10 um allowed.
 --------------------------
 
 The M8 and M9 mesh is fed from bump points over the whole die. It reaches the
-partitions' M6 straps, and the SRAMs' M4 power pins through a grid of M5 and
-M6 straps over each macro. The static IR-drop limit of 3% a rail is shared
-between the levels because their drops add: 2% at the top and 1% inside a
-partition, which is 14 mV and 7 mV at 0.7 V. The analysis assumes 3 mW for
-each 64x256 SRAM and 4 mW for each 256x128 SRAM, 56 mW for the 16 SRAMs. The
-standard cells' power is taken from the workload run's activity once it
-exists.
+partitions' M6 straps through the M7 straps over them, and the SRAMs' M4 power
+pins through M5 straps of each SRAM's own. The static IR-drop limit of 3% a
+rail is shared between the levels because their drops add: 2% at the top and
+1% inside a partition, which is 14 mV and 7 mV at 0.7 V. The analysis assumes
+3 mW for each 64x256 SRAM and 4 mW for each 256x128 SRAM, 56 mW for the 16
+SRAMs. The standard cells' power is taken from the workload run's activity
+once it exists.
 
 The package feeds each rail through a regular array of bumps over the whole
 die, with VDD and VSS alternating along rows and columns. Each bump is an M9
-pin of 1.6 x 10.8 um, the width of an M9 strap by the footprint of a bump's
+pin of 2.0 x 10.8 um, the width of an M9 strap by the footprint of a bump's
 landing, centred where an M9 strap crosses an M8 strap of the same net, so
-that current enters both mesh layers at once. The pitch is derived from the
-top's 14 mV at the workload power of the last sign-off run, 157.6 mW. That
-figure already holds the SRAMs' 56 mW, which sign-off adds to each
-instance, and the partitions' 26.5 mW (6.63 mW each from the partition's
-own run), so nothing is added to it. Each bump feeds a disc of the area
-2p\ :sup:`2`, since every second site on a row is the other rail, and the
-drop from a bump of equivalent radius r\ :sub:`0` to the edge of a disc of
-radius R in a mesh of sheet resistance R\ :sub:`s` is
-(J R\ :sub:`s` / 2) (R\ :sup:`2` ln(R / r\ :sub:`0`) - R\ :sup:`2` / 2)::
+that current enters both mesh layers at once. The bump pitch is 43.2 um, six
+strap pitches, which gives 60 bumps, 30 a rail, in 10 columns and 6 rows,
+each carrying 7.5 mA. The workload power of the last sign-off run, 157.6 mW,
+already holds the SRAMs' 56 mW and the partitions' 26.5 mW (6.63 mW each from
+the partition's own run), so nothing is added to it.
 
-    current a rail      157.6 mW / 0.7 V                          = 225 mA
-    current density J   225 mA / 114,500 um2                      = 1.97 uA/um2
-    M9, north-south     0.356 ohm/sq x 43.2 / 1.6                 = 9.61 ohm/sq
-    M8, east-west       0.336 ohm/sq x 43.2 / 1.6                 = 9.07 ohm/sq
-    with M5 to M7       north-south 5.24, east-west 5.54 ohm/sq   Rs = 5.39 ohm/sq
-    pad radius r0       (1.6 + 10.8) / 4                          = 3.1 um
-    disc for 14 mV      R                                        <= 36.6 um
-    pitch               p = R (pi / 2)^1/2                       <= 45.9 um
+The grid is given in the following table. Width and pitch are those of one
+net's straps, and the VDD and VSS straps of a layer stand side by side.
 
-M8 and M9 take the extraction rules' 8.4e-3 and 8.9e-3 kohm/um at their
-0.04 um minimum width. M7, M6 and M5 straps (0.544 um every 21.6 um, 0.288
-and 0.12 um every 10.8 um) carry current in parallel with them. A rail's
-M8 and M9 straps stand 43.2 um apart, so the bump pitch is 43.2 um, the
-largest below 45.9 um that puts every bump on a crossing. At that pitch the
-array has 60 bumps, 30 a rail, in 10 columns and 6 rows from (12.32, 12.32)
-to (403.12, 230.32) um, each carrying 7.5 mA, and the model gives 12.0 mV
-(1.7%) across the mesh. The model leaves out the drop below M5 and the
-current that the SRAMs and the partitions draw at their own pins. The
-estimate on the placed database is given in the run record *Top floorplan,
-bumps and port buffers*.
+=======  ==============  ==========  ==========  ===============  ==============================
+Layer    Direction       Width, um   Pitch, um   Tracks taken     Connects to
+=======  ==============  ==========  ==========  ===============  ==============================
+M1, M2   rails           0.018       0.54        none             M5 by stacked vias
+M5       north-south     0.216       5.4         14 of 113, 12%   rails, M6
+M5       over each SRAM  0.12        5.4         10 of 113, 8.9%  SRAM M4 pins, M6
+M6       east-west       0.288       10.8        14 of 169, 8.3%  M7, cut pitch 0.078 um
+M7       north-south     0.544       21.6        22 of 338, 6.5%  partition M6 pins, M8
+M8       east-west       2.0         7.2         power only       M9, cut pitch 0.114 um
+M9       north-south     2.0         7.2         power only       bump pins
+=======  ==============  ==========  ==========  ===============  ==============================
+
+A strap takes the tracks that it covers and those within the 0.072 um that
+wide wires need on M5 to M7. The clock trunk's double-width, double-spacing
+wires and the signal routes keep 91.7% of M6 and 93.5% of M7. M8 and M9
+straps of 1 um or wider need 1 um to the next strap. The SRAMs' straps stand
+1 um inside each outline, so that no supply wire lies over the signal pins on
+one long edge. The grid stage stops if a supply wire lies over a macro signal
+pin, on the pin's layer or the one above it.
+
+Each strap collects the current of the area between it and the next strap of
+its net and carries it to the straps above, which cross it every L. A strap
+of r ohm/um that carries J p per um, fed at both ends, drops J p r L\ :sup:`2`
+/ 8. The standard cells draw J = 2.47 uA/um\ :sup:`2` where they stand
+(75.1 mW at 0.7 V over the 43,400 um\ :sup:`2` of the top's free core). The
+mesh is taken as a sheet around each bump, with the die's 1.97 uA/um\ :sup:`2`
+(225 mA over 114,500 um\ :sup:`2`). A bump of equivalent radius r\ :sub:`0`
+feeds a disc of radius R = p (2 / pi)\ :sup:`1/2`, whose edge lies
+(J R\ :sub:`s` / 2) (R\ :sup:`2` ln(R / r\ :sub:`0`) - R\ :sup:`2` / 2)
+below it::
+
+    rails     M1 and M2, 27.9 ohm/um, J x 0.54 um, L = 5.4 um     0.14 mV
+    M5        0.216 um, 2.14 ohm/um, J x 5.4 um, L = 10.8 um      0.42 mV
+    M6        0.288 um, 1.32 ohm/um, J x 10.8 um, L = 21.6 um     2.05 mV
+    M7        0.544 um, 0.74 ohm/um, J x 21.6 um, L = 7.2 um      0.26 mV
+    M9        0.356 ohm/sq x 7.2 / 2.0 = 1.28 ohm/sq, north-south
+    M8        0.336 ohm/sq x 7.2 / 2.0 = 1.21 ohm/sq, east-west
+    sheet     with M5 to M7: 1.08 and 1.11 ohm/sq              Rs = 1.10 ohm/sq
+    bump      r0 = (2.0 + 10.8) / 4 = 3.2 um, R = 34.5 um         2.41 mV
+    total                                                        5.3 mV
+
+The first grid, with M8 and M9 straps of 1.6 um every 43.2 um and M5 straps of
+0.12 um every 10.8 um, gives 25.3 mV by the same model, most of it in the
+mesh (12.0 mV at Rs = 5.39 ohm/sq) and in M7 straps fed only every 43.2 um
+(9.2 mV). The M8 and M9 pitch was therefore cut to 7.2 um, so that M7 carries
+current only a few microns, and the M8 and M9 straps were widened to the
+layers' 2.0 um maximum. M6 and M7 keep their width and pitch, and M5 takes
+the finer pitch instead. The model leaves out the vias, the clustering of
+cells and the rows beside macros, where the estimate on the placed database
+finds its worst cells. That estimate gives 10.8 mV (1.54%) on VDD and 9.6 mV
+(1.37%) on VSS, against the top's 14 mV (run record *Top floorplan, bumps
+and port buffers*).
 
 9 Test
 ======
