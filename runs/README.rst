@@ -32,6 +32,7 @@ plane-route-3     a88cdb1    fia_plane   routed       +37.5        0           +
 top-tree-2        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-tree-3        d94b207    fia         tree         not judged  not judged  not run    not run   not run      not recorded
 top-place-7       7745c30    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,428
+top-place-8       07e3c9e    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,426
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -61,9 +62,9 @@ The records are:
 - *Partition, second pass*: the faults behind the partition's hold misses,
   the divided and bypassed trees, hold repair on global routes, and the
   runs to its first SIGNOFF PASS.
-- *Top floorplan, bumps and port buffers*: the bump array and its IR drop
-  estimate, the strip of SerDes port buffers, and the bank pairing measured
-  both ways.
+- *Top floorplan, bumps and port buffers*: the bump array, the power grid
+  and its IR drop estimate by layer, the strip of SerDes port buffers, and
+  the bank pairing measured both ways.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -150,4 +151,6 @@ picture ``fia_plane_route.png`` is the routed partition of
 placed in the new die around the routed partition, for run ``top-tree-3``.
 ``top-place-7`` is timed with scan enable held low, as placement repairs
 it. Its worst endpoint is ``scan_out[15]``, and the previous placement
-measured the same way gave -996.2 ps.
+measured the same way gave -996.2 ps. ``top-place-8`` is the same netlist
+and floorplan with the new power grid, timed the same way, and its area is
+the design area's change from ``top-place-7``.

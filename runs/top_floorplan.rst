@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_floorplan.rst : bump array, port buffer strip and bank pairing
+.. top_floorplan.rst : bump array, power grid, port buffers and bank pairing
 .. ============================================================================
 
 Top floorplan, bumps and port buffers
@@ -199,7 +199,136 @@ the partition's scan output. With scan enable free the worst is the
 them, the band's cells around the banks, and the port buffers in one or
 two rows along the strip and the north edge.
 
-5 Not run
+5 Power grid
+------------
+
+The grid was studied on the placed database of ``top-place-7``. The
+estimate wrote each net's segment currents (``analyze_power_grid
+-enable_em``) and the grid's resistor network (``write_pg_spice``). Each
+segment's drop is its current times its resistance, and a node's drop is
+the least sum of segment drops on any path from a bump, which is exact
+because following the current upstream from a node reaches a bump with
+every step in one direction. The worst path was split by layer group, and
+the loss (I\ :sup:`2` R) of each group divided by the total current gives
+its share of the current-weighted average drop. This reproduced the
+estimate's worst VDD node to 0.01 mV.
+
+Two faults came first. The estimate drew 360.6 mA on VDD where its 157.6 mW
+makes 225 mA. ``analyze_power_grid`` adds the timer's own power of each
+instance (94.8 mW at default activity) to the figure that
+``set_pdnsim_inst_power`` gives, so the estimate carried 252.4 mW. That
+raised it by a factor of 1.475 (7.17% against 4.86% on ``top-place-7``),
+which is its ratio to sign-off: 6.27% divided by 1.475 is 4.25%, where
+sign-off measured 4.28% on the routed top of that run.
+``ir_top.tcl`` now takes the timer's figure off each instance's share. Where
+the timer's figure exceeds the share (10.6 mW in all) it is kept, so the
+estimate carries 168.2 mW and reads slightly high. The second fault is that
+an M5 strap lay over the pins of ``u_reseq.u_bank1_ram1``. The new check in
+``pdn_top.tcl``, run on a scratch copy of the old ``3_pdn.odb``, stopped
+with::
+
+    267 macro signal pins under supply wires: {u_reseq.u_bank1_ram1.u_ram/addr_in[0]} ...
+
+On the old grid the worst VDD path (50.2 mV, host logic at (184.1, 250.8)
+um) lost 23.9 mV in M8, M9 and V8, 19.3 mV in M6, M7 and V5 to V7, 5.7 mV
+in M3 to M5 with V2 to V4, and 1.4 mV in the rails. The M7 straps were fed
+by M8 only every 43.2 um, and the M8 segments beside the bumps carried up
+to 9.9 mA. The trial grids, rebuilt with ``pdngen`` on the placed database,
+are given in the following table (VDD, the estimate as it was, with the
+timer's power added).
+
+==================================================================  =========
+Grid (change from the line above unless stated)                     VDD
+==================================================================  =========
+as built                                                            7.17%
+M8 and M9 1.6 um every 10.8 um, 1 um apart                          3.50%
+the same with M7 every 10.8 um and M8 and M9 2.0 um wide            3.10%
+M7 every 21.6 um, M8 and M9 2.0 um, M5 0.216 um every 10.8 um       2.84%
+M5 0.12 um every 5.4 um                                             2.64%
+M5 0.216 um every 5.4 um                                            2.29%
+M5 0.12 um, M8 and M9 every 7.2 um                                  2.40%
+SRAM M5 straps of their own, grid halo 2 um                         2.53%
+M6 0.416 um wide (rows at the north edge lost their M6 strap)       2.99%
+M6 0.288 um again, SRAM grid halo 1 um                              2.43%
+**M5 0.216 um (chosen)**                                            **2.09%**
+==================================================================  =========
+
+M5 every 5.4 um at an offset of 2.0 um put straps on the ends of the short
+rows between bank pairs, where ``pdngen`` removed the vias (PDN-0195) and
+the estimate stopped on floating rows (PSM-0069). Of the offsets tried,
+0.5, 1.5, 2.5 and 3.5 um left every via, and 2.5 um was taken. The SRAMs'
+own straps cut the core's M5 straps over them and within the grid's halo,
+so with a halo of 2 um the first row beside an SRAM was fed from the side
+and became the worst cell (17.7 mV). A halo of 1 um lets the core straps
+reach that row. The chosen grid read 2.03% on VSS in the same trial.
+
+The chosen grid was built by the flow's own scripts (``pdn_top.tcl``,
+``scan.tcl``, ``place.tcl`` and ``ports_top.tcl``) from the cached floorplan,
+as run ``top-place-8``. The grid stage reports::
+
+    bump pins: 30 VDD and 30 VSS, 10 columns by 6 rows at 43.2 um
+    macro signal pins clear of the supply wires: 9516
+    [INFO PSM-0040] All shapes on net VDD are connected.
+
+``ir_top.tcl`` on the placed database gives::
+
+    timer power taken off: 98.3 mW, 12.7 mW of it above an instance's share and kept
+    VDD   30 bump pins  worst  10.8 mV (1.54%)  average   5.2 mV
+    VSS   30 bump pins  worst   9.6 mV (1.37%)  average   5.1 mV
+
+The estimate is given before and after in the following table. The old
+method adds the timer's power and is divided by its ratio to sign-off (1.465
+on VDD and 1.512 on VSS). The new one carries each share once and needs no
+ratio, as shown above.
+
+==========================================  ===========  ===========
+Estimate                                    VDD          VSS
+==========================================  ===========  ===========
+old method, old grid (top-place-7)          7.17%        7.46%
+the same divided by its ratio               4.89%        4.93%
+power once, old grid (top-place-7)          4.86%        5.06%
+old method, new grid (top-place-8)          2.24%        2.20%
+the same divided by its ratio               1.53%        1.46%
+**power once, new grid (top-place-8)**      **1.54%**    **1.37%**
+==========================================  ===========  ===========
+
+The VDD drop of each layer group, with power once, is given in the
+following table: on the worst path from a bump, and as the group's share of
+the current-weighted average drop.
+
+======================  =================  =================  ==============  ==============
+Layers                  worst path, old    worst path, new    average, old    average, new
+======================  =================  =================  ==============  ==============
+M8, M9, V8              13.0 mV            3.6 mV             8.1 mV          3.3 mV
+M6, M7, V5 to V7        16.1 mV            2.8 mV             9.0 mV          2.5 mV
+M3 to M5, V2 to V4      3.7 mV             1.6 mV             2.1 mV          0.8 mV
+M1, M2, V1              1.2 mV             2.7 mV             0.5 mV          0.2 mV
+total                   34.0 mV            10.8 mV            19.7 mV         6.8 mV
+======================  =================  =================  ==============  ==============
+
+The worst VDD cell now stands at (294.1, 217.3) um, in the first row above
+bank pair 3, and the rails carry the largest share of its path. The grid
+takes 14 of 169 M6 tracks (8.3%) and 22 of 338 M7 tracks (6.5%) as before,
+and 14 of 113 M5 tracks (12%) against 10 of 225 (4.4%). ``pdngen`` removed 24
+M4 to M5 via arrays on the top VDD pin row (y = 140.224 um) of the east
+queues' lower SRAMs, where the upper SRAM's grid meets it. Every SRAM keeps
+its other pin rows, and the grid is connected.
+
+The placement gates passed placement, macros, supplies and the power grid.
+The constraint gate failed in ``func`` on the same 8 partition reset pins as
+on ``top-place-7``, which the grid does not touch. Run on its own, the
+``shift`` mode listed 21 unconstrained endpoints (those 8 and reset flops in
+``u_clocking``). ``make`` stops at ``func``, so ``shift`` had not been seen
+before. Timing with ``scan_en`` held low is unchanged (WNS -1,118.7 ps, TNS
+-8.31 ns, hold +13.3 ps).
+
+The stages ran outside ``make``, because the top's synthesis stamp is older
+than the RTL commit that holds ``serdes_tx_data`` at zero in reset, and
+``make`` would have synthesized the top again and then rebuilt the
+partition's views. ``top-place-8`` is therefore the netlist of
+``top-place-7`` with the new grid.
+
+6 Not run
 ---------
 
 - Clock tree, routing and sign-off. The IR figures are estimates before
@@ -210,3 +339,12 @@ two rows along the strip and the north edge.
   and the top's closure settings list no forwarded clock port, so how the
   top's tree builder treats the ``serdesN_tx_clk`` buffers is unchecked.
 - Hold repair in the strip. The strip's free rows are kept for it.
+- Sign-off's ``ir`` check on the new grid, and the rule deck on its straps
+  (M5 at 0.216 um, M8 and M9 at 2.0 um and 1 um apart). Both wait for a
+  routed top.
+- Global routing with M5 at 12% of its tracks. Its effect on the
+  congestion around the banks is unchecked.
+- The layer study on VSS, and the ratio of the new estimate to sign-off on
+  any database but the one of ``top-signoff-1``.
+- The scripts of the layer study, which were scratch copies outside the
+  repository.
