@@ -312,7 +312,9 @@ takes 14 of 169 M6 tracks (8.3%) and 22 of 338 M7 tracks (6.5%) as before,
 and 14 of 113 M5 tracks (12%) against 10 of 225 (4.4%). ``pdngen`` removed 24
 M4 to M5 via arrays on the top VDD pin row (y = 140.224 um) of the east
 queues' lower SRAMs, where the upper SRAM's grid meets it. Every SRAM keeps
-its other pin rows, and the grid is connected.
+its other pin rows, and the grid is connected. The partitions still join the
+grid where the M7 straps cross their M6 pins, about 70 via arrays a net for
+9.5 mA, and the partitions' supply stands 5.3 to 7.4 mV down on VDD.
 
 The placement gates passed placement, macros, supplies and the power grid.
 The constraint gate failed in ``func`` on the same 8 partition reset pins as
