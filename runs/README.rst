@@ -35,6 +35,7 @@ plane-place-4     23b1f4c    fia_plane   placement    +156.5      0           +1
 top-place-7       7745c30    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,428
 top-place-8       23b1f4c    fia         placement    -996.2      -7.1        +13.3      not run   not run      about 13,240
 plane-route-4     5e0bb6a    fia_plane   detail rt.   not judged  not judged  not run    not run   not run      not recorded
+top-place-9       07e3c9e    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,426
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -70,6 +71,9 @@ The records are:
 - *Scan chains ordered by clock tree*: chains that start and end on
   ``core_clk`` with lockup latches at tree changes, their balance and
   flush on both placed levels, and the two scan exceptions that remain.
+- *Top floorplan, bumps and port buffers*: the bump array, the power grid
+  and its IR drop estimate by layer, the strip of SerDes port buffers, and
+  the bank pairing measured both ways.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -156,7 +160,9 @@ picture ``fia_plane_route.png`` is the routed partition of
 placed in the new die around the routed partition, for run ``top-tree-3``.
 ``top-place-7`` is timed with scan enable held low, as placement repairs
 it. Its worst endpoint is ``scan_out[15]``, and the previous placement
-measured the same way gave -996.2 ps.
+measured the same way gave -996.2 ps. ``top-place-9`` is the same netlist
+and floorplan with the new power grid, timed the same way, and its area is
+the design area's change from ``top-place-7``.
 
 The function runs of the record *Testbench and mutation check under
 sign-off*, section *Plane reset, random starts and pair-state timing*, are
