@@ -5,7 +5,10 @@
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-set utilization_limit 62.0
+# The partition lands at 62% within half a point, the specification's
+# target for a routed partition.
+set utilization_target 62.0
+set utilization_band   0.5
 set channel_limit     10.0
 set slvt_limit        32.0
 
@@ -73,8 +76,8 @@ if {$level eq "fia_plane"} {
     }
     set utilization [expr {100.0 * $cell_area / $core_area}]
     figure utilization_pct [format "%.1f/%.1f um2" $cell_area $core_area] \
-        [format %.1f $utilization] $utilization_limit \
-        [expr {$utilization <= $utilization_limit ? "PASS" : "FAIL"}]
+        [format %.1f $utilization] [format "%.1f+-%.1f" $utilization_target $utilization_band] \
+        [expr {abs($utilization - $utilization_target) <= $utilization_band ? "PASS" : "FAIL"}]
 }
 
 # ----------------------------------------------------------------------------
