@@ -447,8 +447,10 @@ Reset                   Seen at the ports
 ======================  ===============================================================
 ``rst_n``               ``host_in_ready``, ``host_out_valid`` and ``host_credit_valid``
                         low until two ``host_clk`` cycles after the first ``sync_in``
-                        pulse that follows the release; ``serdesN_tx_data`` zero until
-                        the link logic leaves reset, then whole frames of idle cells,
+                        pulse that follows the release; ``serdesN_tx_data`` zero from
+                        the moment ``rst_n`` falls, without waiting for a
+                        ``serdesN_tx_clk`` rise, and until the link logic leaves
+                        reset, then whole frames of idle cells,
                         the first non-zero word a frame marker; restart requests to
                         every peer 2,048 cycles after the release (section 8.4)
 ``serdesN_rx_rst_n``    plane N loses lock, drops a partial cell, relocks at the
