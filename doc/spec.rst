@@ -1090,7 +1090,9 @@ as ``serdesN_tx_clk``, while the partition's view gives those ports as arcs
 from ``core_clk``. The top's SDC therefore times ``core_clk`` to
 ``serdesN_tx_clk`` over four periods for setup and keeps the launching edge
 for hold. The bench asserts that ``serdesN_tx_data`` changes only in a
-cycle where ``serdesN_tx_clk`` rises. The ``core_clk`` side never
+cycle where ``serdesN_tx_clk`` rises, or as ``rst_n`` falls, which holds the
+port at zero through an asynchronous path that the multicycle path does not
+cover. The ``core_clk`` side never
 writes an egress entry on a ``core_clk`` edge that is also a ``host_clk``
 edge, so the host side never samples an entry in the cycle it is written.
 
