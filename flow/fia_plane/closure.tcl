@@ -26,9 +26,10 @@ set settings(clock_source_pins)    {{u_link_divider.phase* CLK}
                                     {u_rx_clock_mux.u_mux B1}}
 set settings(forwarded_clock_ports) {serdes_tx_clk}
 
-# The link divider is clocked at the partition's clock pin, ahead of the
-# first buffer, so the divided clock's registers land with core_clk's.
-set settings(root_clock_pins)      {{u_link_divider.phase* CLK}}
+# The link divider's count flops run from the root buffer beside the
+# clock pin. On the pin's own net they were registers with no tree between,
+# which sign-off's clock check fails.
+set settings(root_clock_pins)      {}
 set settings(divider_anchor)       core_clk
 
 # Clock gates hang on feed buffers, one for the gates in each 20 um
@@ -51,6 +52,8 @@ set settings(setup_margin)        10
 set settings(hold_margin)         3
 set settings(hold_buffer_percent) 40
 set settings(routed_hold_margin)  5
+set settings(port_hold_margin)    12
+set settings(port_hold_cell)      HB1xp67_ASAP7_75t_R
 set settings(hold_cells)          {*/HB*xp67_ASAP7_75t_*}
 set settings(route_adjustment)    0.25
 
