@@ -1124,18 +1124,21 @@ meet. Insertion is counted from the ``core_clk`` port of the top, and every
 figure in this section is at the slow corner, with late arrivals and
 placement estimates, unless stated otherwise.
 
-The top's ``core_clk`` is distributed by a scripted trunk of BUFx16f cells
-(SLVT) on M6 and M7 with a rule of double width and double spacing:
+The top's ``core_clk`` is distributed by a scripted trunk of BUFx16f and
+BUFx24 cells (SLVT) on M6 and M7 with a rule of double width and double
+spacing, estimated before routing with the resistance of double-width M7:
 
-- a first buffer beside the ``core_clk`` pin, which also clocks the host
+- a first buffer beside the ``core_clk`` pin, whose net reaches the centre
+  buffer, the partition branch and a small buffer that clocks the host
   divider;
-- a centre buffer in the middle of the band, which splits into the
-  partition branch and the band's H-tree;
-- the partition branch: one buffer above the middle of the four partition
-  clock pins and one above each pair, whose net runs along the gap between
-  the partitions and the band to both pins of its pair;
-- the band's H-tree: halves, quarters and column pairs down to 16 leaves,
-  four columns by four rows, each in the middle of its sixteenth of the band.
+- a centre buffer in the middle of the band, at the head of the band's
+  H-tree;
+- the partition branch: a descent buffer beside the centre buffer, one
+  above the middle of the four partition clock pins, one above each pair,
+  whose net runs along the gap between the partitions and the band, and
+  one beside each pin;
+- the band's H-tree: halves and quarters down to 8 leaves, four columns
+  by two rows, each in the middle of its eighth of the band.
 
 Every leaf of the H-tree has the same path, so the leaves land together by
 construction, and so do the four partition pins. Below each band leaf the
@@ -1151,49 +1154,65 @@ leaf, so that in ``shift`` the host registers land near the others.
 
 The partition's own distribution follows the same rules. Its root buffer
 stands beside its clock pin and is fixed there, the link divider's count
-flop is clocked from the pin itself and drives its mux through one inverter,
-and the mux drives one root buffer beside it. Flop, inverter, mux and root
-buffer are fixed before the tree builder runs, so the mux is not moved.
+flops are clocked from that root buffer, the count flop drives its mux
+through one inverter, and the mux drives one root buffer beside it. Flop,
+inverter, mux and root buffers are fixed before the tree builder runs, so
+the mux is not moved. Clock cells are SLVT at both levels, and a gate of
+more than 128 registers in the partition (64 at the top) is split into
+copies with the same enables, one beside each part of its registers.
 
 The segment budgets are given in the following table. The farthest
-partition pin lies 378 um of wire from the port, so no trunk reaches it in
-less than about 130 ps, and the partition's inner insertion then sets how
-late its registers land. The top's registers are held back to meet them.
+partition pin lies 378 um of wire from the port. With BUFx16f and BUFx24
+stages on double-width M7 no trunk reaches it in much less than 165 ps, and
+the partition's inner insertion then sets how late its registers land. The
+top's registers are held back to meet them, up to their own limit.
 
 ===================================  ==========  ===============================================
 Segment                              Budget, ps  Basis
 ===================================  ==========  ===============================================
-port to trunk's first buffer output  50          host divider clocked here
-port to partition pins               150         four buffers and 378 um of double-width wire
-partition pin to partition           250         root buffer, delay chain, gates and local trees;
-registers (``core_clk``)                         set by the slowest gated tree
-partition pin to ``link_clk``        250         pin, count flop, inverter, mux, root buffer and
-registers                                        two tree levels
-port to top registers                340         leaf at about 170, local tree, held back to 340
-port to host registers               340         first buffer, divided path of about 110 ps,
-                                                 host tree, held back with ``core_clk``
+port to trunk's first buffer output  30          BUFx24 beside the pin
+port to host divider clock pin       50          a BUFx4 on the first buffer's net
+port to partition pins               165         first, descent, partition, pair and pin
+                                                 buffers over 378 um, all four equal
+partition pin to partition           250         root buffer, delay chain, feeds, gates and
+registers (``core_clk``)                         local trees; set by the slowest gated tree
+partition pin to ``link_clk``        250         root buffer, count flop, inverter, mux, root
+registers                                        buffer and two tree levels
+port to band leaves                  160         first, centre, half, quarter and leaf buffers
+port to top registers                340         leaf, root, delay chain, feeds, gates and
+                                                 local trees, held back to 340
+port to host registers               340         divided path of about 110 ps and the host
+                                                 tree, held back with ``core_clk``
 SRAM clock pins                      280         60 ps ahead of their registers
 ===================================  ==========  ===============================================
 
-Partition registers then land near 150 + 250 = 400 ps, 60 ps after the
+Partition registers then land near 165 + 250 = 415 ps, 75 ps after the
 top's registers at 340 ps, against 100 ps through the hierarchy and 600 ps
-of partition insertion. The top's registers keep 10 ps below their limit of
-350 ps. At the typical and fast corners every segment shortens by about a
-quarter and a half, so the skews shrink with them.
+of partition insertion, and the top's registers keep 10 ps below their
+limit of 350 ps. At the typical and fast corners every segment shortens by
+about a quarter and a half, so the skews shrink with them. The margin is
+thin at the slow corner: the spread of the top's registers about their
+mean (30 ps either side at the tree stage) must stay inside the 10 ps
+below 350 ps for the latest of them, which it does not yet do (see the
+measured figures below).
 
-The measured figures are given in the following table (the partition from
-its tree stage, run *Partition, third pass*; the top from its tree stage,
-run *Top trunk*).
+The measured figures at the tree stage are given in the following table
+(the partition from run ``plane-route-6``, the top from run
+``top-trunk-2``, both at the slow corner on placement estimates).
 
-================  ==============================  ==============================  ====================================
-Clock             Top registers                   Partition registers             Skew
-================  ==============================  ==============================  ====================================
-``core_clk``      at most 350 ps, plan 340 ps     at most 600 ps, plan 400 ps     80 ps in a level, 100 ps top to
-                                                                                  partition, plan 60 ps
-``host_clk``      at most 420 ps, plan 340 ps                                     80 ps against ``core_clk``, plan 0
-``link_clk``                                      at most 700 ps, plan 390 ps     80 ps against ``core_clk``, plan 10
-SRAM clock pins   plan 280 ps                                                     60 ps early, on purpose
-================  ==============================  ==============================  ====================================
+======================================  ===========  ==============================================
+Figure                                  Measured     Note
+======================================  ===========  ==============================================
+partition pins                          164.6-164.9  four pins within 0.3 ps
+band leaves (16-leaf tree)              180-189
+top ``core_clk`` registers              349 mean     10% at 335 or less, 90% at 367 or less, latest
+                                                     385, against 350 (the 8-leaf tree is to take
+                                                     25 ps off)
+top ``host_clk`` registers              332 mean
+partition ``core_clk`` registers        251 mean     below the partition pin
+partition ``link_clk`` registers        238 mean     below the partition pin
+partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
+======================================  ===========  ==============================================
 
 The SRAM model needs 50 ps of hold, which the early clock covers without a
 hold buffer on the 3,216 SRAM inputs (design review, row R12). The write
