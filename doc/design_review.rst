@@ -158,3 +158,42 @@ S6     high      Four planes in step write bank 0, keeping     Four release buff
                  about one cell in five miss its ``host_clk``
                  period.
 =====  ========  ============================================  ============================================  ============================================
+
+2 Review of the clock, floorplan and scan changes
+=================================================
+
+After the first full pass the plan's clock distribution, floorplan, power
+feed and scan ordering were changed, and the changes were read the same
+way by one reader who had no part in them. The faults are given in the
+following table.
+
+=====  ========  ============================================  ============================================  ============================================
+No.    Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================================
+C1     high      Partition registers sat 290 ps below the      Partition tree rebuilt (section 7.4): gates   Tree stage of ``plane-route-5``:
+                 pin, and the trunk reaches the farthest       off the tree builder, split above 128         ``core_clk`` 251, ``link_clk`` 238,
+                 partition pin (378 um) in at least 165 ps,    registers and balanced by feed buffers on a   ``rx_clk`` 224 ps below the pin (289, 321,
+                 so partition registers land near 455 ps       delay chain; root buffers and divider fixed   275 before). Top tree stage ``top-trunk-2``:
+                 against the top's 350 ps, 105 ps apart.       beside their drivers; SLVT clock cells. Top   the four pins at 164.6 to 164.9 ps. Flat
+                                                               trunk scripted to equal pin arrivals.         skew and insertion scripts: not run, the
+                                                                                                             top is not routed around the new partition.
+C2     high      The host divider on a 100 ps tap, its flop    Host divider, inverter and mux fixed beside   ``top-trunk-2``: ``host_clk`` registers at
+                 and mux (about 170 ps) and a 170 ps tree put  the ``core_clk`` pin, clocked by a BUFx4 on   332 ps mean, ``core_clk``'s at 349 ps. Flat
+                 ``host_clk`` registers at 440 ps, 120 ps      the trunk's first buffer, SLVT cells; host    scripts: not run (top not routed).
+                 after ``core_clk``'s.                         tree held back with ``core_clk`` to 340 ps.
+C3     medium    The flow stripped the double-width rule from  Trunk nets carry rule ``clock_trunk``, which  ``top-trunk-2``: pins within 0.3 ps on
+                 clock nets before global routing, and         global routing keeps; clock wires estimated   estimates. Tree-stage against routed
+                 estimates used a generic clock RC, so the     with double-width M7 resistance; pins         arrivals: not run (top not routed).
+                 partition pins drifted 24 to 31 ps apart      balanced by construction, so an estimate
+                 after routing.                                error moves all four alike.
+C4     medium    In ``shift`` the SerDes receive data had a    Written exception in the shift SDCs: the      Scan record: the covered path is untimed
+                 0 ps minimum delay against the receive        ``serdes_rx_data`` ports are not timed into   and the register's scan input stays timed
+                 registers' unconditional D hold arc: about    the receive registers' D pins.                (placed partition). ``plane-route-5``:
+                 -300 ps on 1,024 bits.                                                                      shift hold repair added 1 um2 in all. Flat
+                                                                                                             shift timing at FF: not run.
+C5     medium    A lockup latch on a receive tree drives the   Written exception in ``func``: paths from     Scan record: bounded to one period with
+                 scan input of a ``core_clk`` flop, and no     the receive-tree latches into ``core_clk``    hold cut, 96.7 ps used at SS; without it
+                 exception covered its unconditional hold      scan inputs keep a one-period bound and lose  setup fails by 163 ps. Flush of both placed
+                 arc: -16 ps at FF, -120 ps at SS.             hold, since scan enable is held low.          levels passes.
+=====  ========  ============================================  ============================================  ============================================
+
