@@ -132,10 +132,10 @@ module fia_tb;
     fia_tb_link_out #(.PLANE(2)) u_rx2 (.rx_clk(serdes2_rx_clk), .rx_data(serdes2_rx_data), .rx_rst_n(serdes2_rx_rst_n));
     fia_tb_link_out #(.PLANE(3)) u_rx3 (.rx_clk(serdes3_rx_clk), .rx_data(serdes3_rx_data), .rx_rst_n(serdes3_rx_rst_n));
 
-    fia_tb_link_in #(.PLANE(0)) u_tx0 (.core_clk(core_clk), .tx_clk(serdes0_tx_clk), .tx_data(serdes0_tx_data));
-    fia_tb_link_in #(.PLANE(1)) u_tx1 (.core_clk(core_clk), .tx_clk(serdes1_tx_clk), .tx_data(serdes1_tx_data));
-    fia_tb_link_in #(.PLANE(2)) u_tx2 (.core_clk(core_clk), .tx_clk(serdes2_tx_clk), .tx_data(serdes2_tx_data));
-    fia_tb_link_in #(.PLANE(3)) u_tx3 (.core_clk(core_clk), .tx_clk(serdes3_tx_clk), .tx_data(serdes3_tx_data));
+    fia_tb_link_in #(.PLANE(0)) u_tx0 (.core_clk(core_clk), .rst_n(rst_n), .tx_clk(serdes0_tx_clk), .tx_data(serdes0_tx_data));
+    fia_tb_link_in #(.PLANE(1)) u_tx1 (.core_clk(core_clk), .rst_n(rst_n), .tx_clk(serdes1_tx_clk), .tx_data(serdes1_tx_data));
+    fia_tb_link_in #(.PLANE(2)) u_tx2 (.core_clk(core_clk), .rst_n(rst_n), .tx_clk(serdes2_tx_clk), .tx_data(serdes2_tx_data));
+    fia_tb_link_in #(.PLANE(3)) u_tx3 (.core_clk(core_clk), .rst_n(rst_n), .tx_clk(serdes3_tx_clk), .tx_data(serdes3_tx_data));
 
     // ------------------------------------------------------------------------
     // Run settings

@@ -7,6 +7,7 @@ module fia_tb_link_in #(
     parameter int PLANE = 0
 ) (
     input  logic         core_clk,
+    input  logic         rst_n,
     input  logic         tx_clk,
     input  logic [255:0] tx_data
 );
@@ -34,6 +35,24 @@ module fia_tb_link_in #(
     logic [255:0] data_last    = '0;
     bit           data_seen    = 1'b0;
     int           data_changes = 0;
+    int           reset_words  = 0;
+    realtime      reset_fell   = -1.0;
+    realtime      reset_rose   = -1.0;
+    realtime      sample_last  = -1.0;
+
+    // ------------------------------------------------------------------------
+    // Reset edges
+    // ------------------------------------------------------------------------
+    always @(negedge rst_n) reset_fell = $realtime;
+    always @(posedge rst_n) reset_rose = $realtime;
+
+    // rst_n may fall in the time step of a sample, before the fall is recorded
+    function automatic realtime reset_fall_time();
+        if (reset_fell > reset_rose) begin
+            return reset_fell;
+        end
+        return $realtime;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Link words are taken half a core cycle after each transmit clock rise
@@ -65,16 +84,34 @@ module fia_tb_link_in #(
 
         // The top times transmit data over four core_clk periods from the
         // forwarded clock's rise, so the word may change only with a rise.
-        if (data_seen && tx_data !== data_last && !(tx_clk && !clock_last)) begin
-            data_changes++;
-            if (data_changes <= 3) begin
-                fabric.defer_fail($sformatf("serdes%0d_tx_data changed in cycle %0d without a serdes%0d_tx_clk rise",
-                                            PLANE, fabric.now, PLANE));
+        // The one exception is the fall to zero as rst_n falls, which the
+        // link reset drives outside that path.
+        begin
+            realtime fall_time;
+            bit      reset_zeroed;
+            fall_time    = (rst_n === 1'b0) ? reset_fall_time() : -1.0;
+            reset_zeroed = rst_n === 1'b0 && tx_data === '0 && fall_time >= sample_last;
+            if (data_seen && tx_data !== data_last && !(tx_clk && !clock_last) && !reset_zeroed) begin
+                data_changes++;
+                if (data_changes <= 3) begin
+                    fabric.defer_fail($sformatf("serdes%0d_tx_data changed in cycle %0d without a serdes%0d_tx_clk rise",
+                                                PLANE, fabric.now, PLANE));
+                end
+            end
+
+            // Zero from the first sample after rst_n falls
+            if (rst_n === 1'b0 && fall_time < $realtime && tx_data !== '0) begin
+                reset_words++;
+                if (reset_words <= 3) begin
+                    fabric.defer_fail($sformatf("serdes%0d_tx_data not zero in cycle %0d, %0.1f ns after rst_n fell: 0x%064h",
+                                                PLANE, fabric.now, $realtime - fall_time, tx_data));
+                end
             end
         end
-        data_last  = tx_data;
-        data_seen  = 1'b1;
-        clock_last = tx_clk;
+        data_last   = tx_data;
+        data_seen   = 1'b1;
+        clock_last  = tx_clk;
+        sample_last = $realtime;
     end
 
     function automatic void take(logic [255:0] word);
