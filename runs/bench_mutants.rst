@@ -195,3 +195,73 @@ probe, since it cannot see inside the design, so a change in the spray's or
 queue's timing would move the pick without failing the run. The rotation is
 timed at 100 ns a turn only, not at the reset value of 1,024 ns, which
 takes 32.8 us a rotation. The top bench was not run from random starts.
+
+Transmit data as ``rst_n`` falls
+--------------------------------
+
+The interface specification (section 7) now gives ``serdesN_tx_data`` as
+zero from the moment ``rst_n`` falls, without a ``serdesN_tx_clk`` rise,
+because the partition's link reset gates the port and ``rst_n`` asserts
+that reset asynchronously. The top's transmit link checker still required
+every change of the word to come with a forwarded clock rise, so
+``reset_core`` failed at commit 6905cc6 on all four planes::
+
+    BENCH NOTE t=5320 ns: serdes0_tx_data changed in cycle 5320 without a serdes0_tx_clk rise
+    BENCH FAIL t=26237 ns: serdes0_tx_data changed in cycle 5320 without a serdes0_tx_clk rise
+
+The checker now takes ``rst_n`` and records the time of each edge. With
+``rst_n`` high, a change of the word still needs a rise in the same cycle,
+since that rule backs the four-period multicycle path of the crossing
+(specification, section 7.3). A change to zero is allowed only when
+``rst_n`` is low and fell at or after the previous sample. While ``rst_n``
+is low, the word must be zero in every sample taken after the fall, and a
+change in that time fails too. The bench drives ``rst_n`` on the falling
+``core_clk`` edge on which the checker samples, so the sample at the fall
+itself may see either word, and the edge times are compared instead of the
+sampled levels. In ``reset_core``, ``rst_n`` falls at 5319 ns and the word
+is first sampled at zero at 5320 ns.
+
+The partition's own bench has no check on when ``serdes_tx_data`` changes,
+and it asserts ``rst_n`` only from time zero, so it is unchanged. The
+partition's sign-off runs the top's bench as well, with the new check on
+every partition.
+
+Each check was seen to fail on a copy of the RTL outside the repository,
+built with the bench of commit aee2022, as given in the following table.
+
+===============================  ==================================================  ===================================================
+Check                            Mutation in ``fia_tx_gearbox``                      Failure (``reset_core``)
+===============================  ==================================================  ===================================================
+zero in reset                    port without the reset gate                         serdes0_tx_data not zero in cycle 5320, 1.0 ns
+                                 (``serdes_tx_data = link_word``)                    after rst_n fell
+zero in reset, change in reset   reset gate taken through two ``core_clk`` flops     serdes0_tx_data not zero in cycle 5320, then
+                                                                                     changed in cycle 5321 without a rise
+change only with a rise          port driven from the hold register, which loads     serdes0_tx_data changed in cycle 110 without a
+                                 one ``core_clk`` cycle ahead of the rise            serdes0_tx_clk rise (also in ``workload``)
+===============================  ==================================================  ===================================================
+
+The bench of commit 6905cc6 passes ``reset_core`` on the copy without the
+reset gate, which is the case that the zero check adds. The runs under
+sign-off were made at commit aee2022 as follows::
+
+    signoff run signoff/fia.toml --only bench --out build/signoff/bench_1
+    signoff run signoff/fia_plane.toml --only bench,coverage --out build/signoff/plane_bench_1
+
+The results before and after are given in the following table.
+
+==========================================  ========================  ==========================================
+Figure                                      Before (6905cc6)          After (aee2022)
+==========================================  ========================  ==========================================
+Top bench, ``reset_core``                   fails at 26237 ns         passes
+Top bench under sign-off                    not run                   19 of 19 items, 47 s
+Partition bench under sign-off              not run                   15 of 15 items, 122 s
+Partition coverage, lines and branches      not run                   99.5%, 99.5% (own bench 97.9%, 96.8%)
+Bench without the reset gate, reset_core    passes                    fails
+==========================================  ========================  ==========================================
+
+Mutants and gate-level simulation were not run. The new zero check applies
+from the first sample after the power-on fall at 0.25 ns, so on a netlist
+from a random start it relies on the reset synchronizer's asynchronous
+clear. No gate-level run has been made with it. The check samples once a
+cycle, so a word that reaches zero late but before the next sample is not
+told apart from one that is zeroed at once.
