@@ -164,7 +164,12 @@ foreach pair {{0 1} {2 3}} side {west east} {
     }
 }
 
-# Band H-tree: halves, quarters, column pairs and leaves
+# Band H-tree: halves, quarters, column pairs and leaves, four columns by
+# four rows. The leaves are named as tree buffers, so that the next stage
+# hangs each region's clock gates on its leaf and its delay chain behind
+# it. With eight leaves, one level fewer, the regions' feeds reached
+# their gates over nets twice as long, and gated registers landed 150 ps
+# later.
 set leaf_nets {}
 foreach half {0 1} {
     set half_x [expr {([lindex $leaf_x [expr {2 * $half}]] + [lindex $leaf_x [expr {2 * $half + 1}]]) / 2}]
@@ -180,8 +185,7 @@ foreach half {0 1} {
             lappend trunk_nets $column_net
             foreach row {0 1} {
                 set y [lindex $leaf_y [expr {2 * $quarter + $row}]]
-                set leaf [trunk_buffer trunk_leaf_${half}_${quarter}_${column}_$row $x $y $column_net]
-                lappend leaf_nets $leaf
+                lappend leaf_nets [trunk_buffer clkbuf_trunk_leaf_${half}_${quarter}_${column}_$row $x $y $column_net]
             }
         }
     }

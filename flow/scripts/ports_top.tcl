@@ -105,6 +105,7 @@ foreach entry [concat $inserted $present] {
         set worst_name [$bterm getName]
     }
     $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
 }
 puts [format "port buffers fixed: %d, farthest %.2f um from its pin (%s)" \
     [llength [concat $inserted $present]] [ord::dbu_to_microns $worst] $worst_name]
