@@ -53,7 +53,6 @@ set settings(hold_margin)         3
 set settings(hold_buffer_percent) 40
 set settings(routed_hold_margin)  5
 set settings(port_hold_margin)    12
-set settings(port_hold_cell)      HB1xp67_ASAP7_75t_R
 set settings(hold_cells)          {*/HB*xp67_ASAP7_75t_*}
 set settings(route_adjustment)    0.25
 

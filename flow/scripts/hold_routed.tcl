@@ -42,22 +42,14 @@ repair_timing -hold -hold_margin $settings(routed_hold_margin) \
     -max_buffer_percent $settings(hold_buffer_percent)
 
 # Paths from input ports keep a wider margin. A chain's first scan input
-# lost 8 ps of hold between global and detailed routing, so each endpoint
-# still short of that margin gets a delay cell in front of it.
+# lost 8 ps of hold between global and detailed routing, so a second pass
+# repairs with the wider margin once every path from a register is set
+# aside.
 if {[info exists settings(port_hold_margin)]} {
-    for {set round 0} {$round < 3} {incr round} {
-        set short {}
-        foreach path [find_timing_paths -path_delay min -from [all_inputs] \
-                -slack_max $settings(port_hold_margin) -group_path_count 1000 -endpoint_path_count 1] {
-            lappend short [get_property $path endpoint]
-        }
-        if {![llength $short]} { break }
-        foreach pin $short {
-            insert_buffer -buffer_cell $settings(port_hold_cell) -load_pins [list $pin]
-        }
-        estimate_parasitics -global_routing
-        puts "delay cells on input port paths, round $round: [llength $short]"
-    }
+    set_false_path -hold -from [all_registers]
+    repair_timing -hold -hold_margin $settings(port_hold_margin) \
+        -max_buffer_percent $settings(hold_buffer_percent)
+    reset_path -hold -from [all_registers]
 }
 
 set added {}
