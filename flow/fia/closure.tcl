@@ -8,7 +8,9 @@
 # A scripted trunk of BUFx16f on M6 and M7 (cts_trunk.tcl) feeds the four
 # partition pins and sixteen leaves over the band, and the tree builder
 # only builds the local trees below the leaves. The clock path takes SLVT
-# cells. SRAM clock pins join the local trees 60 ps ahead of the registers.
+# cells. SRAM clock pins join the local trees 90 ps ahead of the registers
+# at the slow corner, which is about 60 ps at the fast one, where the
+# SRAMs' 50 ps of hold binds.
 set settings(clock_layers)         M4-M7
 set settings(clock_vt)             SL
 set settings(trunk_buffer)         BUFx16f_ASAP7_75t_SL
@@ -23,7 +25,7 @@ set settings(cts_root_buffer)      BUFx16f_ASAP7_75t_SL
 set settings(cts_buffers)          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set settings(cts_cluster_size)     30
 set settings(cts_cluster_diameter) 50
-set settings(tap_offsets)          {{fakeram* clk -60}}
+set settings(tap_offsets)          {{fakeram* clk -90}}
 set settings(divider_flops)           u_clocking.host_divider_q*
 set settings(divider_flop_master)     SDFHx4_ASAP7_75t_SL
 set settings(divider_inverter_master) INVx4_ASAP7_75t_SL
@@ -36,14 +38,16 @@ set settings(divider_anchor)       core_clk
 set settings(root_buffer_master)   BUFx16f_ASAP7_75t_SL
 
 # Clock gates hang on feed buffers under the nearest local tree, and delay
-# buffers hold back each local tree until its registers land at 340 ps,
-# the budget of the specification's section 7.4, with host_clk's there too.
+# buffers hold back each local tree until its registers land with the
+# latest gated ones, at 325 ps or later: the routed partition's registers
+# sit about 160 ps below the partition pins, which the trunk reaches at
+# 165 ps. core_clk and host_clk each take the other's arrival as a floor.
 set settings(gate_max_sinks)       64
 set settings(gate_tree_min_sinks)  8
 set settings(gate_feed_pitch)      15
 set settings(gate_feed_buffer)     BUFx16f_ASAP7_75t_SL
 set settings(delay_buffer)         BUFx12_ASAP7_75t_SL
-set settings(gate_balance)         {host_clk {340} core_clk {340 host_clk}}
+set settings(gate_balance)         {core_clk {325 host_clk} host_clk {325 core_clk}}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing

@@ -230,32 +230,18 @@ foreach iterm [$port_net getITerms] {
 puts "core_clk sinks moved to the trunk's [llength $leaf_nets] leaves: $moved"
 
 # The host divider runs from a small buffer on the first buffer's net, so
-# that the trunk's net is estimated as a clock net, and the host mux's test
-# input from the nearest leaf, so that shift lands host_clk's registers
-# near core_clk's.
+# that the trunk's net is estimated as a clock net. The host mux's test
+# input joins the trunk once the local trees are built.
+set test_pins {}
 foreach entry $divider_pins {
     lassign $entry name pin
     set iterm [[$block findInst $name] findITerm $pin]
     if {$pin eq "CLK"} {
         lassign [[$block findInst $name] getLocation] x y
         $iterm connect [trunk_buffer trunk_divider [microns $x] [microns $y] $first $settings(divider_clock_buffer)]
-        continue
+    } else {
+        lappend test_pins $iterm
     }
-    lassign [[$block findInst $name] getLocation] x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaf_nets {
-        foreach driver [$leaf getITerms] {
-            if {![$driver isOutputSignal]} { continue }
-            lassign [[$driver getInst] getLocation] lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $leaf
-            }
-        }
-    }
-    $iterm connect $best
 }
 
 # ----------------------------------------------------------------------------
@@ -292,9 +278,46 @@ foreach net $leaf_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Host mux test input
+# ----------------------------------------------------------------------------
+# In shift the host tree runs from the mux's test input. It joins the trunk
+# net whose arrival is nearest to the divided clock's at the mux, with 1 ps
+# charged for every 2 um, so that shift lands host_clk's registers where
+# func does. Joined to a leaf before the tree builder ran, it sat behind
+# the leaf's local tree and delay chain, 215 ps after core_clk's registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mux [$block findInst $settings(host_mux)]
+set divided 0.0
+foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set pin [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin clocks] ne ""} { set divided [get_property $pin arrival_max_rise] }
+}
+foreach iterm $test_pins {
+    lassign [$mux getLocation] x y
+    set best ""
+    set best_cost 1e30
+    foreach net [concat [list $first] $trunk_nets] {
+        set arrival [net_arrival $net]
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} { continue }
+            lassign [[$driver getInst] getLocation] dx dy
+        }
+        set cost [expr {abs($arrival - $divided) + 0.5 * [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    $iterm connect $best
+    puts [format "host mux test input on %s at %.1f ps, divided clock at %.1f ps" [$best getName] \
+        [net_arrival $best] $divided]
+}
+
+# ----------------------------------------------------------------------------
 # Trunk report
 # ----------------------------------------------------------------------------
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report [open $build_dir/reports/6_trunk.rpt w]
 puts $report "Trunk arrivals at the slow corner, placement estimates"
