@@ -49,7 +49,7 @@ if {[info exists settings(port_hold_margin)]} {
     set_false_path -hold -from [all_registers]
     repair_timing -hold -hold_margin $settings(port_hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
-    reset_path -hold -from [all_registers]
+    unset_path_exceptions -hold -from [all_registers]
 }
 
 set added {}
