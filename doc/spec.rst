@@ -1410,9 +1410,11 @@ on the M4 grid. Tap insertion cuts the rows within the partitions' halo,
 which leaves 8 rows (934 um2) across the core. The port buffers fill 19% of
 them, and the rest is kept for the hold cells that the receive data need at
 the fast corner. Placement keeps out of the strip, and the buffers go in
-after it, each legalized near its pin and fixed. No buffer stands under a
-partition. The host, time, sync, test and scan ports are buffered just
-inside their pins on the north edge, and their buffers are fixed there too.
+after it, each legalized near its pin. No buffer stands under a partition.
+The host, time, sync, test and scan ports are buffered just inside their
+pins on the north edge. The buffers are not fixed, since repair may resize
+them, and later legalization moves them only as far as their new size
+needs.
 ``core_clk`` is left to the clock tree stage, which roots its tree on the
 port's net and puts the tree's root buffer at the port.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# ports_top.tcl : top port buffers, fixed beside their pins
+# ports_top.tcl : top port buffers, beside their pins
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -90,8 +90,9 @@ foreach entry $inserted {
 }
 detailed_placement -max_displacement $settings(port_buffer_reach)
 
-# Every port buffer is fixed where it stands, so that later legalization
-# keeps it by its pin.
+# Repair may resize a port buffer later, so the buffers stay movable: fixed,
+# a resized one overlapped its neighbours and stopped legalization, and
+# untouchable, it stopped repair from buffering its net.
 set worst 0
 set worst_name ""
 foreach entry [concat $inserted $present] {
@@ -104,10 +105,8 @@ foreach entry [concat $inserted $present] {
         set worst $distance
         set worst_name [$bterm getName]
     }
-    $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
 }
-puts [format "port buffers fixed: %d, farthest %.2f um from its pin (%s)" \
+puts [format "port buffers: %d, farthest %.2f um from its pin (%s)" \
     [llength [concat $inserted $present]] [ord::dbu_to_microns $worst] $worst_name]
 
 # No buffer may stand under a partition
