@@ -70,6 +70,29 @@ proc trunk_buffer {name x y input {master ""}} {
 detach_clock_pins $settings(tap_offsets)
 detach_gate_clocks $settings(clock_vt)
 
+# Each gate moves to the middle of the registers it drives. Placement had
+# left some gates of the release buffers 240 ps of wire and tree away from
+# their registers, next to their enables.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} { continue }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+}
+puts "clock gates moved beside their registers: $moved_gates"
+
 # ----------------------------------------------------------------------------
 # Host divider
 # ----------------------------------------------------------------------------

@@ -1,0 +1,82 @@
+.. ============================================================================
+.. top_trunk.rst : the top's scripted clock trunk at its tree stage
+.. ============================================================================
+
+Top trunk
+=========
+
+The first routed top had ``core_clk`` at 1,110 ps at its registers and 563
+ps of skew, because the tree builder balanced the 94 clock gates on a tree
+of their own about 240 ps ahead of the ungated registers. The top's tree
+stage is now a scripted trunk (``flow/scripts/cts_trunk.tcl``) with local
+trees below it, and the next stage balances the gated registers against
+the ungated ones (specification, section 7.4). These runs built the top
+only through its tree stages, against the partition's views of the run
+named with each, to judge the trunk before routing. Figures are at the slow
+corner on placement estimates.
+
+1 The trunk's delay
+-------------------
+
+The trunk's pins were first placed as a star from one centre buffer, which
+drove three long branches: the four partition pins arrived at 205 ps.
+Three causes were found in the paths:
+
+- A descent buffer requested inside a bank SRAM was legalized far from its
+  place. Trunk buffers now take the nearest point outside every macro and
+  its 2 um margin, straight above, below or beside the requested one.
+- The estimator took every net that reaches a generated clock's source for
+  a signal net: the first buffer's net, which clocked the host divider, and
+  the nets to the partitions' clock pins, whose views carry the forwarded
+  clock's arcs. They were estimated at 32 ohm/um and their far ends saw 204
+  ps of slew. The host divider and each partition pin now hang on a small
+  buffer of their own.
+- Clock wires were estimated with the platform's generic resistance. They
+  are now estimated with double-width M7's, the trunk's own layer and rule.
+
+The steps::
+
+    run             trunk                               pins, ps  leaves, ps
+    top-trunk-1     star from the centre, BUFx16f          205.1   220-235
+                    BUFx24 on two-branch nodes             213.7   246-254
+                    small buffers on divider and pins      195.2   216-255
+                    free points, descent by the centre     192.4   not read
+    top-trunk-2     double-width M7 in the estimate        164.6   180-189
+
+The four pins land within 0.3 ps of each other, since every pin has the
+same path.
+
+2 Gated and ungated registers
+-----------------------------
+
+With the local trees built below sixteen band leaves and the gates
+balanced against them (run ``top-trunk-2``, scripts of commit 21a737b on a
+placement without the port strip):
+``core_clk`` registers averaged 349.1 ps, 10% of them at 335 ps or less,
+90% at 367 ps or less, and the latest at 385 ps against the limit of 350;
+``host_clk`` registers averaged 332.0 ps. Gates were cloned above 64
+registers and fed by BUFx16f every 15 um. With 128 registers a copy and
+BUFx12 feeds every 30 um the registers averaged 392 ps.
+
+An eight-leaf band tree put the leaves at 155 to 163 ps (run
+``top-trunk-3``, on the placement with the port strip and the new grid),
+but its regions were twice as large, and the balance then held every
+register back to a gated tree that landed at 500 ps. The same placement
+with sixteen leaves (run ``top-trunk-4``) gave the same 500 ps: the gates
+of the release buffers' fourth quarters, which a clone named
+``clone_1_...`` drives, stood 240 ps of wire and tree away from their 63
+registers, next to their enables, after the new bank pairing moved those
+registers. Gates now move to the middle of their registers before the
+tree is built. ``top-trunk-4`` also stopped twice in its tree stage: the
+port buffers, fixed by the floorplan, were resized by repair on top of
+their neighbours, and, made untouchable, they stopped repair from
+buffering their nets. They are now movable.
+
+3 Not run
+---------
+
+The top has not been routed around the rebuilt partition, so neither its
+hold repair, global and detailed routing, sign-off, nor the flat timing,
+crossing, skew and insertion reports have been run on the new trunk. The
+review of the derivation (design review, rows D1 to D6) lists what the
+tree stage still misses.
