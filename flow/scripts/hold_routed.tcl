@@ -41,15 +41,20 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $settings(routed_hold_margin) \
     -max_buffer_percent $settings(hold_buffer_percent)
 
-# Paths from input ports keep a wider margin. A chain's first scan input
-# lost 8 ps of hold between global and detailed routing, so a second pass
-# repairs with the wider margin once every path from a register is set
-# aside.
+# The scan inputs keep a wider margin. A chain's first scan input lost 8 ps
+# of hold between global and detailed routing, so a second pass repairs
+# them with the wider margin once every other path is set aside. Other
+# inputs are left out: their paths carry the top's 600 ps of setup budget,
+# and delay on them missed setup by 21 ps.
 if {[info exists settings(port_hold_margin)]} {
-    set_false_path -hold -from [all_registers]
+    set others [list {*}[all_registers]]
+    foreach port [all_inputs] {
+        if {![string match $settings(port_hold_ports) [get_full_name $port]]} { lappend others $port }
+    }
+    set_false_path -hold -from $others
     repair_timing -hold -hold_margin $settings(port_hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
-    unset_path_exceptions -hold -from [all_registers]
+    unset_path_exceptions -hold -from $others
 }
 
 set added {}
