@@ -306,21 +306,16 @@ foreach net $leaf_nets {
 # In shift the host tree runs from the mux's test input. It joins the trunk
 # net whose arrival is nearest to the divided clock's at the mux, with 1 ps
 # charged for every 2 um, so that shift lands host_clk's registers where
-# func does. The divided clock enters from the divider's inverter. Joined to a leaf before the tree builder ran, it sat behind
+# func does. The divided clock's arrival is read at the mux output, one mux
+# delay later than at its input. Joined to a leaf before the tree builder ran, it sat behind
 # the leaf's local tree and delay chain, 215 ps after core_clk's registers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mux [$block findInst $settings(host_mux)]
-set divided ""
-foreach iterm [$mux getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-    foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} { continue }
-        if {![string match INV* [[[$driver getInst] getMaster] getName]]} { continue }
-        set divided [get_property [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
+set divided [get_property [sta::find_pin [$mux getName]/Y] arrival_max_rise]
+if {![string is double -strict $divided] || $divided > 1000.0} {
+    error "no divided clock arrival at $settings(host_mux): $divided"
 }
-if {$divided eq ""} { error "no divided clock input on $settings(host_mux)" }
 foreach iterm $test_pins {
     lassign [$mux getLocation] x y
     set best ""
@@ -338,7 +333,7 @@ foreach iterm $test_pins {
         }
     }
     $iterm connect $best
-    puts [format "host mux test input on %s at %.1f ps, divided clock at %.1f ps" [$best getName] \
+    puts [format "host mux test input on %s at %.1f ps, divided clock out of the mux at %.1f ps" [$best getName] \
         [net_arrival $best] $divided]
 }
 
