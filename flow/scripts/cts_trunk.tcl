@@ -307,8 +307,9 @@ foreach net $leaf_nets {
 # net whose arrival is nearest to the divided clock's at the mux, with 1 ps
 # charged for every 2 um, so that shift lands host_clk's registers where
 # func does. The divided clock's arrival is read at the mux output, one mux
-# delay later than at its input. Joined to a leaf before the tree builder ran, it sat behind
-# the leaf's local tree and delay chain, 215 ps after core_clk's registers.
+# delay later than at its input. Joined to a leaf before the tree builder
+# ran, it sat behind the leaf's local tree and delay chain, 215 ps after
+# core_clk's registers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mux [$block findInst $settings(host_mux)]
