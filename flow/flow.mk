@@ -44,6 +44,9 @@ endef
 # Modes and corners of the hold repair on global routes
 ROUTED_HOLD_PASSES := func:FF shift:FF func:SS shift:SS
 
+# Checks, modes and corners of the routed database's hold ECO
+ECO_PASSES := hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT setup:func:SS
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
@@ -74,7 +77,25 @@ build/$(1)/7_hold.odb: build/$(1)/7_hold.sha256
 	    rm -f build/$(1)/7_hold_$$$$step.odb; step=$$$$next; \
 	done; \
 	mv build/$(1)/7_hold_$$$$step.odb $$@
-$(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_route.odb flow/$(1)/closure.tcl)
+build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/8_route.odb flow/$(1)/closure.tcl \
+        $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+	$$(content_stamp)
+
+# The last hold misses on extracted wires, by slower Vt on the flops that
+# launch them, then a setup check at the slow corner
+build/$(1)/8_eco.odb: build/$(1)/8_eco.sha256
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	rm -f build/$(1)/reports/8_eco_swaps.txt
+	cp build/$(1)/8_route.odb build/$(1)/8_eco_0.odb
+	step=0; for pass in $$(ECO_PASSES); do \
+	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; next=$$$$((step + 1)); \
+	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$$$check MODE=$$$$mode CORNER=$$$$corner \
+	        INPUT=8_eco_$$$$step OUTPUT=8_eco_$$$$next $$(OPENROAD) \
+	        -log build/$(1)/logs/8_eco_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_hold.tcl || exit 1; \
+	    rm -f build/$(1)/8_eco_$$$$step.odb; step=$$$$next; \
+	done; \
+	mv build/$(1)/8_eco_$$$$step.odb $$@
+$(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_eco.odb flow/$(1)/closure.tcl)
 
 build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)
 	FLOW_HOME=$$(FLOW_HOME) flow/scripts/gds.sh $(1) $(3)
@@ -180,7 +201,7 @@ place-plane:     build/fia_plane/5_place.checked
 abstract-plane:  build/fia_plane/fia_plane.lef build/fia_plane/fia_plane_grt.lef
 cts-plane:       build/fia_plane/6_cts.odb
 grt-plane:       build/fia_plane/7_grt.odb
-route-plane:     build/fia_plane/8_route.odb
+route-plane:     build/fia_plane/8_eco.odb
 final-plane:     build/fia_plane/9_final.odb
 gds-plane:       build/fia_plane/9_final.gds
 
@@ -228,7 +249,7 @@ place-top:       build/fia/5_place.odb
 check-place-top: build/fia/5_place.checked
 cts-top:         build/fia/6_cts.odb
 grt-top:         build/fia/7_grt.odb
-route-top:       build/fia/8_route.odb
+route-top:       build/fia/8_eco.odb
 final-top:       build/fia/9_final.odb
 gds-top:         build/fia/9_final.gds
 

@@ -84,6 +84,10 @@ set settings(skip_route_repair)   1
 set settings(clock_rule_off)      1
 set settings(skip_pin_access)     1
 
+# The routed database takes slower Vt on flops that launch a path within
+# 1 ps of hold on extracted wires (eco_hold.tcl).
+set settings(eco_hold_margin)     1
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------

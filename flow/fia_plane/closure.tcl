@@ -51,11 +51,13 @@ set settings(gate_balance)         {core_clk link_clk rx_clk {}}
 set settings(setup_margin)        10
 set settings(hold_margin)         3
 set settings(hold_buffer_percent) 40
-# A margin of 5 ps on global routes left a register's hold 0.5 ps short at
-# the fast corner after detailed routing.
-set settings(routed_hold_margin)  7
+set settings(routed_hold_margin)  5
 set settings(port_hold_margin)    12
 set settings(port_hold_ports)     scan_in*
 set settings(hold_cells)          {*/HB*xp67_ASAP7_75t_*}
 set settings(route_adjustment)    0.25
 
+# The routed database takes slower Vt on flops that launch a path within
+# 10 ps of hold on extracted wires (eco_hold.tcl). The flow's extraction
+# and sign-off's differ by a few ps on single paths.
+set settings(eco_hold_margin)     10

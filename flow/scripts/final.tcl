@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-load_stage_mode 8_route.odb SS func
+load_stage_mode 8_eco.odb SS func
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

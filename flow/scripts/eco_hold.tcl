@@ -1,0 +1,79 @@
+# ============================================================================
+# eco_hold.tcl : slower Vt for flops that launch the last hold misses
+# ============================================================================
+# Runs on the routed database with extracted wires, one mode and corner a
+# session. A flop that launches a path still short of hold takes the next
+# slower Vt of the same cell, whose footprint and pins are the same, so no
+# wire changes. At the slow corner the session puts back every swap whose
+# flop now launches a setup miss.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_root/flow/$level/closure.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set swaps_path $build_dir/reports/8_eco_swaps.txt
+
+set ::clock_tree_built 1
+load_stage_mode $::env(INPUT).odb $corner $mode
+set block [ord::get_db_block]
+set db [ord::get_db]
+# The technology LEF gives the cut layers no resistance. They take the
+# platform's via figures (setRC.tcl), in ohms, as sign-off's extraction does.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set slower {SL L L R}
+
+# ----------------------------------------------------------------------------
+# Hold at a fast corner
+# ----------------------------------------------------------------------------
+if {$::env(CHECK) eq "hold"} {
+    set swapped {}
+    foreach path [find_timing_paths -path_delay min -slack_max $settings(eco_hold_margin) \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} { continue }
+        set inst [[sta::sta_to_db_pin $start] getInst]
+        # Fixed cells are the dividers' clock sources.
+        if {[$inst getPlacementStatus] eq "FIRM"} { continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} { continue }
+        set next [$db findMaster $base[dict get $slower $vt]]
+        if {$next eq "NULL"} { continue }
+        $inst swapMaster $next
+        lappend swapped [list [$inst getName] $master [$next getName]]
+        puts [format "%s: %s to %s, hold %.1f ps to %s" [$inst getName] $master [$next getName] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    set file [open $swaps_path a]
+    foreach entry $swapped { puts $file $entry }
+    close $file
+    puts "flops swapped to a slower Vt ($mode, $corner): [llength $swapped]"
+}
+
+# ----------------------------------------------------------------------------
+# Setup at the slow corner
+# ----------------------------------------------------------------------------
+if {$::env(CHECK) eq "setup"} {
+    set restored 0
+    if {[file exists $swaps_path]} {
+        set file [open $swaps_path]
+        set entries [split [string trim [read $file]] \n]
+        close $file
+        foreach entry $entries {
+            lassign $entry name original
+            set paths [find_timing_paths -path_delay max -from [get_cells $name] -slack_max 0.0]
+            if {![llength $paths]} { continue }
+            [$block findInst $name] swapMaster [$db findMaster $original]
+            incr restored
+            puts "$name: back to $original, it launched a setup miss"
+        }
+    }
+    puts "swaps put back for setup: $restored"
+}
+
+write_db $build_dir/$::env(OUTPUT).odb
