@@ -36,6 +36,14 @@ top-place-7       7745c30    fia         placement    -1,118.7    -8.31       +1
 top-place-8       23b1f4c    fia         placement    -996.2      -7.1        +13.3      not run   not run      about 13,240
 plane-route-4     5e0bb6a    fia_plane   detail rt.   not judged  not judged  not run    not run   not run      not recorded
 top-place-9       07e3c9e    fia         placement    -1,118.7    -8.31       +13.3      not run   not run      13,426
+top-trunk-1       working    fia         tree         not judged  not judged  not run    not run   not run      not recorded
+top-trunk-2       21a737b    fia         tree         -854.0      -6.19       -174.7     not run   not run      not recorded
+plane-route-5     f6b6041    fia_plane   routed       +116.2      0           -4.6       0         0            4,530
+top-trunk-3       working    fia         tree         stopped     stopped     not run    not run   not run      not recorded
+top-trunk-4       6ca175a    fia         tree         stopped     stopped     not run    not run   not run      not recorded
+top-trunk-5       ae08345    fia         tree         +10.3       0           -158.9     not run   not run      about 68,600
+plane-route-6     f25bf08    fia_plane   routed       -21.4       -0.18       -0.5       0         0            4,553
+top-trunk-6       e771c32    fia         tree         +10.0       0           -158.9     not run   not run      68,621
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -68,6 +76,11 @@ The records are:
 - *Top floorplan, bumps and port buffers*: the bump array and its IR drop
   estimate, the strip of SerDes port buffers, and the bank pairing measured
   both ways.
+- *Partition, third pass*: the transmit reset change, the partition's
+  rebuilt clock distribution, the receive hold budget, the last misses and
+  the routed hold ECO, with the runs ``plane-route-5`` to ``plane-route-7``.
+- *Top trunk*: the top's scripted trunk and its tree-stage runs
+  ``top-trunk-1`` to ``top-trunk-6``.
 - *Scan chains ordered by clock tree*: chains that start and end on
   ``core_clk`` with lockup latches at tree changes, their balance and
   flush on both placed levels, and the two scan exceptions that remain.

@@ -124,3 +124,32 @@ between global and detailed routing: the routed hold stage now puts a
 delay cell in front of every input-port endpoint still within 12 ps of
 hold after its repair. Setup was +116.2 ps at SS, IR drop, DRC, LVS,
 routing, equivalence and electrical passed.
+
+5 The last misses
+-----------------
+
+``plane-route-6`` is the partition built again at commit f25bf08, with the
+count flops on the root buffer and a routed hold pass at 12 ps on every
+input port. Its sign-off run ``plane-signoff-11`` passed 25 checks (clocks,
+bench, coverage, gate simulation and mutants among them) and failed slack
+alone::
+
+    fail setup/func/SS: -0.021374 ns, cfg_valid to u_plane_regs.access_addr[5]$_DFFE_PP_/D;
+         9 of 13096 endpoints miss
+    fail hold/func/FF: -0.000514 ns, u_tx_cell1.g_store[5].stored[16]$_DFF_P_/QN to
+         u_tx_cell1.header[49]$_DFF_P_/SI; 1 of 13083 endpoints miss
+
+The delay that the port pass put on ``cfg_valid`` cost setup against the
+600 ps that the top takes of that input, so the pass now covers the scan
+inputs alone. A routed hold margin of 7 ps instead of 5 took 2,079 buffers
+on global routes instead of 1,382 and put the partition at 63.2%, over its
+band, so the last hold misses are now taken by an ECO stage on the routed
+database (``flow/scripts/eco_hold.tcl``): each flop that launches a path
+within 10 ps of hold at FF or TT, on wires extracted with the platform's
+via resistances, takes the next slower Vt of the same cell, which changes
+no wire, and a slow-corner session puts back any swap whose flop then
+launches a setup miss. On ``plane-route-6`` that extraction saw 47 paths
+within 1 ps of hold where sign-off saw one, and not the one sign-off saw;
+at 10 ps it took 1,589 flops, that one among them. The two extractions
+differ by a few ps on single paths, which the margin covers.
+
