@@ -1178,37 +1178,39 @@ partition pin to partition           250         root buffer, delay chain, feeds
 registers (``core_clk``)                         local trees; set by the slowest gated tree
 partition pin to ``link_clk``        250         root buffer, count flop, inverter, mux, root
 registers                                        buffer and two tree levels
-port to band leaves                  160         first, centre, half, quarter and leaf buffers
-port to top registers                340         leaf, root, delay chain, feeds, gates and
-                                                 local trees, held back to 340
-port to host registers               340         divided path of about 110 ps and the host
+port to band leaves                  185         first, centre, half, quarter, column and
+                                                 leaf buffers
+port to top registers                325         leaf, root, delay chain, feeds, gates and
+                                                 local trees, held back to 325 at least
+port to host registers               325         divided path of about 110 ps and the host
                                                  tree, held back with ``core_clk``
-SRAM clock pins                      280         60 ps ahead of their registers
+SRAM clock pins                      235         90 ps ahead of their registers
 ===================================  ==========  ===============================================
 
-Partition registers then land near 165 + 250 = 415 ps, 75 ps after the
-top's registers at 340 ps, against 100 ps through the hierarchy and 600 ps
-of partition insertion, and the top's registers keep 10 ps below their
-limit of 350 ps. At the typical and fast corners every segment shortens by
-about a quarter and a half, so the skews shrink with them. The margin is
-thin at the slow corner: the spread of the top's registers about their
-mean (30 ps either side at the tree stage) must stay inside the 10 ps
-below 350 ps for the latest of them, which it does not yet do (see the
-measured figures below).
+The partition's inner insertion of 250 ps is its tree stage's figure on
+placement estimates. Its routed view gives about 160 ps (design review,
+row D5), so its registers land near 165 + 160 = 325 ps, and the top's
+registers are held back to 325 ps at least, so that both levels land
+together, 25 ps below the top's limit of 350 ps. Delays shrink to about
+0.8 of their slow-corner value at the typical corner and 0.65 at the fast
+one, so the skews shrink with them. The top's registers spread about 30 ps
+either side of their mean at the tree stage, so the latest of them miss
+350 ps (see the measured figures below). The SRAM clock pins are 90 ps
+early at the slow corner so that they stay about 60 ps early at the fast
+one, where the SRAMs' 50 ps of hold and 8 ps of uncertainty bind.
 
 The measured figures at the tree stage are given in the following table
-(the partition from run ``plane-route-6``, the top from run
-``top-trunk-2``, both at the slow corner on placement estimates).
+(the partition from run ``plane-route-5``, the top from run
+``top-trunk-6``, both at the slow corner on placement estimates).
 
 ======================================  ===========  ==============================================
 Figure                                  Measured     Note
 ======================================  ===========  ==============================================
-partition pins                          164.6-164.9  four pins within 0.3 ps
-band leaves (16-leaf tree)              180-189
-top ``core_clk`` registers              349 mean     10% at 335 or less, 90% at 367 or less, latest
-                                                     385, against 350 (the 8-leaf tree is to take
-                                                     25 ps off)
-top ``host_clk`` registers              332 mean
+partition pins                          163.5-163.9  four pins within 0.4 ps
+band leaves                             180-189      run ``top-trunk-2``
+top ``core_clk`` registers              331 mean     10% at 319 or less, 90% at 348 or less, latest
+                                                     379, against 350
+top ``host_clk`` registers              343 mean
 partition ``core_clk`` registers        251 mean     below the partition pin
 partition ``link_clk`` registers        238 mean     below the partition pin
 partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
@@ -1260,8 +1262,8 @@ partition pin to top register        600          wire to the staging or tracker
                                                   30 ps uncertainty
 ===================================  ===========  ===========================================
 
-Both levels' registers land near 320 ps, so the budgets need no correction
-for insertion. The longest top-side paths are the receive ports of planes 0
+Both levels' registers are meant to land together near 325 ps (section
+7.4), so the budgets need no correction for insertion. The longest top-side paths are the receive ports of planes 0
 and 3, which cross about 250 um to the resequencing banks. The partition's
 SerDes ports keep the top's 2.000 ns budgets, since the top adds only the
 straight wire to the die edge.
