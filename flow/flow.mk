@@ -86,15 +86,12 @@ build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/8_route.odb flow/$
 build/$(1)/8_eco.odb: build/$(1)/8_eco.sha256
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	rm -f build/$(1)/reports/8_eco_swaps.txt
-	cp build/$(1)/8_route.odb build/$(1)/8_eco_0.odb
-	step=0; for pass in $$(ECO_PASSES); do \
-	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; next=$$$$((step + 1)); \
+	for pass in $$(ECO_PASSES) apply:func:SS; do \
+	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; \
 	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$$$check MODE=$$$$mode CORNER=$$$$corner \
-	        INPUT=8_eco_$$$$step OUTPUT=8_eco_$$$$next $$(OPENROAD) \
+	        INPUT=8_route OUTPUT=8_eco $$(OPENROAD) \
 	        -log build/$(1)/logs/8_eco_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_hold.tcl || exit 1; \
-	    rm -f build/$(1)/8_eco_$$$$step.odb; step=$$$$next; \
-	done; \
-	mv build/$(1)/8_eco_$$$$step.odb $$@
+	done
 $(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_eco.odb flow/$(1)/closure.tcl)
 
 build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)

@@ -1,11 +1,11 @@
 # ============================================================================
 # eco_hold.tcl : slower Vt for flops that launch the last hold misses
 # ============================================================================
-# Runs on the routed database with extracted wires, one mode and corner a
-# session. A flop that launches a path still short of hold takes the next
-# slower Vt of the same cell, whose footprint and pins are the same, so no
-# wire changes. At the slow corner the session puts back every swap whose
-# flop now launches a setup miss.
+# Runs on the routed database, one check, mode and corner a session. A flop
+# that launches a path still short of hold on extracted wires takes the
+# next slower Vt of the same cell, whose footprint and pins are the same,
+# so no wire changes. A slow-corner session drops every swap whose flop
+# then launches a setup miss, and the last session applies the swaps.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/$level/closure.tcl
@@ -18,6 +18,26 @@ set ::clock_tree_built 1
 load_stage_mode $::env(INPUT).odb $corner $mode
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Every session starts from the routed database with the swaps so far.
+# Extraction drops the router's patch wires, so only the last session,
+# which extracts nothing, writes a database.
+set swaps {}
+if {[file exists $swaps_path]} {
+    set file [open $swaps_path]
+    set swaps [split [string trim [read $file]] \n]
+    close $file
+}
+foreach entry $swaps {
+    lassign $entry name original changed
+    [$block findInst $name] swapMaster [$db findMaster $changed]
+}
+if {$::env(CHECK) eq "apply"} {
+    puts "flops on a slower Vt: [llength $swaps]"
+    write_db $build_dir/$::env(OUTPUT).odb
+    exit
+}
+
 # The technology LEF gives the cut layers no resistance. They take the
 # platform's via figures (setRC.tcl), in ohms, as sign-off's extraction does.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -59,21 +79,19 @@ if {$::env(CHECK) eq "hold"} {
 # Setup at the slow corner
 # ----------------------------------------------------------------------------
 if {$::env(CHECK) eq "setup"} {
-    set restored 0
-    if {[file exists $swaps_path]} {
-        set file [open $swaps_path]
-        set entries [split [string trim [read $file]] \n]
-        close $file
-        foreach entry $entries {
-            lassign $entry name original
-            set paths [find_timing_paths -path_delay max -from [get_cells $name] -slack_max 0.0]
-            if {![llength $paths]} { continue }
-            [$block findInst $name] swapMaster [$db findMaster $original]
-            incr restored
-            puts "$name: back to $original, it launched a setup miss"
+    set kept {}
+    set dropped 0
+    foreach entry $swaps {
+        lassign $entry name original
+        if {[llength [find_timing_paths -path_delay max -from [get_cells $name] -slack_max 0.0]]} {
+            incr dropped
+            puts "$name: stays $original, it would launch a setup miss"
+            continue
         }
+        lappend kept $entry
     }
-    puts "swaps put back for setup: $restored"
+    set file [open $swaps_path w]
+    foreach entry $kept { puts $file $entry }
+    close $file
+    puts "swaps dropped for setup: $dropped"
 }
-
-write_db $build_dir/$::env(OUTPUT).odb
