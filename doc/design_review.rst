@@ -173,8 +173,8 @@ table.
 =====  ========  ============================================  ============================================  ============================================
 No.    Severity  Failing case                                  Fix                                           Covered by
 =====  ========  ============================================  ============================================  ============================================
-C1     high      Partition registers sat 290 ps below the      Partition tree rebuilt (section 7.4): gates   Tree stage of ``plane-route-5``:
-                 pin, and the trunk reaches the farthest       off the tree builder, split above 128         ``core_clk`` 251, ``link_clk`` 238,
+C1     high      Partition registers sat 290 ps below the      Partition tree rebuilt (section 7.4): gates   Tree stage of ``plane-route-7``:
+                 pin, and the trunk reaches the farthest       off the tree builder, split above 128         ``core_clk`` 244, ``link_clk`` 231,
                  partition pin (378 um) in at least 165 ps,    registers and balanced by feed buffers on a   ``rx_clk`` 224 ps below the pin (289, 321,
                  so partition registers land near 455 ps       delay chain; root buffers and divider fixed   275 before). Top tree stage ``top-trunk-2``:
                  against the top's 350 ps, 105 ps apart.       beside their drivers; SLVT clock cells. Top   the four pins at 164.6 to 164.9 ps. Flat

@@ -1200,7 +1200,7 @@ early at the slow corner so that they stay about 60 ps early at the fast
 one, where the SRAMs' 50 ps of hold and 8 ps of uncertainty bind.
 
 The measured figures at the tree stage are given in the following table
-(the partition from run ``plane-route-5``, the top from run
+(the partition from run ``plane-route-7``, the top from run
 ``top-trunk-6``, both at the slow corner on placement estimates).
 
 ======================================  ===========  ==============================================
@@ -1211,15 +1211,15 @@ band leaves                             180-189      run ``top-trunk-2``
 top ``core_clk`` registers              331 mean     10% at 319 or less, 90% at 348 or less, latest
                                                      379, against 350
 top ``host_clk`` registers              343 mean
-partition ``core_clk`` registers        251 mean     below the partition pin
-partition ``link_clk`` registers        238 mean     below the partition pin
+partition ``core_clk`` registers        244 mean     below the partition pin
+partition ``link_clk`` registers        231 mean     below the partition pin
 partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
 ======================================  ===========  ==============================================
 
-The SRAM model needs 50 ps of hold, which the early clock covers without a
-hold buffer on the 3,216 SRAM inputs (design review, row R12). The write
-path loses the same 60 ps and keeps about 800 ps. The 218 ps access time
-leaves the read path about 750 ps. Both SRAM figures come from a
+The SRAM model needs 50 ps of hold, which the early clock is to cover
+without a hold buffer on the 3,216 SRAM inputs (design review, rows R12
+and D1). The write path loses the same 90 ps and keeps about 770 ps. The
+218 ps access time leaves the read path about 750 ps. Both SRAM figures come from a
 typical-only SRAM model and are estimates.
 
 ``rx_clk`` has no insertion target. The top brings ``serdesN_rx_clk`` and

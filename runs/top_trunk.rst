@@ -72,6 +72,26 @@ port buffers, fixed by the floorplan, were resized by repair on top of
 their neighbours, and, made untouchable, they stopped repair from
 buffering their nets. They are now movable.
 
+With gates beside their registers (run ``top-trunk-5``, commit ae08345)
+the latest gated registers landed before 325 ps, the balance's floor, and
+``core_clk`` registers averaged 330.9 ps: 10% at 318.5 ps or less, 90% at
+346.7 ps or less, the latest at 379.0 ps against 350. ``host_clk``
+registers averaged 342.7 ps, and setup was met at the tree stage (+10.3
+ps at the slow corner, after setup repair), with hold at -158.9 ps before
+its repair. The review of the derivation then found that the host mux's
+test input sat behind a leaf's local tree, so that in shift the host
+registers landed 215 ps after ``core_clk``'s, and that ``host_clk`` was
+balanced before ``core_clk`` (design review, rows D3 and D4). The test
+input now joins the trunk after the local trees are built, on the net
+whose arrival matches the divided clock's at the mux, and each clock's
+target takes the other's arrival as its floor. Run ``top-trunk-6``
+(commit e771c32) put the test input on ``trunk_band_0_1_1_out`` at 161.6
+ps against the divided clock's 135.3 ps at the mux output, and gave
+331.8 and 342.5 ps for ``core_clk`` and ``host_clk``, the latest
+``core_clk`` register at 378.7 ps and setup at +10.0 ps. Shift arrivals
+were not measured: the shift mode's propagated arrivals at the register
+pins could not be read in that session.
+
 3 Not run
 ---------
 
