@@ -44,6 +44,7 @@ top-trunk-4       6ca175a    fia         tree         stopped     stopped     no
 top-trunk-5       ae08345    fia         tree         +10.3       0           -158.9     not run   not run      about 68,600
 plane-route-6     f25bf08    fia_plane   routed       -21.4       -0.18       -0.5       0         0            4,553
 top-trunk-6       e771c32    fia         tree         +10.0       0           -158.9     not run   not run      68,621
+plane-route-7     5ff27f4    fia_plane   routed       -21.2       -0.17       +3.8       0         0            4,551
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -188,3 +189,14 @@ ran on the bench of commit 85d118e. The commits after it change only the
 ``bench_2``, ``plane_bench_2`` and ``plane_bench_3`` were the same checks on
 working copies and passed, and ``mutants_2`` stopped on the bench fault
 that commit bc1e49a mends.
+
+The partition runs of the third pass are ``plane-route-5`` (commit f6b6041)
+with its sign-off run ``plane-signoff-10``, ``plane-route-6`` (f25bf08)
+with ``plane-signoff-11``, and ``plane-route-7`` (5ff27f4) with
+``plane-signoff-12`` and, after the ECO stage was mended (5374f40) and run
+again on the same routed database, ``plane-signoff-13``; the last row is
+that run's timing. ``physical-6`` and ``scan-flush-6`` are the physical
+report and the scan flush on its final database and netlist, and
+``xcheck-3`` is the four-state check at 4f250ec. ``.ci/run`` passed 7 of 7
+in clean clones of 5ff27f4 (``ci-7``) and 3f579e9 (``ci-8``).
+

@@ -153,3 +153,25 @@ within 1 ps of hold where sign-off saw one, and not the one sign-off saw;
 at 10 ps it took 1,589 flops, that one among them. The two extractions
 differ by a few ps on single paths, which the margin covers.
 
+``plane-route-7`` is the partition built again at commit 5ff27f4, with the
+scan-input pass and the Vt-swap ECO stage. The ECO took 1,591 flops to the
+next slower Vt and dropped none for setup. Its sign-off run
+``plane-signoff-12`` failed routing, DRC and LVS: the ECO's sessions wrote
+the database after extraction, which drops the router's patch wires
+(2,275 corner-spacing markers, 7 wires missing from the GDS). The ECO now
+writes only the list of swaps in its extraction sessions and applies them
+in a last session to the routed database (commit 5374f40). Run again from
+the ECO stage, the partition (``plane-signoff-13``) passes every check but
+slack, which misses setup alone::
+
+    fail setup/func/SS: -0.021248 ns, cfg_valid to
+         u_plane_regs.access_addr[5]$_DFFE_PP_/D; 9 of 13096 endpoints miss
+
+Hold passes in both modes at SS, TT and FF. The cause is the routed hold
+repair at FF, which put two HB4xp67 cells (105 ps each at SS) on the
+``cfg_valid`` path and cannot see setup at SS from its session. It is the
+next fix: a setup repair at SS after the routed hold sessions, or hold
+cells on that input sized at both corners. The partition lands at 62.2%
+of its core (``physical-6``) and its chains flush clean on the final
+netlist (``scan-flush-6``).
+

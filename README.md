@@ -12,84 +12,73 @@ placements of one hardened partition `fia_plane`.
 
 ![Routed partition](runs/fia_plane_route.png)
 
-The routed partition of the second pass (run `plane-route-3`, commit a88cdb1): 20,552 logic
-cells in a 102.168 x 75.87 um outline at 60.7% utilization, routed on M2 to M5 with no DRC marker.
-
-![Routed top](runs/fia_route.png)
-
-The first routed top (run `top-route-1`, commit ed089a9): the four partitions of the first pass
-along the bottom, the 16 SRAMs and the top's logic in the 426.6 x 256.5 um die, routed on M2 to M7
-with 14,247 router violations left after three passes. The top placed in the raised outline is in
-`runs/fia_place_pass2.png` (run `top-grt-3`, commit dc6f1a5), and the top of the first pass in
-`runs/fia_place_pass1.png` (run `top-cts-1`, commit 521a736). The top placed in the new 441.288 x
-259.47 um die around the routed partition of the second pass is in `runs/fia_place_pass3.png`
-(run `top-tree-3`, commit d94b207).
+The routed partition of the third pass (run `plane-route-7`, commit 5ff27f4): 21,726 cells synthesized,
+in a 102.168 x 75.87 um outline at 62.2% utilization, routed on M2 to M5 with no DRC marker.
 
 ## Status
 
-The design is **not signed off**. The partition `fia_plane` is **signed off**: its second pass
-(record `runs/plane_pass2.rst`) balances the link and bypassed trees against `core_clk`,
-repairs hold at both corners before and after global routing, and grows the core to the 62%
-outline; its full `signoff` run (`plane-signoff-9`, commit a88cdb1, after the first RTL change
-since the freeze, which keeps a cell sent in the first cycle after a plane reset) ends in
-**SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF,
-DRC, LVS, routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. The top `fia` has not
-been built around this partition yet. Its figures below are from the first pass, built around
-the first partition outline: routed, streamed to GDS with the four hardened partitions and
-signed off in full (`top-signoff-1`, layout of `top-route-1`, commit ed089a9) with **SIGNOFF
-FAIL**. It passes lock, design, placement, grid, bench, equivalence, coverage, gate simulation
-(22 of 22), mutants, parasitics, corners, power and rtl, and fails structure and crossings
-(since mended in the configuration, `top-signoff-fix-1`), macros, electrical, slack, lvs and ir;
-the record is `runs/top_signoff.rst`. The flow now builds the top in the 441.288 x 259.47 um die
-against the routed partition's views. The flat timing, crossing and clock reports exist for
-every mode and corner of the first pass and fail (`flat-1`). The RTL is frozen at commit b1c08e7
-(specification, section 1); a later RTL change needs a reason recorded in `runs/`. Every miss
-that a check measures stands in `signoff/pending`, and is marked **open** below.
+The design is **not signed off**. The partition `fia_plane` is **not signed off** either. Its third pass (record
+`runs/plane_pass3.rst`) rebuilt its clock distribution for the top's budget, times its receive data from its clock
+pin, orders its scan chains by clock tree, holds `serdes_tx_data` at zero while `rst_n` is asserted (the second RTL
+change since the freeze) and takes its last hold misses by a Vt-swap ECO on the routed database. Its full `signoff`
+run (`plane-signoff-13`, routed at commit 5ff27f4 with the ECO of 5374f40) passes 25 checks, among them hold in both
+modes at SS, TT and FF, DRC, LVS, routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants,
+and fails slack on setup alone: -21.2 ps at SS on 9 endpoints behind `cfg_valid`, where the routed hold repair at
+the fast corner put two slow hold cells (`signoff/pending`).
 
-Known weaknesses, each also in `signoff/pending`, `runs/plane_pass2.rst` or `runs/bench_mutants.rst`:
+The top `fia` has been rebuilt around the new partition only through its tree stage. Its clock is
+now a scripted trunk on M6 and M7 with local trees below sixteen band leaves (record
+`runs/top_trunk.rst`): the four partition pins arrive within 0.4 ps of each other at 164 ps, and
+the top's `core_clk` registers average 331 ps with setup met at the tree stage, but the latest of
+them land at 379 ps against 350 (`top-trunk-6`). Its port buffers, bump-fed power grid and bank
+SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been routed since its first
+pass, whose only full sign-off run (`top-signoff-1`, commit ed089a9) failed; every check that the
+new top has not reached again stands in `signoff/pending` with the first pass's figure. The RTL is
+frozen at commit b1c08e7 (specification, section 1); each later change has its reason in `runs/`.
 
-- Four partition mutants survive (`plane-signoff-9`, a88cdb1): the reset value of
-  `current_buffer` (two), which only a cell without word 0 could show; a bit of the alignment
-  position's increment while hunting, which seems to change no output but was not proved; and
-  bit 21 of the lock-loss counter, which takes 2^21 lock losses.
-- The tree builder moves a clock mux to the middle of its registers after the tree stage has put
-  the divider beside it (14 um in the partition, 73 um at the top).
-- The top's bench reaches the spray's first cycle after a plane reset only through the design's
-  present timing, which a probe in a copy of the bench confirmed; a later change of that timing
-  would move the pick without failing the run. The bench does not run the top from random starts,
-  and it times the pair-state rotation at 100 ns a turn only.
+Known weaknesses, each also in `signoff/pending` or a run record:
 
-The targets of the specification against what has been measured are given
-below. Each figure names its run (see `runs/README.rst`) and the commit it was
-made from.
+- Top: the latest `core_clk` registers at the tree stage (379 ps against 350); the SRAM clock
+  pins' early arrival and the host mux's test-input arrival were changed after the last run that
+  measured them (design review, rows D1 to D4); hold repair, routing and sign-off not run.
+- Partition mutants that survive: the reset value of `current_buffer` (two), reachable only by a
+  cell without word 0; bit 0 of the alignment position's increment while hunting, which seems to
+  change no output but was not proved; bit 21 of the lock-loss counter (2^21 lock losses).
+- The top's bench reaches the first cycle after a plane reset only through the design's present
+  timing; it does not run the top from random starts, and times the pair-state rotation at 100 ns
+  a turn only. `TX_CELLS` counts a cell picked in the first two cycles of a plane reset, which
+  then never leaves (interface specification, section 6.2).
+- The flow's extraction and sign-off's differ by a few ps on single paths, so the routed hold ECO
+  works with a 10 ps margin.
+
+The targets of the specification against what has been measured are given below. Each figure
+names its run (see `runs/README.rst`) and the commit it was made from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 90.0% (27 of 30), 95.0% (19 of 20) | `mutants_4`, 133cf93; `plane-signoff-9`, a88cdb1 |
-| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane_bench_4`, bc1e49a); both by the design's own bench | `coverage_1`, `plane_bench_4`, bc1e49a |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-13`, 5ff27f4 |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-13`, 5ff27f4); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition timing, signed off, SS/TT/FF | setup and hold met | setup +37.5 ps, hold +0.6 ps, worst over both modes at SS, TT and FF | `plane-signoff-9`, a88cdb1 |
-| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-9`, a88cdb1 |
-| Partition power and IR drop | 1% of the supply | 6.63 mW on the workload, 0.35% (2.48 mV) | `plane-signoff-9`, a88cdb1 |
-| Top power and IR drop | 2% of the supply at the top | 157.6 mW with the four partitions; 4.28% on VDD and 4.41% on VSS, **open** | `top-signoff-1`, ed089a9 |
-| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones (`plane-signoff-9`, a88cdb1); the partition's own bench passes from seeds 1 to 20 of `+verilator+rand+reset+2` on the RTL, and sign-off runs seeds 3 and 6 (`plane_bench_4`, bc1e49a) | `plane-signoff-9`, a88cdb1; `plane_bench_4`, bc1e49a |
-| Top timing, signed off, SS/TT/FF | setup and hold met | setup -964.4 ps SS, -437.9 TT, -245.4 FF; hold -445.5 ps SS, -389.6 FF; 4,128 pins over the slew limit at SS, **open** | `top-signoff-1`, ed089a9 |
-| Top routing, GDS, full `signoff` | SIGNOFF PASS | routed with 14,247 router violations after three passes (global overflow 1,218), GDS streamed, SIGNOFF FAIL: structure and crossings (mended since), macros, electrical, slack, lvs (942 shorts), ir, **open** | `top-route-1`, `top-signoff-1`, ed089a9 |
-| Partition utilization | 62% | 60.7% after routing | `physical-4`, a88cdb1 |
-| Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,552 logic cells routed | `plane-signoff-9`, a88cdb1 |
+| Partition timing, SS/TT/FF, both modes | setup and hold met | setup -21.2 ps at SS (9 endpoints behind `cfg_valid`), **open**; hold +3.8 ps, worst over both modes at SS, TT and FF | `plane-signoff-13`, 5ff27f4 |
+| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-13`, 5ff27f4 |
+| Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop within 1% | `plane-signoff-13`, 5ff27f4 |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-13`, 5ff27f4 |
+| Partition utilization | 62% within half a point | 62.2% after routing | `physical-6`, 5ff27f4 |
+| Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-13`, 5ff27f4 |
+| Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-7`, 5ff27f4 |
+| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | partition pins 163.5 to 163.9 ps; `core_clk` registers 331 ps mean, 379 ps latest, **open**; `host_clk` 343 ps mean | `top-trunk-6`, e771c32 |
+| Top power and IR drop | 2% of the supply at the top | estimate on the placed top with the bump array: 1.54% on VDD, 1.37% on VSS; sign-off on the first routed top: 4.28% and 4.41%, **open** | `top-place-9`, 07e3c9e; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
-| Scan chain balance and flush | chains of a level within 1%, every chain flushes | placed: partition 1,625 to 1,626 flops, top 1,675 to 1,676 (0.06%), every chain starting and ending on `core_clk` with a lockup latch at each tree change; both placed netlists flush clean on all 24 chains; the routed levels still have the old chains | `plane-place-4`, `top-place-8`, 23b1f4c |
-| SLVT share of cells | at most 32% | 4.6% partition routed (`physical-4`, a88cdb1); 7.6% top routed (`physical-2`, ed089a9) | `physical-4`, a88cdb1; `physical-2`, ed089a9 |
-| Clock insertion, flat | `core_clk` 350 ps top, 600 ps partition registers; divided clocks 420 and 700 ps | at SS: `core_clk` 1,110.1 ps top and 643.1 to 767.3 ps partitions, `host_clk` 861.9 ps, `link_clk` 1,053.3 to 1,177.8 ps, **open** | `flat-1`, ed089a9 |
-| Clock skew, flat | 80 ps in a domain and against divided clocks, 100 ps through the hierarchy | at SS: `core_clk` 563.1 ps at the top, 125.1 to 358.7 ps top to partition, `host_clk` 226.7 ps and `link_clk` 432 ps from `core_clk`, **open** | `flat-1`, ed089a9 |
-| Top sign-off constraints | every register clocked, no unconstrained endpoint | every register clocked and every endpoint constrained in both modes (`constrained`, 19 of 19); the 513 registers behind the host output clock gate get their tree in a second tree session | `top-signoff-1`, ed089a9 |
-| Top receive-clock paths | within the one-period bound | the partition chains now start and end on `core_clk`, but the top is placed against the second pass's views, whose chains end on receive registers: placed func setup -996.2 ps at SS on the 16 partition scan outputs, **open** | `top-place-8`, 23b1f4c |
-| Flat timing and crossing report by clock pair | all slacks non-negative | func setup -982.3 ps SS, hold -463.2 ps SS; shift hold -989.1 ps SS; 42 failing crossing rows, **open** | `flat-1`, ed089a9 |
-| Four-state reset check | no unknown control output | `serdesN_tx_data` unknown from power-on to the first `link_clk` edge, **open** | `xcheck-2`, a702b01 |
+| Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | first pass only: setup -964.4 ps SS, hold -445.5 ps SS, 14,247 router violations, SIGNOFF FAIL, **open** | `top-signoff-1`, ed089a9 |
+| Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
+| Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-6`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
+| SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-6`, 5ff27f4; `physical-2`, ed089a9 |
+| Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
+| Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
 
 ## Tools
 
@@ -113,7 +102,8 @@ it.
 | `make bench` | the testbench under `signoff` |
 | `make model` | the two Murphi protocol models |
 | `make place-plane`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
-| `make gds-plane`, `make gds-top` | clock trees, hold repair, routing, fill and GDS of a level |
+| `make gds-plane`, `make gds-top` | clock trees (the top's on its scripted trunk), hold repair, routing, the routed hold ECO, fill and GDS of a level |
+| `make ir-top`, `make report-banks-top` | the top's static IR drop estimate on its placed database, and the bank SRAMs' wire lengths |
 | `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
 | `make report-plane`, `make report-top` | placed timing by clock, both modes, slow corner |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` of each, then the four-state reset check, the scan flush, the physical report and flat timing with its crossing and clock reports |
