@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 set existing {}
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $settings(routed_hold_margin) \
@@ -57,16 +57,27 @@ if {[info exists settings(port_hold_margin)]} {
     unset_path_exceptions -hold -from $others
 }
 
+# Hold cells added at the fast corner cost setup at the slow one, which
+# those sessions cannot see: input paths with 600 ps of setup budget missed
+# by 21 ps behind two HB4 cells. The slow functional session repairs setup
+# after its hold repair.
+if {$corner eq "SS" && $mode eq "func"} {
+    repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
+}
+
 set added {}
 foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} { lappend added $inst }
+    set name [$inst getName]
+    if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+        lappend added $inst
+    }
 }
-puts "hold buffers added on global routes ($mode, $corner): [llength $added]"
+puts "cells added or resized on global routes ($mode, $corner): [llength $added]"
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
 # ----------------------------------------------------------------------------
-# Only the new cells move.
+# Only the new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
