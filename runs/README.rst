@@ -45,6 +45,7 @@ top-trunk-5       ae08345    fia         tree         +10.3       0           -1
 plane-route-6     f25bf08    fia_plane   routed       -21.4       -0.18       -0.5       0         0            4,553
 top-trunk-6       e771c32    fia         tree         +10.0       0           -158.9     not run   not run      68,621
 plane-route-7     5ff27f4    fia_plane   routed       -21.2       -0.17       +3.8       0         0            4,551
+plane-route-8     677aaf6    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -199,4 +200,11 @@ that run's timing. ``physical-6`` and ``scan-flush-6`` are the physical
 report and the scan flush on its final database and netlist, and
 ``xcheck-3`` is the four-state check at 4f250ec. ``.ci/run`` passed 7 of 7
 in clean clones of 5ff27f4 (``ci-7``) and 3f579e9 (``ci-8``).
+``plane-route-8`` is the same partition built again from its routed hold
+stage at commit 677aaf6, whose slow functional session repairs setup after
+its hold repair (a comment line of that script was reworded while the run
+went on). Its sign-off run ``plane-signoff-14`` ends in SIGNOFF PASS and
+wrote the partition's row of ``runs/signoff.csv``; ``physical-7`` and
+``scan-flush-7`` are the physical report and the scan flush on its final
+database and netlist.
 

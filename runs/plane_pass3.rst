@@ -175,3 +175,22 @@ cells on that input sized at both corners. The partition lands at 62.2%
 of its core (``physical-6``) and its chains flush clean on the final
 netlist (``scan-flush-6``).
 
+The slow functional session of the routed hold stage now repairs setup
+after its hold repair, and cells that it resizes move with the new ones.
+Built again from that stage (``plane-route-8``, commit 677aaf6), the
+partition changed one cell there, its ECO took the same 1,591 flops to a
+slower Vt, and its sign-off run ``plane-signoff-14`` ends in SIGNOFF PASS
+with every check passing: setup +13.4 ps and hold +4.4 ps worst over both
+modes at SS, TT and FF, 7.00 mW, 62.2% of the core (``physical-7``), chains
+flush clean on the final netlist (``scan-flush-7``).
+
+=====================  ================  ================  ================
+Figure                 plane-signoff-9   plane-signoff-13  plane-signoff-14
+=====================  ================  ================  ================
+Verdict                PASS              FAIL (setup)      PASS
+Setup, ps              +37.5             -21.2             +13.4
+Hold, ps               +0.6              +3.8              +4.4
+Utilization            60.7%             62.2%             62.2%
+Power, mW              6.63              7.00              7.00
+=====================  ================  ================  ================
+

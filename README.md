@@ -12,19 +12,18 @@ placements of one hardened partition `fia_plane`.
 
 ![Routed partition](runs/fia_plane_route.png)
 
-The routed partition of the third pass (run `plane-route-7`, commit 5ff27f4): 21,726 cells synthesized,
+The routed partition of the third pass (run `plane-route-8`, commit 677aaf6): 21,726 cells synthesized,
 in a 102.168 x 75.87 um outline at 62.2% utilization, routed on M2 to M5 with no DRC marker.
 
 ## Status
 
-The design is **not signed off**. The partition `fia_plane` is **not signed off** either. Its third pass (record
-`runs/plane_pass3.rst`) rebuilt its clock distribution for the top's budget, times its receive data from its clock
-pin, orders its scan chains by clock tree, holds `serdes_tx_data` at zero while `rst_n` is asserted (the second RTL
-change since the freeze) and takes its last hold misses by a Vt-swap ECO on the routed database. Its full `signoff`
-run (`plane-signoff-13`, routed at commit 5ff27f4 with the ECO of 5374f40) passes 25 checks, among them hold in both
-modes at SS, TT and FF, DRC, LVS, routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants,
-and fails slack on setup alone: -21.2 ps at SS on 9 endpoints behind `cfg_valid`, where the routed hold repair at
-the fast corner put two slow hold cells (`signoff/pending`).
+The design is **not signed off**: the top is not. The partition `fia_plane` is **signed off**. Its third pass
+(record `runs/plane_pass3.rst`) rebuilt its clock distribution for the top's budget, times its receive data from
+its clock pin, orders its scan chains by clock tree, holds `serdes_tx_data` at zero while `rst_n` is asserted (the
+second RTL change since the freeze), repairs setup at the slow corner after its routed hold repair, and takes its
+last hold misses by a Vt-swap ECO on the routed database. Its full `signoff` run (`plane-signoff-14`, commit 677aaf6)
+ends in **SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS,
+routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants.
 
 The top `fia` has been rebuilt around the new partition only through its tree stage. Its clock is
 now a scripted trunk on M6 and M7 with local trees below sixteen band leaves (record
@@ -59,24 +58,24 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-13`, 5ff27f4 |
-| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-13`, 5ff27f4); both by the design's own bench | as given |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-14`, 677aaf6 |
+| Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-14`, 677aaf6); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition timing, SS/TT/FF, both modes | setup and hold met | setup -21.2 ps at SS (9 endpoints behind `cfg_valid`), **open**; hold +3.8 ps, worst over both modes at SS, TT and FF | `plane-signoff-13`, 5ff27f4 |
-| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-13`, 5ff27f4 |
-| Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop within 1% | `plane-signoff-13`, 5ff27f4 |
-| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-13`, 5ff27f4 |
-| Partition utilization | 62% within half a point | 62.2% after routing | `physical-6`, 5ff27f4 |
-| Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-13`, 5ff27f4 |
-| Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-7`, 5ff27f4 |
+| Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +4.4 ps, worst over both modes at SS, TT and FF | `plane-signoff-14`, 677aaf6 |
+| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-14`, 677aaf6 |
+| Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop within 1% | `plane-signoff-14`, 677aaf6 |
+| Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-14`, 677aaf6 |
+| Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
+| Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-14`, 677aaf6 |
+| Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-8`, 677aaf6 |
 | Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | partition pins 163.5 to 163.9 ps; `core_clk` registers 331 ps mean, 379 ps latest, **open**; `host_clk` 343 ps mean | `top-trunk-6`, e771c32 |
 | Top power and IR drop | 2% of the supply at the top | estimate on the placed top with the bump array: 1.54% on VDD, 1.37% on VSS; sign-off on the first routed top: 4.28% and 4.41%, **open** | `top-place-9`, 07e3c9e; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
 | Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | first pass only: setup -964.4 ps SS, hold -445.5 ps SS, 14,247 router violations, SIGNOFF FAIL, **open** | `top-signoff-1`, ed089a9 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
-| Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-6`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
-| SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-6`, 5ff27f4; `physical-2`, ed089a9 |
+| Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
+| SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
 | Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
 
