@@ -207,4 +207,6 @@ went on). Its sign-off run ``plane-signoff-14`` ends in SIGNOFF PASS and
 wrote the partition's row of ``runs/signoff.csv``; ``physical-7`` and
 ``scan-flush-7`` are the physical report and the scan flush on its final
 database and netlist.
-
+The picture ``fia_plane_route.png`` is now the routed partition of
+``plane-route-8``, and ``fia_place_pass4.png`` the top's placement of
+commit 5c3a1c7, on which ``top-trunk-5`` and ``top-trunk-6`` built their trees.

@@ -14,6 +14,8 @@ placements of one hardened partition `fia_plane`.
 
 The routed partition of the third pass (run `plane-route-8`, commit 677aaf6): 21,726 cells synthesized,
 in a 102.168 x 75.87 um outline at 62.2% utilization, routed on M2 to M5 with no DRC marker.
+The top placed around the rebuilt partition's views, with its port strip and bank pairing, is in
+`runs/fia_place_pass4.png` (placement of runs `top-trunk-5` and `top-trunk-6`, commit 5c3a1c7).
 
 ## Status
 
