@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all test model bench signoff signoff-plane signoff-top clean
+.PHONY: all test model bench signoff signoff-plane signoff-top handoff handoff-plane handoff-top clean
 
 all: place-plane place-top
 
@@ -51,6 +51,22 @@ physical: final-plane final-top
 
 flat-timing: signoff-plane signoff-top
 	scripts/timing/flat_sta.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Views of each level from its final database, each read back. These rules
+# never start the flow, so a level whose final database or flat reports are
+# missing or stale fails here and names what is missing.
+handoff: handoff-plane handoff-top
+
+handoff-plane:
+	flow/scripts/handoff.sh fia_plane
+	scripts/handoff/readback.sh fia_plane
+
+handoff-top: handoff-plane
+	flow/scripts/handoff.sh fia
+	scripts/handoff/readback.sh fia
 
 clean:
 	rm -rf build/*
