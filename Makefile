@@ -67,6 +67,7 @@ handoff-plane:
 handoff-top: handoff-plane
 	flow/scripts/handoff.sh fia
 	scripts/handoff/readback.sh fia
+	scripts/handoff/compare_views.sh
 
 clean:
 	rm -rf build/*

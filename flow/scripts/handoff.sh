@@ -41,7 +41,10 @@ for path in "${inputs[@]}"; do
         missing=$((missing + 1))
     fi
 done
-[ $missing -eq 0 ] || fail "$missing input(s) missing; the final database and its reports come from make final-${level#fia_} and make flat-timing"
+if [ $missing -gt 0 ]; then
+    [ "$level" = fia ] && fail "$missing input(s) missing; they come from make final-top and make flat-timing"
+    fail "$missing input(s) missing; they come from make final-plane and make abstract-plane"
+fi
 
 # A stamp that no longer matches its inputs means make would rebuild.
 stamps=("$build/9_final.sha256" "$plane/fia_plane.sha256")

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-    echo "usage: $0 [--top DIR] [--plane DIR] [--out DIR] [--jobs N] [--no-spef] [slack] [crossings] [clocks]" >&2
+    echo "usage: $0 [--top DIR] [--plane DIR] [--out DIR] [--jobs N] [--no-spef] [slack] [crossings] [clocks] [boundary]" >&2
     exit 2
 }
 
@@ -24,11 +24,11 @@ while [ $# -gt 0 ]; do
         --jobs)    jobs=$2; shift 2 ;;
         # Development only: netlists of placed databases have no SPEF.
         --no-spef) spef=0; shift ;;
-        slack|crossings|clocks) parts+=("$1"); shift ;;
+        slack|crossings|clocks|boundary) parts+=("$1"); shift ;;
         *) usage ;;
     esac
 done
-[ ${#parts[@]} -gt 0 ] || parts=(slack crossings clocks)
+[ ${#parts[@]} -gt 0 ] || parts=(slack crossings clocks boundary)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # ----------------------------------------------------------------------------
