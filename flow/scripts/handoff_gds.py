@@ -20,13 +20,11 @@ block = layout.cell(index)
 
 # The partition cell keeps its name and its placements, and loses its
 # contents. Cells that only the partition used are dropped with them.
-children = set()
-block.collect_called_cells(children)
+children = block.called_cells()
 block.clear()
 for child in children:
-    cell = layout.cell(child)
-    if cell is not None and cell.parent_cells() == 0:
-        cell.prune_cell()
+    if layout.is_valid_cell_index(child) and layout.cell(child).parent_cells() == 0:
+        layout.cell(child).prune_cell()
 
 layout.write(target)
 print(f"{target}: top {tops[0].name}, {partition} placed "
