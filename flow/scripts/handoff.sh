@@ -68,12 +68,15 @@ mkdir -p "$out" "$build/logs"
 # Timing models and abstract of the top
 # ----------------------------------------------------------------------------
 # The partition's are the flow's own views. The top's are written the same
-# way, one corner a session from an SDC without drivers.
+# way, one corner a session from an SDC without drivers, and then take the
+# host and forwarded-clock arcs that the model leaves out.
 if [ "$level" = fia ]; then
     for corner in SS TT FF; do
-        LEVEL=fia CORNER=$corner STAGE=9_final VIEW=fia \
-            openroad -exit -no_init -threads "$threads" -log "$build/logs/fia_${corner}_abstract.log" \
-            flow/scripts/abstract.tcl >/dev/null || fail "top view at $corner failed, see $build/logs/fia_${corner}_abstract.log"
+        for script in abstract view_arcs_top; do
+            LEVEL=fia CORNER=$corner STAGE=9_final VIEW=fia \
+                openroad -exit -no_init -threads "$threads" -log "$build/logs/fia_${corner}_$script.log" \
+                "flow/scripts/$script.tcl" >/dev/null || fail "top view at $corner failed, see $build/logs/fia_${corner}_$script.log"
+        done
     done
 fi
 

@@ -17,6 +17,11 @@ set ::clock_tree_built 1
 read_sdc_strict $flow_root/[dict get $settings(mode_sdc) $mode]
 source $platform_dir/setRC.tcl
 
+# OpenROAD writes nothing, and says nothing, for a view it has no data for.
+proc written {path} {
+    if {![file exists $path] || [file size $path] == 0} { error "$path was not written" }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -26,6 +31,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 if {"spef" in $views} {
     write_spef $out/$level.$suffix.spef
+    written $out/$level.$suffix.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -33,6 +39,7 @@ if {"spef" in $views} {
 # ----------------------------------------------------------------------------
 if {"netlist" in $views} {
     write_verilog -include_pwr_gnd $out/$level.pg.v
+    written $out/$level.pg.v
 }
 
 # ----------------------------------------------------------------------------
@@ -45,4 +52,5 @@ if {"netlist" in $views} {
 if {"sdc" in $views} {
     report_worst_slack -max
     write_sdc -no_timestamp -digits 3 $out/$level.$mode.sdc
+    written $out/$level.$mode.sdc
 }

@@ -165,10 +165,18 @@ foreach arc_set [[sta::find_liberty_cell $level] timing_arc_sets] {
     dict lappend arcs [[$arc_set to] name] [$arc_set role]
 }
 
-set known_inputs [dict get {
-    fia_plane {test_mode cfg_wdata*}
-    fia       {test_mode host_in_data*}
-} $level]
+# Inputs without an arc, each for a reason: test_mode is static, the
+# partition never reads cfg_wdata, the top's receive clocks end at the
+# partitions' views, and the FIA writes header bits 55:34 and 31:0 itself,
+# so it never reads them from host_in_data.
+if {$level eq "fia_plane"} {
+    set known_inputs {test_mode cfg_wdata*}
+} else {
+    set known_inputs {test_mode serdes?_rx_clk}
+    for {set bit 0} {$bit < 56} {incr bit} {
+        if {$bit < 32 || $bit > 33} { lappend known_inputs "host_in_data\\\[$bit\\\]" }
+    }
+}
 
 set ports {}
 foreach port [get_ports *] {
