@@ -119,6 +119,15 @@ from ``core_clk``, aligned by the same ``sync_in`` pulse (section 4.5), and
 the phase. ``rst_n`` and ``serdesN_rx_rst_n`` are asynchronous, and
 ``test_mode`` is static.
 
+Because ``host_clk`` is not a port, the top's Liberty views give the host
+ports as arcs from ``core_clk``: outputs as clock-to-output arcs and inputs
+as setup and hold checks, each measured against its own ``host_clk`` edge,
+which falls on a ``core_clk`` edge. The chip must time these pins at the
+``host_clk`` period, that is over two ``core_clk`` periods for setup with
+the launching edge kept for hold, on the edges that ``sync_in`` selects. The
+54 header bits of ``host_in_data`` that the FIA writes itself (bits 55:34
+and 31:0) are not read and carry no check.
+
 3.2 SerDes macros
 -----------------
 
@@ -389,8 +398,10 @@ The corners are SS (0.63 V, 100 C), TT and FF, each with 5% OCV in the SDC.
 Each Liberty view is written in an OpenROAD session of its own corner from
 an SDC without a driving cell, because with several corners loaded the
 fast view takes the slow corner's clock-to-output and would hide hold
-misses at the top. The partition's transmit arcs are added to each view
-from that corner's own timing (section 3.2). ASAP7 has one extraction rule
+misses at the top. The model leaves out the ports timed by a clock that
+the level generates inside, so each view then takes those arcs from that
+corner's own timing: the partition's transmit ports (section 3.2), and the
+top's host ports and forwarded clocks (section 3.1). ASAP7 has one extraction rule
 set, so the three SPEF files hold the same wires. The SDC files are the
 project's constraints of each mode written back by OpenSTA on the final
 netlist at SS. Each port delay there names outright the register pin that
@@ -411,6 +422,12 @@ top is final.
 The views of the partition were built and read back clean by run
 ``handoff-1``. The top's part of ``make handoff`` stops at its first step
 today, because ``build/fia/9_final.odb`` and the flat reports do not exist.
+Its view sessions and read-back were tried on the top's tree-stage database
+(run record *Hand-off views and read-back*). The trial showed that the top's
+own SDC leaves the ``rst_n`` and ``serdes_rx_rst_n`` pins of the four
+partitions as unconstrained endpoints where the partitions are timing
+models, which the read-back will fail on until the top's constraints bound
+them.
 
 8 Transmit latency in the four placements
 =========================================
