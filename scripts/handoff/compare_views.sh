@@ -97,5 +97,6 @@ failures=0
     if [ $failures -eq 0 ]; then echo PASS; else echo "FAIL ($failures)"; fi
 } >"$report"
 cat "$report"
-[ $failures -eq 0 ] && cp "$report" "$top/reports/views.rpt"
+mkdir -p "$top/reports"
+cp "$report" "$top/reports/views.rpt"
 [ $failures -eq 0 ]

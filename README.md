@@ -25,7 +25,9 @@ its clock pin, orders its scan chains by clock tree, holds `serdes_tx_data` at z
 second RTL change since the freeze), repairs setup at the slow corner after its routed hold repair, and takes its
 last hold misses by a Vt-swap ECO on the routed database. Its full `signoff` run (`plane-signoff-14`, commit 677aaf6)
 ends in **SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS,
-routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants.
+routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. Its hand-off views are
+built and read back (run `handoff-1`, record *Hand-off views and read-back*), and the integration notes
+give the chip team its views, budgets, clocks, test and power.
 
 The top `fia` has been rebuilt around the new partition only through its tree stage. Its clock is
 now a scripted trunk on M6 and M7 with local trees below sixteen band leaves (record
@@ -80,6 +82,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
 | Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
+| Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: no final database yet, **open** | `handoff-1`, 750860c |
 
 ## Tools
 
@@ -108,14 +111,19 @@ it.
 | `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
 | `make report-plane`, `make report-top` | placed timing by clock, both modes, slow corner |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` of each, then the four-state reset check, the scan flush, the physical report and flat timing with its crossing and clock reports |
+| `make handoff` | the hand-off views of each level (GDS, LEF, DEF, Liberty, netlists, SPEF, SDC, reports) from its final database into `build/handoff/`, each read back; it never starts the flow, and fails on a missing or stale input |
 
 The project's own checks are `scripts/xcheck/run.sh` (four-state reset
 check in Icarus), `scripts/scan_flush/run.sh` (chain trace and shift of
 every chain on a final netlist), `scripts/physical/physical.sh` (partition
 utilization, channel widths, SLVT share) and `scripts/timing/flat_sta.sh`
 (flat timing of both levels' final netlists with each partition's SPEF, the
-crossing report by clock pair, and clock skew and insertion), each failing on
-a missing input or report section. `signoff` does not measure these.
+crossing report by clock pair, clock skew and insertion, and the slack through
+each partition's pins), each failing on a missing input or report section.
+`scripts/handoff/readback.sh` reads every hand-off view back in OpenROAD,
+OpenSTA and KLayout, and `scripts/handoff/compare_views.sh` compares the top's
+timing through the partition's views with flat timing. `signoff` does not
+measure these.
 
 Every stage writes a database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `build/` is best made a link to a cache folder.
@@ -130,5 +138,5 @@ content of its inputs changes. `build/` is best made a link to a cache folder.
 | `constraints/` | one SDC per level and mode |
 | `flow/`, `scripts/` | flow settings and stages, CI and floorplan checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
