@@ -89,6 +89,9 @@ The records are:
 - *Top floorplan, bumps and port buffers*: the bump array, the power grid
   and its IR drop estimate by layer, the strip of SerDes port buffers, and
   the bank pairing measured both ways.
+- *Hand-off views and read-back*: the partition's views built and read
+  back, a damaged copy that the read-back fails on, and the top's view
+  sessions tried on its tree-stage database.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -210,3 +213,9 @@ database and netlist.
 The picture ``fia_plane_route.png`` is now the routed partition of
 ``plane-route-8``, and ``fia_place_pass4.png`` the top's placement of
 commit 5c3a1c7, on which ``top-trunk-5`` and ``top-trunk-6`` built their trees.
+
+``handoff-1`` is ``make handoff`` at commit 7133a22 on the signed-off
+partition's build: its 13 views read back clean, and the top's part stopped
+on its missing final database. ``handoff-damaged-1`` is the read-back of a
+copy of those views with a truncated Liberty view and a renamed GDS top
+cell, which it fails.

@@ -82,7 +82,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
 | Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
-| Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: no final database yet, **open** | `handoff-1`, 750860c |
+| Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: no final database yet, **open** | `handoff-1`, 7133a22 |
 
 ## Tools
 
