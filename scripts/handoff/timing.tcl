@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.tcl : netlist, SPEF, SDC and Liberty of a hand-off read back
+# timing.tcl : hand-off netlist, SPEF, SDC and Liberty read back
 # ============================================================================
 
 set level    $::env(LEVEL)
