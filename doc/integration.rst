@@ -396,18 +396,18 @@ Reports                                                              ``reports/c
 
 The corners are SS (0.63 V, 100 C), TT and FF, each with 5% OCV in the SDC.
 Each Liberty view is written in an OpenROAD session of its own corner from
-an SDC without a driving cell, because with several corners loaded the
-fast view takes the slow corner's clock-to-output and would hide hold
-misses at the top. The model leaves out the ports timed by a clock that
-the level generates inside, so each view then takes those arcs from that
-corner's own timing: the partition's transmit ports (section 3.2), and the
-top's host ports and forwarded clocks (section 3.1). ASAP7 has one extraction rule
-set, so the three SPEF files hold the same wires. The SDC files are the
-project's constraints of each mode written back by OpenSTA on the final
-netlist at SS. Each port delay there names outright the register pin that
-the project's constraints chose as its reference, so the files are plain
-SDC. ``MANIFEST`` in each folder lists every
-file with its SHA-256 and the commit it was built from.
+an SDC without a driving cell, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and would hide hold misses at
+the top. The model leaves out the ports timed by a clock that the level
+generates inside, so each view then takes those arcs from that corner's own
+timing: the partition's transmit ports (section 3.2), and the top's host
+ports and forwarded clocks (section 3.1). ASAP7 has one extraction rule set,
+so the three SPEF files hold the same wires. The SDC files are the project's
+constraints of each mode written back by OpenSTA on the final netlist at SS.
+Each port delay there names outright the register pin that the project's
+constraints chose as its reference, so the files are plain SDC. ``MANIFEST``
+in each folder lists every file with its SHA-256 and the commit it was built
+from.
 
 The following figures rest on a model and are estimates: every timing
 figure taken through the partition's Liberty view or its abstract, every
