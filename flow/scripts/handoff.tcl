@@ -47,7 +47,7 @@ if {"netlist" in $views} {
 # ----------------------------------------------------------------------------
 # The project's SDC places port delays against the register nearest each
 # clock's mean arrival. Written back here, the chosen pin is named outright,
-# so the file reads without the helper that chose it. The pin is chosen on
+# so the file reads without the procedure that chose it. The pin is chosen on
 # this corner's extracted wires.
 if {"sdc" in $views} {
     report_worst_slack -max
