@@ -47,8 +47,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fa
 # straight from the port.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift holds scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# The flow's repair leaves scan enable free, since with the gates' scan
+# enable held high OpenSTA passes no clock edge to the registers behind
+# them, and their shift paths would get no hold repair.
+if {![info exists ::flow_shift_free]} {
+    # Shift holds scan enable high.
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

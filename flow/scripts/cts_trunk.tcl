@@ -64,15 +64,18 @@ proc trunk_buffer {name x y input {master ""}} {
 # ----------------------------------------------------------------------------
 # Sinks hung on the tree later
 # ----------------------------------------------------------------------------
-# SRAM clock pins join the local trees 60 ps ahead of their registers in
-# the next stage. Clock gates join feed buffers there, once their own trees
-# are built.
-detach_clock_pins $settings(tap_offsets)
+# SRAM clock pins get a buffer of their own on a band leaf below, once the
+# trunk stands. Clock gates join feed buffers in the next stage, once their
+# own trees are built.
+set sram_pins [detach_clock_pins $settings(sram_taps)]
 detach_gate_clocks $settings(clock_vt)
 
-# Each gate moves to the middle of the registers it drives. Placement had
-# left some gates of the release buffers 240 ps of wire and tree away from
-# their registers, next to their enables.
+# Gates of many registers are split here rather than in the next stage, so
+# that the repair of the static nets below reaches the copies' scan enable
+# pins. Each gate then moves to the middle of the registers it drives.
+# Placement had left some gates of the release buffers 240 ps of wire and
+# tree away from their registers, next to their enables.
+split_gates [held_gate_clocks] $settings(gate_max_sinks)
 set moved_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
@@ -301,42 +304,131 @@ foreach net $leaf_nets {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM taps
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin has a buffer beside it, driven from the nearest band
+# leaf's own net, ahead of the leaf's delay chain and local tree. The pin
+# then lands about 100 ps before the registers at the slow corner, and its
+# 25 fF and its wire no longer load a delay chain net: hung on such nets
+# in the next stage, the pins landed 275 to 363 ps and slowed the gated
+# trees behind the same nets to 379 ps (run top-trunk-6). The balance
+# of the next stage moves only tree buffers down the chain, so the taps
+# stay on the leaf's net.
+set sram_taps {}
+foreach entry $sram_pins {
+    lassign $entry name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    lassign [$iterm getAvgXY] ok px py
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaf_nets {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} { continue }
+            lassign [[$driver getInst] getLocation] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $leaf
+            }
+        }
+    }
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set tap_net [trunk_buffer sram_tap_$tag [microns $px] [microns $py] $best $settings(sram_tap_buffer)]
+    $iterm connect $tap_net
+    lappend sram_taps [[$block findInst sram_tap_$tag] getName]
+}
+global_connect
+detailed_placement
+foreach name $sram_taps {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+puts "SRAM clock pins on taps of their own: [llength $sram_taps]"
+
+# ----------------------------------------------------------------------------
 # Host mux test input
 # ----------------------------------------------------------------------------
-# In shift the host tree runs from the mux's test input. It joins the trunk
-# net whose arrival is nearest to the divided clock's at the mux, with 1 ps
-# charged for every 2 um, so that shift lands host_clk's registers where
-# func does. The divided clock's arrival is read at the mux output, one mux
-# delay later than at its input. Joined to a leaf before the tree builder
-# ran, it sat behind the leaf's local tree and delay chain, 215 ps after
-# core_clk's registers.
+# In shift the host tree runs from the mux's test input. It is fed from
+# the first trunk buffer's net, beside the mux, through a chain of small
+# buffers that brings the input's arrival to the divided clock's at the
+# mux's other input, so that shift lands host_clk's registers where func
+# does. Joined to the trunk net nearest in arrival to the mux output, it
+# came 26 ps late and one mux delay more, and shift put the ungated host
+# registers at 402 ps against core_clk's 318 ps (run top-trunk-7).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mux [$block findInst $settings(host_mux)]
-set divided [get_property [sta::find_pin [$mux getName]/Y] arrival_max_rise]
+set divided ""
+foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set arrival [get_property [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > 1000.0} { continue }
+    if {$divided eq "" || $arrival > $divided} { set divided $arrival }
+}
 if {![string is double -strict $divided] || $divided > 1000.0} {
     error "no divided clock arrival at $settings(host_mux): $divided"
 }
+lassign [$mux getLocation] mux_x mux_y
 foreach iterm $test_pins {
-    lassign [$mux getLocation] x y
-    set best ""
-    set best_cost 1e30
-    foreach net [concat [list $first] $trunk_nets] {
-        set arrival [net_arrival $net]
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} { continue }
-            lassign [[$driver getInst] getLocation] dx dy
-        }
-        set cost [expr {abs($arrival - $divided) + 0.5 * [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
+    set pin [sta::find_pin [$mux getName]/[[$iterm getMTerm] getName]]
+    set net $first
+    $iterm connect $net
+    estimate_parasitics -placement
+    set index 0
+    set arrival [get_property $pin arrival_max_rise]
+    while {$arrival < $divided && $index < 12} {
+        set previous $net
+        $iterm disconnect
+        set net [trunk_buffer trunk_test_delay_$index [microns $mux_x] [microns $mux_y] $net \
+            $settings(host_test_buffer)]
+        $iterm connect $net
+        estimate_parasitics -placement
+        set early [expr {$divided - $arrival}]
+        set arrival [get_property $pin arrival_max_rise]
+        incr index
+
+        # The last buffer goes again if it overshoots by more than the
+        # input was early without it.
+        if {$arrival - $divided > $early} {
+            $iterm disconnect
+            $iterm connect $previous
+            odb::dbInst_destroy [$block findInst trunk_test_delay_[incr index -1]]
+            odb::dbNet_destroy $net
+            set net $previous
+            estimate_parasitics -placement
+            break
         }
     }
-    $iterm connect $best
-    puts [format "host mux test input on %s at %.1f ps, divided clock out of the mux at %.1f ps" [$best getName] \
-        [net_arrival $best] $divided]
+    puts [format "host mux test input at %.1f ps behind %d buffers, divided clock at %.1f ps" \
+        [get_property $pin arrival_max_rise] $index $divided]
 }
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Static nets
+# ----------------------------------------------------------------------------
+# Test mode and scan enable are held by case analysis in every stage after
+# placement, so no later repair buffers them. The test mode net had 1 ns of
+# slew behind its port buffer, and the gates moved beside their registers
+# left scan enable nets with 820 ps (run top-trunk-7). The gates' outputs,
+# whose clock pins are still off the tree, read as data nets here, and are
+# kept out of this repair.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    $net setDoNotTouch 1
+    lappend gated_nets $net
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach net $gated_nets {
+    $net setDoNotTouch 0
+}
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk report
@@ -353,6 +445,14 @@ foreach entry $partition_pins {
 foreach net $leaf_nets {
     puts $report [format "%-28s %7.1f ps  %d sinks" [$net getName] [net_arrival $net] \
         [expr {[llength [$net getITerms]] - 1}]]
+}
+foreach name $sram_taps {
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        puts $report [format "%-28s %7.1f ps  from %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+            [get_property $pin arrival_max_rise] $name]
+    }
 }
 close $report
 
