@@ -198,34 +198,34 @@ C5     medium    A lockup latch on a receive tree drives the   Written exception
                  scan input of a ``core_clk`` flop, and no     the receive-tree latches into ``core_clk``    hold cut, 96.7 ps used at SS; without it
                  exception covered its unconditional hold      scan inputs keep a one-period bound and lose  setup fails by 163 ps. Flush of both placed
                  arc: -16 ps at FF, -120 ps at SS.             hold, since scan enable is held low.          levels passes.
-D1     high      SRAM clock pins landed 310 to 426 ps (mean    SRAM pins now join the local trees 90 ps      Not yet run with the new offset. The tap
-                 346) against registers at 349 ps, not 60 ps   early at the slow corner, about 60 ps at the  choice weighs distance against arrival, so
-                 early, and 60 ps at SS is about 40 ps at FF,  fast corner (section 7.4).                    each pin's arrival must be checked. Open.
-                 where the SRAMs need 50 ps of hold: 416 SRAM
+D1     high      SRAM clock pins landed 310 to 426 ps (mean    Each SRAM clock pin has a BUFx8 of its own    ``top-trunk-9``: SRAM pins at 222 to 237 ps
+                 346) against registers at 349 ps, not 60 ps   beside it, on the nearest band leaf's net     against registers at 318 ps (96 ps early on
+                 early, and 60 ps at SS is about 40 ps at FF,  ahead of the delay chain, about 95 ps early   average, 81 ps at the least). Hold at FF on
+                 where the SRAMs need 50 ps of hold: 416 SRAM  at the slow corner (section 7.4).             the SRAM inputs after routing: not run.
                  inputs missed hold at FF before repair,
                  worst -69.6 ps.
-D2     high      Top ``core_clk`` registers reached 385 ps at  The target now starts from 325 ps rather      Open: the slowest gated trees still set the
-                 the latest against 350, and the balance       than 340; gates split at 64 registers and     level, and shortening them is next.
-                 holds every register back to the slowest      fed every 15 um.
+D2     high      Top ``core_clk`` registers reached 385 ps at  Gates split before the tree and moved to      ``top-trunk-9``: latest 336.8 ps, mean
+                 the latest against 350, and the balance       their parts; SRAM loads off the delay         318.4 ps, at the slow corner on placement
+                 holds every register back to the slowest      chains; BUFx16f delay buffers; floor 315 ps.  estimates. Routed flat insertion: not run.
                  gated tree, so a shorter trunk cannot bring
                  them under it.
-D3     high      ``host_clk`` was balanced to 340 ps before    Each clock's target now takes the other's     Next top tree stage. Open.
-                 ``core_clk``, and never pulled up to          arrival as its floor.
-                 ``core_clk``'s final target: 50 to 150 ps
-                 apart in one run.
-D4     high      In shift the host mux's test input sat        The test input joins the trunk after the      Next top tree stage. Open.
-                 behind a leaf's local tree and delay chain:   local trees are built, on the trunk net
-                 host registers 215 ps after ``core_clk``'s    whose arrival matches the divided clock's at
-                 at SS, shift hold -103 ps.                    the mux.
+D3     high      ``host_clk`` was balanced to 340 ps before    Each clock's target now takes the other's     ``top-trunk-9``: ``host_clk`` registers 310.6
+                 ``core_clk``, and never pulled up to          arrival as its floor, and the host chain      to 339.1 ps (mean 319.8), ``core_clk``'s mean
+                 ``core_clk``'s final target: 50 to 150 ps     steps with BUFx16f cells (50 ps steps with    318.4 ps. Routed flat skew: not run.
+                 apart in one run.                             BUFx12 spread them over 121 ps).
+D4     high      In shift the host mux's test input sat        The test input is fed from the first trunk    ``top-trunk-9``: every register in shift
+                 behind a leaf's local tree and delay chain:   buffer's net through three BUFx4 cells that   within 269 to 337 ps (``top-trunk-7``: host
+                 host registers 215 ps after ``core_clk``'s    match the divided clock at the mux (102.5     registers at 402 ps). Routed shift hold: not
+                 at SS, shift hold -103 ps.                    against 110.8 ps).                            run.
 D5     high      The hierarchy budget used the partition's     Top floor set from the routed view: pins at   Flat skew on routed levels: not run. Open.
                  placement estimate (250 ps). The routed       165 ps plus about 160 ps, 325 ps.
                  partition's view gives about 160 ps, so its
                  registers land before the top's, and the
                  top's hold-back only adds insertion.
-D6     medium    The plan derives no hold-buffer volume:       The divider flop's scan path is left to hold  Top hold repair: not run on the new tree.
-                 2,238 endpoints missed hold at FF before      repair. Clocking the receive capture          Open.
-                 repair, among them the host divider flop's    register ahead of its delay chain is not
-                 scan path (-175 ps at SS), and each received  taken up.
-                 bit takes four HB4 cells in the partition.
+D6     medium    The plan derives no hold-buffer volume:       The divider flop's scan path is left to hold  Top on the ``top-trunk-9`` tree, placement
+                 2,238 endpoints missed hold at FF before      repair. Clocking the receive capture          estimates: 1,679 endpoints missed hold at FF
+                 repair, among them the host divider flop's    register ahead of its delay chain is not      and took 1,518 buffers, shift with scan
+                 scan path (-175 ps at SS), and each received  taken up.                                     enable free 105, the slow corner none.
+                 bit takes four HB4 cells in the partition.                                                  Routed hold repair: see the top's record.
 =====  ========  ============================================  ============================================  ============================================
 

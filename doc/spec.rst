@@ -1146,11 +1146,14 @@ tree builder builds only the local tree of that region, and below the host
 mux the host tree. Clock gates stand beside their registers. Each gate's own
 tree is built first, the gate then joins a feed buffer of its region at the
 point of a delay chain that lands its registers with the ungated ones, and
-the ungated tree of each region is held back by the same chain. SRAM clock
-pins join a local tree 60 ps ahead of the registers. The host divider, its
-inverter and mux stand beside the ``core_clk`` pin and are fixed before any
-tree is built, and the host mux's test input is taken from the nearest band
-leaf, so that in ``shift`` the host registers land near the others.
+the ungated tree of each region is held back by the same chain. Each SRAM
+clock pin has a buffer of its own beside it, on the nearest band leaf's
+net ahead of the delay chain, so that it lands about 95 ps before the
+registers. The host divider, its inverter and mux stand beside the
+``core_clk`` pin and are fixed before any tree is built. The host mux's
+test input is fed from the first trunk buffer's net through a short chain
+of small buffers that matches the divided clock's arrival at the mux, so
+that in ``shift`` the host registers land with the others.
 
 The partition's own distribution follows the same rules. Its root buffer
 stands beside its clock pin and is fixed there, the link divider's count
@@ -1181,36 +1184,38 @@ registers                                        buffer and two tree levels
 port to band leaves                  185         first, centre, half, quarter, column and
                                                  leaf buffers
 port to top registers                325         leaf, root, delay chain, feeds, gates and
-                                                 local trees, held back to 325 at least
+                                                 local trees, held back to 315 at least
 port to host registers               325         divided path of about 110 ps and the host
                                                  tree, held back with ``core_clk``
-SRAM clock pins                      235         90 ps ahead of their registers
+SRAM clock pins                      230         a buffer on a band leaf, about 95 ps
+                                                 ahead of their registers
 ===================================  ==========  ===============================================
 
 The partition's inner insertion of 250 ps is its tree stage's figure on
 placement estimates. Its routed view gives about 160 ps (design review,
-row D5), so its registers land near 165 + 160 = 325 ps, and the top's
-registers are held back to 325 ps at least, so that both levels land
-together, 25 ps below the top's limit of 350 ps. Delays shrink to about
-0.8 of their slow-corner value at the typical corner and 0.65 at the fast
-one, so the skews shrink with them. The top's registers spread about 30 ps
-either side of their mean at the tree stage, so the latest of them miss
-350 ps (see the measured figures below). The SRAM clock pins are 90 ps
-early at the slow corner so that they stay about 60 ps early at the fast
-one, where the SRAMs' 50 ps of hold and 8 ps of uncertainty bind.
+row D5), so its registers land near 165 + 160 = 325 ps. The top's
+registers are held back to 315 ps at least, and the latest gated tree
+sets them near 320 ps, so that both levels land within the skew budget
+and the top's latest register stays below its limit of 350 ps. Delays
+shrink to about 0.8 of their slow-corner value at the typical corner and
+0.65 at the fast one, so the skews shrink with them. The SRAM clock pins
+are about 95 ps early at the slow corner so that they stay about 60 ps
+early at the fast one, where the SRAMs' 50 ps of hold and 8 ps of
+uncertainty bind.
 
 The measured figures at the tree stage are given in the following table
 (the partition from run ``plane-route-7``, the top from run
-``top-trunk-6``, both at the slow corner on placement estimates).
+``top-trunk-9``, both at the slow corner on placement estimates).
 
 ======================================  ===========  ==============================================
 Figure                                  Measured     Note
 ======================================  ===========  ==============================================
 partition pins                          163.5-163.9  four pins within 0.4 ps
 band leaves                             180-189      run ``top-trunk-2``
-top ``core_clk`` registers              331 mean     10% at 319 or less, 90% at 348 or less, latest
-                                                     379, against 350
-top ``host_clk`` registers              343 mean
+top ``core_clk`` registers              318 mean     10% at 310 or less, 90% at 328 or less, latest
+                                                     337, against 350
+top ``host_clk`` registers              320 mean     311 to 339
+SRAM clock pins                         222-237      96 ps ahead of the registers on average
 partition ``core_clk`` registers        244 mean     below the partition pin
 partition ``link_clk`` registers        231 mean     below the partition pin
 partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
@@ -1218,7 +1223,7 @@ partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
 
 The SRAM model needs 50 ps of hold, which the early clock is to cover
 without a hold buffer on the 3,216 SRAM inputs (design review, rows R12
-and D1). The write path loses the same 90 ps and keeps about 770 ps. The
+and D1). The write path loses the same 95 ps and keeps about 765 ps. The
 218 ps access time leaves the read path about 750 ps. Both SRAM figures come from a
 typical-only SRAM model and are estimates.
 
@@ -1262,7 +1267,7 @@ partition pin to top register        600          wire to the staging or tracker
                                                   30 ps uncertainty
 ===================================  ===========  ===========================================
 
-Both levels' registers are meant to land together near 325 ps (section
+Both levels' registers are meant to land together near 320 ps (section
 7.4), so the budgets need no correction for insertion. The longest top-side paths are the receive ports of planes 0
 and 3, which cross about 250 um to the resequencing banks. The partition's
 SerDes ports keep the top's 2.000 ns budgets, since the top adds only the

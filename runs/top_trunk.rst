@@ -92,11 +92,65 @@ ps against the divided clock's 135.3 ps at the mux output, and gave
 were not measured: the shift mode's propagated arrivals at the register
 pins could not be read in that session.
 
-3 Not run
----------
+3 SRAM taps, host test input and static nets
+--------------------------------------------
 
-The top has not been routed around the rebuilt partition, so neither its
-hold repair, global and detailed routing, sign-off, nor the flat timing,
-crossing, skew and insertion reports have been run on the new trunk. The
-review of the derivation (design review, rows D1 to D6) lists what the
-tree stage still misses.
+In ``top-trunk-6`` the SRAM clock pins hung on delay chain nets at 231 to
+250 ps, but landed at 275 to 363 ps: each pin's 25 fF and its wire loaded
+the chain, and the gated trees behind the same nets came 50 ps late. The
+latest register, ``u_pair_state.slots[41]``, had 68 ps across its feed
+buffer alone. Each SRAM clock pin now has a BUFx8 beside it, driven from
+the nearest band leaf's own net, ahead of the leaf's delay chain. The top
+was placed again around the views of ``plane-route-8`` first, and these
+runs all use that placement. Figures are at the slow corner on placement
+estimates.
+
+``top-trunk-7`` put the SRAM pins at 221 to 235 ps, about 95 ps before
+the registers, and ``core_clk``'s registers at 321.7 ps on average with
+the latest at 359.9 ps. A copy of the run with the balance's floor at 300
+ps instead of 315 gave the same tree, since the latest gated tree set the
+target (323.1 ps). Three faults showed in that run's reports:
+
+- In shift, the host mux's test input came from a trunk net 26 ps later
+  than the divided clock, one mux delay on top, and the ungated host
+  registers landed at 402 ps against ``core_clk``'s 318 ps. The input is
+  now fed from the first trunk buffer's net through a chain of BUFx4 cells
+  beside the mux, which stops at the divided clock's arrival at the mux's
+  other input (102.5 ps against 110.8 ps, three buffers).
+- The test mode net had 1 ns of slew behind its BUFx2 port buffer, and the
+  scan enable pins of gates copied in the next stage 820 ps. Both nets are
+  held by case analysis in every stage after placement, so no repair saw
+  them. The tree stage now splits the gates and repairs with test mode and
+  scan enable free, the gates' outputs held out of it.
+- In shift, 7,997 registers behind clock gates had no clock arrival, since
+  OpenSTA passes no edge through a gate whose scan enable is held high. The
+  flow's shift sessions now leave scan enable free (a switch in the top's
+  shift constraints that only the flow sets), so their hold is repaired.
+
+``top-trunk-8`` (commit ba24593) brought ``core_clk``'s latest register
+to 344.6 ps, but the host balance, whose 17 feeds hang on the host root's
+chain with long wires, stepped 50 ps a BUFx12 delay buffer and spread
+``host_clk``'s registers from 274.9 to 395.7 ps. Its hold repair took
+1,799 buffers at the fast corner and 60 in shift, none at the slow corner,
+and global routing ended in 11.5 minutes with an overflow of 32 (20 on M4,
+9 on M6). ``top-trunk-9``, the same tree stage with BUFx16f delay buffers
+in the balance, is the tree the top is routed with:
+
+==================================  ===============  ===============  ===============
+Figure, ps                          ``top-trunk-6``  ``top-trunk-8``  ``top-trunk-9``
+==================================  ===============  ===============  ===============
+``core_clk`` registers, mean        331.8            319.8            318.4
+``core_clk`` registers, 10% to 90%  319.2-348.1      308.6-331.5      310.2-327.5
+``core_clk`` registers, latest      378.7            344.6            336.8
+``host_clk`` registers, range       317.8-360.9      274.9-395.7      310.6-339.1
+SRAM clock pins                     275.6-362.7      221.5-236.8      222.0-237.4
+shift, all registers, latest        not read         386.1            336.8
+setup after repair                  +10.0            +9.2             +9.8
+==================================  ===============  ===============  ===============
+
+The earliest ``core_clk`` registers, at 269 ps, are the few on the band
+leaves' own nets. On the ``top-trunk-9`` tree, hold repair at the fast
+corner found 1,679 endpoints and took 1,518 buffers, shift with scan
+enable free took 105, and the slow corner none. ``top-trunk-9`` ran with four threads outside the flow
+on ``top-trunk-8``'s tree stage; the flow's own run of its settings is the
+tree stage of the routed top.

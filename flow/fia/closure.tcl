@@ -51,7 +51,9 @@ set settings(gate_max_sinks)       64
 set settings(gate_tree_min_sinks)  8
 set settings(gate_feed_pitch)      15
 set settings(gate_feed_buffer)     BUFx16f_ASAP7_75t_SL
-set settings(delay_buffer)         BUFx12_ASAP7_75t_SL
+# BUFx12 delay buffers, loaded by the host feeds' long wires, stepped 50
+# ps at a time and left host_clk's registers 121 ps apart (run top-trunk-8).
+set settings(delay_buffer)         BUFx16f_ASAP7_75t_SL
 set settings(gate_balance)         {core_clk {315 host_clk} host_clk {315 core_clk}}
 
 # ----------------------------------------------------------------------------
@@ -75,8 +77,9 @@ set settings(hold_displacement)   {2000 400}
 
 # Global routing keeps any overflow it cannot clear in 15 passes, so that
 # the congestion report and the picture show where it lies; the detailed
-# router is started only with none left.
-set settings(route_adjustment)    0.25
+# router is started only with none left. At 0.25 an overflow of 32 was
+# left, mostly on M4 (run top-trunk-8).
+set settings(route_adjustment)    0.22
 set settings(route_allow_congestion) 1
 set settings(route_congestion_passes) 15
 
