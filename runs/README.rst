@@ -46,6 +46,12 @@ plane-route-6     f25bf08    fia_plane   routed       -21.4       -0.18       -0
 top-trunk-6       e771c32    fia         tree         +10.0       0           -158.9     not run   not run      68,621
 plane-route-7     5ff27f4    fia_plane   routed       -21.2       -0.17       +3.8       0         0            4,551
 plane-route-8     677aaf6    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
+top-place-10      c95548d    fia         placement    -122.2      -0.74       +13.3      not run   not run      68,126
+top-trunk-7       working    fia         tree         +9.4        0           -158.9     not run   not run      68,626
+top-trunk-8       ba24593    fia         tree         +9.2        0           -159.1     not run   not run      68,628
+top-grt-5         ba24593    fia         global rt.   stopped     stopped     not run    32        not run      68,798
+top-trunk-9       6b34130    fia         tree         +9.8        0           -149.1     not run   not run      68,633
+top-grt-6         6b34130    fia         global rt.   -271.2      -73.90      not run    0         not run      68,798
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -219,3 +225,13 @@ partition's build: its 13 views read back clean, and the top's part stopped
 on its missing final database. ``handoff-damaged-1`` is the read-back of a
 copy of those views with a truncated Liberty view and a renamed GDS top
 cell, which it fails.
+
+``top-place-10`` is the top placed again around the views of
+``plane-route-8``, timed by ``make report-top`` (ideal clocks, both modes
+at the slow corner): every ``rx_clkN`` path meets setup by 620.7 ps or
+more in ``func``. ``top-trunk-7`` to ``top-trunk-9`` are tree stages on
+that placement and ``top-grt-5`` and ``top-grt-6`` global routings of the
+databases of ``top-trunk-8`` and ``top-trunk-9`` (record *Top trunk*,
+sections 3 and 4). In the tree rows, setup is after the stage's repair and
+hold before any hold repair; in the global routing rows, setup is on the
+routes before their repair.

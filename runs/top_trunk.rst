@@ -154,3 +154,33 @@ corner found 1,679 endpoints and took 1,518 buffers, shift with scan
 enable free took 105, and the slow corner none. ``top-trunk-9`` ran with four threads outside the flow
 on ``top-trunk-8``'s tree stage; the flow's own run of its settings is the
 tree stage of the routed top.
+
+4 Global routing
+----------------
+
+Global routing of ``top-trunk-8``'s database ended with an overflow of 32
+(run ``top-grt-5``) and of ``top-trunk-9``'s, with the adjustment at 0.22,
+with none (``top-grt-6``, 7.4 minutes, 1,855,070 um of wire). Two faults
+showed on the routes of ``top-grt-6``:
+
+- The router laid the trunk on M4 and M5, with M6 in places and no M7,
+  since it takes the clock layer range (then M4 to M7) for every clock net
+  that drives no register and picks the lower layers. The trunk's double
+  width rule holds only on M6 and M7. The partition pins came at 236.7 to
+  239.8 ps instead of 164 ps, and ``core_clk``'s registers at 407.0 ps on
+  average. With the clock range set to M6 and M7, a second routing of the
+  same database put the pins at 181.4 to 181.7 ps and the registers at
+  367.2 ps on average (10% at 356.3 ps or less, 90% at 380.0 ps or less,
+  460 registers over 400 ps, most of them in ``u_egress``, ``u_queue2`` and
+  ``u_queue3``). The tree was balanced on placement estimates, which take
+  double-width M7's resistance for every clock net, and the local trees
+  below the leaves route on thinner layers.
+- Repair on the global routes found 453 slew and 4 capacitance violations
+  (717 buffers), then stopped in its setup repair, at -271.2 ps on 1,276
+  endpoints, when the incremental router reported an edge usage of 65535
+  (GRT-0228). The top's repair now routes again in full after each repair
+  on global routes, and its routed hold passes do the same.
+
+Both figures are global-routing estimates at the slow corner. The top's
+registers miss their 350 ps limit there by about 17 ps on average; whether
+extraction after detailed routing agrees was not measured.

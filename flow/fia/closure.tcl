@@ -11,7 +11,10 @@
 # cells. Each SRAM clock pin has a BUFx8 beside it on the nearest leaf's
 # net, about 100 ps ahead of the registers at the slow corner and 65 ps at
 # the fast one, where the SRAMs' 50 ps of hold binds.
-set settings(clock_layers)         M4-M7
+# The router takes the layer range for clock nets that drive no register.
+# With M4 to M7 it laid the trunk on M4 and M5, and the partition pins came
+# at 237 ps on global routes against 181 ps with M6 and M7 (run top-trunk-9).
+set settings(clock_layers)         M6-M7
 set settings(clock_vt)             SL
 set settings(trunk_buffer)         BUFx16f_ASAP7_75t_SL
 set settings(trunk_strong_buffer)  BUFx24_ASAP7_75t_SL
@@ -88,6 +91,10 @@ set settings(route_congestion_passes) 15
 # The local trees route without their rule; the trunk keeps its own.
 set settings(clock_rule_off)      1
 set settings(skip_pin_access)     1
+
+# Repair on global routes routes again in full, since the incremental router
+# stopped with an edge usage of 65535 (GRT-0228, run top-trunk-9).
+set settings(route_repair_reroute) 1
 
 # The routed database takes slower Vt on flops that launch a path within
 # 5 ps of hold on extracted wires (eco_hold.tcl): flat timing reads hold

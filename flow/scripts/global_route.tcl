@@ -55,14 +55,22 @@ estimate_parasitics -global_routing
 # Each repeater that repair adds reroutes its nets at once. On the top,
 # whose routing keeps some overflow, repair_design spent over 20 minutes in
 # its first iteration, so a level can leave repair to the routed database.
+# A level may route again in full after repair instead: on the top, the
+# incremental router stopped with an edge usage of 65535 (GRT-0228).
 if {![info exists settings(skip_route_repair)]} {
-    global_route -start_incremental
+    set incremental [expr {![info exists settings(route_repair_reroute)]}]
+    if {$incremental} { global_route -start_incremental }
     repair_design
     repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
         -repair_tns 100
     global_connect
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+    if {$incremental} {
+        global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+    } else {
+        global_route -congestion_iterations $passes -verbose {*}$congestion \
+            -congestion_report_file $build_dir/reports/7_grt_repaired.rpt
+    }
     estimate_parasitics -global_routing
 }
 

@@ -37,7 +37,8 @@ set existing {}
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+set incremental [expr {![info exists settings(route_repair_reroute)]}]
+if {$incremental} { global_route -start_incremental }
 repair_timing -hold -hold_margin $settings(routed_hold_margin) \
     -max_buffer_percent $settings(hold_buffer_percent)
 
@@ -94,8 +95,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
+if {$incremental} {
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
+} else {
+    global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
+        -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_stage $::env(OUTPUT)
 write_stage $::env(OUTPUT)

@@ -29,21 +29,27 @@ routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutan
 built and read back (run `handoff-1`, record *Hand-off views and read-back*), and the integration notes
 give the chip team its views, budgets, clocks, test and power.
 
-The top `fia` has been rebuilt around the new partition only through its tree stage. Its clock is
-now a scripted trunk on M6 and M7 with local trees below sixteen band leaves (record
-`runs/top_trunk.rst`): the four partition pins arrive within 0.4 ps of each other at 164 ps, and
-the top's `core_clk` registers average 331 ps with setup met at the tree stage, but the latest of
-them land at 379 ps against 350 (`top-trunk-6`). Its port buffers, bump-fed power grid and bank
-SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been routed since its first
-pass, whose only full sign-off run (`top-signoff-1`, commit ed089a9) failed; every check that the
-new top has not reached again stands in `signoff/pending` with the first pass's figure. The RTL is
-frozen at commit b1c08e7 (specification, section 1); each later change has its reason in `runs/`.
+The top `fia` has been rebuilt around the signed-off partition's views through global routing.
+Its clock is a scripted trunk with local trees below sixteen band leaves (record
+`runs/top_trunk.rst`). At the tree stage on placement estimates (`top-trunk-9`, commit 6b34130)
+the top's `core_clk` registers land at 318 ps on average and 337 ps at the latest against 350,
+`host_clk`'s within 311 to 339 ps, every register within 269 to 337 ps in shift, and the SRAM
+clock pins about 95 ps early, with setup met and 1,518 hold buffers at the fast corner. On global
+routes the trunk and local trees are slower than the estimates the tree was balanced on, and the
+registers average 367 ps with the clock on M6 and M7 (`top-grt-6`). Its port buffers, bump-fed
+power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been
+routed in detail since its first pass, whose only full sign-off run (`top-signoff-1`, commit
+ed089a9) failed; every check that the new top has not reached again stands in `signoff/pending`
+with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
 
-- Top: the latest `core_clk` registers at the tree stage (379 ps against 350); the SRAM clock
-  pins' early arrival and the host mux's test-input arrival were changed after the last run that
-  measured them (design review, rows D1 to D4); hold repair, routing and sign-off not run.
+- Top: the clock tree is balanced on placement estimates that take double-width M7 for every
+  clock net, and on global routes its registers land about 50 ps later than estimated, over the
+  350 ps limit; detailed routing, the routed hold repair, the ECO stage and sign-off not run on the
+  new top. The partition's reset pins show as unconstrained endpoints in the top's placement gates
+  (`place_gates_fia`).
 - Partition mutants that survive: the reset value of `current_buffer` (two), reachable only by a
   cell without word 0; bit 0 of the alignment position's increment while hunting, which seems to
   change no output but was not proved; bit 21 of the lock-loss counter (2^21 lock losses).
@@ -72,7 +78,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
 | Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-14`, 677aaf6 |
 | Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-8`, 677aaf6 |
-| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | partition pins 163.5 to 163.9 ps; `core_clk` registers 331 ps mean, 379 ps latest, **open**; `host_clk` 343 ps mean | `top-trunk-6`, e771c32 |
+| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | `core_clk` registers 318 ps mean, 337 ps latest; `host_clk` 311 to 339 ps; SRAM pins 222 to 237 ps (placement estimates); on global routes with the clock on M6 and M7, `core_clk` registers 367 ps mean, **open** | `top-trunk-9`, 6b34130; `top-grt-6` database routed again |
 | Top power and IR drop | 2% of the supply at the top | estimate on the placed top with the bump array: 1.54% on VDD, 1.37% on VSS; sign-off on the first routed top: 4.28% and 4.41%, **open** | `top-place-9`, 07e3c9e; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
