@@ -52,6 +52,7 @@ top-trunk-8       ba24593    fia         tree         +9.2        0           -1
 top-grt-5         ba24593    fia         global rt.   stopped     stopped     not run    32        not run      68,798
 top-trunk-9       6b34130    fia         tree         +9.8        0           -149.1     not run   not run      68,633
 top-grt-6         6b34130    fia         global rt.   -271.2      -73.90      not run    0         not run      68,798
+top-grt-7         e658218    fia         global rt.   -167.8      -14.52      -68.9      188       not run      68,991
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -231,7 +232,9 @@ cell, which it fails.
 at the slow corner): every ``rx_clkN`` path meets setup by 620.7 ps or
 more in ``func``. ``top-trunk-7`` to ``top-trunk-9`` are tree stages on
 that placement and ``top-grt-5`` and ``top-grt-6`` global routings of the
-databases of ``top-trunk-8`` and ``top-trunk-9`` (record *Top trunk*,
-sections 3 and 4). In the tree rows, setup is after the stage's repair and
-hold before any hold repair; in the global routing rows, setup is on the
-routes before their repair.
+databases of ``top-trunk-8`` and ``top-trunk-9``, and ``top-grt-7`` the
+flow's global routing with the clock on M6 and M7 and a full routing after
+repair (record *Top trunk*, sections 3 and 4). In the tree rows, setup is
+after the stage's repair and hold before any hold repair. In the global
+routing rows, setup is on the routes before their repair, except for
+``top-grt-7``, whose figures are on the routes after it.

@@ -181,6 +181,35 @@ showed on the routes of ``top-grt-6``:
   (GRT-0228). The top's repair now routes again in full after each repair
   on global routes, and its routed hold passes do the same.
 
-Both figures are global-routing estimates at the slow corner. The top's
-registers miss their 350 ps limit there by about 17 ps on average; whether
-extraction after detailed routing agrees was not measured.
+Run ``top-grt-7`` (commit e658218) is the flow's global routing with both
+changes. Its repair found 507 slew and 6 capacitance violations (854
+buffers) and took setup from -256.5 ps on 1,360 endpoints to -99.9 ps on 9
+(``u_reseq.g_plane[3].u_plane.check_distance[8]``). The full routing after
+it ended with an overflow of 188 (102 on M6, 78 on M7, at most 6 in one
+place), and on the new routes setup read -167.8 ps (TNS -14.5 ns) with
+slews up to 727 ps again, since repair had worked on the routes before
+them. Its clock arrivals on global routes at the slow corner are given in
+the following table.
+
+=============================  ================================
+Figure                         ``top-grt-7``, ps
+=============================  ================================
+``core_clk`` registers, mean   357.3
+10% to 90%                     344.6-368.1
+latest                         441.5
+``host_clk`` registers         358.3-410.5
+SRAM clock pins                245.0-286.9
+=============================  ================================
+
+The first routed hold pass (functional, fast corner) found 1,222
+endpoints and added 1,190 buffers. A trial with gates split at 32
+registers instead of 64, routed the same way without hold repair, moved
+the ``core_clk`` mean by 3 ps and spread ``host_clk`` further (its latest
+register from 425.2 to 473.6 ps), so the split stays at 64.
+
+These are global-routing estimates at the slow corner. The top's
+registers miss their 350 ps limit there by 7 ps on average and by 92 ps at
+the latest; whether extraction after detailed routing agrees was not
+measured. Repair and full routing do not converge in one round, so the
+global-routing stage needs either a second round or the incremental
+router's fault found.
