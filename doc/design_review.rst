@@ -217,10 +217,10 @@ D4     high      In shift the host mux's test input sat        The test input is
                  behind a leaf's local tree and delay chain:   buffer's net through three BUFx4 cells that   within 269 to 337 ps (``top-trunk-7``: host
                  host registers 215 ps after ``core_clk``'s    match the divided clock at the mux (102.5     registers at 402 ps). Routed shift hold: not
                  at SS, shift hold -103 ps.                    against 110.8 ps).                            run.
-D5     high      The hierarchy budget used the partition's     Top floor set from the routed view: pins at   Flat skew on routed levels: not run. Open.
-                 placement estimate (250 ps). The routed       165 ps plus about 160 ps, 325 ps.
-                 partition's view gives about 160 ps, so its
-                 registers land before the top's, and the
+D5     high      The hierarchy budget used the partition's     Top floor set from the routed view: pins at   ``top-grt-7``: partition pins 181 ps and top
+                 placement estimate (250 ps). The routed       165 ps plus about 160 ps, 325 ps (now 315,    registers 357 ps on average on global routes
+                 partition's view gives about 160 ps, so its   and not binding). The trunk's clock nets      (tree balanced on estimates at 318 ps). Flat
+                 registers land before the top's, and the      route on M6 and M7.                           skew on routed levels: not run. Open.
                  top's hold-back only adds insertion.
 D6     medium    The plan derives no hold-buffer volume:       The divider flop's scan path is left to hold  Top on the ``top-trunk-9`` tree, placement
                  2,238 endpoints missed hold at FF before      repair. Clocking the receive capture          estimates: 1,679 endpoints missed hold at FF

@@ -1221,6 +1221,13 @@ partition ``link_clk`` registers        231 mean     below the partition pin
 partition ``rx_clk`` registers          224 mean     below ``serdes_rx_clk``
 ======================================  ===========  ==============================================
 
+On global routes (run ``top-grt-7``) the partition pins arrive at 181 ps and
+the top's ``core_clk`` registers at 357 ps on average, 441 ps at the
+latest, because the balance's estimate takes double-width M7 for every
+clock net while the local trees route on thinner layers. The top's
+insertion limit is therefore not met on routes. Balancing on routed clock
+nets instead of estimates is the open fix.
+
 The SRAM model needs 50 ps of hold, which the early clock is to cover
 without a hold buffer on the 3,216 SRAM inputs (design review, rows R12
 and D1). The write path loses the same 95 ps and keeps about 765 ps. The
