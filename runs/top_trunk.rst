@@ -201,8 +201,13 @@ latest                         441.5
 SRAM clock pins                245.0-286.9
 =============================  ================================
 
-The first routed hold pass (functional, fast corner) found 1,222
-endpoints and added 1,190 buffers. A trial with gates split at 32
+The routed hold passes added or resized 1,190 cells in the functional
+mode at the fast corner (1,222 endpoints), 453 in shift at the fast
+corner, 546 in the functional mode at the slow corner (its setup repair
+included) and 2 in shift at the slow corner. The full routing that ends
+that last pass started to drop the trunk's rule for congestion, net by net
+(GRT-0273 on ``trunk_first_out``), as the first pass's routing had done
+with every clock net. A trial with gates split at 32
 registers instead of 64, routed the same way without hold repair, moved
 the ``core_clk`` mean by 3 ps and spread ``host_clk`` further (its latest
 register from 425.2 to 473.6 ps), so the split stays at 64.
@@ -213,3 +218,13 @@ the latest; whether extraction after detailed routing agrees was not
 measured. Repair and full routing do not converge in one round, so the
 global-routing stage needs either a second round or the incremental
 router's fault found.
+
+5 Detailed routing trial
+------------------------
+
+To learn how the rebuilt top routes in detail, the database of
+``top-grt-7`` was routed outside the flow, without its routed hold
+buffers, on six threads (run ``top-route-2``). The first pass took 29
+minutes and left 58,033 violations, most of them on M2 (17,431 end-of-line
+keep-outs, 6,209 shorts), against 64,066 in the first pass of
+``top-route-1``. The wire was 1,648,544 um, with 90,167 um on M7.
