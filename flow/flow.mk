@@ -17,11 +17,13 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ----------------------------------------------------------------------------
 # Each stage depends on a stamp holding the hashes of its inputs. The stamp
 # is rewritten only when a hash changes, so a stage reruns on content and
-# never on a date alone.
+# never on a date alone. The new stamp is first written under the shell's
+# process number, so that two makes sharing a level's stamps (a sign-off of
+# the partition beside the top's flow) do not move each other's file.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE
