@@ -194,3 +194,12 @@ Utilization            60.7%             62.2%             62.2%
 Power, mW              6.63              7.00              7.00
 =====================  ================  ================  ================
 
+The partition was then built once more on a new machine, from an empty
+``build/`` at commit 1bec414, by ``make gds-plane abstract-plane`` with 8
+threads (``plane-route-9``, 50 minutes from the RTL to GDS and views), and
+signed off by ``make signoff-plane`` (``plane-signoff-15``). Every figure
+that sign-off records equals that of ``plane-signoff-14``: 21,726 cells
+from synthesis, setup +13.368 ps and hold +4.35 ps, 134,278 um of wire,
+7.00 mW, 4,550.7 um2 of cells, 26,702 timed endpoints; SIGNOFF PASS with
+27 checks passed. The flow repeats exactly from committed files.
+

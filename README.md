@@ -25,7 +25,9 @@ its clock pin, orders its scan chains by clock tree, holds `serdes_tx_data` at z
 second RTL change since the freeze), repairs setup at the slow corner after its routed hold repair, and takes its
 last hold misses by a Vt-swap ECO on the routed database. Its full `signoff` run (`plane-signoff-14`, commit 677aaf6)
 ends in **SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS,
-routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. Its hand-off views are
+routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. Built again from an
+empty `build/` on a new machine at commit 1bec414 (`plane-route-9`) and signed off (`plane-signoff-15`), it
+gave every recorded figure unchanged, SIGNOFF PASS. Its hand-off views are
 built and read back (run `handoff-1`, record *Hand-off views and read-back*), and the integration notes
 give the chip team its views, budgets, clocks, test and power.
 
