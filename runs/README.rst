@@ -54,6 +54,7 @@ top-trunk-9       6b34130    fia         tree         +9.8        0           -1
 top-grt-6         6b34130    fia         global rt.   -271.2      -73.90      not run    0         not run      68,798
 top-grt-7         e658218    fia         global rt.   -167.8      -14.52      -68.9      188       not run      68,991
 plane-route-9     1bec414    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
+top-trunk-10      a872181    fia         tree         +9.8        0           -149.1     not run   not run      68,633
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:

@@ -228,3 +228,15 @@ buffers, on six threads (run ``top-route-2``). The first pass took 29
 minutes and left 58,033 violations, most of them on M2 (17,431 end-of-line
 keep-outs, 6,209 shorts), against 64,066 in the first pass of
 ``top-route-1``. The wire was 1,648,544 um, with 90,167 um on M7.
+
+6 Rebuild on a new machine
+--------------------------
+
+The top was built again from an empty ``build/`` at commit a872181, around
+the partition of ``plane-route-9``, by ``make grt-top`` with 8 threads
+(run ``top-trunk-10``). Its tree stage repeats ``top-trunk-9``: setup
++9.77 ps and hold -149.05 ps at SS on placement estimates, ``core_clk``
+registers 318.3 ps on average, 1,518 hold buffers at FF and 105 in shift.
+Its repair on global routes starts from the same -256.512 ps as
+``top-grt-7``. The session ended with that stage still running, so its
+end figures were not read.
