@@ -201,5 +201,7 @@ signed off by ``make signoff-plane`` (``plane-signoff-15``). Every figure
 that sign-off records equals that of ``plane-signoff-14``: 21,726 cells
 from synthesis, setup +13.368 ps and hold +4.35 ps, 134,278 um of wire,
 7.00 mW, 4,550.7 um2 of cells, 26,702 timed endpoints; SIGNOFF PASS with
-27 checks passed. The flow repeats exactly from committed files.
+27 checks passed. The flow repeats exactly from committed files. The
+check lines of that run are in ``runs/plane_signoff_15.txt`` and its
+layout picture in ``runs/fia_plane_route_9.png``.
 

@@ -239,4 +239,5 @@ the partition of ``plane-route-9``, by ``make grt-top`` with 8 threads
 registers 318.3 ps on average, 1,518 hold buffers at FF and 105 in shift.
 Its repair on global routes starts from the same -256.512 ps as
 ``top-grt-7``. The session ended with that stage still running, so its
-end figures were not read.
+end figures were not read. The tree-stage report lines are in
+``runs/top_trunk_10.txt``.
