@@ -13,6 +13,12 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
     -clock $settings(clock_layers)
 set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_routing_layer) \
     $settings(route_adjustment)
+# A level may give single layers an adjustment of their own.
+if {[info exists settings(route_layer_adjustment)]} {
+    dict for {layer value} $settings(route_layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -57,21 +63,34 @@ estimate_parasitics -global_routing
 # its first iteration, so a level can leave repair to the routed database.
 # A level may route again in full after repair instead: on the top, the
 # incremental router stopped with an edge usage of 65535 (GRT-0228).
+# Routing again in full moves other nets too, so a level may repair and
+# route again for more than one round.
 if {![info exists settings(skip_route_repair)]} {
     set incremental [expr {![info exists settings(route_repair_reroute)]}]
-    if {$incremental} { global_route -start_incremental }
-    repair_design
-    repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
-        -repair_tns 100
-    global_connect
-    detailed_placement
-    if {$incremental} {
-        global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
-    } else {
-        global_route -congestion_iterations $passes -verbose {*}$congestion \
-            -congestion_report_file $build_dir/reports/7_grt_repaired.rpt
+    set rounds [expr {[info exists settings(route_repair_rounds)] ? $settings(route_repair_rounds) : 1}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set suffix [expr {$round == 1 ? "" : "_$round"}]
+        if {$incremental} { global_route -start_incremental }
+        repair_design
+        repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
+            -repair_tns 100
+        global_connect
+        detailed_placement
+        if {$incremental} {
+            global_route -end_incremental \
+                -congestion_report_file $build_dir/reports/7_grt_incremental$suffix.rpt
+        } else {
+            global_route -congestion_iterations $passes -verbose {*}$congestion \
+                -congestion_report_file $build_dir/reports/7_grt_repaired$suffix.rpt
+        }
+        estimate_parasitics -global_routing
+        if {$rounds > 1} {
+            puts "repair round $round of $rounds on global routes:"
+            report_worst_slack -max
+            report_tns
+            report_check_types -max_slew -max_capacitance -violators
+        }
     }
-    estimate_parasitics -global_routing
 }
 
 report_stage 7_grt

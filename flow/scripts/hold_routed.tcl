@@ -28,6 +28,11 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
     -clock $settings(clock_layers)
 set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_routing_layer) \
     $settings(route_adjustment)
+if {[info exists settings(route_layer_adjustment)]} {
+    dict for {layer value} $settings(route_layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
