@@ -83,6 +83,11 @@ set settings(hold_displacement)   {2000 400}
 # router is started only with none left. At 0.25 an overflow of 32 was
 # left, mostly on M4 (run top-trunk-8).
 set settings(route_adjustment)    0.22
+# After one round of repair, the full routing left an overflow of 188, 102
+# on M6 and 78 on M7 and at most 6 in one place, where the clock nets
+# without registers and the trunk's double-width rule run (run top-grt-7).
+# The two thick layers keep less in reserve for the detailed router.
+set settings(route_layer_adjustment) {M6 0.10 M7 0.10}
 set settings(route_allow_congestion) 1
 set settings(route_congestion_passes) 15
 
@@ -95,6 +100,11 @@ set settings(skip_pin_access)     1
 # Repair on global routes routes again in full, since the incremental router
 # stopped with an edge usage of 65535 (GRT-0228, run top-trunk-9).
 set settings(route_repair_reroute) 1
+# One round of repair took setup from -256.5 to -99.9 ps, and the full
+# routing after it moved other nets, so that setup read -167.8 ps and
+# slews reached 727 ps again (run top-grt-7). A second round repairs on
+# the new routes.
+set settings(route_repair_rounds) 2
 
 # The routed database takes slower Vt on flops that launch a path within
 # 5 ps of hold on extracted wires (eco_hold.tcl): flat timing reads hold
