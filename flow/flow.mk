@@ -32,15 +32,18 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Stage template
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) stage, $(3) script, $(4) inputs beside the script
+# $(1) level, $(2) stage, $(3) script, $(4) inputs beside the script,
+# $(5) scripts that follow in sessions of their own on the stage's database
 define openroad_stage
-build/$(1)/$(2).sha256: $(3) $(4) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+build/$(1)/$(2).sha256: $(3) $(4) flow/scripts/common.tcl flow/$(1)/settings.tcl $(5) FORCE
 	$$(content_stamp)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	    $$(OPENROAD) -log build/$(1)/logs/$(2).log $(3)
+	$(foreach script,$(5),LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $$(OPENROAD) -log build/$(1)/logs/$(2)_$(basename $(notdir $(script))).log $(script) &&) true
 endef
 
 # Modes and corners of the hold repair on global routes
@@ -52,10 +55,11 @@ ECO_PASSES := hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT setup:func:S
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros, $(4) tree script
+# $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros, $(4) tree script,
+# $(5) scripts after the gated trees' stage
 define routed_stages
 $(call openroad_stage,$(1),6_tree,$(4),build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
-$(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
+$(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2),$(5))
 $(call openroad_stage,$(1),6_hold,flow/scripts/hold_func.tcl,build/$(1)/6_cts.odb flow/$(1)/closure.tcl $(2))
 $(call openroad_stage,$(1),6_hold_slow,flow/scripts/hold_func_slow.tcl,build/$(1)/6_hold.odb flow/$(1)/closure.tcl $(2))
 $(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold_slow.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
@@ -234,7 +238,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
               build/fia_plane/fia_plane.lef build/fia_plane/9_final.gds
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.

@@ -58,6 +58,12 @@ set settings(gate_feed_buffer)     BUFx16f_ASAP7_75t_SL
 # ps at a time and left host_clk's registers 121 ps apart (run top-trunk-8).
 set settings(delay_buffer)         BUFx16f_ASAP7_75t_SL
 set settings(gate_balance)         {core_clk {315 host_clk} host_clk {315 core_clk}}
+# A gate over 40 um from its feed moves to the nearest feed of its clock,
+# and feeds over 80 um from their chain net's driver take a buffer for
+# each 60 um square of them (cts_feeds.tcl).
+set settings(gate_feed_reach)      40
+set settings(feed_reach)           80
+set settings(feed_group_pitch)     60
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing
