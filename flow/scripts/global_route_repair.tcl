@@ -1,0 +1,45 @@
+# ============================================================================
+# global_route_repair.tcl : a last round of repair with the incremental router
+# ============================================================================
+# Runs in a session of its own after global_route.tcl, on its database.
+# Each round of repair there routes the whole level again, which moves
+# other nets and brings new slews and setup misses: after two rounds the
+# top read -100.5 ps (TNS -1.36 ns) on its new routes (run top-grt-9). A
+# last round with the incremental router reroutes only the nets that
+# repair touched, and on the same database ended at +10.2 ps with no
+# setup miss (run top-grt-9i). The incremental router had stopped with an
+# edge usage of 65535 (GRT-0228) on the first routes of run top-grt-6; a
+# repeat of that stops the stage.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_root/flow/$level/closure.tcl
+
+set ::clock_tree_built 1
+load_stage_mode 7_grt.odb SS func
+
+set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
+    -clock $settings(clock_layers)
+set_global_routing_layer_adjustment $settings(min_routing_layer)-$settings(max_routing_layer) \
+    $settings(route_adjustment)
+if {[info exists settings(route_layer_adjustment)]} {
+    dict for {layer value} $settings(route_layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
+estimate_parasitics -global_routing
+puts "before the incremental round:"
+report_worst_slack -max
+report_tns
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
+    -repair_tns 100
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+estimate_parasitics -global_routing
+
+report_stage 7_grt
+write_stage 7_grt
