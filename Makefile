@@ -30,6 +30,16 @@ model:
 # ----------------------------------------------------------------------------
 # Both levels from the RTL to GDS, each signed off, then the project's own
 # reports on the final netlists and databases. A failing step stops make.
+# Clock arrivals of the top's gated-tree stage on placement estimates and
+# on global routes without repair, by band leaf, with the latest registers'
+# clock paths (runs top-grt-8 and top-grt-10)
+.PHONY: clock-routes-top
+clock-routes-top: build/fia/6_cts.odb
+	LEVEL=fia STAGE=6_cts.odb OUT=build/fia/clock_routes FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log build/fia/logs/clock_routes.log \
+	    scripts/timing/clock_routes.tcl
+	scripts/timing/clock_routes.py build/fia/clock_routes 5 | tee build/fia/reports/clock_routes.txt
+
 .PHONY: xcheck scan-flush physical flat-timing
 signoff: signoff-plane signoff-top xcheck scan-flush physical flat-timing
 

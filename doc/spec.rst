@@ -1226,7 +1226,12 @@ the top's ``core_clk`` registers at 357 ps on average, 441 ps at the
 latest, because the balance's estimate takes double-width M7 for every
 clock net while the local trees route on thinner layers. The top's
 insertion limit is therefore not met on routes. Balancing on routed clock
-nets instead of estimates is the open fix.
+nets instead of estimates is the open fix. Of the latest registers, those
+behind clock-gate copies that the tree builder leaves on a distant feed,
+and behind ``host_clk``'s feeds on one long chain net, now get feeds and
+buffers of their own after the gated trees; on global routes the gated
+``host_clk`` registers then average 359 ps, 406 ps at the latest, and the
+``core_clk`` registers 355 ps at the median (run ``top-grt-10``).
 
 The SRAM model needs 50 ps of hold, which the early clock is to cover
 without a hold buffer on the 3,216 SRAM inputs (design review, rows R12

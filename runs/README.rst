@@ -55,6 +55,12 @@ top-grt-6         6b34130    fia         global rt.   -271.2      -73.90      no
 top-grt-7         e658218    fia         global rt.   -167.8      -14.52      -68.9      188       not run      68,991
 plane-route-9     1bec414    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
 top-trunk-10      a872181    fia         tree         +9.8        0           -149.1     not run   not run      68,633
+plane-route-10    fc98f6f    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
+top-trunk-11      d4451fc    fia         tree         +9.8        0           -149.1     not run   not run      68,633
+top-grt-8         d4451fc    fia         global rt.   -174.4      -31.68      not run    267       not run      68,633
+top-grt-9         d4451fc    fia         global rt.   -100.5      -1.36       -88.6      189       not run      68,945
+top-grt-9i        d4451fc    fia         global rt.   +10.2       0           not run    not read  not run      not recorded
+top-grt-10        cba5c93    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -90,8 +96,9 @@ The records are:
 - *Partition, third pass*: the transmit reset change, the partition's
   rebuilt clock distribution, the receive hold budget, the last misses and
   the routed hold ECO, with the runs ``plane-route-5`` to ``plane-route-7``.
-- *Top trunk*: the top's scripted trunk and its tree-stage runs
-  ``top-trunk-1`` to ``top-trunk-6``.
+- *Top trunk*: the top's scripted trunk, its tree-stage runs
+  ``top-trunk-1`` to ``top-trunk-11`` and its global routings, the long
+  clock nets that the routes slow and the repair rounds on global routes.
 - *Scan chains ordered by clock tree*: chains that start and end on
   ``core_clk`` with lockup latches at tree changes, their balance and
   flush on both placed levels, and the two scan exceptions that remain.
@@ -240,3 +247,15 @@ repair (record *Top trunk*, sections 3 and 4). In the tree rows, setup is
 after the stage's repair and hold before any hold repair. In the global
 routing rows, setup is on the routes before their repair, except for
 ``top-grt-7``, whose figures are on the routes after it.
+
+``plane-route-10`` is the partition built a third time from an empty
+``build/`` on another new machine and signed off (``plane-signoff-16``),
+with every figure unchanged (record *Partition, third pass*).
+``top-trunk-11`` is the top's tree stage rebuilt around it, ``top-grt-8``
+and ``top-grt-10`` global routings outside the flow without repair, of
+``top-trunk-11``'s database and of the same database after the feed change
+of commit cba5c93, ``top-grt-9`` the flow's global routing with two rounds
+of repair and ``top-grt-9i`` a round of repair with the incremental router
+on its database, outside the flow (record *Top trunk*, section 7). The
+figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
+repair, and their hold is at the slow corner.

@@ -205,3 +205,11 @@ from synthesis, setup +13.368 ps and hold +4.35 ps, 134,278 um of wire,
 check lines of that run are in ``runs/plane_signoff_15.txt`` and its
 layout picture in ``runs/fia_plane_route_9.png``.
 
+It was built a third time from an empty ``build/`` on another new machine,
+at commit fc98f6f, whose change to the global-routing script is off unless
+a level's settings name it (``plane-route-10``, 100 minutes on this
+machine, 73 of them in detailed routing), and signed off by ``signoff run
+signoff/fia_plane.toml -j 6`` (``plane-signoff-16``, 19 minutes). Every
+recorded figure again equals that of ``plane-signoff-14``, SIGNOFF PASS with
+27 checks passed; its check lines are in ``runs/plane_signoff_16.txt``.
+

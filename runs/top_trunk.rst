@@ -241,3 +241,101 @@ Its repair on global routes starts from the same -256.512 ps as
 ``top-grt-7``. The session ended with that stage still running, so its
 end figures were not read. The tree-stage report lines are in
 ``runs/top_trunk_10.txt``.
+
+7 Long clock nets and repair rounds on global routes
+----------------------------------------------------
+
+The top was built again from an empty ``build/`` at commit d4451fc, around
+the partition of ``plane-route-10``, by ``make cts-top`` and ``make
+grt-top`` with 8 threads (run ``top-trunk-11``). Its tree stage repeats
+``top-trunk-10``: setup +9.77 ps and hold -149.05 ps at SS on placement
+estimates, ``core_clk`` registers at 318.3 ps and ``host_clk`` registers at
+319.8 ps on average.
+
+To find where the global routes slow the clock, the tree stage's database
+was routed globally outside the flow with the flow's routing settings and
+no repair (run ``top-grt-8``, 4 threads, 10 minutes), and every clock
+net's driver and every register clock pin was read at the slow corner on
+placement estimates and on the routes. The reads are now
+``scripts/timing/clock_routes.tcl`` and its table
+``scripts/timing/clock_routes.py`` (``make clock-routes-top``), which
+fails on an unparsed line or a register missing from either table, as it
+did on a copy of the tables with one line's commas replaced and one
+register removed. The registers average 354.7 ps on
+the routes against 318.3 ps estimated; 10%, 50% and 90% of the
+``core_clk`` registers land by 342.1, 353.0 and 363.3 ps, and the latest at
+422.7 ps. Most of the 36 ps comes evenly from every level: the trunk's
+partition pins come at 180.3 to 182.5 ps against 163.8 to 164.2 ps, and the
+band leaves about 20 ps late. Two kinds of net make the latest registers:
+
+- The tree builder copies a clock gate whose registers lie apart, and the
+  copy keeps the gate's clock net. Four such copies of release-buffer
+  gates (``clone_1_u_reseq.u_release.g_entry[N].g_quarter[3]``) stood 217
+  to 219 um from their feed buffer at the other end of the band. Their
+  clock pins saw 391 ps of slew on the routes, and their registers landed
+  at 422 ps against 289 to 297 ps estimated.
+- ``host_clk`` has one root buffer, so its 17 feed buffers hang on one net
+  of its delay chain, which reaches feeds 221 um away with 340 ps of slew on
+  the routes. The gated ``host_clk`` registers averaged 369.2 ps, the latest
+  at 421.8 ps, against 319.7 ps estimated.
+
+The flow's own global-routing stage of ``top-trunk-11``, with two rounds of
+repair and M6 and M7 keeping 10% of their capacity in reserve, is run
+``top-grt-9``. Its first routing left an overflow of 192. The first round
+buffered 312 slew and 1 capacitance violations (468 buffers) and took setup
+from -333.8 to -81.5 ps; on the full routing after it setup read -123.5 ps
+(TNS -3.39 ns) with an overflow of 198. The second round buffered 123 slew
+violations and took setup to +10.0 ps; on the routing after it setup read
+-100.5 ps (TNS -1.36 ns) and hold at the slow corner -88.6 ps, with an
+overflow of 189 (97 on M6, 88 on M7) in five places between x = 204 and 228
+um and y = 217 and 239 um. The layer reserve did not change the overflow,
+which lies in a few places. Each full routing moves nets that repair did
+not touch, so the rounds do not converge.
+
+On the database of ``top-grt-9``, a round of repair with the incremental
+router, outside the flow (run ``top-grt-9i``, 3 threads), buffered 62 slew
+and 1 capacitance violations and repaired setup from -58.4 to +10.2 ps, and
+after its incremental routing setup read +10.17 ps with no miss. The
+incremental router did not stop this time (GRT-0228 in ``top-grt-6``).
+What remained over the slew limit were the four copied gates' clock pins
+(486 ps), the far ``host_clk`` feeds (366 ps) and scan enable pins of
+clock gates, which repair leaves alone while scan enable is held by case
+analysis.
+
+Two changes follow. The gated trees' stage of the top now ends with
+``flow/scripts/cts_feeds.tcl``: a clock gate more than 40 um from its feed
+gets a feed buffer of its own beside it, on the delay chain of the nearest
+feed of its clock at the point that lands its registers where they were,
+and feeds more than 80 um from their chain net's driver take a buffer for
+each 60 um square of them, on the point of the chain that keeps their
+arrival (commit cba5c93). And the global-routing stage of the top ends with
+a round of repair on the incremental router
+(``flow/scripts/global_route_repair.tcl``, commit 37c8883).
+
+The first change was tried on the database of ``top-trunk-11``, routed
+globally in the same way as ``top-grt-8`` (run ``top-grt-10``). The four
+copied gates took feeds of their own on the nearest chain, whose last point
+lands their registers at 265 to 270 ps estimated instead of 289 to 297 ps,
+and the ``host_clk`` feeds took seven group buffers (one ``core_clk`` feed
+took the eighth). On the routes, the gated ``host_clk`` registers average
+358.9 ps with the latest at 406.3 ps (369.2 and 421.8 ps before), and 10%,
+50% and 90% of the ``core_clk`` registers land by 343.7, 354.9 and 365.4 ps.
+A group buffer is still reached over the long chain net, since it stands
+among its feeds, so the far ``host_clk`` feeds keep most of their wire. The
+latest ``core_clk`` register moved: ``u_queue1.low_row_q[1]`` landed at
+442.6 ps with 209 ps of slew, against 374.2 ps on the routes of
+``top-grt-8``, on the same leaf net of 30 registers and 57 um, which this
+routing took another way. Routing had 273 of overflow and setup read -240.2
+ps (TNS -39.1 ns) without repair. Its table by leaf is in
+``runs/top_grt_10.txt``, and the routing figures of ``top-grt-9`` and
+``top-grt-9i`` in ``runs/top_grt_9.txt``.
+
+These figures are global-routing estimates at the slow corner. Each shows
+the ``core_clk`` registers about 36 ps later than the tree stage's
+estimates, which balance the tree on double-width M7 for every clock net,
+so that on the routes most registers miss the top's insertion limit of 350
+ps by a few ps and the latest by 50 to 90 ps. The remaining causes, in
+order of their share: the balance's wire estimate; gated paths that set the
+target (the latest gated group of each leaf decides how long every delay
+chain is); and single long nets. None of this was measured after detailed
+routing.

@@ -26,8 +26,9 @@ second RTL change since the freeze), repairs setup at the slow corner after its 
 last hold misses by a Vt-swap ECO on the routed database. Its full `signoff` run (`plane-signoff-14`, commit 677aaf6)
 ends in **SIGNOFF PASS**, with every check passing, among them slack in both modes at SS, TT and FF, DRC, LVS,
 routing, IR drop, power, equivalence, gate simulation, bench, coverage and mutants. Built again from an
-empty `build/` on a new machine at commit 1bec414 (`plane-route-9`) and signed off (`plane-signoff-15`), it
-gave every recorded figure unchanged, SIGNOFF PASS. Its hand-off views are
+empty `build/` on a new machine at commit 1bec414 (`plane-route-9`) and signed off (`plane-signoff-15`), and
+again on another at commit fc98f6f (`plane-route-10`, `plane-signoff-16`), it gave every recorded figure
+unchanged, SIGNOFF PASS. Its hand-off views are
 built and read back (run `handoff-1`, record *Hand-off views and read-back*), and the integration notes
 give the chip team its views, budgets, clocks, test and power.
 
@@ -38,7 +39,9 @@ the top's `core_clk` registers land at 318 ps on average and 337 ps at the lates
 `host_clk`'s within 311 to 339 ps, every register within 269 to 337 ps in shift, and the SRAM
 clock pins about 95 ps early, with setup met and 1,518 hold buffers at the fast corner. On global
 routes the trunk and local trees are slower than the estimates the tree was balanced on, and the
-registers average 367 ps with the clock on M6 and M7 (`top-grt-6`). Its port buffers, bump-fed
+registers average 355 ps, the latest over 400 ps (`top-grt-8`, `top-grt-10`, commits d4451fc and
+cba5c93). Repair on global routes now ends with a round on the incremental router, which on the
+routes of two full rounds (`top-grt-9`, setup -100.5 ps) met setup with +10.2 ps (`top-grt-9i`). Its port buffers, bump-fed
 power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been
 routed in detail since its first pass, whose only full sign-off run (`top-signoff-1`, commit
 ed089a9) failed; every check that the new top has not reached again stands in `signoff/pending`
@@ -48,9 +51,10 @@ change has its reason in `runs/`.
 Known weaknesses, each also in `signoff/pending` or a run record:
 
 - Top: the clock tree is balanced on placement estimates that take double-width M7 for every
-  clock net, and on global routes its registers land about 50 ps later than estimated, over the
-  350 ps limit; detailed routing, the routed hold repair, the ECO stage and sign-off not run on the
-  new top. The partition's reset pins show as unconstrained endpoints in the top's placement gates
+  clock net, and on global routes its registers land about 36 ps later than estimated, most of
+  them a few ps over the 350 ps limit and the latest 50 to 90 ps over it; a leaf net's route can
+  move its latest register by 70 ps from one routing to the next (`top-grt-10`). Detailed
+  routing, the routed hold repair, the ECO stage and sign-off not run on the new top. The partition's reset pins show as unconstrained endpoints in the top's placement gates
   (`place_gates_fia`).
 - Partition mutants that survive: the reset value of `current_buffer` (two), reachable only by a
   cell without word 0; bit 0 of the alignment position's increment while hunting, which seems to
@@ -80,7 +84,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
 | Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-14`, 677aaf6 |
 | Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-8`, 677aaf6 |
-| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | `core_clk` registers 318 ps mean, 337 ps latest; `host_clk` 311 to 339 ps; SRAM pins 222 to 237 ps (placement estimates); on global routes with the clock on M6 and M7, `core_clk` registers 367 ps mean, **open** | `top-trunk-9`, 6b34130; `top-grt-6` database routed again |
+| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | `core_clk` registers 318 ps mean, 337 ps latest; `host_clk` 311 to 339 ps; SRAM pins 222 to 237 ps (placement estimates); on global routes, `core_clk` registers 354.9 ps at the median, 365.4 ps at 90%, 442.6 ps latest, gated `host_clk` registers 358.9 ps mean, 406.3 ps latest, **open** | `top-trunk-9`, 6b34130; `top-grt-10`, cba5c93 |
 | Top power and IR drop | 2% of the supply at the top | estimate on the placed top with the bump array: 1.54% on VDD, 1.37% on VSS; sign-off on the first routed top: 4.28% and 4.41%, **open** | `top-place-9`, 07e3c9e; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
@@ -115,6 +119,7 @@ it.
 | `make model` | the two Murphi protocol models |
 | `make place-plane`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make gds-plane`, `make gds-top` | clock trees (the top's on its scripted trunk), hold repair, routing, the routed hold ECO, fill and GDS of a level |
+| `make clock-routes-top` | the top's clock arrivals at its gated-tree stage on placement estimates and on global routes without repair, by band leaf, with the latest registers' clock paths |
 | `make ir-top`, `make report-banks-top` | the top's static IR drop estimate on its placed database, and the bank SRAMs' wire lengths |
 | `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
 | `make report-plane`, `make report-top` | placed timing by clock, both modes, slow corner |
