@@ -61,6 +61,7 @@ top-grt-8         d4451fc    fia         global rt.   -174.4      -31.68      no
 top-grt-9         d4451fc    fia         global rt.   -100.5      -1.36       -88.6      189       not run      68,945
 top-grt-9i        d4451fc    fia         global rt.   +10.2       0           not run    not read  not run      not recorded
 top-grt-10        cba5c93    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
+top-grt-10i       cba5c93    fia         global rt.   stopped     stopped     not run    273       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -255,7 +256,8 @@ with every figure unchanged (record *Partition, third pass*).
 and ``top-grt-10`` global routings outside the flow without repair, of
 ``top-trunk-11``'s database and of the same database after the feed change
 of commit cba5c93, ``top-grt-9`` the flow's global routing with two rounds
-of repair and ``top-grt-9i`` a round of repair with the incremental router
-on its database, outside the flow (record *Top trunk*, section 7). The
+of repair and ``top-grt-9i`` and ``top-grt-10i`` a round of repair with
+the incremental router on the databases of ``top-grt-9`` and
+``top-grt-10``, outside the flow (record *Top trunk*, section 7). The
 figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
 repair, and their hold is at the slow corner.
