@@ -62,6 +62,8 @@ top-grt-9         d4451fc    fia         global rt.   -100.5      -1.36       -8
 top-grt-9i        d4451fc    fia         global rt.   +10.2       0           not run    not read  not run      not recorded
 top-grt-10        cba5c93    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
 top-grt-10i       cba5c93    fia         global rt.   stopped     stopped     not run    273       not run      not recorded
+top-trunk-12      cba5c93    fia         tree         +5.8        0           -149.1     not run   not run      68,637
+top-grt-11        f2e5f6f    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -258,6 +260,8 @@ and ``top-grt-10`` global routings outside the flow without repair, of
 of commit cba5c93, ``top-grt-9`` the flow's global routing with two rounds
 of repair and ``top-grt-9i`` and ``top-grt-10i`` a round of repair with
 the incremental router on the databases of ``top-grt-9`` and
-``top-grt-10``, outside the flow (record *Top trunk*, section 7). The
+``top-grt-10``, outside the flow, ``top-trunk-12`` the flow's tree stage
+with the feed change and ``top-grt-11`` its clock read by ``make
+clock-routes-top``'s scripts (record *Top trunk*, section 7). The
 figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
 repair, and their hold is at the slow corner.

@@ -326,7 +326,10 @@ latest ``core_clk`` register moved: ``u_queue1.low_row_q[1]`` landed at
 442.6 ps with 209 ps of slew, against 374.2 ps on the routes of
 ``top-grt-8``, on the same leaf net of 30 registers and 57 um, which this
 routing took another way. Routing had 273 of overflow and setup read -240.2
-ps (TNS -39.1 ns) without repair. Its table by leaf is in
+ps (TNS -39.1 ns) without repair. The flow's own tree stage at commit
+cba5c93 (run ``top-trunk-12``) wrote the same database, and
+``scripts/timing/clock_routes.tcl`` on it (run ``top-grt-11``) gave the
+same tables, figure for figure. Its table by leaf is in
 ``runs/top_grt_10.txt``, and the routing figures of ``top-grt-9`` and
 ``top-grt-9i`` in ``runs/top_grt_9.txt``.
 
