@@ -42,7 +42,10 @@ set existing {}
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-set incremental [expr {![info exists settings(route_repair_reroute)]}]
+# A level whose global-routing stage ends on the incremental router may
+# keep it here, although its rounds route in full.
+set incremental [expr {![info exists settings(route_repair_reroute)]
+                       || [info exists settings(routed_hold_incremental)]}]
 if {$incremental} { global_route -start_incremental }
 repair_timing -hold -hold_margin $settings(routed_hold_margin) \
     -max_buffer_percent $settings(hold_buffer_percent)
