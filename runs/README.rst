@@ -64,6 +64,8 @@ top-grt-10        cba5c93    fia         global rt.   -240.2      -39.08      no
 top-grt-10i       cba5c93    fia         global rt.   stopped     stopped     not run    273       not run      not recorded
 top-trunk-12      cba5c93    fia         tree         +5.8        0           -149.1     not run   not run      68,637
 top-grt-11        f2e5f6f    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
+top-grt-12        37c8883    fia         global rt.   +10.2       0           -13.6      246       not run      68,946
+top-hold-1        37c8883    fia         hold repair  not judged  not judged  +5.0       not read  not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -262,6 +264,11 @@ of repair and ``top-grt-9i`` and ``top-grt-10i`` a round of repair with
 the incremental router on the databases of ``top-grt-9`` and
 ``top-grt-10``, outside the flow, ``top-trunk-12`` the flow's tree stage
 with the feed change and ``top-grt-11`` its clock read by ``make
-clock-routes-top``'s scripts (record *Top trunk*, section 7). The
+clock-routes-top``'s scripts (record *Top trunk*, section 7).
+``top-grt-12`` is the flow's global-routing stage with the feed change and
+the incremental round, its setup and slow-corner hold on its final routes
+and its overflow after the last full round, and ``top-hold-1`` its first
+routed hold pass on the incremental router, outside the flow, hold at the
+fast corner (record *Top trunk*, section 8). The
 figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
 repair, and their hold is at the slow corner.

@@ -342,3 +342,40 @@ order of their share: the balance's wire estimate; gated paths that set the
 target (the latest gated group of each leaf decides how long every delay
 chain is); and single long nets. None of this was measured after detailed
 routing.
+
+8 The flow's global routing with both changes
+---------------------------------------------
+
+``make grt-top`` at commit 37c8883 ran the global-routing stage on the
+tree stage of ``top-trunk-12`` (run ``top-grt-12``, 8 threads, 90
+minutes). The first routing left an overflow of 287, the two full rounds
+222 and 246, and their setup read -108.8 ps (TNS -5.25 ns) and -123.7 ps
+(TNS -9.21 ns) on their routes. The incremental round buffered 89 slew and
+1 capacitance violations (115 buffers) and repaired setup to +10.17 ps
+with no miss, which the database keeps on its incremental routes; hold at
+the slow corner reads -13.6 ps before any routed hold pass. Over the slew
+limit remain only scan enable pins of clock gates and their drivers, up to
+358 ps, which case analysis holds static. The overflow after the
+incremental round is not reported by the router and was not read.
+
+On these routes the clock is later than on the first routes of
+``top-grt-11``: the ``core_clk`` registers land by 366.4, 375.2 and 388.1
+ps (10%, 50% and 90%) and the latest at 424.2 ps, the gated ``host_clk``
+registers at 353.3 ps on average and 394.3 ps at the latest (read by
+``scripts/timing/clock_routes.py`` from the stage's own routes, run
+``top-grt-12``; its figures are in ``runs/top_grt_12.txt``). The trunk
+itself slowed: its centre buffer's output comes
+at 95.7 ps against 78.4 ps on the first routes and 74.5 ps estimated, and
+the column buffers about 20 ps later than on the first routes. The trunk's
+first and centre nets run between the ``core_clk`` pin at x = 204 um and
+the middle of the bank row, where the overflow of every routing of the top
+lies (x = 204 to 228 um, y = 217 to 239 um, over the bank SRAMs' top edge),
+and the full rounds route them around it. Clearing that spot is the next
+fix for the top's insertion; the tree's balance on estimates is the other.
+
+A routed hold pass with the incremental router, outside the flow on the
+database of ``top-grt-12`` (run ``top-hold-1``, the flow's first pass,
+functional mode at the fast corner, with the setting
+``routed_hold_incremental``), added or resized 1,127 cells and met hold at
+the fast corner with +5.0 ps, without the router's fault. The top's hold
+passes now keep the incremental router (commit of this record).

@@ -111,6 +111,12 @@ set settings(route_repair_reroute) 1
 # slews reached 727 ps again (run top-grt-7). A second round repairs on
 # the new routes.
 set settings(route_repair_rounds) 2
+# The hold passes on global routes keep the incremental router, since the
+# stage before ends on it: the first pass so added 1,127 cells and met
+# hold at the fast corner with +5.0 ps, without the router's fault
+# (run top-hold-1). Each full routing had moved the nets that repair
+# had set (run top-grt-9).
+set settings(routed_hold_incremental) 1
 
 # The routed database takes slower Vt on flops that launch a path within
 # 5 ps of hold on extracted wires (eco_hold.tcl): flat timing reads hold

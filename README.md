@@ -41,7 +41,10 @@ clock pins about 95 ps early, with setup met and 1,518 hold buffers at the fast 
 routes the trunk and local trees are slower than the estimates the tree was balanced on, and the
 registers average 355 ps, the latest over 400 ps (`top-grt-8`, `top-grt-10`, commits d4451fc and
 cba5c93). Repair on global routes now ends with a round on the incremental router, which on the
-routes of two full rounds (`top-grt-9`, setup -100.5 ps) met setup with +10.2 ps (`top-grt-9i`). Its port buffers, bump-fed
+routes of two full rounds (`top-grt-9`, setup -100.5 ps) met setup with +10.2 ps (`top-grt-9i`), and
+in the flow's own stage (`top-grt-12`, commit 37c8883) ends with setup +10.17 ps and no miss; on
+those routes the trunk runs around an overflow spot over the bank row and the registers land
+375 ps at the median. Its port buffers, bump-fed
 power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been
 routed in detail since its first pass, whose only full sign-off run (`top-signoff-1`, commit
 ed089a9) failed; every check that the new top has not reached again stands in `signoff/pending`
