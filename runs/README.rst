@@ -66,6 +66,7 @@ top-trunk-12      cba5c93    fia         tree         +5.8        0           -1
 top-grt-11        f2e5f6f    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
 top-grt-12        37c8883    fia         global rt.   +10.2       0           -13.6      246       not run      68,946
 top-hold-1        37c8883    fia         hold repair  not judged  not judged  +5.0       not read  not run      not recorded
+top-route-3       37c8883    fia         detail rt.   not judged  not judged  not run    not read  54,446       not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -269,6 +270,8 @@ clock-routes-top``'s scripts (record *Top trunk*, section 7).
 the incremental round, its setup and slow-corner hold on its final routes
 and its overflow after the last full round, and ``top-hold-1`` its first
 routed hold pass on the incremental router, outside the flow, hold at the
-fast corner (record *Top trunk*, section 8). The
+fast corner (record *Top trunk*, section 8). ``top-route-3`` is a detailed
+routing trial of ``top-grt-9i``'s database, outside the flow, whose DRC
+column counts the router's violations after its first pass. The
 figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
 repair, and their hold is at the slow corner.

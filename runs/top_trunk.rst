@@ -379,3 +379,12 @@ functional mode at the fast corner, with the setting
 ``routed_hold_incremental``), added or resized 1,127 cells and met hold at
 the fast corner with +5.0 ps, without the router's fault. The top's hold
 passes now keep the incremental router (commit of this record).
+
+A detailed-routing trial of the database of ``top-grt-9i``, outside the
+flow on 6 threads (run ``top-route-3``), took 8.5 minutes for pin access
+and 61 minutes for the router's first pass, which left 54,446 violations
+(on M2 16,392 end-of-line keep-outs, 5,971 shorts, 4,452 rechecks and
+3,538 end-of-line spacings); its second pass stood at 37,911 after 40% of
+the die and 30 minutes when the session ended, so its extraction was not
+read. Routing the top in detail takes hours on this machine, and the
+flow's stages before it about three hours from an empty build.
