@@ -66,7 +66,7 @@ top-trunk-12      cba5c93    fia         tree         +5.8        0           -1
 top-grt-11        f2e5f6f    fia         global rt.   -240.2      -39.08      not run    273       not run      not recorded
 top-grt-12        37c8883    fia         global rt.   +10.2       0           -13.6      246       not run      68,946
 top-hold-1        37c8883    fia         hold repair  not judged  not judged  +5.0       not read  not run      not recorded
-top-route-3       37c8883    fia         detail rt.   not judged  not judged  not run    not read  54,446       not recorded
+top-route-3       d4451fc    fia         detail rt.   not judged  not judged  not run    not read  54,446       not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:

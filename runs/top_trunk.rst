@@ -385,6 +385,6 @@ flow on 6 threads (run ``top-route-3``), took 8.5 minutes for pin access
 and 61 minutes for the router's first pass, which left 54,446 violations
 (on M2 16,392 end-of-line keep-outs, 5,971 shorts, 4,452 rechecks and
 3,538 end-of-line spacings); its second pass stood at 37,911 after 40% of
-the die and 30 minutes when the session ended, so its extraction was not
-read. Routing the top in detail takes hours on this machine, and the
+the die and 30 minutes when it was stopped for the end of the session, so
+its extraction was not read. Routing the top in detail takes hours on this machine, and the
 flow's stages before it about three hours from an empty build.
