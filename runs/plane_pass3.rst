@@ -211,5 +211,6 @@ a level's settings name it (``plane-route-10``, 100 minutes on this
 machine, 73 of them in detailed routing), and signed off by ``signoff run
 signoff/fia_plane.toml -j 6`` (``plane-signoff-16``, 19 minutes). Every
 recorded figure again equals that of ``plane-signoff-14``, SIGNOFF PASS with
-27 checks passed; its check lines are in ``runs/plane_signoff_16.txt``.
+27 checks passed; its check lines are in ``runs/plane_signoff_16.txt`` and
+its layout picture in ``runs/fia_plane_route_10.png``.
 

@@ -250,7 +250,8 @@ the partition of ``plane-route-10``, by ``make cts-top`` and ``make
 grt-top`` with 8 threads (run ``top-trunk-11``). Its tree stage repeats
 ``top-trunk-10``: setup +9.77 ps and hold -149.05 ps at SS on placement
 estimates, ``core_clk`` registers at 318.3 ps and ``host_clk`` registers at
-319.8 ps on average.
+319.8 ps on average. Its placement picture is
+``runs/fia_place_pass5.png``.
 
 To find where the global routes slow the clock, the tree stage's database
 was routed globally outside the flow with the flow's routing settings and

@@ -15,7 +15,9 @@ placements of one hardened partition `fia_plane`.
 The routed partition of the third pass (run `plane-route-8`, commit 677aaf6): 21,726 cells synthesized,
 in a 102.168 x 75.87 um outline at 62.2% utilization, routed on M2 to M5 with no DRC marker.
 The top placed around the rebuilt partition's views, with its port strip and bank pairing, is in
-`runs/fia_place_pass4.png` (placement of runs `top-trunk-5` and `top-trunk-6`, commit 5c3a1c7).
+`runs/fia_place_pass4.png` (placement of runs `top-trunk-5` and `top-trunk-6`, commit 5c3a1c7). The same placement rebuilt on a new machine
+(run `top-trunk-11`, commit d4451fc) is `runs/fia_place_pass5.png`, and the partition's layout of
+`plane-route-10` (commit fc98f6f) is `runs/fia_plane_route_10.png`.
 
 ## Status
 
@@ -41,7 +43,7 @@ clock pins about 95 ps early, with setup met and 1,518 hold buffers at the fast 
 routes the trunk and local trees are slower than the estimates the tree was balanced on, and the
 registers average 355 ps, the latest over 400 ps (`top-grt-8`, `top-grt-10`, commits d4451fc and
 cba5c93). Repair on global routes now ends with a round on the incremental router, which on the
-routes of two full rounds (`top-grt-9`, setup -100.5 ps) met setup with +10.2 ps (`top-grt-9i`), and
+routes of two full rounds (`top-grt-9`, d4451fc, setup -100.5 ps) met setup with +10.2 ps (`top-grt-9i`, same database), and
 in the flow's own stage (`top-grt-12`, commit 37c8883) ends with setup +10.17 ps and no miss; on
 those routes the trunk runs around an overflow spot over the bank row and the registers land
 375 ps at the median. Its port buffers, bump-fed
@@ -56,7 +58,7 @@ Known weaknesses, each also in `signoff/pending` or a run record:
 - Top: the clock tree is balanced on placement estimates that take double-width M7 for every
   clock net, and on global routes its registers land about 36 ps later than estimated, most of
   them a few ps over the 350 ps limit and the latest 50 to 90 ps over it; a leaf net's route can
-  move its latest register by 70 ps from one routing to the next (`top-grt-10`). Detailed
+  move its latest register by 70 ps from one routing to the next (`top-grt-10`, cba5c93). Detailed
   routing, the routed hold repair, the ECO stage and sign-off not run on the new top. The partition's reset pins show as unconstrained endpoints in the top's placement gates
   (`place_gates_fia`).
 - Partition mutants that survive: the reset value of `current_buffer` (two), reachable only by a
