@@ -67,6 +67,9 @@ top-grt-11        f2e5f6f    fia         global rt.   -240.2      -39.08      no
 top-grt-12        37c8883    fia         global rt.   +10.2       0           -13.6      246       not run      68,946
 top-hold-1        37c8883    fia         hold repair  not judged  not judged  +5.0       not read  not run      not recorded
 top-route-3       d4451fc    fia         detail rt.   not judged  not judged  not run    not read  54,446       not recorded
+top-grt-13        9b6bcab    fia         global rt.   -184.1      -35.4       not read   not read  not run      not recorded
+top-grt-14        9b6bcab    fia         global rt.   -279.7      -46.3       not read   not read  not run      not recorded
+top-grt-15        9b6bcab    fia         global rt.   -240.3      not read    not read   not read  not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -275,3 +278,9 @@ routing trial of ``top-grt-9i``'s database, outside the flow, whose DRC
 column counts the router's violations after its first pass. The
 figures of ``top-grt-9`` and ``top-grt-9i`` are on the routes after their
 repair, and their hold is at the slow corner.
+``top-grt-13`` and ``top-grt-14`` are trials outside the flow of a band
+tree with fewer levels, a balance without its floor and, in the second, a
+buffer among far registers, each from the placement of commit 9b6bcab to
+global routes without repair, whose setup they give, and ``top-grt-15`` a
+global routing of the flow's gated-tree stage with the trunk's nets routed
+first (record *Top trunk*, section 9).

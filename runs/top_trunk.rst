@@ -389,3 +389,87 @@ and 61 minutes for the router's first pass, which left 54,446 violations
 the die and 30 minutes when it was stopped for the end of the session, so
 its extraction was not read. Routing the top in detail takes hours on this machine, and the
 flow's stages before it about three hours from an empty build.
+
+9 Fewer trunk levels, no floor, and far registers
+-------------------------------------------------
+
+Two trials outside the flow, each from the placement of commit 9b6bcab
+through the tree stage, the gated-tree stage with its feed pass and
+``scripts/timing/clock_routes.tcl`` (global routes with the flow's settings
+and no repair, slow corner), 4 threads, about an hour each:
+
+- ``top-grt-13``: the band's tree without its half and column buffers (the
+  centre buffer drives four quarter buffers of the stronger master, and
+  each of them four leaves), and the gated-tree balance without its floor of
+  315 ps (``gate_balance`` of ``core_clk {host_clk} host_clk {core_clk}``).
+  The leaves come at 155.5 to 165.7 ps on estimates against 180.1 to 193.1
+  ps, and the balance's target at 301.3 ps against 319.0 ps, set now by the
+  latest gated tree. On its routes the ``core_clk`` registers land by 335.5,
+  345.7 and 358.3 ps (10%, 50% and 90%), against 343.7, 354.9 and 365.4 ps
+  on the first routes of ``top-grt-10``, and the latest at 428.3 ps. The
+  latest are eleven ``u_queue3`` registers in the 14 um channel between the
+  ``u_queue2`` and ``u_queue3`` SRAMs, which the tree builder hung on a
+  branch buffer west of ``u_queue2``: their clock pins see 290 ps of slew on
+  the routes and land 98 ps after the buffer. Four such nets, all around the
+  queue SRAMs of planes 2 and 3, land their registers 46 to 98 ps after
+  their buffer; every other tree net 35 ps or less. Setup without repair
+  read -184.1 ps on the routes. Excerpt: ``runs/top_grt_13.txt``.
+- ``top-grt-14``: as ``top-grt-13``, and every tree net whose registers lie
+  over 40 um from its buffer takes a BUFx8 at their centroid after the
+  local trees (12 nets). The ``u_queue3`` channel registers then see 23 ps
+  of slew and land at 396 ps. But this routing took the trunk's centre and
+  quarter nets longer ways: the centre buffer's output came at 95.3 ps
+  against 78.9 ps in ``top-grt-13``, a quarter buffer's at 188.4 ps against
+  162.6 ps, and the partition pins at 196.5 to 197.8 ps against 180.4 to
+  181.0 ps. So the registers land by 364.8, 376.0 and 389.6 ps, and the
+  latest at 511.8 ps: 30 ``u_queue1`` registers stand on both sides of the
+  ``u_queue1`` SRAMs (23 at x = 43 to 50 um, 7 at x = 90 to 93 um), and
+  their centroid lies inside the SRAM, so the new buffer stood west of it
+  and its net still crosses the macro (88 ps on the routes). Setup without
+  repair read -279.7 ps. Excerpt: ``runs/top_grt_14.txt``.
+
+A third trial measured the trunk's routes by themselves (run
+``top-grt-15``, outside the flow, on the flow's gated-tree stage of commit
+9b6bcab): its 20 nets of the trunk's rule were routed globally alone, then
+every other net in a second call of the same session. Alone, the centre
+buffer's output came at 74.2 ps (74.5 ps estimated), the buffers above the
+leaves at 173.5 to 177.3 ps (161.1 to 163.7 ps estimated) and the
+partition pins at 174.9 to 175.2 ps (163.8 to 164.2 ps estimated); after
+the second call, which also routed the port's net to the first buffer,
+at 78.7 ps, 177.0 to 183.0 ps and 181.5 to 181.8 ps, about what the first
+routes of ``top-grt-8`` gave. So on a first routing the trunk runs close to
+its own shortest routes, and 11 to 13 ps of its gap to the estimates at
+the partition pins comes from its wires and vias themselves, not from
+other nets; the detours of 17 to 20 ps on the centre net come only in some
+routings (``top-grt-14``, and the full rounds of ``top-grt-12``). Setup
+without repair read -240.3 ps. Excerpt: ``runs/top_grt_15.txt``.
+
+What these show: the trunk's own routes move the whole clock by up to 30 ps
+from one routing to the next (centre net 78.9, 95.3 and 95.7 ps in
+``top-grt-13``, ``top-grt-14`` and the final routes of ``top-grt-12``), as
+much as any change to the tree, so no tree change can be judged on one
+global routing while the trunk's nets are routed with the rest. Both
+changes stay out of the flow until the trunk's routes are fixed ahead of
+the other nets, for which ``top-grt-15`` shows the first step (whether
+the second call kept the trunk's routes or routed them again alike was not
+read from the routes themselves); a buffer for far registers must split them by the side of
+the macro they stand on, not take their centroid. The insertion limit of
+350 ps is missed in every routing so far.
+
+10 Detailed routing of the flow's top
+-------------------------------------
+
+The flow's routed hold passes and detailed routing ran on the global
+routes of ``top-grt-12`` (run ``top-route-4``, commit 9b6bcab, ``make
+build/fia/7_hold.odb`` on 8 threads and ``make gds-top`` on 11). The
+stamps of the stages from the tree stage to global routing still held the
+hash of the top's settings file before commit 8007c69, whose only change
+is a setting read by the routed hold passes; they were rewritten for the
+present file, so that make reran none of those stages. The hold passes
+inserted 1,127 hold buffers in the functional mode at the fast corner
+(hold +5.0 ps) and 9 in shift at the fast corner, found no hold miss at
+the slow corner in either mode, and repaired the 69 setup misses that the
+hold buffers had made at the slow corner with 40 buffers and one sized
+gate, back to +10.17 ps; each pass took about two minutes. Detailed
+routing left 56,251 violations after its first pass (38 minutes), 17,779,
+16,117, 3,782, 2,027 and 1,448 after the next five.
