@@ -431,7 +431,8 @@ and no repair, slow corner), 4 threads, about an hour each:
 A third trial measured the trunk's routes by themselves (run
 ``top-grt-15``, outside the flow, on the flow's gated-tree stage of commit
 9b6bcab): its 20 nets of the trunk's rule were routed globally alone, then
-every other net in a second call of the same session. Alone, the centre
+every other net in a second call of the same session, which routed
+the trunk again too. Alone, the centre
 buffer's output came at 74.2 ps (74.5 ps estimated), the buffers above the
 leaves at 173.5 to 177.3 ps (161.1 to 163.7 ps estimated) and the
 partition pins at 174.9 to 175.2 ps (163.8 to 164.2 ps estimated); after
@@ -450,9 +451,12 @@ from one routing to the next (centre net 78.9, 95.3 and 95.7 ps in
 much as any change to the tree, so no tree change can be judged on one
 global routing while the trunk's nets are routed with the rest. Both
 changes stay out of the flow until the trunk's routes are fixed ahead of
-the other nets, for which ``top-grt-15`` shows the first step (whether
-the second call kept the trunk's routes or routed them again alike was not
-read from the routes themselves); a buffer for far registers must split them by the side of
+the other nets, which ``top-grt-15`` does not yet do: a second run of
+the same script, writing every net's global route segments after each
+call, showed that the second call routes 19 of the 20 trunk nets again
+(their segments differ from the first call's), so its "after" figures are
+those of an ordinary full routing, and the trunk's routes alone repeat
+exactly from run to run; a buffer for far registers must split them by the side of
 the macro they stand on, not take their centroid. The insertion limit of
 350 ps is missed in every routing so far.
 
@@ -471,5 +475,16 @@ inserted 1,127 hold buffers in the functional mode at the fast corner
 the slow corner in either mode, and repaired the 69 setup misses that the
 hold buffers had made at the slow corner with 40 buffers and one sized
 gate, back to +10.17 ps; each pass took about two minutes. Detailed
-routing left 56,251 violations after its first pass (38 minutes), 17,779,
-16,117, 3,782, 2,027 and 1,448 after the next five.
+routing on 11 threads took 3.7 minutes of pin access and left, pass by
+pass, 56,251 violations (38 minutes), 17,779 (43), 16,117 (30), 3,782
+(22), 2,027 (9), 1,448 (6), 1,137 (5), 930 (5), 699 (5), 547 (7), 362
+(12), 199 (12) and 157 (18 minutes), with 25 to 32 GB of memory. Of the
+199 after the twelfth pass, 87 were end-of-line keep-outs on M2 to M4; of
+the 157 after the thirteenth, 22 are metal spacings, 17 end-of-line
+spacings and 7 cut spacings, and the rest of that table had not yet been
+written to the log when it was read. The pass times grow again as the last violations gather in few
+workers, and the router stops only with no violation or after its 64th
+pass, so this run was still routing when the stop's records were written
+and its end, extraction, ECO stage, GDS and sign-off were not read. A
+routed top with a few violations left needs a bound on the passes and a
+scripted repair of the rest on the routed database.
