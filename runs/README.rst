@@ -70,7 +70,7 @@ top-route-3       d4451fc    fia         detail rt.   not judged  not judged  no
 top-grt-13        9b6bcab    fia         global rt.   -184.1      -35.4       not read   not read  not run      not recorded
 top-grt-14        9b6bcab    fia         global rt.   -279.7      -46.3       not read   not read  not run      not recorded
 top-grt-15        9b6bcab    fia         global rt.   -240.3      not read    not read   not read  not run      not recorded
-top-route-4       9b6bcab    fia         detail rt.   +10.2       0           +5.0       not read  157          not recorded
+top-route-4       9b6bcab    fia         detail rt.   +10.2       0           +5.0       not read  123          not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -288,5 +288,5 @@ first (record *Top trunk*, section 9).
 ``top-route-4`` is the flow's routed hold passes and detailed routing of
 ``top-grt-12``'s database; its setup and hold are those of the hold passes
 on global routes (setup at the slow corner, hold at the fast one), and its
-DRC column counts the router's violations after its thirteenth pass, the
-last read before the stop (record *Top trunk*, section 10).
+DRC column counts the router's violations after its fourteenth pass; it
+was stopped during its fifteenth (record *Top trunk*, section 10).

@@ -478,13 +478,15 @@ gate, back to +10.17 ps; each pass took about two minutes. Detailed
 routing on 11 threads took 3.7 minutes of pin access and left, pass by
 pass, 56,251 violations (38 minutes), 17,779 (43), 16,117 (30), 3,782
 (22), 2,027 (9), 1,448 (6), 1,137 (5), 930 (5), 699 (5), 547 (7), 362
-(12), 199 (12) and 157 (18 minutes), with 25 to 32 GB of memory. Of the
+(12), 199 (12), 157 (18) and 123 (17 minutes), with 25 to 32 GB of memory. Of the
 199 after the twelfth pass, 87 were end-of-line keep-outs on M2 to M4; of
-the 157 after the thirteenth, 22 are metal spacings, 17 end-of-line
-spacings and 7 cut spacings, and the rest of that table had not yet been
-written to the log when it was read. The pass times grow again as the last violations gather in few
+the 123 after the fourteenth, 45 are end-of-line keep-outs, 33 shorts, 13
+metal spacings, 12 minimum-rectangle misses on M6, 11 end-of-line spacings
+and 9 cut spacings. The pass times grow again as the last violations gather in few
 workers, and the router stops only with no violation or after its 64th
-pass, so this run was still routing when the stop's records were written
-and its end, extraction, ECO stage, GDS and sign-off were not read. A
+pass; the 12 minimum-rectangle misses on M6 stayed from the eleventh pass
+on. The run was stopped during its fifteenth pass, so no routed database
+was written, and extraction, the ECO stage, GDS and sign-off did not run.
+Excerpt: ``runs/top_route_4.txt``. A
 routed top with a few violations left needs a bound on the passes and a
 scripted repair of the rest on the routed database.

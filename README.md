@@ -47,8 +47,9 @@ routes of two full rounds (`top-grt-9`, d4451fc, setup -100.5 ps) met setup with
 in the flow's own stage (`top-grt-12`, commit 37c8883) ends with setup +10.17 ps and no miss; on
 those routes the trunk runs around an overflow spot over the bank row and the registers land
 375 ps at the median. Its port buffers, bump-fed
-power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The top has not been
-routed in detail since its first pass, whose only full sign-off run (`top-signoff-1`, commit
+power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). A detailed routing of the
+rebuilt top (`top-route-4`, commit 9b6bcab) fell to 123 violations in 14 passes and was stopped
+unfinished, so the top has no routed database since its first pass, whose only full sign-off run (`top-signoff-1`, commit
 ed089a9) failed; every check that the new top has not reached again stands in `signoff/pending`
 with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
