@@ -56,7 +56,8 @@ ECO_PASSES := hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT setup:func:S
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros, $(4) tree script,
-# $(5) scripts after the gated trees' stage, $(6) scripts after global routing
+# $(5) scripts after the gated trees' stage, $(6) scripts after global routing,
+# $(7) the level's own detailed-routing script, if it has one
 define routed_stages
 $(call openroad_stage,$(1),6_tree,$(4),build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2),$(5))
@@ -65,7 +66,7 @@ $(call openroad_stage,$(1),6_hold_slow,flow/scripts/hold_func_slow.tcl,build/$(1
 $(call openroad_stage,$(1),6_shift,flow/scripts/hold_shift.tcl,build/$(1)/6_hold_slow.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
 $(call openroad_stage,$(1),6_shift_slow,flow/scripts/hold_shift_slow.tcl,build/$(1)/6_shift.odb flow/$(1)/closure.tcl $(subst func,shift,$(2)))
 $(call openroad_stage,$(1),7_grt,flow/scripts/global_route.tcl,build/$(1)/6_shift_slow.odb flow/$(1)/closure.tcl $(2),$(6))
-$(call openroad_stage,$(1),8_route,flow/scripts/detail_route.tcl,build/$(1)/7_hold.odb flow/$(1)/closure.tcl)
+$(call openroad_stage,$(1),8_route,$(or $(7),flow/scripts/detail_route.tcl),build/$(1)/7_hold.odb flow/$(1)/closure.tcl $(7:%=flow/scripts/detail_route.tcl))
 build/$(1)/7_hold.sha256: flow/scripts/hold_routed.tcl build/$(1)/7_grt.odb flow/$(1)/closure.tcl \
         $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
 	$$(content_stamp)
@@ -238,7 +239,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
               build/fia_plane/fia_plane.lef build/fia_plane/9_final.gds
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.
