@@ -490,3 +490,86 @@ was written, and extraction, the ECO stage, GDS and sign-off did not run.
 Excerpt: ``runs/top_route_4.txt``. A
 routed top with a few violations left needs a bound on the passes and a
 scripted repair of the rest on the routed database.
+
+11 The top routed with a bound on the router's passes
+-----------------------------------------------------
+
+Run ``top-route-5`` (commit 33d9120, ``make build/fia/8_route.odb`` on 11
+threads, then ``make build/fia/9_final.gds`` on 11) is the flow's detailed
+routing of the routed hold stage of ``top-route-4``, now through a top-only
+script that gives the router an end iteration of 12. The router counts its
+passes from 0, so it ran thirteen; the script's comment first said twelve,
+and was corrected after the run, with the stage's stamp rewritten for the
+corrected file and nothing else changed. Every other stamp held. With the
+same database and thread count the passes repeated those of
+``top-route-4`` count for count (56,251, 17,779, 16,117, 3,782, 2,027,
+1,448, 1,137, 930, 699, 547, 362, 199 and 157), in 3 hours 1 minute with
+a peak of 32.1 GB; the first passes took 34, 38 and 24 minutes, faster
+than in ``top-route-4``, which shared the machine with other runs.
+
+Of the 157 violations left, 129 lie in one place: x 196 to 232 um from
+y 215 um up to the north edge, between the bank SRAMs' top edge and the
+north pins, around ``core_clk``'s pin and the trunk's first buffer, where
+global routing had its horizontal overflow. There they are end-of-line
+keep-outs and spacings on M2 to M4 (73), shorts on M2 to M6 (34, 6 of
+them with a supply net), metal spacings on M2 and M3, 10 of them to a
+supply net (14), and cut spacings on
+V3 and V4 (7), with one cut short. Twelve are rectangle-only markers on
+M6, three each at four places on four trunk nets
+(``trunk_band_0_out``, ``trunk_band_1_out``, ``trunk_band_0_0_1_out`` and
+``trunk_band_1_0_0_out``): M6 takes only plain rectangles, and the trunk's
+double-width rule on M6 meets its vias in shapes that are not; the record
+of ``top-route-4`` called them minimum-rectangle misses, which was wrong.
+The other 16 are scattered. Excerpt: ``runs/top_route_5.txt``.
+
+The ECO stage then swapped 305 flops to a slower Vt for hold in the
+functional mode at the fast corner and 5 in shift (none at the typical
+corner, none dropped for setup; 310 in all), and the final stage, GDS and
+picture followed (``runs/fia_route_5.png``, 900 pixels wide). Both causes
+of the violations left are in the layout and not in the router's passes:
+the north edge's congestion around the clock pin, and the trunk's wide
+rule on M6. Neither was changed in this run.
+
+12 A band tree with fewer levels and a buffer for each far group of registers
+-----------------------------------------------------------------------------
+
+Run ``top-grt-16`` (outside the flow, 4 threads, on the flow's placement of
+commit 9b6bcab) built the tree stage with the band tree of ``top-grt-13``
+(centre, four quarter buffers, sixteen leaves), the balance without the
+315 ps floor, and a buffer for far registers that splits them first: a
+tree net's registers fall into groups, each a chain of registers no more
+than 10 um apart (single linkage), so that registers on the two sides of
+an SRAM form two groups, and each group that lies over 40 um from the
+net's buffer gets a BUFx8 at its centroid. Fifteen buffers were added, on
+12 nets; whether any group's centroid fell on a macro was not checked. The gated-tree
+and feed stages followed, then global routing without repair, in three
+steps in one session: the trunk's 10 nets alone, every other net, and the
+full routes with the trunk's nets replaced by their routes alone, by
+merging the two route-segment files and reading them back
+(``read_global_route_segments`` drops every net that its file does not
+hold, which a first try showed).
+
+On estimates the registers of both clocks landed at 291.5, 302.8 and
+310.7 ps (10, 50 and 90%), latest 343.7 ps, with ``core_clk``'s mean at
+300.5 ps against 318.7 ps in the flow's tree stage. On the full routes:
+311.8, 326.3 and 341.7 ps, latest 383.1 ps, 540 registers over 350 ps;
+with the trunk's own routes kept: 310.3, 324.9 and 339.9 ps, latest
+383.3 ps, 507 over 350 ps, the centre buffer's output at 79.3 ps against
+80.0 ps. This time the full routing did not detour the trunk, so keeping
+its routes moved the registers by about 1.5 ps. Against ``top-grt-13``
+(``core_clk`` median 345.7 ps, latest 428.3 ps) and ``top-grt-14``
+(376.0 ps, 511.8 ps), ``core_clk``'s latest fell to 378.6 ps; which
+change of the three gained how much was not measured apart.
+
+The latest registers are now ``host_clk``'s gated ones (1,441 of them,
+340.7 ps on average, latest 383.3 ps). Their path runs through three test
+delay buffers and the host mux to ``clknet_0_host_clk``, a BUFx16f net of
+eight sinks spanning 344.6 um, whose far sink ``clkbuf_feed_group_1``
+comes 47 ps later on the routes than estimated (278.3 ps against
+231.3 ps).
+A try that put the trunk's double-width rule on that net before routing
+was not judged: the global router dropped the rule to reduce congestion
+(GRT-0273), and the run was stopped. Setup on the kept routes without
+repair read -160.2 ps (TNS -17.5 ns), against -184.1 ps in
+``top-grt-13``. Excerpt: ``runs/top_grt_16.txt``. The change is not in
+the flow; the host clock's long root net needs a tree of its own first.

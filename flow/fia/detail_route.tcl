@@ -6,8 +6,9 @@
 # violations after its first pass to 199 after its twelfth (about 3.3 h on
 # 11 threads) and to 123 after its fourteenth, with passes of 12 to 18
 # minutes and 12 minimum-rectangle misses on M6 unchanged from the eleventh
-# pass on. The top stops after twelve passes; what is left is the routed
-# database's to repair.
+# pass on. The router's end iteration is the number of its last pass,
+# counted from 0, so the top stops after thirteen passes (157 violations in
+# run top-route-5); what is left is the routed database's to repair.
 
 set settings(route_iterations) 12
 source [file join [file dirname [info script]] .. scripts detail_route.tcl]
