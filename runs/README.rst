@@ -71,6 +71,8 @@ top-grt-13        9b6bcab    fia         global rt.   -184.1      -35.4       no
 top-grt-14        9b6bcab    fia         global rt.   -279.7      -46.3       not read   not read  not run      not recorded
 top-grt-15        9b6bcab    fia         global rt.   -240.3      not read    not read   not read  not run      not recorded
 top-route-4       9b6bcab    fia         detail rt.   +10.2       0           +5.0       not read  123          not recorded
+top-grt-16        9b6bcab    fia         global rt.   -160.2      -17.53      not read   not read  not run      not recorded
+top-route-5       33d9120    fia         routed       -103.2      -6.75       -37.6      not read  157          69,062
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -290,3 +292,13 @@ first (record *Top trunk*, section 9).
 on global routes (setup at the slow corner, hold at the fast one), and its
 DRC column counts the router's violations after its fourteenth pass; it
 was stopped during its fifteenth (record *Top trunk*, section 10).
+``top-grt-16`` is a tree stage outside the flow with fewer band levels, no
+balance floor and far registers buffered by group, routed globally with
+the trunk's own routes kept; its setup is on those routes without repair
+(record *Top trunk*, section 12). ``top-route-5`` is the flow's detailed
+routing of the top with its passes bounded, then its ECO, final and GDS
+stages; its setup and hold are sign-off's (run ``top-signoff-2``,
+``signoff run --only`` without ``drc`` and the function groups, worst
+setup at SS in func, worst hold at FF in shift), its DRC column counts the
+router's violations after its thirteenth pass, and its area is the final
+stage's design area (record *Top trunk*, section 11).

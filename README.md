@@ -47,11 +47,16 @@ routes of two full rounds (`top-grt-9`, d4451fc, setup -100.5 ps) met setup with
 in the flow's own stage (`top-grt-12`, commit 37c8883) ends with setup +10.17 ps and no miss; on
 those routes the trunk runs around an overflow spot over the bank row and the registers land
 375 ps at the median. Its port buffers, bump-fed
-power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). A detailed routing of the
-rebuilt top (`top-route-4`, commit 9b6bcab) fell to 123 violations in 14 passes and was stopped
-unfinished, so the top has no routed database since its first pass, whose only full sign-off run (`top-signoff-1`, commit
-ed089a9) failed; every check that the new top has not reached again stands in `signoff/pending`
-with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The rebuilt top is routed
+in detail with the router's passes bounded (`top-route-5`, commit 33d9120): 157 violations are
+left, 129 of them around `core_clk`'s pin at the north edge and 12 on the trunk's wide M6 wires,
+and the ECO, final and GDS stages ran on it (picture `runs/fia_route_5.png`). A sign-off run
+without `drc` and the function groups (`top-signoff-2`) passes size, placement, structure,
+crossings, grid, power, parasitics, corners and IR drop, and fails setup at SS (-103.2 ps, 307
+endpoints), hold at TT and FF (-37.6 ps at worst), slews and one capacitance, and LVS, which
+found the partition's cell drawn twice by the GDS merge (now fixed in the flow, not yet run
+again). `drc` has not been run on this top. Every open item stands in `signoff/pending` with
+its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
@@ -60,7 +65,9 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   clock net, and on global routes its registers land about 36 ps later than estimated, most of
   them a few ps over the 350 ps limit and the latest 50 to 90 ps over it; a leaf net's route can
   move its latest register by 70 ps from one routing to the next (`top-grt-10`, cba5c93). Detailed
-  routing, the routed hold repair, the ECO stage and sign-off not run on the new top. The partition's reset pins show as unconstrained endpoints in the top's placement gates
+  routing leaves 157 violations after its 13 bounded passes; later passes take 12 to 18 minutes
+  each and never removed the trunk's 12 M6 markers (record `runs/top_trunk.rst`, sections 10
+  and 11). The partition's reset pins show as unconstrained endpoints in the top's placement gates
   (`place_gates_fia`).
 - Partition mutants that survive: the reset value of `current_buffer` (two), reachable only by a
   cell without word 0; bit 0 of the alignment position's increment while hunting, which seems to
