@@ -239,11 +239,10 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
               build/fia_plane/fia_plane.lef build/fia/fia_plane_merge.gds
 
-# The partition's layout as the top's merge takes it: the kit's cells and
-# the vias of the top's DEF drawn once, from the kit and the DEF
-build/fia/fia_plane_merge.gds: build/fia_plane/9_final.gds build/fia/9_final.def flow/scripts/gds_macro.py
-	$${PYTHON_EXE:-python3} flow/scripts/gds_macro.py $< $@ fia_plane build/fia/9_final.def \
-	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# The partition's layout as the top's merge takes it: the kit's cells
+# drawn once, from the kit, and its vias under names of its own
+build/fia/fia_plane_merge.gds: build/fia_plane/9_final.gds flow/scripts/gds_macro.py
+	$${PYTHON_EXE:-python3} flow/scripts/gds_macro.py $< $@ fia_plane
 
 $(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl))
 

@@ -297,7 +297,8 @@ balance floor and far registers buffered by group, routed globally with
 the trunk's own routes kept; its setup is on those routes without repair
 (record *Top trunk*, section 12). ``top-route-5`` is the flow's detailed
 routing of the top with its passes bounded, then its ECO, final and GDS
-stages; its setup and hold are sign-off's (run ``top-signoff-2``,
+stages; its setup and hold are sign-off's (run ``top-signoff-2``, excerpt
+``runs/top_signoff_2.txt``,
 ``signoff run --only`` without ``drc`` and the function groups, worst
 setup at SS in func, worst hold at FF in shift), its DRC column counts the
 router's violations after its thirteenth pass, and its area is the final

@@ -573,3 +573,35 @@ was not judged: the global router dropped the rule to reduce congestion
 repair read -160.2 ps (TNS -17.5 ns), against -184.1 ps in
 ``top-grt-13``. Excerpt: ``runs/top_grt_16.txt``. The change is not in
 the flow; the host clock's long root net needs a tree of its own first.
+
+Run ``top-signoff-2`` is ``signoff run signoff/fia.toml --only`` with every
+group but ``drc`` and the function groups (bench, coverage, mutants, gate
+simulation, equivalence), which were left out for time, on the routed top
+of ``top-route-5``, with 14 cores, taking 54 minutes. It passes size,
+placement, structure, crossings, grid, power, parasitics, corners,
+exceptions, constrained, sdc and levels; IR drop passes at 1.88% (13.2 mV)
+and the partition's LEF and the port buffers, pulse width, output hold and
+port skew items that had rows in ``signoff/pending`` pass, so those rows
+are gone. It fails setup at SS in func (-103.2 ps, 307 of 31,629
+endpoints, TNS -6.75 ns, worst into ``u_reseq.u_window``), hold at TT
+and FF in both modes (-37.6 ps at worst, 441 endpoints in shift at FF),
+646 slews at SS, one capacitance at TT and FF, and 110 register clock pins
+over 60 ps of slew at TT (worst 193.0 ps). Routing is open on the
+router's violations and 34 shorts. The mean arrival of ``core_clk`` at its
+registers is 365.0 ps at SS. ``goals`` errs because the bench, which gives
+two of its figures, was not run.
+
+LVS found the partition's cell drawn unlike its own layout. The GDS merge
+reads the partition's layout after the kit's and the top's DEF, and klayout
+adds a file's shapes to a cell of the same name: every standard cell and
+shared via inside the partition held its shapes twice, and one via name,
+``VIA_VIA45_1_2_58_58``, has another M4 shape in the top's DEF than in the
+partition's. A first fix that cleared the partition's copies of the kit's
+cells and of the shared vias left that via unlike (``top-signoff-2-lvs``);
+the top now merges a copy of the partition's layout in which the kit's
+cells are cleared and every other lower cell carries the prefix
+``fia_plane_`` (``flow/scripts/gds_macro.py``). On that GDS, LVS
+(``top-signoff-2-lvs2``, ``--only lvs``) finds the cells alike and traces
+the top: 20 shorted net groups; of the five that its report names, one
+takes in VDD and one VSS with signal nets, and the other 15 are not
+named. ``drc`` has not been run on it.

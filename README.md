@@ -54,8 +54,9 @@ and the ECO, final and GDS stages ran on it (picture `runs/fia_route_5.png`). A 
 without `drc` and the function groups (`top-signoff-2`) passes size, placement, structure,
 crossings, grid, power, parasitics, corners and IR drop, and fails setup at SS (-103.2 ps, 307
 endpoints), hold at TT and FF (-37.6 ps at worst), slews and one capacitance, and LVS, which
-found the partition's cell drawn twice by the GDS merge (now fixed in the flow, not yet run
-again). `drc` has not been run on this top. Every open item stands in `signoff/pending` with
+found the partition's cell drawn twice by the GDS merge; with the merge fixed
+(`flow/scripts/gds_macro.py`) LVS traces the top and finds 20 shorted net groups at the router's
+shorts. `drc` has not been run on this top. Every open item stands in `signoff/pending` with
 its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
