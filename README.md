@@ -48,14 +48,14 @@ in the flow's own stage (`top-grt-12`, commit 37c8883) ends with setup +10.17 ps
 those routes the trunk runs around an overflow spot over the bank row and the registers land
 375 ps at the median. Its port buffers, bump-fed
 power grid and bank SRAM pairing are in place (`runs/top_floorplan.rst`). The rebuilt top is routed
-in detail with the router's passes bounded (`top-route-5`, commit 33d9120): 157 violations are
+in detail with the router's passes bounded (`top-route-5`, commit 33d9120; record `runs/top_trunk.rst`, section 11): 157 violations are
 left, 129 of them around `core_clk`'s pin at the north edge and 12 on the trunk's wide M6 wires,
 and the ECO, final and GDS stages ran on it (picture `runs/fia_route_5.png`). A sign-off run
-without `drc` and the function groups (`top-signoff-2`) passes size, placement, structure,
+without `drc` and the function groups (`top-signoff-2`, on the layout of commit 33d9120) passes size, placement, structure,
 crossings, grid, power, parasitics, corners and IR drop, and fails setup at SS (-103.2 ps, 307
 endpoints), hold at TT and FF (-37.6 ps at worst), slews and one capacitance, and LVS, which
 found the partition's cell drawn twice by the GDS merge; with the merge fixed
-(`flow/scripts/gds_macro.py`) LVS traces the top and finds 20 shorted net groups at the router's
+(`flow/scripts/gds_macro.py`, commit ec398d7) LVS traces the top (`top-signoff-2-lvs2`) and finds 20 shorted net groups at the router's
 shorts. `drc` has not been run on this top. Every open item stands in `signoff/pending` with
 its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
@@ -66,7 +66,7 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   clock net, and on global routes its registers land about 36 ps later than estimated, most of
   them a few ps over the 350 ps limit and the latest 50 to 90 ps over it; a leaf net's route can
   move its latest register by 70 ps from one routing to the next (`top-grt-10`, cba5c93). Detailed
-  routing leaves 157 violations after its 13 bounded passes; later passes take 12 to 18 minutes
+  routing leaves 157 violations after its 13 bounded passes (`top-route-5`, 33d9120); later passes take 12 to 18 minutes
   each and never removed the trunk's 12 M6 markers (record `runs/top_trunk.rst`, sections 10
   and 11). The partition's reset pins show as unconstrained endpoints in the top's placement gates
   (`place_gates_fia`).
@@ -77,6 +77,10 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   timing; it does not run the top from random starts, and times the pair-state rotation at 100 ns
   a turn only. `TX_CELLS` counts a cell picked in the first two cycles of a plane reset, which
   then never leaves (interface specification, section 6.2).
+- The flow's final report on the routed top reads a worst setup slack of +171.4 ps at SS
+  (`build/fia/reports/9_final.rpt`, `top-route-5`, 33d9120) where sign-off reads -103.2 ps; the
+  final stage does not set propagated clocks, so its report is taken to time with ideal clocks.
+  This was found by reading the script and has not been tested. Only sign-off's figures are used.
 - The flow's extraction and sign-off's differ by a few ps on single paths, so the routed hold ECO
   works with a 10 ps margin.
 
@@ -98,17 +102,17 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
 | Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-14`, 677aaf6 |
 | Partition clock below its pin, SS, tree stage | `core_clk` about 230 ps | `core_clk` 243.7 ps, `link_clk` 230.6 ps, `rx_clk` 224.3 ps; the routed view gives about 160 ps for `core_clk` (design review, row D5) | `plane-route-8`, 677aaf6 |
-| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | `core_clk` registers 318 ps mean, 337 ps latest; `host_clk` 311 to 339 ps; SRAM pins 222 to 237 ps (placement estimates); on global routes, `core_clk` registers 354.9 ps at the median, 365.4 ps at 90%, 442.6 ps latest, gated `host_clk` registers 358.9 ps mean, 406.3 ps latest, **open** | `top-trunk-9`, 6b34130; `top-grt-10`, cba5c93 |
-| Top power and IR drop | 2% of the supply at the top | estimate on the placed top with the bump array: 1.54% on VDD, 1.37% on VSS; sign-off on the first routed top: 4.28% and 4.41%, **open** | `top-place-9`, 07e3c9e; `top-signoff-1`, ed089a9 |
+| Top clock at its tree stage, SS | `core_clk` 350 ps, `host_clk` 420 ps | `core_clk` registers 318 ps mean, 337 ps latest; `host_clk` 311 to 339 ps; SRAM pins 222 to 237 ps (placement estimates); on global routes, `core_clk` registers 354.9 ps at the median, 365.4 ps at 90%, 442.6 ps latest, gated `host_clk` registers 358.9 ps mean, 406.3 ps latest; on the routed top, sign-off's mean `core_clk` register arrival 365.0 ps, `host_clk` 314.7 ps, **open** | `top-trunk-9`, 6b34130; `top-grt-10`, cba5c93; `top-signoff-2` on `top-route-5`, 33d9120 |
+| Top power and IR drop | 2% of the supply at the top | sign-off on the routed top with the bump array: 1.88% (13.2 mV), 160.0 mW on the workload, met; the first routed top had 4.28% and 4.41% | `top-signoff-2` on `top-route-5`, 33d9120; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
-| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | first pass only: setup -964.4 ps SS, hold -445.5 ps SS, 14,247 router violations, SIGNOFF FAIL, **open** | `top-signoff-1`, ed089a9 |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top, sign-off without `drc` and the function groups: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups in LVS, SIGNOFF FAIL, **open**; `drc` not run on it | `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
 | Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
-| Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: no final database yet, **open** | `handoff-1`, 7133a22 |
+| Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: a final database exists (`top-route-5`, 33d9120) but its hand-off views have not been built, **open** | `handoff-1`, 7133a22 |
 
 ## Tools
 
