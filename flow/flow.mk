@@ -52,12 +52,35 @@ ROUTED_HOLD_PASSES := func:FF shift:FF func:SS shift:SS
 # Checks, modes and corners of the routed database's hold ECO
 ECO_PASSES := hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT setup:func:SS
 
+# Checks, modes and corners of the repair on extracted wires, for a level
+# that has one
+ECO_REPAIR_PASSES := clock:func:TT setup:func:SS hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
+# Repair on extracted wires and routes of the changed nets, from 8_fix_0 to
+# 8_eco. $(1) level
+define eco_repair_recipe
+	step=0; for pass in $$(ECO_REPAIR_PASSES); do \
+	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; next=$$$$((step + 1)); \
+	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) INPUT=8_fix_$$$$step $$(OPENROAD) \
+	        -log build/$(1)/logs/8_fix_$$$${check}_$$$${mode}_$$$${corner}_extract.log flow/scripts/eco_extract.tcl || exit 1; \
+	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$$$check MODE=$$$$mode CORNER=$$$$corner \
+	        INPUT=8_fix_$$$$step OUTPUT=8_fix_$$$$next $$(OPENROAD) \
+	        -log build/$(1)/logs/8_fix_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_repair.tcl || exit 1; \
+	    rm -f build/$(1)/8_fix_$$$$step.odb build/$(1)/8_fix_$$$$step.spef; step=$$$$next; \
+	done; \
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen INPUT=8_fix_$$$$step OUTPUT=8_eco $$(OPENROAD) \
+	    -log build/$(1)/logs/8_fix_route.log flow/scripts/eco_route.tcl || exit 1; \
+	rm -f build/$(1)/8_fix_$$$$step.odb
+endef
+
 # $(1) level, $(2) flow SDC, $(3) LEFs and GDS of the macros, $(4) tree script,
 # $(5) scripts after the gated trees' stage, $(6) scripts after global routing,
-# $(7) the level's own detailed-routing script, if it has one
+# $(7) the level's own detailed-routing script, if it has one,
+# $(8) the level's settings for a repair on extracted wires after the hold
+# ECO, if it has one
 define routed_stages
 $(call openroad_stage,$(1),6_tree,$(4),build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2),$(5))
@@ -85,20 +108,24 @@ build/$(1)/7_hold.odb: build/$(1)/7_hold.sha256
 	done; \
 	mv build/$(1)/7_hold_$$$$step.odb $$@
 build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/8_route.odb flow/$(1)/closure.tcl \
-        $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl FORCE
+        $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl \
+        $(if $(8),$(8) flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl) FORCE
 	$$(content_stamp)
 
 # The last hold misses on extracted wires, by slower Vt on the flops that
-# launch them, then a setup check at the slow corner
+# launch them, then a setup check at the slow corner. A level with settings
+# for it then repairs design rules, setup and hold on extracted wires, one
+# check, mode and corner a session, and routes the nets that changed.
 build/$(1)/8_eco.odb: build/$(1)/8_eco.sha256
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	rm -f build/$(1)/reports/8_eco_swaps.txt
 	for pass in $$(ECO_PASSES) apply:func:SS; do \
 	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; \
 	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$$$check MODE=$$$$mode CORNER=$$$$corner \
-	        INPUT=8_route OUTPUT=8_eco $$(OPENROAD) \
+	        INPUT=8_route OUTPUT=$(if $(8),8_fix_0,8_eco) $$(OPENROAD) \
 	        -log build/$(1)/logs/8_eco_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_hold.tcl || exit 1; \
 	done
+$(if $(8),$(call eco_repair_recipe,$(1)))
 $(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_eco.odb flow/$(1)/closure.tcl)
 
 build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)
@@ -244,7 +271,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 build/fia/fia_plane_merge.gds: build/fia_plane/9_final.gds flow/scripts/gds_macro.py
 	$${PYTHON_EXE:-python3} flow/scripts/gds_macro.py $< $@ fia_plane
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl,flow/fia/eco.tcl))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.
