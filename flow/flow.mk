@@ -53,7 +53,11 @@ ROUTED_HOLD_PASSES := func:FF shift:FF func:SS shift:SS
 ECO_PASSES := hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT setup:func:SS
 
 # Checks, modes and corners of the repair on extracted wires, for a level
-# that has one
+# that has one. The top's (flow/fia/eco.tcl) is left out unless asked for
+# with TOP_ECO=flow/fia/eco.tcl: in its first run (top-eco-1) the detailed
+# router stopped in its third pass with DRT-1231 on a pin that no repair
+# had touched, and its result has not been signed off.
+TOP_ECO ?=
 ECO_REPAIR_PASSES := clock:func:TT setup:func:SS hold:func:FF hold:shift:FF hold:func:TT hold:shift:TT
 
 # ----------------------------------------------------------------------------
@@ -271,7 +275,7 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 build/fia/fia_plane_merge.gds: build/fia_plane/9_final.gds flow/scripts/gds_macro.py
 	$${PYTHON_EXE:-python3} flow/scripts/gds_macro.py $< $@ fia_plane
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl,flow/fia/eco.tcl))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl,$(TOP_ECO)))
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.

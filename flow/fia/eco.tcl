@@ -16,5 +16,10 @@ set settings(eco_clock_slew_ps) 50
 set settings(eco_clock_move_um) 15
 
 # The detailed router's end iteration in the routing session after the
-# repair (passes 0 to this number)
-set settings(eco_route_iterations) 2
+# repair (passes 0 to this number). In run top-eco-1 the first pass ended
+# with 26,191 violations and the second with 1,914; the third stopped at
+# 80% of the die with DRT-1231 (no access point for a flop's D pin that no
+# repair had touched), and no database was written. The bound is one until
+# that is understood.
+set settings(eco_route_iterations) 1
+
