@@ -73,6 +73,9 @@ top-grt-15        9b6bcab    fia         global rt.   -240.3      not read    no
 top-route-4       9b6bcab    fia         detail rt.   +10.2       0           +5.0       not read  123          not recorded
 top-grt-16        9b6bcab    fia         global rt.   -160.2      -17.53      not read   not read  not run      not recorded
 top-route-5       33d9120    fia         routed       -103.2      -6.75       -37.6      not read  157          69,062
+top-eco-0         e435c7a    fia         detail rt.   not judged  not judged  not read   not read  145          not recorded
+top-eco-1         8659a95    fia         ECO          +10.0       not read    +5.0       not read  1,377        not recorded
+top-cal-1         9ebf2c6    fia         global rt.   -19.7       -0.22       not read   not read  not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -117,6 +120,9 @@ The records are:
 - *Top floorplan, bumps and port buffers*: the bump array, the power grid
   and its IR drop estimate by layer, the strip of SerDes port buffers, and
   the bank pairing measured both ways.
+- *Top ECO on extracted wires*: the causes of the routed top's setup,
+  slew, clock-slew and hold misses, the repair stage on extracted wires
+  and its first run.
 - *Hand-off views and read-back*: the partition's views built and read
   back, a damaged copy that the read-back fails on, and the top's view
   sessions tried on its tree-stage database.
@@ -303,3 +309,14 @@ stages; its setup and hold are sign-off's (run ``top-signoff-2``, excerpt
 setup at SS in func, worst hold at FF in shift), its DRC column counts the
 router's violations after its thirteenth pass, and its area is the final
 stage's design area (record *Top trunk*, section 11).
+``top-eco-0`` is one detailed-routing pass on the routed top of
+``top-route-5`` with nothing changed, outside the flow; it kept the routes
+and its DRC column counts the router's violations after it.
+``top-eco-1`` is the top's repair on extracted wires (commit 8659a95, run by
+hand): its setup and hold are the repair sessions' own at SS and FF, with
+the changed nets not yet routed, and its DRC column counts the router's
+violations at 80% of its third pass, where it stopped with ``DRT-1231``
+(record *Top ECO on extracted wires*). ``top-cal-1`` times the routed top of
+``top-route-5`` after its Vt swaps on global-routing estimates, against
+sign-off's extraction of the same database (-103.2 ps, -6.75 ns); its
+setup columns are the estimates' (same record, section 4).

@@ -56,8 +56,16 @@ crossings, grid, power, parasitics, corners and IR drop, and fails setup at SS (
 endpoints), hold at TT and FF (-37.6 ps at worst), slews and one capacitance, and LVS, which
 found the partition's cell drawn twice by the GDS merge; with the merge fixed
 (`flow/scripts/gds_macro.py`, commit ec398d7) LVS traces the top (`top-signoff-2-lvs2`) and finds 20 shorted net groups at the router's
-shorts. `drc` has not been run on this top. Every open item stands in `signoff/pending` with
-its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+shorts. `drc` has not been run on this top. A repair of the routed top on extracted wires
+(`flow/scripts/eco_repair.tcl`, run `top-eco-1`, commit 8659a95; record `runs/top_eco.rst`)
+moved ten leaf clock buffers that sat 21 to 79 um from their registers, took setup from
+-103.3 to +10.0 ps and hold at FF from -53.0 to +5.0 ps on extracted wires before its changed
+nets were routed again, but the detailed router, routing those 2,061 nets among the kept routes,
+went from 26,191 violations to 1,914 in two passes and stopped in the third with `DRT-1231`; the
+stage therefore runs only when asked for (`make TOP_ECO=flow/fia/eco.tcl`). On one netlist and
+placement the global-routing estimates give setup -19.7 ps and 65 slew misses where the
+extraction gives -103.2 ps and 646 (`top-cal-1`), so the repairs before detailed routing stop
+short. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
@@ -83,6 +91,13 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   This was found by reading the script and has not been tested. Only sign-off's figures are used.
 - The flow's extraction and sign-off's differ by a few ps on single paths, so the routed hold ECO
   works with a 10 ps margin.
+- The platform's layer figures, on which placement, tree and global-routing repair estimate
+  wires, give 1.23 to 1.41 times less wire capacitance than the extraction on the five nets
+  compared (`top-cal-1`); wire resistance was not compared. The top's repair on extracted wires
+  (`top-eco-1`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
+  cause was not traced, and the stage is left out of the default flow.
+- The top's leaf clock trees leave some leaf buffers far from their registers (ten at 21 to
+  79 um, found by `top-eco-1`'s clock pass); the tree stage does not check it.
 
 The targets of the specification against what has been measured are given below. Each figure
 names its run (see `runs/README.rst`) and the commit it was made from.
@@ -137,6 +152,7 @@ it.
 | `make model` | the two Murphi protocol models |
 | `make place-plane`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make gds-plane`, `make gds-top` | clock trees (the top's on its scripted trunk), hold repair, routing, the routed hold ECO, fill and GDS of a level |
+| `make gds-top TOP_ECO=flow/fia/eco.tcl` | the same, with the top's repair on extracted wires and the routing of its changed nets after the hold ECO (record `runs/top_eco.rst`; not part of the default flow) |
 | `make clock-routes-top` | the top's clock arrivals at its gated-tree stage on placement estimates and on global routes without repair, by band leaf, with the latest registers' clock paths |
 | `make ir-top`, `make report-banks-top` | the top's static IR drop estimate on its placed database, and the bank SRAMs' wire lengths |
 | `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
