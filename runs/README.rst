@@ -76,6 +76,7 @@ top-route-5       33d9120    fia         routed       -103.2      -6.75       -3
 top-eco-0         e435c7a    fia         detail rt.   not judged  not judged  not read   not read  145          not recorded
 top-eco-1         8659a95    fia         ECO          +10.0       not read    +5.0       not read  1,377        not recorded
 top-cal-1         9ebf2c6    fia         global rt.   -19.7       -0.22       not read   not read  not run      not recorded
+top-eco-2         9ebf2c6    fia         ECO          -530.8      -105.2      -26.4      not read  1,914        not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -319,4 +320,9 @@ violations at 80% of its third pass, where it stopped with ``DRT-1231``
 (record *Top ECO on extracted wires*). ``top-cal-1`` times the routed top of
 ``top-route-5`` after its Vt swaps on global-routing estimates, against
 sign-off's extraction of the same database (-103.2 ps, -6.75 ns); its
-setup columns are the estimates' (same record, section 4).
+setup columns are the estimates' (same record, section 4). ``top-eco-2`` is the stage with its two routing passes on ``top-eco-1``'s
+repaired database, then final and GDS; its setup and hold are sign-off's
+(``signoff run --only slack,electrical,clocks``, excerpt
+``runs/top_eco_2.txt``), worst setup at SS in func and worst hold at FF,
+and its DRC column counts the router's violations after its second pass
+(same record, section 5).

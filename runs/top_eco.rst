@@ -133,6 +133,49 @@ leaves the stage out unless asked for, with a bound of one pass (passes 0
 and 1, which both ran), and the flow's top stays the database of
 ``top-route-5`` and its Vt swaps.
 
+5 Run top-eco-2: the stage with two passes, to sign-off's timing
+-----------------------------------------------------------------
+
+Run ``top-eco-2`` is the stage of commit 9ebf2c6 (end iteration 1) from
+the same repaired database as ``top-eco-1`` (the repair sessions are not
+run again; the stage's scripts and settings for them are unchanged), by
+hand, routing on 11 threads. Its two passes repeated ``top-eco-1``'s
+violation for violation (26,191, then 1,914: 515 shorts, 803 end-of-line
+keep-outs, 215 metal spacings, 184 cut spacings, 184 end-of-line spacings,
+13 cut shorts). The final stage and the GDS then ran on it, and
+``signoff run --only slack,electrical,clocks`` read it:
+
+==========================  ================================  ===============================
+Sign-off item               ``top-signoff-2``                 ``top-eco-2``
+                            (``top-route-5``, Vt swaps)       (repaired, 1,914 violations)
+==========================  ================================  ===============================
+Setup, func, SS             -103.2 ps, 307 endpoints          -530.8 ps, 576 endpoints,
+                                                              TNS -105.2 ns
+Setup, func, TT and FF      met                               -219.1 ps (167), -41.0 ps (1)
+Hold, FF, func and shift    -35.9 ps (420), -37.6 ps (441)    -26.4 ps, 7 endpoints each
+Hold, TT, func and shift    -16.0 ps (20), -19.4 ps (46)      -2.0 ps, 1 endpoint each
+Slews over 320 ps           646 SS, 55 TT, 59 FF              705 SS, 284 TT, 218 FF
+Capacitance over limit      1 at TT and FF                    32 to 33 at each corner
+Clock pins over 60 ps, TT   110, worst 193.0 ps               13, worst 86.8 ps
+==========================  ================================  ===============================
+
+Hold came down as repaired. Setup and slews came out worse than before
+the repair: the worst path (``u_reseq.g_plane[3].u_plane.context_seq[1][3]``
+into ``u_reseq.u_window.g_source[3].valid[8]``) has its first buffer
+``_112265_`` (BUFx2) driving 70.2 fF, where the same net read 37.3 fF
+before, and the next inverter ``_112382_`` takes 561 ps; the worst slews
+(1.20 ns at ``_138949_/A``, 1.08 ns at ``_131891_/A``) and loads (58 fF on
+the repair buffer ``load_slew16139``) are on nets that the repair changed.
+The nets rerouted among kept routes in the crowded ``u_reseq.u_window``
+region took long detours, and after two passes 1,914 violations, 515 of
+them shorts, still stand on them; how much of the load is detour and how
+much is the extraction of shorted wires was not measured apart. In the
+``clocks`` group, 13 register clock pins are over 60 ps at TT (worst
+86.8 ps at ``u_reseq.u_release.g_entry[0].g_quarter[1].quarter_word[3]``),
+against 110 (worst 193.0 ps) before the clock pass; the other 11 items,
+port skew among them, pass. Excerpt: ``runs/top_eco_2.txt``; picture
+``runs/fia_eco_2.png``.
+
 What the run shows: on extracted wires the setup, slew, clock-slew and
 hold misses that sign-off found all yield to repair, at the cost of 2,061
 rerouted nets and 1,695 new, resized or moved cells, whose routing in a full top costs a

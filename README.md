@@ -62,7 +62,10 @@ moved ten leaf clock buffers that sat 21 to 79 um from their registers, took set
 -103.3 to +10.0 ps and hold at FF from -53.0 to +5.0 ps on extracted wires before its changed
 nets were routed again, but the detailed router, routing those 2,061 nets among the kept routes,
 went from 26,191 violations to 1,914 in two passes and stopped in the third with `DRT-1231`; the
-stage therefore runs only when asked for (`make TOP_ECO=flow/fia/eco.tcl`). On one netlist and
+stage therefore runs only when asked for (`make TOP_ECO=flow/fia/eco.tcl`), with two passes. That
+stage's layout (`top-eco-2`, commit 9ebf2c6, picture `runs/fia_eco_2.png`) meets hold within
+26.4 ps at FF on 7 endpoints, but sign-off's setup reads -530.8 ps at SS and 705 slews, since the
+rerouted nets detour through `u_reseq.u_window`'s crowded region with 1,914 violations left. On one netlist and
 placement the global-routing estimates give setup -19.7 ps and 65 slew misses where the
 extraction gives -103.2 ps and 646 (`top-cal-1`), so the repairs before detailed routing stop
 short. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
