@@ -114,7 +114,8 @@ outputs of ``u_egress.host_out_data`` and ``u_ingress`` registers and
 select pins in ``u_reseq.u_release_pick``; ``repair_design`` did not buffer
 the 68-pin SE net, and why was not traced. Hold at SS read -6.49 ps after
 the clock pass (it had been +4.42 ps), with the moved buffers' nets not
-yet routed; no hold pass runs at SS.
+yet routed; no hold pass runs at SS. Excerpt of the sessions and the
+routing passes: ``runs/top_eco_1.txt``.
 
 The routing session (end iteration 2, 11 threads) routed globally and
 then in detail on the kept routes. Its first pass took 34 minutes and
@@ -214,4 +215,4 @@ repairs before detailed routing (placement, tree, global routes) all work
 on such estimates, so they stop short by about that much, and the routed
 top has been left with the misses that ``top-eco-1`` then had to repair on
 about 2,000 routed nets. Only five nets were compared, and wire resistance
-was not compared.
+was not compared. Excerpt: ``runs/top_cal_1.txt``.

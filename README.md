@@ -67,8 +67,8 @@ stage's layout (`top-eco-2`, commit 9ebf2c6, picture `runs/fia_eco_2.png`) meets
 26.4 ps at FF on 7 endpoints, but sign-off's setup reads -530.8 ps at SS and 705 slews, since the
 rerouted nets detour through `u_reseq.u_window`'s crowded region with 1,914 violations left. On one netlist and
 placement the global-routing estimates give setup -19.7 ps and 65 slew misses where the
-extraction gives -103.2 ps and 646 (`top-cal-1`), so the repairs before detailed routing stop
-short. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+extraction gives -103.2 ps and 646 (`top-cal-1`, commit 9ebf2c6, excerpt `runs/top_cal_1.txt`), so
+the repairs before detailed routing stop short. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
@@ -96,11 +96,14 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   works with a 10 ps margin.
 - The platform's layer figures, on which placement, tree and global-routing repair estimate
   wires, give 1.23 to 1.41 times less wire capacitance than the extraction on the five nets
-  compared (`top-cal-1`); wire resistance was not compared. The top's repair on extracted wires
-  (`top-eco-1`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
+  compared (`top-cal-1`, 9ebf2c6); wire resistance was not compared. The top's repair on extracted
+  wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow.
 - The top's leaf clock trees leave some leaf buffers far from their registers (ten at 21 to
-  79 um, found by `top-eco-1`'s clock pass); the tree stage does not check it.
+  79 um, found by the clock pass of `top-eco-1`, 8659a95); the tree stage does not check it.
+- `repair_design` left the top's 68-pin test-enable net of the `u_reseq.g_plane` clock gates
+  (`net11999`, one BUFx24) at 442 to 454 ps of slew, over the 320 ps limit, in `top-eco-1`
+  (8659a95); why it did not buffer it was not traced (`fia:electrical:slew` in `signoff/pending`).
 
 The targets of the specification against what has been measured are given below. Each figure
 names its run (see `runs/README.rst`) and the commit it was made from.
