@@ -323,6 +323,19 @@ report-banks-top: build/fia/5_place.odb
 	LEVEL=fia FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -log build/fia/logs/report_banks.log flow/scripts/report_banks.tcl
 
 # ----------------------------------------------------------------------------
+# Wire figures fitted to extraction
+# ----------------------------------------------------------------------------
+# Sign-off's extraction of the routed partition against its wires' lengths
+# a layer (fit_rc.py); the top's settings(layer_rc) is taken from its
+# layer_rc.tcl (run fit-rc-1). The SPEF is written beside the database.
+.PHONY: fit-rc-plane
+fit-rc-plane: build/fia_plane/8_route.odb
+	LEVEL=fia_plane FLOW_HOME=$(FLOW_HOME) INPUT=8_route $(OPENROAD) \
+	    -log build/fia_plane/logs/fit_rc_extract.log flow/scripts/eco_extract.tcl
+	ODB=build/fia_plane/8_route.odb SPEF=build/fia_plane/8_route.spef OUT=build/fia_plane/fit_rc \
+	    openroad -python -exit flow/scripts/fit_rc.py
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan

@@ -64,6 +64,11 @@ set settings(gate_balance)         {core_clk {315 host_clk} host_clk {315 core_c
 set settings(gate_feed_reach)      40
 set settings(feed_reach)           80
 set settings(feed_group_pitch)     60
+# A leaf buffer farther than this from its clock pins' centroid moves to
+# it (cts_feeds.tcl), and a movable one left beyond the limit after
+# legalization stops the stage.
+set settings(leaf_reach)           10
+set settings(leaf_limit)           20
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing

@@ -90,6 +90,12 @@ set settings(scan_trees) {
 # Placement and routing
 # ----------------------------------------------------------------------------
 set settings(place_density)     0.50
+# The detailed router's hot spot (x 196 to 232 um, y over 215 um) is the
+# read logic of u_reseq.u_window: the nets of its markers reach 942 of that
+# unit's registers within six levels, and global routing had left five
+# overflowed cells there (run top-eco-2). Legalization spreads the window's
+# registers and the three levels of logic before them by two sites a side.
+set settings(place_padding)     {u_reseq.u_window.* 3 2}
 set settings(legal_reach)       {2000 400}
 set settings(case_inputs)       {test_mode}
 # Clock wires are estimated as the trunk's M7 at double width (half the

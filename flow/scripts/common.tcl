@@ -76,6 +76,26 @@ proc read_sdc_strict {path} {
 # ----------------------------------------------------------------------------
 # Stage loading
 # ----------------------------------------------------------------------------
+# A level may replace the platform's wire figures with its own, fitted to
+# its extraction: settings(layer_rc) pairs a routing layer, or "signal" for
+# the placement estimate's single figure, with its resistance and
+# capacitance in the platform's units. A level without it keeps the
+# platform's figures.
+proc apply_layer_rc {} {
+    global settings
+    if {![info exists settings(layer_rc)]} {
+        return
+    }
+    foreach {layer rc} $settings(layer_rc) {
+        lassign $rc resistance capacitance
+        if {$layer eq "signal"} {
+            set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+        } else {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+    }
+}
+
 # The flow SDC is the functional one with scan_en and test_mode left free,
 # so that repair also sees the shift paths.
 proc load_stage {odb} {
@@ -85,6 +105,7 @@ proc load_stage {odb} {
     set ::flow_scan_free 1
     read_sdc_strict $::flow_root/$settings(flow_sdc)
     source $platform_dir/setRC.tcl
+    apply_layer_rc
     set_dont_use $settings(dont_use)
 }
 
@@ -100,6 +121,7 @@ proc load_stage_mode {odb corner mode} {
     read_corner_libs $corner
     read_sdc_strict $::flow_root/[dict get $settings(mode_sdc) $mode]
     source $platform_dir/setRC.tcl
+    apply_layer_rc
     set_wire_rc -clock {*}$settings(clock_rc)
     set_dont_use $settings(dont_use)
 }

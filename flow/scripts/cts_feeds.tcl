@@ -230,9 +230,93 @@ foreach net [$block getNets] {
 }
 puts "feed groups given a buffer of their own: $groups"
 
+# ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+# The tree builder left ten leaf buffers 21 to 79 um from every one of
+# their registers, stacked in columns beside the macros where legalization
+# had pushed them, and their registers' clock pins saw up to 193 ps of
+# slew on extracted wires against a limit of 60 ps (run top-signoff-2).
+# A leaf net drives clock pins alone, of registers, gates or macros. Its
+# buffer moves to its pins' centroid when it stands farther than
+# settings(leaf_reach) from it; the trunk and fixed cells stay. Feed
+# buffers count as leaves of their gates: in the first run of this step,
+# one stood 46 um from the centroid of its four gates.
+proc is_sink {iterm} {
+    return [expr {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Leaf nets with their buffer, its distance from the centroid of its pins
+# in um, and the centroid
+proc leaf_nets {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [driver_of $net]
+        if {$driver eq ""} { continue }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+        if {[$net getSigType] ne "CLOCK" && ![string match clkbuf_* [$inst getName]]} { continue }
+        set sx 0.0
+        set sy 0.0
+        set sinks 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            if {![is_sink $iterm]} { set leaf 0; break }
+            lassign [$iterm getAvgXY] ok x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr sinks
+        }
+        if {!$leaf || $sinks == 0} { continue }
+        set cx [expr {round($sx / $sinks)}]
+        set cy [expr {round($sy / $sinks)}]
+        lassign [$driver getAvgXY] ok dx dy
+        lappend leaves [list $inst [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]] \
+            $cx $cy $sinks]
+    }
+    return $leaves
+}
+
+set leaf_moves 0
+foreach leaf [leaf_nets $block] {
+    lassign $leaf inst distance cx cy sinks
+    set name [$inst getName]
+    if {$distance <= $settings(leaf_reach) || [$inst getPlacementStatus] ne "PLACED"
+            || [string match trunk_* $name]} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    puts [format "leaf buffer %s (%s): moved %.1f um to its %d clock pins" \
+        $name [$master getName] $distance $sinks]
+    incr leaf_moves
+}
+puts "leaf buffers moved to their clock pins: $leaf_moves"
+
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Every leaf buffer's distance after legalization, the farthest first. A
+# movable leaf left beyond settings(leaf_limit) stops the stage.
+set leaves [lsort -real -decreasing -index 1 [leaf_nets $block]]
+set report [open $build_dir/reports/6_cts_leaves.rpt w]
+puts $report "# Leaf clock buffers by distance from the centroid of their clock pins (um)"
+set over 0
+foreach leaf $leaves {
+    lassign $leaf inst distance cx cy sinks
+    set movable [expr {[$inst getPlacementStatus] eq "PLACED"}]
+    if {$movable && $distance > $settings(leaf_limit)} { incr over }
+    puts $report [format "%8.1f %4d %-6s %-22s %s" $distance $sinks \
+        [expr {$movable ? "placed" : "fixed"}] [[$inst getMaster] getName] [$inst getName]]
+}
+close $report
+puts [format "leaf buffers: %d, farthest %.1f um, movable ones over %.1f um: %d" \
+    [llength $leaves] [lindex $leaves 0 1] $settings(leaf_limit) $over]
+if {$over} {
+    error "$over movable leaf buffers stand over $settings(leaf_limit) um from their clock pins"
+}
 estimate_parasitics -placement
 report_clock_taps $build_dir/reports/6_cts_taps.rpt
 report_stage 6_cts

@@ -16,6 +16,50 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
 # Timing-driven placement aborts in its rebuffering pass on this netlist
 # (an assertion in the required-time search), so placement is driven by
 # routability alone and timing is repaired after it.
+#
+# A level may pad the cells of a crowded unit, so that legalization spreads
+# them (global placement takes no padding of single cells): each entry of
+# settings(place_padding) gives a pattern of register names, the number of
+# logic levels before those registers' data pins whose cells are padded
+# too, and the padding in sites on each side.
+proc fanin_cells {inst levels found_name} {
+    upvar 1 $found_name found
+    if {$levels <= 0} { return }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} { continue }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [[$cell getMaster] isBlock]} { continue }
+            if {[dict exists $found [$cell getName]]} { continue }
+            dict set found [$cell getName] 1
+            fanin_cells $cell [expr {$levels - 1}] found
+        }
+    }
+}
+if {[info exists settings(place_padding)]} {
+    foreach {pattern levels sites} $settings(place_padding) {
+        set found {}
+        set registers 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                dict set found [$inst getName] 1
+                incr registers
+                fanin_cells $inst $levels found
+            }
+        }
+        set padded {}
+        foreach name [dict keys $found] {
+            lappend padded [sta::find_instance $name]
+        }
+        puts "Padding $registers registers of $pattern and [expr {[llength $padded] - $registers}] cells\
+              within $levels levels before them by $sites sites a side"
+        set_placement_padding -instances $padded -left $sites -right $sites
+    }
+}
 global_placement -density $settings(place_density) -routability_driven \
     -force_center_initial_place
 
