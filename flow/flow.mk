@@ -326,8 +326,8 @@ report-banks-top: build/fia/5_place.odb
 # Wire figures fitted to extraction
 # ----------------------------------------------------------------------------
 # Sign-off's extraction of the routed partition against its wires' lengths
-# a layer (fit_rc.py); the top's settings(layer_rc) is taken from its
-# layer_rc.tcl (run fit-rc-1). The SPEF is written beside the database.
+# a layer (fit_rc.py, run fit-rc-1). The SPEF is written beside the
+# database.
 .PHONY: fit-rc-plane
 fit-rc-plane: build/fia_plane/8_route.odb
 	LEVEL=fia_plane FLOW_HOME=$(FLOW_HOME) INPUT=8_route $(OPENROAD) \

@@ -102,6 +102,25 @@ set settings(case_inputs)       {test_mode}
 # resistance of a plain M7 wire). The local trees on M4 and M5 come out a
 # few ps fast a level in the estimate.
 set settings(clock_rc)          {-resistance 6.27e-03 -capacitance 1.47e-01}
+# Signal wires are estimated with the platform's capacitance a layer times
+# 1.33, the median ratio of extracted to estimated wire capacitance on the
+# five nets of the routed top compared in run top-cal-1 (1.23 to 1.41),
+# where the estimates gave setup -19.7 ps and 65 slew misses and sign-off's
+# extraction -103.2 ps and 646. The partition's routed wires match the
+# platform's figures (run fit-rc-1: extracted over estimated capacitance
+# 0.97 in total), and a probe wire on M2 to M7 has the same capacitance
+# over a partition as beside it, so the factor stands for the top's longer
+# routes and denser neighbours, not for a layer's figure. Resistance keeps
+# the platform's figures; top-cal-1 did not compare it.
+set settings(layer_rc) {
+    M2     {4.62311e-02 2.45441e-01}
+    M3     {3.63251e-02 2.04760e-01}
+    M4     {2.03083e-02 2.51947e-01}
+    M5     {1.93005e-02 2.28219e-01}
+    M6     {1.18619e-02 2.34274e-01}
+    M7     {1.25311e-02 1.95550e-01}
+    signal {3.23151e-02 2.30520e-01}
+}
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M7
 

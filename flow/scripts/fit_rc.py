@@ -14,10 +14,11 @@
 #   openroad -python -exit flow/scripts/fit_rc.py   (with the environment
 #   variables ODB, SPEF, OUT and, optionally, MIN_LENGTH in um)
 #
-# It writes OUT/fit_rc.txt (the fit, the platform's figures and the error
-# of each on the nets) and OUT/layer_rc.tcl (the settings(layer_rc) entry
-# that common.tcl's apply_layer_rc reads). A net list too short to fit a
-# layer, an unparsed SPEF line or a net missing from either source stops it.
+# It writes OUT/fit_rc.txt: the fit, the platform's figures (setRC.tcl)
+# and the ratio of extracted to modelled totals over the nets for each. A
+# level's settings(layer_rc), which common.tcl's apply_layer_rc reads, is
+# chosen from it by hand, with its reason. No layer with wire to fit, an
+# unparsed SPEF line or a routed net missing from the SPEF stops it.
 
 import os
 import re
@@ -39,8 +40,8 @@ PLATFORM = {
 PLATFORM_SIGNAL = (3.23151e-02, 1.73323e-01)
 VIA_OHMS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8,
             "V6": 8.2, "V7": 8.2, "V8": 6.3, "V9": 6.3}
-# Layers with less wire than this over all fitted nets keep the platform's
-# figures, scaled by the fitted layers' mean ratio (written as such).
+# Layers with less wire than this over all fitted nets are not fitted;
+# their platform figures are taken off the totals first.
 MIN_LAYER_UM = 2000.0
 
 
@@ -249,22 +250,6 @@ def main():
             report.write("extracted/%s R: median %.3f, 10%% %.3f, 90%% %.3f, total %.3f\n"
                          % ((label,) + r_stats))
 
-    with open(os.path.join(out, "layer_rc.tcl"), "w") as tcl:
-        tcl.write("# Written by flow/scripts/fit_rc.py from %s\n" % os.path.basename(os.environ["SPEF"]))
-        tcl.write("# Layers without enough wire take the platform's figures times the\n")
-        tcl.write("# fitted layers' wire-weighted ratios (C %.3f, R %.3f).\n" % (mean_c, mean_r))
-        tcl.write("set settings(layer_rc) {\n")
-        for l in PLATFORM:
-            if l == "M1":
-                continue
-            if l in fitted:
-                r, c = fitted[l]
-            else:
-                r, c = PLATFORM[l][0] * mean_r, PLATFORM[l][1] * mean_c
-            tcl.write("    %-6s {%.5e %.5e}\n" % (l, r, c))
-        tcl.write("    %-6s {%.5e %.5e}\n" % ("signal", PLATFORM_SIGNAL[0] * mean_r,
-                                             PLATFORM_SIGNAL[1] * mean_c))
-        tcl.write("}\n")
     print(open(os.path.join(out, "fit_rc.txt")).read())
 
 
