@@ -326,13 +326,16 @@ report-banks-top: build/fia/5_place.odb
 # Wire figures fitted to extraction
 # ----------------------------------------------------------------------------
 # Sign-off's extraction of the routed partition against its wires' lengths
-# a layer (fit_rc.py, run fit-rc-1). The SPEF is written beside the
-# database.
+# a layer and against the global-routing estimate of the same netlist
+# (fit_rc.py, run fit-rc-1). The SPEF is written beside the database.
 .PHONY: fit-rc-plane
-fit-rc-plane: build/fia_plane/8_route.odb
+fit-rc-plane: build/fia_plane/8_route.odb build/fia_plane/7_hold.odb
 	LEVEL=fia_plane FLOW_HOME=$(FLOW_HOME) INPUT=8_route $(OPENROAD) \
 	    -log build/fia_plane/logs/fit_rc_extract.log flow/scripts/eco_extract.tcl
+	LEVEL=fia_plane FLOW_HOME=$(FLOW_HOME) OUT=build/fia_plane/fit_rc $(OPENROAD) \
+	    -log build/fia_plane/logs/fit_rc_estimate.log flow/scripts/fit_rc_estimate.tcl
 	ODB=build/fia_plane/8_route.odb SPEF=build/fia_plane/8_route.spef OUT=build/fia_plane/fit_rc \
+	    ESTIMATE=build/fia_plane/fit_rc/7_hold_estimate.spef \
 	    openroad -python -exit flow/scripts/fit_rc.py
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,9 @@
 #
 # Run under openroad's Python:
 #   openroad -python -exit flow/scripts/fit_rc.py   (with the environment
-#   variables ODB, SPEF, OUT and, optionally, MIN_LENGTH in um)
+#   variables ODB, SPEF, OUT and, optionally, MIN_LENGTH in um and
+#   ESTIMATE, a SPEF of the global-routing estimate of the same nets,
+#   written by fit_rc_estimate.tcl, to compare by net size)
 #
 # It writes OUT/fit_rc.txt: the fit, the platform's figures (setRC.tcl)
 # and the ratio of extracted to modelled totals over the nets for each. A
@@ -250,6 +252,28 @@ def main():
             report.write("extracted/%s R: median %.3f, 10%% %.3f, 90%% %.3f, total %.3f\n"
                          % ((label,) + r_stats))
 
+        # The global-routing estimate of the same nets, when given
+        if "ESTIMATE" in os.environ:
+            estimated = read_spef(os.environ["ESTIMATE"])
+            common = [n for n in extracted if n in estimated and estimated[n][0] > 0]
+            report.write("\n# extracted against the global-routing estimate of %s, %d nets\n"
+                         % (os.environ["ESTIMATE"], len(common)))
+            est_c = np.array([estimated[n][0] for n in common])
+            ext_c = np.array([extracted[n][0] for n in common])
+            est_r = np.array([estimated[n][1] for n in common])
+            ext_r = np.array([extracted[n][1] for n in common])
+            report.write("%-16s %7s %9s %9s %9s %9s %9s\n" % (
+                "extracted C fF", "nets", "C median", "C 10%", "C 90%", "C total", "R total"))
+            for low, high in ((0, 2), (2, 5), (5, 10), (10, 20), (20, 1e9)):
+                sel = (ext_c >= low) & (ext_c < high)
+                if not sel.any():
+                    continue
+                ratio = ext_c[sel] / est_c[sel]
+                report.write("%-16s %7d %9.3f %9.3f %9.3f %9.3f %9.3f\n" % (
+                    "%g to %g" % (low, high) if high < 1e9 else "%g or more" % low, sel.sum(),
+                    np.median(ratio), np.percentile(ratio, 10), np.percentile(ratio, 90),
+                    ext_c[sel].sum() / est_c[sel].sum(),
+                    ext_r[sel].sum() / max(est_r[sel].sum(), 1e-9)))
     print(open(os.path.join(out, "fit_rc.txt")).read())
 
 

@@ -8,8 +8,7 @@
 # last round with the incremental router reroutes only the nets that
 # repair touched, and on the same database ended at +10.2 ps with no
 # setup miss (run top-grt-9i). The incremental router had stopped with an
-# edge usage of 65535 (GRT-0228) on the first routes of run top-grt-6; a
-# repeat of that stops the stage.
+# edge usage of 65535 (GRT-0228) on the first routes of run top-grt-6.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/$level/closure.tcl
@@ -31,14 +30,26 @@ puts "before the incremental round:"
 report_worst_slack -max
 report_tns
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
-    -repair_tns 100
-global_connect
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+# The incremental router stopped again with GRT-0228 in the first move of
+# setup repair on the top of run top-grt-17, from routes loaded from the
+# database. Where it stops, the repairs made so far are legalized and the
+# level is routed again in full, as after the rounds before.
+if {[catch {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
+        -repair_tns 100
+    global_connect
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+} message]} {
+    puts "the incremental round stopped ($message); the level is routed again in full"
+    global_connect
+    detailed_placement
+    global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
+        -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+}
 estimate_parasitics -global_routing
 
 report_stage 7_grt
