@@ -47,31 +47,45 @@ foreach inst [$block getInsts] {
 set incremental [expr {![info exists settings(route_repair_reroute)]
                        || [info exists settings(routed_hold_incremental)]}]
 if {$incremental} { global_route -start_incremental }
-repair_timing -hold -hold_margin $settings(routed_hold_margin) \
-    -max_buffer_percent $settings(hold_buffer_percent)
-
-# The scan inputs keep a wider margin. A chain's first scan input lost 8 ps
-# of hold between global and detailed routing, so a second pass repairs
-# them with the wider margin once every other path is set aside. Other
-# inputs are left out: their paths carry the top's 600 ps of setup budget,
-# and delay on them missed setup by 21 ps.
-if {[info exists settings(port_hold_margin)]} {
-    set others [list {*}[all_registers]]
-    foreach port [all_inputs] {
-        if {![string match $settings(port_hold_ports) [get_full_name $port]]} { lappend others $port }
-    }
-    set_false_path -hold -from $others
-    repair_timing -hold -hold_margin $settings(port_hold_margin) \
+# The incremental router can stop with GRT-0228 (an edge usage of 65535)
+# when repair changes a net: on the top of run top-grt-17 it did so at the
+# first move of setup repair in the slow functional pass, beside an SRAM's
+# pins. The repairs made so far are then legalized and the level is routed
+# again in full.
+set stopped ""
+if {[catch {
+    repair_timing -hold -hold_margin $settings(routed_hold_margin) \
         -max_buffer_percent $settings(hold_buffer_percent)
-    unset_path_exceptions -hold -from $others
-}
 
-# Hold cells added at the fast corner cost setup at the slow one, which
-# those sessions cannot see: input paths with 600 ps of setup budget missed
-# by 21 ps behind two HB4 cells. The slow functional session repairs setup
-# after its hold repair.
-if {$corner eq "SS" && $mode eq "func"} {
-    repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
+    # The scan inputs keep a wider margin. A chain's first scan input lost 8 ps
+    # of hold between global and detailed routing, so a second pass repairs
+    # them with the wider margin once every other path is set aside. Other
+    # inputs are left out: their paths carry the top's 600 ps of setup budget,
+    # and delay on them missed setup by 21 ps.
+    if {[info exists settings(port_hold_margin)]} {
+        set others [list {*}[all_registers]]
+        foreach port [all_inputs] {
+            if {![string match $settings(port_hold_ports) [get_full_name $port]]} { lappend others $port }
+        }
+        set_false_path -hold -from $others
+        repair_timing -hold -hold_margin $settings(port_hold_margin) \
+            -max_buffer_percent $settings(hold_buffer_percent)
+        unset_path_exceptions -hold -from $others
+    }
+
+    # Hold cells added at the fast corner cost setup at the slow one, which
+    # those sessions cannot see: input paths with 600 ps of setup budget missed
+    # by 21 ps behind two HB4 cells. The slow functional session repairs setup
+    # after its hold repair.
+    if {$corner eq "SS" && $mode eq "func"} {
+        repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
+    }
+} message]} {
+    set stopped $message
+    puts "repair stopped ($message); the level will be routed again in full"
+    if {[info exists settings(port_hold_margin)]} {
+        catch {unset_path_exceptions -hold -from $others}
+    }
 }
 
 set added {}
@@ -103,7 +117,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-if {$incremental} {
+if {$incremental && $stopped eq ""} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
 } else {
