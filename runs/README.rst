@@ -77,6 +77,10 @@ top-eco-0         e435c7a    fia         detail rt.   not judged  not judged  no
 top-eco-1         8659a95    fia         ECO          +10.0       not read    +5.0       not read  1,377        not recorded
 top-cal-1         9ebf2c6    fia         global rt.   -19.7       -0.22       not read   not read  not run      not recorded
 top-eco-2         9ebf2c6    fia         ECO          -530.8      -105.2      -26.4      not read  1,914        not recorded
+plane-route-11    b0aaa32    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
+fit-rc-1          1778c84    fia_plane   routed       not judged  not judged  not read   not read  not run      not recorded
+top-grt-17        b0aaa32    fia         global rt.   -118.1      -3.94       not read   209       not run      68,951
+top-grt-18        a46f5b8    fia         global rt.   -201.8      -21.55      +3.9       not read  not run      69,812
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -124,6 +128,10 @@ The records are:
 - *Top ECO on extracted wires*: the causes of the routed top's setup,
   slew, clock-slew and hold misses, the repair stage on extracted wires
   and its first run.
+- *Top on corrected wire estimates*: the partition rebuilt and signed off
+  on a new machine, the wire figures fitted to its extraction, lone probe
+  wires, the top's leaf-buffer step and window padding, and the top through
+  global routing on a corrected capacitance.
 - *Hand-off views and read-back*: the partition's views built and read
   back, a damaged copy that the read-back fails on, and the top's view
   sessions tried on its tree-stage database.
@@ -326,3 +334,13 @@ repaired database, then final and GDS; its setup and hold are sign-off's
 ``runs/top_eco_2.txt``), worst setup at SS in func and worst hold at FF,
 and its DRC column counts the router's violations after its second pass
 (same record, section 5).
+``plane-route-11`` is the partition built from an empty ``build/`` on a new
+machine; its figures are sign-off's (run ``plane-signoff-17``, equal to
+``plane-signoff-16``'s). ``fit-rc-1`` is the wire fit on its routed
+database. ``top-grt-17`` is a top built outside the flow on the
+partition's global-routing views and the platform's wire figures; its
+setup is the last repair round's, routed in full after ``GRT-0228``, and
+its overflow the first routing's. ``top-grt-18`` is the flow's top through
+its hold passes on global routes, on the corrected capacitance; its setup
+is the slow functional hold pass's, on those estimates, and its hold the
+fast functional pass's (record *Top on corrected wire estimates*).

@@ -68,7 +68,14 @@ stage's layout (`top-eco-2`, commit 9ebf2c6, picture `runs/fia_eco_2.png`) meets
 rerouted nets detour through `u_reseq.u_window`'s crowded region with 1,914 violations left. On one netlist and
 placement the global-routing estimates give setup -19.7 ps and 65 slew misses where the
 extraction gives -103.2 ps and 646 (`top-cal-1`, commit 9ebf2c6, excerpt `runs/top_cal_1.txt`), so
-the repairs before detailed routing stop short. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+the repairs before detailed routing stop short. On a new machine the partition was rebuilt from
+an empty `build/` and signed off again with every figure unchanged (`plane-route-11`,
+`plane-signoff-17`, b0aaa32, excerpt `runs/plane_signoff_17.txt`). The top was then rebuilt
+through global routing with its leaf buffers moved to their registers, the window's logic padded
+and its wire capacitance estimated at 1.33 times the platform's (`top-grt-18`, a46f5b8, record
+`runs/top_rc.rst`, picture `runs/fia_place_rc.png`): it enters detailed routing with setup
+-201.8 ps on those estimates and hold met, bounded by the incremental router's `GRT-0228`
+and the SRAM clock tap's 143 ps on the paths into the queue SRAMs. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
@@ -94,13 +101,28 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   This was found by reading the script and has not been tested. Only sign-off's figures are used.
 - The flow's extraction and sign-off's differ by a few ps on single paths, so the routed hold ECO
   works with a 10 ps margin.
-- The platform's layer figures, on which placement, tree and global-routing repair estimate
-  wires, give 1.23 to 1.41 times less wire capacitance than the extraction on the five nets
-  compared (`top-cal-1`, 9ebf2c6); wire resistance was not compared. The top's repair on extracted
+- The top's global-routing estimates give 1.23 to 1.41 times less wire capacitance than the
+  extraction on the five nets compared (`top-cal-1`, 9ebf2c6), while on the partition the
+  platform's layer figures match its extraction (0.97 of the total) and its estimate lies above
+  it (`fit-rc-1`, 1778c84, excerpt `runs/fit_rc_1.txt`). The top's stages therefore take the
+  capacitance times 1.33 (`settings(layer_rc)`), a factor from five nets only and not yet
+  checked on a routed top; resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow.
-- The top's leaf clock trees leave some leaf buffers far from their registers (ten at 21 to
-  79 um, found by the clock pass of `top-eco-1`, 8659a95); the tree stage does not check it.
+- The top's tree stage now moves leaf buffers to their pins and stops on one left over 20 um
+  (`flow/scripts/cts_feeds.tcl`; 114 moved, farthest 10.0 um in `top-grt-18`, a46f5b8); its
+  effect on sign-off's clock slew has not been measured, since that top is not routed.
+- The incremental global router stops with `GRT-0228` (an edge usage of 65,535) beside SRAM
+  pins when repair changes a net (`top-grt-17`, `top-grt-18`); the repair round and the hold
+  passes then route the level again in full, which moves other nets, so setup on global routes
+  swings from round to round (-184.8, -301.7, -200.2 ps in `top-grt-18`) instead of converging.
+  The cause inside the router was not traced.
+- On global routes most of the top's setup misses end on SRAM write-data pins: the SRAM clock
+  tap comes 143 ps before the launching registers (238.6 against 381.8 ps), which the longest
+  paths into the queue SRAMs cannot afford (`top-grt-18`, record `runs/top_rc.rst`).
+- Padding `u_reseq.u_window`'s registers and logic at legalization did not clear the router's
+  hot spot in the band (3 to 9 overflowed gcells left there, `top-grt-17`); the spot is no
+  denser in cells than its neighbours, and its overflow is east-west traffic through the band.
 - `repair_design` left the top's 68-pin test-enable net of the `u_reseq.g_plane` clock gates
   (`net11999`, one BUFx24) at 442 to 454 ps of slew, over the 320 ps limit, in `top-eco-1`
   (8659a95); why it did not buffer it was not traced (`fia:electrical:slew` in `signoff/pending`).
