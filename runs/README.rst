@@ -81,6 +81,8 @@ plane-route-11    b0aaa32    fia_plane   routed       +13.4       0           +4
 fit-rc-1          1778c84    fia_plane   routed       not judged  not judged  not read   not read  not run      not recorded
 top-grt-17        b0aaa32    fia         global rt.   -118.1      -3.94       not read   209       not run      68,951
 top-grt-18        a46f5b8    fia         global rt.   -201.8      -21.55      +3.9       not read  not run      69,812
+top-route-6       a46f5b8    fia         detail rt.   -78.0       -4.15       -0.18      not read  3,648        not recorded
+fit-rc-2          a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  3,648        not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -344,3 +346,8 @@ its overflow the first routing's. ``top-grt-18`` is the flow's top through
 its hold passes on global routes, on the corrected capacitance; its setup
 is the slow functional hold pass's, on those estimates, and its hold the
 fast functional pass's (record *Top on corrected wire estimates*).
+``top-route-6`` is ``top-grt-18``'s database routed in detail outside the
+flow with four passes; its setup and hold are a session's at SS in func on
+sign-off's extraction, before any ECO, and its DRC column counts the
+router's violations after its fourth pass. ``fit-rc-2`` is the wire fit on
+that routed top (same record, section 8).

@@ -241,3 +241,88 @@ into the queue SRAMs.
   last repair round of ``top-grt-17`` and ``top-grt-18`` and in the slow
   functional hold pass of ``top-grt-18``. On the partition neither acts
   (its sessions do not stop), and its stamps match.
+
+8 The top routed in four passes (run ``top-route-6``) and its wires fitted (``fit-rc-2``)
+-----------------------------------------------------------------------------------------
+
+To read the corrected estimate against a routed top, ``top-grt-18``'s
+database (``7_hold``) was routed in detail outside the flow, by
+``flow/scripts/detail_route.tcl`` bounded to four passes
+(``settings(route_iterations)`` 3) on 14 threads, extracted as sign-off
+does and timed at SS in func before any ECO (excerpt
+``runs/top_route_6.txt``). The router left 55,345, 17,813, 16,038 and
+3,648 violations after its four passes, in 58 minutes with a peak of
+33.4 GB (``top-route-5``: 56,251, 17,779, 16,117 and 3,782 after the same
+passes on 11 threads).
+
+=====================================  =========  ===============  =====================
+Routed top, SS, func                   Setup      TNS              Pins over slew limit
+=====================================  =========  ===============  =====================
+``top-route-5``, platform's figures    -103.2 ps  -6.75 ns         646
+(sign-off ``top-signoff-2``, after
+its Vt swaps)
+``top-route-6``, capacitance x 1.33    -78.0 ps   -4.15 ns         89
+(extraction, before the ECO)
+=====================================  =========  ===============  =====================
+
+The rows are not one check: the first is sign-off's, after thirteen
+routing passes and the Vt-swap ECO, the second a session's timing at SS in
+func on sign-off's extraction after four passes, without ECO, and with
+3,648 router violations left, whose wires may still change. Hold at SS in
+func reads -0.18 ps; no output is over its capacitance
+limit. The worst slews are a scan input fed through a lockup latch of
+``host_clk`` (643.2 ps, ``u_reseq.g_plane[2].u_plane.context_src[0][2]``
+SI), that latch's output (594.8 ps) and the test-enable pins of the
+``u_reseq.g_plane`` clock gates again, now at 376 to 382 ps.
+
+``fit_rc.py`` on the routed top (``fit-rc-2``, 39,361 nets of 5 um or
+more, 1,007,307 vias) gives::
+
+    layer       wire um  C fit fF/um   C platform   ratio   R fit k/um   R platform   ratio
+    M2         225908.1      0.15071      0.18454   0.817  3.01827e-02  4.62311e-02   0.653
+    M3         314687.3      0.15197      0.15396   0.987  3.17737e-02  3.63251e-02   0.875
+    M4         313109.3      0.19097      0.18943   1.008  1.82756e-02  2.03083e-02   0.900
+    M5         190027.9      0.18149      0.17159   1.058  1.91151e-02  1.93005e-02   0.990
+    M6         329932.8      0.20324      0.17615   1.154  1.19265e-02  1.18619e-02   1.005
+    M7          69362.6      0.18223      0.14703   1.239  1.26071e-02  1.25311e-02   1.006
+    extracted/platform C: median 1.099, 10% 0.838, 90% 1.293, total 1.106
+
+    extracted C fF      nets  C median     C 10%     C 90%   C total   R total
+    0 to 2             78238     0.489     0.249     0.770     0.548     0.765
+    2 to 5              9133     0.756     0.575     0.914     0.722     0.895
+    5 to 10            10042     0.794     0.600     0.961     0.754     0.887
+    10 to 20            8706     0.886     0.691     1.055     0.859     0.954
+    20 or more          1541     0.934     0.728     1.379     0.910     1.034
+
+The top's routed wires carry 1.11 times the platform's capacitance in
+total, 1.15 and 1.24 times on M6 and M7, where its long nets run; the
+platform's resistance is high on M2 and about right above M4. Against
+the global-routing estimate at 1.33, the extraction gives 0.91 of it on
+nets of 20 fF or more and less on smaller ones: the factor is too high,
+and top-cal-1's five nets stood in its tail (its 90th percentile is
+1.38). The repair it drove was stronger than needed, and the routed top
+came out with less setup miss and a seventh of the slews of
+``top-route-5``.
+
+For the next build, the top's ``settings(layer_rc)`` is to take
+``fit-rc-2``'s figures for each layer, with a margin for the long nets'
+routes (0.91 of the 1.33 estimate is about 1.2 times the platform's on
+nets of 20 fF or more), and the global-routing estimate is to be held
+against a new extraction in the same way. The committed settings keep the
+factor of 1.33, since that is what the runs of this record were built
+with and a change to it has not been run.
+
+9 What is left
+--------------
+
+- Setup on the routed top, -78.0 ps at SS before the ECO: on global
+  routes the misses end mostly on the queue SRAMs' write-data pins, whose
+  early clock tap costs 143 ps (section 6); a later tap for the queue
+  SRAMs, with hold buffers on their inputs, is the next change.
+- ``GRT-0228`` in the incremental global router beside SRAM pins, which
+  forces full routings between repair rounds (section 5).
+- The band's hot spot at ``u_reseq.u_window`` is east-west traffic, not
+  cell density (section 5); the router's violations after more passes
+  were not read here.
+- The routed ECO, final and GDS stages and sign-off were not run on
+  ``top-route-6``.

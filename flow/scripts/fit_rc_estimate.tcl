@@ -21,6 +21,7 @@ if {[info exists settings(route_layer_adjustment)]} {
         set_global_routing_layer_adjustment $layer $value
     }
 }
-global_route -congestion_iterations 50 -allow_congestion
+set passes [expr {[info exists settings(route_congestion_passes)] ? $settings(route_congestion_passes) : 50}]
+global_route -congestion_iterations $passes -allow_congestion
 file mkdir $::env(OUT)
 estimate_parasitics -global_routing -spef_file $::env(OUT)/7_hold_estimate.spef

@@ -75,7 +75,12 @@ through global routing with its leaf buffers moved to their registers, the windo
 and its wire capacitance estimated at 1.33 times the platform's (`top-grt-18`, a46f5b8, record
 `runs/top_rc.rst`, picture `runs/fia_place_rc.png`): it enters detailed routing with setup
 -201.8 ps on those estimates and hold met, bounded by the incremental router's `GRT-0228`
-and the SRAM clock tap's 143 ps on the paths into the queue SRAMs. Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
+and the SRAM clock tap's 143 ps on the paths into the queue SRAMs. Routed in detail outside the
+flow with four passes (`top-route-6`, excerpt `runs/top_route_6.txt`), it reads setup -78.0 ps
+at SS on sign-off's extraction before any ECO, with 89 slews over the limit (646 on
+`top-route-5`) and 3,648 router violations left; the fit on its wires (`fit-rc-2`) shows the
+factor of 1.33 to be high (the extraction gives 0.91 of the estimate on nets of 20 fF or more).
+Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
@@ -105,8 +110,11 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   extraction on the five nets compared (`top-cal-1`, 9ebf2c6), while on the partition the
   platform's layer figures match its extraction (0.97 of the total) and its estimate lies above
   it (`fit-rc-1`, 1778c84, excerpt `runs/fit_rc_1.txt`). The top's stages therefore take the
-  capacitance times 1.33 (`settings(layer_rc)`), a factor from five nets only and not yet
-  checked on a routed top; resistance keeps the platform's figures. The top's repair on extracted
+  capacitance times 1.33 (`settings(layer_rc)`), a factor from five nets only; on the routed top
+  of `top-route-6` the extraction gives 0.55 to 0.91 of that estimate by net size, and the fit on
+  its wires (`fit-rc-2`, a46f5b8) gives 1.11 times the platform's capacitance in total (M6 1.15,
+  M7 1.24), so the factor is too high; it stays until a build on the fitted figures has run.
+  Resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow.
 - The top's tree stage now moves leaf buffers to their pins and stops on one left over 20 um
