@@ -83,6 +83,7 @@ top-grt-17        b0aaa32    fia         global rt.   -118.1      -3.94       no
 top-grt-18        a46f5b8    fia         global rt.   -201.8      -21.55      +3.9       not read  not run      69,812
 top-route-6       a46f5b8    fia         detail rt.   -78.0       -4.15       -0.18      not read  3,648        not recorded
 fit-rc-2          a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  3,648        not recorded
+top-route-6b      a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  2,299        not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -350,4 +351,6 @@ fast functional pass's (record *Top on corrected wire estimates*).
 flow with four passes; its setup and hold are a session's at SS in func on
 sign-off's extraction, before any ECO, and its DRC column counts the
 router's violations after its fourth pass. ``fit-rc-2`` is the wire fit on
-that routed top (same record, section 8).
+that routed top, and ``top-route-6b`` four more passes on its database
+after one net's wires were removed for ``DRT-1231``; its DRC column
+counts the router's violations after them (same record, section 8).

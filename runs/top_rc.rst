@@ -312,8 +312,20 @@ against a new extraction in the same way. The committed settings keep the
 factor of 1.33, since that is what the runs of this record were built
 with and a change to it has not been run.
 
+Four more passes on the routed database (run ``top-route-6b``, 10
+threads) first stopped at 30% of their first pass with ``DRT-1231``: the
+scan-enable pin of ``u_reseq.u_window.g_source[10].timer_zero`` had no
+access point, as a flop's pin had in ``top-eco-1``. Removing the wires of
+that pin's net (``net15278``, 60 pins) and starting again, as the
+sign-off tool's help on closing gives for that error (section *asap7,
+at 20,000 cells and more*), let the router
+run; it left 3,632, 3,573, 3,565 and 2,299 violations after the four
+passes, in 37 minutes, slower than the same passes of a single run
+(``top-route-5`` went from 3,782 to 930 in its next four), since each new
+run begins again with the first pass's settings.
+
 9 What is left
---------------
+---------------
 
 - Setup on the routed top, -78.0 ps at SS before the ECO: on global
   routes the misses end mostly on the queue SRAMs' write-data pins, whose
@@ -325,4 +337,6 @@ with and a change to it has not been run.
   cell density (section 5); the router's violations after more passes
   were not read here.
 - The routed ECO, final and GDS stages and sign-off were not run on
-  ``top-route-6``.
+  ``top-route-6``. The top's ECO routing (``flow/scripts/eco_route.tcl``)
+  does not yet remove a net's wires on ``DRT-1231`` and start again, which
+  ``top-route-6b`` did outside the flow.

@@ -116,7 +116,9 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   M7 1.24), so the factor is too high; it stays until a build on the fitted figures has run.
   Resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
-  cause was not traced, and the stage is left out of the default flow.
+  cause was not traced, and the stage is left out of the default flow. More passes on the routed
+  top of `top-route-6` stopped the same way, and ran once that pin's net lost its wires
+  (`top-route-6b`, 3,648 to 2,299 violations in four passes); the ECO routing does not yet do so.
 - The top's tree stage now moves leaf buffers to their pins and stops on one left over 20 um
   (`flow/scripts/cts_feeds.tcl`; 114 moved, farthest 10.0 um in `top-grt-18`, a46f5b8); its
   effect on sign-off's clock slew has not been measured, since that top is not routed.
