@@ -320,7 +320,7 @@ that pin's net (``net15278``, 60 pins) and starting again, as the
 sign-off tool's help on closing gives for that error (section *asap7,
 at 20,000 cells and more*), let the router
 run; it left 3,632, 3,573, 3,565 and 2,299 violations after the four
-passes, in 37 minutes, slower than the same passes of a single run
+passes, in 37 minutes (picture ``runs/fia_route_6b.png``), slower than the same passes of a single run
 (``top-route-5`` went from 3,782 to 930 in its next four), since each new
 run begins again with the first pass's settings.
 

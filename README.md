@@ -76,9 +76,10 @@ and its wire capacitance estimated at 1.33 times the platform's (`top-grt-18`, a
 `runs/top_rc.rst`, picture `runs/fia_place_rc.png`): it enters detailed routing with setup
 -201.8 ps on those estimates and hold met, bounded by the incremental router's `GRT-0228`
 and the SRAM clock tap's 143 ps on the paths into the queue SRAMs. Routed in detail outside the
-flow with four passes (`top-route-6`, excerpt `runs/top_route_6.txt`), it reads setup -78.0 ps
+flow with four passes (`top-route-6`, a46f5b8, excerpt `runs/top_route_6.txt`), it reads setup -78.0 ps
 at SS on sign-off's extraction before any ECO, with 89 slews over the limit (646 on
-`top-route-5`) and 3,648 router violations left; the fit on its wires (`fit-rc-2`) shows the
+`top-route-5`, 33d9120) and 3,648 router violations left (picture `runs/fia_route_6b.png` after four
+more passes, `top-route-6b`, a46f5b8); the fit on its wires (`fit-rc-2`, a46f5b8) shows the
 factor of 1.33 to be high (the extraction gives 0.91 of the estimate on nets of 20 fF or more).
 Every open item stands in `signoff/pending` with its latest figure. The RTL is frozen at commit b1c08e7 (specification, section 1); each later
 change has its reason in `runs/`.
@@ -111,27 +112,27 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   platform's layer figures match its extraction (0.97 of the total) and its estimate lies above
   it (`fit-rc-1`, 1778c84, excerpt `runs/fit_rc_1.txt`). The top's stages therefore take the
   capacitance times 1.33 (`settings(layer_rc)`), a factor from five nets only; on the routed top
-  of `top-route-6` the extraction gives 0.55 to 0.91 of that estimate by net size, and the fit on
+  of `top-route-6` (a46f5b8) the extraction gives 0.55 to 0.91 of that estimate by net size, and the fit on
   its wires (`fit-rc-2`, a46f5b8) gives 1.11 times the platform's capacitance in total (M6 1.15,
   M7 1.24), so the factor is too high; it stays until a build on the fitted figures has run.
   Resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow. More passes on the routed
-  top of `top-route-6` stopped the same way, and ran once that pin's net lost its wires
-  (`top-route-6b`, 3,648 to 2,299 violations in four passes); the ECO routing does not yet do so.
+  top of `top-route-6` (a46f5b8) stopped the same way, and ran once that pin's net lost its wires
+  (`top-route-6b`, a46f5b8, 3,648 to 2,299 violations in four passes); the ECO routing does not yet do so.
 - The top's tree stage now moves leaf buffers to their pins and stops on one left over 20 um
   (`flow/scripts/cts_feeds.tcl`; 114 moved, farthest 10.0 um in `top-grt-18`, a46f5b8); its
   effect on sign-off's clock slew has not been measured, since that top is not routed.
 - The incremental global router stops with `GRT-0228` (an edge usage of 65,535) beside SRAM
-  pins when repair changes a net (`top-grt-17`, `top-grt-18`); the repair round and the hold
+  pins when repair changes a net (`top-grt-17`, b0aaa32; `top-grt-18`, a46f5b8); the repair round and the hold
   passes then route the level again in full, which moves other nets, so setup on global routes
   swings from round to round (-184.8, -301.7, -200.2 ps in `top-grt-18`) instead of converging.
   The cause inside the router was not traced.
 - On global routes most of the top's setup misses end on SRAM write-data pins: the SRAM clock
   tap comes 143 ps before the launching registers (238.6 against 381.8 ps), which the longest
-  paths into the queue SRAMs cannot afford (`top-grt-18`, record `runs/top_rc.rst`).
+  paths into the queue SRAMs cannot afford (`top-grt-18`, a46f5b8, record `runs/top_rc.rst`).
 - Padding `u_reseq.u_window`'s registers and logic at legalization did not clear the router's
-  hot spot in the band (3 to 9 overflowed gcells left there, `top-grt-17`); the spot is no
+  hot spot in the band (3 to 9 overflowed gcells left there, `top-grt-17`, b0aaa32); the spot is no
   denser in cells than its neighbours, and its overflow is east-west traffic through the band.
 - `repair_design` left the top's 68-pin test-enable net of the `u_reseq.g_plane` clock gates
   (`net11999`, one BUFx24) at 442 to 454 ps of slew, over the 320 ps limit, in `top-eco-1`
