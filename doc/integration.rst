@@ -161,6 +161,16 @@ clock pin and pads it inside to meet the receive registers' hold. Flat hold
 at FF on the receive and transmit buses has not been run on a top built
 around the present partition (section 9).
 
+3.3 Switch planes
+-----------------
+
+Heartbeats run between a partition and its switch plane, so a switch
+plane's own queueing toward an FIA is in no filtered latency. A switch
+plane's delay variation toward an FIA must stay within the 35 ns that the
+default ``DEADLINE_MARGIN`` allots to filter lag and plane jitter
+(specification, section 3.5), or ``DEADLINE_MARGIN`` must be raised by the
+excess.
+
 4 Clocks and resets
 ===================
 
@@ -251,8 +261,9 @@ and on every second edge after it. The TM's divider must be aligned by the
 same rule. A host divider that is out of phase holds its high phase one
 cycle longer. A link divider that is out of phase holds its count at the
 next frame boundary, within 256 cycles of the pulse, so that no frame is
-cut. A divided cycle is only ever stretched, by up to 3 ``core_clk`` cycles,
-never shortened, so a pulse in mid-traffic loses nothing.
+cut. A divided cycle is only ever stretched, never shortened, so a pulse in
+mid-traffic loses nothing. For pulses at least 512 cycles apart (interface
+specification, section 7.1) the stretch is at most 3 ``core_clk`` cycles.
 
 4.6 Reset sequence
 ------------------

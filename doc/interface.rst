@@ -40,7 +40,8 @@ Port                       Dir   Width  Clock               Function
 =========================  ====  =====  ==================  ==========================================
 ``core_clk``               in    1                          1.0 GHz master clock
 ``rst_n``                  in    1      asynchronous        reset of every domain, active low
-``sync_in``                in    1      ``core_clk``        one-cycle pulse, realigns every divider
+``sync_in``                in    1      ``core_clk``        one-cycle pulse, realigns every divider,
+                                                            at least 512 cycles apart (section 7.1)
 ``time_in``                in    48     ``core_clk``        chip time in ns, advances by 1 each cycle
 ``host_in_valid``          in    1      ``host_clk``        ingress cell offered
 ``host_in_data``           in    512    ``host_clk``        ingress cell
@@ -100,7 +101,7 @@ Port                       Dir   Width  Clock               Function
 ``rx_valid``               out   1      ``core_clk``        ``rx_data`` holds a word
 ``rx_start``               out   1      ``core_clk``        first word of a cell
 ``rx_end``                 out   1      ``core_clk``        last word of a cell
-``hb_valid``               out   1      ``core_clk``        a heartbeat was received with a good CRC
+``hb_valid``               out   1      ``core_clk``        a heartbeat was used (section 5.4)
 ``hb_latency``             out   16     ``core_clk``        its latency in ns, saturated
 ``cfg_valid``              in    1      ``core_clk``        configuration access
 ``cfg_write``              in    1      ``core_clk``        1 write, 0 read
@@ -198,8 +199,11 @@ Code    Type            Use
 2       control         configuration, host links only
 3       pair state      16 pair-state messages, between FIAs
 4       heartbeat       slot 0 of every frame, between partition and plane
-5 to 7  reserved        dropped and counted as bad type at ingress
+5 to 7  reserved        not used
 ======  ==============  =================================================
+
+On ``host_in``, every type but 1 and 2 is dropped and counted as bad type,
+and no credit is returned.
 
 On ingress, the FIA keeps ``type``, ``dest``, ``tm`` and the payload, and
 writes ``src``, ``seq`` and ``credit``. The ``crc`` field of an ingress cell
@@ -344,7 +348,9 @@ The receiver looks for the marker in bits 63:0 of each link word. It locks
 after three markers found 64 link words apart, and while locked it expects a
 marker every 64 link words. Four missed markers in a row lose lock. While not
 locked, nothing is sent to the top. Once locked, the word after a marker
-starts the descrambler, and slots are delimited from the marker.
+starts the descrambler, and slots are delimited from the marker. Cell words
+that scramble to the marker in bits 63:0 of a link word, in the same slot of
+three frames, can make a hunting receiver lock on them.
 
 5.4 Heartbeat latency
 ---------------------
@@ -352,7 +358,9 @@ starts the descrambler, and slots are delimited from the marker.
 On a heartbeat with a good CRC, ``hb_latency`` is ``time_in`` at the cycle in
 which the marker word leaves the receive aligner, minus the stamp, in ns,
 saturated to 65,535, and ``hb_valid`` pulses for one cycle. A stamp later
-than the local time gives 0.
+than the local time gives 0. A heartbeat whose marker is missed while the
+receiver is locked is not used and is counted in ``RX_CRC_ERRORS``, as is
+one with a bad CRC or with a non-zero bit where section 5.1 gives zero.
 
 6 Register map
 ==============
@@ -365,8 +373,11 @@ Address            Contents
 =================  ===================================================
 0x0000 to 0x00FF   top registers and counters
 0x1N00 to 0x1NFF   registers of plane N, on its configuration bus
-other              no such register (status 1)
 =================  ===================================================
+
+An address that the tables do not list is answered with status 1. A no-op
+is answered with status 0 at any address. A write to a read-only register is
+answered with status 0 and changes nothing.
 
 6.1 Top registers
 -----------------
@@ -380,11 +391,13 @@ Addr     Name                  Acc   Reset       Function
 0x04     ``SOURCE_ID``         RW    0           the FIA's own source number, bits 4:0
 0x08     ``PLANE_ENABLE``      RW    0xF         bit N: the spray may use plane N
 0x0C     ``PLANE_RESET``       RW    0           bit N: plane N in soft reset
-0x10     ``FILL_LIMIT``        RW    8           plane queue fill limit in cells, 1 to 64 (note 1)
-0x14     ``FILTER_SHIFT``      RW    3           heartbeat filter weight 2^-shift, 0 to 7
-0x18     ``DEADLINE_MARGIN``   RW    64          margin added to the deadline, in ns
-0x1C     ``PS_IDLE_TIME``      RW    256         pair-state message after this long with no data cell, ns
-0x20     ``PS_ROTATE_TIME``    RW    1024        pair-state rotation: one peer each this many ns
+0x10     ``FILL_LIMIT``        RW    8           plane queue fill limit in cells, 2 to 56 (note 1)
+0x14     ``FILTER_SHIFT``      RW    3           heartbeat filter weight 2^-shift, bits 2:0
+0x18     ``DEADLINE_MARGIN``   RW    64          margin added to the deadline in ns, bits 15:0
+0x1C     ``PS_IDLE_TIME``      RW    256         pair-state message after this long with no data
+                                                 cell in ns, bits 15:0, at least 64 (note 2)
+0x20     ``PS_ROTATE_TIME``    RW    1024        pair-state rotation, one peer each this many ns,
+                                                 bits 15:0, at least 256 (note 2)
 0x24     ``ACKED_PEERS``       RO    0           bit P: peer P has acknowledged the restart
 0x40     ``CELLS_IN``          RC    0           data cells accepted on ``host_in``
 0x44     ``CELLS_OUT``         RC    0           data cells released on ``host_out``
@@ -401,13 +414,20 @@ Addr     Name                  Acc   Reset       Function
                                                  number at its deadline.
 0x58     ``CELLS_FLUSHED``     RC    0           cells lost from a plane queue by its soft reset
 0x5C     ``COUNTS_REJECTED``   RC    0           release counts that would take more than is outstanding
-0x60     ``BAD_TYPE``          RC    0           ingress cells of a reserved type
+0x60     ``BAD_TYPE``          RC    0           ingress cells of a type other than 1 or 2
 =======  ====================  ====  ==========  ====================================================
 
 RC counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write
 of any value. A read returns the count and does not clear it.
 
-Note 1: a write of 0 to ``FILL_LIMIT`` sets 1, and a write above 64 sets 64.
+Note 1: ``FILL_LIMIT`` must be 2 to 56. At 1 a plane takes its next
+cell only once its queue is empty (specification, section 3.6), so ingress
+falls below 15 in 16. Above 56 a delayed release count can be taken as new
+credits (specification, section 3.10). The register itself holds 1 to 64. A
+write of 0 sets 1, and a write above 64 sets 64.
+
+Note 2: at least 256 (``PS_ROTATE_TIME``) and 64 (``PS_IDLE_TIME``) keep
+ingress at 15 in 16 (specification, section 3.2).
 
 6.2 Plane registers
 -------------------
@@ -420,14 +440,17 @@ Offset   Name                  Acc   Reset     Function
 =======  ====================  ====  ========  ====================================================
 0x00     ``PLANE_STATUS``      RO    0         bit 0 receive locked, bit 1 soft reset active
 0x04     ``TX_CELLS``          RC    0         data and pair-state cells picked for a link slot,
-                                                 one for each ``tx_pull`` pulse (note 2)
+                                                 one for each ``tx_pull`` pulse (note 3)
 0x08     ``RX_CELLS``          RC    0         data and pair-state cells received with a good CRC
-0x0C     ``RX_CRC_ERRORS``     RC    0         cells and heartbeats received with a bad CRC
-0x10     ``LOCK_LOSSES``       RC    0         receive lock losses
+0x0C     ``RX_CRC_ERRORS``     RC    0         heartbeats not used (section 5.4) and cells
+                                               received with a bad CRC. Idle cells are not
+                                               checked.
+0x10     ``LOCK_LOSSES``       RC    0         lock losses after four missed markers. A receive
+                                               reset or plane soft reset is not counted.
 0x14     ``HB_LATENCY``        RO    0         last heartbeat latency, ns
 =======  ====================  ====  ========  ====================================================
 
-Note 2: ``TX_CELLS`` counts a cell when it is picked, before it has left on
+Note 3: ``TX_CELLS`` counts a cell when it is picked, before it has left on
 the link. A cell that a plane reset cuts off is therefore counted. The
 partition registers ``plane_rst``, so the framer can still pick a cell, and
 pulse ``tx_pull``, on the first two ``core_clk`` edges at which ``plane_rst``
@@ -446,11 +469,11 @@ The resets are given in the following table, as seen at the ports.
 Reset                   Seen at the ports
 ======================  ===============================================================
 ``rst_n``               ``host_in_ready``, ``host_out_valid`` and ``host_credit_valid``
-                        low until two ``host_clk`` cycles after the first ``sync_in``
-                        pulse that follows the release; ``serdesN_tx_data`` zero from
-                        the moment ``rst_n`` falls, without waiting for a
-                        ``serdesN_tx_clk`` rise, and until the link logic leaves
-                        reset, then whole frames of idle cells,
+                        low until the host ports open after the first ``sync_in``
+                        pulse that follows the release (section 7.1);
+                        ``serdesN_tx_data`` zero from the moment ``rst_n`` falls,
+                        without waiting for a ``serdesN_tx_clk`` rise, and until the
+                        link logic leaves reset, then whole frames of idle cells,
                         the first non-zero word a frame marker; restart requests to
                         every peer 2,048 cycles after the release (section 8.4)
 ``serdesN_rx_rst_n``    plane N loses lock, drops a partial cell, relocks at the
@@ -462,7 +485,8 @@ Reset                   Seen at the ports
 
 A pulse on ``serdesN_rx_rst_n`` must include at least one rising edge of
 ``serdesN_rx_clk``, because the write side of the receive FIFO clears its
-pointers on that clock.
+pointers on that clock. ``serdesN_rx_clk`` may stop while its link is down,
+provided ``serdesN_rx_rst_n`` is pulsed after it runs again.
 
 A write to ``PLANE_RESET`` takes effect on the cycle after the control
 cell's write. The first ingress cell accepted after the bit is cleared may go
@@ -471,13 +495,24 @@ to that plane.
 7.1 Divider alignment
 ---------------------
 
-The host divider takes its aligned phase on the third ``core_clk`` edge
-after the edge that samples ``sync_in`` high at the port, and ``host_clk``
-rises two edges later and every second edge after that. A link divider that
-is out of phase holds its count at the next frame boundary, within 256
-cycles of the pulse, so that no frame is cut. All four partitions see the
-pulse on the same edge and run their frames in step, so they realign on the
-same edge. A divided cycle is only ever stretched, never shortened.
+Let edge 0 be the ``core_clk`` edge that samples ``sync_in`` high at the
+port. The host divider takes its aligned phase on edge 3, and ``host_clk``
+rises on edge 5 and every second edge after that. After the first pulse
+that follows the release of ``rst_n``, the host ports open on the
+``host_clk`` edge at edge 7, where ``host_in_ready`` rises, and the TM
+must wait for ``host_in_ready``. In a zero-delay simulation in which
+``host_clk`` also rises on edge 3, the ``host_clk`` registers take the
+alignment on that edge, and the ports open on edge 5.
+
+A link divider that is out of phase holds its count at the next frame
+boundary, within 256 cycles of the pulse, so that no frame is cut. A
+partition in soft reset has no frame, so its divider holds at once and is
+aligned within 3 cycles of edge 3. All four partitions see the pulse on the
+same edge and run their frames in step, so they realign on the same edge. A
+divided cycle is only ever stretched, never shortened. Pulses must be at
+least 512 cycles apart, because a pulse that comes while a link divider is
+holding for the previous one restarts the hold. For such pulses a cycle is
+stretched by at most 3 cycles.
 
 8 Requests that meet
 ====================
@@ -514,13 +549,17 @@ message lives in the fabric longer than 1,024 ns. Times below are in
 one phase.
 
 1. After ``rst_n`` the FIA takes a 17-bit restart number from
-   ``time_in[20:4]`` on the first cycle out of reset. For 2,048 cycles it
-   ignores every received cell and message, so that nothing sent before the
-   reset reaches the new session.
-2. It then sends every peer a request with that number, repeated each
-   ``PS_ROTATE_TIME`` until that peer acknowledges the same number. The FIA
-   does not wait for a write of ``SOURCE_ID``, and the requests carry it in
-   ``src``, so ``SOURCE_ID`` must be written within the first 2,048 cycles.
+   ``time_in[20:4]`` as sampled at the port on the second ``core_clk`` edge
+   after ``rst_n`` rises. For 2,048 cycles it ignores every received cell
+   and message, so that nothing sent before the reset reaches the new
+   session. Data cells received then are dropped and counted in
+   ``CELLS_UNKNOWN``.
+2. It then sends every peer a request with that number, repeated on each
+   tick of a free-running timer of period ``PS_ROTATE_TIME`` until that
+   peer acknowledges the same number, so the first repeat may come sooner.
+   The FIA does not wait for a write of ``SOURCE_ID``, and the requests
+   carry it in ``src``, so ``SOURCE_ID`` must be written within the first
+   2,048 cycles.
 3. A peer acts on a request once for each number from a source. It clears
    its window for that source, sets the head to 0, sets its own sequence
    number toward the source to 0, and returns to the TM every credit

@@ -146,8 +146,9 @@ A data cell toward a destination that is not open for data is discarded by
 the sequencer, counted in ``CELLS_DISCARDED``, and its credit is returned to
 the TM at once. Such a cell takes no sequence number. A destination is not
 open until it has acknowledged this FIA's restart, nor while this FIA is
-acting on a restart request from it (section 2.9). A cell of a reserved type
-is dropped and counted in ``BAD_TYPE``, and no credit is returned for it.
+acting on a restart request from it (section 2.9). A cell of any type but
+data or control is dropped and counted in ``BAD_TYPE``, and no credit is
+returned for it.
 
 When no plane is usable because every plane is disabled or in soft reset, a
 data cell toward an open destination is numbered as usual and then
@@ -180,7 +181,8 @@ because the next count carries the same information.
 
 Credits reach the TM on ``host_credit_valid``, ``host_credit_dest`` and
 ``host_credit_count``, one destination per ``host_clk`` cycle with 1 to 16
-credits. Destinations with credits waiting are served lowest number first.
+credits. Destinations with credits waiting are served in rotation, starting
+after the last one served.
 
 2.3 Spray and plane queues
 --------------------------
@@ -193,7 +195,9 @@ planes the spray uses smooth weighted round robin. Each plane keeps a
 current value. In each pick, the eligible plane with the largest value is
 chosen (the lower plane number on a tie), each eligible plane adds its
 weight to its value, and the chosen plane gives back the sum of the eligible
-planes' weights. Weights come from the tracker (section 2.7).
+planes' weights. A plane that is not eligible keeps its value, and a new
+weight counts from the update after it is taken (section 3.6). Weights come
+from the tracker (section 2.7).
 
 With no eligible plane the spray holds the cell, the host input buffer fills
 and ``host_in_ready`` falls. With no usable plane at all, data cells are
@@ -383,10 +387,10 @@ so a single lost heartbeat does not drop it. The first heartbeat after a
 stale period loads the average with the new sample.
 
 From the planes that are not stale, the tracker takes the minimum and the
-maximum filtered latency. A plane's weight is 15 less one for each full 8 ns
-(one cell time) by which it trails the fastest plane, and 1 when it trails by
-14 steps or more. A stale plane has weight 1, since the state of its
-transmit direction is not known. The deadline is computed from the spread in
+maximum filtered latency. With every plane stale, the spread is 0. A plane's
+weight is 15 less one for each full 8 ns (one cell time) by which it trails
+the fastest plane, and 1 when it trails by 14 steps or more. A stale plane
+has weight 1, since the state of its transmit direction is not known. The deadline is computed from the spread in
 section 3.5. New weights are in use by the spray within 7 cycles of a
 heartbeat's arrival at the top's boundary (section 3.9).
 
@@ -406,8 +410,9 @@ visit, a count message for peer P is sent in any of three cases:
   quarter of ``PS_IDLE_TIME``, and the message falls due on the fifth tick
   after the sequencer numbered the last data cell for P.
 * P's turn has come in the rotation, which takes one peer every
-  ``PS_ROTATE_TIME`` in ascending order over all 32 peers. A turn stays
-  with its peer until a count message may go to it.
+  ``PS_ROTATE_TIME`` in ascending order over all 32 peers. The rotation
+  moves on at every tick, and a peer whose turn has come keeps it until a
+  count message may go to it.
 
 Count messages go only to a peer that has sent a request or acknowledge, and
 never to a peer in its restart drain or hold (section 2.9). Messages are
@@ -543,10 +548,22 @@ Each cell is full at this rate, and 8.30 Mcell/s of the spare remains.
 Below 62.5 Mmessage/s a cell leaves at most every 256 ns, which is 3.9
 Mcell/s, so the overhead never exceeds 7.32 Mcell/s. A peer that appears
 twice in one cell only moves messages from later cells into this one, since
-each message still carries 4 or more credits. Rotation messages (one every
-1,024 ns) and restart messages add less than 0.1 Mcell/s. With data at the
-full ingress rate and this overhead, the planes carry 476.07 of 484.375
-Mcell/s.
+each message still carries 4 or more credits.
+
+Rotation messages add one message every ``PS_ROTATE_TIME``. Requests to
+peers that never acknowledge, as in a fabric that is not fully populated,
+repeat at every rotation tick for good, in up to two pair-state cells a
+tick::
+
+    2 cells / 1,024 ns  = 1.95 Mcell/s     (reset value)
+    2 cells / 256 ns    = 7.81 Mcell/s     (PS_ROTATE_TIME = 256)
+
+With data at the full ingress rate, the counts and the requests at the reset
+value, the planes carry 478.02 of 484.375 Mcell/s. At 256 the overhead is
+15.13 Mcell/s, within the spare 15.625. An idle message goes to a peer at
+most once for each data cell toward it. The least ``PS_IDLE_TIME`` of 64 is
+not derived but was found in simulation with the TM always offering. Both
+least settings are given in the interface specification, section 6.1.
 
 The ``one_way`` testbench run measures the case with 15 tracked far ends
 sending to the FIA at full rate, and gave an egress of 96.74% while the
@@ -822,12 +839,13 @@ model. The sending FIA adds up to 91 ns to the spread between
 planes (66 ns of queue at the default fill limit, 16.5 ns of transmit
 buffers, 8.3 ns of heartbeat slot). The fabric must keep its own spread in
 delivery time between planes below about 400 ns (plan estimate). A higher
-fill limit eats into the same 490 ns at 8.26 ns a cell, so ``FILL_LIMIT``
-must stay below about 56 cells even with no spread in the fabric. With 5-bit
-counts (modulo 32), a count delayed about 100 ns behind the newer ones, 66
-ns of it in a queue at its fill limit, would have shown a difference of 16
-within the 16 outstanding and been taken as 16 false credits (design review,
-row S5).
+fill limit eats into the same 490 ns at 8.26 ns a cell. With no spread in
+the fabric, ``(490 - 16.5 - 8.3) / 8.26 = 56.3``, which sets 56 as the top
+of the range of ``FILL_LIMIT`` (interface specification, section 6.1).
+With 5-bit counts (modulo 32), a count delayed about 100 ns behind the newer
+ones, 66 ns of it in a queue at its fill limit, would have shown a
+difference of 16 within the 16 outstanding and been taken as 16 false
+credits (design review, row S5).
 
 The restart waits of section 2.9 rest on the plane transit bound, the
 longest time a copy of a cell, count or message can spend between leaving an
@@ -846,9 +864,9 @@ hold after the acknowledge left    513 to 1,024    the spread between planes, at
                                                    about 490 ns as derived above
 =================================  ==============  ====================================
 
-A ``FILL_LIMIT`` above about 56 cells breaks the count rule above before it
-breaks the transit bound. The restart number does not rest on these waits
-but on the time bus running on through the FIA's reset.
+Each cell of ``FILL_LIMIT`` above the default takes 8.26 ns from the
+fabric's share of the transit bound. The restart number does not rest on
+these waits but on the time bus running on through the FIA's reset.
 
 3.11 Registers and scan
 -----------------------
@@ -996,7 +1014,7 @@ missing head                       skipped at the deadline                      
 unknown source                     dropped at word 0, from an untracked source or one    ``CELLS_UNKNOWN``
                                    that has not acknowledged this FIA's request
 count above the outstanding        discarded, the last count is kept                     ``COUNTS_REJECTED``
-reserved type at ingress           dropped, no credit returned                           ``BAD_TYPE``
+other type at ingress              dropped, no credit returned                           ``BAD_TYPE``
 ingress cell with no carrier       discarded, credit returned at once, when the peer     ``CELLS_DISCARDED``
                                    has not acknowledged or during the drain or hold
                                    toward it
@@ -1073,9 +1091,10 @@ heartbeat stamp at its fixed offset. All four partitions see the pulse on the
 same edge and run their frames in step, so they realign on the same edge.
 The ``tx_latency`` run measured realignments after 93 and 117 cycles.
 
-A divider is only ever stretched, by up to 3 ``core_clk`` cycles, never
-shortened. A pulse in mid-traffic realigns the dividers without loss, since
-a stretched cycle only delays transfers.
+A divider is only ever stretched, by up to 3 ``core_clk`` cycles for
+``sync_in`` pulses at least 512 cycles apart (interface specification,
+section 7.1), never shortened. A pulse in mid-traffic realigns the dividers
+without loss, since a stretched cycle only delays transfers.
 
 7.3 Crossings
 -------------
