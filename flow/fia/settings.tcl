@@ -103,23 +103,23 @@ set settings(case_inputs)       {test_mode}
 # few ps fast a level in the estimate.
 set settings(clock_rc)          {-resistance 6.27e-03 -capacitance 1.47e-01}
 # Signal wires are estimated with the platform's capacitance a layer times
-# 1.33, the median ratio of extracted to estimated wire capacitance on the
-# five nets of the routed top compared in run top-cal-1 (1.23 to 1.41),
-# where the estimates gave setup -19.7 ps and 65 slew misses and sign-off's
-# extraction -103.2 ps and 646. The partition's routed wires match the
-# platform's figures (run fit-rc-1: extracted over estimated capacitance
-# 0.97 in total), and a probe wire on M2 to M7 has the same capacitance
-# over a partition as beside it, so the factor stands for the top's longer
-# routes and denser neighbours, not for a layer's figure. Resistance keeps
-# the platform's figures; top-cal-1 did not compare it.
+# 1.21. On the routed top of run fit-rc-2 sign-off's extraction gave 0.91
+# of an estimate at 1.33 times the platform on nets of 20 fF and more, which
+# set the timing there, and less on short nets, whose estimate lies high.
+# The partition's routed wires match the platform's figures (run fit-rc-1:
+# extracted over estimated capacitance 0.97 in total), and a probe wire on
+# M2 to M7 has the same capacitance over a partition as beside it, so the
+# factor stands for the top's longer routes and denser neighbours, not for a
+# layer's figure. Resistance keeps the platform's figures, which lie above
+# fit-rc-2's on every layer.
 set settings(layer_rc) {
-    M2     {4.62311e-02 2.45441e-01}
-    M3     {3.63251e-02 2.04760e-01}
-    M4     {2.03083e-02 2.51947e-01}
-    M5     {1.93005e-02 2.28219e-01}
-    M6     {1.18619e-02 2.34274e-01}
-    M7     {1.25311e-02 1.95550e-01}
-    signal {3.23151e-02 2.30520e-01}
+    M2     {4.62311e-02 2.23296e-01}
+    M3     {3.63251e-02 1.86285e-01}
+    M4     {2.03083e-02 2.29215e-01}
+    M5     {1.93005e-02 2.07628e-01}
+    M6     {1.18619e-02 2.13136e-01}
+    M7     {1.25311e-02 1.77906e-01}
+    signal {3.23151e-02 2.09721e-01}
 }
 set settings(min_routing_layer) M2
 set settings(max_routing_layer) M7
