@@ -24,12 +24,13 @@ proc clock_kind {clock} {
 # ----------------------------------------------------------------------------
 # Early taps
 # ----------------------------------------------------------------------------
-# The dividers are clocked from early taps on purpose, about 220 ps ahead of
-# the registers that feed them, so they are left out of the skew figures.
-# Their paths are still judged by slack.
+# The divider flops are clocked from early taps on purpose, about 220 ps
+# ahead of the registers that feed them, so they are left out of the skew
+# figures. Their paths are still judged by slack. The rest of each link
+# divider is on the ordinary tree and stays in.
 set early_taps {
     u_clocking.host_divider_q*
-    u_plane[0-3]/u_link_divider.*
+    u_plane[0-3]/u_link_divider.phase*
 }
 
 proc early_tap {instance} {
