@@ -33,9 +33,32 @@ R4      take cells from a source only once it has acknowledged the own
         request (else a crossed restart mixes two sessions in one window)
 R5      the stored next sequence number moves with the head
 R6      a count that would return more than is outstanding is discarded
+R7      end the hold only on a confirm of the acknowledge, repeated until
+        the confirm comes (else data follows a lost acknowledge and is dropped)
 P1      staging slots rotate across cells, not by quarter index within a cell
 D2      the last-quarter recheck must see the skip of the same cycle
 ======  =======================================================================
+
+A later run added the restart confirm (rule R7 below): the acting end
+holds its data until the requester has confirmed its acknowledge and
+repeats the acknowledge until then. ``HOLD_CONFIRM`` in
+``model/murphi/fia_messages.m`` switches back to a hold that ends on its
+timer alone, and that variant fails in 4,347 states with a lost
+acknowledge followed by a data cell dropped as from an unknown source.
+The following table gives the runs, on two threads.
+
+================  ===================================================  ============  ========  =========
+Model             Variant                                              States        Time      Result
+================  ===================================================  ============  ========  =========
+message           confirm, planes as a symmetric set                   3,441,968     141 s     no error,
+                                                                                                 cover hit
+message           hold on the timer alone                              4,347         < 1 s     data cell
+                                                                                                 dropped
+pipeline          unchanged                                            15,071,616    479 s     no error
+================  ===================================================  ============  ========  =========
+
+On two threads the pipeline model runs past the 300 s that ``make model``
+gives a model, so that target fails there. On 15 threads it took 94 s.
 
 The message model runs one direction of data, one pair and one reset of each
 end, with timers replaced by the conditions they stand for. The pipeline

@@ -17,30 +17,37 @@
 -- numbers modulo 2, one message a plane in each direction, one reset of each
 -- end after the start state.
 -- Time is not modelled. Every rule that the specification states as a time
--- (discard time after a reset, drain before an acknowledge, the plane
--- transit bound against sequence and count wrap) is modelled by the
--- condition that the time stands for, as noted at each rule. Deadline skips
--- may fire at any time once a skip is allowed, so early skips are covered.
+-- (discard time after a reset, drain before an acknowledge, hold time after
+-- it, the plane transit bound against sequence and count wrap) is modelled
+-- by the condition that the time stands for, as noted at each rule. Deadline
+-- skips and the repeats at each PS_ROTATE_TIME tick may fire at any time
+-- once they are allowed, so early skips and repeats are covered.
+-- Losses are not bounded. A loss only removes a message, so the state space
+-- stays finite and any number of losses is covered.
+-- Planes are a scalarset, so a state and its copy with the planes swapped
+-- are explored once. With one message a plane, an answer put on the first
+-- free plane stands for one put on either.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and rule switches
 -- ----------------------------------------------------------------------------
 const
-  WINDOW      : 2;
-  SEQ_MOD     : 8;
-  COUNT_MOD   : 8;
-  NUMBERS     : 2;
-  PLANES      : 2;
-  DEPTH       : 1;
-  RESETS      : 1;
+  WINDOW       : 2;
+  SEQ_MOD      : 8;
+  COUNT_MOD    : 8;
+  NUMBERS      : 2;
+  PLANES       : 2;
+  DEPTH        : 1;
+  RESETS       : 1;
 
   -- Each switch enables one rule that the specification must add. Turning a
   -- switch off reproduces the counterexample that led to it.
-  RESET_DRAIN : true;
-  NEW_NUMBER  : true;
-  ACT_DRAIN   : true;
-  ACK_GATE    : true;
-  NEXT_FOLLOW : true;
+  RESET_DRAIN  : true;
+  NEW_NUMBER   : true;
+  ACT_DRAIN    : true;
+  ACK_GATE     : true;
+  NEXT_FOLLOW  : true;
+  HOLD_CONFIRM : true;
 
 type
   Seq       : 0..SEQ_MOD-1;
@@ -48,11 +55,11 @@ type
   Number    : 0..NUMBERS-1;
   Credit    : 0..WINDOW;
   Slot      : 0..WINDOW-1;
-  Plane     : 0..PLANES-1;
+  Plane     : scalarset(PLANES);
   Session   : 0..3;
   Side      : enum { SOURCE, DEST };
-  Kind      : enum { DATA, PAIR_STATE, REQUEST, ACKNOWLEDGE };
-  Phase     : enum { IDLE, DRAIN };
+  Kind      : enum { DATA, PAIR_STATE, REQUEST, ACKNOWLEDGE, CONFIRM };
+  Phase     : enum { IDLE, DRAIN, HOLD };
 
   Message : record
     kind    : Kind;
@@ -60,6 +67,7 @@ type
     count   : Count;
     number  : Number;
     session : Session;
+    first   : boolean;
   end;
 
   Channel : record
@@ -68,13 +76,14 @@ type
   end;
 
   Restart : record
-    reset   : boolean;
-    number  : Number;
-    acked   : boolean;
-    known   : boolean;
-    acted   : Number;
-    phase   : Phase;
-    resets  : 0..RESETS;
+    reset     : boolean;
+    number    : Number;
+    acked     : boolean;
+    known     : boolean;
+    acted     : Number;
+    phase     : Phase;
+    confirmed : boolean;
+    resets    : 0..RESETS;
   end;
 
   Cell : record
@@ -98,6 +107,11 @@ var
   release_count : Count;
   peer_next     : Seq;
   expected      : Session;
+
+  -- Set when the destination is acknowledged by a repeat after the first
+  -- acknowledge was lost, and cleared by the next cell taken. A reset, loss
+  -- or duplicate also clears it, which keeps it to few states.
+  lost_ack      : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Common functions
@@ -134,6 +148,41 @@ begin
   return carries(side, DATA) | carries(side, PAIR_STATE);
 end;
 
+function first_ack_out(side : Side) : boolean;
+begin
+  for p : Plane do
+    for i := 0 to DEPTH-1 do
+      if i < link[side][p].fill & link[side][p].queue[i].kind = ACKNOWLEDGE
+         & link[side][p].queue[i].first then
+        return true;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- A data cell was sent after the hold when the source has acted on the
+-- destination's current request and not cleared its sequence since. A reset
+-- of either end gives up the cells in flight.
+function after_hold(m : Message) : boolean;
+begin
+  return m.kind = DATA & m.session = session & !restart[DEST].reset
+         & !isundefined(restart[SOURCE].acted)
+         & restart[SOURCE].acted = restart[DEST].number;
+end;
+
+function cells_after_hold() : boolean;
+begin
+  for p : Plane do
+    for i := 0 to DEPTH-1 do
+      if i < link[SOURCE][p].fill & after_hold(link[SOURCE][p].queue[i]) then
+        return true;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function all_empty() : boolean;
 begin
   for side : Side do
@@ -152,8 +201,9 @@ function seq_fresh(seq : Seq) : boolean;
 begin
   for p : Plane do
     for i := 0 to DEPTH-1 do
-      if i < link[SOURCE][p].fill & link[SOURCE][p].queue[i].kind != REQUEST
-         & link[SOURCE][p].queue[i].kind != ACKNOWLEDGE
+      if i < link[SOURCE][p].fill
+         & (link[SOURCE][p].queue[i].kind = DATA
+            | link[SOURCE][p].queue[i].kind = PAIR_STATE)
          & seq_distance(seq, link[SOURCE][p].queue[i].seq) > SEQ_MOD - 2*WINDOW - 1 then
         return false;
       endif;
@@ -205,13 +255,17 @@ begin
   link[side][p].fill := link[side][p].fill - 1;
 end;
 
-procedure send_restart(side : Side; kind : Kind; number : Number);
+procedure send_restart(side : Side; kind : Kind; number : Number; first : boolean);
 var m : Message;
 begin
   undefine m;
   m.kind := kind;
   m.number := number;
-  -- An answer that finds both planes full is lost, and the request repeats.
+  if kind = ACKNOWLEDGE then
+    m.first := first;
+  endif;
+  -- An answer that finds both planes full is lost, and the message it
+  -- answers repeats.
   for p : Plane do
     if link[side][p].fill < DEPTH then
       push(side, p, m);
@@ -225,6 +279,8 @@ end;
 -- ----------------------------------------------------------------------------
 procedure clear_pair(side : Side);
 begin
+  assert !cells_after_hold() "data: pair cleared under a cell sent after the hold";
+
   if side = SOURCE then
     tm_credits := tm_credits + outstanding;
     outstanding := 0;
@@ -247,12 +303,34 @@ end;
 -- ----------------------------------------------------------------------------
 -- Restart messages, either end
 -- ----------------------------------------------------------------------------
+-- The hold time stands for the plane transit bound on the first
+-- acknowledge, so it has passed once that acknowledge has left the planes,
+-- whether it arrived or was lost. The hold ends as soon as the time and the
+-- confirm are both in. The visit that ends it in the RTL only adds a delay,
+-- and the model already takes the sends at any later step.
+procedure end_hold(side : Side);
+begin
+  if restart[side].phase = HOLD & (restart[side].confirmed | !HOLD_CONFIRM)
+     & !first_ack_out(side) then
+    restart[side].phase := IDLE;
+    undefine restart[side].confirmed;
+  endif;
+end;
+
+procedure start_hold(side : Side);
+begin
+  send_restart(side, ACKNOWLEDGE, restart[side].acted, true);
+  restart[side].phase := HOLD;
+  restart[side].confirmed := false;
+  end_hold(side);
+end;
+
 procedure take_request(side : Side; number : Number);
 begin
   restart[side].known := true;
   if !isundefined(restart[side].acted) & restart[side].acted = number then
     if restart[side].phase != DRAIN then
-      send_restart(side, ACKNOWLEDGE, number);
+      send_restart(side, ACKNOWLEDGE, number, false);
     endif;
   else
     clear_pair(side);
@@ -260,16 +338,40 @@ begin
     if ACT_DRAIN then
       restart[side].phase := DRAIN;
     else
-      send_restart(side, ACKNOWLEDGE, number);
+      start_hold(side);
     endif;
   endif;
 end;
 
-procedure take_acknowledge(side : Side; number : Number);
+-- Only the acknowledge that finds the pair unacknowledged clears it, because
+-- a later clear would drop the cells sent after the peer's hold.
+procedure take_acknowledge(side : Side; m : Message);
 begin
-  if !restart[side].acked & number = restart[side].number then
+  if m.number != restart[side].number then return; endif;
+
+  if !restart[side].acked then
+    -- Lost first acknowledge
+    if side = DEST & !m.first & !first_ack_out(SOURCE)
+       & restart[SOURCE].phase != DRAIN & !isundefined(restart[SOURCE].acted)
+       & restart[SOURCE].acted = m.number then
+      lost_ack := true;
+    endif;
+
+    clear_pair(side);
     restart[side].acked := true;
     restart[side].known := true;
+  endif;
+
+  if HOLD_CONFIRM then
+    send_restart(side, CONFIRM, m.number, false);
+  endif;
+end;
+
+procedure take_confirm(side : Side; number : Number);
+begin
+  if restart[side].phase = HOLD & restart[side].acted = number then
+    restart[side].confirmed := true;
+    end_hold(side);
   endif;
 end;
 
@@ -294,7 +396,9 @@ begin
   case REQUEST:
     take_request(SOURCE, m.number);
   case ACKNOWLEDGE:
-    take_acknowledge(SOURCE, m.number);
+    take_acknowledge(SOURCE, m);
+  case CONFIRM:
+    take_confirm(SOURCE, m.number);
   else
     error "source: unexpected message";
   endswitch;
@@ -330,7 +434,14 @@ begin
 
   switch m.kind
   case DATA:
+    assert taking() | !after_hold(m)
+           "data: cell sent after the hold dropped as from an unknown source";
     if taking() then
+      cover "data flows after a lost acknowledge" lost_ack & after_hold(m);
+      if after_hold(m) then
+        lost_ack := false;
+      endif;
+
       distance := seq_distance(m.seq, head);
       if distance < WINDOW then
         if !window[m.seq % WINDOW].valid then
@@ -354,7 +465,9 @@ begin
   case REQUEST:
     take_request(DEST, m.number);
   case ACKNOWLEDGE:
-    take_acknowledge(DEST, m.number);
+    take_acknowledge(DEST, m);
+  case CONFIRM:
+    take_confirm(DEST, m.number);
   endswitch;
 end;
 
@@ -379,6 +492,7 @@ begin
     restart[side].known := true;
     restart[side].acted := 0;
     restart[side].phase := IDLE;
+    undefine restart[side].confirmed;
     restart[side].resets := 0;
   endfor;
 
@@ -397,6 +511,8 @@ begin
   release_count := 0;
   peer_next := 0;
   undefine expected;
+
+  lost_ack := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -432,7 +548,7 @@ ruleset p : Plane do
   end;
 
   rule "destination sends release count"
-    !restart[DEST].reset & restart[DEST].known & restart[DEST].phase != DRAIN
+    !restart[DEST].reset & restart[DEST].known & restart[DEST].phase = IDLE
     & link[DEST][p].fill < DEPTH & count_fresh(release_count)
   ==>
   var m : Message;
@@ -481,6 +597,8 @@ ruleset side : Side do
     restart[side].known := false;
     undefine restart[side].acted;
     restart[side].phase := IDLE;
+    undefine restart[side].confirmed;
+    lost_ack := false;
     clear_pair(side);
     if side = SOURCE then
       tm_credits := WINDOW;
@@ -507,7 +625,7 @@ ruleset side : Side do
     & exists p : Plane do link[side][p].fill < DEPTH endexists
   ==>
   begin
-    send_restart(side, REQUEST, restart[side].number);
+    send_restart(side, REQUEST, restart[side].number, false);
   end;
 
   -- The acknowledge waits until no data or count sent before acting can
@@ -517,8 +635,16 @@ ruleset side : Side do
     & exists p : Plane do link[side][p].fill < DEPTH endexists
   ==>
   begin
-    send_restart(side, ACKNOWLEDGE, restart[side].acted);
-    restart[side].phase := IDLE;
+    start_hold(side);
+  end;
+
+  rule "repeat acknowledge"
+    HOLD_CONFIRM & !restart[side].reset & restart[side].phase = HOLD
+    & !restart[side].confirmed
+    & exists p : Plane do link[side][p].fill < DEPTH endexists
+  ==>
+  begin
+    send_restart(side, ACKNOWLEDGE, restart[side].acted, false);
   end;
 end;
 
@@ -533,6 +659,7 @@ ruleset side : Side; p : Plane do
   begin
     m := link[side][p].queue[0];
     pop(side, p);
+    end_hold(side);
     take(peer(side), m);
   end;
 
@@ -541,6 +668,7 @@ ruleset side : Side; p : Plane do
   ==>
   var m : Message;
   begin
+    lost_ack := false;
     m := link[side][p].queue[0];
     take(peer(side), m);
   end;
@@ -549,7 +677,9 @@ ruleset side : Side; p : Plane do
     link[side][p].fill > 0
   ==>
   begin
+    lost_ack := false;
     pop(side, p);
+    end_hold(side);
   end;
 end;
 
