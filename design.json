@@ -81,15 +81,15 @@
       "+test=workload",
       "+test=one_way",
       "+test=reset_core",
-      "+test=reset_rx",
+      "+test=reset_rx,restart_loss",
       "+test=plane_reset",
       "+test=link_errors",
       "+test=latency",
-      "+test=aligned",
+      "+test=aligned,queue_fill",
       "+test=control",
       "+test=protocol",
-      "+test=tx_latency",
-      "+test=pair_state"
+      "+test=tx_latency,count_booking",
+      "+test=pair_state,hold_bound"
     ]
   },
   "spec": "doc/spec.rst",

@@ -237,16 +237,19 @@ Bits     Field          Meaning
 7:3      ``peer``       sent: the destination FIA; received: the sending FIA
 15:8     ``count``      release count for cells from ``peer``, modulo 256
 24:16    ``next_seq``   sender's next sequence number toward ``peer``
-27:25    reserved       zero
+25       ``confirm``    restart confirm
+27:26    reserved       zero
 =======  =============  ==========================================================
 
-In a message with ``req`` or ``ack`` set, bits 24:8 hold the 17-bit restart
-number instead of ``count`` and ``next_seq``. A message never has both set.
-The switch plane delivers each message to its ``peer`` and writes the
-sender's number into ``peer``, packing up to 16 messages into a pair-state
-cell toward each FIA. A received message is applied alone, whatever cell it
-came in, in order from message 0. A message without ``valid``, or with both
-``req`` and ``ack`` set, is skipped.
+A message with ``req``, ``ack`` or ``confirm`` set is a restart message, and
+its bits 24:8 hold the 17-bit restart number instead of ``count`` and
+``next_seq``. A message never has more than one of them set. The switch
+plane delivers each message to its ``peer`` and writes the sender's number
+into ``peer``, packing up to 16 messages into a pair-state cell toward each
+FIA. Other bits are carried unchanged. A received message is applied alone,
+whatever cell it came in, in order from message 0. A message without
+``valid``, or with more than one of ``req``, ``ack`` and ``confirm`` set, is
+skipped.
 
 The FIA gathers one pair-state cell at a time. Messages enter at message 15
 and move down, so a cell holds its oldest message in the lowest valid slot,
@@ -537,8 +540,9 @@ quarter is written on cycle t can be read from cycle t+1.
 
 A release count that changes on the cycle in which a header's ``credit``
 field or a pair-state message reads it gives the old value. The next cell or
-message carries the new one. Counts are absolute, so neither order loses a
-credit.
+message carries the new one. The count that the FIA books as sent to a peer
+is the value the header or message carried. Counts are absolute, so neither
+order loses a credit.
 
 8.4 Restart exchange
 --------------------
@@ -565,13 +569,20 @@ one phase.
    number toward the source to 0, and returns to the TM every credit
    outstanding toward it. It then drains for 1,024 to 1,536 cycles, sending
    that source nothing but restart messages, and only then answers with an
-   acknowledge of that number. After the pair-state cell carrying the
-   acknowledge has left for its plane queue, it holds data cells and counts
-   toward the source for a further 513 to 1,024 cycles, so that the
-   acknowledge arrives ahead of the first data cell on any plane.
+   acknowledge of that number. It then holds data cells and counts toward
+   the source until two conditions are met: the spray took the pair-state
+   cell carrying the first acknowledge 513 to 768 cycles before, and a
+   confirm of that number has arrived from the source. The hold ends on the
+   peer's next visit of the source after both, within 40 cycles, so with the
+   confirm back in time it ends at most 1,024 cycles after that cell was
+   taken. While it holds without a confirm, the peer repeats the acknowledge
+   on each tick of the ``PS_ROTATE_TIME`` timer.
 4. A repeated request is answered with an acknowledge, at once or at the end
-   of the drain. An acknowledge is never answered. An acknowledge of another
-   number, or a second one of the same number, is ignored.
+   of the drain. The FIA answers every acknowledge of its own current
+   number, the first and each repeat, with a confirm of that number. A
+   confirm is never answered. An acknowledge of another number is ignored,
+   and a second one of the same number changes no state. A confirm of
+   another number than the one acted on is ignored.
 5. The FIA takes cells and next sequence numbers from a source only once that
    source has acknowledged the FIA's own current request. A received cell
    from any other source is dropped and counted in ``CELLS_UNKNOWN``.
@@ -579,6 +590,13 @@ one phase.
    while it drains or holds toward it. Ingress cells for such a peer are
    discarded, counted in ``CELLS_DISCARDED``, and their credit is returned to
    the TM at once.
+
+A peer therefore sends the FIA no data cell before the FIA has taken its
+acknowledge. An acknowledge lost on the way (dropped at the FIA's unpack,
+discarded by the peer's spray with no usable plane, flushed by a
+``PLANE_RESET``, or cut by a CRC error on a link) costs no data cell, since
+it is repeated until a confirm comes back. A lost confirm is made good by the
+next repeated acknowledge.
 
 Two resets of one FIA whose ``time_in[20:4]`` happen to match are not told
 apart by its peers, so the time bus must not be reset with the FIA.
@@ -606,6 +624,6 @@ The top unpacks one received pair-state cell at a time, one message a cycle.
 A pair-state cell whose word 0 arrives while another is still being
 unpacked, until its sixteenth message has been taken, is dropped and not
 counted. When pair-state cells start on several planes in one cycle, the
-lowest plane's is taken. The order is free, since counts are absolute and
-restart requests repeat until acknowledged. A lost acknowledge is made good
-by the next repeated request.
+lowest plane's is taken. The order is free, since counts are absolute,
+requests repeat until acknowledged and acknowledges until confirmed
+(section 8.4).

@@ -202,7 +202,9 @@ from the tracker (section 2.7).
 With no eligible plane the spray holds the cell, the host input buffer fills
 and ``host_in_ready`` falls. With no usable plane at all, data cells are
 discarded instead (section 2.1), so control cells behind them still reach the
-control unit.
+control unit. A pair-state cell finished then is discarded too. Its counts
+are absolute and its restart messages are repeated (section 2.9), so no
+exchange depends on it.
 
 A plane queue holds 64 cells in two 64x256 SRAMs, words 0 to 3 in the low
 SRAM and words 4 to 7 in the high one, both written in one cycle. The queue
@@ -214,7 +216,10 @@ while its transmit credit is above zero (interface specification, section
 A pair-state cell is written at the tail of its plane queue like any cell,
 but it is sent next, after the cell already leaving. Its row is left as a
 gap, which the head steps over later. Only one gap is open at a time, and a
-pair-state cell written while one is open is sent in order. The counts in a
+pair-state cell written while one is open is sent in order. The gap row is
+counted in the queue's fill until the cell ahead of it has been read out,
+because the tail cannot reuse it before then, so a row is written only
+after its cell has left. The counts in a
 pair-state cell close the credit loop, and in a queue held at its fill limit
 by the FIA's own traffic they would otherwise wait behind about seven data
 cells. In the first testbench runs this cut the mean wait from queue write
@@ -399,12 +404,14 @@ heartbeat's arrival at the top's boundary (section 3.9).
 
 A pair-state message carries, for one peer, this FIA's release count for
 cells from that peer and its own next sequence number toward it, or a
-restart request or acknowledge (interface specification, section 4.2). A
+restart request, acknowledge or confirm (interface specification, section
+4.2). A
 sweep visits one peer a cycle, so each peer is visited every 32 cycles. On a
 visit, a count message for peer P is sent in any of three cases:
 
 * 4 or more credits are owed to P, that is, the release count for P has moved
-  by 4 or more since the last count sent to P in a header or a message.
+  by 4 or more since the last count sent to P in a header or a message. The
+  count booked as sent is the value that header or message carried.
 * The next sequence number toward P has changed, and no data cell has left
   for P for ``PS_IDLE_TIME`` to 5/4 of it. The idle timer ticks every
   quarter of ``PS_IDLE_TIME``, and the message falls due on the fifth tick
@@ -462,26 +469,32 @@ phase, as follows (interface specification, section 8.4):
    sets its own sequence number toward F and its last accepted count from F
    to 0, and returns to the TM all credits outstanding toward F. It then
    drains for 1,024 to 1,536 cycles, sending F nothing but restart messages,
-   and only then sends the acknowledge. After the pair-state cell that
-   carries the acknowledge has left for the spray, it holds data and counts
-   toward F for a further 513 to 1,024 cycles. During the drain and the hold
-   its ingress cells for F are discarded as in section 2.1. A repeated
-   request is answered with another acknowledge, at once or at the end of
-   the drain. An acknowledge is never answered, and an acknowledge of
-   another number, or a second one of the same number, is ignored.
+   and only then sends the acknowledge. It then holds data and counts
+   toward F until F has confirmed that number and 513 to 768 cycles have
+   passed since the spray took the pair-state cell carrying the first
+   acknowledge, and repeats the acknowledge at each rotation tick until the
+   confirm comes. The hold ends on the next visit of F after both (section
+   2.8), within 40 cycles. During the drain and the hold its ingress cells
+   for F are discarded as in section 2.1. A repeated request is answered
+   with another acknowledge, at once or at the end of the drain.
 5. An FIA that receives an acknowledge of its own current number clears its
    state for that peer in the same way, marks the peer acknowledged, and from
-   then on sends it data cells and takes cells from it. Cells from a source
-   that has not acknowledged this FIA's current request are dropped and
-   counted in ``CELLS_UNKNOWN``.
+   then on sends it data cells and takes cells from it. It answers that
+   acknowledge, and each repeat of it, with a confirm of the number. A
+   confirm is never answered. An acknowledge of another number is ignored,
+   and a repeat changes no state. Cells from a source that has not
+   acknowledged this FIA's current request are dropped and counted in
+   ``CELLS_UNKNOWN``.
 
 The waits rest on the plane transit bound of section 3.10. The listen period
 is two transits, so that the cells sent before the reset leave the planes
 before any request can be answered. The drain is at least one transit, so
 that cells and counts the peer sent before it acted have arrived before the
-acknowledge. The hold keeps a data cell on a fast plane from reaching the
-requesting FIA ahead of the acknowledge on a slow one, which would drop it
-as from an unknown source. The message model found the listen period, the
+acknowledge. The confirm ends the hold, so that no data cell leaves for the
+requesting FIA before it has taken the acknowledge and none is dropped as
+from an unknown source. An acknowledge can be lost at the requesting FIA's
+unpack (section 2.8), in the spray with no usable plane, in a plane reset or
+on a link, and the repeats make good each of these. The message model found the listen period, the
 new number at each reset, the drain, the clearing of state on the
 acknowledge and the rule that cells are taken only from a source that has
 acknowledged (section 10.2).
@@ -560,7 +573,9 @@ tick::
 
 With data at the full ingress rate, the counts and the requests at the reset
 value, the planes carry 478.02 of 484.375 Mcell/s. At 256 the overhead is
-15.13 Mcell/s, within the spare 15.625. An idle message goes to a peer at
+15.13 Mcell/s, within the spare 15.625. Acknowledges repeated toward a peer
+that has not confirmed take the same ticks, and a peer present in the fabric
+confirms the first one that reaches it. An idle message goes to a peer at
 most once for each data cell toward it. The least ``PS_IDLE_TIME`` of 64 is
 not derived but was found in simulation with the TM always offering. Both
 least settings are given in the interface specification, section 6.1.
@@ -1716,7 +1731,24 @@ Run                  Checks                                                     
 ``pair_state``       idle messages toward every far end timed against                pass
                      ``PS_IDLE_TIME`` (section 2.8), rotation messages against
                      ``PS_ROTATE_TIME``, in peer order
+``restart_loss``     an acknowledge lost at the unpack, in the spray with no         pass
+                     usable plane and in ``PLANE_RESET`` storms, with every cell
+                     sent after the hold delivered in order (after ``reset_rx``)
+``queue_fill``       ``FILL_LIMIT`` 64 on one plane with pair-state gaps, and on     pass
+                     four planes with one faster, every payload word compared
+                     (after ``aligned``)
+``count_booking``    a count message once 4 credits are owed beyond the count a      pass
+                     header carried, within 424 ns (after ``tx_latency``)
+``hold_bound``       the hold toward a restarted far end ends within 1,024 cycles    pass
+                     of the acknowledge's cell (after ``pair_state``)
 ===================  ==============================================================  ===============================
+
+Every far end confirms each acknowledge of its own number and holds its
+data until the FIA's confirm, and the bench checks that the FIA confirms
+each acknowledge of its current number within 184 ns and sends no data
+cell toward a far end before that far end has its acknowledge. The last
+four runs of the table continue a run of the first twelve on the same
+simulation, since the sign-off command takes at most twelve bench runs.
 
 10.2 Protocol models
 --------------------
@@ -1734,8 +1766,13 @@ sequence numbers and counts modulo 8, restart numbers modulo 2, one message
 a plane in each direction and one reset of each end. It leaves out time,
 models a CRC drop as a loss, reduces the destination's data toward the source
 to its credit field, and stands for each wait of section 2.9 by the
-condition that the wait ensures. It explored 4,464,141 states in 94 s
-without error.
+condition that the wait ensures. The hold's time is passed once the first
+acknowledge has left the planes, delivered or lost, and the hold ends only
+with a confirm. It checks that no data cell sent after the hold is dropped
+as from a source that has not acknowledged or cleared with the window, and
+a cover is hit where data flows after a lost acknowledge. The planes are a
+symmetric set. It explored 3,441,968 states in 141 s on two threads without
+error, with the cover hit.
 
 The pipeline model covers ``fia_reseq`` cycle by cycle for one tracked
 source: two planes of the four, both banks of four SRAMs, three staging slots
@@ -1757,6 +1794,9 @@ R2      a restart number differs from the one used before the reset           se
 R3      acknowledge only after a drain of one plane transit                   section 2.9
 R4      take cells from a source only once it has acknowledged the own        section 2.9
         request
+R7      end the hold only on a confirm of the acknowledge, repeated until     section 2.9
+        the confirm comes (else data follows a lost acknowledge and is
+        dropped)
 R5      the stored next sequence number moves with the head                   section 2.6.5
 R6      a count that would return more than is outstanding is discarded       section 2.2
 P1      staging slots rotate across cells, not by quarter index within a      section 2.6.3

@@ -34,7 +34,8 @@ package fia_ref_pkg;
     } header_t;
 
     typedef struct packed {
-        logic [2:0]  reserved;
+        logic [1:0]  reserved;
+        logic        confirm;
         logic [8:0]  next_seq;
         logic [7:0]  count;
         logic [4:0]  peer;
@@ -199,6 +200,21 @@ package fia_ref_pkg;
         message[7:3]   = peer;
         message[24:8]  = number;
         return message;
+    endfunction
+
+    function automatic message_t confirm_message(logic [4:0] peer, logic [16:0] number);
+        message_t message;
+        message        = '0;
+        message[0]     = 1'b1;
+        message[7:3]   = peer;
+        message[24:8]  = number;
+        message[25]    = 1'b1;
+        return message;
+    endfunction
+
+    // Exactly one of req, ack and confirm, or none for a count
+    function automatic bit message_usable(message_t message);
+        return message[0] && (int'(message[1]) + int'(message[2]) + int'(message[25])) <= 1;
     endfunction
 
     function automatic message_t message_of(cell_t cell_data, int index);

@@ -17,7 +17,8 @@ package fia_ref_remote_pkg;
     localparam int DRAIN_LOW     = 1024;
     localparam int DRAIN_HIGH    = 1536;
     localparam int HOLD_LOW      = 513;
-    localparam int HOLD_HIGH     = 1024;
+    localparam int HOLD_HIGH     = 768;
+    localparam int VISIT_CYCLES  = 32;
     localparam int QUIET_TIME    = 2048;
     localparam int GATHER_TIME   = 160;
     localparam int ROTATE_PEERS  = 32;
@@ -64,7 +65,9 @@ package fia_ref_remote_pkg;
         // Restart exchange
         // --------------------------------------------------------------------
         logic [16:0] own_number;
+        bit          own_valid;
         bit          own_pending;
+        int          confirms_sent;
         longint      own_last_sent;
         int          own_requests_sent;
         int          request_interval;
@@ -74,6 +77,11 @@ package fia_ref_remote_pkg;
         int          restarts_acted;
         message_t    answers [$];
         bit          draining;
+        bit          holding;
+        bit          confirmed;
+        longint      hold_ended_at;
+        longint      ack_turn;
+        int          acks_sent;
         longint      drain_until;
         int          drain_length;
         int          hold_length;
@@ -107,6 +115,13 @@ package fia_ref_remote_pkg;
             started         = 1'b0;
             acted_valid     = 1'b0;
             own_pending     = 1'b0;
+            own_valid       = 1'b0;
+            confirms_sent   = 0;
+            holding         = 1'b0;
+            confirmed       = 1'b0;
+            hold_ended_at   = -1;
+            ack_turn        = -1;
+            acks_sent       = 0;
             own_last_sent   = 0;
             restarts_acted  = 0;
             own_requests_sent = 0;
@@ -269,7 +284,7 @@ package fia_ref_remote_pkg;
             logic [16:0]     number;
             fields = message_fields_t'(message);
             number = message[24:8];
-            if (ignoring) begin
+            if (ignoring || !message_usable(message)) begin
                 return COUNT_APPLIED;
             end
             if (fields.req) begin
@@ -277,13 +292,17 @@ package fia_ref_remote_pkg;
                 // New number, clear and drain
                 if (!acted_valid || acted_number != number) begin
                     void'(clear_pair(now));
-                    gather = gather.find(waiting) with (waiting[1] || waiting[2]);
+                    gather = gather.find(waiting) with (waiting[1] || waiting[2] || waiting[25]);
                     acted_valid     = 1'b1;
                     acted_number    = number;
                     started         = 1'b1;
                     own_pending     = 1'b0;
                     may_send        = 1'b0;
                     draining        = 1'b1;
+                    holding         = 1'b0;
+                    confirmed       = 1'b0;
+                    hold_ended_at   = -1;
+                    acks_sent       = 0;
                     drain_until     = now + drain_length;
                     restarts_acted++;
                 end
@@ -295,13 +314,25 @@ package fia_ref_remote_pkg;
                 end
                 return COUNT_APPLIED;
             end
+
+            // Every acknowledge of the own number is confirmed, and the first one opens the pair
             if (fields.ack) begin
+                if (own_valid && number == own_number) begin
+                    answers.push_back(confirm_message(5'(id), number));
+                    confirms_sent++;
+                end
                 if (own_pending && number == own_number) begin
                     void'(clear_pair(now));
                     own_pending     = 1'b0;
                     started         = 1'b1;
                     may_send        = 1'b1;
                     send_allowed_at = now + hold;
+                end
+                return COUNT_APPLIED;
+            end
+            if (fields.confirm) begin
+                if (acted_valid && number == acted_number && holding) begin
+                    confirmed = 1'b1;
                 end
                 return COUNT_APPLIED;
             end
@@ -320,8 +351,17 @@ package fia_ref_remote_pkg;
             if (draining && now >= drain_until) begin
                 draining        = 1'b0;
                 may_send        = 1'b1;
+                holding         = 1'b1;
+                ack_turn        = -1;
                 send_allowed_at = now + hold_length;
                 answers.push_back(restart_message(5'(id), 1'b1, acted_number));
+                acks_sent++;
+            end
+
+            // The hold ends at a visit of the source once the confirm is in
+            if (holding && confirmed && now >= send_allowed_at && now % VISIT_CYCLES == id % VISIT_CYCLES) begin
+                holding       = 1'b0;
+                hold_ended_at = now;
             end
         endfunction
 
@@ -330,7 +370,10 @@ package fia_ref_remote_pkg;
             int dropped;
             dropped       = clear_pair(now);
             own_number    = number;
+            own_valid     = 1'b1;
             own_pending   = 1'b1;
+            confirms_sent = 0;
+            holding       = 1'b0;
             own_last_sent = now - 1_000_000;
             started       = 1'b0;
             may_send      = 1'b0;
@@ -351,6 +394,20 @@ package fia_ref_remote_pkg;
                                             output message_t message);
             int     owed;
             longint turn;
+
+            // The acknowledge repeats at each rotation tick until confirmed
+            if (holding && !confirmed) begin
+                turn = now / rotate_time;
+                if (ack_turn < 0) begin
+                    ack_turn = turn;
+                end
+                else if (turn != ack_turn) begin
+                    ack_turn = turn;
+                    answers.push_back(restart_message(5'(id), 1'b1, acted_number));
+                    acks_sent++;
+                end
+            end
+
             if (answers.size() > 0) begin
                 message = answers.pop_front();
                 return 1'b1;
@@ -368,7 +425,7 @@ package fia_ref_remote_pkg;
                 end
                 return 1'b0;
             end
-            if (!started || quiet || draining) begin
+            if (!started || quiet || draining || holding) begin
                 return 1'b0;
             end
 
@@ -395,9 +452,9 @@ package fia_ref_remote_pkg;
             if (has_message) begin
                 bit placed;
                 placed = 1'b0;
-                if (!message[1] && !message[2]) begin
+                if (!message[1] && !message[2] && !message[25]) begin
                     foreach (gather[index]) begin
-                        if (!gather[index][1] && !gather[index][2]) begin
+                        if (!gather[index][1] && !gather[index][2] && !gather[index][25]) begin
                             gather[index] = message;
                             placed = 1'b1;
                         end
@@ -425,7 +482,7 @@ package fia_ref_remote_pkg;
         endfunction
 
         function automatic bit can_send(longint now);
-            return started && may_send && !quiet && now >= send_allowed_at && outstanding < WINDOW;
+            return started && may_send && !holding && !quiet && now >= send_allowed_at && outstanding < WINDOW;
         endfunction
 
         function automatic cell_t next_data(longint now, logic [1:0] tm, logic [447:0] payload);

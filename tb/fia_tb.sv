@@ -872,11 +872,27 @@ module fia_tb;
     // ------------------------------------------------------------------------
     // Closing of a run
     // ------------------------------------------------------------------------
-    task automatic close_run(bit rejected_exact);
+    // Cells discarded with no usable plane or flushed by a plane reset keep their
+    // numbers and the far ends skip them, so after such losses the closing counts
+    // take the FIA's own figures for those two
+    task automatic close_run(bit rejected_exact, bit with_losses = 1'b0);
         longint low;
         longint high;
         drain(20000);
         fabric.close_from_local();
+        if (with_losses) begin
+            logic [31:0] value;
+            longint      flushed;
+            read(REG_CELLS_FLUSHED, value);
+            flushed = value;
+            read(REG_CELLS_DISCARDED, value);
+            if (longint'(value) < fabric.discarded_by_local - base_discarded) begin
+                fabric.fail($sformatf("CELLS_DISCARDED %0d, the bench counted %0d discarded in restart windows",
+                                      value, fabric.discarded_by_local - base_discarded));
+            end
+            expect_discarded = longint'(value) - (fabric.discarded_by_local - base_discarded);
+            skip_adjust      = fabric.skipped_from_local - base_skipped - flushed;
+        end
         if (rejected_exact) begin
             fabric.rejected_bounds(16, low, high);
             expect_rejected_min = low;
@@ -2088,6 +2104,646 @@ module fia_tb;
         close_run(1'b0);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Runs that may follow another run in the same simulation
+    // ------------------------------------------------------------------------
+    // A run named after another in +test continues from that run's end, where
+    // traffic has drained and the counters have been checked. Counters are
+    // cleared and the registers set back to their reset values.
+    task automatic rejoin();
+        for (logic [15:0] address = REG_CELLS_IN; address <= REG_BAD_TYPE; address += 4) begin
+            write(address, 32'hFFFF_FFFF);
+        end
+        for (int plane = 0; plane < PLANES; plane++) begin
+            write(REG_RX_CRC_ERRORS | (16'(plane) << 8), 32'd0);
+            crc_base[plane] = fabric.crc_errors_sent[plane];
+        end
+        write(REG_PLANE_ENABLE,    32'hF);
+        write(REG_FILL_LIMIT,      32'd8);
+        write(REG_FILTER_SHIFT,    32'd3);
+        write(REG_DEADLINE_MARGIN, 32'd64);
+        write(REG_PS_IDLE_TIME,    32'd256);
+        write(REG_PS_ROTATE_TIME,  32'd1024);
+        fabric.idle_time    = 256;
+        fabric.rotate_time  = 1024;
+        fabric.log_messages = 1'b0;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b0;
+        end
+        base_in             = u_host.data_in;
+        base_out            = u_host.data_out;
+        base_lost           = fabric.lost_toward_local;
+        base_skipped        = fabric.skipped_from_local;
+        base_discarded      = fabric.discarded_by_local;
+        expect_late         = 0;
+        expect_unknown      = 0;
+        expect_discarded    = 0;
+        expect_bad_type     = 0;
+        skip_adjust         = 0;
+        check_rejected      = 1'b0;
+    endtask
+
+    function automatic void start_traffic_to(int peer, bit on);
+        u_host.dest_on[peer] = on;
+        u_host.budget[peer]  = -1;
+    endfunction
+
+    // Far ends stop sending and the TM stops offering toward them, so that
+    // nothing of theirs is in flight when they restart
+    task automatic quiesce(int peers [$]);
+        foreach (peers[index]) begin
+            fabric.source_on[peers[index]] = 1'b0;
+        end
+        wait_ns(400);
+        foreach (peers[index]) begin
+            u_host.dest_on[peers[index]] = 1'b0;
+        end
+        wait_ns(300);
+        foreach (peers[index]) begin
+            if (fabric.toward_local[peers[index]].size() != 0) begin
+                fabric.fail($sformatf("FIA %0d still has cells in flight before its restart", peers[index]));
+            end
+        end
+    endtask
+
+    // The request of a far end that restarted has reached the local FIA
+    function automatic longint request_in(int peer, logic [16:0] number);
+        foreach (fabric.restarts[peer][index]) begin
+            if (fabric.restarts[peer][index].number == number) begin
+                return fabric.restarts[peer][index].request;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic longint answer_out(int peer, logic [16:0] number);
+        foreach (fabric.restarts[peer][index]) begin
+            if (fabric.restarts[peer][index].number == number) begin
+                return fabric.restarts[peer][index].answer;
+            end
+        end
+        return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // restart_loss: lost acknowledges lose no data cell
+    // ------------------------------------------------------------------------
+    // The local FIA restarts, and the acknowledge of FIA 9 arrives on plane 0
+    // a few ns after a pair-state cell of 16 messages has started on plane 1,
+    // so the unpack drops it. FIA 9 holds until its repeated acknowledge is
+    // confirmed, and every cell it sends after that must be released in order.
+    task automatic lost_at_unpack();
+        int     peer;
+        int     released;
+        longint start;
+        peer = 9;
+        if (fabric.conflict_sent < 0) begin
+            fabric.fail("restart_loss: the acknowledge of FIA 9 was never sent");
+        end
+        $display("restart_loss: acknowledge of FIA %0d at %0d ns, %0d ns behind a pair-state cell on plane %0d",
+                 peer, fabric.conflict_sent, fabric.conflict_gap, fabric.conflict_filler_plane);
+        start = fabric.now;
+        while (fabric.peers[peer].holding || fabric.peers[peer].draining) begin
+            if (fabric.now - start > 3000) begin
+                fabric.fail($sformatf("restart_loss: FIA %0d still holds %0d ns after the FIA acknowledged every peer, %0d acknowledges sent, %0d confirms seen",
+                                      peer, fabric.now - start, fabric.peers[peer].acks_sent, fabric.confirms_seen[peer]));
+            end
+            wait_ns(10);
+        end
+        if (fabric.peers[peer].acks_sent < 2) begin
+            fabric.fail($sformatf("restart_loss: the first acknowledge of FIA %0d was confirmed, so the unpack took it", peer));
+        end
+        released = fabric.local_release[peer];
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(1500);
+        $display("restart_loss: FIA %0d sent %0d acknowledges, its hold ended at %0d ns, %0d of its cells released since",
+                 peer, fabric.peers[peer].acks_sent, fabric.peers[peer].hold_ended_at,
+                 fabric.local_release[peer] - released);
+        if (fabric.local_release[peer] - released < 8) begin
+            fabric.fail($sformatf("restart_loss: only %0d cells of FIA %0d released after its hold",
+                                  fabric.local_release[peer] - released, peer));
+        end
+    endtask
+
+    // FIA 9 restarts, and PLANE_ENABLE is 0 from 900 to 1,900 cycles after its
+    // request arrived, so the spray discards the acknowledge. FIA 9 repeats its
+    // request only every 3,000 ns, so a data cell sent before the repeated
+    // acknowledge has reached it would be dropped.
+    task automatic lost_at_spray();
+        int          peer;
+        int          peers [$];
+        logic [16:0] number;
+        longint      request;
+        longint      start;
+        int          released;
+        int          delivered;
+        peer   = 9;
+        number = 17'h0B9E1;
+        peers.push_back(peer);
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(800);
+        quiesce(peers);
+        fabric.local_loss_ok[peer]     = 1'b1;
+        fabric.answer_may_vanish[peer] = 1'b1;
+        fabric.restart_peer(peer, number);
+        fabric.peers[peer].request_interval = 3000;
+        start = fabric.now;
+        while (request_in(peer, number) < 0) begin
+            if (fabric.now - start > RESTART_QUIET + 1000) begin
+                fabric.fail("restart_loss: the request of FIA 9 never reached the FIA");
+            end
+            wait_ns(5);
+        end
+        request = request_in(peer, number);
+
+        // A cell numbered before the request took effect may still leave
+        wait_ns(200);
+        fabric.local_loss_ok[peer] = 1'b0;
+        start_traffic_to(peer, 1'b1);
+        fabric.source_on[peer] = 1'b1;
+
+        // Cells toward the others are discarded with no usable plane and skipped
+        for (int other = 0; other < PEERS; other++) begin
+            if (other != peer) begin
+                fabric.local_loss_ok[other] = 1'b1;
+            end
+        end
+        wait_ns(request + 900 - 16 - fabric.now);
+        write(REG_PLANE_ENABLE, 32'h0);
+        $display("restart_loss: PLANE_ENABLE 0 at %0d ns, %0d ns after the request of FIA %0d arrived",
+                 fabric.now, fabric.now - request, peer);
+        wait_ns(request + 1900 - 16 - fabric.now);
+        write(REG_PLANE_ENABLE, 32'hF);
+        start = fabric.now;
+        while (!fabric.peers[peer].started) begin
+            if (fabric.now - start > 4000) begin
+                fabric.fail($sformatf("restart_loss: FIA %0d got no acknowledge within 4,000 ns of the planes' return (%s)",
+                                      peer, fabric.window_text(peer)));
+            end
+            wait_ns(10);
+        end
+        $display("restart_loss: FIA %0d took an acknowledge at %0d ns (%s)", peer, fabric.now, fabric.window_text(peer));
+        released  = fabric.local_release[peer];
+        delivered = fabric.peers[peer].released;
+        await_recovery(10000);
+        wait_ns(1500);
+        if (fabric.peers[peer].released == delivered || fabric.local_release[peer] == released) begin
+            fabric.fail($sformatf("restart_loss: after its restart FIA %0d received %0d cells and sent %0d",
+                                  peer, fabric.peers[peer].released - delivered, fabric.local_release[peer] - released));
+        end
+        fabric.answer_may_vanish[peer] = 1'b0;
+    endtask
+
+    // Ten far ends restart 20 to 80 ns apart, and while their acknowledges fall
+    // due PLANE_RESET is written with one to three bits set and then 0, every 0
+    // to 30 ns. The TM offers toward them once the writes stop.
+    task automatic lost_in_plane_resets();
+        int          peers [$];
+        logic [16:0] numbers [$];
+        longint      first_request;
+        longint      last_request;
+        longint      start;
+        logic [7:0]  tags [$];
+        int          delivered [PEERS];
+        int          writes;
+        peers = '{1, 3, 6, 8, 10, 17, 20, 23, 26, 29};
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(600);
+        quiesce(peers);
+        foreach (peers[index]) begin
+            fabric.local_loss_ok[peers[index]]     = 1'b1;
+            fabric.answer_may_vanish[peers[index]] = 1'b1;
+            numbers.push_back(17'(17'h0C000 + 17'h111 * index));
+            fabric.restart_peer(peers[index], numbers[index]);
+            fabric.peers[peers[index]].request_interval = 4000;
+            wait_ns($urandom_range(80, 20));
+        end
+        start = fabric.now;
+        first_request = -1;
+        last_request  = -1;
+        foreach (peers[index]) begin
+            while (request_in(peers[index], numbers[index]) < 0) begin
+                if (fabric.now - start > RESTART_QUIET + 2000) begin
+                    fabric.fail($sformatf("restart_loss: the request of FIA %0d never reached the FIA", peers[index]));
+                end
+                wait_ns(5);
+            end
+            if (first_request < 0) begin
+                first_request = request_in(peers[index], numbers[index]);
+            end
+            last_request = request_in(peers[index], numbers[index]);
+        end
+
+        // Every cell of the storm may be lost on its plane
+        for (int peer = 0; peer < PEERS; peer++) begin
+            fabric.local_loss_ok[peer] = 1'b1;
+        end
+        check_crc_errors = 1'b0;
+        zero_allowed(1'b1);
+        tx_grace(last_request + DRAIN_MAX + 6000);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            fabric.add_loss_window(plane, first_request + 1000 - 64, last_request + DRAIN_MAX + 3000);
+            expect_lock_losses_max[plane] += 200;
+        end
+        wait_ns(first_request + 1000 - fabric.now);
+        writes = 0;
+        while (fabric.now < last_request + DRAIN_MAX + 200) begin
+            logic [3:0] mask;
+            do begin
+                mask = 4'($urandom());
+            end while (mask == 4'h0 || mask == 4'hF);
+            tags.push_back(u_host.post(OP_WRITE, REG_PLANE_RESET, 32'(mask)));
+            wait_ns($urandom_range(30, 0) + 1);
+            tags.push_back(u_host.post(OP_WRITE, REG_PLANE_RESET, 32'h0));
+            wait_ns($urandom_range(30, 0) + 1);
+            writes += 2;
+        end
+        foreach (tags[index]) begin
+            logic [1:0]  status;
+            logic [31:0] data;
+            u_host.collect(tags[index], status, data);
+            if (status != 2'd0) begin
+                fabric.fail("restart_loss: a PLANE_RESET write was refused");
+            end
+        end
+        $display("restart_loss: %0d PLANE_RESET writes from %0d to %0d ns, requests in from %0d to %0d ns",
+                 writes, first_request + 1000, fabric.now, first_request, last_request);
+        for (int plane = 0; plane < PLANES; plane++) begin
+            wait_locked(plane, 3000);
+        end
+
+        // Counts and next sequence numbers flushed with their cells come back at the
+        // rotation, so a short one lets the other far ends skip their lost cells soon
+        write(REG_PS_ROTATE_TIME, 32'd64);
+        fabric.rotate_time = 64;
+        foreach (peers[index]) begin
+            fabric.local_loss_ok[peers[index]] = 1'b0;
+            delivered[peers[index]] = fabric.peers[peers[index]].released;
+            start_traffic_to(peers[index], 1'b1);
+            fabric.source_on[peers[index]] = peers[index] < TRACKED_SOURCES;
+        end
+        wait_ns(1000);
+        zero_allowed(1'b0);
+        await_recovery(10000);
+        start = fabric.now;
+        foreach (peers[index]) begin
+            while (!fabric.peers[peers[index]].started) begin
+                if (fabric.now - start > 4000) begin
+                    fabric.fail($sformatf("restart_loss: FIA %0d got no acknowledge after the plane resets (%s)",
+                                          peers[index], fabric.window_text(peers[index])));
+                end
+                wait_ns(10);
+            end
+        end
+        wait_ns(1500);
+        foreach (peers[index]) begin
+            if (fabric.peers[peers[index]].released == delivered[peers[index]]) begin
+                fabric.fail($sformatf("restart_loss: FIA %0d received nothing after its restart (%s)",
+                                      peers[index], fabric.window_text(peers[index])));
+            end
+            fabric.answer_may_vanish[peers[index]] = 1'b0;
+        end
+        write(REG_PS_ROTATE_TIME, 32'd1024);
+        fabric.rotate_time = 1024;
+        $display("restart_loss: %0d acknowledges toward the local FIA excused, confirms up to %0d ns after their acknowledge, every far end open again",
+                 fabric.acks_excused, fabric.confirm_wait_max);
+    endtask
+
+    // FIA 9 sends cells from the end of its hold, so those cells arrive while
+    // the FIA restarts. The counters run from rst_n and so count them too.
+    task automatic restart_with_traffic();
+        longint out_before;
+        longint lost_before;
+        core_reset(40, 12, -1);
+        out_before  = u_host.data_out;
+        lost_before = fabric.lost_toward_local;
+        traffic(0, -1, 9, 9);
+        while (fabric.conflict_sent < 0 && fabric.now < release_edge + RESTART_QUIET + DRAIN_MAX + 2000) begin
+            wait_ns(10);
+        end
+        fabric.local_loss_ok[9] = 1'b0;
+        await_peers(12000);
+        base_out  = out_before;
+        base_lost = lost_before;
+    endtask
+
+    task automatic run_restart_loss();
+        lost_at_unpack();
+        lost_at_spray();
+        lost_in_plane_resets();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // queue_fill: plane queues at a fill limit of 64
+    // ------------------------------------------------------------------------
+    // Cells inside the FIA: accepted from the TM and not yet on a link
+    longint inside_most  = 0;
+    longint inside_base  = 0;
+    bit     inside_watch = 1'b0;
+
+    always @(negedge core_clk) begin
+        if (inside_watch && fabric != null) begin
+            longint held;
+            held = u_host.data_in - fabric.data_cells_sent - inside_base;
+            inside_most = held > inside_most ? held : inside_most;
+        end
+    end
+
+    task automatic run_queue_fill();
+        longint checked;
+        for (int peer = 0; peer < PEERS; peer++) begin
+            if (fabric.peers[peer] != null) begin
+                fabric.peers[peer].deadline = 900;
+            end
+        end
+        fabric.check_payload = 1'b1;
+        write(REG_FILL_LIMIT, 32'd64);
+
+        // One plane: egress from the tracked far ends needs count messages, which
+        // leave ahead of the data cells waiting in the full queue
+        write(REG_PLANE_ENABLE, 32'h1);
+        traffic(TRACKED_SOURCES, last_peer, first_peer, TRACKED_SOURCES - 1);
+        inside_most  = 0;
+        inside_base  = u_host.data_in - fabric.data_cells_sent;
+        inside_watch = 1'b1;
+        checked      = fabric.payload_checked;
+        wait_ns(6000);
+        $display("queue_fill: one plane, at most %0d cells inside the FIA, %0d data cells checked",
+                 inside_most, fabric.payload_checked - checked);
+        if (inside_most < 64) begin
+            fabric.fail($sformatf("queue_fill: at most %0d cells inside the FIA with one plane, its queue never filled",
+                                  inside_most));
+        end
+
+        // Four planes, plane 0 reading 8 ns faster than the others
+        fabric.stamp_offset[0] = 16;
+        fabric.stamp_offset[1] = 16;
+        fabric.stamp_offset[2] = 8;
+        fabric.stamp_offset[3] = 0;
+        write(REG_PLANE_ENABLE, 32'hF);
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        inside_most = 0;
+        checked     = fabric.payload_checked;
+        wait_ns(30000);
+        inside_watch = 1'b0;
+        $display("queue_fill: four planes, at most %0d cells inside the FIA, %0d data cells checked",
+                 inside_most, fabric.payload_checked - checked);
+        if (inside_most < 4 * 48) begin
+            fabric.fail($sformatf("queue_fill: at most %0d cells inside the FIA with four planes, the queues never filled",
+                                  inside_most));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // count_booking: the count a header carries is the count booked as sent
+    // ------------------------------------------------------------------------
+    // FIA 3 sends a burst of 8 cells while the TM sends one cell toward it. The
+    // offer is moved until the header carries the count of the fourth cell of
+    // the burst, and then swept around that point, so that the release count
+    // moves on the cycle the header reads it. Four cells released after that
+    // count must reach FIA 3 in a count message, not at the rotation.
+    task automatic count_trial(int peer, int burst, int offset, int phase, output int carried);
+        logic [7:0] count_before;
+        longint     start;
+        while ((fabric.now + phase) % 2 != 0) begin
+            @(negedge core_clk);
+        end
+        count_before = 8'(fabric.local_release[peer]);
+        start  = fabric.now;
+        fabric.burst_left[peer] = burst;
+        fabric.source_on[peer]  = 1'b1;
+        wait_ns(offset);
+        u_host.dest_on[peer] = 1'b1;
+        u_host.budget[peer]  = 1;
+        while (fabric.last_sent_time[peer] < start) begin
+            if (fabric.now - start > 1000) begin
+                fabric.fail($sformatf("count_booking: the TM cell toward FIA %0d did not leave", peer));
+            end
+            wait_ns(2);
+        end
+        carried = count_distance(count_before, fabric.last_sent_credit[peer]);
+        wait_ns(COUNT_BOUND + fabric.max_latency() + 200);
+        fabric.source_on[peer] = 1'b0;
+        u_host.dest_on[peer]   = 1'b0;
+        u_host.budget[peer]    = -1;
+        if (fabric.burst_left[peer] != 0) begin
+            fabric.fail($sformatf("count_booking: FIA %0d sent %0d of its %0d cells", peer,
+                                  burst - fabric.burst_left[peer], burst));
+        end
+        fabric.burst_left[peer] = -1;
+    endtask
+
+    task automatic run_count_booking();
+        int peer;
+        int burst;
+        int offset;
+        int carried;
+        int trials;
+        peer  = 3;
+        burst = 8;
+        write(REG_PS_IDLE_TIME, 32'd1024);
+        fabric.idle_time = 1024;
+        traffic(0, -1, 0, -1);
+        wait_ns(400);
+        fabric.watch_counts(peer);
+
+        // The first offer time at which the header carries the count of cell 5,
+        // in steps of 8 ns and then of 1 ns
+        offset = 0;
+        trials = 0;
+        forever begin
+            count_trial(peer, burst, offset, 0, carried);
+            trials++;
+            if (carried >= burst - 3) begin
+                break;
+            end
+            offset += 8;
+            if (offset > 400) begin
+                fabric.fail("count_booking: the header never carried the count of the fifth cell");
+            end
+        end
+        offset = offset >= 8 ? offset - 7 : 0;
+        forever begin
+            count_trial(peer, burst, offset, 0, carried);
+            trials++;
+            if (carried >= burst - 3) begin
+                break;
+            end
+            offset++;
+        end
+        $display("count_booking: header with count %0d of the burst at an offer %0d ns after its start",
+                 carried, offset);
+
+        // Both host_clk phases, and one step either side
+        for (int step = -2; step <= 3; step++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                count_trial(peer, burst, offset + step, phase, carried);
+                trials++;
+            end
+        end
+        $display("count_booking: %0d trials, %0d times 4 or more credits owed, longest wait %0d ns",
+                 trials, fabric.count_waits, fabric.count_wait_max);
+        fabric.count_watch[peer] = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // hold_bound: slow data from a restarted peer does not stretch the hold
+    // ------------------------------------------------------------------------
+    // Ten far ends restart together, confirm at once and send one cell every
+    // 32 ns, each on its own plane and phase, so that headers meet the visits
+    // of their source. The TM offers toward them all the time.
+    task automatic run_hold_bound();
+        int          peers [$];
+        logic [16:0] numbers [$];
+        longint      start;
+        longint      latest;
+        logic [31:0] discarded [2];
+        peers = '{0, 1, 2, 3, 4, 6, 7, 8, 9, 10};
+        fabric.hold_time = 0;
+        traffic(first_peer, last_peer, first_peer, last_peer);
+        wait_ns(600);
+        quiesce(peers);
+        foreach (peers[index]) begin
+            fabric.local_loss_ok[peers[index]] = 1'b1;
+            numbers.push_back(17'(17'h0D000 + 17'h0A3 * index));
+            fabric.pace_period[peers[index]] = 32;
+            fabric.pace_plane[peers[index]]  = index % PLANES;
+            fabric.pace_phase[peers[index]]  = peers[index] + 3 * index;
+            fabric.restart_peer(peers[index], numbers[index]);
+        end
+        start = fabric.now;
+        foreach (peers[index]) begin
+            while (request_in(peers[index], numbers[index]) < 0) begin
+                if (fabric.now - start > RESTART_QUIET + 2000) begin
+                    fabric.fail($sformatf("hold_bound: the request of FIA %0d never reached the FIA", peers[index]));
+                end
+                wait_ns(5);
+            end
+        end
+        wait_ns(200);
+        foreach (peers[index]) begin
+            fabric.local_loss_ok[peers[index]]   = 1'b0;
+            fabric.first_sent_time[peers[index]] = -1;
+            start_traffic_to(peers[index], 1'b1);
+            fabric.source_on[peers[index]] = 1'b1;
+        end
+
+        // The acknowledges leave, then the holds end within 1,024 ns of them
+        latest = -1;
+        foreach (peers[index]) begin
+            while (answer_out(peers[index], numbers[index]) < 0) begin
+                if (fabric.now - start > RESTART_QUIET + DRAIN_MAX + 2000) begin
+                    fabric.fail($sformatf("hold_bound: FIA %0d was never acknowledged", peers[index]));
+                end
+                wait_ns(5);
+            end
+            latest = answer_out(peers[index], numbers[index]) > latest ? answer_out(peers[index], numbers[index]) : latest;
+        end
+        wait_ns(latest + HOLD_MAX + WINDOW_EDGE + 100 - fabric.now);
+        read(REG_CELLS_DISCARDED, discarded[0]);
+        foreach (peers[index]) begin
+            longint acknowledged;
+            acknowledged = answer_out(peers[index], numbers[index]);
+            $display("hold_bound: FIA %0d acknowledged at %0d ns, %0d confirms, first data cell toward it %0d ns after the acknowledge",
+                     peers[index], acknowledged, fabric.peers[peers[index]].confirms_sent,
+                     fabric.first_sent_time[peers[index]] - acknowledged);
+            if (fabric.first_sent_time[peers[index]] < 0
+                || fabric.first_sent_time[peers[index]] > acknowledged + HOLD_MAX + WINDOW_EDGE) begin
+                fabric.fail($sformatf("hold_bound: no data cell toward FIA %0d within %0d ns of its acknowledge at %0d ns (first at %0d ns, %s)",
+                                      peers[index], HOLD_MAX + WINDOW_EDGE, acknowledged,
+                                      fabric.first_sent_time[peers[index]], fabric.window_text(peers[index])));
+            end
+        end
+        wait_ns(600);
+        read(REG_CELLS_DISCARDED, discarded[1]);
+        if (discarded[1] != discarded[0]) begin
+            fabric.fail($sformatf("hold_bound: CELLS_DISCARDED rose from %0d to %0d after every hold should have ended",
+                                  discarded[0], discarded[1]));
+        end
+        foreach (peers[index]) begin
+            fabric.pace_period[peers[index]] = 0;
+        end
+        fabric.hold_time = 400;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame of the added runs
+    // ------------------------------------------------------------------------
+    // Each added run and its frame are processes of their own, which keeps the
+    // main process small for the compiler. Step 1 sets up, 2 runs the body, 3
+    // closes and 4 hands back to the main process.
+    int added_code  = 0;
+    int added_step  = 0;
+    bit added_first = 1'b0;
+
+    initial begin : added_frame
+        forever begin
+            wait (added_step == 1);
+
+            // A run of its own starts the links, a later one rejoins. The restart
+            // of the local FIA is the first case of restart_loss, whose
+            // acknowledge from FIA 9 is held back for an unpack conflict.
+            if (added_first) begin
+                start_links(48, 56, 64, 72, 1'b0);
+                fabric.add_peers(first_peer, last_peer);
+            end
+            else begin
+                rejoin();
+            end
+            if (added_code == 1) begin
+                fabric.divert_ack[9] = 1'b1;
+                for (int peer = 0; peer < PEERS; peer++) begin
+                    fabric.toward_local[peer].delete();
+                    fabric.count_notes[peer].delete();
+                end
+            end
+            if (added_code == 1) begin
+                restart_with_traffic();
+            end
+            else if (added_first) begin
+                power_on();
+            end
+            added_step = 2;
+
+            wait (added_step == 3);
+            close_run(1'b0, added_code == 1);
+            fabric.check_payload = 1'b0;
+            added_step = 4;
+        end
+    end
+
+    initial begin : restart_loss_run
+        forever begin
+            wait (added_step == 2 && added_code == 1);
+            run_restart_loss();
+            added_step = 3;
+        end
+    end
+
+    initial begin : queue_fill_run
+        forever begin
+            wait (added_step == 2 && added_code == 2);
+            run_queue_fill();
+            added_step = 3;
+        end
+    end
+
+    initial begin : count_booking_run
+        forever begin
+            wait (added_step == 2 && added_code == 3);
+            run_count_booking();
+            added_step = 3;
+        end
+    end
+
+    initial begin : hold_bound_run
+        forever begin
+            wait (added_step == 2 && added_code == 4);
+            run_hold_bound();
+            added_step = 3;
+        end
+    end
+
     // Power-on reset falls just after time zero. Held low from time zero,
     // it would never fall, and the synchronizers' asynchronous clear would
     // never act on a gate-level run's random start.
@@ -2115,21 +2771,58 @@ module fia_tb;
             crc_base[plane] = 0;
         end
         check_vectors();
-        case (test_name)
-            "workload":   run_workload();
-            "one_way":    run_one_way();
-            "reset_core": run_reset_core();
-            "reset_rx":   run_reset_rx();
-            "plane_reset": run_plane_reset();
-            "link_errors": run_link_errors();
-            "latency":    run_latency();
-            "aligned":    run_aligned();
-            "control":    run_control();
-            "protocol":   run_protocol();
-            "tx_latency": run_tx_latency();
-            "pair_state": run_pair_state();
-            default: fabric.fail({"unknown test ", test_name});
-        endcase
+
+        // Names joined by commas run in turn, the later ones on the running FIA
+        begin
+            string names [$];
+            int    from;
+            from = 0;
+            for (int index = 0; index <= test_name.len(); index++) begin
+                if (index == test_name.len() || test_name[index] == ",") begin
+                    names.push_back(test_name.substr(from, index - 1));
+                    from = index + 1;
+                end
+            end
+            watchdog_ns = 60000 * names.size();
+            foreach (names[index]) begin
+                bit first;
+                bit added;
+                first = index == 0;
+                added = names[index] inside {"restart_loss", "queue_fill", "count_booking", "hold_bound"};
+                if (!first && fabric.deferred != "") begin
+                    fabric.fail(fabric.deferred);
+                end
+                if (!first && !added) begin
+                    fabric.fail({"test ", names[index], " runs only first"});
+                end
+                case (names[index])
+                    "workload":      if (first) run_workload();
+                    "one_way":       if (first) run_one_way();
+                    "reset_core":    if (first) run_reset_core();
+                    "reset_rx":      if (first) run_reset_rx();
+                    "plane_reset":   if (first) run_plane_reset();
+                    "link_errors":   if (first) run_link_errors();
+                    "latency":       if (first) run_latency();
+                    "aligned":       if (first) run_aligned();
+                    "control":       if (first) run_control();
+                    "protocol":      if (first) run_protocol();
+                    "tx_latency":    if (first) run_tx_latency();
+                    "pair_state":    if (first) run_pair_state();
+                    "restart_loss":  added_code = 1;
+                    "queue_fill":    added_code = 2;
+                    "count_booking": added_code = 3;
+                    "hold_bound":    added_code = 4;
+                    default: fabric.fail({"unknown test ", names[index]});
+                endcase
+                if (added) begin
+                    added_first = first;
+                    added_step  = 1;
+                    wait (added_step == 4);
+                    added_step = 0;
+                end
+                $display("run %s done at %0d ns", names[index], fabric.now);
+            end
+        end
         finish();
     end
 

@@ -33,6 +33,24 @@ package fia_tb_fabric_pkg;
     // Discarded cells must have their credit back within this many cycles
     localparam int CREDIT_RETURN = 128;
 
+    // The local FIA's confirm of an acknowledge: unpack and apply, a visit lost to the
+    // acknowledge itself in the pipeline, the next visit, the cell's wait of 32 cycles
+    // for a restart message, and the spray and the path to the link
+    localparam int CONFIRM_BOUND = 24 + 32 + 32 + 32 + 64;
+
+    // A pair-state cell that starts within this many cycles after another on any plane
+    // may be dropped at the local FIA's unpack
+    localparam int UNPACK_BUSY   = 24;
+
+    // From a confirm's arrival to the end of the hold at the next visit
+    localparam int CONFIRM_VISIT = 32 + 16;
+
+    // A count message must reach a far end this long after the local FIA owes it 4 credits:
+    // the visit, the gather time, the plane queue and the partition
+    localparam int COUNT_BOUND   = 32 + 256 + 64;
+
+    localparam longint NEVER     = 64'sh3FFF_FFFF_FFFF_FFFF;
+
     typedef struct {
         cell_t  cell_data;
         int     plane;
@@ -44,6 +62,7 @@ package fia_tb_fabric_pkg;
 
     typedef struct {
         longint   due;
+        longint   sent;
         bit       is_message;
         cell_t    cell_data;
         message_t message;
@@ -94,7 +113,22 @@ package fia_tb_fabric_pkg;
         logic [16:0] number;
         longint      request;
         longint      answer;
+        longint      confirm_first;
+        longint      confirm_last;
     } restart_window_t;
+
+    // An acknowledge toward the local FIA, waiting for its confirm
+    typedef struct {
+        int          peer;
+        int          plane;
+        logic [16:0] number;
+        longint      arrival;
+    } ack_note_t;
+
+    typedef struct {
+        int     plane;
+        longint arrival;
+    } pair_arrival_t;
 
     // A pair-state message of the local FIA, as its cell left on a link
     typedef struct {
@@ -185,9 +219,56 @@ package fia_tb_fabric_pkg;
         local_message_t local_messages [$];
         longint         last_sent_time [PEERS];
         logic [8:0]     last_sent_seq [PEERS];
+        logic [7:0]     last_sent_credit [PEERS];
+        longint         first_sent_time [PEERS];
+        longint         data_cells_sent;
 
         // TM cells accepted after this time must all reach their far ends
         longint       no_loss_after;
+
+        // Restart confirms of the local FIA
+        logic [16:0]    local_number;
+        bit             local_number_valid;
+        longint         listen_until;
+        ack_note_t      acks_to_local [$];
+        pair_arrival_t  pair_arrivals [$];
+        int             confirms_seen [PEERS];
+        longint         confirm_time [PEERS];
+        int             acks_excused;
+        longint         confirm_wait_max;
+        bit             answer_may_vanish [PEERS];
+
+        // Release counts of the local FIA against the counts its far ends received
+        bit           count_watch [PEERS];
+        int           local_release [PEERS];
+        logic [7:0]   count_at_far [PEERS];
+        longint       owed_since [PEERS];
+        int           count_waits;
+        longint       count_wait_max;
+
+        // Paced sources: one cell a period, on one plane
+        int           pace_period [PEERS];
+        int           pace_phase [PEERS];
+        int           pace_plane [PEERS];
+        longint       pace_last [PEERS];
+
+        // A far end's acknowledge sent on one plane while another plane's pair-state
+        // cell is still unpacked at the local FIA
+        bit           divert_ack [PEERS];
+        int           conflict_state;
+        int           conflict_peer;
+        message_t     conflict_message;
+        longint       conflict_armed;
+        longint       conflict_filler_arrival;
+        longint       conflict_gap;
+        longint       conflict_sent;
+        int           conflict_filler_plane;
+        int           conflict_ack_plane;
+        longint       pair_quiet_until;
+
+        // Data cells on the links checked word by word against the TM's cells
+        bit           check_payload;
+        int           payload_checked;
 
         // The next data cell on one plane, followed to its far end
         cell_t        watched;
@@ -247,6 +328,23 @@ package fia_tb_fabric_pkg;
             end
             log_messages     = 1'b0;
             no_loss_after    = -1;
+            local_number       = '0;
+            local_number_valid = 1'b0;
+            listen_until       = -1;
+            acks_excused       = 0;
+            confirm_wait_max   = 0;
+            count_waits        = 0;
+            count_wait_max     = 0;
+            conflict_state     = 0;
+            conflict_peer      = -1;
+            conflict_gap       = -1;
+            conflict_sent      = -1;
+            conflict_filler_plane = 1;
+            conflict_ack_plane    = 0;
+            pair_quiet_until   = -1;
+            check_payload      = 1'b0;
+            data_cells_sent    = 0;
+            payload_checked    = 0;
             watching         = 1'b0;
             watched_plane    = -1;
             watched_sent_at  = -1;
@@ -275,6 +373,20 @@ package fia_tb_fabric_pkg;
                 first_request_time[peer] = -1;
                 last_sent_time[peer]     = -1;
                 last_sent_seq[peer]      = '0;
+                confirms_seen[peer]      = 0;
+                last_sent_credit[peer]   = '0;
+                first_sent_time[peer]    = -1;
+                confirm_time[peer]       = -1;
+                answer_may_vanish[peer]  = 1'b0;
+                count_watch[peer]        = 1'b0;
+                local_release[peer]      = 0;
+                count_at_far[peer]       = '0;
+                owed_since[peer]         = -1;
+                pace_period[peer]        = 0;
+                pace_phase[peer]         = 0;
+                pace_plane[peer]         = 0;
+                pace_last[peer]          = -1_000_000;
+                divert_ack[peer]         = 1'b0;
             end
             tx_latency_equal = 1'b1;
             tx_latency_reference_valid = 1'b0;
@@ -381,6 +493,9 @@ package fia_tb_fabric_pkg;
                     $display("%0d: plane %0d injected cell %016h corrupt %0b, message 0 0x%07h",
                              now, plane, injection.cell_data[63:0], corrupt, message_of(injection.cell_data, 0));
                 end
+                if (!injection.is_data && !corrupt && injection.cell_data[63:61] == TYPE_PAIR_STATE) begin
+                    note_pair_cell(plane, injection.cell_data);
+                end
                 if (injection.is_data) begin
                     expected_t entry;
                     entry.cell_data       = injection.cell_data;
@@ -395,8 +510,19 @@ package fia_tb_fabric_pkg;
                 return injection.cell_data;
             end
 
+            // Filler and acknowledge of a planned unpack conflict
+            if (conflict_state != 0) begin
+                cell_t conflict_cell;
+                if (conflict_cell_for(plane, conflict_cell)) begin
+                    note_pair_cell(plane, conflict_cell);
+                    count_sent(plane, conflict_cell, 1'b0);
+                    return conflict_cell;
+                end
+            end
+
             // Pair-state messages
-            if (outbox.size() >= MESSAGES || (outbox.size() > 0 && now - outbox_arrival[0] >= FABRIC_GATHER)) begin
+            if (now >= pair_quiet_until && conflict_state == 0
+                && (outbox.size() >= MESSAGES || (outbox.size() > 0 && now - outbox_arrival[0] >= FABRIC_GATHER))) begin
                 while (outbox.size() > 0 && batch.size() < MESSAGES) begin
                     batch.push_back(outbox.pop_front());
                     void'(outbox_arrival.pop_front());
@@ -417,10 +543,11 @@ package fia_tb_fabric_pkg;
                         if (batch[index][1]) begin
                             note_request(batch[index][7:3], batch[index][24:8], now + latency[plane]);
                         end
-                        else if (!batch[index][2]) begin
+                        else if (!batch[index][2] && !batch[index][25]) begin
                             note_count(batch[index][7:3], now + latency[plane], batch[index][15:8]);
                         end
                     end
+                    note_pair_cell(plane, cell_data);
                 end
                 count_sent(plane, cell_data, corrupt);
                 return cell_data;
@@ -444,9 +571,10 @@ package fia_tb_fabric_pkg;
                 for (int step = 0; step < PEERS; step++) begin
                     int source;
                     source = (source_pointer + step) % PEERS;
-                    if (!source_ready(source)) begin
+                    if (!source_ready(source) || !pace_ready(source, plane)) begin
                         continue;
                     end
+                    pace_last[source] = now;
                     if (aligned && peers[source].next_seq[0] != aligned_bank) begin
                         continue;
                     end
@@ -464,6 +592,154 @@ package fia_tb_fabric_pkg;
         function automatic bit source_ready(int source);
             return peers[source] != null && source_on[source] && burst_left[source] != 0
                    && peers[source].can_send(now);
+        endfunction
+
+        // A paced source sends on its plane in the first slot of each period
+        function automatic bit pace_ready(int source, int plane);
+            if (pace_period[source] <= 0) begin
+                return 1'b1;
+            end
+            return plane == pace_plane[source]
+                   && (now - pace_phase[source]) % pace_period[source] < 8
+                   && now - pace_last[source] >= pace_period[source] - 8;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Unpack conflict at the local FIA
+        // --------------------------------------------------------------------
+        // A filler of 16 count messages goes on one plane after a quiet spell, then the
+        // acknowledge on the other plane at the first slot that arrives 3 ns or more later.
+        // A gap beyond 12 ns starts again with another filler.
+        function automatic bit conflict_cell_for(int plane, output cell_t cell_data);
+            message_t batch [$];
+            longint   gap;
+            if (conflict_state == 1 && plane == conflict_filler_plane && now >= conflict_armed + 40) begin
+                int filler;
+                filler = 0;
+                while (filler == conflict_peer || filler == int'(local_id) || peers[filler] == null) begin
+                    filler++;
+                end
+                repeat (MESSAGES) begin
+                    batch.push_back(count_message(5'(filler), peers[filler].release_count, peers[filler].next_seq));
+                end
+                cell_data = pair_state_cell(5'(filler), batch);
+                conflict_filler_arrival = now + latency[plane];
+                conflict_state = 2;
+                return 1'b1;
+            end
+            if (conflict_state == 2 && plane == conflict_ack_plane) begin
+                gap = now + latency[plane] - conflict_filler_arrival;
+                if (gap < 3) begin
+                    return 1'b0;
+                end
+                if (gap > 12) begin
+                    conflict_state = 1;
+                    conflict_armed = now;
+                    return 1'b0;
+                end
+                batch.push_back(conflict_message);
+                cell_data        = pair_state_cell(5'(conflict_peer), batch);
+                conflict_gap     = gap;
+                conflict_sent    = now;
+                conflict_state   = 0;
+                pair_quiet_until = now + 40;
+                if (trace) begin
+                    $display("%0d: plane %0d acknowledge 0x%07h of FIA %0d arrives %0d ns after a filler",
+                             now, plane, conflict_message, conflict_peer, gap);
+                end
+                return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Restart messages toward the local FIA
+        // --------------------------------------------------------------------
+        function automatic void note_pair_cell(int plane, cell_t cell_data);
+            pair_arrival_t arrival;
+            arrival.plane   = plane;
+            arrival.arrival = now + latency[plane];
+            pair_arrivals.push_back(arrival);
+            while (pair_arrivals.size() > 0 && pair_arrivals[0].arrival < now - 4096) begin
+                void'(pair_arrivals.pop_front());
+            end
+            for (int index = 0; index < MESSAGES; index++) begin
+                message_t message;
+                message = message_of(cell_data, index);
+                if (!message_usable(message)) begin
+                    continue;
+                end
+                if (message[2] && local_number_valid && message[24:8] == local_number) begin
+                    ack_note_t note;
+                    note.peer    = message[7:3];
+                    note.plane   = plane;
+                    note.number  = message[24:8];
+                    note.arrival = now + latency[plane];
+                    acks_to_local.push_back(note);
+                end
+                if (message[25]) begin
+                    note_confirm(message[7:3], message[24:8], now + latency[plane]);
+                end
+            end
+        endfunction
+
+        // An acknowledge can be lost on its way in: in a loss window or dead span of its plane,
+        // in the listen period, or behind another pair-state cell at the unpack
+        function automatic bit ack_excused(ack_note_t note);
+            if (note.arrival < listen_until || in_dead_span(note.plane, note.arrival)) begin
+                return 1'b1;
+            end
+            foreach (loss_windows[index]) begin
+                if (loss_windows[index].plane == note.plane && note.arrival >= loss_windows[index].from
+                    && note.arrival <= loss_windows[index].to) begin
+                    return 1'b1;
+                end
+            end
+            foreach (pair_arrivals[index]) begin
+                if (pair_arrivals[index].plane != note.plane
+                    && pair_arrivals[index].arrival >= note.arrival - UNPACK_BUSY
+                    && pair_arrivals[index].arrival <= note.arrival + 2) begin
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        // Every acknowledge of the local FIA's own number must come back as a confirm
+        function automatic void check_confirms();
+            while (acks_to_local.size() > 0 && acks_to_local[0].arrival + CONFIRM_BOUND < now) begin
+                ack_note_t note;
+                note = acks_to_local.pop_front();
+                if (ack_excused(note)) begin
+                    acks_excused++;
+                    continue;
+                end
+                fail($sformatf("acknowledge 0x%05h from FIA %0d reached the local FIA on plane %0d at %0d ns and was not confirmed within %0d ns",
+                               note.number, note.peer, note.plane, note.arrival, CONFIRM_BOUND));
+            end
+        endfunction
+
+        function automatic void local_confirm(int peer, logic [16:0] number);
+            bit answered;
+            if (!local_number_valid || number != local_number) begin
+                fail($sformatf("confirm of 0x%05h toward FIA %0d, the local FIA's number is 0x%05h",
+                               number, peer, local_number));
+            end
+            answered = 1'b0;
+            for (int index = acks_to_local.size() - 1; index >= 0; index--) begin
+                if (acks_to_local[index].peer == peer && acks_to_local[index].arrival <= now) begin
+                    if (now - acks_to_local[index].arrival > confirm_wait_max) begin
+                        confirm_wait_max = now - acks_to_local[index].arrival;
+                    end
+                    acks_to_local.delete(index);
+                    answered = 1'b1;
+                end
+            end
+            if (!answered && (confirm_time[peer] < 0 || now - confirm_time[peer] > CONFIRM_BOUND)) begin
+                fail($sformatf("confirm of 0x%05h toward FIA %0d with no acknowledge to answer", number, peer));
+            end
+            confirms_seen[peer]++;
+            confirm_time[peer] = now;
         endfunction
 
         function automatic cell_t source_cell(int source, int plane, output bit corrupt);
@@ -649,6 +925,7 @@ package fia_tb_fabric_pkg;
                 note.passed     = match;
                 probe_log.push_back(note);
             end
+            local_release[source] += match + 1;
             for (int index = 0; index < match; index++) begin
                 expected_t entry;
                 entry = toward_local[source].pop_front();
@@ -771,8 +1048,25 @@ package fia_tb_fabric_pkg;
                                        peer, from_local[peer][index].accepted, fields_of(cell_data).seq,
                                        window_text(peer)));
                     end
+                    payload_checked++;
                     return;
                 end
+            end
+            if (check_payload) begin
+                string detail;
+                detail = "";
+                foreach (from_local[peer][index]) begin
+                    int same;
+                    same = 0;
+                    for (int word = 1; word < 8; word++) begin
+                        same += from_local[peer][index].cell_data[64*word +: 64] == cell_data[64*word +: 64];
+                    end
+                    if (same > 0) begin
+                        detail = $sformatf("%s; TM cell %0d of those waiting shares %0d of 7 payload words", detail, index, same);
+                    end
+                end
+                fail($sformatf("data cell seq %0d toward FIA %0d on a link matches no TM cell (payload %016h...)%s",
+                               fields_of(cell_data).seq, peer, cell_data[127:64], detail));
             end
         endfunction
 
@@ -865,10 +1159,66 @@ package fia_tb_fabric_pkg;
                     return;
                 end
             end
-            window.number  = number;
-            window.request = arrival;
-            window.answer  = -1;
+            window.number        = number;
+            window.request       = arrival;
+            window.answer        = -1;
+            window.confirm_first = -1;
+            window.confirm_last  = -1;
             restarts[peer].push_back(window);
+        endfunction
+
+        // A far end's confirm reaches the local FIA
+        function automatic void note_confirm(int peer, logic [16:0] number, longint arrival);
+            foreach (restarts[peer][index]) begin
+                if (restarts[peer][index].number == number) begin
+                    if (restarts[peer][index].confirm_first < 0) begin
+                        restarts[peer][index].confirm_first = arrival;
+                    end
+                    restarts[peer][index].confirm_last = arrival;
+                end
+            end
+        endfunction
+
+        // The local FIA had taken a request of the far end before this time
+        function automatic bit acted_before(int peer, longint time_value);
+            foreach (restarts[peer][index]) begin
+                if (restarts[peer][index].request + WINDOW_EDGE <= time_value) begin
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        // The hold toward a far end ends no earlier than the shortest hold after the acknowledge
+        // left and the confirm arrived. A first acknowledge discarded by the spray is not seen,
+        // so then the shortest drain stands in for it.
+        function automatic longint hold_floor(int peer, restart_window_t window);
+            longint floor;
+            if (window.confirm_first < 0) begin
+                return NEVER;
+            end
+            if (answer_may_vanish[peer]) begin
+                floor = window.request + DRAIN_MIN + HOLD_MIN;
+            end
+            else if (window.answer < 0) begin
+                return NEVER;
+            end
+            else begin
+                floor = window.answer + HOLD_MIN;
+            end
+            return floor > window.confirm_first ? floor : window.confirm_first;
+        endfunction
+
+        function automatic longint hold_ceiling(restart_window_t window);
+            longint ceiling;
+            if (window.confirm_first < 0 || window.answer < 0) begin
+                return NEVER;
+            end
+            ceiling = window.answer + HOLD_MAX;
+            if (window.confirm_last + CONFIRM_VISIT > ceiling) begin
+                ceiling = window.confirm_last + CONFIRM_VISIT;
+            end
+            return ceiling;
         endfunction
 
         function automatic void note_answer(int peer, logic [16:0] number);
@@ -881,7 +1231,7 @@ package fia_tb_fabric_pkg;
                 end
                 restarts[peer][index].answer = now;
                 if (now - restarts[peer][index].request < DRAIN_MIN
-                    || now - restarts[peer][index].request > DRAIN_MAX + 4 * WINDOW_EDGE) begin
+                    || (now - restarts[peer][index].request > DRAIN_MAX + 4 * WINDOW_EDGE && !answer_may_vanish[peer])) begin
                     fail($sformatf("FIA %0d restart 0x%05h acknowledged %0d ns after the request arrived, expected %0d to %0d",
                                    peer, number, now - restarts[peer][index].request, DRAIN_MIN,
                                    DRAIN_MAX + 4 * WINDOW_EDGE));
@@ -902,11 +1252,10 @@ package fia_tb_fabric_pkg;
                 if (time_value < window.request - WINDOW_EDGE) begin
                     continue;
                 end
-                if (window.answer >= 0 && time_value > window.answer + HOLD_MAX + WINDOW_EDGE) begin
+                if (time_value > hold_ceiling(window) + WINDOW_EDGE) begin
                     continue;
                 end
-                if (time_value >= window.request + WINDOW_EDGE
-                    && (window.answer < 0 || time_value <= window.answer + HOLD_MIN - WINDOW_EDGE)) begin
+                if (time_value >= window.request + WINDOW_EDGE && time_value <= hold_floor(peer, window) - WINDOW_EDGE) begin
                     return WINDOW_CLOSED;
                 end
                 result = WINDOW_MAYBE;
@@ -917,8 +1266,8 @@ package fia_tb_fabric_pkg;
         // A count already gathered when the request arrived may still leave with its cell
         function automatic bit draining_toward(int peer, longint time_value);
             foreach (restarts[peer][index]) begin
-                if (restarts[peer][index].answer < 0
-                    && time_value >= restarts[peer][index].request + WINDOW_EDGE + GATHER_TIME) begin
+                if (time_value >= restarts[peer][index].request + WINDOW_EDGE + GATHER_TIME
+                    && time_value < hold_floor(peer, restarts[peer][index]) - WINDOW_EDGE) begin
                     return 1'b1;
                 end
             end
@@ -932,9 +1281,10 @@ package fia_tb_fabric_pkg;
                 if (text != "") begin
                     text = {text, "; "};
                 end
-                text = {text, $sformatf("request 0x%05h in at %0d ns, acknowledge out at %0d ns",
+                text = {text, $sformatf("request 0x%05h in at %0d ns, acknowledge out at %0d ns, confirm in at %0d to %0d ns",
                                         restarts[peer][index].number, restarts[peer][index].request,
-                                        restarts[peer][index].answer)};
+                                        restarts[peer][index].answer, restarts[peer][index].confirm_first,
+                                        restarts[peer][index].confirm_last)};
             end
             return text;
         endfunction
@@ -944,6 +1294,54 @@ package fia_tb_fabric_pkg;
             for (int peer = 0; peer < PEERS; peer++) begin
                 restarts[peer].delete();
                 first_request_time[peer] = -1;
+            end
+            acks_to_local.delete();
+            local_number_valid = 1'b0;
+            listen_until       = now + RESTART_QUIET + 2 * WINDOW_EDGE;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Count messages owed to the far ends
+        // --------------------------------------------------------------------
+        // Counts are absolute, so the far end holds the furthest one that has reached it
+        function automatic void note_far_count(int peer, logic [7:0] count);
+            int forward;
+            forward = count_distance(count_at_far[peer], count);
+            if (forward > 0 && forward < 128) begin
+                count_at_far[peer] = count;
+            end
+        endfunction
+
+        function automatic void watch_counts(int peer);
+            count_watch[peer]   = 1'b1;
+            local_release[peer] = int'(peers[peer].seen_count);
+            count_at_far[peer]  = 8'(local_release[peer]);
+            owed_since[peer]    = -1;
+        endfunction
+
+        function automatic void check_owed();
+            for (int peer = 0; peer < PEERS; peer++) begin
+                int owed;
+                if (!count_watch[peer]) begin
+                    continue;
+                end
+                owed = count_distance(count_at_far[peer], 8'(local_release[peer]));
+                if (owed < 4) begin
+                    if (owed_since[peer] >= 0) begin
+                        count_waits++;
+                        count_wait_max = now - owed_since[peer] > count_wait_max ? now - owed_since[peer]
+                                                                                : count_wait_max;
+                    end
+                    owed_since[peer] = -1;
+                    continue;
+                end
+                if (owed_since[peer] < 0) begin
+                    owed_since[peer] = now;
+                end
+                if (now - owed_since[peer] > COUNT_BOUND + max_latency()) begin
+                    fail($sformatf("the local FIA's release count for FIA %0d is %0d, that far end last received count %0d, and no count reached it within %0d ns",
+                                   peer, local_release[peer] % 256, count_at_far[peer], COUNT_BOUND + max_latency()));
+                end
             end
         endfunction
 
@@ -1019,12 +1417,18 @@ package fia_tb_fabric_pkg;
                 if (last_sent_time[fields.dest] < 0 || seq_distance(last_sent_seq[fields.dest], fields.seq) < 256) begin
                     last_sent_seq[fields.dest] = fields.seq;
                 end
-                last_sent_time[fields.dest] = now;
+                last_sent_time[fields.dest]   = now;
+                last_sent_credit[fields.dest] = fields.credit;
+                if (first_sent_time[fields.dest] < 0) begin
+                    first_sent_time[fields.dest] = now;
+                end
+                data_cells_sent++;
                 if (watching && watched_sent_at < 0 && plane == watched_plane) begin
                     watched         = cell_data;
                     watched_sent_at = now;
                 end
                 delivery.due        = now + latency[plane];
+                delivery.sent       = now;
                 delivery.is_message = 1'b0;
                 delivery.cell_data       = cell_data;
                 delivery.peer       = fields.dest;
@@ -1043,7 +1447,7 @@ package fia_tb_fabric_pkg;
                     message_t message;
                     message = message_of(cell_data, index);
                     if (message[0]) begin
-                        restart_cell |= message[1] || message[2];
+                        restart_cell |= message[1] || message[2] || message[25];
                         oldest = oldest < 0 ? index : oldest;
                     end
                 end
@@ -1067,13 +1471,17 @@ package fia_tb_fabric_pkg;
                 if (!message[0]) begin
                     continue;
                 end
-                if (message[27:25] != 0 || (message[1] && message[2])) begin
+                if (message[27:26] != 0 || !message_usable(message)) begin
                     fail($sformatf("plane %0d malformed pair-state message 0x%07h", plane, message));
                 end
                 peer = message[7:3];
                 if (trace) begin
-                    $display("%0d: plane %0d message from the local FIA 0x%07h (peer %0d req %0b ack %0b)",
-                             now, plane, message, peer, message[1], message[2]);
+                    $display("%0d: plane %0d message from the local FIA 0x%07h (peer %0d req %0b ack %0b confirm %0b)",
+                             now, plane, message, peer, message[1], message[2], message[25]);
+                end
+                if (message[1]) begin
+                    local_number       = message[24:8];
+                    local_number_valid = 1'b1;
                 end
                 if (peer == local_id || peers[peer] == null) begin
                     messages_dropped++;
@@ -1096,9 +1504,12 @@ package fia_tb_fabric_pkg;
                     request_number[peer] = message[24:8];
                     request_time[peer]   = now;
                 end
-                if (!message[1] && !message[2] && draining_toward(peer, now)) begin
-                    fail($sformatf("count message 0x%07h toward FIA %0d during the restart drain (%s)",
+                if (!message[1] && !message[2] && !message[25] && draining_toward(peer, now)) begin
+                    fail($sformatf("count message 0x%07h toward FIA %0d during the restart drain or hold (%s)",
                                    message, peer, window_text(peer)));
+                end
+                if (message[25]) begin
+                    local_confirm(peer, message[24:8]);
                 end
                 if (message[2]) begin
                     note_answer(peer, message[24:8]);
@@ -1114,6 +1525,7 @@ package fia_tb_fabric_pkg;
                 end
                 message[7:3]        = local_id;
                 delivery.due        = now + latency[plane];
+                delivery.sent       = now;
                 delivery.is_message = 1'b1;
                 delivery.message    = message;
                 delivery.peer       = peer;
@@ -1130,6 +1542,8 @@ package fia_tb_fabric_pkg;
                     deliver(pending[plane].pop_front());
                 end
             end
+            check_confirms();
+            check_owed();
             for (int peer = 0; peer < PEERS; peer++) begin
                 cell_t    cell_data;
                 message_t message;
@@ -1150,6 +1564,14 @@ package fia_tb_fabric_pkg;
                     end
                 end
                 has_message = peers[peer].next_message(now, idle_time, rotate_time, message);
+                if (has_message && message[2] && divert_ack[peer] && conflict_state == 0) begin
+                    divert_ack[peer] = 1'b0;
+                    conflict_peer    = peer;
+                    conflict_message = message;
+                    conflict_armed   = now;
+                    conflict_state   = 1;
+                    has_message      = 1'b0;
+                end
                 if (peers[peer].next_pair_cell(now, message, has_message, batch)) begin
                     far_end_cells++;
                     foreach (batch[index]) begin
@@ -1167,6 +1589,9 @@ package fia_tb_fabric_pkg;
             if (delivery.is_message) begin
                 int acted;
                 acted  = peer.restarts_acted;
+                if (!delivery.message[1] && !delivery.message[2] && !delivery.message[25]) begin
+                    note_far_count(delivery.peer, delivery.message[15:8]);
+                end
                 result = peer.on_message(delivery.message, now, hold_time + 2 * max_latency());
                 if (peer.restarts_acted != acted) begin
                     restart_dropped += from_local[delivery.peer].size();
@@ -1176,6 +1601,12 @@ package fia_tb_fabric_pkg;
             end
             else begin
                 result = peer.started ? peer.apply_count(fields_of(delivery.cell_data).credit) : COUNT_APPLIED;
+                note_far_count(delivery.peer, fields_of(delivery.cell_data).credit);
+                if (peer.own_pending && acted_before(delivery.peer, delivery.sent)) begin
+                    fail($sformatf("data cell seq %0d toward FIA %0d, sent at %0d ns, arrived before that FIA had an acknowledge (%s)",
+                                   fields_of(delivery.cell_data).seq, delivery.peer, delivery.sent,
+                                   window_text(delivery.peer)));
+                end
                 case (peer.receive(delivery.cell_data))
                     CELL_LATE: begin
                         if (!local_loss_ok[delivery.peer]) begin

@@ -43,6 +43,7 @@ package fia_pkg;
     localparam int MSG_COUNT_LSB = 8;
     localparam int MSG_SEQ_LSB  = 16;
     localparam int MSG_NUMBER_LSB = 8;
+    localparam int MSG_CONFIRM  = 25;
     localparam int MSG_PER_CELL = 16;
 
     // Frame

@@ -125,6 +125,7 @@ module fia
     logic [32*SEQ_BITS-1:0]     next_seqs;
     logic                       sent_valid;
     logic [4:0]                 sent_dest;
+    logic [COUNT_BITS-1:0]      sent_credit;
     logic [31:0]                acked_peers;
 
     logic [4:0]                 cfg_source_id;
@@ -251,6 +252,7 @@ module fia
         .next_seqs          (next_seqs),
         .sent_valid         (sent_valid),
         .sent_dest          (sent_dest),
+        .sent_credit        (sent_credit),
         .ev_cells_discarded (ev_discarded_sequencer),
         .ev_counts_rejected (ev_counts_rejected)
     );
@@ -593,6 +595,7 @@ module fia
         .next_seqs          (next_seqs),
         .sent_valid         (sent_valid),
         .sent_dest          (sent_dest),
+        .sent_credit        (sent_credit),
         .ps_valid           (ps_valid),
         .ps_cell            (ps_cell),
         .ps_ready           (ps_ready),

@@ -46,7 +46,8 @@ module fia_pair_state
     output logic [4:0]                 peer_ack_dest,
     input  logic [32*SEQ_BITS-1:0]     next_seqs,
     input  logic                       sent_valid,
-    input  logic [4:0]                 sent_dest
+    input  logic [4:0]                 sent_dest,
+    input  logic [COUNT_BITS-1:0]      sent_credit
 );
 
     localparam int PEERS          = 32;
@@ -57,7 +58,7 @@ module fia_pair_state
     localparam int IDLE_QUARTERS  = 5;
     localparam int PHASE_CYCLES   = 512;
     localparam int DRAIN_PHASES   = 3;
-    localparam int HOLD_PHASES    = 2;
+    localparam int HOLD_TICKS     = 3;
     localparam int LISTEN_PHASES  = 4;
 
     // ------------------------------------------------------------------------
@@ -70,6 +71,7 @@ module fia_pair_state
     logic [NUMBER_BITS-1:0] restart_number;
     logic [8:0]             phase_timer;
     logic                   phase_tick;
+    logic                   half_tick;
     logic [2:0]             listen_phases;
     logic                   listening;
 
@@ -93,10 +95,12 @@ module fia_pair_state
         if (!rst_n) begin
             phase_timer   <= '0;
             phase_tick    <= 1'b0;
+            half_tick     <= 1'b0;
             listen_phases <= '0;
         end else begin
             phase_timer <= phase_timer + 1'b1;
             phase_tick  <= (phase_timer == 9'(PHASE_CYCLES - 1));
+            half_tick   <= (phase_timer[7:0] == 8'hFF);
             if (phase_tick && !listening) begin
                 listen_phases <= listen_phases + 1'b1;
             end
@@ -110,7 +114,7 @@ module fia_pair_state
     logic [PLANES*5-1:0]          head_src;
     logic [PLANES*COUNT_BITS-1:0] head_count;
     logic                         msg_valid;
-    logic [23:0]                  msg_data;
+    logic [24:0]                  msg_data;
     logic                         msg_ready;
 
     fia_pair_state_unpack u_unpack (
@@ -187,6 +191,7 @@ module fia_pair_state
     logic                   apply_header;
     logic                   apply_req;
     logic                   apply_ack;
+    logic                   apply_confirm;
     logic [4:0]             apply_peer;
     logic [NUMBER_BITS-1:0] apply_payload;
 
@@ -203,12 +208,14 @@ module fia_pair_state
             apply_header  <= 1'b0;
             apply_req     <= msg_data[22];
             apply_ack     <= msg_data[23];
+            apply_confirm <= msg_data[24];
             apply_peer    <= msg_data[4:0];
             apply_payload <= msg_data[21:5];
         end else begin
             apply_header  <= 1'b1;
             apply_req     <= 1'b0;
             apply_ack     <= 1'b0;
+            apply_confirm <= 1'b0;
             apply_peer    <= held_src[held_plane];
             apply_payload <= {9'd0, held_count[held_plane]};
         end
@@ -225,6 +232,8 @@ module fia_pair_state
     logic [PEERS-1:0]       ack_sent;
     logic [PEERS-1:0]       ack_left;
     logic [PEERS-1:0]       acked;
+    logic [PEERS-1:0]       confirm_due;
+    logic [PEERS-1:0]       confirmed;
 
     logic                   lookup_tracked;
     logic                   lookup_known;
@@ -237,6 +246,7 @@ module fia_pair_state
     logic                   decide_header;
     logic                   decide_req;
     logic                   decide_ack;
+    logic                   decide_confirm;
     logic [4:0]             decide_peer;
     logic [NUMBER_BITS-1:0] decide_payload;
     logic                   decide_tracked;
@@ -251,6 +261,7 @@ module fia_pair_state
     logic                   apply_act;
     logic                   apply_answer;
     logic                   apply_acked;
+    logic                   apply_confirmed;
 
     // Table read, with the writes of the decide stage forwarded
     always_comb begin
@@ -284,6 +295,7 @@ module fia_pair_state
         decide_header   <= apply_header;
         decide_req      <= apply_req;
         decide_ack      <= apply_ack;
+        decide_confirm  <= apply_confirm;
         decide_peer     <= apply_peer;
         decide_payload  <= apply_payload;
         decide_tracked  <= lookup_tracked;
@@ -296,12 +308,15 @@ module fia_pair_state
 
     // A request of a number already acted on is answered, and a new one
     // clears the pair and starts the drain. The answer to either waits for
-    // the end of the drain.
-    assign apply_count   = decide_valid && !decide_req && !decide_ack && decide_known;
-    assign apply_request = decide_valid && decide_req;
-    assign apply_act     = apply_request && !decide_same;
-    assign apply_answer  = apply_request && decide_same;
-    assign apply_acked   = decide_valid && decide_ack && decide_ours && !decide_acked;
+    // the end of the drain. Every acknowledge of the own number is answered
+    // with a confirm, and a confirm of the number acted on lets the hold end.
+    assign apply_count     = decide_valid && !decide_req && !decide_ack && !decide_confirm &&
+                             decide_known;
+    assign apply_request   = decide_valid && decide_req;
+    assign apply_act       = apply_request && !decide_same;
+    assign apply_answer    = apply_request && decide_same;
+    assign apply_acked     = decide_valid && decide_ack && decide_ours && !decide_acked;
+    assign apply_confirmed = decide_valid && decide_confirm && decide_same;
 
     always_ff @(posedge clk) begin
         for (int d = 0; d < PEERS; d++) begin
@@ -453,10 +468,10 @@ module fia_pair_state
     logic [PEERS-1:0]      rotate_due;
     logic [PEERS-1:0]      seq_dirty;
     logic [2:0]            idle_age   [PEERS];
-    logic [COUNT_BITS-1:0] sent_release;
 
     logic                  emit;
     logic                  emit_ack;
+    logic                  emit_confirm;
     logic                  emit_req;
     logic                  emit_normal;
     logic                  drain_end;
@@ -464,22 +479,12 @@ module fia_pair_state
     logic                  ps_fire;
     logic [COUNT_BITS-1:0] visit_release;
 
-    // Count carried by the data cell that just left
-    always_comb begin
-        sent_release = '0;
-        for (int s = 0; s < NUM_SOURCES; s++) begin
-            if (sent_dest == s[4:0]) begin
-                sent_release = release_counts[8*s +: 8];
-            end
-        end
-    end
-
     always_ff @(posedge clk) begin
         for (int d = 0; d < PEERS; d++) begin
             if (!rst_n) begin
                 count_sent[d] <= '0;
             end else if (sent_valid && (sent_dest == d[4:0])) begin
-                count_sent[d] <= sent_release;
+                count_sent[d] <= sent_credit;
             end else if (emit_normal && (visit_peer == d[4:0])) begin
                 count_sent[d] <= visit_release;
             end
@@ -534,10 +539,12 @@ module fia_pair_state
     end
 
     // Drain after acting, then hold after the acknowledge, and answers owed.
-    // The hold keeps data cells back until the acknowledge has had
-    // HOLD_PHASES phase ticks from the cell that carries it, so that a data
-    // cell on a faster plane cannot reach the peer first. The peer would
-    // drop it as from a source that has not acknowledged.
+    // The hold keeps data cells back until the peer has confirmed the
+    // acknowledge, which it repeats at each rotation tick until then, so
+    // that an acknowledge lost anywhere on its way costs no data cell. The
+    // hold also lasts HOLD_TICKS half phases from the cell that carries the
+    // first acknowledge. Counted in half phases, it ends 513 to 768 cycles
+    // after that cell and the visit that ends it stays within 1,024.
     always_ff @(posedge clk) begin
         for (int d = 0; d < PEERS; d++) begin
             if (!rst_n) begin
@@ -546,12 +553,14 @@ module fia_pair_state
                 ack_due[d]   <= 1'b0;
                 ack_sent[d]  <= 1'b0;
                 ack_left[d]  <= 1'b0;
+                confirmed[d] <= 1'b0;
             end else if ((decide_peer == d[4:0]) && apply_act) begin
                 draining[d]  <= 1'b1;
                 drain_age[d] <= '0;
                 ack_due[d]   <= 1'b1;
                 ack_sent[d]  <= 1'b0;
                 ack_left[d]  <= 1'b0;
+                confirmed[d] <= 1'b0;
             end else begin
                 if (drain_end && (visit_peer == d[4:0])) begin
                     ack_sent[d]  <= 1'b1;
@@ -560,18 +569,35 @@ module fia_pair_state
                     draining[d] <= 1'b0;
                     ack_sent[d] <= 1'b0;
                     ack_left[d] <= 1'b0;
-                end else if (phase_tick && (drain_age[d] != 2'(DRAIN_PHASES)) &&
-                             (!ack_sent[d] || ack_left[d])) begin
+                end else if ((ack_left[d] ? half_tick : (phase_tick && !ack_sent[d])) &&
+                             (drain_age[d] != 2'(DRAIN_PHASES))) begin
                     drain_age[d] <= drain_age[d] + 1'b1;
                 end
                 if (ps_fire && ack_sent[d]) begin
                     ack_left[d] <= 1'b1;
                 end
-                if (apply_answer && (decide_peer == d[4:0])) begin
+                if (apply_confirmed && (decide_peer == d[4:0])) begin
+                    confirmed[d] <= 1'b1;
+                end
+                if ((apply_answer && (decide_peer == d[4:0])) ||
+                    (rotate_tick && ack_sent[d] && !confirmed[d])) begin
                     ack_due[d] <= 1'b1;
                 end else if (emit_ack && (visit_peer == d[4:0])) begin
                     ack_due[d] <= 1'b0;
                 end
+            end
+        end
+    end
+
+    // Confirms owed
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < PEERS; d++) begin
+            if (!rst_n) begin
+                confirm_due[d] <= 1'b0;
+            end else if (decide_valid && decide_ack && decide_ours && (decide_peer == d[4:0])) begin
+                confirm_due[d] <= 1'b1;
+            end else if (emit_confirm && (visit_peer == d[4:0])) begin
+                confirm_due[d] <= 1'b0;
             end
         end
     end
@@ -589,6 +615,8 @@ module fia_pair_state
     logic [SEQ_BITS-1:0]    visit_next_seq;
     logic [NUMBER_BITS-1:0] visit_number;
     logic                   visit_ack;
+    logic                   visit_confirm;
+    logic                   visit_confirmed;
     logic                   visit_req;
     logic                   visit_talk;
     logic                   visit_rotate;
@@ -599,6 +627,7 @@ module fia_pair_state
     logic                   visit_held;
     logic                   visit_acked;
     logic                   visit_stale;
+    logic                   visit_act_stale;
     logic [COUNT_BITS-1:0]  sweep_release;
     logic [NUMBER_BITS-1:0] ahead_number;
     logic [NUMBER_BITS-1:0] sweep_number;
@@ -644,7 +673,7 @@ module fia_pair_state
     assign sweep_draining = draining[sweep_peer];
     assign sweep_drained  = (drain_age[sweep_peer] == 2'(DRAIN_PHASES));
     assign sweep_holding  = ack_sent[sweep_peer];
-    assign sweep_held     = ack_left[sweep_peer] && (drain_age[sweep_peer] >= 2'(HOLD_PHASES));
+    assign sweep_held     = ack_left[sweep_peer] && (drain_age[sweep_peer] >= 2'(HOLD_TICKS));
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -678,6 +707,8 @@ module fia_pair_state
         visit_next_seq <= next_seqs[SEQ_BITS*sweep_seq_peer +: SEQ_BITS];
         visit_number   <= sweep_number;
         visit_ack      <= sweep_ack;
+        visit_confirm  <= confirm_due[sweep_peer];
+        visit_confirmed <= confirmed[sweep_peer];
         visit_req      <= req_due[sweep_peer] && !acked[sweep_peer];
         visit_talk     <= sweep_known || acked[sweep_peer];
         visit_rotate   <= rotate_due[sweep_peer];
@@ -690,6 +721,7 @@ module fia_pair_state
         visit_stale    <= ahead_stale ||
                           (apply_valid && (apply_peer == sweep_peer)) ||
                           (decide_valid && (decide_peer == sweep_peer));
+        visit_act_stale <= apply_act && (decide_peer == sweep_peer);
     end
 
     // ------------------------------------------------------------------------
@@ -697,40 +729,43 @@ module fia_pair_state
     // ------------------------------------------------------------------------
     // A draining or holding peer gets restart messages only. The drain ends
     // with the acknowledge and the hold with the event that opens the peer
-    // again. The hold ends on a visit with no restart message in the decide
-    // stage, because both can send an event to the sequencer.
+    // again. The hold ends on any visit that read no table entry under a new
+    // drain of its peer, and not in a cycle in which the decide stage sends
+    // the sequencer an event of its own. Counts and messages of the peer in
+    // the pipeline do not defer it, so the end keeps its bound.
     logic                  builder_open;
     logic                  visit_free;
-    logic                  apply_restart;
     logic [MSG_BITS-1:0]   emit_message;
 
     assign visit_free    = visit_valid && !visit_stale &&
                            !(apply_valid && (apply_peer == visit_peer)) &&
                            !(decide_valid && (decide_peer == visit_peer));
-    assign apply_restart = decide_valid && (decide_req || decide_ack);
 
     assign drain_end     = visit_free && builder_open && visit_draining && !visit_holding &&
                            visit_drained;
-    assign hold_end      = visit_free && visit_holding && visit_held && !apply_restart;
+    assign hold_end      = visit_valid && !visit_act_stale && visit_holding && visit_held &&
+                           visit_confirmed && !apply_act && !apply_enable;
     assign drain_release = hold_end && visit_acked;
 
-    assign emit_ack    = visit_free && builder_open && visit_ack &&
-                         (!visit_draining || visit_holding || drain_end);
-    assign emit_req    = visit_free && builder_open && !emit_ack && visit_req;
-    assign emit_normal = visit_free && builder_open && !emit_ack && !emit_req &&
-                         visit_talk && !visit_draining &&
-                         (visit_credit || visit_rotate || visit_idle);
-    assign emit        = emit_ack || emit_req || emit_normal;
+    assign emit_ack     = visit_free && builder_open && visit_ack &&
+                          (!visit_draining || visit_holding || drain_end);
+    assign emit_confirm = visit_free && builder_open && !emit_ack && visit_confirm;
+    assign emit_req     = visit_free && builder_open && !emit_ack && !emit_confirm && visit_req;
+    assign emit_normal  = visit_free && builder_open && !emit_ack && !emit_confirm && !emit_req &&
+                          visit_talk && !visit_draining &&
+                          (visit_credit || visit_rotate || visit_idle);
+    assign emit         = emit_ack || emit_confirm || emit_req || emit_normal;
 
     always_comb begin
         emit_message                    = '0;
         emit_message[MSG_VALID]         = 1'b1;
         emit_message[MSG_REQ]           = emit_req;
         emit_message[MSG_ACK]           = emit_ack;
+        emit_message[MSG_CONFIRM]       = emit_confirm;
         emit_message[MSG_PEER_LSB +: 5] = visit_peer;
         if (emit_ack) begin
             emit_message[MSG_NUMBER_LSB +: NUMBER_BITS] = visit_number;
-        end else if (emit_req) begin
+        end else if (emit_req || emit_confirm) begin
             emit_message[MSG_NUMBER_LSB +: NUMBER_BITS] = restart_number;
         end else begin
             emit_message[MSG_COUNT_LSB +: COUNT_BITS] = visit_release;
@@ -787,7 +822,7 @@ module fia_pair_state
             if (slot_count != 5'd0 && !ps_valid) begin
                 gather_time <= gather_time + 1'b1;
             end
-            if (emit_ack || emit_req) begin
+            if (emit_ack || emit_confirm || emit_req) begin
                 gather_restart <= 1'b1;
             end
             if (gather_done) begin

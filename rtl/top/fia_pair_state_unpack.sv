@@ -21,7 +21,7 @@ module fia_pair_state_unpack
 
     // Messages, entry {ack, req, number or next_seq and count, peer}
     output logic                     msg_valid,
-    output logic [23:0]              msg_data,
+    output logic [24:0]              msg_data,
     input  logic                     msg_ready
 );
 
@@ -138,8 +138,13 @@ module fia_pair_state_unpack
     logic [15:0] usable_of;
 
     for (genvar m = 0; m < 16; m++) begin : g_usable
-        assign usable_of[m] = payload_bits[MSG_BITS*m + MSG_VALID]
-                              && !(payload_bits[MSG_BITS*m + MSG_REQ] && payload_bits[MSG_BITS*m + MSG_ACK]);
+        logic [2:0] kind;
+
+        assign kind = {payload_bits[MSG_BITS*m + MSG_CONFIRM],
+                       payload_bits[MSG_BITS*m + MSG_ACK],
+                       payload_bits[MSG_BITS*m + MSG_REQ]};
+
+        assign usable_of[m] = payload_bits[MSG_BITS*m + MSG_VALID] && ($countones(kind) <= 1);
     end
 
     assign message   = payload_bits[MSG_BITS*msg_index +: MSG_BITS];
@@ -149,7 +154,7 @@ module fia_pair_state_unpack
     assign advance   = available && (!usable || msg_ready);
 
     assign msg_valid = available && usable;
-    assign msg_data  = {message[MSG_ACK], message[MSG_REQ], message[24:3]};
+    assign msg_data  = {message[MSG_CONFIRM], message[MSG_ACK], message[MSG_REQ], message[24:3]};
 
     // A cell cut short by a new start on its plane is abandoned
     always_ff @(posedge clk) begin

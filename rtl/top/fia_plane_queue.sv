@@ -51,6 +51,7 @@ module fia_plane_queue
     logic                 priority_q;
     logic [5:0]           priority_row_q;
     logic                 gap_q;
+    logic                 gap_held_q;
     logic [5:0]           gap_row_q;
     logic [5:0]           head_row;
     logic [5:0]           next_row;
@@ -112,11 +113,20 @@ module fia_plane_queue
     assign next_row    = priority_q ? priority_row_q : head_row;
     assign start_early = start && priority_q && (priority_row_q != head_row);
 
+    // The head reaches the gap when the cell ahead of it starts. The gap row
+    // is still counted until that cell has been read out, since the write
+    // pointer can reuse no row before it.
     always_ff @(posedge clk) begin
         if (!rst_n || plane_reset) begin
             priority_q <= 1'b0;
             gap_q      <= 1'b0;
+            gap_held_q <= 1'b0;
         end else begin
+            if (gap_q && gap_row_q == head_row_q) begin
+                gap_held_q <= busy_q && !finish;
+            end else if (finish) begin
+                gap_held_q <= 1'b0;
+            end
             if (priority_write) begin
                 priority_q <= 1'b1;
             end else if (start) begin
@@ -210,7 +220,7 @@ module fia_plane_queue
     end
 
     // An open gap holds a row, so the spray sees it as a cell
-    assign fill_level = fill_q + {6'd0, gap_q};
+    assign fill_level = fill_q + {6'd0, gap_q} + {6'd0, gap_held_q};
 
     // ------------------------------------------------------------------------
     // Word select

@@ -45,6 +45,7 @@ module fia_sequencer
     output logic [32*SEQ_BITS-1:0]     next_seqs,
     output logic                       sent_valid,
     output logic [4:0]                 sent_dest,
+    output logic [COUNT_BITS-1:0]      sent_credit,
 
     // Counter events
     output logic                       ev_cells_discarded,
@@ -162,7 +163,8 @@ module fia_sequencer
 
     always_ff @(posedge clk) begin
         if (ing_fire) begin
-            sent_dest <= ing_dest;
+            sent_dest   <= ing_dest;
+            sent_credit <= ing_release;
         end
     end
 

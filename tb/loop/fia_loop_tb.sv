@@ -375,6 +375,28 @@ module fia_loop_tb;
         end
     endtask
 
+    // Acknowledges toward a peer on all four loops since a time, and the first of them
+    function automatic int acknowledges(logic [4:0] peer, logic [16:0] number, longint after, output longint first);
+        int count;
+        first = -1;
+        count = 0;
+        for (int line = 0; line < 4; line++) begin
+            int     line_count;
+            longint line_first;
+            case (line)
+                0: line_count = u_line0.restart_messages(1'b1, peer, number, after, line_first);
+                1: line_count = u_line1.restart_messages(1'b1, peer, number, after, line_first);
+                2: line_count = u_line2.restart_messages(1'b1, peer, number, after, line_first);
+                default: line_count = u_line3.restart_messages(1'b1, peer, number, after, line_first);
+            endcase
+            count += line_count;
+            if (line_first >= 0 && (first < 0 || line_first < first)) begin
+                first = line_first;
+            end
+        end
+        return count;
+    endfunction
+
     // ------------------------------------------------------------------------
     // loop: traffic to itself, a doubled request, copies on every plane,
     // and a saturated deadline
@@ -414,22 +436,7 @@ module fia_loop_tb;
             cycles(1900);
 
             // One drain, then the acknowledge
-            count = 0;
-            first = -1;
-            for (int line = 0; line < 4; line++) begin
-                int     line_count;
-                longint line_first;
-                case (line)
-                    0: line_count = u_line0.restart_messages(1'b1, 5'd12, number, sent_at, line_first);
-                    1: line_count = u_line1.restart_messages(1'b1, 5'd12, number, sent_at, line_first);
-                    2: line_count = u_line2.restart_messages(1'b1, 5'd12, number, sent_at, line_first);
-                    default: line_count = u_line3.restart_messages(1'b1, 5'd12, number, sent_at, line_first);
-                endcase
-                count += line_count;
-                if (line_first >= 0 && (first < 0 || line_first < first)) begin
-                    first = line_first;
-                end
-            end
+            count = acknowledges(5'd12, number, sent_at, first);
             if (first < 0 || first - sent_at < 1024 || first - sent_at > 1536 + 200) begin
                 fail($sformatf("acknowledge of peer 12's request left %0d ns after it arrived", first - sent_at));
             end
@@ -458,6 +465,27 @@ module fia_loop_tb;
                 fail($sformatf("%0d cells released after seq 0 of source 12 followed its restart", released.size()));
             end
             released.delete();
+
+            // No peer 12 confirms, so the acknowledge repeats at the rotation ticks until a confirm
+            // of that number comes in
+            while (acknowledges(5'd12, number, sent_at, first) < 2) begin
+                if (now - sent_at > 1536 + 1024 + 400) begin
+                    fail("acknowledge toward peer 12 not repeated while unconfirmed");
+                    return;
+                end
+                cycles(20);
+            end
+            messages.delete();
+            messages.push_back(confirm_message(5'd12, number));
+            u_line3.inject(pair_state_cell(5'd12, messages), 11);
+            wait_injected();
+            sent_at = now;
+            cycles(2300);
+            count = acknowledges(5'd12, number, sent_at + 100, first);
+            if (count != 0) begin
+                fail($sformatf("%0d acknowledges toward peer 12 after its confirm, the first %0d ns after it",
+                               count, first - sent_at));
+            end
         end
 
         // Copies of the next cell arrive on all four planes in one slot, ahead of the cell itself.
