@@ -84,6 +84,8 @@ top-grt-18        a46f5b8    fia         global rt.   -201.8      -21.55      +3
 top-route-6       a46f5b8    fia         detail rt.   -78.0       -4.15       -0.18      not read  3,648        not recorded
 fit-rc-2          a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  3,648        not recorded
 top-route-6b      a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  2,299        not recorded
+plane-route-12    5909fb5    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
+top-grt-19        5909fb5    fia         global rt.   -262.3      -89.06      not run    256       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -135,6 +137,9 @@ The records are:
   on a new machine, the wire figures fitted to its extraction, lone probe
   wires, the top's leaf-buffer step and window padding, and the top through
   global routing on a corrected capacitance.
+- *Function fixes after the freeze*: the lost restart acknowledge, the
+  plane queue overwrite, the late header count and the unbounded hold, each
+  mended in the top's RTL with a test, and the layout begun on that RTL.
 - *Hand-off views and read-back*: the partition's views built and read
   back, a damaged copy that the read-back fails on, and the top's view
   sessions tried on its tree-stage database.
@@ -354,3 +359,10 @@ router's violations after its fourth pass. ``fit-rc-2`` is the wire fit on
 that routed top, and ``top-route-6b`` four more passes on its database
 after one net's wires were removed for ``DRT-1231``; its DRC column
 counts the router's violations after them (same record, section 8).
+``plane-route-12`` is the partition built again on a new machine; its
+figures are sign-off's (run ``plane-signoff-18``). ``top-grt-19`` is the
+top on the RTL changed for the function fixes, with the capacitance at
+1.21 times the platform's; its setup is the first repair round's starting
+figure on the first global routes, where the run was stopped, and its
+overflow that routing's (record *Function fixes after the freeze*,
+section 7).

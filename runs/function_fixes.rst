@@ -10,8 +10,8 @@ after the RTL freeze, two of which lose or corrupt data after legal input.
 The freeze allows an RTL change for a defect of function, so each is mended
 at its cause in the RTL, with a test in the top's testbench that fails on
 the RTL before the change and passes after it. The partition's RTL is
-unchanged. The top is then laid out again from synthesis on the changed RTL
-(section 6).
+unchanged. The top's layout on the changed RTL was started from synthesis
+and did not reach detailed routing (section 7).
 
 1 Lost restart acknowledge
 --------------------------
@@ -125,8 +125,13 @@ Run                  New RTL    First failure on the RTL before the change
 ``hold_bound``       pass       no data cell toward FIA 2 within 1,088 ns of its acknowledge
 ===================  =========  ===================================================================
 
-On the changed RTL ``signoff run signoff/fia.toml --only lock,design,bench``
-passed all twelve runs, and the loop bench's ``loop`` and ``test_mode``
+On the changed RTL (commit 5909fb5, run ``function-20``) ``signoff run
+signoff/fia.toml --only lock,design,bench,coverage,mutants -j 4`` passed
+every group: 19 of 19 bench items, line and branch coverage 98.9% and
+98.5%, and mutants 93.3% over all modules and 80.0% in control logic, the
+same figures as before the change. The bench took 379 s and the mutants
+959 s of that run. ``scripts/xcheck/run.sh`` passed with none of 68,373
+output samples unknown. The loop bench's ``loop`` and ``test_mode``
 passed. In ``restart_loss`` (a) the acknowledge of FIA 9 arrived 6 ns
 behind another pair-state cell and was dropped, its repeat was confirmed,
 and 46 of its cells were then released in order. In ``hold_bound`` the
@@ -142,3 +147,43 @@ meet it on the old RTL, but a pass on the new RTL does not show that the
 race occurred. ``queue_fill`` counts cells inside the FIA rather than queue
 rows. The far ends measure their own hold from the acknowledge they send,
 not from their spray.
+
+7 Layout
+--------
+
+The machine was new and ``build/`` began empty. The partition was built
+again (run ``plane-route-12``, 8 threads, about two hours to its views) and
+signed off (run ``plane-signoff-18``, excerpt ``runs/plane_signoff_18.txt``):
+SIGNOFF PASS with 27 checks passed, every figure equal to
+``plane-signoff-17``'s except the workload power, 6.9988 against 6.9999 mW,
+since the bench's far ends changed.
+
+The top was built on the changed RTL by the flow from synthesis (run
+``top-grt-19``, 12 threads), with its wire capacitance estimated at 1.21
+times the platform's (commit 2b1b634); its placement is pictured in
+``runs/fia_place_19.png``. The following table gives what it reached. The tree stage's figures are on placement estimates.
+
+==============================  ===============================================
+Stage                           Result
+==============================  ===============================================
+synthesis                       80,085 cells
+tree stage, after hold passes   setup -26.75 ps at SS in func (TNS -2.20 ns),
+                                hold +2.97 ps at FF in func, shift met
+leaf buffers                    167 moved, 1,313 leaves, farthest 18.8 um
+first global routing            overflow 256, of it 149 on M6 and 104 on
+                                M7, 1,783,778 um
+first repair round              started at setup -262.3 ps on 1,987
+                                endpoints, worst on
+                                ``u_reseq.u_bank1_ram1`` write data
+==============================  ===============================================
+
+The first ``repair_timing`` on global routes ran single-threaded for more
+than an hour without finishing its first iteration, and the run was stopped
+there, so no routed layout of the changed RTL exists, and neither the top's
+sign-off, the flat timing, skew and crossing reports, nor the scan flush ran
+on it. Nearly all of the overflow is on M6 and M7, the trunk's layers,
+which the router's congestion file does not list. Its three listed gcells
+lie in the band at x 240 to 262 um and y 200 to 230 um, beside the bank
+pins, as in ``top-grt-17``. The earlier builds had 209 and 223 on M6 and
+M7 after their first routing or second round (record *Top on corrected wire
+estimates*, sections 5 and 6), and the cause has not been traced.

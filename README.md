@@ -34,6 +34,20 @@ unchanged, SIGNOFF PASS. Its hand-off views are
 built and read back (run `handoff-1`, record *Hand-off views and read-back*), and the integration notes
 give the chip team its views, budgets, clocks, test and power.
 
+The top's RTL was changed after the freeze for four defects of function (commit 5909fb5, record
+`runs/function_fixes.rst`): a restart acknowledge lost in the fabric or at either end cost every data
+cell after the hold, so the exchange now ends the hold on a confirm from the requester and repeats the
+acknowledge until it comes; a plane queue at `FILL_LIMIT` 64 could overwrite the cell it was reading;
+a data header's count was booked a cycle late; and a hold could last past 1,024 cycles. Each has a
+test that fails on the RTL before the change, and the function groups of sign-off pass on the new RTL
+(`function-20`). The flat skew report's divider pattern now leaves out the phase flops alone (commit
+4f37774). The partition's RTL is unchanged; it was rebuilt on this machine and signed off again with
+every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`,
+excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`) reached its
+first repair round on global routes (setup -262.3 ps on 1,987 endpoints) and was stopped there, so the
+figures below for the routed top are of the RTL before the change, and no top sign-off, flat report or
+scan flush has run on the changed RTL.
+
 The top `fia` has been rebuilt around the signed-off partition's views through global routing.
 Its clock is a scripted trunk with local trees below sixteen band leaves (record
 `runs/top_trunk.rst`). At the tree stage on placement estimates (`top-trunk-9`, commit 6b34130)
@@ -85,6 +99,21 @@ Every open item stands in `signoff/pending` with its latest figure. The RTL is f
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
+
+- The tests of the restart confirm, plane queue fill, header count and hold bound (record
+  `runs/function_fixes.rst`, 5909fb5) excuse a missing confirm for an acknowledge that arrives
+  within 24 ns of another pair-state cell, need their random `PLANE_RESET` storm to flush an
+  acknowledge (it does with the fixed seed), and sweep timing to meet their races without showing,
+  on the new RTL, that the race occurred. The far ends time their own hold from the acknowledge
+  they send, not from their spray.
+- On two threads the Murphi pipeline model runs past the 300 s that `make model` gives it (479 s),
+  so that target fails there; the message model passes in 141 s (record *Protocol models, first runs*).
+- The host ports open on edge 7 after the first `sync_in` on timed hardware and on edge 5 in a
+  zero-delay simulation, because `host_aligned_q` on `host_clk` samples `aligned_q` on `core_clk`
+  on the edge on which it is set (interface specification, section 7.1). This was found by
+  reading `rtl/top/fia_clocking.sv` and has not been simulated with delays.
+- The top's detailed routing stops after four passes (`flow/fia/detail_route.tcl`), which left
+  3,648 violations in `top-route-6` (a46f5b8), for the sake of run time.
 
 - Top: the clock tree is balanced on placement estimates that take double-width M7 for every
   clock net, and on global routes its registers land about 36 ps later than estimated, most of
@@ -146,7 +175,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Ingress throughput, host always offering | 93.75% | 96.61% | bench `workload`, 891365c |
 | Egress throughput, fabric always offering | 93.75% | 95.38% | bench `workload`, 891365c |
 | One-way traffic, both directions | 93.75% | ingress 95.51%, egress 94.92% while receiving from 15 sources and sending to 16; ingress 97.72% toward 15 | bench `one_way`, 891365c |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-14`, 677aaf6 |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20), the same again on the changed RTL (`function-20`, 5909fb5); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-14`, 677aaf6 |
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-14`, 677aaf6); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +4.4 ps, worst over both modes at SS, TT and FF | `plane-signoff-14`, 677aaf6 |
