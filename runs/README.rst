@@ -85,7 +85,7 @@ top-route-6       a46f5b8    fia         detail rt.   -78.0       -4.15       -0
 fit-rc-2          a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  3,648        not recorded
 top-route-6b      a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  2,299        not recorded
 plane-route-12    5909fb5    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
-top-grt-19        5909fb5    fia         global rt.   -262.3      -89.06      not run    256       not run      not recorded
+top-grt-19        5909fb5    fia         global rt.   -79.5       -0.65       not run    256       not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -362,7 +362,7 @@ counts the router's violations after them (same record, section 8).
 ``plane-route-12`` is the partition built again on a new machine; its
 figures are sign-off's (run ``plane-signoff-18``). ``top-grt-19`` is the
 top on the RTL changed for the function fixes, with the capacitance at
-1.21 times the platform's; its setup is the first repair round's starting
-figure on the first global routes, where the run was stopped, and its
-overflow that routing's (record *Function fixes after the freeze*,
+1.21 times the platform's; its setup is the first repair round's end on
+the first global routes, before the level was routed again, where the run
+was stopped, and its overflow that first routing's (record *Function fixes after the freeze*,
 section 7).

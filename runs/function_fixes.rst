@@ -172,16 +172,17 @@ tree stage, after hold passes   setup -26.75 ps at SS in func (TNS -2.20 ns),
 leaf buffers                    167 moved, 1,313 leaves, farthest 18.8 um
 first global routing            overflow 256, of it 149 on M6 and 104 on
                                 M7, 1,783,778 um
-first repair round              started at setup -262.3 ps on 1,987
-                                endpoints, worst on
-                                ``u_reseq.u_bank1_ram1`` write data
+first repair round              setup -262.3 ps on 1,987 endpoints before it,
+                                -79.5 ps on 51 (TNS -0.65 ns) after it on the
+                                same routes, worst on ``u_queue3.u_ram_low``
+                                write data
 ==============================  ===============================================
 
-The first ``repair_timing`` on global routes ran single-threaded for more
-than an hour without finishing its first iteration, and the run was stopped
-there, so no routed layout of the changed RTL exists, and neither the top's
-sign-off, the flat timing, skew and crossing reports, nor the scan flush ran
-on it. Nearly all of the overflow is on M6 and M7, the trunk's layers,
+The first ``repair_timing`` on global routes ran single-threaded for about
+100 minutes. The run was stopped while the level was routed again for the
+second round, so no routed layout of the changed RTL exists, and neither
+the top's sign-off, the flat timing, skew and crossing reports, nor the
+scan flush ran on it. Nearly all of the overflow is on M6 and M7, the trunk's layers,
 which the router's congestion file does not list. Its three listed gcells
 lie in the band at x 240 to 262 um and y 200 to 230 um, beside the bank
 pins, as in ``top-grt-17``. The earlier builds had 209 and 223 on M6 and

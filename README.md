@@ -43,8 +43,9 @@ test that fails on the RTL before the change, and the function groups of sign-of
 (`function-20`). The flat skew report's divider pattern now leaves out the phase flops alone (commit
 4f37774). The partition's RTL is unchanged; it was rebuilt on this machine and signed off again with
 every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`,
-excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`) reached its
-first repair round on global routes (setup -262.3 ps on 1,987 endpoints) and was stopped there, so the
+excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`) finished its
+first repair round on global routes (setup -262.3 ps before it, -79.5 ps after it on the same routes)
+and was stopped while routing again for the second, so the
 figures below for the routed top are of the RTL before the change, and no top sign-off, flat report or
 scan flush has run on the changed RTL.
 
