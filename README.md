@@ -42,8 +42,9 @@ a data header's count was booked a cycle late; and a hold could last past 1,024 
 test that fails on the RTL before the change, and the function groups of sign-off pass on the new RTL
 (`function-20`). The flat skew report's divider pattern now leaves out the phase flops alone (commit
 4f37774). The partition's RTL is unchanged; it was rebuilt on this machine and signed off again with
-every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`,
-excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`) finished its
+every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`, 5909fb5,
+excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`, 5909fb5, excerpt
+`runs/top_grt_19.txt`, picture `runs/fia_place_19.png`) finished its
 first repair round on global routes (setup -262.3 ps before it, -79.5 ps after it on the same routes)
 and was stopped while routing again for the second, so the
 figures below for the routed top are of the RTL before the change, and no top sign-off, flat report or
@@ -108,7 +109,8 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   on the new RTL, that the race occurred. The far ends time their own hold from the acknowledge
   they send, not from their spray.
 - On two threads the Murphi pipeline model runs past the 300 s that `make model` gives it (479 s),
-  so that target fails there; the message model passes in 141 s (record *Protocol models, first runs*).
+  so that target fails there (`protocol_models` in `signoff/pending`); the message model passes in 141 s
+  (record *Protocol models, first runs*, commit 9f6a29a).
 - The host ports open on edge 7 after the first `sync_in` on timed hardware and on edge 5 in a
   zero-delay simulation, because `host_aligned_q` on `host_clk` samples `aligned_q` on `core_clk`
   on the edge on which it is set (interface specification, section 7.1). This was found by
@@ -144,7 +146,8 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   capacitance times 1.33 (`settings(layer_rc)`), a factor from five nets only; on the routed top
   of `top-route-6` (a46f5b8) the extraction gives 0.55 to 0.91 of that estimate by net size, and the fit on
   its wires (`fit-rc-2`, a46f5b8) gives 1.11 times the platform's capacitance in total (M6 1.15,
-  M7 1.24), so the factor is too high; it stays until a build on the fitted figures has run.
+  M7 1.24), so the factor was too high. The stages now take 1.21 (commit 2b1b634), from the extraction
+  at 0.91 of the estimate on nets of 20 fF or more; no routed top on 1.21 has been extracted yet.
   Resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow. More passes on the routed
