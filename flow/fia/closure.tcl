@@ -108,14 +108,16 @@ set settings(route_congestion_passes) 15
 set settings(clock_rule_off)      1
 set settings(skip_pin_access)     1
 
-# Repair on global routes routes again in full, since the incremental router
-# stopped with an edge usage of 65535 (GRT-0228, run top-trunk-9).
-set settings(route_repair_reroute) 1
-# One round of repair took setup from -256.5 to -99.9 ps, and the full
-# routing after it moved other nets, so that setup read -167.8 ps and
-# slews reached 727 ps again (run top-grt-7). A second round repairs on
-# the new routes.
-set settings(route_repair_rounds) 2
+# A round of repair followed by a full routing does not converge on the
+# top: the routing moves other nets, and the rounds swing (-184.8, -301.7
+# and -200.2 ps in run top-grt-18; -79.5 ps after the first repair of run
+# top-grt-19 read -195.9 ps once routed again, with slews up to 1,279 ps),
+# while each round takes about 100 minutes. The stage therefore routes
+# once without repair, and its one repair is the round on the incremental
+# router (global_route_repair.tcl), which keeps the other nets' routes and
+# ended at +10.2 ps in run top-grt-9i; where that router stops, the round
+# routes the level again in full.
+set settings(skip_route_repair) 1
 # The hold passes on global routes keep the incremental router, since the
 # stage before ends on it: the first pass so added 1,127 cells and met
 # hold at the fast corner with +5.0 ps, without the router's fault
