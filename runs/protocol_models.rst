@@ -60,6 +60,13 @@ pipeline          unchanged                                            15,071,61
 On two threads the pipeline model runs past the 300 s that ``make model``
 gives a model, so that target fails there. On 15 threads it took 94 s.
 
+rumur fixes a checker's thread count when it generates it, from the
+generating machine unless told otherwise, so ``make model`` now pins it at
+eight (``THREADS`` in ``model/murphi/Makefile``). Run ``model-3`` (eight
+threads, beside a single-threaded layout session and two two-thread probes)
+passed both models: message 3,441,968 states in 103 s, pipeline 15,071,616
+states in 125 s, no error in either, 4 minutes 36 seconds for the target.
+
 The message model runs one direction of data, one pair and one reset of each
 end, with timers replaced by the conditions they stand for. The pipeline
 model has two planes of four and no host back-pressure. Rules P3 (recheck

@@ -6,6 +6,10 @@ BUILD   := ../../build/murphi
 RUMUR   := rumur
 CC      := cc
 CFLAGS  := -O2 -mcx16
+# The checker's thread count is fixed when it is generated; without it
+# rumur takes the generating machine's count. The pipeline model needs
+# about 479 s on two threads, past the time-out below.
+THREADS ?= 8
 LDLIBS  := -lpthread
 MODELS  := fia_messages fia_reseq_pipeline
 
@@ -16,7 +20,7 @@ MODELS  := fia_messages fia_reseq_pipeline
 model: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)

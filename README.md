@@ -108,9 +108,6 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   acknowledge (it does with the fixed seed), and sweep timing to meet their races without showing,
   on the new RTL, that the race occurred. The far ends time their own hold from the acknowledge
   they send, not from their spray.
-- On two threads the Murphi pipeline model runs past the 300 s that `make model` gives it (479 s),
-  so that target fails there (`protocol_models` in `signoff/pending`); the message model passes in 141 s
-  (record *Protocol models, first runs*, commit 9f6a29a).
 - The host ports open on edge 7 after the first `sync_in` on timed hardware and on edge 5 in a
   zero-delay simulation, because `host_aligned_q` on `host_clk` samples `aligned_q` on `core_clk`
   on the edge on which it is set (interface specification, section 7.1). This was found by
