@@ -84,7 +84,8 @@ endef
 # $(5) scripts after the gated trees' stage, $(6) scripts after global routing,
 # $(7) the level's own detailed-routing script, if it has one,
 # $(8) the level's settings for a repair on extracted wires after the hold
-# ECO, if it has one
+# ECO, if it has one, $(9) the routed database the hold ECO starts from,
+# if not 8_route
 define routed_stages
 $(call openroad_stage,$(1),6_tree,$(4),build/$(1)/5_place.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2))
 $(call openroad_stage,$(1),6_cts,flow/scripts/cts.tcl,build/$(1)/6_tree.odb flow/$(1)/closure.tcl flow/scripts/clock_taps.tcl $(2),$(5))
@@ -111,7 +112,7 @@ build/$(1)/7_hold.odb: build/$(1)/7_hold.sha256
 	    rm -f build/$(1)/7_hold_$$$$step.odb; step=$$$$next; \
 	done; \
 	mv build/$(1)/7_hold_$$$$step.odb $$@
-build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/8_route.odb flow/$(1)/closure.tcl \
+build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/$(or $(9),8_route).odb flow/$(1)/closure.tcl \
         $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl \
         $(if $(8),$(8) flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl) FORCE
 	$$(content_stamp)
@@ -126,7 +127,7 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.sha256
 	for pass in $$(ECO_PASSES) apply:func:SS; do \
 	    check=$$$${pass%%:*}; rest=$$$${pass#*:}; mode=$$$${rest%:*}; corner=$$$${rest#*:}; \
 	    LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$$$check MODE=$$$$mode CORNER=$$$$corner \
-	        INPUT=8_route OUTPUT=$(if $(8),8_fix_0,8_eco) $$(OPENROAD) \
+	        INPUT=$(or $(9),8_route) OUTPUT=$(if $(8),8_fix_0,8_eco) $$(OPENROAD) \
 	        -log build/$(1)/logs/8_eco_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_hold.tcl || exit 1; \
 	done
 $(if $(8),$(call eco_repair_recipe,$(1)))
@@ -275,7 +276,23 @@ TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 build/fia/fia_plane_merge.gds: build/fia_plane/9_final.gds flow/scripts/gds_macro.py
 	$${PYTHON_EXE:-python3} flow/scripts/gds_macro.py $< $@ fia_plane
 
-$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl,$(TOP_ECO)))
+$(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib build/fia_plane/fia_plane.ff.lib,$(TOP_MACROS),flow/scripts/cts_trunk.tcl,flow/scripts/cts_feeds.tcl,flow/scripts/global_route_repair.tcl,flow/fia/detail_route.tcl,$(TOP_ECO),8_speed))
+
+# Faster Vt for the cells on the routed top's setup misses at the slow
+# corner, on extracted wires, ahead of its hold ECO (eco_speed.tcl): a
+# swap keeps every wire, where the repair that reroutes its nets detoured
+# them (run top-eco-2).
+build/fia/8_speed.sha256: flow/scripts/eco_speed.tcl build/fia/8_route.odb flow/fia/closure.tcl \
+        $(TOP_SDC) flow/scripts/common.tcl flow/fia/settings.tcl FORCE
+	$(content_stamp)
+
+build/fia/8_speed.odb: build/fia/8_speed.sha256
+	@mkdir -p build/fia/logs build/fia/reports
+	for check in speed apply; do \
+	    LEVEL=fia FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen CHECK=$$check \
+	        INPUT=8_route OUTPUT=8_speed $(OPENROAD) \
+	        -log build/fia/logs/8_speed_$$check.log flow/scripts/eco_speed.tcl || exit 1; \
+	done
 
 # The top's gates run on request. They still fail on the SRAMs' pin tracks
 # and on SerDes outputs that the partition's abstract leaves untimed.
