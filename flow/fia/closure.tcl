@@ -69,6 +69,10 @@ set settings(feed_group_pitch)     60
 # legalization stops the stage.
 set settings(leaf_reach)           10
 set settings(leaf_limit)           20
+# Clock nets that drive no register and span this many um or more (half
+# perimeter of their pins) keep the trunk's double-width rule through
+# routing (cts_feeds.tcl).
+set settings(clock_rule_reach)     150
 
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global routing

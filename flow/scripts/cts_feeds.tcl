@@ -317,6 +317,54 @@ puts [format "leaf buffers: %d, farthest %.1f um, movable ones over %.1f um: %d"
 if {$over} {
     error "$over movable leaf buffers stand over $settings(leaf_limit) um from their clock pins"
 }
+# ----------------------------------------------------------------------------
+# Long clock nets that drive no register
+# ----------------------------------------------------------------------------
+# The tree is balanced on clock wires estimated at the trunk's double width,
+# and global routing takes the rule off every clock net but the trunk's. A
+# long net that drives only buffers and gates then lies far off its
+# estimate: host_clk's root net, 355.9 um across, reached its far feed
+# buffer 280.4 ps after its driver on global routes against 28 ps
+# estimated (run top-grt-20); with the trunk's rule on it and on the
+# delay net beside it, 83.9 ps (run ndr-probe-1). Such nets keep the
+# trunk's rule.
+if {[info exists settings(clock_rule_reach)]} {
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule eq "NULL"} {
+        error "no clock_trunk rule for the long clock nets"
+    }
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set old [$net getNonDefaultRule]
+        if {$old ne "NULL" && [$old getName] eq "clock_trunk"} { continue }
+        set plain 1
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[$master isBlock] || (![$iterm isOutputSignal] && ![string match BUF* $name]
+                    && ![string match ICG* $name] && ![string match INV* $name])} {
+                set plain 0
+                break
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$plain || [llength $xs] < 2} { continue }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$span < $settings(clock_rule_reach)} { continue }
+        $net setNonDefaultRule $rule
+        puts [format "clock net %s keeps the trunk's rule: %d pins over %.1f um" \
+            [$net getName] [llength $xs] $span]
+        incr kept
+    }
+    puts "long clock nets on the trunk's rule: $kept"
+}
+
 estimate_parasitics -placement
 report_clock_taps $build_dir/reports/6_cts_taps.rpt
 report_stage 6_cts
