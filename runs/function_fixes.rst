@@ -188,3 +188,83 @@ lie in the band at x 240 to 262 um and y 200 to 230 um, beside the bank
 pins, as in ``top-grt-17``. The earlier builds had 209 and 223 on M6 and
 M7 after their first routing or second round (record *Top on corrected wire
 estimates*, sections 5 and 6), and the cause has not been traced.
+
+8 Layout, second run
+--------------------
+
+The build of ``top-grt-19`` was kept and the top was taken on from its tree
+stage (run ``top-grt-20``, 12 threads). The tree stages' settings were
+unchanged; the change to ``flow/fia/closure.tcl`` (commit be2847c) touches
+only the global-routing stage, so their stamps were taken again by hand
+instead of running them again. The global-routing stage now routes once
+and repairs once on the incremental router (section 7: a full routing
+after repair undid it), and the hold ECO of the routed database starts
+from a Vt ECO for setup (``flow/scripts/eco_speed.tcl``, commit 8ce27d7).
+
+==============================  ===============================================
+Stage                           Result
+==============================  ===============================================
+first global routing            as in ``top-grt-19``: overflow 256 (M6 149,
+                                M7 104), setup -299.3 ps before repair
+incremental round               stopped with ``GRT-0228`` at the first move
+                                of ``repair_timing``, after ``repair_design``
+                                (451 buffers, setup -262.3 ps); the level was
+                                routed again in full with no setup repair
+end of the stage                setup -210.8 ps (TNS -54.47 ns) at SS in func,
+                                hold -200.5 ps at SS on ``host_clk``
+hold passes on global routes    func FF 2,560 buffers (-218.1 to +5.0 ps),
+                                shift FF 12, func SS stopped with
+                                ``GRT-0228`` after 86 cells and routed in
+                                full, setup -180.7 ps (TNS -44.5 ns), shift
+                                SS 1
+==============================  ===============================================
+
+The hold miss at the end of the stage is a traced cause. ``host_clk``'s
+root net ``clknet_0_host_clk`` drives six feed-group buffers along the north
+edge, from x 89.9 to 422.8 um at y 231 to 254 um, and a delay buffer. The
+tree stage estimates it, as every clock net, at the trunk's double-width M7
+(``clock_rc``): 72.1 fF and 28 ps of wire to ``clkbuf_feed_group_5``. On the
+global routes it carries 118.0 fF, the wire to that buffer takes 280.4 ps
+with a slew of 840.6 ps, and ``host_clk`` reaches
+``u_egress.host_out_data[378]`` at 622.8 ps against 329.0 ps on the
+estimate, while ``core_clk`` reaches the flop that launches into it at
+351.0 ps. The global-routing stage takes the non-default rule off every
+clock net but the trunk's (``clock_rule_off``), so this net is routed at
+single width on the north edge, where M6, its horizontal layer, holds most
+of the overflow. The hold passes then pad the core_clk to host_clk paths
+(the 2,560 buffers of the first pass). A probe outside the flow
+(``ndr-probe-1``, three threads) put the trunk's rule on that net and on
+the 179.1 um delay net beside it, the only clock nets without registers
+that span 150 um or more, in the tree stage's database and routed it
+globally with the flow's script: the overflow fell from 256 to 200 (M6
+120, M7 78), the wire to ``clkbuf_feed_group_5`` took 83.9 ps with 255.9
+ps of slew, ``host_clk`` reached ``u_egress.host_out_data[378]`` at
+405.0 ps, 76 ps after the estimate, the worst hold at SS was -52.8 ps and
+setup -269.3 ps before repair (-299.3 ps without the rule). The tree
+stage now gives such nets the trunk's rule (``cts_feeds.tcl``,
+``clock_rule_reach``); the layout of this run was built before that
+change, and no layout with it has been routed.
+
+Two probes outside the flow, each from the first global routes on two
+threads, located ``GRT-0228``. Ending the incremental router after
+``repair_design`` and starting it again before ``repair_timing``
+(``grt-probe-1``) ran without the error; with ``-max_passes 3`` it left
+setup at -236.8 ps on 765 endpoints, the incremental routes of the changed
+nets swinging the worst slack to -796.8 ps on the way. Without
+``repair_design`` (``grt-probe-2``) the incremental round also ran, and
+ended at -1,066.0 ps. Neither is in the flow.
+
+The database of the hold passes was routed in detail by the flow's four
+bounded passes (run ``top-route-7``, 12 threads, 2 h 18 min, peak 32.7 GB):
+55,379, 17,550, 15,109 and 2,785 violations after them. Of the 2,785, 1,262
+are end-of-line keep-outs (765 on M2), 709 shorts (394 on M2, 210 on M3),
+341 metal spacings, 294 end-of-line spacings, 130 cut spacings on V3 to V5
+and 9 rectangle-only markers on M6. The stages after it ran by hand, with
+the commands that ``flow/flow.mk`` gives them at commit 8ce27d7, since the
+tree stage's change of commit 7d7b376 would have made ``make`` build the
+level again from its tree stage. On the flow's extraction of the routed
+database the worst setup slack at SS in func is +128.0 ps, so the Vt ECO
+for setup swapped no cell; the hold ECO put 381 flops on a slower Vt at FF
+in func, 20 in shift and none at TT, and the setup check dropped none of
+the 401. The final and GDS stages followed. The layout is pictured in
+``runs/fia_route_7.png``.

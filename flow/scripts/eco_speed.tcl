@@ -45,13 +45,21 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extraction alone leaves the timer's drivers unannotated (108,465 of
+# them on the routed top of run top-route-7, which then read +117.3 ps at
+# SS where sign-off reads -124.6 ps); written out and read back, 64 are
+# left and the slack equals sign-off's (run eco-spef-1).
+write_spef $build_dir/8_speed.spef
+read_spef $build_dir/8_speed.spef
+report_parasitic_annotation
 
 # Each round takes the cells of the worst path into each endpoint that
 # misses setup by the margin or more, and gives every one that is not yet
 # on SLVT the next faster Vt (RVT to LVT, LVT to SLVT), hold repair's
 # delay cells excepted. On the routed partition with a margin of 150 ps
 # as a trial, three rounds took 413 cells and the worst slack from +22.5
-# to +126.7 ps on its extraction (run speed-probe-1). Cells are swapped
+# to +126.7 ps on timing without wire parasitics (run speed-probe-1, before
+# the SPEF was read back). Cells are swapped
 # through the database; repair_timing's Vt move crashed in the global
 # router's callback on a database without global routes.
 set faster {R L L SL}

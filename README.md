@@ -43,12 +43,17 @@ test that fails on the RTL before the change, and the function groups of sign-of
 (`function-20`). The flat skew report's divider pattern now leaves out the phase flops alone (commit
 4f37774). The partition's RTL is unchanged; it was rebuilt on this machine and signed off again with
 every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`, 5909fb5,
-excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL (`top-grt-19`, 5909fb5, excerpt
-`runs/top_grt_19.txt`, picture `runs/fia_place_19.png`) finished its
-first repair round on global routes (setup -262.3 ps before it, -79.5 ps after it on the same routes)
-and was stopped while routing again for the second, so the
-figures below for the routed top are of the RTL before the change, and no top sign-off, flat report or
-scan flush has run on the changed RTL.
+excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL was taken from the tree stage of `top-grt-19` through global
+routing (`top-grt-20`, commit be2847c), detailed routing (`top-route-7`, 8ce27d7, four passes, 2,785
+router violations left, picture `runs/fia_route_7.png`), the ECO, final and GDS stages, and signed off
+without `drc` and the function groups (`top-signoff-3`, excerpt `runs/top_signoff_3.txt`; record
+`runs/function_fixes.rst`, section 8). It misses setup at SS by 124.6 ps (699 endpoints), hold at FF
+by 15.7 ps, slews on 352 pins and LVS on 171 shorted groups, so the top is not signed off. Its
+global-routing stage repairs no setup, because the incremental router stopped with `GRT-0228` at the
+first move of its only round; `host_clk`'s root net, routed at single width along the north edge,
+brings `host_clk` 294 ps later than the tree stage's estimate; and the routed-database ECOs time
+without wire parasitics (`eco_parasitics` in `signoff/pending`). The tree stage now keeps the trunk's
+rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`), which has not been routed.
 
 The top `fia` has been rebuilt around the signed-off partition's views through global routing.
 Its clock is a scripted trunk with local trees below sixteen band leaves (record
@@ -157,7 +162,19 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   pins when repair changes a net (`top-grt-17`, b0aaa32; `top-grt-18`, a46f5b8); the repair round and the hold
   passes then route the level again in full, which moves other nets, so setup on global routes
   swings from round to round (-184.8, -301.7, -200.2 ps in `top-grt-18`) instead of converging.
-  The cause inside the router was not traced.
+  The stage now routes once and repairs once on the incremental router (be2847c), and in
+  `top-grt-20` that round stopped at the first move of `repair_timing`, after `repair_design`, so
+  the routed top of `top-route-7` had no setup repair on global routes. A probe that ends the
+  incremental router after `repair_design` and starts it again (`grt-probe-1`) ran without the
+  error, but its routes of the changed nets swung the worst slack to -796.8 ps on the way; it is
+  not in the flow. The cause inside the router was not traced.
+- The ECO sessions on routed databases (`flow/scripts/eco_hold.tcl`) time with
+  `extract_parasitics` alone, which leaves 108,465 of the top's drivers unannotated: they read
+  +117.3 ps of setup where sign-off reads -124.6 ps, and read back from SPEF they agree with
+  sign-off (`eco-spef-1`). Both levels' hold ECOs have therefore chosen flops on timing without
+  wires; the partition's sign-off, which extracts on its own, passes. `eco_speed.tcl` now reads
+  the SPEF back; `eco_hold.tcl` is unchanged, since that would rebuild the signed-off partition
+  (`eco_parasitics` in `signoff/pending`).
 - On global routes most of the top's setup misses end on SRAM write-data pins: the SRAM clock
   tap comes 143 ps before the launching registers (238.6 against 381.8 ps), which the longest
   paths into the queue SRAMs cannot afford (`top-grt-18`, a46f5b8, record `runs/top_rc.rst`).
@@ -190,7 +207,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Top power and IR drop | 2% of the supply at the top | sign-off on the routed top with the bump array: 1.88% (13.2 mV), 160.0 mW on the workload, met; the first routed top had 4.28% and 4.41% | `top-signoff-2` on `top-route-5`, 33d9120; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
-| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top, sign-off without `drc` and the function groups: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups in LVS, SIGNOFF FAIL, **open**; `drc` not run on it | `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; `drc` not run on it; before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
