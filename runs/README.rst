@@ -86,6 +86,9 @@ fit-rc-2          a46f5b8    fia         detail rt.   not judged  not judged  no
 top-route-6b      a46f5b8    fia         detail rt.   not judged  not judged  not read   not read  2,299        not recorded
 plane-route-12    5909fb5    fia_plane   routed       +13.4       0           +4.4       0         0            4,551
 top-grt-19        5909fb5    fia         global rt.   -79.5       -0.65       not run    256       not run      not recorded
+top-grt-20        be2847c    fia         global rt.   -180.7      -44.5       +5.0       256       not run      69,752
+ndr-probe-1       8ce27d7    fia         global rt.   -269.3      -106.71     -52.8      200       not run      69,412
+top-route-7       8ce27d7    fia         routed       -124.6      -17.16      -15.7      not read  2,785        not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -366,3 +369,14 @@ top on the RTL changed for the function fixes, with the capacitance at
 the first global routes, before the level was routed again, where the run
 was stopped, and its overflow that first routing's (record *Function fixes after the freeze*,
 section 7).
+``top-grt-20`` is that top taken on from its tree stage by the flow with
+one repair round on the incremental router; its setup is the slow hold
+pass's end on global routes, its hold the fast hold pass's, its overflow
+the first routing's. ``ndr-probe-1`` is its tree stage's database with
+the trunk's rule on ``host_clk``'s two long root nets, routed globally
+without repair outside the flow; its hold is at SS. ``top-route-7`` is
+``top-grt-20`` routed in detail with four passes, then its ECO, final and
+GDS stages; its figures are sign-off's (run ``top-signoff-3``), its hold
+the worst at FF over both modes and its DRC column the router's
+violations after its fourth pass (record *Function fixes after the
+freeze*, section 8).

@@ -268,3 +268,47 @@ for setup swapped no cell; the hold ECO put 381 flops on a slower Vt at FF
 in func, 20 in shift and none at TT, and the setup check dropped none of
 the 401. The final and GDS stages followed. The layout is pictured in
 ``runs/fia_route_7.png``.
+
+Sign-off ran without ``drc`` and the function groups (run
+``top-signoff-3``, excerpt ``runs/top_signoff_3.txt``), which passed on
+this RTL before (``function-20``); ``gatesim`` was not run on the final
+netlist. It passes size, placement, structure, grid, crossings, equiv,
+macros, parasitics, corners, power, rtl, ir, exceptions, constrained and
+sdc, and fails:
+
+==============  ================================================================
+Check           Result
+==============  ================================================================
+slack           setup -124.6 ps at SS in func (699 endpoints, TNS -17.16 ns),
+                worst ``u_reseq.g_plane[2].u_plane.pending[2]`` to
+                ``u_reseq.late_event[3]``; hold -15.5 ps at FF in func (92) and
+                -15.7 ps in shift (103); met at SS and TT
+electrical      352 pins over the slew limit at SS, 35 at TT, 21 at FF, worst
+                590.4 ps at ``clkbuf_feed_group_1/A`` on ``host_clk``'s root
+                net; no capacitance miss
+clocks          ``host_clk``'s port registers 134.6 ps from their mean at SS
+                (limit 100); 18 clock pins over 60 ps of slew at TT
+lvs             171 shorted net groups, one of them VDD to VSS
+routing         the router's markers in 26 of 29 items
+levels          failed, because the partition's run stood outside
+                ``build/signoff``; with it there the check passes
+                (``top-signoff-3-levels``)
+==============  ================================================================
+
+With the SPEF read back, a session of the flow's on the ECO's database
+reads the same -124.6 ps at SS (run ``eco-spef-1``), where the extraction
+alone read +117.3 ps with 108,465 drivers unannotated.
+
+The flat reports (run ``flat-2``, excerpt ``runs/flat_2.txt``) on this
+layout and the partition's sign-off of ``plane-signoff-18`` are the
+report that section 5 asks for. With the divider pattern narrowed to the
+phase flops, ``core_clk`` against ``link_clkN`` inside each partition
+reads 15.6 ps at SS and ``core_clk`` within a partition 65.3 ps, both
+within 80; flat insertion is 444.3 ps for ``core_clk`` and 517.9 ps for
+``host_clk`` at SS at the top, their skew there 188.9 and 150.8 ps, and two
+crossing rows fail (``core_clk`` to ``host_clk`` setup -40.2 ps at SS,
+``host_clk`` to ``core_clk`` hold -14.2 ps at FF). Flat hold on the
+receive and transmit clocks is met at every corner (``rx_clkN`` +8.2 ps at
+FF, ``serdesN_tx_clk`` +56.0 ps or more). The scan flush on the final
+netlist (run ``scan-flush-8``) shifted 3,388 bits through all 24 chains,
+the top's eight of 1,689 to 1,690 flops, with no error.

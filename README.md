@@ -54,6 +54,10 @@ first move of its only round; `host_clk`'s root net, routed at single width alon
 brings `host_clk` 294 ps later than the tree stage's estimate; and the routed-database ECOs time
 without wire parasitics (`eco_parasitics` in `signoff/pending`). The tree stage now keeps the trunk's
 rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`), which has not been routed.
+On this layout the flat reports (`flat-2`, excerpt `runs/flat_2.txt`) give `core_clk` against
+`link_clkN` inside each partition 15.6 ps at SS with the narrowed divider pattern, flat hold on the
+receive and transmit clocks met at every corner, and the top's clocks late and skewed; the scan
+flush on its final netlist passes in all 24 chains (`scan-flush-8`).
 
 The top `fia` has been rebuilt around the signed-off partition's views through global routing.
 Its clock is a scripted trunk with local trees below sixteen band leaves (record
@@ -209,10 +213,10 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
 | Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; `drc` not run on it; before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
-| Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c) | as given |
+| Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c); on the final netlist of the changed RTL the top's eight chains hold 1,689 to 1,690 flops and all 24 flush clean, 3,388 shifts (`scan-flush-8` on `top-route-7`, 8ce27d7) | as given |
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
-| Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | first pass only, **open**: `core_clk` 1,110.1 ps at the top, skew 563.1 ps, 42 failing crossing rows | `flat-1`, ed089a9 |
+| Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | routed top of the changed RTL, **open**: `core_clk` 444.3 ps and `host_clk` 517.9 ps at the top at SS, skew 188.9 ps, `core_clk` against `link_clkN` in the partitions 15.6 ps, setup -264.7 ps flat at SS, 2 failing crossing rows, flat hold on the receive and transmit clocks met; first pass: `core_clk` 1,110.1 ps, skew 563.1 ps, 42 failing crossing rows | `flat-2` on `top-route-7`, 8ce27d7 (excerpt `runs/flat_2.txt`); `flat-1`, ed089a9 |
 | Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: a final database exists (`top-route-5`, 33d9120) but its hand-off views have not been built, **open** | `handoff-1`, 7133a22 |
 
 ## Tools
