@@ -153,7 +153,9 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   of `top-route-6` (a46f5b8) the extraction gives 0.55 to 0.91 of that estimate by net size, and the fit on
   its wires (`fit-rc-2`, a46f5b8) gives 1.11 times the platform's capacitance in total (M6 1.15,
   M7 1.24), so the factor was too high. The stages now take 1.21 (commit 2b1b634), from the extraction
-  at 0.91 of the estimate on nets of 20 fF or more; no routed top on 1.21 has been extracted yet.
+  at 0.91 of the estimate on nets of 20 fF or more; the top routed on 1.21 (`top-route-7`, 8ce27d7) reads
+  setup -180.7 ps on its last global routes and -124.6 ps on sign-off's extraction, and no wire fit
+  has been made on it.
   Resistance keeps the platform's figures. The top's repair on extracted
   wires (`top-eco-1`, 8659a95, excerpt `runs/top_eco_1.txt`) stopped in detailed routing with `DRT-1231` on a pin that it had not touched; the
   cause was not traced, and the stage is left out of the default flow. More passes on the routed
