@@ -195,8 +195,8 @@ estimates*, sections 5 and 6), and the cause has not been traced.
 The build of ``top-grt-19`` was kept and the top was taken on from its tree
 stage (run ``top-grt-20``, 12 threads). The tree stages' settings were
 unchanged; the change to ``flow/fia/closure.tcl`` (commit be2847c) touches
-only the global-routing stage, so their stamps were taken again by hand
-instead of running them again. The global-routing stage now routes once
+only the global-routing stage, so their stamps were rewritten with make's
+stamp targets instead of running them again. The global-routing stage now routes once
 and repairs once on the incremental router (section 7: a full routing
 after repair undid it), and the hold ECO of the routed database starts
 from a Vt ECO for setup (``flow/scripts/eco_speed.tcl``, commit 8ce27d7).
@@ -259,11 +259,12 @@ bounded passes (run ``top-route-7``, 12 threads, 2 h 18 min, peak 32.7 GB):
 55,379, 17,550, 15,109 and 2,785 violations after them. Of the 2,785, 1,262
 are end-of-line keep-outs (765 on M2), 709 shorts (394 on M2, 210 on M3),
 341 metal spacings, 294 end-of-line spacings, 130 cut spacings on V3 to V5
-and 9 rectangle-only markers on M6. The stages after it ran by hand, with
-the commands that ``flow/flow.mk`` gives them at commit 8ce27d7, since the
+and 9 rectangle-only markers on M6. The stages after it ran from a shell
+script outside make, with the commands that ``flow/flow.mk`` gives them at commit 8ce27d7, since the
 tree stage's change of commit 7d7b376 would have made ``make`` build the
-level again from its tree stage. On the flow's extraction of the routed
-database the worst setup slack at SS in func is +128.0 ps, so the Vt ECO
+level again from its tree stage. The ECO sessions read the worst setup
+slack at SS in func as +128.0 ps, on timing without wire parasitics (see
+below), so the Vt ECO
 for setup swapped no cell; the hold ECO put 381 flops on a slower Vt at FF
 in func, 20 in shift and none at TT, and the setup check dropped none of
 the 401. The final and GDS stages followed. The layout is pictured in
