@@ -193,7 +193,8 @@ estimates*, sections 5 and 6), and the cause has not been traced.
 --------------------
 
 The build of ``top-grt-19`` was kept and the top was taken on from its tree
-stage (run ``top-grt-20``, 12 threads). The tree stages' settings were
+stage (run ``top-grt-20``, 12 threads, excerpt ``runs/top_grt_20.txt``, which also
+holds ``ndr-probe-1``'s figures). The tree stages' settings were
 unchanged; the change to ``flow/fia/closure.tcl`` (commit be2847c) touches
 only the global-routing stage, so their stamps were rewritten with make's
 stamp targets instead of running them again. The global-routing stage now routes once

@@ -51,13 +51,14 @@ without `drc` and the function groups (`top-signoff-3`, excerpt `runs/top_signof
 by 15.7 ps, slews on 352 pins and LVS on 171 shorted groups, so the top is not signed off. Its
 global-routing stage repairs no setup, because the incremental router stopped with `GRT-0228` at the
 first move of its only round; `host_clk`'s root net, routed at single width along the north edge,
-brings `host_clk` 294 ps later than the tree stage's estimate; and the routed-database ECOs time
-without wire parasitics (`eco_parasitics` in `signoff/pending`). The tree stage now keeps the trunk's
+brings `host_clk` 294 ps later than the tree stage's estimate (622.8 against 329.0 ps at one
+register, `top-grt-20`, be2847c); and the routed-database ECOs time without wire parasitics
+(`eco_parasitics` in `signoff/pending`; `eco-spef-1` on the database of `top-route-7`, 8ce27d7). The tree stage now keeps the trunk's
 rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`), which has not been routed.
-On this layout the flat reports (`flat-2`, excerpt `runs/flat_2.txt`) give `core_clk` against
+On this layout the flat reports (`flat-2`, 8ce27d7, excerpt `runs/flat_2.txt`) give `core_clk` against
 `link_clkN` inside each partition 15.6 ps at SS with the narrowed divider pattern, flat hold on the
 receive and transmit clocks met at every corner, and the top's clocks late and skewed; the scan
-flush on its final netlist passes in all 24 chains (`scan-flush-8`).
+flush on its final netlist passes in all 24 chains (`scan-flush-8`, 8ce27d7).
 
 The top `fia` has been rebuilt around the signed-off partition's views through global routing.
 Its clock is a scripted trunk with local trees below sixteen band leaves (record
@@ -171,13 +172,13 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   The stage now routes once and repairs once on the incremental router (be2847c), and in
   `top-grt-20` that round stopped at the first move of `repair_timing`, after `repair_design`, so
   the routed top of `top-route-7` had no setup repair on global routes. A probe that ends the
-  incremental router after `repair_design` and starts it again (`grt-probe-1`) ran without the
+  incremental router after `repair_design` and starts it again (`grt-probe-1`, be2847c) ran without the
   error, but its routes of the changed nets swung the worst slack to -796.8 ps on the way; it is
   not in the flow. The cause inside the router was not traced.
 - The ECO sessions on routed databases (`flow/scripts/eco_hold.tcl`) time with
   `extract_parasitics` alone, which leaves 108,465 of the top's drivers unannotated: they read
   +117.3 ps of setup where sign-off reads -124.6 ps, and read back from SPEF they agree with
-  sign-off (`eco-spef-1`). Both levels' hold ECOs have therefore chosen flops on timing without
+  sign-off (`eco-spef-1`, 8ce27d7). Both levels' hold ECOs have therefore chosen flops on timing without
   wires; the partition's sign-off, which extracts on its own, passes. `eco_speed.tcl` now reads
   the SPEF back; `eco_hold.tcl` is unchanged, since that would rebuild the signed-off partition
   (`eco_parasitics` in `signoff/pending`).
