@@ -429,8 +429,14 @@ falls below 15 in 16. Above 56 a delayed release count can be taken as new
 credits (specification, section 3.10). The register itself holds 1 to 64. A
 write of 0 sets 1, and a write above 64 sets 64.
 
-Note 2: at least 256 (``PS_ROTATE_TIME``) and 64 (``PS_IDLE_TIME``) keep
-ingress at 15 in 16 (specification, section 3.2).
+Note 2: ``PS_ROTATE_TIME`` must be at least 256 and ``PS_IDLE_TIME`` at
+least 64. Below them ingress falls below 15 in 16 (specification, section
+3.2). At a ``PS_ROTATE_TIME`` of 32 or less the restart exchange does not
+end: while a hold waits for its confirm, the acknowledge is due again at
+every rotation tick, and an acknowledge due on a visit goes ahead of a
+confirm owed to the same peer, so the FIA's exchange with its own number
+holds for good and every data cell toward its own source number is
+discarded.
 
 6.2 Plane registers
 -------------------
@@ -549,8 +555,9 @@ order loses a credit.
 
 The exchange rests on a bound on plane transit: no copy of a cell, count or
 message lives in the fabric longer than 1,024 ns. Times below are in
-``core_clk`` cycles, counted in phases of 512 cycles, so each is a range of
-one phase.
+``core_clk`` cycles. The listen time is exact, the drain is counted in
+phases of 512 cycles, so it is a range of one phase, and the hold is counted
+in half phases of 256 cycles, so it is a range of 256 cycles.
 
 1. After ``rst_n`` the FIA takes a 17-bit restart number from
    ``time_in[20:4]`` as sampled at the port on the second ``core_clk`` edge

@@ -181,8 +181,8 @@ because the next count carries the same information.
 
 Credits reach the TM on ``host_credit_valid``, ``host_credit_dest`` and
 ``host_credit_count``, one destination per ``host_clk`` cycle with 1 to 16
-credits. Destinations with credits waiting are served in rotation, starting
-after the last one served.
+credits. Every destination with credits waiting is served, and the order in
+which they are served is free.
 
 2.3 Spray and plane queues
 --------------------------
@@ -451,8 +451,9 @@ applied in the first 2,048 cycles after ``rst_n``.
 After ``rst_n`` an FIA has no state for its peers, while each peer still
 holds a window, a head and counts for it from before. The restart exchange
 brings both directions of each pair back to sequence number 0 and release
-count 0. It runs in phases of 512 cycles, so each wait is a range of one
-phase, as follows (interface specification, section 8.4):
+count 0. Its drain is counted in phases of 512 cycles, so it is a range of
+one phase, and its hold in half phases of 256 cycles, so it is a range of
+256 cycles. It runs as follows (interface specification, section 8.4):
 
 1. On its first ``core_clk`` cycle out of reset, the FIA takes its 17-bit
    restart number from ``time_in[20:4]``.
@@ -867,16 +868,19 @@ longest time a copy of a cell, count or message can spend between leaving an
 FIA's plane queue and arriving at the peer's top. The specification takes it
 as 1,024 ns: up to 66 ns in a queue at the default fill limit, 17 ns in the
 partition and up to about 940 ns in the fabric (plan estimate). The waits
-are counted in phases of 512 cycles from a free-running timer, so each is a
-range of one phase, as given in the following table.
+are counted from a free-running timer: the drain in phases of 512 cycles, so
+it is a range of one phase, and the hold in half phases of 256 cycles, so it
+is a range of 256 cycles, as given in the following table.
 
 =================================  ==============  ====================================
 Wait                               Cycles          Covers
 =================================  ==============  ====================================
 listen after ``rst_n``             2,048           two transits
 drain before the acknowledge       1,024 to 1,536  one transit
-hold after the acknowledge left    513 to 1,024    the spread between planes, at most
-                                                   about 490 ns as derived above
+hold after the spray took the      513 to 768,     the spread between planes, at most
+first acknowledge                  and until the   about 490 ns as derived above
+                                   confirm has
+                                   arrived
 =================================  ==============  ====================================
 
 Each cell of ``FILL_LIMIT`` above the default takes 8.26 ns from the
