@@ -112,7 +112,7 @@ build/$(1)/7_hold.odb: build/$(1)/7_hold.sha256
 	    rm -f build/$(1)/7_hold_$$$$step.odb; step=$$$$next; \
 	done; \
 	mv build/$(1)/7_hold_$$$$step.odb $$@
-build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl build/$(1)/$(or $(9),8_route).odb flow/$(1)/closure.tcl \
+build/$(1)/8_eco.sha256: flow/scripts/eco_hold.tcl flow/scripts/extract.tcl build/$(1)/$(or $(9),8_route).odb flow/$(1)/closure.tcl \
         $(2) $(subst func,shift,$(2)) flow/scripts/common.tcl flow/$(1)/settings.tcl \
         $(if $(8),$(8) flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl) FORCE
 	$$(content_stamp)
@@ -131,7 +131,7 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.sha256
 	        -log build/$(1)/logs/8_eco_$$$${check}_$$$${mode}_$$$$corner.log flow/scripts/eco_hold.tcl || exit 1; \
 	done
 $(if $(8),$(call eco_repair_recipe,$(1)))
-$(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_eco.odb flow/$(1)/closure.tcl)
+$(call openroad_stage,$(1),9_final,flow/scripts/final.tcl,build/$(1)/8_eco.odb flow/$(1)/closure.tcl flow/scripts/extract.tcl)
 
 build/$(1)/9_final.gds: build/$(1)/9_final.odb flow/scripts/gds.sh $(3)
 	FLOW_HOME=$$(FLOW_HOME) flow/scripts/gds.sh $(1) $(3)
@@ -208,7 +208,7 @@ $(eval $(call routed_stages,fia_plane,$(PLANE_SDC),,flow/scripts/cts_tree.tcl))
 # built on them failed sign-off's check of the partition's LEF.
 # $(1) view name, $(2) stage, $(3) scripts after the model
 define partition_views
-build/fia_plane/$(1).sha256: flow/scripts/abstract.tcl $(3) build/fia_plane/$(2).odb $(PLANE_SDC) FORCE
+build/fia_plane/$(1).sha256: flow/scripts/abstract.tcl flow/scripts/extract.tcl $(3) build/fia_plane/$(2).odb $(PLANE_SDC) FORCE
 	$$(content_stamp)
 
 build/fia_plane/$(1).ss.lib build/fia_plane/$(1).tt.lib build/fia_plane/$(1).ff.lib: build/fia_plane/$(1).lef ;
@@ -282,7 +282,7 @@ $(eval $(call routed_stages,fia,$(TOP_SDC) build/fia_plane/fia_plane.ss.lib buil
 # corner, on extracted wires, ahead of its hold ECO (eco_speed.tcl): a
 # swap keeps every wire, where the repair that reroutes its nets detoured
 # them (run top-eco-2).
-build/fia/8_speed.sha256: flow/scripts/eco_speed.tcl build/fia/8_route.odb flow/fia/closure.tcl \
+build/fia/8_speed.sha256: flow/scripts/eco_speed.tcl flow/scripts/extract.tcl build/fia/8_route.odb flow/fia/closure.tcl \
         $(TOP_SDC) flow/scripts/common.tcl flow/fia/settings.tcl FORCE
 	$(content_stamp)
 

@@ -22,7 +22,8 @@ source $platform_dir/setRC.tcl
 # The top is built against views written after global routing, and signed
 # off against views of the routed partition.
 if {$stage eq "9_final"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source $flow_root/flow/scripts/extract.tcl
+    extract_wires $build_dir/$name.$suffix.spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -global_routing

@@ -38,13 +38,8 @@ if {$::env(CHECK) eq "apply"} {
     exit
 }
 
-# The technology LEF gives the cut layers no resistance. They take the
-# platform's via figures (setRC.tcl), in ohms, as sign-off's extraction does.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_root/flow/scripts/extract.tcl
+extract_wires $build_dir/$::env(OUTPUT)_${::env(CHECK)}_${mode}_$corner.spef
 
 set slower {SL L L R}
 

@@ -38,20 +38,8 @@ if {$::env(CHECK) eq "apply"} {
     exit
 }
 
-# The technology LEF gives the cut layers no resistance. They take the
-# platform's via figures (setRC.tcl), in ohms, as sign-off's extraction does.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# The extraction alone leaves the timer's drivers unannotated (108,465 of
-# them on the routed top of run top-route-7, which then read +117.3 ps at
-# SS where sign-off reads -124.6 ps); written out and read back, 64 are
-# left and the slack equals sign-off's (run eco-spef-1).
-write_spef $build_dir/8_speed.spef
-read_spef $build_dir/8_speed.spef
-report_parasitic_annotation
+source $flow_root/flow/scripts/extract.tcl
+extract_wires $build_dir/8_speed.spef
 
 # Each round takes the cells of the worst path into each endpoint that
 # misses setup by the margin or more, and gives every one that is not yet

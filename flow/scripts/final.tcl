@@ -30,7 +30,8 @@ write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
 write_verilog $build_dir/9_final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_root/flow/scripts/extract.tcl
+extract_wires $build_dir/9_final_report.spef
 report_stage 9_final
 tee -file $build_dir/reports/9_final.rpt -append -quiet {report_clock_skew}
 

@@ -22,7 +22,8 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $flow_root/$settings(flow_sdc)
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_root/flow/scripts/extract.tcl
+extract_wires $build_dir/$name.${suffix}_arcs.spef
 set_clock_uncertainty 0 [all_clocks]
 
 proc ps {seconds} { return [expr {$seconds * 1e12}] }
