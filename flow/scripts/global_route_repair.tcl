@@ -32,23 +32,41 @@ report_tns
 
 # The incremental router stopped again with GRT-0228 in the first move of
 # setup repair on the top of run top-grt-17, from routes loaded from the
-# database. Where it stops, the repairs made so far are legalized and the
-# level is routed again in full, as after the rounds before.
-if {[catch {
-    global_route -start_incremental
+# database, and in run top-grt-20 after repair_design in the same round.
+# With repair_design in an incremental round of its own, ended and the
+# parasitics estimated again before setup repair starts a second one, the
+# same database ran without the error and ended at -236.8 ps (TNS -13.5 ns)
+# from -262.3 ps (TNS -88.6 ns) after repair_design (run grt-probe-1).
+# Where a round stops, the repairs made so far are legalized and the level
+# is routed again in full, as after the rounds before.
+proc incremental_round {name body} {
+    global settings build_dir
+    if {[catch {
+        global_route -start_incremental
+        uplevel 1 $body
+        global_connect
+        detailed_placement
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $build_dir/reports/7_grt_incremental_$name.rpt
+    } message]} {
+        puts "the incremental round $name stopped ($message); the level is routed again in full"
+        global_connect
+        detailed_placement
+        global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
+            -congestion_report_file $build_dir/reports/7_grt_incremental_$name.rpt
+    }
+    estimate_parasitics -global_routing
+    puts "after the incremental round $name:"
+    report_worst_slack -max
+    report_tns
+}
+
+incremental_round design {
     repair_design
+}
+incremental_round setup {
     repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning \
-        -repair_tns 100
-    global_connect
-    detailed_placement
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
-} message]} {
-    puts "the incremental round stopped ($message); the level is routed again in full"
-    global_connect
-    detailed_placement
-    global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
-        -congestion_report_file $build_dir/reports/7_grt_incremental.rpt
+        -repair_tns 100 -max_passes 3
 }
 estimate_parasitics -global_routing
 
