@@ -89,6 +89,9 @@ top-grt-19        5909fb5    fia         global rt.   -79.5       -0.65       no
 top-grt-20        be2847c    fia         global rt.   -180.7      -44.5       +5.0       256       not run      69,752
 ndr-probe-1       8ce27d7    fia         global rt.   -269.3      -106.71     -52.8      200       not run      69,412
 top-route-7       8ce27d7    fia         routed       -124.6      -17.16      -15.7      not read  2,785        not recorded
+abstract-probe-1  e350e41    fia_plane   views        not judged  not judged  -22.9      not run   not run      4,551
+plane-signoff-19  392d216    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
+top-signoff-4     392d216    fia         routed       -72.0       -0.14       -12.4      not read  2,785        14,696
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -380,3 +383,13 @@ GDS stages; its figures are sign-off's (run ``top-signoff-3``), its hold
 the worst at FF over both modes and its DRC column the router's
 violations after its fourth pass (record *Function fixes after the
 freeze*, section 8).
+``abstract-probe-1`` is a session outside the flow on the partition's
+final database at FF with the flow's SDC, extracting as the view sessions
+did and then reading the SPEF back; its hold is the read-back's worst
+(-16.6 ps before). ``plane-signoff-19`` is the partition taken on from
+``plane-route-12``'s routed database by its hold ECO, final and views with
+the SPEF read back, and its sign-off. ``top-signoff-4`` is ``top-route-7``'s
+routed database taken through the ECOs, final and GDS again with the SPEF
+read back and the partition's new views; its figures are sign-off's, its
+area the standard cells' (record *Function fixes after the freeze*,
+section 9).

@@ -314,3 +314,62 @@ receive and transmit clocks is met at every corner (``rx_clkN`` +8.2 ps at
 FF, ``serdesN_tx_clk`` +56.0 ps or more). The scan flush on the final
 netlist (run ``scan-flush-8``) shifted 3,388 bits through all 24 chains,
 the top's eight of 1,689 to 1,690 flops, with no error.
+
+9 Timing with the wires read back
+---------------------------------
+
+``extract_parasitics`` alone leaves most of the timer's drivers without
+wire parasitics, in every session that extracts and times in the same
+run. Besides the ECO sessions (section 8), this held for the sessions that
+write the partition's timing views: probed on the partition's final
+database at FF, 27,276 drivers were unannotated (run ``abstract-probe-1``),
+and 48 once the SPEF was written and read back, the worst hold path of the
+flow's SDC moving from -16.6 to -22.9 ps. The top's flow and sign-off read
+those views for the four partitions. One procedure now extracts, with the
+cut layers' resistance, writes the SPEF and reads it back
+(``flow/scripts/extract.tcl``, commit 4595ece) for the partition's views
+and transmit arcs, the top's view arcs, both ECOs and the final report.
+
+The partition was taken on from its routed database (``plane-route-12``)
+by ``make``: its hold ECO put 1,385 flops on a slower Vt at FF in func and
+2 in shift, none at TT, and the setup check dropped none. Its sign-off
+(run ``plane-signoff-19``, excerpt ``runs/plane_signoff_19.txt``) passes
+all 27 checks: setup +13.4 ps at SS, hold +8.3 ps at FF (+4.35 before),
+7.00 mW on the workload. Its views were written again; the LEF is
+unchanged, the Liberty views are not.
+
+The routed top of ``top-route-7`` was taken on from its routed database
+with the stages after routing of commit 392d216 and the new views, again
+from a shell script outside ``make``, since its tree stage predates commit
+7d7b376 (8 threads). The Vt ECO for setup, timing on the read-back SPEF
+with 64 drivers unannotated, started at -124.5 ps at SS and in three
+rounds put 4,204, 92 and 17 cells on a faster Vt, ending at -72.0 ps (TNS
+-0.14 ns); the hold ECO then put 369 flops on a slower Vt at FF in func and
+67 in shift, and the setup check dropped 3. The share of SLVT cells at the
+top rose to 14.6% (14,904 of 102,254 cells, run ``physical-8``; limit 32%).
+
+Sign-off ran as in section 8 (run ``top-signoff-4``, excerpt
+``runs/top_signoff_4.txt``): 16 checks pass, ``levels`` among them with
+the partition's run in ``build/signoff``, and five stay open:
+
+==============  ================================================================
+Check           Result
+==============  ================================================================
+slack           setup -72.0 ps at SS in func on 3 of 31,861 endpoints (TNS
+                -0.14 ns), worst ``u_reseq.g_plane[2].u_plane.pending[3]`` to
+                ``u_reseq.late_event[3]``; hold -12.4 ps at FF in func (64
+                endpoints) and in shift (67), worst from the fixed divider flop
+                ``u_clocking.host_divider_q`` to the scan input of
+                ``u_clocking.divider_sync_q``, which the hold ECO leaves alone
+electrical      289 pins over the slew limit at SS, 26 at TT, 21 at FF, worst
+                ``clkbuf_feed_group_1/A`` at 590.4 ps on ``host_clk``'s root net
+clocks          ``host_clk``'s port registers 134.6 ps from their mean at SS;
+                18 clock pins over 60 ps of slew at TT
+lvs             171 shorted net groups, as in ``top-signoff-3``
+routing         the router's markers in 26 of 29 items, as in
+                ``top-signoff-3``
+==============  ================================================================
+
+The slews, the port skew and the shorts are those of section 8's layout,
+which the ECOs do not touch: ``host_clk``'s root net at single width and
+the router's 2,785 violations.

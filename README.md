@@ -43,17 +43,24 @@ test that fails on the RTL before the change, and the function groups of sign-of
 (`function-20`). The flat skew report's divider pattern now leaves out the phase flops alone (commit
 4f37774). The partition's RTL is unchanged; it was rebuilt on this machine and signed off again with
 every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`, 5909fb5,
-excerpt `runs/plane_signoff_18.txt`). The top's layout on the changed RTL was taken from the tree stage of `top-grt-19` through global
+excerpt `runs/plane_signoff_18.txt`). Its hold ECO and views were then taken again from that routed
+database with the timer's wire parasitics read back from SPEF (commit 4595ece: the views had been written
+with 27,276 of its drivers unannotated, probe `abstract-probe-1`); its full `signoff` run passes again,
+hold +8.3 ps at FF against +4.35 before (`plane-signoff-19`, 392d216, excerpt `runs/plane_signoff_19.txt`). The top's layout on the changed RTL was taken from the tree stage of `top-grt-19` through global
 routing (`top-grt-20`, commit be2847c), detailed routing (`top-route-7`, 8ce27d7, four passes, 2,785
 router violations left, picture `runs/fia_route_7.png`), the ECO, final and GDS stages, and signed off
 without `drc` and the function groups (`top-signoff-3`, excerpt `runs/top_signoff_3.txt`; record
 `runs/function_fixes.rst`, section 8). It misses setup at SS by 124.6 ps (699 endpoints), hold at FF
 by 15.7 ps, slews on 352 pins and LVS on 171 shorted groups, so the top is not signed off. Its
 global-routing stage repairs no setup, because the incremental router stopped with `GRT-0228` at the
-first move of its only round; `host_clk`'s root net, routed at single width along the north edge,
+first move of its only round (the stage now runs `repair_design` and setup repair in incremental rounds of
+their own, as in `grt-probe-1`, commit 392d216, not yet routed); `host_clk`'s root net, routed at single width along the north edge,
 brings `host_clk` 294 ps later than the tree stage's estimate (622.8 against 329.0 ps at one
-register, `top-grt-20`, be2847c); and the routed-database ECOs time without wire parasitics
-(`eco_parasitics` in `signoff/pending`; `eco-spef-1` on the database of `top-route-7`, 8ce27d7). The tree stage now keeps the trunk's
+register, `top-grt-20`, be2847c); and the routed-database ECOs timed without wire parasitics
+(`eco-spef-1` on the database of `top-route-7`, 8ce27d7). With the parasitics read back and the partition's
+new views, the ECOs on that routed database took setup at SS to -72.0 ps on 3 endpoints (TNS -0.14 ns) and
+hold at FF to -12.4 ps (64 endpoints), and the rest of sign-off is unchanged (`top-signoff-4`, 392d216,
+excerpt `runs/top_signoff_4.txt`, record `runs/function_fixes.rst`, section 9). The tree stage now keeps the trunk's
 rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`), which has not been routed.
 On this layout the flat reports (`flat-2`, 8ce27d7, excerpt `runs/flat_2.txt`) give `core_clk` against
 `link_clkN` inside each partition 15.6 ps at SS with the narrowed divider pattern, flat hold on the
@@ -175,13 +182,12 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   incremental router after `repair_design` and starts it again (`grt-probe-1`, be2847c) ran without the
   error, but its routes of the changed nets swung the worst slack to -796.8 ps on the way; it is
   not in the flow. The cause inside the router was not traced.
-- The ECO sessions on routed databases (`flow/scripts/eco_hold.tcl`) time with
-  `extract_parasitics` alone, which leaves 108,465 of the top's drivers unannotated: they read
-  +117.3 ps of setup where sign-off reads -124.6 ps, and read back from SPEF they agree with
-  sign-off (`eco-spef-1`, 8ce27d7). Both levels' hold ECOs have therefore chosen flops on timing without
-  wires; the partition's sign-off, which extracts on its own, passes. `eco_speed.tcl` now reads
-  the SPEF back; `eco_hold.tcl` is unchanged, since that would rebuild the signed-off partition
-  (`eco_parasitics` in `signoff/pending`).
+- `extract_parasitics` alone leaves most of the timer's drivers unannotated in the session that
+  extracts (108,465 at the top, 27,276 in the partition), so the routed-database ECOs and the
+  partition's timing views were made on timing without wires until commit 4595ece, which writes the
+  SPEF and reads it back (`flow/scripts/extract.tcl`; `eco-spef-1`, `abstract-probe-1`). Every top
+  layout routed so far was built on the earlier views; the top's layout of `top-route-7` has only
+  its ECOs on the new ones (`top-signoff-4`).
 - On global routes most of the top's setup misses end on SRAM write-data pins: the SRAM clock
   tap comes 143 ps before the launching registers (238.6 against 381.8 ps), which the longest
   paths into the queue SRAMs cannot afford (`top-grt-18`, a46f5b8, record `runs/top_rc.rst`).
@@ -203,9 +209,9 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 93.3% (28 of 30), 80.0% (16 of 20), the same again on the changed RTL (`function-20`, 5909fb5); partition 86.7% of 30, 95.0% of 20 by the design's own bench | `mutants_4`, 133cf93; `plane-signoff-14`, 677aaf6 |
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-14`, 677aaf6); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
-| Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +4.4 ps, worst over both modes at SS, TT and FF | `plane-signoff-14`, 677aaf6 |
+| Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +8.3 ps, worst over both modes at SS, TT and FF | `plane-signoff-19`, 392d216 |
 | Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-14`, 677aaf6 |
-| Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop within 1% | `plane-signoff-14`, 677aaf6 |
+| Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop 0.33% | `plane-signoff-19`, 392d216 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-14`, 677aaf6 |
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
 | Partition cells | about 21,000 (ceiling 42,000) | 21,726 synthesized | `plane-signoff-14`, 677aaf6 |
@@ -214,10 +220,10 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Top power and IR drop | 2% of the supply at the top | sign-off on the routed top with the bump array: 1.88% (13.2 mV), 160.0 mW on the workload, met; the first routed top had 4.28% and 4.41% | `top-signoff-2` on `top-route-5`, 33d9120; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
-| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; `drc` not run on it; before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: after the ECOs on wires read back from SPEF, setup -72.0 ps SS (3 endpoints), hold -12.4 ps FF, 289 slews over at SS (`top-signoff-4`, 392d216); before them setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; `drc` not run on it; before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c); on the final netlist of the changed RTL the top's eight chains hold 1,689 to 1,690 flops and all 24 flush clean, 3,388 shifts (`scan-flush-8` on `top-route-7`, 8ce27d7) | as given |
-| SLVT share of cells | at most 32% | partition 7.4% routed; top 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-2`, ed089a9 |
+| SLVT share of cells | at most 32% | partition 7.4% routed; top 14.6% after the Vt ECO for setup on `top-route-7` (`physical-8`, 392d216), 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-8`, 392d216; `physical-2`, ed089a9 |
 | Four-state reset check | no unknown control output | none of 68,373 samples unknown | `xcheck-3`, 4f250ec |
 | Clock insertion and skew, flat; flat timing and crossing report | limits of the specification, every slack non-negative | routed top of the changed RTL, **open**: `core_clk` 444.3 ps and `host_clk` 517.9 ps at the top at SS, skew 188.9 ps, `core_clk` against `link_clkN` in the partitions 15.6 ps, setup -264.7 ps flat at SS, 2 failing crossing rows, flat hold on the receive and transmit clocks met; first pass: `core_clk` 1,110.1 ps, skew 563.1 ps, 42 failing crossing rows | `flat-2` on `top-route-7`, 8ce27d7 (excerpt `runs/flat_2.txt`); `flat-1`, ed089a9 |
 | Hand-off views, every view read back | both levels | partition: 13 views read back clean; top: a final database exists (`top-route-5`, 33d9120) but its hand-off views have not been built, **open** | `handoff-1`, 7133a22 |
