@@ -19,15 +19,21 @@ word per ``link_clk`` cycle. Ports, formats and registers are given in the
 interface specification, and the behaviour behind them in the
 specification.
 
-The partition is signed off. Its sign-off run ``plane-signoff-14`` (commit
-677aaf6) ends in SIGNOFF PASS on the routed database of run
-``plane-route-8``, and its views were built from that database and read
-back by run ``handoff-1``. The top is not signed off. It has been rebuilt
-around that partition only through its clock tree stage, and no final
-routed database of the top exists, so none of the top's views is delivered
-yet. Each top figure below names the stage or the earlier pass that gave
-it, and a figure that no run has produced is marked as not measured. Runs
-are those of the table of runs and its records.
+The partition is signed off. Its sign-off run ``plane-signoff-19`` (commit
+392d216) ends in SIGNOFF PASS, with all 27 checks passing, on the routed
+database of run ``plane-route-12``, whose hold ECO was taken again with
+the wire parasitics read back from SPEF. Its views were built from that
+database and read back by run ``handoff-2``. The top is not signed off. Its
+final routed database is that of run ``top-route-7`` (commit 8ce27d7), on
+which the ECOs were run again with the partition's present views by
+sign-off run ``top-signoff-4`` (commit 392d216). Slack, electrical, clock,
+LVS and routing checks stay open there, and none of the top's views is
+delivered yet. The top's flat
+reports (run ``flat-2``) were taken on the same routed database before
+those ECOs, with the partition of ``plane-signoff-18``. Each top figure
+below names the stage or the earlier pass that gave it, and a figure that
+no run has produced is marked as not measured. Runs are those of the table
+of runs and its records.
 
 2 Outline and pins
 ==================
@@ -36,7 +42,7 @@ are those of the table of runs and its records.
 -------------
 
 The partition's abstract is given in the following table, as its LEF view
-holds it (run ``handoff-1``).
+holds it (run ``handoff-2``).
 
 ==================  ==========================================================
 Item                Value
@@ -143,23 +149,25 @@ the launching edge for hold, and the testbench asserts that
 ``serdesN_tx_data`` changes only where ``serdesN_tx_clk`` rises or as
 ``rst_n`` falls.
 
-The transmit arcs of the partition's views, from its ``core_clk`` pin, are
-given in the following table. They rest on the abstract and are estimates.
+The transmit arcs of the partition's views (run ``handoff-2``), from its
+``core_clk`` pin, are given in the following table. They rest on the
+abstract and are estimates.
 
 ======  =========================================  ===================================
 Corner  ``serdes_tx_data`` (256 bits), ps          ``serdes_tx_clk``, ps
 ======  =========================================  ===================================
-SS      372.9 to 415.9, latest arrival             119.2
-TT      268.2 to 299.9, latest arrival             88.0
-FF      137.2 to 137.5, earliest arrival           81.8
+SS      565.8 to 638.8, latest arrival             149.7
+TT      405.5 to 457.2, latest arrival             114.4
+FF      168.7 to 187.8, earliest arrival           109.7
 ======  =========================================  ===================================
 
 Receive data must arrive at the die pins no earlier than the edge of
 ``serdesN_rx_clk`` that launches it. The top brings the data and the clock
 straight from the die pins to the partition, which times the data from its
 clock pin and pads it inside to meet the receive registers' hold. Flat hold
-at FF on the receive and transmit buses has not been run on a top built
-around the present partition (section 9).
+on the receive and transmit clocks is met in ``func`` at every corner on the
+routed top (run ``flat-2``), at FF by 8.2 ps on ``rx_clk0`` and by 56.6 ps
+on ``serdes0_tx_clk``.
 
 3.3 Switch planes
 -----------------
@@ -210,23 +218,25 @@ following table.
 ===================================  ===================================  =====================================
 Figure                               Value                                Source
 ===================================  ===================================  =====================================
-partition registers below its pin,   ``core_clk`` 213.5, ``link_clk``     sign-off run ``plane-signoff-14``,
+partition registers below its pin,   ``core_clk`` 213.5, ``link_clk``     sign-off run ``plane-signoff-19``,
 mean, SS                             199.8, ``rx_clk`` 195.5 ps           extracted wires
-the same at TT                       164.7, 154.1, 146.2 ps               ``plane-signoff-14``
-the same at FF                       139.1, 130.1, 119.9 ps               ``plane-signoff-14``
+the same at TT                       164.7, 154.1, 146.2 ps               ``plane-signoff-19``
+the same at FF                       139.1, 130.1, 120.0 ps               ``plane-signoff-19``
 partition view, clock tree path, SS  ``core_clk`` 13.8 to 192.0 ps,       SS timing view of ``handoff-1``, an
                                      ``serdes_rx_clk`` 135.2 to 169.4 ps  estimate
 top pin to partition pins, SS        163.5 to 163.9 ps                    tree stage ``top-trunk-6``, placement
                                                                           estimates
-top ``core_clk`` registers, SS       331 mean, 379 latest                 ``top-trunk-6``, placement estimates
-top ``host_clk`` registers, SS       343 mean                             ``top-trunk-6``, placement estimates
-flat insertion and skew, routed top  not measured                         no routed top of the present build
+top ``core_clk`` registers, SS       350.1 ps mean                        sign-off run ``top-signoff-4``
+top ``host_clk`` registers, SS       344.5 ps mean                        ``top-signoff-4``
+flat insertion and skew, routed top  latest at SS ``core_clk`` 444.3 ps   flat run ``flat-2`` on the routed top
+                                     and ``host_clk`` 517.9 ps, skew      of ``top-route-7``
+                                     188.9 and 150.8 ps
 ===================================  ===================================  =====================================
 
 The early end of the partition view's ``core_clk`` path (13.8 ps) is the
 link divider's count flops, which are clocked from the root buffer beside
-the pin on purpose. The latest top registers at the tree stage miss 350 ps, an
-open item (section 9).
+the pin on purpose. On the routed top the latest top registers miss 350 ps
+on ``core_clk`` and 420 ps on ``host_clk``, an open item (section 9).
 
 4.3 Skew added by the chip
 --------------------------
@@ -314,8 +324,8 @@ The chains are given in the following table, as the chain reports of the
 builds give them. The partition's are from the database of
 ``plane-route-8``, whose chains flush clean on the final netlist
 (``scan-flush-7``). The top's are from its placed database (``top-place-8``,
-commit 23b1f4c), where all 24 chains flush clean, and the top's present
-build reports the same lengths.
+commit 23b1f4c), where all 24 chains flush clean. The routed top of
+``top-route-7`` also flushes clean in all 24 chains (``scan-flush-8``).
 
 =============  ======  ==============================  ==============  ==================================
 Level          Chains  Ports                           Flops a chain   Lockup latches
@@ -354,24 +364,22 @@ table.
 =================================  ===================================  =========================================
 Figure                             Value                                Source
 =================================  ===================================  =========================================
-partition power, workload          7.00 mW                              ``plane-signoff-14``
-partition static drop              2.3 mV, 0.33%, against 1%            ``plane-signoff-14``
-top power, workload, with the      157.6 mW                             ``top-signoff-1``, first pass, commit
-SRAMs and partitions                                                    ed089a9
+partition power, workload          7.00 mW                              ``plane-signoff-19``
+partition static drop              2.3 mV, 0.33%, against 1%            ``plane-signoff-19``
+top power, workload, with the      161.6 mW                             ``top-signoff-4``, routed top of
+SRAMs and partitions                                                    ``top-route-7``
 top static drop, estimate          1.54% on VDD, 1.37% on VSS,          ``top-place-9``, placed top, an estimate
                                    against 2%
-top static drop, sign-off          4.28% on VDD, 4.41% on VSS           ``top-signoff-1``, first pass, with the
-                                                                        earlier 10-pin feed, open
-top power and drop, present top    not measured                         no routed top of the present build
+top static drop, sign-off          1.74% on VDD, 1.72% on VSS,          ``top-signoff-4``, routed top of
+                                   against 2%                           ``top-route-7``
 =================================  ===================================  =========================================
 
 Every top figure assumes 3 mW for each 64x256 SRAM and 4 mW for each
 256x128 SRAM (56 mW for the 16), since the kit's SRAM models are typical
 only and carry no power of their own. The workload is the testbench run
-``workload``, which also measures the throughput. The 157.6 mW holds the
-partitions at 6.63 mW each, the figure of an earlier partition run, and was
-measured on the first-pass top. Every top figure of this section therefore
-rests on assumed SRAM power and is an estimate.
+``workload``, which also measures the throughput. The 161.6 mW counts each
+partition at the 7.00 mW of its own sign-off run. Every top figure of this
+section therefore rests on assumed SRAM power and is an estimate.
 
 7 Views delivered
 =================
@@ -431,14 +439,15 @@ than 10 ps more optimistic than flat timing, and it can run only once the
 top is final.
 
 The views of the partition were built and read back clean by run
-``handoff-1``. The top's part of ``make handoff`` stops at its first step
-today, because ``build/fia/9_final.odb`` and the flat reports do not exist.
-Its view sessions and read-back were tried on the top's tree-stage database
-(run record *Hand-off views and read-back*). The trial showed that the top's
-own SDC leaves the ``rst_n`` and ``serdes_rx_rst_n`` pins of the four
-partitions as unconstrained endpoints where the partitions are timing
-models, which the read-back will fail on until the top's constraints bound
-them.
+``handoff-2``, with the Liberty views written on the wire parasitics read
+back from SPEF. The top's final database now exists (``top-route-7`` with
+the ECOs of ``top-signoff-4``), but the top's views have not been built from
+it. Its view sessions and read-back were tried on the top's tree-stage
+database (run record *Hand-off views and read-back*). The trial showed
+that the top's own SDC leaves the ``rst_n`` and ``serdes_rx_rst_n`` pins of
+the four partitions as unconstrained endpoints where the partitions are
+timing models, which the read-back will fail on until the top's constraints
+bound them.
 
 8 Transmit latency in the four placements
 =========================================
@@ -459,15 +468,12 @@ all four placements. The following is shown:
   (``top-trunk-6``).
 
 The latency is therefore the same number of ``core_clk`` cycles on every
-plane. What is not yet measured is the sub-cycle part on a routed top: the
-``core_clk`` arrival at the four partition pins with extracted wires at
-each corner, and the delay of each plane's port buffers and wires from the
-partition's south pins to the die's pins. Both wait for the top's final
-database. The flat clock report will give the first for each partition,
-and no script yet reports the second. The first full pass, whose
-top clock tree was built by the tree builder alone, put the four
-partitions' registers 643.1 to 767.3 ps from the top's pin (run
-``flat-1``), so equality below a cycle is not shown by any routed top yet.
+plane. The sub-cycle part is shown only in part. On the routed top the flat
+clock report puts the latest ``core_clk`` registers of the four partitions
+448.1 to 451.3 ps from the top's pin at SS, and their ``link_clkN``
+registers 404.9 to 408.1 ps (run ``flat-2``). The delay of each plane's
+port buffers and wires from the partition's south pins to the die's pins is
+not yet reported by any script, so equality below a cycle is not shown.
 
 9 Open items
 ============
@@ -480,44 +486,28 @@ Item                              Figure and cause
 ================================  ==========================================================================
 ``place_gates_fia``               the top's placement gates run on request only and are not run on its
                                   databases
-``placed_timing_fia_rx_clk``      placed functional timing -996.2 ps at SS on the 16 partition scan outputs,
-                                  against views of the second-pass partition (``top-place-8``)
-``clock_skew_divided``            ``host_clk`` 226.7 ps and ``link_clkN`` 432.1 to 433.0 ps from
-                                  ``core_clk`` against 80 ps (``flat-1``, first pass)
-``insertion_fia``                 ``core_clk`` 1,110.1 ps at the top's registers against 350 (``flat-1``);
-                                  at the tree stage 331 ps mean and 379 ps latest (``top-trunk-6``)
-``route_fia``                     14,247 detailed-routing violations (``top-route-1``)
-``hold_fia_serdes_rx``            flat hold at FF on the receive and transmit buses not run around the
-                                  present partition
-``clock_skew_fia``                ``core_clk`` skew 563.1 ps among the top's registers and 125.1 to 358.7 ps
-                                  into the partitions (``flat-1``)
-``flat_timing_fia``               func setup -982.3 ps and hold -463.2 ps at SS, shift hold -989.1 ps at SS
-                                  (``flat-1``)
-``crossings_fia``                 42 failing crossing rows over the modes and corners (``flat-1``)
-``fia:macros:lef/fia_plane``      the first top was built against the partition's global-routing view; not
-                                  routed again since
-``fia:electrical:slew/*``         4,128 pins over the 320 ps slew limit at SS (``top-signoff-1``)
-``fia:electrical:capacitance/*``  16 outputs over their capacitance limit at SS (``top-signoff-1``)
-``fia:electrical:port_buffers``   2,085 unbuffered ports in the first routed top; buffered since
-                                  (``top-place-7``), not signed off since
-``fia:slack:setup/*``             setup -964.4 ps at SS (``top-signoff-1``)
-``fia:slack:hold/*``              functional hold -445.5 ps and shift hold -584.9 ps at SS
-                                  (``top-signoff-1``)
-``fia:slack:pulse_width/*``       minimum pulse width -135.8 ps at SS on release registers
-                                  (``top-signoff-1``)
-``fia:slack:output_hold/*``       output hold -3.2 ps at FF on the 1,024 ``serdesN_tx_data`` bits, and in
-                                  shift on the partitions' scan outputs (``top-signoff-1``)
-``fia:clocks:port_skew/*``        port registers 164.6 ps apart on ``core_clk`` at SS (``top-signoff-1``)
-``fia:clocks:slew/*``             237 register clock pins over 60 ps at TT (``top-signoff-1``)
-``fia:routing:rules/*``           14,247 router violations (``top-route-1``)
-``fia:routing:shorts``            2,230 shorts in the routed nets (``top-signoff-1``)
-``fia:lvs:shorts``                942 shorted net groups, one of them VDD to VSS (``top-signoff-1``)
+``clock_skew_divided``            ``host_clk`` 186.3 ps from ``core_clk`` at the top against 80 ps at SS,
+                                  with ``link_clkN`` 15.6 ps from it inside each partition (``flat-2``)
+``insertion_fia``                 ``core_clk`` 444.3 ps and ``host_clk`` 517.9 ps at the top's registers
+                                  at SS against 350 and 420 (``flat-2``)
+``route_fia``                     2,749 router violations left on the routed top of ``top-route-7``
+                                  (``top-signoff-4``)
+``clock_skew_fia``                ``core_clk`` skew 188.9 ps among the top's registers and 130.4 ps between
+                                  the top and ``u_plane2`` at SS (``flat-2``)
+``flat_timing_fia``               func setup -264.7 ps at SS, func hold -15.5 ps and shift hold -12.4 ps
+                                  at FF (``flat-2``)
+``crossings_fia``                 2 failing crossing rows over the modes and corners (``flat-2``)
+``fia:electrical:slew/*``         289 pins over the 320 ps slew limit at SS (``top-signoff-4``)
+``fia:slack:setup/*``             setup -72.0 ps at SS (``top-signoff-4``)
+``fia:slack:hold/*``              functional and shift hold -12.4 ps at FF (``top-signoff-4``)
+``fia:clocks:port_skew/*``        ``host_clk`` port registers 134.6 ps from their mean at SS
+                                  (``top-signoff-4``)
+``fia:clocks:slew/*``             18 register clock pins over 60 ps at TT (``top-signoff-4``)
+``fia:routing:rules/*``           2,749 router markers in 25 rules (``top-signoff-4``)
+``fia:routing:shorts``            644 shorts in the routed nets (``top-signoff-4``)
+``fia:lvs:shorts``                171 shorted net groups, one of them VDD to VSS (``top-signoff-4``)
 ``fia:drc:rule/*``                11 rules broken in 224 of 1,118 windows (``top-signoff-1``)
-``fia:ir:drop/*``                 4.28% on VDD and 4.41% on VSS against 2% (``top-signoff-1``); estimate
-                                  1.54% and 1.37% on the placed top with the bump array (``top-place-9``)
 ================================  ==========================================================================
 
-Until the top's final database exists, the top's views, its flat timing,
-crossing, skew and insertion reports on the present build, and the
-comparison of its timing through the partition's views with flat timing
-are not available.
+The top's views, and the comparison of its timing through the partition's
+views with flat timing, are not available yet.
