@@ -77,7 +77,7 @@ if {[catch {
     # those sessions cannot see: input paths with 600 ps of setup budget missed
     # by 21 ps behind two HB4 cells. The slow functional session repairs setup
     # after its hold repair.
-    if {$corner eq "SS" && $mode eq "func"} {
+    if {$corner eq "SS" && $mode eq "func" && ![info exists settings(routed_setup_round)]} {
         repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
     }
 } message]} {
@@ -88,42 +88,75 @@ if {[catch {
     }
 }
 
-set added {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
-        lappend added $inst
-    }
-}
-puts "cells added or resized on global routes ($mode, $corner): [llength $added]"
-
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
 # ----------------------------------------------------------------------------
 # Only the new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc place_changed {existing} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+            lappend added $inst
+        }
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $added {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return [llength $added]
 }
-foreach inst $added {
-    $inst setPlacementStatus PLACED
+
+proc route_changed {incremental stopped name} {
+    global settings build_dir
+    if {$incremental && $stopped eq ""} {
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $build_dir/reports/${name}_congestion.rpt
+    } else {
+        global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
+            -congestion_report_file $build_dir/reports/${name}_congestion.rpt
+    }
+    estimate_parasitics -global_routing
 }
-global_connect
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-if {$incremental && $stopped eq ""} {
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
-} else {
-    global_route -congestion_iterations $settings(route_congestion_passes) -allow_congestion \
-        -congestion_report_file $build_dir/reports/$::env(OUTPUT)_congestion.rpt
-}
-estimate_parasitics -global_routing
+
+puts "cells added or resized on global routes ($mode, $corner): [place_changed $existing]"
+route_changed $incremental $stopped $::env(OUTPUT)
+
+# A level may repair setup in an incremental round of its own. On the top
+# the router stopped with GRT-0228 at the first move of setup repair, in the
+# hold repair's round and in a round of its own alike, and the full routing
+# that followed left -442.0 ps where the round had started at -267.3 ps
+# (runs top-grt-21 and top-grt-21b). The hold round's database is therefore
+# written first, and stands where the setup round stops.
 report_stage $::env(OUTPUT)
 write_stage $::env(OUTPUT)
+if {$corner eq "SS" && $mode eq "func" && [info exists settings(routed_setup_round)]} {
+    set existing {}
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    if {[catch {
+        repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
+    } message]} {
+        puts "setup repair stopped ($message); the hold round's database stands"
+        exit
+    }
+    puts "cells added or resized for setup on global routes: [place_changed $existing]"
+    route_changed 1 "" $::env(OUTPUT)_setup
+    report_stage $::env(OUTPUT)
+    write_stage $::env(OUTPUT)
+}
