@@ -128,10 +128,6 @@ set settings(skip_route_repair) 1
 # (run top-hold-1). Each full routing had moved the nets that repair
 # had set (run top-grt-9).
 set settings(routed_hold_incremental) 1
-# The slow functional pass repairs setup in an incremental round of its own
-# after its hold round, and keeps the hold round's database where the
-# router stops with GRT-0228 (hold_routed.tcl).
-set settings(routed_setup_round) 1
 
 # The routed database takes slower Vt on flops that launch a path within
 # 5 ps of hold on extracted wires (eco_hold.tcl): flat timing reads hold

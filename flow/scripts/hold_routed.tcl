@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 # keep it here, although its rounds route in full.
 set incremental [expr {![info exists settings(route_repair_reroute)]
                        || [info exists settings(routed_hold_incremental)]}]
+set setup_round [info exists settings(routed_hold_incremental)]
 if {$incremental} { global_route -start_incremental }
 # The incremental router can stop with GRT-0228 (an edge usage of 65535)
 # when repair changes a net: on the top of run top-grt-17 it did so at the
@@ -77,7 +78,7 @@ if {[catch {
     # those sessions cannot see: input paths with 600 ps of setup budget missed
     # by 21 ps behind two HB4 cells. The slow functional session repairs setup
     # after its hold repair.
-    if {$corner eq "SS" && $mode eq "func" && ![info exists settings(routed_setup_round)]} {
+    if {$corner eq "SS" && $mode eq "func" && !$setup_round} {
         repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap -skip_gate_cloning
     }
 } message]} {
@@ -135,15 +136,16 @@ proc route_changed {incremental stopped name} {
 puts "cells added or resized on global routes ($mode, $corner): [place_changed $existing]"
 route_changed $incremental $stopped $::env(OUTPUT)
 
-# A level may repair setup in an incremental round of its own. On the top
-# the router stopped with GRT-0228 at the first move of setup repair, in the
-# hold repair's round and in a round of its own alike, and the full routing
-# that followed left -442.0 ps where the round had started at -267.3 ps
-# (runs top-grt-21 and top-grt-21b). The hold round's database is therefore
-# written first, and stands where the setup round stops.
+# A level that sets routed_hold_incremental repairs setup in a round of its
+# own. On the top the router stopped with GRT-0228 at the first move of
+# setup repair, in the hold repair's round and in a round of its own alike,
+# and the full routing that followed left -442.0 ps where the round had
+# started at -267.3 ps (runs top-grt-21 and top-grt-21b). The hold round's
+# database is therefore written first, and stands where the setup round
+# stops.
 report_stage $::env(OUTPUT)
 write_stage $::env(OUTPUT)
-if {$corner eq "SS" && $mode eq "func" && [info exists settings(routed_setup_round)]} {
+if {$corner eq "SS" && $mode eq "func" && $setup_round} {
     set existing {}
     foreach inst [$block getInsts] {
         dict set existing [$inst getName] [[$inst getMaster] getName]
