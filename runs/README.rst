@@ -92,6 +92,9 @@ top-route-7       8ce27d7    fia         routed       -124.6      -17.16      -1
 abstract-probe-1  e350e41    fia_plane   views        not judged  not judged  -22.9      not run   not run      4,551
 plane-signoff-19  392d216    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
 top-signoff-4     392d216    fia         routed       -72.0       -0.14       -12.4      not read  2,785        14,696
+top-drc-1         392d216    fia         routed       not judged  not judged  not run    not read  226          not recorded
+top-grt-21        392d216    fia         global rt.   -442.0      -15.26      +12.1      208       not run      69,652
+top-grt-21b       c73c7dc    fia         global rt.   -267.3      -14.04      +14.9      208       not run      69,633
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -393,3 +396,12 @@ routed database taken through the ECOs, final and GDS again with the SPEF
 read back and the partition's new views; its figures are sign-off's, its
 area the standard cells' (record *Function fixes after the freeze*,
 section 9).
+``top-drc-1`` is sign-off's ``drc`` and ``gatesim`` on that database, in
+a folder of its own; its DRC column counts the deck's markers in the rules
+it judges. ``top-grt-21`` is the top built again from placement on the
+partition's new views through its hold passes on global routes, on 7
+threads; its setup is the slow hold pass's end after the full routing that
+followed ``GRT-0228``, its hold that pass's at SS, and its overflow the
+first routing's. ``top-grt-21b`` is that pass again in a session that
+keeps the hold round's database where the setup round stops, as the flow
+now does (record *Function fixes after the freeze*, section 10).

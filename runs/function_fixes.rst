@@ -373,3 +373,51 @@ routing         the router's markers in 26 of 29 items, as in
 The slews, the port skew and the shorts are those of section 8's layout,
 which the ECOs do not touch: ``host_clk``'s root net at single width and
 the router's 2,785 violations.
+
+10 The top again from placement, through global routing
+--------------------------------------------------------
+
+The new partition views change the top's inputs from placement on, so the
+top was built again from its scan database, outside ``build/``, by the
+flow of commit 392d216 (run ``top-grt-21``, 7 threads). It is the first
+build with the trunk's rule on long clock nets (commit 7d7b376) and with
+repair on global routes in two incremental rounds (commit 392d216). The
+stages took 12 minutes for placement, 8 for the tree, 41 for the gated
+trees, 7 for the four hold stages, 22 for global routing and its rounds and
+20 for the hold passes on global routes.
+
+The tree stage gave the figures of ``top-grt-19`` to the hundredth of a
+picosecond (setup -26.75 ps at SS, hold +2.97 ps at FF), and gave the
+trunk's rule to ``clknet_0_host_clk`` (355.9 um) and
+``clkbuf_0_host_clk_delayed_0`` (179.1 um). The following table gives the
+rest against ``top-grt-20``.
+
+==============================  ==========================  ==========================
+Step                            ``top-grt-20``              ``top-grt-21``
+==============================  ==========================  ==========================
+first global routing, overflow  256 (M6 149, M7 104)        208 (M6 90, M7 114)
+setup before repair             -299.3 ps                   -602.3 ps
+after ``repair_design``         -262.3 ps                   -602.3 ps (TNS -67.7 ns)
+after setup repair              not run (``GRT-0228``)      -268.5 ps (TNS -6.78 ns)
+end of the stage                -210.8 ps (TNS -54.5 ns)    -268.5 ps (TNS -6.78 ns)
+hold pass, func FF              2,560 buffers               1,063 buffers
+hold pass, func SS              setup -180.7 ps             setup -442.0 ps (TNS -15.3 ns)
+==============================  ==========================  ==========================
+
+The worst path before repair is the scan input ``scan_in[13]``, whose port
+buffer drives 139.3 fF to ``u_plane3/scan_in[1]`` with a slew of 2.7 ns.
+The worst slack stayed at -602.3 ps after ``repair_design``, and why that
+round left the path was not traced. After the setup
+round the worst paths end on the write data of ``u_reseq``'s bank SRAMs, with one
+repeater (``wire11173``) taking 485.2 ps on its global route.
+
+The slow functional hold pass added no hold cell, and its setup repair
+stopped with ``GRT-0228`` at its first move, at gcell (299, 210), in the
+hold round as before and also in a round of its own (``top-grt-21a``). The
+level was then routed again in full, which left -442.0 ps. In a session
+that keeps the hold round's database where the setup round stops
+(``top-grt-21b``), setup stands at -267.3 ps (TNS -14.0 ns) with hold
++14.9 ps at SS. The flow now does so (commits c73c7dc and c3d8895).
+
+This top has not been routed in detail. Its detailed routing takes about
+four hours on 7 threads, longer than the session had left.

@@ -61,7 +61,12 @@ register, `top-grt-20`, be2847c); and the routed-database ECOs timed without wir
 new views, the ECOs on that routed database took setup at SS to -72.0 ps on 3 endpoints (TNS -0.14 ns) and
 hold at FF to -12.4 ps (64 endpoints), and the rest of sign-off is unchanged (`top-signoff-4`, 392d216,
 excerpt `runs/top_signoff_4.txt`, record `runs/function_fixes.rst`, section 9). The tree stage now keeps the trunk's
-rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`), which has not been routed.
+rule on such long clock nets (commit 7d7b376, probe `ndr-probe-1`). A top built again from placement on the
+new views with that rule and the split rounds (`top-grt-21`, 392d216, record `runs/function_fixes.rst`, section
+10) gives `host_clk`'s root net the rule, needs 1,063 hold buffers at FF on global routes against 2,560, has an
+overflow of 208 against 256, and ends global routing at -268.5 ps (TNS -6.78 ns); its slow hold pass now keeps
+the hold round's database where the router stops with `GRT-0228` again, -267.3 ps (`top-grt-21b`, commits
+c73c7dc and c3d8895). It has not been routed in detail.
 On this layout the flat reports (`flat-2`, 8ce27d7, excerpt `runs/flat_2.txt`) give `core_clk` against
 `link_clkN` inside each partition 15.6 ps at SS with the narrowed divider pattern, flat hold on the
 receive and transmit clocks met at every corner, and the top's clocks late and skewed; the scan
