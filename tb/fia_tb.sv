@@ -2166,11 +2166,13 @@ module fia_tb;
         end
     endtask
 
-    // The request of a far end that restarted has reached the local FIA
+    // The request of a far end that restarted has reached the local FIA and passed its unpack
     function automatic longint request_in(int peer, logic [16:0] number);
         foreach (fabric.restarts[peer][index]) begin
             if (fabric.restarts[peer][index].number == number) begin
-                return fabric.restarts[peer][index].request;
+                longint taken;
+                taken = fabric.request_taken(fabric.restarts[peer][index]);
+                return taken == NEVER ? -1 : taken;
             end
         end
         return -1;

@@ -112,6 +112,9 @@ package fia_tb_fabric_pkg;
     typedef struct {
         logic [16:0] number;
         longint      request;
+        int          request_plane;
+        longint      second_request;
+        int          second_plane;
         longint      answer;
         longint      confirm_first;
         longint      confirm_last;
@@ -541,7 +544,7 @@ package fia_tb_fabric_pkg;
                 if (!corrupt) begin
                     foreach (batch[index]) begin
                         if (batch[index][1]) begin
-                            note_request(batch[index][7:3], batch[index][24:8], now + latency[plane]);
+                            note_request(batch[index][7:3], batch[index][24:8], now + latency[plane], plane);
                         end
                         else if (!batch[index][2] && !batch[index][25]) begin
                             note_count(batch[index][7:3], now + latency[plane], batch[index][15:8]);
@@ -695,10 +698,14 @@ package fia_tb_fabric_pkg;
                     return 1'b1;
                 end
             end
+            return unpack_may_drop(note.plane, note.arrival);
+        endfunction
+
+        function automatic bit unpack_may_drop(int plane, longint arrival);
             foreach (pair_arrivals[index]) begin
-                if (pair_arrivals[index].plane != note.plane
-                    && pair_arrivals[index].arrival >= note.arrival - UNPACK_BUSY
-                    && pair_arrivals[index].arrival <= note.arrival + 2) begin
+                if (pair_arrivals[index].plane != plane
+                    && pair_arrivals[index].arrival >= arrival - UNPACK_BUSY
+                    && pair_arrivals[index].arrival <= arrival + 2) begin
                     return 1'b1;
                 end
             end
@@ -1152,18 +1159,25 @@ package fia_tb_fabric_pkg;
         // --------------------------------------------------------------------
         // Restart drain and hold of the local FIA toward a far end
         // --------------------------------------------------------------------
-        function automatic void note_request(int peer, logic [16:0] number, longint arrival);
+        function automatic void note_request(int peer, logic [16:0] number, longint arrival, int plane);
             restart_window_t window;
             foreach (restarts[peer][index]) begin
                 if (restarts[peer][index].number == number) begin
+                    if (restarts[peer][index].second_request < 0) begin
+                        restarts[peer][index].second_request = arrival;
+                        restarts[peer][index].second_plane   = plane;
+                    end
                     return;
                 end
             end
-            window.number        = number;
-            window.request       = arrival;
-            window.answer        = -1;
-            window.confirm_first = -1;
-            window.confirm_last  = -1;
+            window.number         = number;
+            window.request        = arrival;
+            window.request_plane  = plane;
+            window.second_request = -1;
+            window.second_plane   = 0;
+            window.answer         = -1;
+            window.confirm_first  = -1;
+            window.confirm_last   = -1;
             restarts[peer].push_back(window);
         endfunction
 
@@ -1179,10 +1193,22 @@ package fia_tb_fabric_pkg;
             end
         endfunction
 
+        // A request whose cell may have been dropped at the unpack is acted on at its repeat. Past
+        // a second such loss the window stays open to either outcome.
+        function automatic longint request_taken(restart_window_t window);
+            if (!unpack_may_drop(window.request_plane, window.request)) begin
+                return window.request;
+            end
+            if (window.second_request >= 0 && !unpack_may_drop(window.second_plane, window.second_request)) begin
+                return window.second_request;
+            end
+            return NEVER;
+        endfunction
+
         // The local FIA had taken a request of the far end before this time
         function automatic bit acted_before(int peer, longint time_value);
             foreach (restarts[peer][index]) begin
-                if (restarts[peer][index].request + WINDOW_EDGE <= time_value) begin
+                if (request_taken(restarts[peer][index]) + WINDOW_EDGE <= time_value) begin
                     return 1'b1;
                 end
             end
@@ -1231,7 +1257,7 @@ package fia_tb_fabric_pkg;
                 end
                 restarts[peer][index].answer = now;
                 if (now - restarts[peer][index].request < DRAIN_MIN
-                    || (now - restarts[peer][index].request > DRAIN_MAX + 4 * WINDOW_EDGE && !answer_may_vanish[peer])) begin
+                    || (now - request_taken(restarts[peer][index]) > DRAIN_MAX + 4 * WINDOW_EDGE && !answer_may_vanish[peer])) begin
                     fail($sformatf("FIA %0d restart 0x%05h acknowledged %0d ns after the request arrived, expected %0d to %0d",
                                    peer, number, now - restarts[peer][index].request, DRAIN_MIN,
                                    DRAIN_MAX + 4 * WINDOW_EDGE));
@@ -1255,7 +1281,7 @@ package fia_tb_fabric_pkg;
                 if (time_value > hold_ceiling(window) + WINDOW_EDGE) begin
                     continue;
                 end
-                if (time_value >= window.request + WINDOW_EDGE && time_value <= hold_floor(peer, window) - WINDOW_EDGE) begin
+                if (time_value >= request_taken(window) + WINDOW_EDGE && time_value <= hold_floor(peer, window) - WINDOW_EDGE) begin
                     return WINDOW_CLOSED;
                 end
                 result = WINDOW_MAYBE;
@@ -1266,7 +1292,7 @@ package fia_tb_fabric_pkg;
         // A count already gathered when the request arrived may still leave with its cell
         function automatic bit draining_toward(int peer, longint time_value);
             foreach (restarts[peer][index]) begin
-                if (time_value >= restarts[peer][index].request + WINDOW_EDGE + GATHER_TIME
+                if (time_value >= request_taken(restarts[peer][index]) + WINDOW_EDGE + GATHER_TIME
                     && time_value < hold_floor(peer, restarts[peer][index]) - WINDOW_EDGE) begin
                     return 1'b1;
                 end

@@ -6,7 +6,7 @@
 module fia_tb_link_out #(
     parameter int PLANE = 0
 ) (
-    output logic         rx_clk,
+    output logic         rx_clk = 1'b0,
     output logic [255:0] rx_data,
     output logic         rx_rst_n
 );
@@ -40,8 +40,9 @@ module fia_tb_link_out #(
     longint       relock_beat_at  = -1;
     link_word_t   line [$];
 
+    // The clock starts low from its declaration, because a change from a random start to low at
+    // time 0 would run the frame builder once and shift this plane's words against the others.
     initial begin
-        rx_clk   = 1'b0;
         rx_data  = '0;
         rx_rst_n = 1'b0;
     end
