@@ -421,3 +421,47 @@ that keeps the hold round's database where the setup round stops
 
 This top has not been routed in detail. Its detailed routing takes about
 four hours on 7 threads, longer than the session had left.
+
+11 Gate simulation of the top
+-----------------------------
+
+Sign-off's ``gatesim`` on the routed top (run ``top-drc-1``) failed one
+run of 24 on both the synthesized and the final netlist: test
+``pair_state,hold_bound`` from the third random start stopped with::
+
+    BENCH FAIL t=38716 ns: 1 credits toward FIA 0 not returned 128 ns into its restart drain or hold
+
+The RTL testbench built with the same random start fails the same way, and
+passes from an all-zero start and from seeds 1, 2 and 4 to 12, so the
+cause lies before the netlist. Traced with waveforms, it is the testbench.
+The far-end link driver's ``rx_clk`` had no initial value and was set low
+in an ``initial`` block. From a random start of 1 that assignment is a
+falling edge at time 0, which runs the frame builder once and moves that
+plane's receive words 4 ns early. With seed 3 this shifted planes 0 and 1,
+and in ``hold_bound`` the pair-state cell that carried all ten restart
+requests reached the FIA while its unpack was still busy with another
+plane's cell. The FIA dropped it, as the interface specification allows
+(section 8.7), and acted on the repeated request a period later,
+returning FIA 0's 15 credits in time from that request. The testbench,
+however, took every request as taken when sent, so it closed its window
+on the first and expected the credit back 128 ns after it.
+
+The testbench now treats a request as taken only if no other plane's
+pair-state cell reached the unpack within its busy time, as it already did
+for acknowledges, and otherwise from the repeat. ``hold_bound`` starts
+traffic only once the request is surely taken, and the link driver's clock
+is low from its declaration. The following table gives the result.
+
+=======================================  ==================  ==================
+Run                                      Before              After
+=======================================  ==================  ==================
+RTL, ``pair_state,hold_bound``, seed 3   fails at 38,716 ns  passes
+RTL, the same, seeds 1 to 12 and zeros   pass                pass
+sign-off ``bench``, top                  not run             19 of 19
+sign-off ``gatesim``, top                22 of 24            24 of 24
+=======================================  ==================  ==================
+
+The sign-off columns are runs ``top-drc-1`` and ``top-gs-2`` (excerpt
+``runs/top_gs_2.txt``), both on the final netlist of ``top-route-7`` after
+the ECOs of section 9. The coverage and mutant groups have not been run
+again on the changed testbench outside the landing checks.
