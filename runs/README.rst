@@ -95,6 +95,7 @@ top-signoff-4     392d216    fia         routed       -72.0       -0.14       -1
 top-drc-1         392d216    fia         routed       not judged  not judged  not run    not read  226          not recorded
 top-grt-21        392d216    fia         global rt.   -442.0      -15.26      +12.1      208       not run      69,652
 top-grt-21b       c73c7dc    fia         global rt.   -267.3      -14.04      +14.9      208       not run      69,633
+top-gs-2          02b1ede    fia         routed       not judged  not judged  not run    not read  not run      not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -405,3 +406,5 @@ followed ``GRT-0228``, its hold that pass's at SS, and its overflow the
 first routing's. ``top-grt-21b`` is that pass again in a session that
 keeps the hold round's database where the setup round stops, as the flow
 now does (record *Function fixes after the freeze*, section 10).
+``top-gs-2`` is sign-off's ``bench`` and ``gatesim`` on the same netlists
+with the mended testbench (same record, section 11).

@@ -185,8 +185,10 @@ Known weaknesses, each also in `signoff/pending` or a run record:
   `top-grt-20` that round stopped at the first move of `repair_timing`, after `repair_design`, so
   the routed top of `top-route-7` had no setup repair on global routes. A probe that ends the
   incremental router after `repair_design` and starts it again (`grt-probe-1`, be2847c) ran without the
-  error, but its routes of the changed nets swung the worst slack to -796.8 ps on the way; it is
-  not in the flow. The cause inside the router was not traced.
+  error, and the stage now does so (392d216): in `top-grt-21` both rounds ran. The slow functional hold
+  pass still stopped at the first move of setup repair, also in a round of its own, and now keeps its
+  hold round's database there (c3d8895, `top-grt-21b`), so that pass repairs no setup on this top. The
+  cause inside the router was not traced.
 - `extract_parasitics` alone leaves most of the timer's drivers unannotated in the session that
   extracts (108,465 at the top, 27,276 in the partition), so the routed-database ECOs and the
   partition's timing views were made on timing without wires until commit 4595ece, which writes the
