@@ -96,6 +96,8 @@ top-drc-1         392d216    fia         routed       not judged  not judged  no
 top-grt-21        392d216    fia         global rt.   -442.0      -15.26      +12.1      208       not run      69,652
 top-grt-21b       c73c7dc    fia         global rt.   -267.3      -14.04      +14.9      208       not run      69,633
 top-gs-2          02b1ede    fia         routed       not judged  not judged  not run    not read  not run      not recorded
+flat-3            392d216    fia         routed       -266.3      not read    -12.7      not read  not run      not recorded
+top-route-8       c3d8895    fia         detail rt.   stopped     stopped     not run    not read  71,549       not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -408,3 +410,9 @@ keeps the hold round's database where the setup round stops, as the flow
 now does (record *Function fixes after the freeze*, section 10).
 ``top-gs-2`` is sign-off's ``bench`` and ``gatesim`` on the same netlists
 with the mended testbench (same record, section 11).
+``flat-3`` is the flat report on ``top-signoff-4``'s database with the
+partition of ``plane-signoff-19``; its setup is func at SS, its hold the
+worst at FF (same record, section 12). ``top-route-8`` is detailed routing
+of ``top-grt-21``'s hold passes of commit c3d8895, stopped in its second
+pass; its DRC column is the violations after its first (same record,
+section 10).

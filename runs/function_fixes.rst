@@ -419,8 +419,12 @@ that keeps the hold round's database where the setup round stops
 (``top-grt-21b``), setup stands at -267.3 ps (TNS -14.0 ns) with hold
 +14.9 ps at SS. The flow now does so (commits c73c7dc and c3d8895).
 
-This top has not been routed in detail. Its detailed routing takes about
-four hours on 7 threads, longer than the session had left.
+The databases of this build, with the hold passes of commit c3d8895, were
+put in ``build/`` with stamps that ``make`` computes equal, and detailed
+routing started from them (run ``top-route-8``, 12 threads). Its first
+pass left 71,549 violations after 47 minutes (55,379 in ``top-route-7``),
+and the run was stopped in its second pass for want of time, so this top
+has no routed database yet.
 
 11 Gate simulation of the top
 -----------------------------
@@ -465,3 +469,29 @@ The sign-off columns are runs ``top-drc-1`` and ``top-gs-2`` (excerpt
 ``runs/top_gs_2.txt``), both on the final netlist of ``top-route-7`` after
 the ECOs of section 9. The coverage and mutant groups have not been run
 again on the changed testbench outside the landing checks.
+
+12 Flat timing on the new views
+-------------------------------
+
+The flat reports were taken again on the routed top of section 9 and the
+partition of ``plane-signoff-19`` (run ``flat-3``, excerpt
+``runs/flat_3.txt``). The clock rows are those of ``flat-2``. Flat setup at
+SS in func reads -266.3 ps where sign-off on the partition's views reads
+-72.0 ps, hold at FF -12.4 ps on ``core_clk`` and -12.7 ps on
+``host_clk``, and one crossing row fails (``host_clk`` to ``core_clk``
+hold, -7.5 ps at FF). The worst flat path runs from the scan input
+``scan_in[15]`` through its port buffer to ``u_plane3``'s scan input,
+where the partition's first hold buffer takes 592.9 ps, most of it the
+wire from the port buffer across the top, and ends on
+``u_plane3/u_rx_crc.crc_field[14]``::
+
+    842.1 v port_buffer_scan_in_15/Y (BUFx16f_ASAP7_75t_SL)
+   1435.0 v u_plane3/hold1404/Y (HB4xp67_ASAP7_75t_R)
+   1596.1 v u_plane3/u_rx_crc.crc_field[14]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   -266.3   slack (VIOLATED)
+
+The same kind of net was the worst path before repair on the first
+global routes of ``top-grt-21`` (``scan_in[13]`` to ``u_plane3``, 2.7 ns
+of slew), and ``repair_design`` did not buffer it there. Why the view-based
+timing of sign-off does not show this path, and why repair leaves these
+nets, was not traced.

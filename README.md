@@ -66,7 +66,12 @@ new views with that rule and the split rounds (`top-grt-21`, 392d216, record `ru
 10) gives `host_clk`'s root net the rule, needs 1,063 hold buffers at FF on global routes against 2,560, has an
 overflow of 208 against 256, and ends global routing at -268.5 ps (TNS -6.78 ns); its slow hold pass now keeps
 the hold round's database where the router stops with `GRT-0228` again, -267.3 ps (`top-grt-21b`, commits
-c73c7dc and c3d8895). It has not been routed in detail.
+c73c7dc and c3d8895). Its detailed routing (`top-route-8`, 12 threads) left 71,549 violations after the first
+pass and was stopped in the second for time; the database of its hold passes stands in `build/`, so `make`
+starts that top at detailed routing. Flat timing on the ECO'd top of `top-route-7` with the new views
+(`flat-3`, excerpt `runs/flat_3.txt`, record section 12) reads setup -266.3 ps at SS where sign-off on the
+views reads -72.0 ps; its worst path is a scan input's top wire to `u_plane3`, about 500 ps after the port
+buffer, a kind of net that `repair_design` also left on global routes; neither cause was traced.
 On this layout the flat reports (`flat-2`, 8ce27d7, excerpt `runs/flat_2.txt`) give `core_clk` against
 `link_clkN` inside each partition 15.6 ps at SS with the narrowed divider pattern, flat hold on the
 receive and transmit clocks met at every corner, and the top's clocks late and skewed; the scan
