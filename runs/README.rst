@@ -96,7 +96,7 @@ top-drc-1         392d216    fia         routed       not judged  not judged  no
 top-grt-21        392d216    fia         global rt.   -442.0      -15.26      +12.1      208       not run      69,652
 top-grt-21b       c73c7dc    fia         global rt.   -267.3      -14.04      +14.9      208       not run      69,633
 top-gs-2          02b1ede    fia         routed       not judged  not judged  not run    not read  not run      not recorded
-flat-3            392d216    fia         routed       -266.3      not read    -12.7      not read  not run      not recorded
+flat-3            ca8fa48    fia         routed       -266.3      not read    -12.7      not read  not run      not recorded
 top-route-8       c3d8895    fia         detail rt.   stopped     stopped     not run    not read  71,549       not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 

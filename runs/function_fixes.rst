@@ -379,7 +379,8 @@ the router's 2,785 violations.
 
 The new partition views change the top's inputs from placement on, so the
 top was built again from its scan database, outside ``build/``, by the
-flow of commit 392d216 (run ``top-grt-21``, 7 threads). It is the first
+flow of commit 392d216 (run ``top-grt-21``, 7 threads, excerpt
+``runs/top_grt_21.txt``, placement pictured in ``runs/fia_place_21.png``). It is the first
 build with the trunk's rule on long clock nets (commit 7d7b376) and with
 repair on global routes in two incremental rounds (commit 392d216). The
 stages took 12 minutes for placement, 8 for the tree, 41 for the gated
