@@ -45,7 +45,7 @@ test that fails on the RTL before the change, and the function groups of sign-of
 every figure unchanged but for 0.001 mW of workload power (`plane-route-12`, `plane-signoff-18`, 5909fb5,
 excerpt `runs/plane_signoff_18.txt`). Its hold ECO and views were then taken again from that routed
 database with the timer's wire parasitics read back from SPEF (commit 4595ece: the views had been written
-with 27,276 of its drivers unannotated, probe `abstract-probe-1`); its full `signoff` run passes again,
+with 27,276 of its drivers unannotated, probe `abstract-probe-1`, e350e41); its full `signoff` run passes again,
 hold +8.3 ps at FF against +4.35 before (`plane-signoff-19`, 392d216, excerpt `runs/plane_signoff_19.txt`). The top's layout on the changed RTL was taken from the tree stage of `top-grt-19` through global
 routing (`top-grt-20`, commit be2847c), detailed routing (`top-route-7`, 8ce27d7, four passes, 2,785
 router violations left, picture `runs/fia_route_7.png`), the ECO, final and GDS stages, and signed off
@@ -197,7 +197,7 @@ Known weaknesses, each also in `signoff/pending` or a run record:
 - `extract_parasitics` alone leaves most of the timer's drivers unannotated in the session that
   extracts (108,465 at the top, 27,276 in the partition), so the routed-database ECOs and the
   partition's timing views were made on timing without wires until commit 4595ece, which writes the
-  SPEF and reads it back (`flow/scripts/extract.tcl`; `eco-spef-1`, `abstract-probe-1`). Every top
+  SPEF and reads it back (`flow/scripts/extract.tcl`; `eco-spef-1`, 8ce27d7; `abstract-probe-1`, e350e41). Every top
   layout routed so far was built on the earlier views; the top's layout of `top-route-7` has only
   its ECOs on the new ones (`top-signoff-4`).
 - On global routes most of the top's setup misses end on SRAM write-data pins: the SRAM clock
