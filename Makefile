@@ -40,8 +40,8 @@ clock-routes-top: build/fia/6_cts.odb
 	    scripts/timing/clock_routes.tcl
 	scripts/timing/clock_routes.py build/fia/clock_routes 5 | tee build/fia/reports/clock_routes.txt
 
-.PHONY: xcheck scan-flush physical flat-timing
-signoff: signoff-plane signoff-top xcheck scan-flush physical flat-timing
+.PHONY: xcheck scan-flush physical flat-timing metal-spacing metal-spacing-plane metal-spacing-top
+signoff: signoff-plane signoff-top xcheck scan-flush physical flat-timing metal-spacing
 
 signoff-plane: gds-plane
 	signoff run signoff/fia_plane.toml -j $(NUM_CORES)
@@ -61,6 +61,19 @@ physical: final-plane final-top
 
 flat-timing: signoff-plane signoff-top
 	scripts/timing/flat_sta.sh
+
+# M1 to M3 spacing by edge length on each level's whole GDS, which
+# sign-off's drc reads in sampled windows with a deck that skips gaps
+# between short and long edges
+metal-spacing: metal-spacing-plane metal-spacing-top
+
+metal-spacing-plane: gds-plane
+	scripts/drc/metal_spacing.sh --gds build/fia_plane/9_final.gds \
+	    --out build/reports/metal_spacing/fia_plane --threads $(NUM_CORES)
+
+metal-spacing-top: gds-top
+	scripts/drc/metal_spacing.sh --gds build/fia/9_final.gds \
+	    --out build/reports/metal_spacing/fia --threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -56,6 +56,7 @@ wait $top_flow
 check flow_top sh -c 'tail -n 25 build/ci/flow_top.make.log; test "$(cat build/ci/flow_top.status)" = 0'
 check early_plane signoff_check signoff/fia_plane.toml --early build/fia_plane/5_place.odb
 check early_top signoff_check signoff/fia.toml --early build/fia/1_synth.v
+check metal_spacing tests/drc/metal_spacing_test.sh
 check floorplan_plane env LEVEL=fia_plane openroad -exit -no_init scripts/check_floorplan.tcl
 
 echo
