@@ -98,6 +98,9 @@ top-grt-21b       c73c7dc    fia         global rt.   -267.3      -14.04      +1
 top-gs-2          02b1ede    fia         routed       not judged  not judged  not run    not read  not run      not recorded
 flat-3            ca8fa48    fia         routed       -266.3      not read    -12.7      not read  not run      not recorded
 top-route-8       c3d8895    fia         detail rt.   stopped     stopped     not run    not read  71,549       not recorded
+plane-route-13    0a8c2b4    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
+plane-signoff-20  8f900e3    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
+spacing-1         8f900e3    fia_plane   routed       not judged  not judged  not run    not read  9,970        not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -155,6 +158,9 @@ The records are:
 - *Hand-off views and read-back*: the partition's views built and read
   back, a damaged copy that the read-back fails on, and the top's view
   sessions tried on its tree-stage database.
+- *Metal spacing at short edges*: the hole in the deck's M1 to M3 spacing
+  rules, the own whole-layout check that stands in for them, and its
+  findings on both levels.
 
 The routed partition's row is sign-off's own timing (run
 ``plane-signoff-1``), worst over both modes and all three corners, with
@@ -416,3 +422,9 @@ worst at FF (same record, section 12). ``top-route-8`` is detailed routing
 of ``top-grt-21``'s hold passes of commit c3d8895, stopped in its second
 pass; its DRC column is the violations after its first (same record,
 section 10).
+``plane-route-13`` is the partition built again from an empty ``build/``
+on this machine with 12 threads (``make gds-plane``), and
+``plane-signoff-20`` its full sign-off, SIGNOFF PASS with every figure of
+``plane-signoff-19``. ``spacing-1`` is the own metal spacing check on its
+GDS; its DRC column counts the check's markers over all rules (record
+*Metal spacing at short edges*, section 3).

@@ -1,0 +1,87 @@
+.. ============================================================================
+.. metal_spacing.rst : M1 to M3 spacing at short edges, over whole layouts
+.. ============================================================================
+
+Metal spacing at short edges
+============================
+
+Sign-off's ``drc`` judges a level's GDS with the flow's KLayout deck for
+ASAP7, on a sample of a large die's 10 um windows (36 of them or a fifth,
+whichever is more; a ``--seed`` draws others), and the deck's spacing rules
+for M1 to M3 skip gaps at short edges. So a gap closer than the kit's 18 nm
+can pass sign-off. This record gives the deck's hole, the project's own
+check that measures those rules on the whole layout, and what it finds on
+both levels.
+
+1 The deck's M1 to M3 spacing rules
+-----------------------------------
+
+The kit's design rule manual (table *M1-M3 design rules*, which holds for
+M2 and M3 as for M1) sets the spacing of two facing edges by their
+lengths: 18 nm when both are longer than 36 nm (M1.S.1), 25 nm from a tip
+of 36 nm or less to a longer side (M1.S.2), 27 nm between two tips of 24 to
+36 nm (M1.S.3), and 31 nm between two tips where one or both are shorter
+than 24 nm (M1.S.4, M1.S.5). The deck measures each of these and then
+drops markers by the edges they touch: M1.S.1 keeps only markers that touch
+no edge of 36 nm or less, M1.S.2 only those that touch no longer edge, and
+so on. A wire on these layers is 18 nm wide, so the marker between two
+wires touches a wire end at each of its corners, and a gap between a tip
+and a side touches both kinds. Either way the marker is dropped.
+
+The test of the own check (``tests/drc/metal_spacing_test.sh``) draws one
+gap under each rule's limit: two 18 nm wires 15 nm apart, a tip 20 nm from
+a side, tips 26, 28 and 29 nm apart, and on M3 a tip 15 nm from a side. The
+flow's deck run on that layout by KLayout in batch mode reported no marker
+of any rule. On two 50 nm wide shapes 15 nm apart it reported M1.S.1, so it
+runs and reads the layers; it drops the thin wires' gaps. This is a fault of
+the deck that sign-off runs, not of the design, and it stands in
+``signoff/pending`` as a ``tool:`` row (``drc_short_edges``).
+
+2 The own check
+---------------
+
+``scripts/drc/metal_spacing.sh`` runs ``scripts/drc/metal_spacing.py`` in
+KLayout on a whole GDS (``make metal-spacing``, also part of ``make
+signoff``). It merges each of M1, M2 and M3 over the layout's hierarchy,
+sorts the edges of the merged shapes into longer than 36 nm, 24 to 36 nm
+and shorter than 24 nm, and measures the five rules between the outer sides
+of facing edges of the classes that each rule names, with the projection
+metric. Every window is read. It prints one line a layer and rule with the
+count, the worst gap and the first places, lists every marker in
+``metal_spacing.markers``, and fails on any marker, a missing layer, a
+missing or unread report line, or a crash. The corner-to-corner rule
+M1.S.6 (20 nm) is not measured by it and stays with the deck.
+
+The test passes when the check fails the layout of section 1 with exactly
+one marker on each M1 rule and one on M3.S.2, and passes the same shapes
+moved out to each rule's limit. It runs in ``make test``.
+
+3 The partition (run ``spacing-1``)
+-----------------------------------
+
+On the partition's GDS as built again at commit 8f900e3 (``plane-route-13``,
+routed with no violation left by the router, signed off in
+``plane-signoff-20``), the check took 92 s on 3 threads. No two edges of M1,
+M2 or M3 lie closer than 18 nm, and M2 meets every rule. The tip rules
+are broken:
+
+=======  =======  ==========  =================================================
+Rule     Markers  Worst (nm)  Shapes at the gap
+=======  =======  ==========  =================================================
+M1.S.2   3,073    18.0        2,787 a router V1 pad and a cell's M1; 286 two
+                              M1 shapes of one placed cell
+M1.S.4   4,202    19.0        a router V1 pad and a cell's M1
+M1.S.5   1,667    18.0        a router V1 pad and a cell's M1
+M3.S.2   1,028    21.0        a V2 or V3 pad's M3 end and an M3 wire's side
+=======  =======  ==========  =================================================
+
+The router lays wires and via pads by the platform's technology LEF, whose
+M1 to M3 layers give one spacing of 18 nm and an end-of-line keep-out
+narrower than the manual's tip rules, so it leaves these gaps and reports
+no violation. Each of the R library's 212 cells, placed 1 um apart, passes
+every rule, and so do AND5x1, OA211x2 and AO21x1 each with a mirrored copy
+1 um below it; what gives the 286 markers inside one placed cell their
+short edge was not traced. Mending the tip rules needs the router to
+hold them, which the platform's LEF does not give it; that was not tried,
+and the partition's misses stand in ``signoff/pending``
+(``metal_spacing_fia_plane``).

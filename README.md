@@ -222,7 +222,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-14`, 677aaf6); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +8.3 ps, worst over both modes at SS, TT and FF | `plane-signoff-19`, 392d216 |
-| Partition DRC, LVS, routing, antenna | clean | no DRC or router marker, LVS traced; ASAP7 has no antenna rules | `plane-signoff-14`, 677aaf6 |
+| Partition DRC, LVS, routing, antenna | clean | sign-off: no DRC or router marker, LVS traced; ASAP7 has no antenna rules (`plane-signoff-14`, 677aaf6; again in `plane-signoff-20`, where `drc` read 36 of the die's 88 windows). Own metal spacing check on the whole GDS: no M1 to M3 gap under 18 nm, but the design rule manual's tip rules broken at 8,942 places on M1 (worst 18.0 nm against 25 and 31) and 1,028 on M3 (21.0 against 25), at the router's via pads, **open** (`spacing-1`, record `runs/metal_spacing.rst`) | as given |
 | Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop 0.33% | `plane-signoff-19`, 392d216 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-14`, 677aaf6 |
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
@@ -253,7 +253,7 @@ the Debian package `rumur` and a C compiler.
 The test command is `make test`. It runs the function checks of `signoff`
 (lock, design, testbench, coverage, mutants) for both levels, the partition's flow through
 placement with its gates, the top's synthesis, the early sign-off of both
-levels and the floorplan check. `.ci/run` installs what is missing and calls
+levels, the test of the metal spacing check and the floorplan check. `.ci/run` installs what is missing and calls
 it.
 
 | Target | What it does |
@@ -268,7 +268,8 @@ it.
 | `make ir-top`, `make report-banks-top` | the top's static IR drop estimate on its placed database, and the bank SRAMs' wire lengths |
 | `make abstract-plane` | the partition's LEF and one Liberty view a corner, after global routing and after routing |
 | `make report-plane`, `make report-top` | placed timing by clock, both modes, slow corner |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` of each, then the four-state reset check, the scan flush, the physical report and flat timing with its crossing and clock reports |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` of each, then the four-state reset check, the scan flush, the physical report, flat timing with its crossing and clock reports, and the metal spacing check |
+| `make metal-spacing` | the own M1 to M3 spacing check by edge length on each level's whole GDS (`metal-spacing-plane`, `metal-spacing-top` for one level), reports in `build/reports/metal_spacing/` |
 | `make handoff` | the hand-off views of each level (GDS, LEF, DEF, Liberty, netlists, SPEF, SDC, reports) from its final database into `build/handoff/`, each read back; it never starts the flow, and fails on a missing or stale input |
 
 The project's own checks are `scripts/xcheck/run.sh` (four-state reset
@@ -278,7 +279,12 @@ utilization, channel widths, SLVT share) and `scripts/timing/flat_sta.sh`
 (flat timing of both levels' final netlists with each partition's SPEF, the
 crossing report by clock pair, clock skew and insertion, and the slack through
 each partition's pins), each failing on a missing input or report section.
-`scripts/handoff/readback.sh` reads every hand-off view back in OpenROAD,
+`scripts/drc/metal_spacing.sh` measures the design rule manual's five M1 to M3
+spacing rules by edge length on a whole GDS; it stands in for sign-off's `drc`
+there, whose deck drops the gaps at short edges and reads a sample of a large
+die's windows (`drc_short_edges` in `signoff/pending`, record
+`runs/metal_spacing.rst`), and `make test` checks that it fails on a layout with
+a gap under each rule's limit. `scripts/handoff/readback.sh` reads every hand-off view back in OpenROAD,
 OpenSTA and KLayout, and `scripts/handoff/compare_views.sh` compares the top's
 timing through the partition's views with flat timing. `signoff` does not
 measure these.
