@@ -101,6 +101,8 @@ top-route-8       c3d8895    fia         detail rt.   stopped     stopped     no
 plane-route-13    0a8c2b4    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
 plane-signoff-20  8f900e3    fia_plane   routed       +13.4       0           +8.3       0         0            4,551
 spacing-1         8f900e3    fia_plane   routed       not judged  not judged  not run    not read  9,970        not recorded
+top-route-9       0a8c2b4    fia         routed       not judged  not judged  not run    not read  5,093        not recorded
+spacing-2         8f900e3    fia         routed       not judged  not judged  not run    not read  69,985       not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -428,3 +430,8 @@ on this machine with 12 threads (``make gds-plane``), and
 ``plane-signoff-19``. ``spacing-1`` is the own metal spacing check on its
 GDS; its DRC column counts the check's markers over all rules (record
 *Metal spacing at short edges*, section 3).
+``top-route-9`` is the top built again from an empty ``build/`` through
+GDS with ``make gds-top NUM_CORES=12``, on that partition; its DRC column
+is the router's violations after its four passes. ``spacing-2`` is the own
+check on its GDS, its DRC column the markers over all rules, the partition
+copies' included (same record, section 4).

@@ -85,3 +85,52 @@ short edge was not traced. Mending the tip rules needs the router to
 hold them, which the platform's LEF does not give it; that was not tried,
 and the partition's misses stand in ``signoff/pending``
 (``metal_spacing_fia_plane``).
+
+4 The top (runs ``top-route-9`` and ``spacing-2``)
+--------------------------------------------------
+
+The top was built from an empty ``build/`` with ``make gds-top
+NUM_CORES=12`` at commit 0a8c2b4, on the partition of section 3. Its hold
+passes on global routes ended as in ``top-grt-21b`` (-267.3 ps at SS,
+``GRT-0228`` in the slow pass's setup round). Detailed routing stops after
+four passes by design (``flow/fia/detail_route.tcl``) and left 71,549,
+24,172, 20,556 and 5,093 violations after them; the ECO, final and GDS
+stages followed. The picture is ``fia_route_9.png``.
+
+On its GDS the check took 8.5 minutes on 12 threads and found 69,985
+markers. Inside the four partition copies they are the partition's own
+(section 3, four times). In the top's own area:
+
+=======  ====================  ========================  ===============
+Rule     Markers               Under 18 nm (worst, nm)   At the router's
+                                                          violations
+=======  ====================  ========================  ===============
+M1.S.2   14,359                none (18.0)               102
+M1.S.4   10,808                71 (17.0)                 151
+M1.S.5   4,217                 none (18.0)               14
+M2.S.4   344                   144 (3.0)                 344
+M3.S.2   204                   204 (2.0)                 204
+M3.S.4   145                   123 (2.0)                 145
+=======  ====================  ========================  ===============
+
+M1.S.1, M2.S.1 and M3.S.1 have no marker: every gap under 18 nm has a
+short edge on at least one side, which is why the deck's rules drop it.
+All 542 gaps under 18 nm lie within 0.1 um of a violation that the router
+reported in ``build/fia/reports/8_route_drc.rpt`` and left when its fourth
+pass ended (among them 71 M1 spacing markers, each between two signal
+nets); 331 of them lie between x 196 and 270 um above y 200 um, the band's
+spot where the routed tops of ``top-route-5`` and ``top-route-7`` kept most
+of their violations too. The three M1
+places at (327.303, 216.981), (346.239, 204.021) and (352.251, 194.300) um
+are 17 nm gaps of that kind, and the M3 places at (71.649, 250.584),
+(215.505, 243.156), (28.605, 219.510), (238.918, 222.480), (240.741,
+239.026) and (239.553, 223.524) um are 7 to 17 nm gaps, two of them to the
+VDD or VSS rails. The gaps of 18 nm and more on M1 and M3 are the same tip
+rule misses at router via pads as in the partition.
+
+The cause of the gaps under 18 nm is the unfinished detailed routing, so
+they are mended only by a top that the router finishes, which no run has
+reached (``route_fia`` in ``signoff/pending``: 123 violations left after
+fourteen passes in ``top-route-4``). They stand as a miss in
+``metal_spacing_fia``, with the router's other violations
+(``fia:routing:rules``).

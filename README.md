@@ -67,8 +67,11 @@ new views with that rule and the split rounds (`top-grt-21`, 392d216, excerpt `r
 overflow of 208 against 256, and ends global routing at -268.5 ps (TNS -6.78 ns); its slow hold pass now keeps
 the hold round's database where the router stops with `GRT-0228` again, -267.3 ps (`top-grt-21b`, commits
 c73c7dc and c3d8895). Its detailed routing (`top-route-8`, c3d8895, 12 threads) left 71,549 violations after the first
-pass and was stopped in the second for time; the database of its hold passes stands in `build/`, so `make`
-starts that top at detailed routing. Flat timing on the ECO'd top of `top-route-7` with the new views
+pass and was stopped in the second for time. Built again from an empty `build/` through GDS with `make gds-top
+NUM_CORES=12` (`top-route-9`, 0a8c2b4, picture `runs/fia_route_9.png`), the top repeats `top-grt-21b` on global
+routes and leaves 5,093 router violations after its four detailed passes; the top's own whole-die metal spacing check
+finds 542 M1 to M3 gaps under the kit's 18 nm there, each at one of those violations, which sign-off's `drc` does not
+report (`spacing-2`, record `runs/metal_spacing.rst`, section 4; `metal_spacing_fia` in `signoff/pending`). Flat timing on the ECO'd top of `top-route-7` with the new views
 (`flat-3`, ca8fa48, excerpt `runs/flat_3.txt`, record section 12) reads setup -266.3 ps at SS where sign-off on the
 views reads -72.0 ps; its worst path is a scan input's top wire to `u_plane3`, about 500 ps after the port
 buffer, a kind of net that `repair_design` also left on global routes; neither cause was traced.
