@@ -23,7 +23,14 @@ The partition is signed off. Its sign-off run ``plane-signoff-19`` (commit
 392d216) ends in SIGNOFF PASS, with all 27 checks passing, on the routed
 database of run ``plane-route-12``, whose hold ECO was taken again with
 the wire parasitics read back from SPEF. Its views were built from that
-database and read back by run ``handoff-2``. The top is not signed off. Its
+database and read back by run ``handoff-2``. Sign-off's ``drc`` reads a
+sample of the partition's windows with a deck that drops M1 to M3 gaps at
+short edges; the project's own check over its whole GDS (run
+``spacing-1``, on the same layout built again as ``plane-route-13``) finds
+no gap under the kit's 18 nm, but 8,942 places on M1 and 1,028 on M3,
+nearly all where a router via pad lies 18 to 25 nm from another shape, under the
+design rule manual's tip-to-side and tip-to-tip limits of 25 to 31 nm.
+These stay open. The top is not signed off. Its
 final routed database is that of run ``top-route-7`` (commit 8ce27d7), on
 which the ECOs were run again with the partition's present views by
 sign-off run ``top-signoff-4`` (commit 392d216). Slack, electrical, clock,
@@ -479,7 +486,8 @@ not yet reported by any script, so equality below a cycle is not shown.
 ============
 
 The items still open, as the list of open items holds them, are given in
-the following table. None concerns the partition, which is signed off.
+the following table. Of them, ``metal_spacing_fia_plane`` concerns the
+partition, which is signed off, and ``drc_short_edges`` both levels.
 
 ================================  ==========================================================================
 Item                              Figure and cause
@@ -506,7 +514,14 @@ Item                              Figure and cause
 ``fia:routing:rules/*``           2,749 router markers in 25 rules (``top-signoff-4``)
 ``fia:routing:shorts``            644 shorts in the routed nets (``top-signoff-4``)
 ``fia:lvs:shorts``                171 shorted net groups, one of them VDD to VSS (``top-signoff-4``)
-``fia:drc:rule/*``                11 rules broken in 224 of 1,118 windows (``top-signoff-1``)
+``fia:drc:rule/*``                12 rules broken, 226 markers in 234 of 1,170 windows (``top-drc-1``)
+``drc_short_edges``               sign-off's deck drops M1 to M3 gaps at short edges and reads a sample of
+                                  the windows; the own whole-die check stands in (record *Metal spacing at
+                                  short edges*)
+``metal_spacing_fia_plane``       the partition's GDS breaks the manual's M1 and M3 tip spacing rules at
+                                  9,970 places, none under 18 nm (``spacing-1``)
+``metal_spacing_fia``             542 M1 to M3 gaps under 18 nm in the top's GDS, each at a router
+                                  violation left after four passes (``spacing-2``)
 ================================  ==========================================================================
 
 The top's views, and the comparison of its timing through the partition's

@@ -103,6 +103,8 @@ plane-signoff-20  8f900e3    fia_plane   routed       +13.4       0           +8
 spacing-1         8f900e3    fia_plane   routed       not judged  not judged  not run    not read  9,970        not recorded
 top-route-9       0a8c2b4    fia         routed       not judged  not judged  not run    not read  5,093        not recorded
 spacing-2         8f900e3    fia         routed       not judged  not judged  not run    not read  69,985       not recorded
+eol-probe-1       8f900e3    fia_plane   detail rt.   not judged  not judged  not run    not read  0            not recorded
+top-drc-2         74c2137    fia         routed       not judged  not judged  not run    not read  300          not recorded
 ================  =========  ==========  ===========  ==========  ==========  =========  ========  ===========  ===================
 
 The records are:
@@ -435,3 +437,10 @@ GDS with ``make gds-top NUM_CORES=12``, on that partition; its DRC column
 is the router's violations after its four passes. ``spacing-2`` is the own
 check on its GDS, its DRC column the markers over all rules, the partition
 copies' included (same record, section 4).
+``eol-probe-1`` is the partition's detailed routing outside the flow
+with stricter end-of-line rules on M1 and M3 in a copy of the technology
+LEF; its DRC column is the router's count at its end (same record, section
+3).
+``top-drc-2`` is sign-off's ``drc`` with ``--seed 1`` on the GDS of
+``top-route-9``, in a folder of its own; its DRC column counts the deck's
+markers in the rules it judges (same record, section 4).

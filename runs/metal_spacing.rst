@@ -82,9 +82,32 @@ no violation. Each of the R library's 212 cells, placed 1 um apart, passes
 every rule, and so do AND5x1, OA211x2 and AO21x1 each with a mirrored copy
 1 um below it; what gives the 286 markers inside one placed cell their
 short edge was not traced. Mending the tip rules needs the router to
-hold them, which the platform's LEF does not give it; that was not tried,
-and the partition's misses stand in ``signoff/pending``
-(``metal_spacing_fia_plane``).
+hold them, which the platform's LEF does not give it.
+
+Run ``eol-probe-1`` tried that outside the flow. A run-time copy of the
+technology LEF gave M1 the rule ``SPACING 0.025 ENDOFLINE 0.037 WITHIN 0.0
+ENDTOEND 0.031`` (LEF58_SPACING, beside its end-of-line keep-out) and M3 a
+spacing of 0.025 in place of 0.018 in its end-of-line rule for ends under
+0.037; M2 kept its rules. The partition's database after its hold passes
+(``7_hold.odb`` of ``plane-route-13``) was written as DEF, read with that
+LEF, routed globally and then in detail on 3 threads until no violation
+was left (seven passes: 8,441, 1,217, 904, 9, 6, 6 and 0, in 91
+minutes), and streamed as the flow does. The check on that layout:
+
+=======  ==================  ==================
+Rule     ``spacing-1``       ``eol-probe-1``
+=======  ==================  ==================
+M1.S.2   3,073 (18.0 nm)     1,251 (18.0 nm)
+M1.S.4   4,202 (19.0 nm)     79 (25.0 nm)
+M1.S.5   1,667 (18.0 nm)     189 (18.0 nm)
+M3.S.2   1,028 (21.0 nm)     955 (21.0 nm)
+=======  ==================  ==================
+
+The rules cut the M1 markers from 8,942 to 1,519, and left M3 almost as it
+was; what the router still lays under the M1 and M3 tip rules was not
+traced. The probe's timing, sign-off and hold ECO were not run, and the
+flow does not use the copy, so the partition's misses stand in
+``signoff/pending`` (``metal_spacing_fia_plane``).
 
 4 The top (runs ``top-route-9`` and ``spacing-2``)
 --------------------------------------------------
@@ -127,6 +150,12 @@ are 17 nm gaps of that kind, and the M3 places at (71.649, 250.584),
 239.026) and (239.553, 223.524) um are 7 to 17 nm gaps, two of them to the
 VDD or VSS rails. The gaps of 18 nm and more on M1 and M3 are the same tip
 rule misses at router via pads as in the partition.
+
+Sign-off's ``drc`` with ``--seed 1`` on the same GDS (run ``top-drc-2``,
+1,044 s on 12 threads, 234 of the die's 1,170 windows, excerpt
+``top_drc_2.txt``) fails 14 rules with 300 markers on M4 to M7 and V3 to V6,
+210 of them between x 210 and 260 um above y 210 um, and reports no M1 to M3
+spacing marker.
 
 The cause of the gaps under 18 nm is the unfinished detailed routing, so
 they are mended only by a top that the router finishes, which no run has

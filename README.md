@@ -235,7 +235,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Top power and IR drop | 2% of the supply at the top | sign-off on the routed top with the bump array: 1.88% (13.2 mV), 160.0 mW on the workload, met; the first routed top had 4.28% and 4.41% | `top-signoff-2` on `top-route-5`, 33d9120; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
-| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: after the ECOs on wires read back from SPEF, setup -72.0 ps SS (3 endpoints), hold -12.4 ps FF, 289 slews over at SS (`top-signoff-4`, 392d216); before them setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; on that database sign-off's `drc` breaks 12 rules (226 markers in 234 windows) at the router's violations (`top-drc-1`, 392d216, excerpt `runs/top_drc_1.txt`); `gatesim` there failed test `pair_state,hold_bound` from one random start on a testbench fault and passes 24 of 24 with the testbench mended (`top-gs-2`, 02b1ede, excerpt `runs/top_gs_2.txt`, record `runs/function_fixes.rst`, section 11); before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: after the ECOs on wires read back from SPEF, setup -72.0 ps SS (3 endpoints), hold -12.4 ps FF, 289 slews over at SS (`top-signoff-4`, 392d216); before them setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; on that database sign-off's `drc` breaks 12 rules (226 markers in 234 windows) at the router's violations (`top-drc-1`, 392d216, excerpt `runs/top_drc_1.txt`); on the top built again (`top-route-9`, 0a8c2b4, 5,093 router violations) `drc` with `--seed 1` breaks 14 rules with 300 markers on M4 to M7 and V3 to V6 (`top-drc-2`, excerpt `runs/top_drc_2.txt`), and the own metal spacing check finds 542 M1 to M3 gaps under 18 nm at the router's violations, which the deck does not report (`spacing-2`); `gatesim` there failed test `pair_state,hold_bound` from one random start on a testbench fault and passes 24 of 24 with the testbench mended (`top-gs-2`, 02b1ede, excerpt `runs/top_gs_2.txt`, record `runs/function_fixes.rst`, section 11); before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c); on the final netlist of the changed RTL the top's eight chains hold 1,689 to 1,690 flops and all 24 flush clean, 3,388 shifts (`scan-flush-8` on `top-route-7`, 8ce27d7) | as given |
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 14.6% after the Vt ECO for setup on `top-route-7` (`physical-8`, 392d216), 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-8`, 392d216; `physical-2`, ed089a9 |
