@@ -155,7 +155,9 @@ Sign-off's ``drc`` with ``--seed 1`` on the same GDS (run ``top-drc-2``,
 1,044 s on 12 threads, 234 of the die's 1,170 windows, excerpt
 ``top_drc_2.txt``) fails 14 rules with 300 markers on M4 to M7 and V3 to V6,
 210 of them between x 210 and 260 um above y 210 um, and reports no M1 to M3
-spacing marker.
+spacing marker. Its windows take in all nine places named above (each lies
+inside the extent of a window's vias), so the deck read those gaps and
+dropped them.
 
 The cause of the gaps under 18 nm is the unfinished detailed routing, so
 they are mended only by a top that the router finishes, which no run has
