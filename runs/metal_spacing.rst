@@ -61,7 +61,9 @@ moved out to each rule's limit. It runs in ``make test``.
 
 On the partition's GDS as built again at commit 8f900e3 (``plane-route-13``,
 routed with no violation left by the router, signed off in
-``plane-signoff-20``), the check took 92 s on 3 threads. No two edges of M1,
+``plane-signoff-20``, whose ``drc`` passed on 36 of the die's 88 windows,
+and again on the 36 that ``--seed 1`` draws, in 574 s), the check took 92 s on 3
+threads. No two edges of M1,
 M2 or M3 lie closer than 18 nm, and M2 meets every rule. The tip rules
 are broken:
 
