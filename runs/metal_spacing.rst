@@ -94,7 +94,8 @@ spacing of 0.025 in place of 0.018 in its end-of-line rule for ends under
 (``7_hold.odb`` of ``plane-route-13``) was written as DEF, read with that
 LEF, routed globally and then in detail on 3 threads until no violation
 was left (seven passes: 8,441, 1,217, 904, 9, 6, 6 and 0, in 91
-minutes), and streamed as the flow does. The check on that layout:
+minutes), and streamed as the flow does (excerpt ``eol_probe_1.txt``). The
+check on that layout:
 
 =======  ==================  ==================
 Rule     ``spacing-1``       ``eol-probe-1``

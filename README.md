@@ -71,7 +71,7 @@ pass and was stopped in the second for time. Built again from an empty `build/` 
 NUM_CORES=12` (`top-route-9`, 0a8c2b4, picture `runs/fia_route_9.png`), the top repeats `top-grt-21b` on global
 routes and leaves 5,093 router violations after its four detailed passes; the top's own whole-die metal spacing check
 finds 542 M1 to M3 gaps under the kit's 18 nm there, each at one of those violations, which sign-off's `drc` does not
-report (`spacing-2`, record `runs/metal_spacing.rst`, section 4; `metal_spacing_fia` in `signoff/pending`). Flat timing on the ECO'd top of `top-route-7` with the new views
+report (`spacing-2`, 8f900e3, excerpt `runs/spacing_2.txt`, record `runs/metal_spacing.rst`, section 4; `metal_spacing_fia` in `signoff/pending`). Flat timing on the ECO'd top of `top-route-7` with the new views
 (`flat-3`, ca8fa48, excerpt `runs/flat_3.txt`, record section 12) reads setup -266.3 ps at SS where sign-off on the
 views reads -72.0 ps; its worst path is a scan input's top wire to `u_plane3`, about 500 ps after the port
 buffer, a kind of net that `repair_design` also left on global routes; neither cause was traced.
@@ -131,6 +131,14 @@ Every open item stands in `signoff/pending` with its latest figure. The RTL is f
 change has its reason in `runs/`.
 
 Known weaknesses, each also in `signoff/pending` or a run record:
+
+- Sign-off's `drc` deck drops M1 to M3 spacing markers at short edges and reads a sample of windows; the
+  own check `scripts/drc/metal_spacing.sh` stands in (`drc_short_edges`). It does not measure the
+  corner-to-corner rule M1.S.6, and what gives 286 of the partition's M1.S.2 markers, between two shapes
+  of one placed cell, their short edge was not traced (record `runs/metal_spacing.rst`).
+- The top's 542 M1 to M3 gaps under 18 nm lie at the router's violations left after its four passes
+  (`spacing-2`, 8f900e3; `metal_spacing_fia`), and the partition's and top's via pads break the manual's
+  tip rules (`metal_spacing_fia_plane`); the rest of sign-off was not run on the top of `top-route-9`.
 
 - The tests of the restart confirm, plane queue fill, header count and hold bound (record
   `runs/function_fixes.rst`, 5909fb5) excuse a missing confirm for an acknowledge that arrives
@@ -225,7 +233,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Code coverage, lines and branches | 90% | top 98.9%, 98.5% (`coverage_1`, bc1e49a); partition 97.9%, 96.8% (`plane-signoff-14`, 677aaf6); both by the design's own bench | as given |
 | Transmit latency equal in all four partitions | equal | 3 ns on every plane | bench `tx_latency`, 891365c |
 | Partition timing, SS/TT/FF, both modes | setup and hold met | setup +13.4 ps, hold +8.3 ps, worst over both modes at SS, TT and FF | `plane-signoff-19`, 392d216 |
-| Partition DRC, LVS, routing, antenna | clean | sign-off: no DRC or router marker, LVS traced; ASAP7 has no antenna rules (`plane-signoff-14`, 677aaf6; again in `plane-signoff-20`, where `drc` read 36 of the die's 88 windows). Own metal spacing check on the whole GDS: no M1 to M3 gap under 18 nm, but the design rule manual's tip rules broken at 8,942 places on M1 (worst 18.0 nm against 25 and 31) and 1,028 on M3 (21.0 against 25), at the router's via pads, **open** (`spacing-1`, record `runs/metal_spacing.rst`) | as given |
+| Partition DRC, LVS, routing, antenna | clean | sign-off: no DRC or router marker, LVS traced; ASAP7 has no antenna rules (`plane-signoff-14`, 677aaf6; again in `plane-signoff-20`, 8f900e3, where `drc` read 36 of the die's 88 windows). Own metal spacing check on the whole GDS: no M1 to M3 gap under 18 nm, but the design rule manual's tip rules broken at 8,942 places on M1 (worst 18.0 nm against 25 and 31) and 1,028 on M3 (21.0 against 25), at the router's via pads, **open** (`spacing-1`, 8f900e3, excerpt `runs/spacing_1.txt`, record `runs/metal_spacing.rst`; a routing outside the flow with stricter end-of-line rules cut the M1 places to 1,519 and the M3 ones to 955, `eol-probe-1`, 8f900e3) | as given |
 | Partition power and IR drop | 1% of the supply | 7.00 mW on the workload; drop 0.33% | `plane-signoff-19`, 392d216 |
 | Partition gate simulation | every run passes from random starts | 22 of 22, synthesized and final netlists, from three seeds and all ones | `plane-signoff-14`, 677aaf6 |
 | Partition utilization | 62% within half a point | 62.2% after routing | `physical-7`, 677aaf6 |
@@ -235,7 +243,7 @@ names its run (see `runs/README.rst`) and the commit it was made from.
 | Top power and IR drop | 2% of the supply at the top | sign-off on the routed top with the bump array: 1.88% (13.2 mV), 160.0 mW on the workload, met; the first routed top had 4.28% and 4.41% | `top-signoff-2` on `top-route-5`, 33d9120; `top-signoff-1`, ed089a9 |
 | Top cells | about 72,000 logic cells (ceiling 144,000) | 80,035 synthesized at NUM_SOURCES = 16 (72,426 without buffers) | `ci-2` top synthesis, 9571388 |
 | Die area | at most 114,600 um2 | 441.288 x 259.47 um, 114,502 um2 | `top-place-9`, 07e3c9e |
-| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: after the ECOs on wires read back from SPEF, setup -72.0 ps SS (3 endpoints), hold -12.4 ps FF, 289 slews over at SS (`top-signoff-4`, 392d216); before them setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; on that database sign-off's `drc` breaks 12 rules (226 markers in 234 windows) at the router's violations (`top-drc-1`, 392d216, excerpt `runs/top_drc_1.txt`); on the top built again (`top-route-9`, 0a8c2b4, 5,093 router violations) `drc` with `--seed 1` breaks 14 rules with 300 markers on M4 to M7 and V3 to V6 (`top-drc-2`, excerpt `runs/top_drc_2.txt`), and the own metal spacing check finds 542 M1 to M3 gaps under 18 nm at the router's violations, which the deck does not report (`spacing-2`); `gatesim` there failed test `pair_state,hold_bound` from one random start on a testbench fault and passes 24 of 24 with the testbench mended (`top-gs-2`, 02b1ede, excerpt `runs/top_gs_2.txt`, record `runs/function_fixes.rst`, section 11); before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
+| Top timing, routing, GDS, full `signoff` | SIGNOFF PASS | routed top of the changed RTL, sign-off without `drc` and the function groups: after the ECOs on wires read back from SPEF, setup -72.0 ps SS (3 endpoints), hold -12.4 ps FF, 289 slews over at SS (`top-signoff-4`, 392d216); before them setup -124.6 ps SS, hold -15.7 ps FF, 352 slews over at SS, 2,785 router violations, 171 shorted groups in LVS, **open**; on that database sign-off's `drc` breaks 12 rules (226 markers in 234 windows) at the router's violations (`top-drc-1`, 392d216, excerpt `runs/top_drc_1.txt`); on the top built again (`top-route-9`, 0a8c2b4, 5,093 router violations) `drc` with `--seed 1` breaks 14 rules with 300 markers on M4 to M7 and V3 to V6 (`top-drc-2`, 74c2137, excerpt `runs/top_drc_2.txt`), and the own metal spacing check finds 542 M1 to M3 gaps under 18 nm at the router's violations, which the deck does not report (`spacing-2`, 8f900e3); `gatesim` there failed test `pair_state,hold_bound` from one random start on a testbench fault and passes 24 of 24 with the testbench mended (`top-gs-2`, 02b1ede, excerpt `runs/top_gs_2.txt`, record `runs/function_fixes.rst`, section 11); before the change: setup -103.2 ps SS, hold -37.6 ps FF, 157 router violations, 20 shorted groups | `top-signoff-3` on `top-route-7`, 8ce27d7; `top-signoff-2` on `top-route-5`, 33d9120; LVS `top-signoff-2-lvs2`, ec398d7 |
 | Channels between partitions | at most 10 um | 7.992 um | `physical-2`, ed089a9 |
 | Scan chain balance and flush | chains of a level within 1%, every chain flushes | partition 1,625 to 1,626 flops, 4 chains flush clean on the final netlist (`scan-flush-7`); top 1,675 to 1,676 flops, 24 chains flush clean on the placed netlist (`top-place-8`, 23b1f4c); on the final netlist of the changed RTL the top's eight chains hold 1,689 to 1,690 flops and all 24 flush clean, 3,388 shifts (`scan-flush-8` on `top-route-7`, 8ce27d7) | as given |
 | SLVT share of cells | at most 32% | partition 7.4% routed; top 14.6% after the Vt ECO for setup on `top-route-7` (`physical-8`, 392d216), 7.6% on the first routed top | `physical-7`, 677aaf6; `physical-8`, 392d216; `physical-2`, ed089a9 |
